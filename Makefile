@@ -1,0 +1,43 @@
+# ============================================================================
+# Makefile : Alytus-PIC build, checks and hand-off views
+# ============================================================================
+
+SHELL   := /bin/bash
+PYTHON  ?= python3
+CONFIG  := signoff/alytus_pic.toml
+VARIANT ?= base
+
+export TMPDIR := /tmp
+
+.PHONY: help lint model-test vectors check-vectors bench mutants ci signoff clean
+
+help:
+	@echo "make ci            checks run on every landing"
+	@echo "make bench         testbench on the RTL through signoff"
+	@echo "make place         flow through global placement"
+	@echo "make signoff       full rebuild to GDS and sign-off"
+
+# ============================================================================
+# RTL
+# ============================================================================
+
+RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
+	  -I$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog \
+	  --top-module alytus_pic $(RTL_FILES) \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench
+
+mutants:
+	signoff run $(CONFIG) --only mutants --out build/signoff/mutants

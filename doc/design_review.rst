@@ -1,0 +1,138 @@
+.. ============================================================================
+.. design_review.rst : review findings and their resolution
+.. ============================================================================
+
+============================
+Alytus-PIC design review
+============================
+
+1 Plan review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding gave a failing case. The table lists
+each finding, its severity, the fix adopted (or the reason for none) and the
+test or run that covers it.
+
+.. table:: Plan review findings
+
+   ====  ==================================  ========  ====================================  ==========================
+   Id    Failing case                        Severity  Fix                                   Covered by
+   ====  ==================================  ========  ====================================  ==========================
+   O1    Lone burst, h = 8j, s = 7 + 7j,     serious   Add-back is f x 128 x h x prior       model self-test ``o1``;
+         f = 1/2: adding the 4-bit symbol              symbol, before derotation             bench run ``stages``
+         back fades the burst stage by                 (spec 3.9)
+         stage
+   O2    Output of window w on a single-     serious   Fixed-priority arbiter per symbol     bench run ``backpressure``
+         port bank collides with window                bank, output in free cycles,
+         w + 1's stage-1 writes                        deadline at window w + 2 (interface
+                                                       4.3)
+   O3    Estimated cells pick 10 lanes       minor     Window figure measured at             first synthesis record in
+         while the figures assume 48                   4 x LANES bursts; floorplan redrawn   ``runs/``
+         bursts                                        for the chosen LANES
+   L1    ``smp_rst_n`` alone strands both    serious   Lists of unstarted windows dropped,   bench run ``resets``
+         lists and blocks the port                     port accepts at once (spec 6.2)
+   L2    Window origin uncertain after a     serious   Grid kept in ``smp_clk`` domain,      bench run ``reset_phases``
+         reset (release on 2nd or 3rd edge)            ignore period of 16 cycles (spec
+                                                       6.2)
+   L3    IR-drop share with the chip         n/a       Not adopted: the block is one flat    ``ir`` check, feed points
+                                                       level and 3% is its own drop from     in :doc:`integration`
+                                                       its TopMetal1 pins
+   L4    One SRAM power figure for every     minor     Merged with B3                        ``power`` check
+         macro type
+   L5    Scan mode against clock-gate test   minor     ``scan_en`` drives the test enable,   scan shift simulation,
+         enable contradict                             ``scan_mode`` only bypasses reset     ``equiv`` with scan_en = 0
+                                                       synchronizers (spec 6.3)
+   B1    Centre field at 77 to 85% after     serious   Region budget from first synthesis,   per-region density in the
+         growth                                        field holds lanes only                floorplan check
+   B2    Channel-mouth strips at 92 to 96%   serious   Tree and residual k spread into       per-region density in the
+                                                       their own channel                     floorplan check
+   B3    SRAM power counted twice            minor     SRAM power from Liberty under the     ``power`` check
+                                                       workload's activity
+   B4    Fill and drain depths disagree      minor     One pipeline depth at both ends       ``FIGURE sweep_cycles``
+                                                       (spec 4.3)
+   ====  ==================================  ========  ====================================  ==========================
+
+2 Second review
+===============
+
+A second reading of the plan gave three more cases. Each held for the plan
+and is fixed in the specification, the model and the RTL.
+
+.. table:: Second review findings
+
+   ====  ==================================  ========  ====================================  ==========================
+   Id    Failing case                        Severity  Fix                                   Covered by
+   ====  ==================================  ========  ====================================  ==========================
+   R1    Bursts of window w overlap the      serious   Replica sums carried into the next    bench run ``carry``;
+         first half of window w + 1 but                window's first half, respread adds    status bit ``carry_used``
+         are never cancelled there                     only each replica's change (spec
+                                                       3.6, 3.7)
+   R2    After ``rst_n`` alone the ``clk``   serious   Half-window number carried through    bench run ``resets``
+         domain cannot number windows                  the sample FIFO with the first-sample
+                                                       flag (spec 6.1)
+   R3    After ``smp_rst_n`` alone the rest  serious   Packets discarded until a grid-       bench run ``resets``
+         of an old list is accepted for a              restart packet (interface 3.3)
+         window of the new grid
+   ====  ==================================  ========  ====================================  ==========================
+
+3 Changes after the plan
+========================
+
+The changes below alter the plan's architecture. They are listed for review
+with the findings that caused them.
+
+.. table:: Architecture changes
+
+   ==================================  =====================================  =============
+   Change                              Reason                                 Finding
+   ==================================  =====================================  =============
+   replica sums alternate between two  keeps the carried sums in place        R1
+   bank sets by half-window
+   respread adds the change of each    lets sums carry across windows         R1
+   replica, reading both symbol banks
+   timing word after the status word   carries the throughput counters to     none
+                                       the port, where the testbench reads
+                                       them
+   packet type 11, grid restart        ends the discard period                R3
+   symbol-bank half chosen by a        keeps halves alternating across a      L1
+   toggle per started window           ``smp_rst_n``, which renumbers windows
+   ==================================  =====================================  =============
+
+4 Specification review
+======================
+
+The specification, with the changes above, was reviewed by a reviewer with
+no part in it. The table lists the faults shown with a failing case.
+
+.. table:: Specification review findings
+
+   ====  ==================================  ========  ====================================  ==========================
+   Id    Failing case                        Severity  Fix                                   Covered by
+   ====  ==================================  ========  ====================================  ==========================
+   S1    Respread of symbol changes alone    serious   Final revision respreads the change   final revision's bench
+         loses a quarter of a burst once               of estimate times symbol, keeping
+         the final revision changes h                  old estimates (spec 12)
+   S2    A burst at offset 2,047 is          serious   Due window waits up to 256 cycles     bench run ``lists``
+         measured at the window's end, so              for its list (spec 4.2, 5.1)
+         its list is always late
+   S3    Discard period after power-on or    serious   Discard after any reset until a       bench run ``resets``
+         ``rst_n`` alone undefined                     grid-restart packet (interface 3.3)
+   S4    A window lost whole while its       minor     Words already in the FIFO are always  bench run ``backpressure``
+         header waits on the port                      sent (interface 4.3)
+   S5    Loss deadline named by window       minor     Deadline counted in started windows   bench run ``backpressure``
+         number fails after ``smp_rst_n``              (interface 4.3)
+   S6    bursts_lost wraps at 64 bursts      minor     Field widened to 7 bits               bench run ``backpressure``
+   S7    A list for a far window holds a     minor     Lists more than one window ahead      bench run ``lists``
+         slot and blocks the port                      rejected and counted
+   S8    "below, modulo 2^16" undefined      minor     Signed modulo compare (spec 5.1)      bench run ``resets``
+   S9    Samples just after ``rst_n``        minor     Samples within 3 cycles of the        bench run ``resets``
+         release stored or not by phase                release may be dropped (spec 6.2)
+   S10   carry_used for an empty window      minor     Defined as the carry condition with   bench run ``carry``
+                                                       at least one burst (spec 3.7)
+   S11   Status under backpressure not       minor     Bench checks prefix and counts        bench run ``backpressure``
+         computable bit-exactly                        (spec 11)
+   S12   Despread range off by one           minor     Range corrected (spec 2)              model self-test
+   S13   Despread drain 34 against parts     minor     Drain is 27 cycles (spec 4.3)         ``FIGURE sweep_cycles``
+         that sum to 27
+   ====  ==================================  ========  ====================================  ==========================

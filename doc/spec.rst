@@ -1,0 +1,684 @@
+.. ============================================================================
+.. spec.rst : Alytus-PIC block specification
+.. ============================================================================
+
+==============================
+Alytus-PIC block specification
+==============================
+
+1 Design
+========
+
+Alytus-PIC is the parallel interference-cancellation burst demodulator of one
+5 MHz return-link carrier. It keeps a window of 4,096 samples (two samples a
+chip at 3.84 Mcps), reads a list of bursts for that window from the
+acquisition block, and despreads each burst. It then runs up to three
+cancellation stages. In each stage the replicas of all bursts, built from the
+previous stage's soft symbols, are summed and subtracted from the samples, and
+every burst is despread again from that residual with its own replica added
+back. The soft symbols of the last stage go to the FEC decoder.
+
+The block is one flat level, ``alytus_pic``, in IHP SG13G2. It runs on ``clk``
+at 115 MHz, with the sample port on its own ``smp_clk`` at 61.44 MHz. The top
+parameter ``LANES`` (8 to 16) sets the number of despreading lanes, and the
+capacity is ``4 x LANES`` bursts a window. The base revision is described
+here. Section 12 describes the final revision's channel re-estimation.
+
+The ports, packet layouts and output words are given in
+:doc:`interface`. This document gives the processing, the schedule, the
+memories, the clocks and resets, and the budgets.
+
+2 Number formats
+================
+
+All values are two's complement unless stated otherwise. Complex values keep
+the in-phase part in the low bits.
+
+.. table:: Number formats
+
+   ==================  ==========================  =============================
+   Quantity            Format                      Range
+   ==================  ==========================  =============================
+   sample x            8-bit I, 8-bit Q            -128 to 127
+   channel estimate h  5-bit I, 5-bit Q            -16 to 15
+   soft symbol s       4-bit I, 4-bit Q            -8 to 7
+   residual r          12-bit I, 12-bit Q          -2,048 to 2,047, saturated
+   replica sample      12-bit I, 12-bit Q          within -960 to 960
+   replica sum R       16-bit I, 16-bit Q          modulo 2^16, wraps
+   despread value D    20-bit I, 20-bit Q          within -262,144 to 262,144
+   stage factor f      8-bit unsigned fraction     f/256, 0 to 255/256
+   symbol shift k      5-bit unsigned              0 to 31
+   ==================  ==========================  =============================
+
+The operators below are exact integer operations. ``a >>> n`` is an
+arithmetic right shift (rounding toward minus infinity). ``sat(v, lo, hi)``
+clamps v to the range. Products of complex values follow
+``(a + jb)(c + jd) = (ac - bd) + j(ad + bc)`` and ``conj(c + jd) = c - jd``.
+
+3 Processing
+============
+
+3.1 Window grid
+---------------
+
+Samples are numbered from 0, the first sample that the sample port accepts
+after ``smp_rst_n`` is released. Half-window k holds samples 2,048k to
+2,048k + 2,047, and window w holds half-windows w and w + 1, so samples
+2,048w to 2,048w + 4,095. Window and half-window numbers are 16 bits wide and
+wrap. Within a window, sample n runs from 0 to 4,095, and sample word t
+(0 to 1,023) holds samples 4t to 4t + 3. Word t lies in half ``t[9]``.
+
+3.2 Code
+--------
+
+Each burst's 32-chip QPSK code is expanded from its 11-bit seed. An 11-bit
+shift register is loaded with the seed (a zero seed loads 1 instead) and
+stepped 64 times. Output bit b(i) is ``state[0]`` before step i (so b0 is bit
+0 of the seed), and each step makes the new state
+``{state[0] ^ state[2], state[10:1]}``. Output bits b0 to b63 give
+chip q (0 to 31) the value ``cI + j cQ`` with ``cI = b(2q) ? -1 : +1`` and
+``cQ = b(2q+1) ? -1 : +1``. The same 32 chips spread every symbol of the
+burst.
+
+3.3 Burst geometry
+------------------
+
+A burst descriptor gives the timing offset o (0 to 2,047 samples), the code
+seed and four slot estimates h0 to h3. The burst covers window samples o to
+o + 2,047. For window sample n with burst position ``j = n - o`` (0 to 2,047):
+
+- chip ``c = j >> 1`` (0 to 1,023), chip within the code ``q = c & 31``,
+- symbol ``m = c >> 5`` (0 to 31),
+- slot ``m >> 3``, whose estimate is written h(m) below.
+
+A burst is therefore 32 symbols of 64 samples each, and four slots of eight
+symbols.
+
+3.4 Stages
+----------
+
+A window is processed in stages 0 to S, where S (0 to 3) is the configured
+stage count. Stage 0 is the initial despread. Stages 1 to S are cancellation
+stages. Stage s produces soft symbols ``s_s[b, m]`` for every burst b of the
+list and every symbol m. ``s_-1`` is taken as zero.
+
+Each stage s uses the stage factor ``f_s`` of the window's configuration.
+``f_0`` weights the replicas carried over from the previous window (3.7).
+
+3.5 Residual
+------------
+
+In every despread sweep, window sample n gives the residual
+
+::
+
+   r[n] = sat(x[n] - ((f_s * R[n]) >>> 8), -2048, 2047)      per component
+
+where x is the sample and R the replica sum of that sample (3.6), taken as
+zero where the half's sum is not in use (3.7).
+
+3.6 Respread and replica sums
+-----------------------------
+
+The replica sums R hold one complex 16-bit word per window sample. At stage
+s (1 to S), before the despread sweeps, each burst b adds to R[o + j], for
+every position j of the burst, the change of its replica:
+
+::
+
+   d = s_(s-1)[b, m] - s_(s-2)[b, m]        per component, -15 to 15
+   p = h(m) * d                             complex, per component -480 to 480
+   R[o + j] += p * c(q)                     complex, modulo 2^16
+
+so after stage s's respread R holds ``h * s_(s-1) * c`` summed over all bursts
+of the window, plus the sums carried from the previous window (3.7). Sums wrap
+modulo 2^16. Because every term telescopes, R is exact whenever the true sum
+lies within the 16-bit range.
+
+3.7 Carried sums
+----------------
+
+The first half of window w is the second half of window w - 1, where the
+bursts of window w - 1 still lie. Their replicas, left in the replica-sum
+bank set of that half-window by window w - 1's last respread, are kept and
+cancelled in window w.
+
+The carry is in use for window w when window w - 1 was the previous window
+processed, finished without abort, ran at least one respread sweep, and no
+reset came between. Then:
+
+- stage 0 of window w subtracts the carried sums in its first half, with
+  ``f_0``, and uses R = 0 in its second half,
+- the first respread sweep of stage 1 adds to the carried sums in the first
+  half, and starts the second half from zero.
+
+Without the carry, stage 0 uses R = 0 in both halves and the first respread
+sweep starts both halves from zero. The window's status word reports the
+carry as used when the condition above holds and the window has at least one
+burst.
+
+The carried sums are built from ``s_(S-1)`` of window w - 1 with window
+w - 1's estimates. A window with S = 0 carries nothing into the next one.
+
+3.8 Despread
+------------
+
+A lane despreads its burst from the residuals of the sweep. For symbol m:
+
+::
+
+   D[m] = sum over j = 64m .. 64m+63 of r[o + j] * conj(c(q))
+   D_I  += rI * cI + rQ * cQ
+   D_Q  += rQ * cI - rI * cQ
+
+3.9 Symbol processor
+--------------------
+
+Each despread value is completed by the symbol processor:
+
+::
+
+   a   = (f_s * (h(m) * s_(s-1)[b, m])) >>> 1     per component; a = 0 at stage 0
+   D'  = D[m] + a
+   z   = D' * conj(h(m))
+   s_s = sat((z + 2^(k-1)) >>> k, -8, 7)          per component; no rounding term when k = 0
+
+The add-back ``a`` is the stage factor times the despread gain (128) times the
+burst's own prior replica, divided by 256, because the residual of its own
+burst was reduced by that amount. With exact estimates and a lone burst, D'
+is therefore the same at every stage. The derotation shift k scales the soft
+symbols. Estimates near an amplitude of 8 (``|h|^2`` near 64) and the default
+k = 13 give symbols near unit scale.
+
+Example (the design review's lone burst): h = 8j, s = 7 + 7j, f_1 = 128. Each
+sample of the burst is ``h * s * c``, so stage 0 gives D = -7,168 + 7,168j and
+``s_0`` = 7 + 7j. At stage 1 the residual is half the sample, D = -3,584 +
+3,584j, the add-back is -3,584 + 3,584j, and D' = -7,168 + 7,168j again.
+
+4 Schedule
+==========
+
+4.1 Sweeps and groups
+---------------------
+
+Bursts are processed in groups of up to ``LANES``, one burst a lane. Group g
+holds list entries ``g x LANES`` to ``g x LANES + LANES - 1``, and a window
+of N bursts has ``G = ceil(N / LANES)`` groups (at most 4). A sweep passes all
+1,024 sample words of the window through the datapath, four samples a cycle,
+for one group:
+
+- a despread sweep broadcasts the residuals to the lanes, and the symbol
+  processor writes the group's soft symbols,
+- a respread sweep sends the lanes' replica changes through the accumulation
+  network into the replica-sum banks.
+
+A window runs ``G x (1 + 2S)`` sweeps in this order:
+
+.. table:: Sweep order of one window
+
+   =========  ===========================================================
+   Stage      Sweeps
+   =========  ===========================================================
+   0          despread g = 0 .. G-1
+   1 to S     respread g = 0 .. G-1, then despread g = 0 .. G-1
+   =========  ===========================================================
+
+Sweeps never overlap. The next sweep starts once the previous one has made
+its last write. At full capacity (N = 4 x LANES, S = 3) a window is 28
+sweeps.
+
+4.2 Window start and deadline
+-----------------------------
+
+Window w is due once half-windows w and w + 1 have both been written into the
+sample banks, that is when the first sample of half-window w + 2 is taken
+from the sample FIFO. At that moment, if a window is still being processed,
+it is aborted (4.4). The due window then starts as soon as its list is
+closed, or 256 cycles after it became due, whichever comes first. A window
+that starts without a closed list has no list. A window is only due if both
+of its halves were captured whole since the last reset of either domain.
+
+The samples of half-window w + 3 overwrite the bank of half-window w, so a
+window must finish within one half-window period (2,048 samples, 266.7 us, or
+30,666 cycles of ``clk``), less the wait for its list. A window's list and
+configuration are taken at its start (section 5).
+
+4.3 Sweep timing
+----------------
+
+The table below gives the budget of one sweep. Fill counts from the first
+sample address to the first residual at a lane, drain from the last residual
+at a lane to the last write.
+
+.. table:: Sweep cycles
+
+   ================  =====  ==================================================
+   Part              Cycles Content
+   ================  =====  ==================================================
+   symbol prefetch   40     respread only: each lane's first two symbols
+   fill              7      address, SRAM, capture, multiply, subtract, broadcast
+   sample words      1,024  four samples a cycle
+   drain, despread   27     lane 2, longest grant wait 18, processor 6, write 1
+   drain, respread   8      lane, adder tree, add and write
+   ================  =====  ==================================================
+
+A despread sweep is then about 1,058 cycles and a respread sweep about 1,080,
+both within the 1,088-cycle limit. The lanes' descriptor loads for the next
+sweep are made into shadow registers during the current sweep, so they do
+not add to a sweep. The loads of a window's first sweep and the code
+expansion (64 cycles) come before it and count toward the window only.
+
+At 28 sweeps, with loads, a window takes about 30,000 cycles. With the
+longest wait for its list (256 cycles) this stays within the 30,666 cycles
+of a half-window period.
+
+4.4 Abort
+---------
+
+A window still being processed when the next window's start arrives is
+aborted: its sweeps stop, and its output is only its status and timing words
+with the abort flag set. The next window then starts normally. A reset of
+``smp_clk`` also aborts the window in progress (6.2).
+
+5 Burst lists and configuration
+===============================
+
+5.1 Lists
+---------
+
+The descriptor port carries burst descriptors, end-of-list packets,
+configuration writes and grid-restart packets (:doc:`interface`).
+Descriptors are stored in arrival order in one of two list slots of the
+descriptor bank. An end-of-list packet closes the open list and names its
+window. A window takes the closed list that names it when it starts. The
+list slot is freed when the window ends or is aborted.
+
+The sender must close the list of window w within 256 cycles after window w
+becomes due (4.2), and should close it earlier, because the wait shortens
+the window's processing time.
+
+A list holds at most ``4 x LANES`` descriptors. Further descriptors of the
+same list are dropped and counted, even if the list is later rejected. An
+end-of-list packet with no open list closes an empty list.
+
+Window numbers are compared modulo 2^16: n is below m when
+``(n - m) mod 2^16`` is 2^15 or more. The next window to start is k - 1,
+where k is the number of the latest half-window whose first sample was
+taken, or the due window while it waits for its list. Before the first such
+sample after a reset every window number is accepted.
+
+The outcome of each irregular case is fixed, and the checks apply in the
+order of the table:
+
+.. table:: Irregular lists
+
+   ======================  ====================================================
+   Case                    Outcome
+   ======================  ====================================================
+   late list               an end-of-list naming a window below the next window
+                           to start discards the list and counts it as rejected
+   early list              an end-of-list naming a window more than one past
+                           the next window to start discards the list and
+                           counts it as rejected
+   duplicate list          an end-of-list naming a window that already has a
+                           closed list discards the new list and counts it as
+                           a duplicate
+   oversized list          descriptors past ``4 x LANES`` are dropped and
+                           counted, the rest of the list is kept
+   missing list            a window that starts with no list runs no sweeps,
+                           and sends its status word with the no-list flag
+   stale list              a closed list whose window number is below the
+                           window now starting is freed without a count
+   both slots busy         a packet that needs a free slot waits, and
+                           ``desc_ready`` stays low until a slot is freed
+   ======================  ====================================================
+
+With at most one list ahead of the next window, both slots are busy only while
+a window is active and the next window's list is closed, so a waiting packet
+waits at most until the active window ends (30,666 cycles). The sequencer's
+lane loads also hold descriptor writes for up to ``LANES`` cycles a sweep.
+
+The rejected, duplicate and dropped counts are collected between window
+starts and reported in the status word of the window that starts next. Each
+saturates at its field's maximum.
+
+Where an end-of-list or a configuration write is taken in the same cycle in
+which a window starts, the order is free.
+
+5.2 Configuration
+-----------------
+
+A configuration write sets the stage count S, the stage factors f_0 to f_3 and
+the symbol shift k. It takes effect at the next window start, and a window
+keeps the configuration it started with. After ``rst_n`` the configuration is
+S = 3, f_0 to f_3 = 128 (one half) and k = 13.
+
+6 Clocks, resets and modes
+==========================
+
+6.1 Clocks
+----------
+
+The two clocks are asynchronous.
+
+.. table:: Clocks
+
+   =========  =========  ====================  ===================
+   Clock      Port       Period (func)         Period (shift)
+   =========  =========  ====================  ===================
+   clk        clk        8.695 ns (115 MHz)    40 ns
+   smp_clk    smp_clk    16.276 ns (61.44 MHz) 40 ns
+   =========  =========  ====================  ===================
+
+Samples cross from ``smp_clk`` to ``clk`` through an asynchronous FIFO of 8
+entries with Gray-coded pointers. Each entry holds one sample, a flag that
+marks the first sample of a half-window, and that half-window's 16-bit
+number. The ``clk`` domain takes its window numbers only from these flags.
+
+6.2 Resets
+----------
+
+Each domain has an active-low reset, asserted asynchronously and released
+through a two-stage synchronizer in its domain. The sample FIFO's pointers
+are reset by either reset and released in their own domain. The ``clk``
+domain also sees ``smp_rst_n`` through a synchronizer of its own.
+
+.. table:: Reset behaviour
+
+   ==============  ==========================================================
+   Reset           Effect
+   ==============  ==========================================================
+   rst_n alone     The ``clk`` domain returns to its reset state: the window
+                   in progress, both lists, the configuration and all unsent
+                   output are dropped. ``desc_ready`` and ``sym_valid`` are
+                   low while it lasts. The window grid, counted in the
+                   ``smp_clk`` domain, goes on unchanged, and samples that
+                   arrive during the reset, or within 3 cycles of
+                   ``smp_clk`` after its release, are counted but not stored.
+                   Processing resumes with the first window whose samples
+                   all arrive later, numbered on the unchanged grid.
+   smp_rst_n       The grid restarts at sample 0. The ``clk`` domain aborts
+   alone           the window in progress (its status word is sent), and
+                   drops every closed or open list. The configuration, the
+                   counts not yet reported and the output of finished
+                   windows are kept.
+   both            Both of the above.
+   ==============  ==========================================================
+
+After either reset the descriptor port takes and discards every packet until
+a grid-restart packet arrives, so the rest of a list that was cut by the
+reset is never taken for a new list. The sender sends a grid restart after
+every reset, power-on included, before its first new list. Packets taken in
+the few cycles before the ``clk`` domain sees a ``smp_rst_n`` may be handled
+normally or discarded, and the order is free.
+
+Each reset must be held low for at least 8 cycles of ``smp_clk`` (130.2 ns),
+which covers both synchronizers and the FIFO's pointers. The sender must keep
+``smp_valid`` low for 16 cycles of ``smp_clk`` after ``smp_rst_n`` rises. The
+port ignores ``smp_valid`` for at least the first 14 of them (a counter of
+12 cycles after the synchronizer's release), so sample 0 does not depend on
+which edge the synchronizer releases on. Packets on the descriptor port in
+the first cycle after ``desc_ready`` rises are accepted normally.
+
+6.3 Modes and scan
+------------------
+
+.. table:: Modes
+
+   =======  ========  ===========  ============  ==============================
+   Mode     scan_en   scan_mode    Clocks        Use
+   =======  ========  ===========  ============  ==============================
+   func     0         0            as 6.1        normal operation
+   shift    1         1            40 ns both    scan shift at 25 MHz
+   =======  ========  ===========  ============  ==============================
+
+Full scan uses eight chains. Chains 0 to 6 hold the ``clk`` flip-flops and
+chain 7 the ``smp_clk`` flip-flops, so no chain crosses domains. Chain i runs
+from ``scan_in[i]`` to ``scan_out[i]``. ``scan_mode`` only routes the reset
+pins directly to the flip-flops, bypassing the synchronizers. Clock gates
+(``sg13g2_slgcp_1``) sit in front of each lane, the residual unit, the
+accumulation network and the symbol processor, with ``scan_en`` on their test
+enable, so every gate is open in shift and follows its enable in capture.
+
+7 Memories
+==========
+
+The block holds 14 SRAMs of the IHP kit, each behind a wrapper module. Read
+data of every SRAM is captured in a register beside its pins with no logic
+between. The BIST inputs are held inactive, and ``A_DLY`` and ``B_DLY`` are
+tied to 1.
+
+.. table:: Memories
+
+   =============  ================================  ============================
+   Instance       Macro                             Use
+   =============  ================================  ============================
+   u_smp0..2      RM_IHPSG13_1P_512x64_c2_bm_bist   sample banks
+   u_rs0..7       RM_IHPSG13_2P_512x32_c2_bm_bist   replica sums
+   u_sym0, u_sym1 RM_IHPSG13_1P_512x64_c2_bm_bist   soft symbols
+   u_desc         RM_IHPSG13_1P_256x64_c2_bm_bist   burst lists
+   =============  ================================  ============================
+
+The address maps are as follows.
+
+.. table:: Address maps
+
+   ============  ===========================  ==================================
+   Bank          Address                      Word
+   ============  ===========================  ==================================
+   sample        word t[8:0] of a half        samples 4t..4t+3, sample i in
+                                              bits [16i+15:16i], Q above I
+   replica sum   word t[8:0] of a half        R of sample 4t + k, Q in [31:16]
+   symbol        {half, burst[5:0], m[4:3]}   symbols 8u..8u+7 of one burst,
+                                              symbol i in bits [8i+7:8i],
+                                              Q in the upper four bits
+   descriptor    {0, slot, entry[5:0]}        one burst descriptor as received
+   ============  ===========================  ==================================
+
+Sample banks rotate. Half-window k is written to the bank after the one that
+holds half-window k - 1, so two banks hold the window being processed and
+the third fills. Replica-sum banks form two sets of four (u_rs0..3 and
+u_rs4..7), bank k of a set holding position k (sample index modulo 4) of one
+half-window. Half-windows use the two sets alternately, so the second half of
+window w - 1 and the first half of window w share one set, which keeps the
+carried sums in place.
+
+Stage s writes symbol bank ``s mod 2`` and reads the other. Each started
+window takes the half of both symbol banks that the previous started window
+did not use (a toggle in the ``clk`` domain). The final symbols of a window
+with S stages lie in bank ``S mod 2``. Words 128 to 255 of the descriptor
+bank are not used by the base revision.
+
+The accesses per cycle and the outcome where requests meet are:
+
+.. table:: Shared resources
+
+   ====================  ======================================================
+   Resource              Outcome
+   ====================  ======================================================
+   descriptor bank       the sequencer's lane loads take priority; a descriptor
+                         write waits, and the port's skid buffer holds packets
+   symbol bank           the symbol processor's writes and the lane feed's
+                         reads take every cycle they ask for; the symbol output
+                         reads in the other cycles. The processor and the feed
+                         never ask for the same bank in one cycle
+   replica-sum bank      a respread reads each word on port B and writes it on
+                         port A a fixed number of cycles later; addresses rise
+                         through the sweep, so a read and a write never meet on
+                         one address
+   sample bank           the fill bank is only written and the window banks
+                         only read
+   ====================  ======================================================
+
+8 Units
+=======
+
+8.1 Overview
+------------
+
+.. table:: Units
+
+   =====================  ======================================================
+   Unit                   Function
+   =====================  ======================================================
+   sample_input           ``smp_clk`` capture, grid counters, ignore period,
+                          asynchronous FIFO, packing of four samples and writes
+                          into the fill bank
+   descriptor_input       skid buffer at the pins, packet decode, configuration
+                          register, list slots, descriptor-bank writes, counts
+   sequencer              window start and abort, stage, group and sweep
+                          control, bank rotation, lane loads, carry flag,
+                          throughput counters, window records
+   residual               sample and replica-sum reads, four residuals a cycle,
+                          broadcast to the lanes
+   lane (x LANES)         shadow and active descriptor, code expansion,
+                          despread accumulators, two-entry result buffer,
+                          symbol prefetch, respread multiplier
+   accumulation_network   four pipelined adder trees and the read-add-write of
+                          the replica-sum banks
+   symbol_processor       round-robin grant, add-back, derotation, clipping,
+                          symbol writes, lane feed, symbol-bank arbiters
+   symbol_output          reads finished windows, frames the words, output FIFO
+                          and valid/ready
+   =====================  ======================================================
+
+8.2 Unit buses
+--------------
+
+The buses between units are packed structures of ``alytus_pkg``.
+
+.. table:: Unit buses
+
+   ==============  ======================  =====================================
+   Bus             From, to                Rule
+   ==============  ======================  =====================================
+   sweep           sequencer, all          attributes stable from sweep_start
+                                           until the sweep is done
+   sweep_step      sequencer, residual     one word address a cycle; a respread
+                                           sweep's steps start 40 cycles after
+                                           sweep_start, a despread sweep's at
+                                           once
+   lane_load       sequencer, lanes        shadow loads for the next sweep;
+                                           each lane's shadow becomes active at
+                                           sweep_start
+   broadcast       residual, lanes         {valid, address, residuals}; lanes
+                                           act on the address tag
+   replica         lanes, network          four replica samples a lane a cycle,
+                                           a fixed latency after the broadcast
+   result          lanes, processor        registered request and head entry;
+                                           a lane pops its head in each cycle
+                                           its grant bit is set; the grant is a
+                                           registered one-hot vector and never
+                                           names one lane in two consecutive
+                                           cycles
+   feed            lanes, processor        a lane holds its request until
+                                           granted; data returns a fixed number
+                                           of cycles after the grant, with a
+                                           valid bit for that lane
+   window_record   sequencer, output       one record per started window, when
+                                           it ends or is aborted
+   ==============  ======================  =====================================
+
+A lane requests symbol m + 2 when it starts symbol m, and holds up to two
+prefetched symbols. In a despread sweep a result waits in the lane until its
+prior symbol has arrived. In a respread sweep the 40-cycle prefetch covers
+the first two symbols of every lane, and the feed's round-robin serves each
+request within ``LANES`` cycles plus its latency, inside the 32 cycles that
+each lane allows.
+
+The symbol processor takes one result a cycle, and a lane offers one every 16
+cycles, so the grant is loaded at ``LANES / 16``. A lane waits at most
+``LANES - 1`` cycles plus the three-cycle request and grant loop, so two
+result entries suffice. At 16 lanes the load reaches 1.0, which is why 16 is
+the upper limit.
+
+8.3 Throughput counters
+-----------------------
+
+The sequencer counts, for each window, the cycles of its longest sweep and the
+cycles of the whole window. A sweep counts from its sweep_start to the cycle
+in which its completion is seen, both included. A window counts from its
+start to the completion of its last sweep, or to its abort. A window with no
+completed sweep reports a sweep count of 0. Both appear in the window's
+timing word, where the bounds are 1,088 cycles a sweep and 30,666 a window.
+
+9 Budgets
+=========
+
+9.1 Throughput
+--------------
+
+A sweep passes 1,024 words, so with fill and drain it must stay within
+1,088 cycles for 28 sweeps to fit a window period (28 x 1,088 = 30,464 of
+30,666 cycles). Section 4.3 gives the parts.
+
+9.2 Port timing
+---------------
+
+Port budgets count from the mean clock arrival at the registers.
+
+.. table:: Port budgets
+
+   ==============  ========  ===============  ===============================
+   Interface       Clock     External delay   Left inside the block
+   ==============  ========  ===============  ===============================
+   descriptor      clk       5.65 ns          2.79 ns
+   soft symbol     clk       3.5 ns           4.94 ns
+   sample          smp_clk   6.5 ns           9.52 ns
+   scan (shift)    both      10 ns            29.7 ns
+   ==============  ========  ===============  ===============================
+
+The descriptor port leaves 8.695 - 5.65 - 0.26 = 2.79 ns, so ``desc_ready``
+comes straight from a register and every descriptor input is registered next
+to its pin.
+
+9.3 SRAM read path
+------------------
+
+At the slow corner the 2-port bank gives data 6.62 ns after its clock, or
+6.95 ns with 5% OCV. With 0.26 ns of uncertainty and about 0.15 ns of setup,
+1.3 ns remain for the wire to the capture register and the clock skew. The
+SRAM inputs have negative setup times, so their clock pins may be driven up
+to 0.5 ns ahead of the register tree.
+
+9.4 Clock
+---------
+
+Clock insertion delay is at most 3.0 ns at the slow corner, to every register
+and SRAM clock pin. Setup uncertainty is 0.26 ns and hold uncertainty 50 ps.
+
+9.5 Area and power
+------------------
+
+Macros cover 2.049 mm2. Utilization is the synthesized standard-cell area over
+the core area outside the macros, measured at floorplan before scan, with a
+target of 44%. :doc:`floorplan` derives the outline and the region budget.
+Static IR drop is at most 3% on each rail, measured from the block's supply
+pins at the feed points given in :doc:`integration`.
+
+10 Floorplan, power grid and clock structure
+============================================
+
+These are given in :doc:`floorplan`.
+
+11 Verification
+===============
+
+The reference model (``model/``) computes every output word from the
+stimulus, bit-exactly, and writes the testbench's vectors. The testbench
+(``tb/``) drives the ports from those vectors and compares every output word.
+The timing word is checked against its bounds, because its counts depend on
+cycle timing. Where the decoder is slower than required, which bursts are
+read before the deadline also depends on cycle timing. The testbench then
+checks that the bursts sent are a correct prefix of the list, that
+bursts_lost is N less the bursts sent, and that window_lost marks every
+window that is missing.
+
+12 Final revision
+=================
+
+Between stages, the symbol processor correlates each slot's despread outputs
+with that stage's decisions and writes a blended estimate back into the
+descriptor bank, which the next stage uses. The blending rule awaits approval.
+The final revision is a patch on a copy of the base RTL, placed and routed in
+the base floorplan unchanged.

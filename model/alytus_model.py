@@ -1,0 +1,963 @@
+# ============================================================================
+# alytus_model.py : bit-exact reference model of Alytus-PIC
+# ============================================================================
+
+import math
+from collections import deque
+
+# ============================================================================
+# Constants
+# ============================================================================
+
+HALF = 2048
+WINDOW = 4096
+SYMBOLS = 32
+MASK16 = 0xFFFF
+
+SMP_PERIOD_NS = 16.276
+CLK_PERIOD_NS = 8.695
+
+POWER_UP_CYCLES = 20
+IGNORE_CYCLES = 16
+
+DEFAULT_STAGES = 3
+DEFAULT_FACTORS = (128, 128, 128, 128)
+DEFAULT_SHIFT = 13
+
+PACKET_DESCRIPTOR = 0
+PACKET_END_OF_LIST = 1
+PACKET_CONFIG = 2
+PACKET_GRID_RESTART = 3
+
+OP_PACKET = 1
+OP_RESET = 2
+OP_RATE = 3
+OP_SYM_MODE = 4
+OP_DESC_MODE = 5
+OP_END = 6
+
+RESET_CLK = 1
+RESET_SMP = 2
+RESET_BOTH = 3
+
+SYM_ALWAYS = 0
+SYM_RANDOM = 1
+SYM_SPELLS = 2
+SYM_SLOW = 3
+
+WINDOW_LOSSY = 0x01
+WINDOW_TIMED = 0x02
+WINDOW_ABORTED = 0x04
+WINDOW_FULL_LOAD = 0x08
+
+STATUS_MASK = 0xFFFFFFFE
+TIMING_MASK = 0xC0000000
+
+
+class ModelError(Exception):
+    pass
+
+
+# ============================================================================
+# Integer arithmetic
+# ============================================================================
+
+def sat(value, low, high):
+    if value < low:
+        return low
+    if value > high:
+        return high
+    return value
+
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    if value >> (bits - 1):
+        return value - (1 << bits)
+    return value
+
+
+def diff16(a, b):
+    return signed(a - b, 16)
+
+
+# ============================================================================
+# Code expansion
+# ============================================================================
+
+_code_cache = {}
+
+
+def code_chips(seed):
+    seed &= 0x7FF
+    if seed in _code_cache:
+        return _code_cache[seed]
+    state = seed if seed else 1
+    bits = []
+    for _ in range(64):
+        bits.append(state & 1)
+        feedback = (state ^ (state >> 2)) & 1
+        state = (state >> 1) | (feedback << 10)
+    chips = [(-1 if bits[2 * q] else 1, -1 if bits[2 * q + 1] else 1) for q in range(32)]
+    _code_cache[seed] = chips
+    return chips
+
+
+# ============================================================================
+# Packets
+# ============================================================================
+
+class Burst:
+    def __init__(self, offset, seed, estimates):
+        self.offset = offset
+        self.seed = seed
+        self.estimates = [tuple(h) for h in estimates]
+
+    def __repr__(self):
+        return "Burst(o=%d, seed=%d, h=%s)" % (self.offset, self.seed, self.estimates)
+
+
+class Config:
+    def __init__(self, stages=DEFAULT_STAGES, factors=DEFAULT_FACTORS, shift=DEFAULT_SHIFT):
+        self.stages = stages
+        self.factors = tuple(factors)
+        self.shift = shift
+
+    def __repr__(self):
+        return "Config(S=%d, f=%s, k=%d)" % (self.stages, self.factors, self.shift)
+
+
+def descriptor_word(burst):
+    word = (PACKET_DESCRIPTOR << 62) | ((burst.offset & 0x7FF) << 51) | ((burst.seed & 0x7FF) << 40)
+    for slot, (h_i, h_q) in enumerate(burst.estimates):
+        word |= (((h_q & 0x1F) << 5) | (h_i & 0x1F)) << (10 * slot)
+    return word
+
+
+def decode_descriptor(word):
+    estimates = []
+    for slot in range(4):
+        field = (word >> (10 * slot)) & 0x3FF
+        estimates.append((signed(field, 5), signed(field >> 5, 5)))
+    return Burst((word >> 51) & 0x7FF, (word >> 40) & 0x7FF, estimates)
+
+
+def end_of_list_word(window, junk=0):
+    return (PACKET_END_OF_LIST << 62) | ((junk & ((1 << 46) - 1)) << 16) | (window & MASK16)
+
+
+def config_word(config, junk=0):
+    word = (PACKET_CONFIG << 62) | ((junk & ((1 << 23) - 1)) << 39)
+    word |= (config.shift & 0x1F) << 34
+    word |= (config.stages & 0x3) << 32
+    for stage, factor in enumerate(config.factors):
+        word |= (factor & 0xFF) << (8 * stage)
+    return word
+
+
+def decode_config(word):
+    factors = tuple((word >> (8 * stage)) & 0xFF for stage in range(4))
+    return Config((word >> 32) & 0x3, factors, (word >> 34) & 0x1F)
+
+
+def grid_restart_word(junk=0):
+    return (PACKET_GRID_RESTART << 62) | (junk & ((1 << 62) - 1))
+
+
+def packet_type(word):
+    return (word >> 62) & 0x3
+
+
+# ============================================================================
+# Window processing
+# ============================================================================
+
+def residual_value(sample, total, factor):
+    """One component of the residual; total is the 16-bit replica sum."""
+    return sat(sample - ((factor * signed(total, 16)) >> 8), -2048, 2047)
+
+
+def complete_symbol(despread, prior, estimate, factor, shift):
+    """Add-back, derotation and clipping of one despread value."""
+    h_i, h_q = estimate
+    s_i, s_q = prior
+    add_i = (factor * (h_i * s_i - h_q * s_q)) >> 1
+    add_q = (factor * (h_i * s_q + h_q * s_i)) >> 1
+    full_i = despread[0] + add_i
+    full_q = despread[1] + add_q
+    z_i = full_i * h_i + full_q * h_q
+    z_q = full_q * h_i - full_i * h_q
+    rounding = (1 << (shift - 1)) if shift else 0
+    return (full_i, full_q), ((z_i + rounding) >> shift, (z_q + rounding) >> shift)
+
+
+class WindowStats:
+    def __init__(self):
+        self.residual_saturated = 0
+        self.sum_wrapped = 0
+        self.symbol_saturated = 0
+        self.largest_despread = 0
+
+
+def process_window(samples_i, samples_q, bursts, config, carry=None, stats=None, trace=None):
+    """Return (final symbols per burst, second-half replica sums or None).
+
+    samples_* hold the 4,096 window samples. carry is (RI, RQ) of the first
+    half, 16-bit unsigned, or None. trace, if a list, receives one dict per
+    stage with the despread values before and after the add-back."""
+    stages = config.stages
+    shift = config.shift
+    count = len(bursts)
+
+    sum_i = [0] * WINDOW
+    sum_q = [0] * WINDOW
+    if carry is not None:
+        sum_i[:HALF] = carry[0]
+        sum_q[:HALF] = carry[1]
+    exact_i = exact_q = None
+    if stats is not None:
+        exact_i = [signed(v, 16) for v in sum_i]
+        exact_q = [signed(v, 16) for v in sum_q]
+
+    chip_runs = []
+    for burst in bursts:
+        chips = code_chips(burst.seed)
+        chip_runs.append([chips[j >> 1] for j in range(64)])
+
+    zero = [(0, 0)] * SYMBOLS
+    prior = [zero] * count
+    prior2 = [zero] * count
+
+    for stage in range(stages + 1):
+        factor = config.factors[stage]
+
+        # respread of the symbol changes
+        if stage:
+            for b, burst in enumerate(bursts):
+                run = chip_runs[b]
+                for m in range(SYMBOLS):
+                    d_i = prior[b][m][0] - prior2[b][m][0]
+                    d_q = prior[b][m][1] - prior2[b][m][1]
+                    h_i, h_q = burst.estimates[m >> 3]
+                    p_i = h_i * d_i - h_q * d_q
+                    p_q = h_i * d_q + h_q * d_i
+                    if p_i == 0 and p_q == 0:
+                        continue
+                    base = burst.offset + 64 * m
+                    for j in range(64):
+                        c_i, c_q = run[j]
+                        n = base + j
+                        add_i = p_i * c_i - p_q * c_q
+                        add_q = p_i * c_q + p_q * c_i
+                        sum_i[n] = (sum_i[n] + add_i) & MASK16
+                        sum_q[n] = (sum_q[n] + add_q) & MASK16
+                        if exact_i is not None:
+                            exact_i[n] += add_i
+                            exact_q[n] += add_q
+
+        # residual
+        residual_i = [0] * WINDOW
+        residual_q = [0] * WINDOW
+        for n in range(WINDOW):
+            v_i = residual_value(samples_i[n], sum_i[n], factor)
+            v_q = residual_value(samples_q[n], sum_q[n], factor)
+            if stats is not None and (abs(v_i) >= 2047 or abs(v_q) >= 2047):
+                stats.residual_saturated += 1
+            residual_i[n] = v_i
+            residual_q[n] = v_q
+
+        # despread and symbol processor
+        current = []
+        stage_trace = {"despread": [], "completed": []} if trace is not None else None
+        for b, burst in enumerate(bursts):
+            run = chip_runs[b]
+            symbols = []
+            despread_row = []
+            completed_row = []
+            for m in range(SYMBOLS):
+                base = burst.offset + 64 * m
+                acc_i = 0
+                acc_q = 0
+                for j in range(64):
+                    c_i, c_q = run[j]
+                    r_i = residual_i[base + j]
+                    r_q = residual_q[base + j]
+                    acc_i += r_i * c_i + r_q * c_q
+                    acc_q += r_q * c_i - r_i * c_q
+                if not (-262144 <= acc_i <= 262143 and -262144 <= acc_q <= 262143):
+                    raise ModelError("despread value %d%+dj leaves 20 bits" % (acc_i, acc_q))
+                prior_symbol = prior[b][m] if stage else (0, 0)
+                full, raw = complete_symbol((acc_i, acc_q), prior_symbol,
+                                            burst.estimates[m >> 3], factor, shift)
+                full_i, full_q = full
+                o_i, o_q = raw
+                if stats is not None:
+                    stats.largest_despread = max(stats.largest_despread, abs(acc_i), abs(acc_q))
+                    if o_i > 7 or o_i < -8 or o_q > 7 or o_q < -8:
+                        stats.symbol_saturated += 1
+                symbols.append((sat(o_i, -8, 7), sat(o_q, -8, 7)))
+                despread_row.append((acc_i, acc_q))
+                completed_row.append((full_i, full_q))
+            current.append(symbols)
+            if stage_trace is not None:
+                stage_trace["despread"].append(despread_row)
+                stage_trace["completed"].append(completed_row)
+        if trace is not None:
+            stage_trace["symbols"] = current
+            trace.append(stage_trace)
+        prior2 = prior
+        prior = current
+
+    if stats is not None and exact_i is not None:
+        for n in range(WINDOW):
+            if not (-32768 <= exact_i[n] <= 32767 and -32768 <= exact_q[n] <= 32767):
+                stats.sum_wrapped += 1
+
+    carry_out = None
+    if stages >= 1 and count:
+        carry_out = (sum_i[HALF:], sum_q[HALF:])
+    return prior, carry_out
+
+
+# ============================================================================
+# Output words
+# ============================================================================
+
+def header_word(burst_index, stages, window):
+    return (1 << 30) | ((burst_index & 0x3F) << 24) | ((stages & 0x3) << 22) | (window & MASK16)
+
+
+def symbol_words(symbols):
+    words = []
+    for i in range(8):
+        word = 0
+        for j in range(4):
+            s_i, s_q = symbols[4 * i + j]
+            word |= (((s_q & 0xF) << 4) | (s_i & 0xF)) << (8 * j)
+        words.append(word)
+    return words
+
+
+def status_word(aborted=False, no_list=False, carry_used=False, late=0, duplicate=0,
+                dropped=0, bursts_lost=0, bursts=0, window_lost=False):
+    word = 2 << 30
+    word |= int(aborted) << 29
+    word |= int(no_list) << 28
+    word |= int(carry_used) << 27
+    word |= min(late, 7) << 23
+    word |= min(duplicate, 7) << 20
+    word |= min(dropped, 63) << 14
+    word |= (bursts_lost & 0x3F) << 8
+    word |= (bursts & 0x7F) << 1
+    word |= int(window_lost)
+    return word
+
+
+TIMING_TYPE = 3 << 30
+
+
+# ============================================================================
+# Stimulus
+# ============================================================================
+
+class Event:
+    def __init__(self, trigger, op, arg=0, data=0):
+        self.trigger = trigger
+        self.op = op
+        self.arg = arg
+        self.data = data
+
+
+class Stimulus:
+    """Sample stream and events in the order the testbench executes them.
+
+    An event with trigger g runs after g samples have been driven."""
+
+    def __init__(self, name, lanes, seed):
+        self.name = name
+        self.lanes = lanes
+        self.seed = seed
+        self.samples = []
+        self.events = []
+        self.expect_loss = False
+        self.figures = False
+
+    def event(self, op, arg=0, data=0):
+        self.events.append(Event(len(self.samples), op, arg, data))
+
+    def packet(self, word, during=False):
+        self.event(OP_PACKET, 1 if during else 0, word)
+
+    def reset(self, kind, phase, length, delta_ps):
+        if length < 8:
+            raise ModelError("reset shorter than 8 smp_clk cycles")
+        self.event(OP_RESET, kind | (phase << 2) | (length << 10), delta_ps)
+
+    def rate(self, cycles):
+        self.event(OP_RATE, cycles)
+
+    def sym_mode(self, mode, first=0, second=0):
+        self.event(OP_SYM_MODE, mode, (second << 16) | first)
+
+    def desc_mode(self, max_gap):
+        self.event(OP_DESC_MODE, 0, max_gap)
+
+    def end(self):
+        self.event(OP_END)
+
+
+# ============================================================================
+# Timeline of the testbench drivers
+# ============================================================================
+
+def posedge_time(index):
+    return (index + 0.5) * SMP_PERIOD_NS
+
+
+def first_posedge_after(time_ns):
+    return int(math.floor(time_ns / SMP_PERIOD_NS - 0.5)) + 1
+
+
+class Timeline:
+    """Sample captures, packets, resets and mode changes with their times."""
+
+    def __init__(self, stimulus):
+        self.captures = []
+        self.packets = []
+        self.resets = [(RESET_BOTH, 0.0, posedge_time(POWER_UP_CYCLES) + 1.0)]
+        self.sym_modes = [(0.0, SYM_ALWAYS, 0, 0)]
+        self.end_time = None
+        self._build(stimulus)
+
+    def _build(self, stimulus):
+        current = POWER_UP_CYCLES + IGNORE_CYCLES
+        force = True
+        rate = 8
+        epoch = 0
+        grid = 0
+        index = 0
+        samples = stimulus.samples
+        events = stimulus.events
+        event = 0
+        ended = False
+        while True:
+            during = None
+            while event < len(events) and events[event].trigger == index:
+                item = events[event]
+                if item.op != OP_PACKET or not item.arg:
+                    during = None
+                now = posedge_time(current) + 1.0
+                if item.op == OP_PACKET:
+                    if item.arg and not during:
+                        raise ModelError("packet marked for a reset without one")
+                    self.packets.append((during or now, item.data))
+                elif item.op == OP_RESET:
+                    kind = item.arg & 3
+                    phase = (item.arg >> 2) & 0xFF
+                    length = (item.arg >> 10) & 0xFF
+                    delta = (item.data & 0xFFFF) / 1000.0
+                    start = (posedge_time(current + phase) if phase else now) + delta
+                    release = start + length * SMP_PERIOD_NS
+                    during = start + min(length - 2, 6) * SMP_PERIOD_NS
+                    self.resets.append((kind, start, release))
+                    if kind != RESET_CLK:
+                        current = first_posedge_after(release) + IGNORE_CYCLES - 1
+                        force = True
+                        epoch += 1
+                        grid = 0
+                elif item.op == OP_RATE:
+                    rate = item.arg
+                elif item.op == OP_SYM_MODE:
+                    self.sym_modes.append((now, item.arg, item.data & 0xFFFF, item.data >> 16))
+                elif item.op == OP_END:
+                    ended = True
+                event += 1
+            if ended or index == len(samples):
+                break
+            gap = 1 if force else rate
+            force = False
+            current += gap
+            self.captures.append((posedge_time(current), epoch, grid, samples[index]))
+            grid += 1
+            index += 1
+        if event != len(events):
+            raise ModelError("events after the end of the sample stream")
+        self.end_time = posedge_time(current)
+        self.epochs = epoch + 1
+
+
+# ============================================================================
+# Schedule simulation
+# ============================================================================
+
+class Timing:
+    """One set of assumptions about cycle timing inside the block."""
+
+    def __init__(self, name, sweep, overhead, flag_latency, packet_cycles, drain_cycles,
+                 drain_overhead):
+        self.name = name
+        self.sweep = sweep
+        self.overhead = overhead
+        self.flag_latency = flag_latency
+        self.packet_cycles = packet_cycles
+        self.drain_cycles = drain_cycles
+        self.drain_overhead = drain_overhead
+
+
+# The slow set is the specification's budget: 28 sweeps of 1,088 cycles and
+# 202 cycles more still fit one half-window period of 30,666 cycles.
+TIMING_FAST = Timing("fast", 1024, 80, 20.0, 1, 2, 50)
+TIMING_NOMINAL = Timing("nominal", 1075, 150, 45.0, 3, 4, 200)
+TIMING_SLOW = Timing("slow", 1088, 202, 90.0, 6, 6, 1500)
+
+PACKET_MARGIN_NS = 100 * CLK_PERIOD_NS
+RESET_MARGIN_NS = 100 * CLK_PERIOD_NS
+SLOW_RECOVERY_NS = 5000 * CLK_PERIOD_NS
+
+
+class ListSlot:
+    def __init__(self):
+        self.state = "open"
+        self.window = None
+        self.bursts = []
+
+
+class WindowRecord:
+    def __init__(self, epoch, number, start):
+        self.epoch = epoch
+        self.number = number
+        self.start = start
+        self.finish = None
+        self.drained = None
+        self.bursts = []
+        self.config = None
+        self.carry_used = False
+        self.counts = (0, 0, 0)
+        self.no_list = False
+        self.aborted = False
+        self.words = []
+        self.masks = []
+        self.sweeps = 0
+        self.flags = 0
+        self.deadline_time = float("inf")
+        self.deadline = 0
+        self.carry_out = None
+        self.symbols = None
+
+    def describe(self):
+        state = "aborted" if self.aborted else ("no list" if self.no_list else "%d bursts" % len(self.bursts))
+        return "epoch %d window %d: %s, %s%s%s" % (
+            self.epoch, self.number, state, self.config,
+            ", carry" if self.carry_used else "", ", lossy" if self.flags & WINDOW_LOSSY else "")
+
+
+class Simulation:
+    def __init__(self, stimulus, timeline, timing):
+        self.timeline = timeline
+        self.timing = timing
+        self.lanes = stimulus.lanes
+        self.capacity = 4 * stimulus.lanes
+        self.samples = {}
+        self.first_capture = {}
+        self.sample_of_half = {}
+        for index, (time_ns, epoch, grid, value) in enumerate(timeline.captures):
+            self.samples.setdefault(epoch, {})[grid] = value
+            if grid % HALF == 0:
+                self.first_capture[(epoch, grid // HALF)] = time_ns
+                self.sample_of_half[(epoch, grid // HALF)] = index
+        self.slow = []
+        on = None
+        for start, kind, first, second in timeline.sym_modes + [(float("inf"), SYM_ALWAYS, 0, 0)]:
+            if kind == SYM_SLOW and on is None:
+                on = start
+            elif kind != SYM_SLOW and on is not None:
+                self.slow.append((on, start))
+                on = None
+
+    # clk domain state
+
+    def reset_clk_state(self):
+        self.slots = []
+        self.open_slot = None
+        self.config = Config()
+        self.counts = [0, 0, 0]
+        self.latest_half = None
+        self.discard = False
+        self.previous = None
+
+    def busy(self):
+        return self.active is not None and self.active.finish is None
+
+    def free_slots(self):
+        return 2 - len(self.slots) - (1 if self.busy() and self.active.bursts else 0)
+
+    def window_samples(self, epoch, number):
+        table = self.samples[epoch]
+        base = HALF * number
+        values = [table[base + n] for n in range(WINDOW)]
+        return [signed(v, 8) for v in values], [signed(v >> 8, 8) for v in values]
+
+    def whole(self, epoch, half, now):
+        start = self.first_capture.get((epoch, half))
+        if start is None:
+            return False
+        for kind, assert_ns, release_ns in self.timeline.resets:
+            if assert_ns <= now and release_ns + 40.0 >= start - 8 * SMP_PERIOD_NS:
+                return False
+        return True
+
+    def log(self, now, text):
+        self.notes.append("%12.0f ns  %s" % (now, text))
+
+    # windows
+
+    def start_window(self, now, epoch, number):
+        record = WindowRecord(epoch, number, now)
+        record.config = self.config
+        for slot in list(self.slots):
+            if slot.state == "closed" and diff16(slot.window, number) < 0:
+                self.slots.remove(slot)
+                self.log(now, "stale list for window %d freed" % slot.window)
+        taken = [slot for slot in self.slots if slot.state == "closed" and slot.window == number]
+        if taken:
+            self.slots.remove(taken[0])
+            record.bursts = list(taken[0].bursts)
+        else:
+            record.no_list = True
+        record.counts = tuple(self.counts)
+        self.counts = [0, 0, 0]
+        previous = self.previous
+        record.carry_used = (previous is not None and previous.epoch == epoch
+                             and previous.number == (number - 1) & MASK16
+                             and previous.finish is not None and not previous.aborted
+                             and previous.config.stages >= 1 and len(previous.bursts) >= 1)
+        count = len(record.bursts)
+        groups = (count + self.lanes - 1) // self.lanes
+        record.sweeps = groups * (1 + 2 * record.config.stages)
+        cycles = record.sweeps * self.timing.sweep + self.timing.overhead if count else 20
+        key = (epoch, number + 4)
+        if key in self.first_capture:
+            record.deadline_time = self.first_capture[key] + self.timing.flag_latency
+            record.deadline = self.sample_of_half[key] + 1
+        for first, last in self.slow:
+            if first < record.deadline_time and (last == float("inf")
+                                                 or last + SLOW_RECOVERY_NS > record.deadline_time):
+                record.flags |= WINDOW_LOSSY
+        self.active = record
+        self.active_end = now + cycles * CLK_PERIOD_NS
+        self.previous = record
+        self.records.append(record)
+        self.log(now, "starts " + record.describe())
+
+    def finish_window(self, now):
+        record = self.active
+        record.finish = now
+        if record.bursts:
+            samples_i, samples_q = self.window_samples(record.epoch, record.number)
+            carry = self.previous_carry if record.carry_used else None
+            record.symbols, record.carry_out = process_window(
+                samples_i, samples_q, record.bursts, record.config, carry)
+        self.previous_carry = record.carry_out
+        self.emit(now, record)
+        self.log(now, "window %d ends" % record.number)
+        self.unblock(now)
+
+    def abort_window(self, now):
+        record = self.active
+        record.aborted = True
+        record.finish = now
+        self.previous_carry = None
+        self.emit(now, record)
+        self.log(now, "window %d aborted" % record.number)
+        self.unblock(now)
+
+    def emit(self, now, record):
+        words = []
+        masks = []
+        if not record.aborted:
+            for b, symbols in enumerate(record.symbols or []):
+                words.append(header_word(b, record.config.stages, record.number))
+                masks.append(0xFFFFFFFF)
+                for word in symbol_words(symbols):
+                    words.append(word)
+                    masks.append(0xFFFFFFFF)
+        late, duplicate, dropped = record.counts
+        words.append(status_word(record.aborted, record.no_list, record.carry_used, late,
+                                 duplicate, dropped, 0, len(record.bursts), False))
+        masks.append(STATUS_MASK)
+        words.append(TIMING_TYPE)
+        masks.append(TIMING_MASK)
+        record.words = words
+        record.masks = masks
+        if record.aborted:
+            record.flags |= WINDOW_ABORTED
+        elif record.sweeps:
+            record.flags |= WINDOW_TIMED
+            if len(record.bursts) == self.capacity and record.config.stages == 3:
+                record.flags |= WINDOW_FULL_LOAD
+
+        if record.flags & WINDOW_LOSSY:
+            return
+        record.drained = self.drain_end(max(self.last_drained, now), len(words))
+        self.last_drained = record.drained
+        if record.drained > record.deadline_time:
+            raise ModelError("%s: output of window %d may miss its deadline"
+                             % (self.timing.name, record.number))
+
+    def drain_end(self, start, words):
+        """Time at which the decoder has taken the words, from the sym_ready modes."""
+        modes = self.timeline.sym_modes + [(float("inf"), SYM_ALWAYS, 0, 0)]
+        need = words * self.timing.drain_cycles + self.timing.drain_overhead
+        now = start
+        for index in range(len(modes) - 1):
+            begin, kind, first, second = modes[index]
+            end = modes[index + 1][0]
+            if end <= now:
+                continue
+            if kind == SYM_ALWAYS:
+                duty = 1.0
+            elif kind == SYM_RANDOM:
+                duty = max(first, 1) / 256.0
+            elif kind == SYM_SPELLS:
+                duty = (1.0 + second) / (2.0 + first + second)
+            else:
+                duty = 1.0 / max(first, 1)
+            available = (end - now) / CLK_PERIOD_NS * duty
+            if available >= need:
+                return now + need / duty * CLK_PERIOD_NS
+            need -= available
+            now = end
+        raise ModelError("output never drains")
+
+    # descriptor port
+
+    def unblock(self, now):
+        if self.blocked:
+            self.blocked = False
+            self.port_free = max(self.port_free, now + 2 * CLK_PERIOD_NS)
+
+    def handle_packet(self, now, word):
+        kind = packet_type(word)
+        if self.discard:
+            if kind == PACKET_GRID_RESTART:
+                self.discard = False
+                self.log(now, "grid restart ends the discard period")
+            return True
+        if kind == PACKET_CONFIG:
+            self.config = decode_config(word)
+            self.log(now, "configuration %s" % self.config)
+            return True
+        if kind == PACKET_GRID_RESTART:
+            return True
+        if self.open_slot is None:
+            if self.free_slots() <= 0:
+                return False
+            self.open_slot = ListSlot()
+            self.slots.append(self.open_slot)
+        slot = self.open_slot
+        if kind == PACKET_DESCRIPTOR:
+            if len(slot.bursts) < self.capacity:
+                slot.bursts.append(decode_descriptor(word))
+            else:
+                self.counts[2] += 1
+            return True
+        number = word & MASK16
+        self.open_slot = None
+        next_window = None if self.latest_half is None else (self.latest_half - 1) & MASK16
+        late = next_window is not None and diff16(number, next_window) < 0
+        duplicate = any(s is not slot and s.state == "closed" and s.window == number
+                        for s in self.slots)
+        if self.busy() and self.active.number == number:
+            duplicate = True
+        if late and duplicate:
+            raise ModelError("end of list for window %d is both late and duplicate" % number)
+        if late:
+            self.slots.remove(slot)
+            self.counts[0] += 1
+            self.log(now, "late list for window %d" % number)
+        elif duplicate:
+            self.slots.remove(slot)
+            self.counts[1] += 1
+            self.log(now, "duplicate list for window %d" % number)
+        else:
+            slot.state = "closed"
+            slot.window = number
+            self.log(now, "list for window %d closed, %d bursts" % (number, len(slot.bursts)))
+        return True
+
+    # resets and flags
+
+    def clk_reset(self, now, kind):
+        if self.busy():
+            self.records.remove(self.active)
+            self.log(now, "window %d dropped by rst_n" % self.active.number)
+        for record in self.records:
+            if record.drained is not None and record.drained > now and not record.flags & WINDOW_LOSSY:
+                raise ModelError("%s: rst_n at %.0f ns before the output of window %d drains"
+                                 % (self.timing.name, now, record.number))
+        self.active = None
+        self.previous_carry = None
+        self.reset_clk_state()
+        self.blocked = False
+        self.in_reset = True
+        if kind == RESET_BOTH:
+            self.discard = True
+        self.log(now, "rst_n asserted")
+
+    def smp_reset(self, now):
+        if self.busy():
+            self.abort_window(now)
+        if any(self.counts):
+            raise ModelError("list counts pending at a smp_rst_n")
+        self.slots = []
+        self.open_slot = None
+        self.blocked = False
+        self.discard = True
+        self.latest_half = None
+        self.previous = None
+        self.previous_carry = None
+        self.log(now, "smp_rst_n seen, packets discarded")
+
+    def half_flag(self, now, epoch, half):
+        if self.in_reset:
+            return
+        if half >= 2:
+            self.flag_times.append(now)
+        self.latest_half = half & MASK16
+        number = (half - 2) & MASK16
+        if self.busy():
+            self.abort_window(now)
+        if half >= 2 and self.whole(epoch, half - 2, now) and self.whole(epoch, half - 1, now):
+            self.start_window(now, epoch, number)
+        else:
+            self.log(now, "half %d begins, no window starts" % half)
+
+    # main loop
+
+    def run(self):
+        self.records = []
+        self.flag_times = []
+        self.reset_times = []
+        self.handled = []
+        self.notes = []
+        self.active = None
+        self.active_end = None
+        self.previous_carry = None
+        self.last_drained = 0.0
+        self.in_reset = True
+        self.blocked = False
+        self.port_free = 0.0
+        self.reset_clk_state()
+
+        external = []
+        for time_ns, epoch, grid, value in self.timeline.captures:
+            if grid % HALF == 0:
+                external.append((time_ns + self.timing.flag_latency, len(external), "flag",
+                                 (epoch, grid // HALF)))
+        for kind, assert_ns, release_ns in self.timeline.resets:
+            external.append((assert_ns, len(external), "assert", kind))
+            external.append((release_ns + 3 * CLK_PERIOD_NS, len(external), "release", kind))
+        for time_ns, word in self.timeline.packets:
+            external.append((time_ns, len(external), "packet", word))
+        external.sort()
+
+        queue = deque()
+        index = 0
+        infinity = float("inf")
+        while True:
+            t_external = external[index][0] if index < len(external) else infinity
+            t_end = self.active_end if self.busy() else infinity
+            t_packet = infinity
+            if queue and not self.in_reset and not self.blocked:
+                t_packet = max(queue[0][0], self.port_free)
+            now = min(t_external, t_end, t_packet)
+            if now == infinity:
+                break
+            if t_end == now:
+                self.finish_window(now)
+                continue
+            if t_external <= t_packet:
+                _, _, kind, payload = external[index]
+                index += 1
+                if kind == "flag":
+                    self.half_flag(now, payload[0], payload[1])
+                elif kind == "packet":
+                    queue.append((now, payload))
+                elif kind == "assert":
+                    self.reset_times.append((payload, now))
+                    if payload == RESET_SMP:
+                        self.smp_reset(now)
+                    else:
+                        self.clk_reset(now, payload)
+                elif kind == "release" and payload != RESET_SMP:
+                    self.in_reset = False
+                    self.port_free = max(self.port_free, now)
+                continue
+            if self.handle_packet(now, queue[0][1]):
+                queue.popleft()
+                self.port_free = now + self.timing.packet_cycles * CLK_PERIOD_NS
+                self.handled.append(now)
+            else:
+                self.blocked = True
+                self.log(now, "descriptor waits for a free list slot")
+        if queue:
+            raise ModelError("%d packets never taken" % len(queue))
+        return self.records
+
+
+# ============================================================================
+# Expected output of a stimulus
+# ============================================================================
+
+class Expectation:
+    def __init__(self, timeline, windows, notes):
+        self.timeline = timeline
+        self.windows = windows
+        self.notes = notes
+
+
+def expected_output(stimulus):
+    """Simulate the stimulus under three timing assumptions. The windows and
+    their words must not depend on the assumption."""
+    timeline = Timeline(stimulus)
+    results = {}
+    for timing in (TIMING_FAST, TIMING_NOMINAL, TIMING_SLOW):
+        simulation = Simulation(stimulus, timeline, timing)
+        records = simulation.run()
+        results[timing.name] = (simulation, records)
+
+    def signature(records):
+        return [(r.epoch, r.number, tuple(r.words), r.flags) for r in records]
+
+    nominal = signature(results["nominal"][1])
+    for name in ("fast", "slow"):
+        other = signature(results[name][1])
+        if other != nominal:
+            for a, b in zip(other, nominal):
+                if a != b:
+                    raise ModelError("outcome depends on timing (%s): epoch %d window %d"
+                                     % (name, b[0], b[1]))
+            raise ModelError("outcome depends on timing (%s): %d windows against %d"
+                             % (name, len(other), len(nominal)))
+    simulation = results["nominal"][0]
+    check_margins(simulation)
+    return Expectation(timeline, results["nominal"][1], simulation.notes)
+
+
+def check_margins(simulation):
+    flags = simulation.flag_times
+    for time_ns in simulation.handled:
+        for flag in flags:
+            if abs(time_ns - flag) < PACKET_MARGIN_NS:
+                raise ModelError("packet at %.0f ns within the margin of a half-window start at %.0f ns"
+                                 % (time_ns, flag))
+    for kind, time_ns in simulation.reset_times[1:]:
+        for flag in flags:
+            if abs(time_ns - flag) < RESET_MARGIN_NS:
+                raise ModelError("reset at %.0f ns near a half-window start at %.0f ns"
+                                 % (time_ns, flag))
+        for handled in simulation.handled:
+            after = 30 * CLK_PERIOD_NS if kind == RESET_SMP else 0.0
+            if time_ns - RESET_MARGIN_NS < handled < time_ns + after:
+                raise ModelError("packet at %.0f ns too close to a reset at %.0f ns"
+                                 % (handled, time_ns))

@@ -1,0 +1,525 @@
+# ============================================================================
+# cases.py : stimulus of every testbench run
+# ============================================================================
+
+import cmath
+import copy
+import math
+import random
+
+from alytus_model import (
+    HALF, Burst, Config, ModelError, Stimulus, code_chips, config_word, descriptor_word,
+    expected_output,
+    end_of_list_word, grid_restart_word, sat, RESET_BOTH, RESET_CLK, RESET_SMP,
+    SYM_ALWAYS, SYM_RANDOM, SYM_SLOW, SYM_SPELLS)
+
+
+# ============================================================================
+# Transmitted bursts and sample synthesis
+# ============================================================================
+
+class AirBurst:
+    """A burst as transmitted, with the estimates its descriptor carries."""
+
+    def __init__(self, offset, seed, channel, data, estimates=None):
+        self.offset = offset
+        self.seed = seed
+        self.channel = [tuple(h) for h in channel]
+        self.data = [tuple(d) for d in data]
+        self.estimates = [tuple(h) for h in (estimates or channel)]
+
+    def descriptor(self):
+        return Burst(self.offset, self.seed, self.estimates)
+
+
+def complex_point(rng, low, high):
+    radius = rng.uniform(low, high)
+    angle = rng.uniform(0.0, 2.0 * math.pi)
+    value = cmath.rect(radius, angle)
+    return (sat(int(round(value.real)), -16, 15), sat(int(round(value.imag)), -16, 15))
+
+
+def random_bursts(rng, count, magnitude=(4.0, 6.0), amplitude=1, offsets=None, exact=True):
+    bursts = []
+    for i in range(count):
+        offset = rng.randrange(HALF) if offsets is None else offsets[i]
+        seed = rng.randrange(2048)
+        channel = [complex_point(rng, *magnitude) for _ in range(4)]
+        data = [(rng.choice((-amplitude, amplitude)), rng.choice((-amplitude, amplitude)))
+                for _ in range(32)]
+        estimates = channel
+        if not exact:
+            estimates = [(sat(h[0] + rng.randint(-1, 1), -16, 15), sat(h[1] + rng.randint(-1, 1), -16, 15))
+                         for h in channel]
+        bursts.append(AirBurst(offset, seed, channel, data, estimates))
+    return bursts
+
+
+def burst_signal(burst):
+    """Per-sample contribution of one burst, positions 0 to 2,047."""
+    chips = code_chips(burst.seed)
+    signal_i = [0] * HALF
+    signal_q = [0] * HALF
+    for m in range(32):
+        h_i, h_q = burst.channel[m >> 3]
+        d_i, d_q = burst.data[m]
+        a_i = h_i * d_i - h_q * d_q
+        a_q = h_i * d_q + h_q * d_i
+        for j in range(64):
+            c_i, c_q = chips[j >> 1]
+            signal_i[64 * m + j] = a_i * c_i - a_q * c_q
+            signal_q[64 * m + j] = a_i * c_q + a_q * c_i
+    return signal_i, signal_q
+
+
+class Epoch:
+    """Bursts on the air for one grid, and the samples they give."""
+
+    def __init__(self, rng, noise):
+        self.rng = rng
+        self.noise = noise
+        self.air = {}
+        self.halves = {}
+
+    def add(self, window, bursts):
+        if window in self.halves or window + 1 in self.halves:
+            raise ModelError("bursts of window %d added after its samples were made" % window)
+        self.air.setdefault(window, []).extend(bursts)
+
+    def half(self, index):
+        if index not in self.halves:
+            total_i = [0] * HALF
+            total_q = [0] * HALF
+            for window in (index - 1, index):
+                for burst in self.air.get(window, []):
+                    signal_i, signal_q = burst_signal(burst)
+                    start = HALF * (window - index) + burst.offset
+                    for j in range(HALF):
+                        n = start + j
+                        if 0 <= n < HALF:
+                            total_i[n] += signal_i[j]
+                            total_q[n] += signal_q[j]
+            noise = self.noise(index) if callable(self.noise) else self.noise
+            words = []
+            for n in range(HALF):
+                value_i = total_i[n]
+                value_q = total_q[n]
+                if noise:
+                    value_i += self.rng.randint(-noise, noise)
+                    value_q += self.rng.randint(-noise, noise)
+                value_i = sat(value_i, -128, 127)
+                value_q = sat(value_q, -128, 127)
+                words.append(((value_q & 0xFF) << 8) | (value_i & 0xFF))
+            self.halves[index] = words
+        return self.halves[index]
+
+
+# ============================================================================
+# Case builder
+# ============================================================================
+
+class Builder:
+    def __init__(self, name, lanes, seed, noise=3):
+        self.lanes = lanes
+        self.capacity = 4 * lanes
+        self.rng = random.Random(seed)
+        self.stimulus = Stimulus(name, lanes, seed)
+        self.noise = noise
+        self.epoch = Epoch(random.Random(seed * 7 + 1), noise)
+        self.grid = 0
+
+    def air(self, window, bursts):
+        self.epoch.add(window, bursts)
+        return bursts
+
+    def drive_to(self, half, offset):
+        """Drive samples until sample 2,048 half + offset of the grid has been driven."""
+        target = HALF * half + offset + 1
+        if target < self.grid:
+            raise ModelError("drive_to(%d, %d) goes back in time" % (half, offset))
+        while self.grid < target:
+            index = self.grid // HALF
+            words = self.epoch.half(index)
+            self.stimulus.samples.append(words[self.grid % HALF])
+            self.grid += 1
+
+    def packet(self, word, during=False):
+        self.stimulus.packet(word, during)
+
+    def marker(self, junk=0, during=False):
+        self.packet(grid_restart_word(junk), during)
+
+    def config(self, config, junk=0, during=False):
+        self.packet(config_word(config, junk), during)
+
+    def send_list(self, window, bursts=None, name=None, extra=0, junk=0, during=False):
+        if bursts is None:
+            bursts = self.epoch.air.get(window, [])
+        for burst in bursts:
+            self.packet(descriptor_word(burst.descriptor()), during)
+        for _ in range(extra):
+            spare = random_bursts(self.rng, 1)[0]
+            self.packet(descriptor_word(spare.descriptor()), during)
+        self.packet(end_of_list_word(window if name is None else name, junk), during)
+
+    def descriptors(self, bursts):
+        for burst in bursts:
+            self.packet(descriptor_word(burst.descriptor()))
+
+    def end_of_list(self, window, junk=0):
+        self.packet(end_of_list_word(window, junk))
+
+    def reset(self, kind, phase, length, delta_ps):
+        self.stimulus.reset(kind, phase, length, delta_ps)
+        if kind != RESET_CLK:
+            self.epoch = Epoch(random.Random(self.rng.randrange(1 << 30)), self.noise)
+            self.grid = 0
+
+    def junk(self):
+        return self.rng.getrandbits(62)
+
+    def build(self):
+        self.stimulus.end()
+        return self.stimulus
+
+
+def power_up(builder, config=None):
+    """Grid restart after the ignore period, then the first configuration."""
+    builder.drive_to(0, 15)
+    builder.marker(builder.junk())
+    if config is not None:
+        builder.config(config, builder.junk())
+
+
+# ============================================================================
+# Cases
+# ============================================================================
+
+def case_workload(lanes):
+    """Full capacity, three stages, several windows at the carrier rate."""
+    b = Builder("workload", lanes, 101)
+    windows = 5
+    for w in range(windows + 1):
+        b.air(w, random_bursts(b.rng, b.capacity, magnitude=(3.0, 5.0), exact=False))
+    b.stimulus.sym_mode(SYM_SPELLS, 1500, 400)
+    b.stimulus.desc_mode(3)
+    power_up(b, Config(3, (96, 112, 160, 208), 11))
+    for w in range(windows):
+        b.drive_to(w + 1, 100)
+        b.send_list(w, junk=b.junk())
+    b.drive_to(windows + 1, 200)
+    b.stimulus.figures = True
+    return b.build()
+
+
+def case_slow_consumer(lanes):
+    """A decoder slower than required: bursts and windows are lost."""
+    b = Builder("slow_consumer", lanes, 202)
+    windows = 7
+    for w in range(windows + 1):
+        b.air(w, random_bursts(b.rng, 2 * lanes, magnitude=(5.0, 8.0)))
+    b.stimulus.sym_mode(SYM_SLOW, 400)
+    power_up(b, Config(1, (128, 192, 0, 0), 13))
+    for w in range(windows):
+        b.drive_to(w + 1, 100)
+        b.send_list(w)
+        if w == 3:
+            b.drive_to(w + 1, 1000)
+            b.stimulus.sym_mode(SYM_SLOW, 30000)
+    b.drive_to(windows + 1, 1000)
+    b.stimulus.sym_mode(SYM_ALWAYS)
+    b.drive_to(windows + 1, 1100)
+    b.stimulus.expect_loss = True
+    return b.build()
+
+
+def case_descriptors(lanes):
+    """Configuration timing, irregular lists and port backpressure."""
+    b = Builder("descriptors", lanes, 303)
+    cap = b.capacity
+    b.air(0, random_bursts(b.rng, 5, magnitude=(6.0, 8.0)))
+    b.air(1, random_bursts(b.rng, cap, magnitude=(3.0, 5.0)))
+    b.air(2, random_bursts(b.rng, 3, magnitude=(6.0, 8.0)))
+    b.air(3, random_bursts(b.rng, 2, magnitude=(6.0, 8.0)))
+    b.air(4, random_bursts(b.rng, 2 * lanes, magnitude=(4.0, 7.0)))
+    b.air(5, random_bursts(b.rng, cap, magnitude=(3.0, 5.0)))
+    b.air(6, random_bursts(b.rng, 3, magnitude=(6.0, 8.0)))
+    b.stimulus.sym_mode(SYM_RANDOM, 160)
+    b.stimulus.desc_mode(4)
+    power_up(b)
+    b.drive_to(0, 300)
+    b.config(Config(1, (200, 100, 150, 250), 12), b.junk())
+
+    # window 0: plain list
+    b.drive_to(1, 100)
+    b.send_list(0, junk=b.junk())
+
+    # window 1: oversized list, a late list, a duplicate list, a restart marker
+    b.drive_to(2, 100)
+    b.config(Config(0, (64, 0, 255, 1), 11), b.junk())
+    b.drive_to(2, 150)
+    b.send_list(1, extra=5, junk=b.junk())
+    b.drive_to(2, 700)
+    b.send_list(0, bursts=random_bursts(b.rng, 2), junk=b.junk())
+    b.drive_to(2, 900)
+    b.marker(b.junk())
+    b.drive_to(2, 1100)
+    b.send_list(1, bursts=random_bursts(b.rng, 2), junk=b.junk())
+
+    # window 2: no list, late count saturates
+    for i in range(9):
+        b.drive_to(3, 500 + 100 * i)
+        b.send_list(0, bursts=random_bursts(b.rng, i % 2), junk=b.junk())
+
+    # window 3: empty list
+    b.drive_to(4, 100)
+    b.end_of_list(3, b.junk())
+
+    # window 4: long window, then a list that waits for a free slot
+    b.drive_to(5, 100)
+    b.config(Config(3, (128, 140, 120, 100), 13), b.junk())
+    b.drive_to(5, 200)
+    b.send_list(4, junk=b.junk())
+    b.drive_to(6, 100)
+    b.send_list(5, extra=70, junk=b.junk())
+    b.config(Config(0, (90, 128, 128, 128), 12), b.junk())
+    b.drive_to(6, 300)
+    b.send_list(6, junk=b.junk())
+
+    # window 6
+    b.drive_to(7, 100)
+    b.config(Config(3, (128, 180, 90, 30), 13), b.junk())
+    b.drive_to(8, 100)
+    b.stimulus.desc_stall = 5000
+    return b.build()
+
+
+def lone_burst(offset, seed, channel, symbol):
+    return AirBurst(offset, seed, [channel] * 4, [symbol] * 32)
+
+
+def stress_bursts(rng, count):
+    bursts = []
+    for i in range(count):
+        channel = [(rng.choice((-16, 15)), rng.choice((-16, 15))) for _ in range(4)]
+        data = [(rng.choice((-1, 1)), rng.choice((-1, 1))) for _ in range(32)]
+        estimates = [(rng.choice((-16, 15)), rng.choice((-16, 15))) for _ in range(4)]
+        bursts.append(AirBurst(rng.choice((0, 1, 2, 3)), 1000 + (i % 3), channel, data, estimates))
+    return bursts
+
+
+def case_geometry(lanes):
+    """Offsets at the limits, partial loads, zero to three stages, carried sums."""
+    b = Builder("geometry", lanes, 404, noise=lambda half: 0 if half < 2 else 3)
+    b.air(0, [lone_burst(0, 77, (0, 8), (7, 7))])
+    b.air(1, random_bursts(b.rng, 5, magnitude=(6.0, 8.0), offsets=[0, 2047, 1, 1023, 1365]))
+    b.epoch.air[1][0].seed = 0
+    b.epoch.air[1][1].seed = 2047
+    b.air(2, [AirBurst(2047, 1234, [(0, 8), (6, 5), (-8, 1), (3, -7)],
+                       [(b.rng.choice((-1, 1)), b.rng.choice((-1, 1))) for _ in range(32)])])
+    b.air(3, random_bursts(b.rng, 3, magnitude=(2.5, 3.5), offsets=[0, 17, 201]))
+    b.air(4, random_bursts(b.rng, lanes + 1, magnitude=(5.0, 8.0)))
+    b.air(5, random_bursts(b.rng, 3, magnitude=(5.0, 8.0)))
+    b.air(6, random_bursts(b.rng, 2 * lanes + 5, magnitude=(4.0, 6.0), exact=False))
+    b.air(7, stress_bursts(b.rng, b.capacity))
+    configs = [
+        Config(3, (128, 128, 128, 128), 13),
+        Config(1, (255, 255, 0, 0), 13),
+        Config(2, (128, 200, 180, 0), 13),
+        Config(1, (255, 240, 0, 0), 10),
+        Config(0, (77, 0, 0, 0), 0),
+        Config(1, (0, 1, 0, 0), 31),
+        Config(1, (128, 128, 0, 0), 12),
+        Config(3, (255, 255, 255, 255), 9),
+    ]
+    b.stimulus.sym_mode(SYM_SPELLS, 800, 200)
+    b.stimulus.desc_mode(2)
+    power_up(b)
+    for w, config in enumerate(configs):
+        b.drive_to(w + 1, 10)
+        b.config(config, b.junk())
+        b.send_list(w, junk=b.junk())
+    b.drive_to(9, 100)
+    return b.build()
+
+
+def case_overrun(lanes):
+    """Samples faster than the carrier: windows that cannot finish are aborted."""
+    b = Builder("overrun", lanes, 505)
+    cap = b.capacity
+    loads = [3, cap, 3, 3, lanes, lanes + 1, 2]
+    stages = [1, 3, 1, 0, 0, 1, 0]
+    for w, count in enumerate(loads):
+        b.air(w, random_bursts(b.rng, count, magnitude=(4.0, 7.0)))
+    power_up(b, Config(1, (128, 128, 128, 128), 12))
+    b.stimulus.sym_mode(SYM_RANDOM, 200)
+    b.drive_to(1, 100)
+    b.send_list(0)
+    for w in range(1, len(loads)):
+        b.drive_to(w + 1, 100)
+        b.send_list(w)
+        b.config(Config(stages[w], (128, 150, 170, 190), 12))
+        if w == 1:
+            b.drive_to(2, 1000)
+            b.stimulus.rate(2)
+        if w == 3:
+            b.drive_to(4, 1000)
+            b.stimulus.rate(1)
+    b.drive_to(len(loads) + 1, 100)
+    return b.build()
+
+
+def case_reset_clk(lanes):
+    """rst_n alone in mid-traffic, then at the minimum length in every phase."""
+    b = Builder("reset_clk", lanes, 606)
+    for w in range(3):
+        b.air(w, random_bursts(b.rng, 2 * lanes, magnitude=(4.0, 7.0)))
+    b.air(3, random_bursts(b.rng, 2))
+    b.air(4, random_bursts(b.rng, 4, magnitude=(5.0, 8.0)))
+    b.air(5, random_bursts(b.rng, 3, magnitude=(5.0, 8.0)))
+    b.air(6, random_bursts(b.rng, 3, magnitude=(5.0, 8.0)))
+    power_up(b)
+    b.drive_to(1, 100)
+    b.send_list(0)
+    b.drive_to(2, 100)
+    b.send_list(1)
+    b.drive_to(3, 100)
+    b.send_list(0, bursts=random_bursts(b.rng, 1))
+    b.drive_to(3, 200)
+    b.send_list(2, extra=30)
+
+    # both list slots in use, window 1 running, late and dropped counts pending
+    b.drive_to(3, 600)
+    b.reset(RESET_CLK, 3, 40, 2300)
+    b.config(Config(1, (128, 160, 0, 0), 12), b.junk(), during=True)
+    b.send_list(1, bursts=b.epoch.air[3], during=True)
+    b.send_list(4, during=True)
+    b.drive_to(6, 100)
+    b.send_list(5)
+    b.drive_to(7, 100)
+    b.send_list(6)
+
+    # minimum length in each phase of the sample cadence
+    for phase in range(8):
+        half = 8 + 3 * phase
+        b.air(half + 1, random_bursts(b.rng, 3, magnitude=(5.0, 8.0),
+                                      offsets=[0, 2047, b.rng.randrange(1, 2047, 2)]))
+        if phase % 2:
+            b.drive_to(half, 700)
+            b.config(Config(1, (3, 3, 3, 3), 5), b.junk())
+        b.drive_to(half, 1000)
+        b.reset(RESET_CLK, phase, 8, 700 + 1900 * phase)
+        if not phase % 2:
+            b.config(Config(phase % 4, (128, 100 + 20 * phase, 128, 200), 13), b.junk(),
+                     during=True)
+
+        # not late before the first half-window after the reset, so it stays
+        # until the next window start frees it without a count
+        b.packet(end_of_list_word(0xFFFE), during=True)
+        b.send_list(half + 1, during=True)
+    b.drive_to(8 + 3 * 8, 100)
+    return b.build()
+
+
+def case_reset_smp(lanes):
+    """smp_rst_n alone in mid-traffic, the discard period, every phase."""
+    b = Builder("reset_smp", lanes, 707)
+    for w in range(3):
+        b.air(w, random_bursts(b.rng, 2 * lanes, magnitude=(4.0, 7.0)))
+    power_up(b)
+    b.drive_to(1, 100)
+    b.send_list(0)
+    b.drive_to(2, 100)
+    b.send_list(1)
+    b.drive_to(3, 100)
+    old = b.epoch.air[2]
+    b.descriptors(old[:lanes])
+
+    # window 1 running, list 2 open
+    b.drive_to(3, 600)
+    b.reset(RESET_SMP, 2, 40, 3100)
+    b.descriptors(old[lanes:])
+    b.end_of_list(2)
+    b.config(Config(0, (1, 2, 3, 4), 5))
+    b.air(0, random_bursts(b.rng, 5, magnitude=(5.0, 8.0), offsets=[0, 1, 2047, 700, 1501]))
+    b.air(1, random_bursts(b.rng, 3, magnitude=(5.0, 8.0)))
+    b.air(2, random_bursts(b.rng, 4, magnitude=(5.0, 8.0)))
+    b.marker(b.junk())
+    b.send_list(0)
+    b.config(Config(2, (128, 150, 100, 0), 12))
+    b.drive_to(1, 100)
+    b.send_list(1)
+    b.drive_to(2, 100)
+    b.send_list(2)
+    b.drive_to(4, 700)
+
+    # minimum length in each phase of the sample cadence
+    for phase in range(8):
+        b.reset(RESET_SMP, phase, 8, 500 + 2000 * phase)
+        if phase % 2:
+            b.config(Config(0, (9, 9, 9, 9), 3))
+            b.descriptors(random_bursts(b.rng, 2))
+            b.end_of_list(0)
+        b.air(0, random_bursts(b.rng, 3, magnitude=(5.0, 8.0),
+                               offsets=[0, b.rng.randrange(1, 2047, 2), 2047]))
+        b.marker()
+        b.send_list(0)
+        if not phase % 2:
+            b.config(Config(1 + phase % 3, (128, 120 + phase, 128, 90), 13))
+        b.drive_to(2, 900)
+    return b.build()
+
+
+def case_reset_both(lanes):
+    """Both resets together at the minimum length from random states."""
+    b = Builder("reset_both", lanes, 808)
+    b.air(0, random_bursts(b.rng, 4, magnitude=(5.0, 8.0)))
+    b.air(1, random_bursts(b.rng, lanes, magnitude=(5.0, 8.0)))
+    power_up(b)
+    b.drive_to(1, 100)
+    b.send_list(0)
+    b.drive_to(2, 100)
+    b.send_list(1)
+    half = 3
+    for phase in range(8):
+
+        # a random reset time that leaves the outcome independent of cycle timing
+        for attempt in range(40):
+            trial = copy.deepcopy(b)
+            offset = trial.rng.randrange(150 if half == 3 else 700, 1850)
+            trial.drive_to(half, offset)
+            trial.reset(RESET_BOTH, phase, 8, trial.rng.randrange(500, 16000))
+            trial.marker(during=True)
+            factors = tuple(trial.rng.randrange(256) for _ in range(4))
+            trial.config(Config(trial.rng.randrange(4), factors, 13), during=True)
+            trial.air(0, random_bursts(trial.rng, trial.rng.randrange(1, 5), magnitude=(5.0, 8.0),
+                                       offsets=None if phase % 2 else [0, 2047, 1, 3]))
+            load = trial.rng.choice((1, lanes, 2 * lanes))
+            trial.air(1, random_bursts(trial.rng, load, magnitude=(4.0, 7.0)))
+            trial.send_list(0, during=True)
+            trial.drive_to(1, 100)
+            trial.send_list(1)
+            try:
+                expected_output(trial.stimulus)
+            except ModelError:
+                b.rng.random()
+                continue
+            b = trial
+            break
+        else:
+            raise ModelError("no usable reset time for phase %d" % phase)
+        half = 2 + phase % 2
+    b.drive_to(half, 1000)
+    return b.build()
+
+
+CASES = {
+    "workload": case_workload,
+    "slow_consumer": case_slow_consumer,
+    "descriptors": case_descriptors,
+    "geometry": case_geometry,
+    "overrun": case_overrun,
+    "reset_clk": case_reset_clk,
+    "reset_smp": case_reset_smp,
+    "reset_both": case_reset_both,
+}

@@ -1,0 +1,78 @@
+# ============================================================================
+# alytus_pic.toml : sign-off configuration of both revisions
+# ============================================================================
+
+include = "signoff/alytus_pic.limits.toml"
+name    = "alytus_pic-$variant"
+design  = "design.json"
+patience = 4.0
+
+[vars]
+variant = "base"
+
+[files]
+synth = "build/flow/$variant/results/ihp-sg13g2/alytus_pic/base/1_2_yosys.v"
+odb   = "build/flow/$variant/results/ihp-sg13g2/alytus_pic/base/6_final.odb"
+gds   = "build/flow/$variant/results/ihp-sg13g2/alytus_pic/base/6_final.gds"
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["flow/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/constraints/shift.sdc"]
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are inserted after synthesis by the flow's own odb scripts"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "smp_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, released through two-stage synchronizers in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*u_fifo*write_gray*", "*u_fifo*read_gray*"]
+reason = "Gray-coded pointers of the sample FIFO, one bit changes a step"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["*u_fifo*entry*"]
+reason = "FIFO entries are read only after the synchronized write pointer shows them written"
+
+# ============================================================================
+# Power
+# ============================================================================
+
+[power]
+workload = "test=workload"
