@@ -9,6 +9,8 @@ VARIANT ?= base
 
 export TMPDIR := /tmp
 
+include tb/bench.mk
+
 .PHONY: help lint model-test vectors check-vectors bench mutants ci signoff clean
 
 help:
@@ -23,14 +25,17 @@ help:
 
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
+KIT      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_SIM  := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+            $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+            $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+            $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+            $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+            $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
+
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
-	  -I$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog \
-	  --top-module alytus_pic $(RTL_FILES) \
-	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
-	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
-	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
+	verilator --lint-only -Wall -DFUNCTIONAL --timescale 1ns/1ps --top-module alytus_pic \
+	  scripts/lint.vlt $(RTL_FILES) $(KIT_SIM)
 
 # ============================================================================
 # Sign-off

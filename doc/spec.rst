@@ -258,11 +258,11 @@ at a lane to the last write.
    symbol prefetch   40     respread only: each lane's first two symbols
    fill              7      address, SRAM, capture, multiply, subtract, broadcast
    sample words      1,024  four samples a cycle
-   drain, despread   27     lane 2, longest grant wait 18, processor 6, write 1
+   drain, despread   28     lane 3, longest grant wait 18, processor 6, write 1
    drain, respread   8      lane, adder tree, add and write
    ================  =====  ==================================================
 
-A despread sweep is then about 1,058 cycles and a respread sweep about 1,080,
+A despread sweep is then about 1,059 cycles and a respread sweep about 1,080,
 both within the 1,088-cycle limit. The lanes' descriptor loads for the next
 sweep are made into shadow registers during the current sweep, so they do
 not add to a sweep. The loads of a window's first sweep and the code
@@ -554,10 +554,11 @@ The buses between units are packed structures of ``alytus_pkg``.
    ==============  ======================  =====================================
    sweep           sequencer, all          attributes stable from sweep_start
                                            until the sweep is done
-   sweep_step      sequencer, residual     one word address a cycle; a respread
-                                           sweep's steps start 40 cycles after
-                                           sweep_start, a despread sweep's at
-                                           once
+   sweep_step      sequencer, residual     one word address a cycle, rising
+                                           by one from word 0 without gaps; a
+                                           respread sweep's steps start 40
+                                           cycles after sweep_start, a despread
+                                           sweep's at once
    lane_load       sequencer, lanes        shadow loads for the next sweep;
                                            each lane's shadow becomes active at
                                            sweep_start
@@ -572,15 +573,19 @@ The buses between units are packed structures of ``alytus_pkg``.
                                            names one lane in two consecutive
                                            cycles
    feed            lanes, processor        a lane holds its request until
-                                           granted; data returns a fixed number
-                                           of cycles after the grant, with a
-                                           valid bit for that lane
+                                           granted; the grant never names one
+                                           lane in two consecutive cycles; data
+                                           returns a fixed number of cycles
+                                           after the grant, with a valid bit for
+                                           that lane
    window_record   sequencer, output       one record per started window, when
                                            it ends or is aborted
    ==============  ======================  =====================================
 
 A lane requests symbol m + 2 when it starts symbol m, and holds up to two
-prefetched symbols. In a despread sweep a result waits in the lane until its
+prefetched symbols besides the one in use. A sweep that is cut by an abort
+clears every lane at the next sweep_start, and feed data still owed to the
+cut sweep is dropped. In a despread sweep a result waits in the lane until its
 prior symbol has arrived. In a respread sweep the 40-cycle prefetch covers
 the first two symbols of every lane, and the feed's round-robin serves each
 request within ``LANES`` cycles plus its latency, inside the 32 cycles that

@@ -7,6 +7,7 @@ FLOW_WORK      ?= $(CURDIR)/build/flow/$(VARIANT)
 FLOW_CORES     ?= 8
 FLOW_RESULTS    = $(FLOW_WORK)/results/ihp-sg13g2/alytus_pic/base
 FLOW_REPORTS    = $(FLOW_WORK)/reports/ihp-sg13g2/alytus_pic/base
+PIN_ORDER_FILE ?= $(CURDIR)/flow/pin_order.txt
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES)
@@ -55,7 +56,7 @@ FLOORPLAN_CHECK = PLACED_ODB=$(FLOW_RESULTS)/3_place.odb SYNTH_ODB=$(FLOW_RESULT
                   FLOW_CONFIG=flow/config.mk $(OPENROAD) scripts/check_floorplan.tcl
 
 check-floorplan: place
-	PIN_ORDER_FILE=flow/pin_order.txt $(FLOORPLAN_CHECK)
+	PIN_ORDER_FILE=$(PIN_ORDER_FILE) $(FLOORPLAN_CHECK)
 
 # The check must fail on a pin order that moves the sample port to the east
 # edge; this target passes only when it does, on that item.

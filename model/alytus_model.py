@@ -49,6 +49,9 @@ WINDOW_LOSSY = 0x01
 WINDOW_TIMED = 0x02
 WINDOW_ABORTED = 0x04
 WINDOW_FULL_LOAD = 0x08
+WINDOW_NO_SWEEP = 0x10
+WINDOW_SWEPT = 0x20
+WINDOW_WAITED_DEADLINE = 0x40
 
 STATUS_MASK = 0xFFFFFFFE
 TIMING_MASK = 0xC0000000
@@ -338,16 +341,16 @@ def symbol_words(symbols):
     return words
 
 
-def status_word(aborted=False, no_list=False, carry_used=False, late=0, duplicate=0,
+def status_word(aborted=False, no_list=False, carry_used=False, rejected=0, duplicate=0,
                 dropped=0, bursts_lost=0, bursts=0, window_lost=False):
     word = 2 << 30
     word |= int(aborted) << 29
     word |= int(no_list) << 28
     word |= int(carry_used) << 27
-    word |= min(late, 7) << 23
-    word |= min(duplicate, 7) << 20
-    word |= min(dropped, 63) << 14
-    word |= (bursts_lost & 0x3F) << 8
+    word |= min(rejected, 7) << 24
+    word |= min(duplicate, 7) << 21
+    word |= min(dropped, 63) << 15
+    word |= (bursts_lost & 0x7F) << 8
     word |= (bursts & 0x7F) << 1
     word |= int(window_lost)
     return word
@@ -510,9 +513,22 @@ TIMING_FAST = Timing("fast", 1024, 80, 20.0, 1, 2, 50)
 TIMING_NOMINAL = Timing("nominal", 1075, 150, 45.0, 3, 4, 200)
 TIMING_SLOW = Timing("slow", 1088, 202, 90.0, 6, 6, 1500)
 
-PACKET_MARGIN_NS = 100 * CLK_PERIOD_NS
+WAIT_CYCLES = 256
+EMPTY_WINDOW_CYCLES = 20
+EMPTY_WINDOW_LIMIT = 16
+ABORT_TOLERANCE = 8
+SWEEP_SHORTEST = 1024
+SWEEP_LONGEST = 1088
+FIRST_SWEEP_LEAD = 202
+
+PACKET_MARGIN_NS = 40 * CLK_PERIOD_NS
 RESET_MARGIN_NS = 100 * CLK_PERIOD_NS
 SLOW_RECOVERY_NS = 5000 * CLK_PERIOD_NS
+
+# Samples up to 3 smp_clk cycles after rst_n rises may be dropped, so a
+# half-window must not begin near the release.
+RELEASE_DROP_NS = 3.5 * SMP_PERIOD_NS
+RELEASE_BAND_NS = (-1.0 * SMP_PERIOD_NS, 6.0 * SMP_PERIOD_NS)
 
 
 class ListSlot:
@@ -527,6 +543,9 @@ class WindowRecord:
         self.epoch = epoch
         self.number = number
         self.start = start
+        self.due = start
+        self.due_half = None
+        self.start_index = None
         self.finish = None
         self.drained = None
         self.bursts = []
@@ -541,6 +560,7 @@ class WindowRecord:
         self.flags = 0
         self.deadline_time = float("inf")
         self.deadline = 0
+        self.cycle_range = (0, 0)
         self.carry_out = None
         self.symbols = None
 
@@ -582,14 +602,22 @@ class Simulation:
         self.config = Config()
         self.counts = [0, 0, 0]
         self.latest_half = None
-        self.discard = False
+        self.discard = True
         self.previous = None
+        self.waiting = None
 
     def busy(self):
         return self.active is not None and self.active.finish is None
 
     def free_slots(self):
         return 2 - len(self.slots) - (1 if self.busy() and self.active.bursts else 0)
+
+    def next_window(self):
+        if self.waiting is not None:
+            return self.waiting[1]
+        if self.latest_half is None:
+            return None
+        return (self.latest_half - 1) & MASK16
 
     def window_samples(self, epoch, number):
         table = self.samples[epoch]
@@ -602,7 +630,12 @@ class Simulation:
         if start is None:
             return False
         for kind, assert_ns, release_ns in self.timeline.resets:
-            if assert_ns <= now and release_ns + 40.0 >= start - 8 * SMP_PERIOD_NS:
+            if assert_ns > now:
+                continue
+            if kind == RESET_CLK:
+                if release_ns + RELEASE_DROP_NS >= start:
+                    return False
+            elif release_ns + 40.0 >= start - 8 * SMP_PERIOD_NS:
                 return False
         return True
 
@@ -611,17 +644,25 @@ class Simulation:
 
     # windows
 
-    def start_window(self, now, epoch, number):
+    def closed_list(self, number):
+        for slot in self.slots:
+            if slot.state == "closed" and slot.window == number:
+                return slot
+        return None
+
+    def start_window(self, now, epoch, number, due, half, trigger=None):
         record = WindowRecord(epoch, number, now)
+        record.due = due
+        record.due_half = half
         record.config = self.config
         for slot in list(self.slots):
             if slot.state == "closed" and diff16(slot.window, number) < 0:
                 self.slots.remove(slot)
                 self.log(now, "stale list for window %d freed" % slot.window)
-        taken = [slot for slot in self.slots if slot.state == "closed" and slot.window == number]
-        if taken:
-            self.slots.remove(taken[0])
-            record.bursts = list(taken[0].bursts)
+        taken = self.closed_list(number)
+        if taken is not None:
+            self.slots.remove(taken)
+            record.bursts = list(taken.bursts)
         else:
             record.no_list = True
         record.counts = tuple(self.counts)
@@ -630,24 +671,22 @@ class Simulation:
         record.carry_used = (previous is not None and previous.epoch == epoch
                              and previous.number == (number - 1) & MASK16
                              and previous.finish is not None and not previous.aborted
-                             and previous.config.stages >= 1 and len(previous.bursts) >= 1)
+                             and previous.config.stages >= 1 and len(previous.bursts) >= 1
+                             and len(record.bursts) >= 1)
         count = len(record.bursts)
         groups = (count + self.lanes - 1) // self.lanes
         record.sweeps = groups * (1 + 2 * record.config.stages)
-        cycles = record.sweeps * self.timing.sweep + self.timing.overhead if count else 20
-        key = (epoch, number + 4)
-        if key in self.first_capture:
-            record.deadline_time = self.first_capture[key] + self.timing.flag_latency
-            record.deadline = self.sample_of_half[key] + 1
-        for first, last in self.slow:
-            if first < record.deadline_time and (last == float("inf")
-                                                 or last + SLOW_RECOVERY_NS > record.deadline_time):
-                record.flags |= WINDOW_LOSSY
+        cycles = record.sweeps * self.timing.sweep + self.timing.overhead if count else EMPTY_WINDOW_CYCLES
+        self.waiting = None
         self.active = record
         self.active_end = now + cycles * CLK_PERIOD_NS
         self.previous = record
         self.records.append(record)
-        self.log(now, "starts " + record.describe())
+        record.start_index = len(self.starts)
+        self.starts.append(record)
+        self.start_times.append((now, trigger))
+        self.log(now, "starts " + record.describe() + (" after %.0f cycles" % ((now - due) / CLK_PERIOD_NS)
+                                                       if now > due else ""))
 
     def finish_window(self, now):
         record = self.active
@@ -658,7 +697,7 @@ class Simulation:
             record.symbols, record.carry_out = process_window(
                 samples_i, samples_q, record.bursts, record.config, carry)
         self.previous_carry = record.carry_out
-        self.emit(now, record)
+        self.emit(record)
         self.log(now, "window %d ends" % record.number)
         self.unblock(now)
 
@@ -667,11 +706,11 @@ class Simulation:
         record.aborted = True
         record.finish = now
         self.previous_carry = None
-        self.emit(now, record)
+        self.emit(record)
         self.log(now, "window %d aborted" % record.number)
         self.unblock(now)
 
-    def emit(self, now, record):
+    def emit(self, record):
         words = []
         masks = []
         if not record.aborted:
@@ -681,28 +720,58 @@ class Simulation:
                 for word in symbol_words(symbols):
                     words.append(word)
                     masks.append(0xFFFFFFFF)
-        late, duplicate, dropped = record.counts
-        words.append(status_word(record.aborted, record.no_list, record.carry_used, late,
+        rejected, duplicate, dropped = record.counts
+        words.append(status_word(record.aborted, record.no_list, record.carry_used, rejected,
                                  duplicate, dropped, 0, len(record.bursts), False))
         masks.append(STATUS_MASK)
         words.append(TIMING_TYPE)
         masks.append(TIMING_MASK)
         record.words = words
         record.masks = masks
+
+        elapsed = (record.finish - record.start) / CLK_PERIOD_NS
         if record.aborted:
             record.flags |= WINDOW_ABORTED
+            if not record.sweeps or elapsed < SWEEP_SHORTEST:
+                record.flags |= WINDOW_NO_SWEEP
+            elif elapsed > SWEEP_LONGEST + FIRST_SWEEP_LEAD + 100:
+                record.flags |= WINDOW_SWEPT
         elif record.sweeps:
             record.flags |= WINDOW_TIMED
             if len(record.bursts) == self.capacity and record.config.stages == 3:
                 record.flags |= WINDOW_FULL_LOAD
+        else:
+            record.flags |= WINDOW_NO_SWEEP
 
-        if record.flags & WINDOW_LOSSY:
-            return
-        record.drained = self.drain_end(max(self.last_drained, now), len(words))
-        self.last_drained = record.drained
-        if record.drained > record.deadline_time:
-            raise ModelError("%s: output of window %d may miss its deadline"
-                             % (self.timing.name, record.number))
+    def settle_output(self):
+        """Deadlines by count of starts, lossy windows and the drain of the others."""
+        for record in self.records:
+            index = record.start_index + 2
+            if index < len(self.starts):
+                later = self.starts[index]
+                record.deadline_time = later.start
+                record.deadline = self.sample_of_half[(later.epoch, later.due_half)] + 1
+                if later.start > later.due + CLK_PERIOD_NS:
+                    record.flags |= WINDOW_WAITED_DEADLINE
+            for first, last in self.slow:
+                if first < record.deadline_time and (last == float("inf")
+                                                     or last + SLOW_RECOVERY_NS > record.deadline_time):
+                    record.flags |= WINDOW_LOSSY
+        last_drained = 0.0
+        for record in self.records:
+            if record.flags & WINDOW_LOSSY:
+                continue
+            record.drained = self.drain_end(max(last_drained, record.finish), len(record.words))
+            last_drained = record.drained
+            if record.drained > record.deadline_time:
+                raise ModelError("%s: output of window %d may miss its deadline"
+                                 % (self.timing.name, record.number))
+        for time_ns in self.clk_resets:
+            for record in self.records:
+                if (record.finish is not None and record.finish < time_ns and record.drained is not None
+                        and record.drained > time_ns):
+                    raise ModelError("%s: rst_n at %.0f ns before the output of window %d drains"
+                                     % (self.timing.name, time_ns, record.number))
 
     def drain_end(self, start, words):
         """Time at which the decoder has taken the words, from the sym_ready modes."""
@@ -740,8 +809,13 @@ class Simulation:
         kind = packet_type(word)
         if self.discard:
             if kind == PACKET_GRID_RESTART:
+                for reset_kind, assert_ns, release_ns in self.timeline.resets:
+                    if reset_kind & RESET_SMP and assert_ns <= now < release_ns + IGNORE_CYCLES * SMP_PERIOD_NS:
+                        raise ModelError("grid restart at %.0f ns inside the ignore period" % now)
                 self.discard = False
                 self.log(now, "grid restart ends the discard period")
+            else:
+                self.log(now, "packet type %d discarded" % kind)
             return True
         if kind == PACKET_CONFIG:
             self.config = decode_config(word)
@@ -763,19 +837,17 @@ class Simulation:
             return True
         number = word & MASK16
         self.open_slot = None
-        next_window = None if self.latest_half is None else (self.latest_half - 1) & MASK16
-        late = next_window is not None and diff16(number, next_window) < 0
-        duplicate = any(s is not slot and s.state == "closed" and s.window == number
-                        for s in self.slots)
-        if self.busy() and self.active.number == number:
-            duplicate = True
-        if late and duplicate:
-            raise ModelError("end of list for window %d is both late and duplicate" % number)
-        if late:
+        next_window = self.next_window()
+        ahead = None if next_window is None else (number - next_window) & MASK16
+        if ahead is not None and ahead >= 0x8000:
             self.slots.remove(slot)
             self.counts[0] += 1
             self.log(now, "late list for window %d" % number)
-        elif duplicate:
+        elif ahead is not None and ahead >= 2:
+            self.slots.remove(slot)
+            self.counts[0] += 1
+            self.log(now, "early list for window %d" % number)
+        elif self.closed_list(number) is not None:
             self.slots.remove(slot)
             self.counts[1] += 1
             self.log(now, "duplicate list for window %d" % number)
@@ -783,6 +855,9 @@ class Simulation:
             slot.state = "closed"
             slot.window = number
             self.log(now, "list for window %d closed, %d bursts" % (number, len(slot.bursts)))
+            if self.waiting is not None and self.waiting[1] == number:
+                epoch, _, due, half, _ = self.waiting
+                self.start_window(now, epoch, number, due, half, trigger=now)
         return True
 
     # resets and flags
@@ -791,24 +866,21 @@ class Simulation:
         if self.busy():
             self.records.remove(self.active)
             self.log(now, "window %d dropped by rst_n" % self.active.number)
-        for record in self.records:
-            if record.drained is not None and record.drained > now and not record.flags & WINDOW_LOSSY:
-                raise ModelError("%s: rst_n at %.0f ns before the output of window %d drains"
-                                 % (self.timing.name, now, record.number))
+        if self.waiting is not None:
+            self.log(now, "window %d dropped by rst_n while it waits" % self.waiting[1])
         self.active = None
         self.previous_carry = None
         self.reset_clk_state()
         self.blocked = False
         self.in_reset = True
-        if kind == RESET_BOTH:
-            self.discard = True
+        self.clk_resets.append(now)
         self.log(now, "rst_n asserted")
 
     def smp_reset(self, now):
+        if self.waiting is not None:
+            raise ModelError("smp_rst_n while window %d waits for its list" % self.waiting[1])
         if self.busy():
             self.abort_window(now)
-        if any(self.counts):
-            raise ModelError("list counts pending at a smp_rst_n")
         self.slots = []
         self.open_slot = None
         self.blocked = False
@@ -821,6 +893,8 @@ class Simulation:
     def half_flag(self, now, epoch, half):
         if self.in_reset:
             return
+        if self.waiting is not None:
+            raise ModelError("half-window %d begins while window %d waits" % (half, self.waiting[1]))
         if half >= 2:
             self.flag_times.append(now)
         self.latest_half = half & MASK16
@@ -828,7 +902,13 @@ class Simulation:
         if self.busy():
             self.abort_window(now)
         if half >= 2 and self.whole(epoch, half - 2, now) and self.whole(epoch, half - 1, now):
-            self.start_window(now, epoch, number)
+            if self.closed_list(number) is not None:
+                self.start_window(now, epoch, number, now, half)
+            else:
+                timeout = now + WAIT_CYCLES * CLK_PERIOD_NS
+                self.waiting = (epoch, number, now, half, timeout)
+                self.timeouts.append(timeout)
+                self.log(now, "window %d due, waits for its list" % number)
         else:
             self.log(now, "half %d begins, no window starts" % half)
 
@@ -836,14 +916,17 @@ class Simulation:
 
     def run(self):
         self.records = []
+        self.starts = []
+        self.start_times = []
+        self.timeouts = []
         self.flag_times = []
         self.reset_times = []
+        self.clk_resets = []
         self.handled = []
         self.notes = []
         self.active = None
         self.active_end = None
         self.previous_carry = None
-        self.last_drained = 0.0
         self.in_reset = True
         self.blocked = False
         self.port_free = 0.0
@@ -867,14 +950,19 @@ class Simulation:
         while True:
             t_external = external[index][0] if index < len(external) else infinity
             t_end = self.active_end if self.busy() else infinity
+            t_wait = self.waiting[4] if self.waiting is not None else infinity
             t_packet = infinity
             if queue and not self.in_reset and not self.blocked:
                 t_packet = max(queue[0][0], self.port_free)
-            now = min(t_external, t_end, t_packet)
+            now = min(t_external, t_end, t_wait, t_packet)
             if now == infinity:
                 break
             if t_end == now:
                 self.finish_window(now)
+                continue
+            if t_wait == now:
+                epoch, number, due, half, _ = self.waiting
+                self.start_window(now, epoch, number, due, half)
                 continue
             if t_external <= t_packet:
                 _, _, kind, payload = external[index]
@@ -893,15 +981,17 @@ class Simulation:
                     self.in_reset = False
                     self.port_free = max(self.port_free, now)
                 continue
-            if self.handle_packet(now, queue[0][1]):
+            word = queue[0][1]
+            if self.handle_packet(now, word):
                 queue.popleft()
                 self.port_free = now + self.timing.packet_cycles * CLK_PERIOD_NS
-                self.handled.append(now)
+                self.handled.append((now, word))
             else:
                 self.blocked = True
                 self.log(now, "descriptor waits for a free list slot")
         if queue:
             raise ModelError("%d packets never taken" % len(queue))
+        self.settle_output()
         return self.records
 
 
@@ -939,25 +1029,54 @@ def expected_output(stimulus):
                                      % (name, b[0], b[1]))
             raise ModelError("outcome depends on timing (%s): %d windows against %d"
                              % (name, len(other), len(nominal)))
-    simulation = results["nominal"][0]
+    simulation, records = results["nominal"]
+    for index, record in enumerate(records):
+        if record.flags & WINDOW_ABORTED:
+            spans = [(r[index].finish - r[index].start) / CLK_PERIOD_NS
+                     for _, r in results.values()]
+            record.cycle_range = (max(int(min(spans)) - ABORT_TOLERANCE, 0),
+                                  int(max(spans)) + 1 + ABORT_TOLERANCE)
+        elif record.flags & WINDOW_NO_SWEEP:
+            record.cycle_range = (0, EMPTY_WINDOW_LIMIT)
     check_margins(simulation)
-    return Expectation(timeline, results["nominal"][1], simulation.notes)
+    return Expectation(timeline, records, simulation.notes)
 
 
 def check_margins(simulation):
     flags = simulation.flag_times
-    for time_ns in simulation.handled:
+    for time_ns, word in simulation.handled:
         for flag in flags:
             if abs(time_ns - flag) < PACKET_MARGIN_NS:
                 raise ModelError("packet at %.0f ns within the margin of a half-window start at %.0f ns"
                                  % (time_ns, flag))
+        if packet_type(word) not in (PACKET_END_OF_LIST, PACKET_CONFIG):
+            continue
+        for start, trigger in simulation.start_times:
+            if time_ns != trigger and abs(time_ns - start) < PACKET_MARGIN_NS:
+                raise ModelError("packet at %.0f ns within the margin of a window start at %.0f ns"
+                                 % (time_ns, start))
+        for timeout in simulation.timeouts:
+            if abs(time_ns - timeout) < PACKET_MARGIN_NS:
+                raise ModelError("packet at %.0f ns within the margin of a list wait ending at %.0f ns"
+                                 % (time_ns, timeout))
     for kind, time_ns in simulation.reset_times[1:]:
         for flag in flags:
             if abs(time_ns - flag) < RESET_MARGIN_NS:
                 raise ModelError("reset at %.0f ns near a half-window start at %.0f ns"
                                  % (time_ns, flag))
-        for handled in simulation.handled:
+        for timeout in simulation.timeouts:
+            if abs(time_ns - timeout) < RESET_MARGIN_NS:
+                raise ModelError("reset at %.0f ns near the end of a list wait at %.0f ns"
+                                 % (time_ns, timeout))
+        for handled, word in simulation.handled:
             after = 30 * CLK_PERIOD_NS if kind == RESET_SMP else 0.0
             if time_ns - RESET_MARGIN_NS < handled < time_ns + after:
                 raise ModelError("packet at %.0f ns too close to a reset at %.0f ns"
                                  % (handled, time_ns))
+    for kind, assert_ns, release_ns in simulation.timeline.resets[1:]:
+        if kind != RESET_CLK:
+            continue
+        for time_ns, epoch, grid, value in simulation.timeline.captures:
+            if grid % HALF == 0 and RELEASE_BAND_NS[0] <= time_ns - release_ns <= RELEASE_BAND_NS[1]:
+                raise ModelError("half-window %d begins %.0f ns after rst_n rises"
+                                 % (grid // HALF, time_ns - release_ns))

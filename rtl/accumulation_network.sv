@@ -16,7 +16,7 @@ module accumulation_network
   input  sweep_t                       sweep,
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // word tag from the residual unit, two cycles ahead of the lanes
+  // word tag from the residual unit, a cycle ahead of the lanes' tag
   input  logic                         tag_valid,
   input  logic [9:0]                   tag_address,
 

@@ -96,7 +96,8 @@ module list_manager
   logic        due_now;
   logic        waiting;
   logic [7:0]  wait_count;
-  logic        offer_now;
+  logic        start_decided;
+  logic        starting;
   logic [1:0]  claim_hit;
   logic [1:0]  stale;
   logic [15:0] stale_distance [2];
@@ -112,7 +113,7 @@ module list_manager
 
   // Half-window events and window starts go first, so a packet never acts
   // in those cycles and the counts never meet their clear.
-  assign take = packet_valid & ~half_start & ~offer_now;
+  assign take = packet_valid & ~half_start & ~starting;
 
   assign open_found = (slot_state[0] == SLOT_OPEN) | (slot_state[1] == SLOT_OPEN);
   assign open_slot  = (slot_state[1] == SLOT_OPEN);
@@ -170,11 +171,22 @@ module list_manager
 
   assign due_now = half_start & window_ready & ~grid_restart;
 
-  // The wait ends 256 cycles after the FIFO read of the half's first sample,
-  // which comes one cycle before half_start. A list closed in the last of
-  // those cycles is still claimed, because the claim is checked in the same
-  // cycle as the timeout.
-  assign offer_now = waiting & ((|claim_hit) | (wait_count == WAIT_LAST)) & ~grid_restart;
+  // The start is decided in one cycle and made in the next, which keeps the
+  // list compare off the packet path, and an end-of-list taken in the
+  // deciding cycle is still claimed. The list counts as closed in time when
+  // its end-of-list passes the pins within 256 cycles of the FIFO read of
+  // the half's first sample. That read comes one cycle before half_start
+  // and the skid buffer adds one, so the timeout falls 255 cycles after
+  // half_start.
+  assign start_decided = waiting & ((|claim_hit) | (wait_count == WAIT_LAST)) & ~grid_restart;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      starting <= 1'b0;
+    end else begin
+      starting <= start_decided;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -185,7 +197,7 @@ module list_manager
     end else if (due_now) begin
       waiting    <= 1'b1;
       wait_count <= 8'd0;
-    end else if (offer_now) begin
+    end else if (start_decided) begin
       waiting <= 1'b0;
     end else if (waiting) begin
       wait_count <= wait_count + 8'd1;
@@ -224,7 +236,7 @@ module list_manager
         if (slot_state[i] == SLOT_OPEN || slot_state[i] == SLOT_CLOSED) begin
           state_next[i] = SLOT_FREE;
         end
-      end else if (offer_now) begin
+      end else if (starting) begin
         if (claim_hit[i]) begin
           state_next[i] = SLOT_ACTIVE;
         end else if (stale[i]) begin
@@ -277,7 +289,7 @@ module list_manager
     end else if (half_start) begin
       next_known  <= 1'b1;
       next_window <= window_ready ? half_number - 16'd2 : half_number - 16'd1;
-    end else if (offer_now) begin
+    end else if (starting) begin
       next_window <= offer_window + 16'd1;
     end
   end
@@ -291,7 +303,7 @@ module list_manager
       rejected_count  <= 3'd0;
       duplicate_count <= 3'd0;
       dropped_count   <= 6'd0;
-    end else if (offer_now) begin
+    end else if (starting && !grid_restart) begin
       rejected_count  <= 3'd0;
       duplicate_count <= 3'd0;
       dropped_count   <= 6'd0;
@@ -352,8 +364,8 @@ module list_manager
   // Window due and offer
   // ==========================================================================
 
-  // The window number and banks are held from the due cycle, the list,
-  // counts and configuration are taken when the window starts.
+  // The window number and banks are taken when the window becomes due, and
+  // the list, counts and configuration when it starts.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_due        <= 1'b0;
@@ -370,13 +382,13 @@ module list_manager
       offer_config      <= CONFIG_RESET;
     end else begin
       window_due  <= due_now;
-      offer_valid <= offer_now;
+      offer_valid <= starting & ~grid_restart;
       if (due_now) begin
         offer_window      <= half_number - 16'd2;
         offer_bank_first  <= window_bank_first;
         offer_bank_second <= window_bank_second;
       end
-      if (offer_now) begin
+      if (starting && !grid_restart) begin
         offer_list      <= |claim_hit;
         offer_slot      <= claim_slot;
         offer_bursts    <= slot_count[claim_slot];

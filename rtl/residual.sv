@@ -174,8 +174,9 @@ module residual
   residual_t [3:0] residual_next;
   residual_t [3:0] residual_source;
 
-  // Each position keeps its own copy of the bank selects, which fan out to
-  // the whole width of its multiplexers
+  // Each position keeps its own copy of the bank selects, because the four
+  // positions are placed in four replica channels; keep stops synthesis from
+  // merging the copies
   for (genvar k = 0; k < 4; k++) begin : gen_position
     (* keep *) logic [1:0] select_bank;
     (* keep *) logic       select_set;
