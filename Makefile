@@ -10,6 +10,7 @@ VARIANT ?= base
 export TMPDIR := /tmp
 
 include tb/bench.mk
+include flow/flow.mk
 
 .PHONY: help lint model-test vectors check-vectors bench mutants ci signoff clean
 
@@ -41,8 +42,22 @@ lint:
 # Sign-off
 # ============================================================================
 
+SIGNOFF_CORES ?= 8
+
 bench:
-	signoff run $(CONFIG) --only lock,design,bench
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_CORES)
 
 mutants:
-	signoff run $(CONFIG) --only mutants --out build/signoff/mutants
+	signoff run $(CONFIG) --only mutants --out build/signoff/mutants -j $(SIGNOFF_CORES)
+
+function:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function -j $(SIGNOFF_CORES)
+
+early: place
+	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early -j $(SIGNOFF_CORES)
+
+# ============================================================================
+# Landing checks
+# ============================================================================
+
+ci: lint model-test check-vectors function place check-placed early

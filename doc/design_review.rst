@@ -36,7 +36,7 @@ test or run that covers it.
          reset (release on 2nd or 3rd edge)            ignore period of 16 cycles (spec
                                                        6.2)
    L3    IR-drop share with the chip         n/a       Not adopted: the block is one flat    ``ir`` check, feed points
-                                                       level and 3% is its own drop from     in :doc:`integration`
+                                                       level and 3% is its own drop from     in ``doc/integration.rst``
                                                        its TopMetal1 pins
    L4    One SRAM power figure for every     minor     Merged with B3                        ``power`` check
          macro type
@@ -69,8 +69,8 @@ and is fixed in the specification, the model and the RTL.
          are never cancelled there                     only each replica's change (spec
                                                        3.6, 3.7)
    R2    After ``rst_n`` alone the ``clk``   serious   Half-window number carried through    bench run ``resets``
-         domain cannot number windows                  the sample FIFO with the first-sample
-                                                       flag (spec 6.1)
+         domain cannot number windows                  the sample FIFO with the flag of the
+                                                       first sample (spec 6.1)
    R3    After ``smp_rst_n`` alone the rest  serious   Packets discarded until a grid-       bench run ``resets``
          of an old list is accepted for a              restart packet (interface 3.3)
          window of the new grid
@@ -96,7 +96,8 @@ with the findings that caused them.
                                        them
    packet type 11, grid restart        ends the discard period                R3
    symbol-bank half chosen by a        keeps halves alternating across a      L1
-   toggle per started window           ``smp_rst_n``, which renumbers windows
+   toggle per started window           ``smp_rst_n``, which renumbers
+                                       windows
    ==================================  =====================================  =============
 
 4 Specification review

@@ -65,15 +65,15 @@ Bits [63:62] give the packet type.
 
 .. table:: Packet types
 
-   ======  ===================  ===============================================
-   [63:62] Packet               Effect
-   ======  ===================  ===============================================
-   00      burst descriptor     appended to the open list
-   01      end of list          closes the open list for the named window
-   10      configuration write  sets the configuration of the next window
-   11      grid restart         ends the discard period after a reset;
-                                no effect otherwise
-   ======  ===================  ===============================================
+   =======  ===================  ===============================================
+   [63:62]  Packet               Effect
+   =======  ===================  ===============================================
+   00       burst descriptor     appended to the open list
+   01       end of list          closes the open list for the named window
+   10       configuration write  sets the configuration of the next window
+   11       grid restart         ends the discard period after a reset;
+                                 no effect otherwise
+   =======  ===================  ===============================================
 
 The burst descriptor holds:
 

@@ -25,7 +25,7 @@ capacity is ``4 x LANES`` bursts a window. The base revision is described
 here. Section 12 describes the final revision's channel re-estimation.
 
 The ports, packet layouts and output words are given in
-:doc:`interface`. This document gives the processing, the schedule, the
+``doc/interface.rst``. This document gives the processing, the schedule, the
 memories, the clocks and resets, and the budgets.
 
 2 Number formats
@@ -252,15 +252,15 @@ at a lane to the last write.
 
 .. table:: Sweep cycles
 
-   ================  =====  ==================================================
-   Part              Cycles Content
-   ================  =====  ==================================================
-   symbol prefetch   40     respread only: each lane's first two symbols
-   fill              7      address, SRAM, capture, multiply, subtract, broadcast
-   sample words      1,024  four samples a cycle
-   drain, despread   28     lane 3, longest grant wait 18, processor 6, write 1
-   drain, respread   8      lane, adder tree, add and write
-   ================  =====  ==================================================
+   ================  ======  ====================================================
+   Part              Cycles  Content
+   ================  ======  ====================================================
+   symbol prefetch   40      respread only: each lane's first two symbols
+   fill              7       address, SRAM, capture, multiply, subtract, broadcast
+   sample words      1,024   four samples a cycle
+   drain, despread   28      lane 3, longest grant wait 18, processor 6, write 1
+   drain, respread   8       lane, adder tree, add and write
+   ================  ======  ====================================================
 
 A despread sweep is then about 1,059 cycles and a respread sweep about 1,080,
 both within the 1,088-cycle limit. The lanes' descriptor loads for the next
@@ -287,7 +287,7 @@ with the abort flag set. The next window then starts normally. A reset of
 ---------
 
 The descriptor port carries burst descriptors, end-of-list packets,
-configuration writes and grid-restart packets (:doc:`interface`).
+configuration writes and grid-restart packets (``doc/interface.rst``).
 Descriptors are stored in arrival order in one of two list slots of the
 descriptor bank. An end-of-list packet closes the open list and names its
 window. A window takes the closed list that names it when it starts. The
@@ -363,12 +363,12 @@ The two clocks are asynchronous.
 
 .. table:: Clocks
 
-   =========  =========  ====================  ===================
-   Clock      Port       Period (func)         Period (shift)
-   =========  =========  ====================  ===================
-   clk        clk        8.695 ns (115 MHz)    40 ns
-   smp_clk    smp_clk    16.276 ns (61.44 MHz) 40 ns
-   =========  =========  ====================  ===================
+   =========  =========  =====================  ===================
+   Clock      Port       Period (func)          Period (shift)
+   =========  =========  =====================  ===================
+   clk        clk        8.695 ns (115 MHz)     40 ns
+   smp_clk    smp_clk    16.276 ns (61.44 MHz)  40 ns
+   =========  =========  =====================  ===================
 
 Samples cross from ``smp_clk`` to ``clk`` through an asynchronous FIFO of 8
 entries with Gray-coded pointers. Each entry holds one sample, a flag that
@@ -450,14 +450,14 @@ tied to 1.
 
 .. table:: Memories
 
-   =============  ================================  ============================
-   Instance       Macro                             Use
-   =============  ================================  ============================
-   u_smp0..2      RM_IHPSG13_1P_512x64_c2_bm_bist   sample banks
-   u_rs0..7       RM_IHPSG13_2P_512x32_c2_bm_bist   replica sums
-   u_sym0, u_sym1 RM_IHPSG13_1P_512x64_c2_bm_bist   soft symbols
-   u_desc         RM_IHPSG13_1P_256x64_c2_bm_bist   burst lists
-   =============  ================================  ============================
+   ===============  ================================  ============================
+   Instance         Macro                             Use
+   ===============  ================================  ============================
+   u_smp0..2        RM_IHPSG13_1P_512x64_c2_bm_bist   sample banks
+   u_rs0..7         RM_IHPSG13_2P_512x32_c2_bm_bist   replica sums
+   u_sym0, u_sym1   RM_IHPSG13_1P_512x64_c2_bm_bist   soft symbols
+   u_desc           RM_IHPSG13_1P_256x64_c2_bm_bist   burst lists
+   ===============  ================================  ============================
 
 The address maps are as follows.
 
@@ -657,14 +657,14 @@ and SRAM clock pin. Setup uncertainty is 0.26 ns and hold uncertainty 50 ps.
 
 Macros cover 2.049 mm2. Utilization is the synthesized standard-cell area over
 the core area outside the macros, measured at floorplan before scan, with a
-target of 44%. :doc:`floorplan` derives the outline and the region budget.
+target of 44%. ``doc/floorplan.rst`` derives the outline and the region budget.
 Static IR drop is at most 3% on each rail, measured from the block's supply
-pins at the feed points given in :doc:`integration`.
+pins at the feed points given in ``doc/integration.rst``.
 
 10 Floorplan, power grid and clock structure
 ============================================
 
-These are given in :doc:`floorplan`.
+These are given in ``doc/floorplan.rst``.
 
 11 Verification
 ===============

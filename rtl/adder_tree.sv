@@ -30,8 +30,7 @@ module adder_tree #(
     always_comb begin
       total = '0;
       for (int k = 0; k < COUNT; k++) begin
-        total = total + {{(SUM_WIDTH - INPUT_WIDTH){values[FIRST + k][INPUT_WIDTH - 1]}}, values[FIRST + k]}
-                      + {{(SUM_WIDTH - 1){1'b0}}, carries[FIRST + k]};
+        total = total + SUM_WIDTH'($signed(values[FIRST + k])) + SUM_WIDTH'(carries[FIRST + k]);
       end
     end
 

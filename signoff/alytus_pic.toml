@@ -62,12 +62,12 @@ reason = "asynchronous reset pins, released through two-stage synchronizers in e
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["*u_fifo*write_gray*", "*u_fifo*read_gray*"]
+from   = ["u_sample_input.u_fifo.write_gray*", "u_sample_input.u_fifo.read_gray*"]
 reason = "Gray-coded pointers of the sample FIFO, one bit changes a step"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["*u_fifo*entry*"]
+from   = ["u_sample_input.u_fifo.storage*"]
 reason = "FIFO entries are read only after the synchronized write pointer shows them written"
 
 # ============================================================================
@@ -76,3 +76,26 @@ reason = "FIFO entries are read only after the synchronized write pointer shows 
 
 [power]
 workload = "test=workload"
+
+# ============================================================================
+# Port budgets in shift
+# ============================================================================
+
+# The functional ports keep their budgets in shift, so that their paths stay
+# constrained while the chains shift.
+[[timing.port]]
+name     = ["smp_valid", "smp_data"]
+modes    = ["shift"]
+input_ns = [0.0, 6.5]
+
+[[timing.port]]
+name      = ["desc_valid", "desc_data", "desc_ready"]
+modes     = ["shift"]
+input_ns  = [0.0, 5.65]
+output_ns = [0.0, 5.65]
+
+[[timing.port]]
+name      = ["sym_valid", "sym_data", "sym_ready"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.5]
+output_ns = [0.0, 3.5]
