@@ -20,19 +20,19 @@ test or run that covers it.
    Id    Failing case                        Severity  Fix                                   Covered by
    ====  ==================================  ========  ====================================  ==========================
    O1    Lone burst, h = 8j, s = 7 + 7j,     serious   Add-back is f x 128 x h x prior       model self-test ``o1``;
-         f = 1/2: adding the 4-bit symbol              symbol, before derotation             bench run ``stages``
+         f = 1/2: adding the 4-bit symbol              symbol, before derotation             bench run ``geometry``
          back fades the burst stage by                 (spec 3.9)
          stage
-   O2    Output of window w on a single-     serious   Fixed-priority arbiter per symbol     bench run ``backpressure``
-         port bank collides with window                bank, output in free cycles,
+   O2    Output of window w on a single-     serious   Fixed-priority arbiter per symbol     bench runs ``workload``,
+         port bank collides with window                bank, output in free cycles,          ``slow_consumer``
          w + 1's stage-1 writes                        deadline at window w + 2 (interface
                                                        4.3)
    O3    Estimated cells pick 10 lanes       minor     Window figure measured at             first synthesis record in
          while the figures assume 48                   4 x LANES bursts; floorplan redrawn   ``runs/``
          bursts                                        for the chosen LANES
-   L1    ``smp_rst_n`` alone strands both    serious   Lists of unstarted windows dropped,   bench run ``resets``
+   L1    ``smp_rst_n`` alone strands both    serious   Lists of unstarted windows dropped,   bench run ``reset_smp``
          lists and blocks the port                     port accepts at once (spec 6.2)
-   L2    Window origin uncertain after a     serious   Grid kept in ``smp_clk`` domain,      bench run ``reset_phases``
+   L2    Window origin uncertain after a     serious   Grid kept in ``smp_clk`` domain,      bench run ``reset_both``  
          reset (release on 2nd or 3rd edge)            ignore period of 16 cycles (spec
                                                        6.2)
    L3    IR-drop share with the chip         n/a       Not adopted: the block is one flat    ``ir`` check, feed points
@@ -64,14 +64,14 @@ and is fixed in the specification, the model and the RTL.
    ====  ==================================  ========  ====================================  ==========================
    Id    Failing case                        Severity  Fix                                   Covered by
    ====  ==================================  ========  ====================================  ==========================
-   R1    Bursts of window w overlap the      serious   Replica sums carried into the next    bench run ``carry``;
+   R1    Bursts of window w overlap the      serious   Replica sums carried into the next    bench run ``geometry``;
          first half of window w + 1 but                window's first half, respread adds    status bit ``carry_used``
          are never cancelled there                     only each replica's change (spec
                                                        3.6, 3.7)
-   R2    After ``rst_n`` alone the ``clk``   serious   Half-window number carried through    bench run ``resets``
+   R2    After ``rst_n`` alone the ``clk``   serious   Half-window number carried through    bench run ``reset_clk``
          domain cannot number windows                  the sample FIFO with the flag of the
                                                        first sample (spec 6.1)
-   R3    After ``smp_rst_n`` alone the rest  serious   Packets discarded until a grid-       bench run ``resets``
+   R3    After ``smp_rst_n`` alone the rest  serious   Packets discarded until a grid-       bench run ``reset_smp``
          of an old list is accepted for a              restart packet (interface 3.3)
          window of the new grid
    ====  ==================================  ========  ====================================  ==========================
@@ -114,24 +114,24 @@ no part in it. The table lists the faults shown with a failing case.
    S1    Respread of symbol changes alone    serious   Final revision respreads the change   final revision's bench
          loses a quarter of a burst once               of estimate times symbol, keeping
          the final revision changes h                  old estimates (spec 12)
-   S2    A burst at offset 2,047 is          serious   Due window waits up to 256 cycles     bench run ``lists``
+   S2    A burst at offset 2,047 is          serious   Due window waits up to 256 cycles     bench run ``descriptors``
          measured at the window's end, so              for its list (spec 4.2, 5.1)
          its list is always late
-   S3    Discard period after power-on or    serious   Discard after any reset until a       bench run ``resets``
+   S3    Discard period after power-on or    serious   Discard after any reset until a       bench run ``descriptors``, ``reset_clk``
          ``rst_n`` alone undefined                     grid-restart packet (interface 3.3)
-   S4    A window lost whole while its       minor     Words already in the FIFO are always  bench run ``backpressure``
+   S4    A window lost whole while its       minor     Words already in the FIFO are always  bench run ``slow_consumer``
          header waits on the port                      sent (interface 4.3)
-   S5    Loss deadline named by window       minor     Deadline counted in started windows   bench run ``backpressure``
+   S5    Loss deadline named by window       minor     Deadline counted in started windows   bench run ``slow_consumer``
          number fails after ``smp_rst_n``              (interface 4.3)
-   S6    bursts_lost wraps at 64 bursts      minor     Field widened to 7 bits               bench run ``backpressure``
-   S7    A list for a far window holds a     minor     Lists more than one window ahead      bench run ``lists``
+   S6    bursts_lost wraps at 64 bursts      minor     Field widened to 7 bits               bench run ``slow_consumer``
+   S7    A list for a far window holds a     minor     Lists more than one window ahead      bench run ``descriptors``
          slot and blocks the port                      rejected and counted
-   S8    "below, modulo 2^16" undefined      minor     Signed modulo compare (spec 5.1)      bench run ``resets``
-   S9    Samples just after ``rst_n``        minor     Samples within 3 cycles of the        bench run ``resets``
+   S8    "below, modulo 2^16" undefined      minor     Signed modulo compare (spec 5.1)      bench run ``descriptors``
+   S9    Samples just after ``rst_n``        minor     Samples within 3 cycles of the        bench run ``reset_clk``
          release stored or not by phase                release may be dropped (spec 6.2)
-   S10   carry_used for an empty window      minor     Defined as the carry condition with   bench run ``carry``
+   S10   carry_used for an empty window      minor     Defined as the carry condition with   bench run ``descriptors``
                                                        at least one burst (spec 3.7)
-   S11   Status under backpressure not       minor     Bench checks prefix and counts        bench run ``backpressure``
+   S11   Status under backpressure not       minor     Bench checks prefix and counts        bench run ``slow_consumer``
          computable bit-exactly                        (spec 11)
    S12   Despread range off by one           minor     Range corrected (spec 2)              model self-test
    S13   Despread drain 34 against parts     minor     Drain is 27 cycles (spec 4.3)         ``FIGURE sweep_cycles``

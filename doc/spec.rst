@@ -277,7 +277,8 @@ of a half-window period.
 
 A window still being processed when the next window's start arrives is
 aborted: its sweeps stop, and its output is only its status and timing words
-with the abort flag set. The next window then starts normally. A reset of
+with the abort flag set. The next window then starts normally, within 34
+cycles of becoming due, once the cut sweep's pipeline has drained. A reset of
 ``smp_clk`` also aborts the window in progress (6.2).
 
 5 Burst lists and configuration

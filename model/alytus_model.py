@@ -19,6 +19,7 @@ CLK_PERIOD_NS = 8.695
 
 POWER_UP_CYCLES = 20
 IGNORE_CYCLES = 16
+IGNORE_EARLIEST = 14
 
 DEFAULT_STAGES = 3
 DEFAULT_FACTORS = (128, 128, 128, 128)
@@ -517,12 +518,14 @@ WAIT_CYCLES = 256
 EMPTY_WINDOW_CYCLES = 20
 EMPTY_WINDOW_LIMIT = 16
 ABORT_TOLERANCE = 8
+ABORT_FLUSH = 34
 SWEEP_SHORTEST = 1024
 SWEEP_LONGEST = 1088
 FIRST_SWEEP_LEAD = 202
 
 PACKET_MARGIN_NS = 40 * CLK_PERIOD_NS
 RESET_MARGIN_NS = 100 * CLK_PERIOD_NS
+RESET_AFTER_NS = 20 * CLK_PERIOD_NS
 SLOW_RECOVERY_NS = 5000 * CLK_PERIOD_NS
 
 # Samples up to 3 smp_clk cycles after rst_n rises may be dropped, so a
@@ -546,6 +549,7 @@ class WindowRecord:
         self.due = start
         self.due_half = None
         self.start_index = None
+        self.after_abort = False
         self.finish = None
         self.drained = None
         self.bursts = []
@@ -652,6 +656,7 @@ class Simulation:
 
     def start_window(self, now, epoch, number, due, half, trigger=None):
         record = WindowRecord(epoch, number, now)
+        record.after_abort = self.previous is not None and self.previous.aborted and self.previous.finish == due
         record.due = due
         record.due_half = half
         record.config = self.config
@@ -810,7 +815,7 @@ class Simulation:
         if self.discard:
             if kind == PACKET_GRID_RESTART:
                 for reset_kind, assert_ns, release_ns in self.timeline.resets:
-                    if reset_kind & RESET_SMP and assert_ns <= now < release_ns + IGNORE_CYCLES * SMP_PERIOD_NS:
+                    if reset_kind & RESET_SMP and assert_ns <= now < release_ns + IGNORE_EARLIEST * SMP_PERIOD_NS:
                         raise ModelError("grid restart at %.0f ns inside the ignore period" % now)
                 self.discard = False
                 self.log(now, "grid restart ends the discard period")
@@ -1034,7 +1039,10 @@ def expected_output(stimulus):
         if record.flags & WINDOW_ABORTED:
             spans = [(r[index].finish - r[index].start) / CLK_PERIOD_NS
                      for _, r in results.values()]
-            record.cycle_range = (max(int(min(spans)) - ABORT_TOLERANCE, 0),
+            # A window that starts at the abort of the one before may start
+            # once the aborted sweep has drained (fill and despread drain).
+            flush = ABORT_FLUSH if record.after_abort else 0
+            record.cycle_range = (max(int(min(spans)) - ABORT_TOLERANCE - flush, 0),
                                   int(max(spans)) + 1 + ABORT_TOLERANCE)
         elif record.flags & WINDOW_NO_SWEEP:
             record.cycle_range = (0, EMPTY_WINDOW_LIMIT)
@@ -1059,11 +1067,19 @@ def check_margins(simulation):
             if abs(time_ns - timeout) < PACKET_MARGIN_NS:
                 raise ModelError("packet at %.0f ns within the margin of a list wait ending at %.0f ns"
                                  % (time_ns, timeout))
-    for kind, time_ns in simulation.reset_times[1:]:
+    for kind, assert_ns, release_ns in simulation.timeline.resets[1:]:
+        if kind != RESET_CLK:
+            continue
+        for time_ns, epoch, grid, value in simulation.timeline.captures:
+            if grid % HALF == 0 and RELEASE_BAND_NS[0] <= time_ns - release_ns <= RELEASE_BAND_NS[1]:
+                raise ModelError("half-window %d begins %.0f ns after rst_n rises"
+                                 % (grid // HALF, time_ns - release_ns))
+    for kind, assert_ns, release_ns in simulation.timeline.resets[1:]:
         for flag in flags:
-            if abs(time_ns - flag) < RESET_MARGIN_NS:
+            if assert_ns - RESET_MARGIN_NS < flag < release_ns + RESET_AFTER_NS:
                 raise ModelError("reset at %.0f ns near a half-window start at %.0f ns"
-                                 % (time_ns, flag))
+                                 % (assert_ns, flag))
+    for kind, time_ns in simulation.reset_times[1:]:
         for timeout in simulation.timeouts:
             if abs(time_ns - timeout) < RESET_MARGIN_NS:
                 raise ModelError("reset at %.0f ns near the end of a list wait at %.0f ns"
@@ -1073,10 +1089,3 @@ def check_margins(simulation):
             if time_ns - RESET_MARGIN_NS < handled < time_ns + after:
                 raise ModelError("packet at %.0f ns too close to a reset at %.0f ns"
                                  % (handled, time_ns))
-    for kind, assert_ns, release_ns in simulation.timeline.resets[1:]:
-        if kind != RESET_CLK:
-            continue
-        for time_ns, epoch, grid, value in simulation.timeline.captures:
-            if grid % HALF == 0 and RELEASE_BAND_NS[0] <= time_ns - release_ns <= RELEASE_BAND_NS[1]:
-                raise ModelError("half-window %d begins %.0f ns after rst_n rises"
-                                 % (grid // HALF, time_ns - release_ns))

@@ -226,15 +226,26 @@ def case_slow_consumer(lanes):
         if w == 3:
             b.drive_to(w + 1, 1000)
             b.stimulus.sym_mode(SYM_SLOW, 30000)
-    b.drive_to(windows + 1, 1000)
+
+    # smp_rst_n while two finished windows wait for the decoder; their
+    # deadlines are the starts of the new grid's first two windows
+    b.drive_to(windows, 1200)
+    b.reset(RESET_SMP, 1, 8, 1500)
+    for w in range(3):
+        b.air(w, random_bursts(b.rng, 2 * lanes, magnitude=(5.0, 8.0)))
+    b.marker(b.junk())
+    for w in range(3):
+        b.drive_to(w + 1, 100)
+        b.send_list(w)
+    b.drive_to(3, 1000)
     b.stimulus.sym_mode(SYM_ALWAYS)
-    b.drive_to(windows + 1, 1100)
+    b.drive_to(4, 1100)
     b.stimulus.expect_loss = True
     return b.build()
 
 
 def case_descriptors(lanes):
-    """Configuration timing, irregular lists and port backpressure."""
+    """Discard period, configuration timing, irregular lists, list wait and backpressure."""
     b = Builder("descriptors", lanes, 303)
     cap = b.capacity
     b.air(0, random_bursts(b.rng, 5, magnitude=(6.0, 8.0)))
@@ -244,36 +255,52 @@ def case_descriptors(lanes):
     b.air(4, random_bursts(b.rng, 2 * lanes, magnitude=(4.0, 7.0)))
     b.air(5, random_bursts(b.rng, cap, magnitude=(3.0, 5.0)))
     b.air(6, random_bursts(b.rng, 3, magnitude=(6.0, 8.0)))
+    b.air(8, random_bursts(b.rng, 2, magnitude=(6.0, 8.0)))
     b.stimulus.sym_mode(SYM_RANDOM, 160)
     b.stimulus.desc_mode(4)
-    power_up(b)
-    b.drive_to(0, 300)
-    b.config(Config(1, (200, 100, 150, 250), 12), b.junk())
 
-    # window 0: plain list
+    # packets before the first grid restart after power-on are discarded
+    b.drive_to(0, 15)
+    b.config(Config(1, (7, 7, 7, 7), 4), b.junk())
+    b.send_list(0, bursts=random_bursts(b.rng, 3), junk=b.junk())
+    b.marker(b.junk())
+
+    # window 0: plain list, default configuration
     b.drive_to(1, 100)
     b.send_list(0, junk=b.junk())
 
-    # window 1: oversized list, a late list, a duplicate list, a restart marker
+    # window 1: oversized, late, duplicate and early lists, a grid restart
     b.drive_to(2, 100)
     b.config(Config(0, (64, 0, 255, 1), 11), b.junk())
     b.drive_to(2, 150)
     b.send_list(1, extra=5, junk=b.junk())
     b.drive_to(2, 700)
     b.send_list(0, bursts=random_bursts(b.rng, 2), junk=b.junk())
+    b.drive_to(2, 800)
+    b.send_list(3, bursts=random_bursts(b.rng, 1), junk=b.junk())
     b.drive_to(2, 900)
     b.marker(b.junk())
     b.drive_to(2, 1100)
     b.send_list(1, bursts=random_bursts(b.rng, 2), junk=b.junk())
 
-    # window 2: no list, late count saturates
-    for i in range(9):
+    # window 2: rejected count saturates, list closed during the wait
+    b.drive_to(3, 300)
+    b.config(Config(1, (128, 144, 0, 0), 13), b.junk())
+    names = [0, 4, 1, 0x8001, 0x8002, 0xFFFF, 5, 1, 0x7FFF]
+    for i, name in enumerate(names):
         b.drive_to(3, 500 + 100 * i)
-        b.send_list(0, bursts=random_bursts(b.rng, i % 2), junk=b.junk())
+        b.send_list(name, bursts=random_bursts(b.rng, i % 2), junk=b.junk())
+    b.drive_to(4, 6)
+    b.send_list(2, junk=b.junk())
 
-    # window 3: empty list
-    b.drive_to(4, 100)
-    b.end_of_list(3, b.junk())
+    # window 3: no list, its list comes after the wait and is late; a list two
+    # ahead of the waiting window is early
+    b.drive_to(4, 200)
+    b.config(Config(2, (128, 128, 128, 0), 13), b.junk())
+    b.drive_to(5, 6)
+    b.send_list(5, bursts=random_bursts(b.rng, 1), junk=b.junk())
+    b.drive_to(5, 30)
+    b.send_list(3, junk=b.junk())
 
     # window 4: long window, then a list that waits for a free slot
     b.drive_to(5, 100)
@@ -286,10 +313,15 @@ def case_descriptors(lanes):
     b.drive_to(6, 300)
     b.send_list(6, junk=b.junk())
 
-    # window 6
+    # window 6, then an empty list and a window after it
     b.drive_to(7, 100)
     b.config(Config(3, (128, 180, 90, 30), 13), b.junk())
     b.drive_to(8, 100)
+    b.end_of_list(7, b.junk())
+    b.drive_to(9, 100)
+    b.config(Config(1, (128, 128, 0, 0), 13), b.junk())
+    b.send_list(8, junk=b.junk())
+    b.drive_to(10, 100)
     b.stimulus.desc_stall = 5000
     return b.build()
 
@@ -347,8 +379,8 @@ def case_overrun(lanes):
     """Samples faster than the carrier: windows that cannot finish are aborted."""
     b = Builder("overrun", lanes, 505)
     cap = b.capacity
-    loads = [3, cap, 3, 3, lanes, lanes + 1, 2]
-    stages = [1, 3, 1, 0, 0, 1, 0]
+    loads = [3, cap, 3, 3, lanes, lanes + 1, lanes, 2]
+    stages = [1, 3, 1, 0, 0, 1, 3, 0]
     for w, count in enumerate(loads):
         b.air(w, random_bursts(b.rng, count, magnitude=(4.0, 7.0)))
     power_up(b, Config(1, (128, 128, 128, 128), 12))
@@ -357,8 +389,14 @@ def case_overrun(lanes):
     b.send_list(0)
     for w in range(1, len(loads)):
         b.drive_to(w + 1, 100)
-        b.send_list(w)
+        if w != 5:
+            b.send_list(w)
         b.config(Config(stages[w], (128, 150, 170, 190), 12))
+        if w == 5:
+
+            # closed about 100 cycles after the window is due, then aborted
+            b.drive_to(7, 53)
+            b.send_list(5)
         if w == 1:
             b.drive_to(2, 1000)
             b.stimulus.rate(2)
@@ -388,9 +426,10 @@ def case_reset_clk(lanes):
     b.drive_to(3, 200)
     b.send_list(2, extra=30)
 
-    # both list slots in use, window 1 running, late and dropped counts pending
+    # both list slots in use, window 1 running, rejected and dropped counts pending
     b.drive_to(3, 600)
     b.reset(RESET_CLK, 3, 40, 2300)
+    b.marker(b.junk(), during=True)
     b.config(Config(1, (128, 160, 0, 0), 12), b.junk(), during=True)
     b.send_list(1, bursts=b.epoch.air[3], during=True)
     b.send_list(4, during=True)
@@ -409,6 +448,16 @@ def case_reset_clk(lanes):
             b.config(Config(1, (3, 3, 3, 3), 5), b.junk())
         b.drive_to(half, 1000)
         b.reset(RESET_CLK, phase, 8, 700 + 1900 * phase)
+        if phase % 4 == 3:
+
+            # no grid restart yet, so these are discarded and sent again
+            b.config(Config(2, (9, 9, 9, 9), 3), b.junk(), during=True)
+            b.send_list(half + 1, bursts=random_bursts(b.rng, 2), during=True)
+            b.drive_to(half, 1100)
+            b.marker(b.junk())
+            b.send_list(half + 1)
+            continue
+        b.marker(b.junk(), during=True)
         if not phase % 2:
             b.config(Config(phase % 4, (128, 100 + 20 * phase, 128, 200), 13), b.junk(),
                      during=True)
@@ -417,7 +466,18 @@ def case_reset_clk(lanes):
         # until the next window start frees it without a count
         b.packet(end_of_list_word(0xFFFE), during=True)
         b.send_list(half + 1, during=True)
-    b.drive_to(8 + 3 * 8, 100)
+
+    # a half-window that begins 12 smp_clk cycles after rst_n rises is whole
+    half = 8 + 3 * 8
+    b.air(half + 1, random_bursts(b.rng, 4, magnitude=(5.0, 8.0)))
+    b.drive_to(half, 2045)
+    b.reset(RESET_CLK, 4, 8, 0)
+    b.drive_to(half + 1, 30)
+    b.marker(b.junk())
+    b.config(Config(1, (128, 128, 0, 0), 13), b.junk())
+    b.drive_to(half + 1, 400)
+    b.send_list(half + 1)
+    b.drive_to(half + 3, 100)
     return b.build()
 
 
@@ -435,7 +495,14 @@ def case_reset_smp(lanes):
     old = b.epoch.air[2]
     b.descriptors(old[:lanes])
 
-    # window 1 running, list 2 open
+    # window 1 running, a rejected list and a configuration not yet used
+    b.drive_to(3, 300)
+    b.config(Config(2, (128, 150, 100, 0), 12))
+    b.drive_to(3, 400)
+    b.end_of_list(0)
+    b.descriptors(old[:2])
+
+    # list 2 open at the reset; its rest is discarded
     b.drive_to(3, 600)
     b.reset(RESET_SMP, 2, 40, 3100)
     b.descriptors(old[lanes:])
@@ -446,7 +513,6 @@ def case_reset_smp(lanes):
     b.air(2, random_bursts(b.rng, 4, magnitude=(5.0, 8.0)))
     b.marker(b.junk())
     b.send_list(0)
-    b.config(Config(2, (128, 150, 100, 0), 12))
     b.drive_to(1, 100)
     b.send_list(1)
     b.drive_to(2, 100)
@@ -489,14 +555,17 @@ def case_reset_both(lanes):
             offset = trial.rng.randrange(150 if half == 3 else 700, 1850)
             trial.drive_to(half, offset)
             trial.reset(RESET_BOTH, phase, 8, trial.rng.randrange(500, 16000))
-            trial.marker(during=True)
             factors = tuple(trial.rng.randrange(256) for _ in range(4))
             trial.config(Config(trial.rng.randrange(4), factors, 13), during=True)
+            trial.send_list(0, bursts=random_bursts(trial.rng, 2), during=True)
+            trial.marker()
+            factors = tuple(trial.rng.randrange(256) for _ in range(4))
+            trial.config(Config(trial.rng.randrange(4), factors, 13))
             trial.air(0, random_bursts(trial.rng, trial.rng.randrange(1, 5), magnitude=(5.0, 8.0),
                                        offsets=None if phase % 2 else [0, 2047, 1, 3]))
             load = trial.rng.choice((1, lanes, 2 * lanes))
             trial.air(1, random_bursts(trial.rng, load, magnitude=(4.0, 7.0)))
-            trial.send_list(0, during=True)
+            trial.send_list(0)
             trial.drive_to(1, 100)
             trial.send_list(1)
             try:

@@ -40,8 +40,10 @@ All files are read with ``$readmemh``. Their first line is a comment.
    events.hex    128     [127:96] samples driven before the event, [95:88] code,
                          [87:64] argument, [63:0] data
    expect.hex    64      [63:32] compare mask, [31:0] expected output word
-   windows.hex   96      [95:80] grid epoch, [79:64] window, [63:40] samples
-                         driven at its deadline (0: none), [39:24] first word,
+   windows.hex   128     [127:112] and [111:96] bounds of window_cycles (both 0:
+                         bounds of the specification only), [95:80] grid epoch,
+                         [79:64] window, [63:40] samples driven when the second
+                         window after it is due (0: none), [39:24] first word,
                          [23:16] bursts sent, [15:8] sweeps, [7:0] flags
    ============  ======  ==========================================================
 
@@ -54,7 +56,9 @@ low and data[31:16] cycles high, 3 one cycle in data[15:0]), 5 descriptor
 gap (data: longest gap in cycles), 6 end of the sample stream.
 
 Window flags: 0 bursts may be lost (slow decoder), 1 timing word bounded,
-2 aborted, 3 full capacity with three stages.
+2 aborted, 3 full capacity with three stages, 4 no sweep completed,
+5 at least one sweep completed before the abort, 6 the second window after
+it waits for its list.
 """
 
 
@@ -82,7 +86,9 @@ def write_case(root, name, lanes):
         first = len(words)
         for word, mask in zip(record.words, record.masks):
             words.append((mask << 32) | word)
-        windows.append((record.epoch << 80) | ((record.number & 0xFFFF) << 64)
+        low, high = record.cycle_range
+        windows.append(((low & 0xFFFF) << 112) | ((high & 0xFFFF) << 96)
+                       | (record.epoch << 80) | ((record.number & 0xFFFF) << 64)
                        | ((record.deadline & 0xFFFFFF) << 40) | ((first & 0xFFFF) << 24)
                        | (len(record.symbols or []) << 16) | (record.sweeps << 8) | record.flags)
 
@@ -105,7 +111,7 @@ def write_case(root, name, lanes):
     write_file(os.path.join(folder, "samples.hex"), banner, hex_lines(stimulus.samples, 4))
     write_file(os.path.join(folder, "events.hex"), banner, hex_lines(events, 32))
     write_file(os.path.join(folder, "expect.hex"), banner, hex_lines(words, 16))
-    write_file(os.path.join(folder, "windows.hex"), banner, hex_lines(windows, 24))
+    write_file(os.path.join(folder, "windows.hex"), banner, hex_lines(windows, 32))
 
     lossy = sum(1 for r in expectation.windows if r.flags & WINDOW_LOSSY)
     full = sum(1 for r in expectation.windows if r.flags & WINDOW_FULL_LOAD)
@@ -117,7 +123,7 @@ def write_case(root, name, lanes):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench vectors.")
-    parser.add_argument("--lanes", type=int, default=12)
+    parser.add_argument("--lanes", type=int, default=8)
     parser.add_argument("--out", default="tests/cases")
     parser.add_argument("--notes", action="store_true", help="print the schedule of each case")
     parser.add_argument("cases", nargs="*", default=sorted(CASES))

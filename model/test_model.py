@@ -14,13 +14,16 @@ from alytus_model import (
     HALF, WINDOW, Burst, Config, ModelError, code_chips, complete_symbol,
     config_word, decode_config, decode_descriptor, descriptor_word, end_of_list_word,
     expected_output, header_word, process_window, residual_value, signed, status_word,
-    symbol_words, Simulation, Timeline, WindowStats, RESET_CLK, TIMING_NOMINAL)
+    symbol_words, Simulation, Timeline, WindowStats, ABORT_TOLERANCE, CLK_PERIOD_NS, RESET_CLK, RESET_SMP,
+    TIMING_NOMINAL, WINDOW_NO_SWEEP)
 from cases import CASES, AirBurst, Builder, burst_signal, power_up, random_bursts
 
 
 # ============================================================================
 # Design review case O1
 # ============================================================================
+
+LANES = 8
 
 O1_ESTIMATE = (0, 8)
 O1_SYMBOL = (7, 7)
@@ -156,9 +159,11 @@ class Formats(unittest.TestCase):
 
     def test_output_words(self):
         self.assertEqual(header_word(47, 3, 0xBEEF), 0x6FC0BEEF)
-        self.assertEqual(status_word(True, True, True, 9, 2, 70, 5, 48, True),
-                         (2 << 30) | (7 << 27) | (7 << 23) | (2 << 20) | (63 << 14) | (5 << 8)
+        self.assertEqual(status_word(True, True, True, 9, 2, 70, 100, 48, True),
+                         (2 << 30) | (7 << 27) | (7 << 24) | (2 << 21) | (63 << 15) | (100 << 8)
                          | (48 << 1) | 1)
+        self.assertEqual(status_word(rejected=1), 0x81000000)
+        self.assertEqual(status_word(duplicate=1, dropped=1), 0x80208000)
         words = symbol_words([(-8, 7), (1, -1)] + [(0, 0)] * 30)
         self.assertEqual(words[0], 0xF178)
 
@@ -234,8 +239,8 @@ class CarriedSums(unittest.TestCase):
 def status_fields(word):
     return {
         "aborted": (word >> 29) & 1, "no_list": (word >> 28) & 1, "carry": (word >> 27) & 1,
-        "late": (word >> 23) & 7, "duplicate": (word >> 20) & 7, "dropped": (word >> 14) & 63,
-        "lost": (word >> 8) & 63, "bursts": (word >> 1) & 127, "window_lost": word & 1,
+        "rejected": (word >> 24) & 7, "duplicate": (word >> 21) & 7, "dropped": (word >> 15) & 63,
+        "lost": (word >> 8) & 127, "bursts": (word >> 1) & 127, "window_lost": word & 1,
     }
 
 
@@ -245,62 +250,97 @@ class Schedule(unittest.TestCase):
     def setUpClass(cls):
         cls.results = {}
         for name in ("descriptors", "overrun", "reset_clk", "reset_smp"):
-            cls.results[name] = expected_output(CASES[name](12))
+            cls.results[name] = expected_output(CASES[name](LANES))
 
-    def status(self, name, number, epoch=0):
+    def record(self, name, number, epoch=0):
         for record in self.results[name].windows:
             if record.number == number and record.epoch == epoch:
-                return status_fields(record.words[-2])
+                return record
         self.fail("no window %d in %s" % (number, name))
 
+    def status(self, name, number, epoch=0):
+        return status_fields(self.record(name, number, epoch).words[-2])
+
     def test_irregular_lists(self):
+        status = self.status("descriptors", 0)
+        self.assertEqual((status["rejected"], status["duplicate"], status["bursts"]), (0, 0, 5))
         status = self.status("descriptors", 1)
-        self.assertEqual((status["late"], status["duplicate"], status["dropped"]), (1, 1, 5))
-        self.assertEqual((status["bursts"], status["carry"]), (48, 1))
+        self.assertEqual((status["rejected"], status["duplicate"], status["dropped"]), (2, 1, 5))
+        self.assertEqual((status["bursts"], status["carry"]), (32, 1))
         status = self.status("descriptors", 2)
-        self.assertEqual((status["no_list"], status["late"], status["bursts"]), (1, 7, 0))
-        status = self.status("descriptors", 3)
-        self.assertEqual((status["no_list"], status["bursts"]), (0, 0))
+        self.assertEqual((status["no_list"], status["rejected"], status["bursts"]), (0, 7, 3))
         status = self.status("descriptors", 5)
-        self.assertEqual((status["dropped"], status["bursts"], status["carry"]), (63, 48, 1))
+        self.assertEqual((status["dropped"], status["bursts"], status["carry"]), (63, 32, 1))
         self.assertEqual(self.status("descriptors", 6)["carry"], 0)
+
+    def test_list_wait(self):
+        waited = self.record("descriptors", 2)
+        cycles = (waited.start - waited.due) / CLK_PERIOD_NS
+        self.assertTrue(60 < cycles < 140, cycles)
+        missing = self.record("descriptors", 3)
+        self.assertAlmostEqual((missing.start - missing.due) / CLK_PERIOD_NS, 256)
+        status = self.status("descriptors", 3)
+        self.assertEqual((status["no_list"], status["carry"], status["bursts"]), (1, 0, 0))
+        self.assertEqual(status["rejected"], 1)
+        self.assertTrue(missing.flags & WINDOW_NO_SWEEP)
+        self.assertEqual(self.status("descriptors", 4)["rejected"], 1)
+
+    def test_carry_needs_bursts(self):
+        status = self.status("descriptors", 7)
+        self.assertEqual((status["no_list"], status["bursts"], status["carry"]), (0, 0, 0))
+        self.assertEqual(self.record("descriptors", 6).config.stages, 3)
+        self.assertEqual(self.status("descriptors", 8)["carry"], 0)
 
     def test_configuration_applies_at_next_start(self):
         stages = {r.number: r.config.stages for r in self.results["descriptors"].windows}
-        self.assertEqual(stages, {0: 1, 1: 0, 2: 0, 3: 0, 4: 3, 5: 0, 6: 3})
+        self.assertEqual(stages, {0: 3, 1: 0, 2: 1, 3: 2, 4: 3, 5: 0, 6: 3, 7: 3, 8: 1})
+        self.assertEqual(self.record("descriptors", 0).config.factors, (128, 128, 128, 128))
 
     def test_abort(self):
         records = self.results["overrun"].windows
-        self.assertEqual([r.number for r in records if r.aborted], [1, 5])
+        self.assertEqual([r.number for r in records if r.aborted], [1, 5, 6])
+        self.assertTrue(records[6].after_abort)
         self.assertEqual(self.status("overrun", 1)["aborted"], 1)
+        self.assertEqual(self.status("overrun", 1)["lost"], 0)
         self.assertEqual(self.status("overrun", 2)["carry"], 0)
         self.assertEqual(self.status("overrun", 3)["carry"], 1)
+        for record in records:
+            if record.aborted and record.start == record.due and not record.after_abort:
+                low, high = record.cycle_range
+                self.assertLess(high - low, 2 * ABORT_TOLERANCE + 20)
 
     def test_clock_reset_keeps_the_grid(self):
-        numbers = [r.number for r in self.results["reset_clk"].windows]
+        records = self.results["reset_clk"].windows
+        numbers = [r.number for r in records]
         self.assertEqual(numbers[:5], [0, 4, 5, 6, 9])
-        self.assertEqual(numbers[5:], [12, 15, 18, 21, 24, 27, 30])
-        first = self.results["reset_clk"].windows[1]
+        self.assertEqual(numbers[5:], [12, 15, 18, 21, 24, 27, 30, 33])
+        first = records[1]
         self.assertEqual((first.config.stages, first.carry_used), (1, False))
         status = self.status("reset_clk", 4)
-        self.assertEqual((status["late"], status["dropped"], status["bursts"]), (0, 0, 4))
-        dropped = self.results["reset_clk"].windows[5]
+        self.assertEqual((status["rejected"], status["dropped"], status["bursts"]), (0, 0, 4))
+        dropped = records[5]
         self.assertEqual((dropped.config.stages, dropped.config.factors, dropped.config.shift),
                          (3, (128, 128, 128, 128), 13))
+        discarded = self.record("reset_clk", 8 + 3 * 3 + 1)
+        self.assertEqual((discarded.config.stages, len(discarded.bursts)), (3, 3))
+        self.assertEqual(self.status("reset_clk", 8 + 3 * 3 + 1)["duplicate"], 0)
+        self.assertEqual(len(self.record("reset_clk", 33).bursts), 4)
 
     def test_sample_reset_restarts_the_grid(self):
         records = self.results["reset_smp"].windows
         self.assertEqual([(r.epoch, r.number) for r in records[:5]],
                          [(0, 0), (0, 1), (1, 0), (1, 1), (1, 2)])
         self.assertTrue(records[1].aborted)
+        status = self.status("reset_smp", 0, epoch=1)
+        self.assertEqual((status["rejected"], status["bursts"]), (1, 5))
+        self.assertEqual(records[2].config.stages, 2)
         status = self.status("reset_smp", 2, epoch=1)
         self.assertEqual((status["duplicate"], status["bursts"]), (0, 4))
-        self.assertEqual(records[2].config.stages, 2)
         kept = [r.config.stages for r in records[5:]]
         self.assertEqual(kept, [1, 1, 3, 3, 2, 2, 1, 1])
 
     def test_geometry_reaches_saturation(self):
-        stimulus = CASES["geometry"](12)
+        stimulus = CASES["geometry"](LANES)
         expectation = expected_output(stimulus)
         simulation = Simulation(stimulus, Timeline(stimulus), TIMING_NOMINAL)
         records = expectation.windows
@@ -320,7 +360,7 @@ class Schedule(unittest.TestCase):
         self.assertEqual({r.config.stages for r in records}, {0, 1, 2, 3})
 
     def test_marginal_timing_is_rejected(self):
-        builder = Builder("marginal", 12, 1)
+        builder = Builder("marginal", LANES, 1)
         builder.air(0, random_bursts(builder.rng, 3))
         power_up(builder)
         builder.drive_to(1, 2047)
@@ -331,8 +371,8 @@ class Schedule(unittest.TestCase):
         print("\n  packet beside a half-window start: %s" % caught.exception)
 
     def test_reset_beside_a_finishing_window_is_rejected(self):
-        builder = Builder("marginal", 12, 2)
-        builder.air(0, random_bursts(builder.rng, 24))
+        builder = Builder("marginal", LANES, 2)
+        builder.air(0, random_bursts(builder.rng, 2 * LANES))
         power_up(builder)
         builder.drive_to(1, 100)
         builder.send_list(0)
@@ -341,6 +381,38 @@ class Schedule(unittest.TestCase):
         builder.drive_to(2, 1200)
         with self.assertRaises(ModelError):
             expected_output(builder.build())
+
+    def test_list_beside_the_end_of_the_wait_is_rejected(self):
+        builder = Builder("marginal", LANES, 3)
+        builder.air(0, random_bursts(builder.rng, 3))
+        power_up(builder)
+        builder.drive_to(2, 17)
+        builder.send_list(0)
+        builder.drive_to(2, 200)
+        with self.assertRaises(ModelError) as caught:
+            expected_output(builder.build())
+        print("\n  list beside the end of the wait: %s" % caught.exception)
+
+    def test_half_window_beside_a_release_is_rejected(self):
+        builder = Builder("marginal", LANES, 4)
+        power_up(builder)
+        builder.drive_to(1, 2047)
+        builder.reset(RESET_CLK, 0, 8, 0)
+        builder.drive_to(2, 100)
+        with self.assertRaises(ModelError) as caught:
+            expected_output(builder.build())
+        print("\n  half-window beside a release: %s" % caught.exception)
+
+    def test_grid_restart_in_the_ignore_period_is_rejected(self):
+        builder = Builder("marginal", LANES, 5)
+        power_up(builder)
+        builder.drive_to(0, 900)
+        builder.reset(RESET_SMP, 0, 8, 0)
+        builder.marker(during=True)
+        builder.drive_to(0, 100)
+        with self.assertRaises(ModelError) as caught:
+            expected_output(builder.build())
+        print("\n  grid restart during smp_rst_n: %s" % caught.exception)
 
 
 if __name__ == "__main__":

@@ -40,10 +40,19 @@ module alytus_pic_tb;
   localparam int          FLAG_TIMED     = 2;
   localparam int          FLAG_ABORTED   = 4;
   localparam int          FLAG_FULL_LOAD = 8;
+  localparam int          FLAG_NO_SWEEP  = 16;
+  localparam int          FLAG_SWEPT     = 32;
+  localparam int          FLAG_WAITED    = 64;
 
   localparam int          SWEEP_MIN      = 1024;
   localparam int          SWEEP_LIMIT    = 1088;
   localparam int          WINDOW_LIMIT   = 30666;
+  localparam int          LIST_WAIT      = 256;
+
+  // A window may spend at most the budget's spare 202 cycles (28 x 1,088
+  // against 30,666) outside its sweeps, on code expansion and first loads.
+  localparam int          WINDOW_LEAD    = 202;
+  localparam logic [31:0] LOST_FIELD     = 32'h0000_7F00;
 
   // ==========================================================================
   // Design under test
@@ -94,7 +103,7 @@ module alytus_pic_tb;
   logic [15:0]  samples  [0:MAX_SAMPLES-1];
   logic [127:0] events   [0:MAX_EVENTS-1];
   logic [63:0]  expected [0:MAX_WORDS-1];
-  logic [95:0]  windows  [0:MAX_WINDOWS-1];
+  logic [127:0] windows  [0:MAX_WINDOWS-1];
 
   int sample_count;
   int event_count;
@@ -115,6 +124,14 @@ module alytus_pic_tb;
 
   function automatic int event_arg(int index);
     return int'(events[index][87:64]);
+  endfunction
+
+  function automatic int window_cycles_low(int index);
+    return int'(windows[index][127:112]);
+  endfunction
+
+  function automatic int window_cycles_high(int index);
+    return int'(windows[index][111:96]);
   endfunction
 
   function automatic int window_epoch(int index);
@@ -413,31 +430,57 @@ module alytus_pic_tb;
     int sweep;
     int cycles;
     int flags;
+    int sweeps;
     sweep = int'(word[10:0]);
     cycles = int'(word[26:11]);
     flags = window_flags(index);
+    sweeps = window_sweeps(index);
     if (word[31:27] != 5'b11000) begin
       fail($sformatf("%s timing word %08h has a wrong type or reserved bits", window_name(index),
                      word));
       return;
     end
-    if ((flags & FLAG_TIMED) != 0) begin
-      if (sweep < SWEEP_MIN || sweep > SWEEP_LIMIT) begin
-        fail($sformatf("%s sweep_cycles %0d outside %0d to %0d", window_name(index), sweep,
-                       SWEEP_MIN, SWEEP_LIMIT));
-      end
-      if (cycles > WINDOW_LIMIT || cycles < SWEEP_MIN * window_sweeps(index) || cycles < sweep) begin
+
+    // sweep count
+    if ((flags & FLAG_NO_SWEEP) != 0 && sweep != 0) begin
+      fail($sformatf("%s completed no sweep but reports sweep_cycles %0d", window_name(index),
+                     sweep));
+    end else if ((flags & (FLAG_TIMED | FLAG_SWEPT)) != 0
+                 && (sweep < SWEEP_MIN || sweep > SWEEP_LIMIT)) begin
+      fail($sformatf("%s sweep_cycles %0d outside %0d to %0d", window_name(index), sweep,
+                     SWEEP_MIN, SWEEP_LIMIT));
+    end else if (sweep != 0 && (sweep < SWEEP_MIN || sweep > SWEEP_LIMIT)) begin
+      fail($sformatf("%s sweep_cycles %0d neither 0 nor within %0d to %0d", window_name(index),
+                     sweep, SWEEP_MIN, SWEEP_LIMIT));
+    end
+
+    // window count
+    if (window_cycles_high(index) > 0) begin
+      if (cycles < window_cycles_low(index) || cycles > window_cycles_high(index)) begin
         fail($sformatf("%s window_cycles %0d outside %0d to %0d", window_name(index), cycles,
-                       SWEEP_MIN * window_sweeps(index), WINDOW_LIMIT));
+                       window_cycles_low(index), window_cycles_high(index)));
       end
+    end else if ((flags & FLAG_TIMED) != 0) begin
+      if (cycles > WINDOW_LIMIT || cycles < SWEEP_MIN * sweeps
+          || cycles > sweeps * sweep + WINDOW_LEAD) begin
+        fail($sformatf("%s window_cycles %0d outside %0d to %0d (%0d sweeps of at most %0d)",
+                       window_name(index), cycles, SWEEP_MIN * sweeps,
+                       sweeps * sweep + WINDOW_LEAD < WINDOW_LIMIT ? sweeps * sweep + WINDOW_LEAD
+                                                                   : WINDOW_LIMIT,
+                       sweeps, sweep));
+      end
+    end else if (cycles > WINDOW_LIMIT) begin
+      fail($sformatf("%s window_cycles %0d above %0d", window_name(index), cycles, WINDOW_LIMIT));
+    end
+
+    // throughput figures
+    if ((flags & FLAG_TIMED) != 0) begin
       if (sweep > longest_sweep) begin
         longest_sweep = sweep;
       end
       if ((flags & FLAG_FULL_LOAD) != 0 && cycles > longest_window) begin
         longest_window = cycles;
       end
-    end else if ((flags & FLAG_ABORTED) == 0 && cycles > WINDOW_LIMIT) begin
-      fail($sformatf("%s window_cycles %0d above %0d", window_name(index), cycles, WINDOW_LIMIT));
     end
   endtask
 
@@ -448,12 +491,12 @@ module alytus_pic_tb;
     want = expected[window_first(index) + 9 * window_bursts(index)][31:0];
     mask = expected[window_first(index) + 9 * window_bursts(index)][63:32];
     bursts = window_bursts(index);
-    if (((got ^ want) & mask & ~32'h0000_3F00) != 0) begin
+    if (((got ^ want) & mask & ~LOST_FIELD) != 0) begin
       report_word(index, 9 * bursts, got, want);
     end
-    if ((mask & 32'h0000_3F00) != 0 && int'(got[13:8]) != bursts - kept) begin
+    if ((mask & LOST_FIELD) != 0 && int'(got[14:8]) != bursts - kept) begin
       fail($sformatf("%s status %08h counts %0d bursts lost, %0d were not sent",
-                     window_name(index), got, got[13:8], bursts - kept));
+                     window_name(index), got, got[14:8], bursts - kept));
     end
     if (got[0] != lost_pending) begin
       fail($sformatf("%s status %08h has window_lost %0d, expected %0d", window_name(index), got,
@@ -478,13 +521,13 @@ module alytus_pic_tb;
     return ((word ^ entry[31:0]) & entry[63:32]) == 0;
   endfunction
 
-  function automatic bit status_could_be(int index, logic [31:0] word, bit lost);
+  function automatic bit status_could_be(int index, logic [31:0] word, bit lost, int kept);
     logic [63:0] entry;
     entry = expected[window_first(index) + 9 * window_bursts(index)];
-    if (((word ^ entry[31:0]) & entry[63:32] & ~32'h0000_3F01) != 0) begin
+    if (((word ^ entry[31:0]) & entry[63:32] & ~(LOST_FIELD | 32'h1)) != 0) begin
       return 0;
     end
-    if (int'(word[13:8]) != window_bursts(index) && (entry[63:32] & 32'h0000_3F00) != 0) begin
+    if (int'(word[14:8]) != window_bursts(index) - kept && (entry[63:32] & LOST_FIELD) != 0) begin
       return 0;
     end
     return word[0] == lost;
@@ -543,19 +586,28 @@ module alytus_pic_tb;
           report_word(index, position, word, entry[31:0]);
         end
       end else if (position <= 9 * bursts) begin
-        if (word[31:30] == 2'b10
-            && (position > 0 || status_could_be(index, word, lost_pending))) begin
+        if (word[31:30] == 2'b10 && status_could_be(index, word, lost_pending, position / 9)) begin
           check_status(index, word, position / 9);
           word_position = 9 * bursts;
         end else if (word[31:30] == 2'b11) begin
           fail($sformatf("%s timing word %08h without a status word", window_name(index), word));
         end else if (word[31:30] != 2'b01 || !header_matches(index, position, word)) begin
 
-          // not the next burst of this window, so the window was lost whole
+          // neither the next burst nor the status of this window, so the
+          // rest of the window was lost
           lose_window(index);
           done = 0;
           continue;
         end
+      end else if (word[31:30] != 2'b11) begin
+
+        // the status was sent and the timing word lost
+        windows_lost_total++;
+        lost_pending = 1;
+        window_index = index + 1;
+        word_position = 0;
+        done = 0;
+        continue;
       end else begin
         check_timing(index, word);
       end
@@ -677,7 +729,7 @@ module alytus_pic_tb;
     snapshot_low[index] = bursts_received[index];
     fork
       begin
-        repeat (64) @(posedge clk);
+        repeat ((window_flags(index) & FLAG_WAITED) != 0 ? 64 + LIST_WAIT : 64) @(posedge clk);
         snapshot_high[index] = bursts_received[index];
       end
     join_none
