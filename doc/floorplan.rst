@@ -19,76 +19,166 @@ the sample channel, the replica sums live in the four replica channels
 beside the field, the lanes fill the field, and symbols leave the east edge
 at the symbol channel.
 
-The core is counted in placement sites (0.48 um) and rows (3.78 um). The
-table below gives the outline.
+.. image:: ../runs/place_base_l8/layout.png
+   :width: 100%
+
+The picture shows the base revision after detailed placement, with the pin
+spans marked on the die edges.
+
+2 Outline
+=========
+
+The outline is derived from the first synthesis of the base revision at
+eight lanes (``runs/place_base_l8``). Utilization is the synthesized
+standard-cell area, before scan and without the synthesis buffers that the
+floorplan removes, over the core area outside the SRAMs. The base revision
+is sized for 44%.
+
+The synthesized cell area is 1,124,943 um2 and the SRAMs cover 2,048,894 um2.
+At 44% the area outside the SRAMs must be 2,556,689 um2, so the core needs
+4,605,582 um2, or 2,628.4 x 1,752.3 um at 1.5:1. The core is counted in
+placement sites (0.48 um) and rows (3.78 um), and this size is rounded up to
+5,500 sites and 464 rows. The table below gives the outline.
 
 .. table:: Outline
 
-   ==========================  ===========================  =================
-   Item                        Size                         Derivation
-   ==========================  ===========================  =================
-   Core                        2,400.00 x 1,598.94 um       5,000 sites x 423 rows
-   Core area                   3.837 mm2
-   Die                         2,409.60 x 1,606.50 um       ten sites and one row around the core
-   Aspect ratio                1.50
-   SRAM area                   2.049 mm2                    5 x 150,102 + 8 x 150,650 + 93,181 um2
-   Area outside the SRAMs      1.789 mm2
-   ==========================  ===========================  =================
+   ==========================  ===========================  ==============================
+   Item                        Value                        Derivation
+   ==========================  ===========================  ==============================
+   Core                        2,640.00 x 1,753.92 um       5,500 sites x 464 rows
+   Core area                   4.630 mm2
+   Die                         2,649.60 x 1,761.48 um       ten sites and one row around
+                                                            the core
+   Aspect ratio                1.505
+   SRAM area                   2.049 mm2                    5 x 150,102 + 8 x 150,650
+                                                            + 93,181 um2
+   Area outside the SRAMs      2.581 mm2
+   Row area                    2.539 mm2                    after halos and row cuts
+   Utilization                 43.6%                        1,124,943 / 2,581,455 um2
+   ==========================  ===========================  ==============================
 
-The utilization is the synthesized standard-cell area, before scan and
-without the synthesis buffers that the floorplan removes, over the core
-area outside the SRAMs. The base revision is sized for 44%, which is
-787,000 um2 of cells in this core. Scan adds about 12% to the cell area,
-and the clock tree and repair another 15%.
+The final revision adds about 8% of logic in the same outline, which is
+about 47% by the same definition.
 
-2 Regions
+3 Regions
 =========
 
 The regions are derived from the placed SRAMs by ``flow/scripts/regions.tcl``,
 so they follow any change to the macro placement. A channel lies between the
 pin edges of a facing pair, a strip lies beside a pair that is narrower than
 its column, a top strip lies above a column, and the field lies between the
-columns and between smp2 and desc. The table gives each region and the area
-of the rows inside it, after the halos and pin keep-outs.
+columns and between smp2 and desc. The table gives each region, its box and
+the area of the rows inside it after the halos and pin keep-outs.
 
 .. table:: Regions
 
-   ==================  ============================  ==========  ==========
-   Region              Box (um)                      Box (um2)   Rows (um2)
-   ==================  ============================  ==========  ==========
-   channel rs4/rs0     685.49 x 80.00                54,839      51,823
-   channel rs5/rs1     685.49 x 80.00                54,839      51,823
-   channel rs6/rs2     685.49 x 80.00                54,839      51,823
-   channel rs7/rs3     685.49 x 80.00                54,839      51,823
-   strip rs4/rs0       98.99 x 519.54                51,429      50,812
-   strip rs5/rs1       98.99 x 519.54                51,429      50,812
-   strip rs6/rs2       98.88 x 519.54                51,372      50,733
-   strip rs7/rs3       98.88 x 519.54                51,372      50,733
-   channel smp1/smp0   784.48 x 80.00                62,758      59,307
-   channel sym1/sym0   784.48 x 80.00                62,758      59,307
-   top strip west      784.48 x 89.62                70,305      68,203
-   top strip east      784.80 x 89.62                70,334      68,231
-   field               830.72 x 1,288.82             1,070,649   1,066,816
-   ==================  ============================  ==========  ==========
+   ==================  ==============================  ============  ==========
+   Region              Box (um)                        Box (um2)     Rows (um2)
+   ==================  ==============================  ============  ==========
+   channel rs4/rs0     685.49 x 80.00                  54,839        51,823
+   channel rs5/rs1     685.49 x 80.00                  54,839        51,823
+   channel rs6/rs2     685.49 x 80.00                  54,839        51,823
+   channel rs7/rs3     685.49 x 80.00                  54,839        51,823
+   strip rs4/rs0       98.99 x 519.54                  51,429        50,812
+   strip rs5/rs1       98.99 x 519.54                  51,429        50,812
+   strip rs6/rs2       98.88 x 519.54                  51,372        50,733
+   strip rs7/rs3       98.88 x 519.54                  51,372        50,733
+   channel smp1/smp0   784.48 x 80.00                  62,758        59,307
+   channel sym1/sym0   784.48 x 80.00                  62,758        59,307
+   top strip west      784.48 x 244.60                 191,884       189,781
+   top strip east      784.80 x 244.60                 191,962       189,859
+   field               1,070.72 x 1,443.80             1,545,906     1,541,987
+   ==================  ==============================  ============  ==========
 
-The field holds about 60% of the free area. The rest (about 56,000 um2)
-lies in the gaps beside smp2 and desc and under the keep-outs.
+The field holds 61% of the row area. The remaining 88,833 um2 of rows lie
+beside smp2 and desc and in the single rows between pairs. These belong to
+no region, and the check does not judge them.
+
+4 Region budget
+===============
+
+Growth from the synthesized netlist to the final revision is estimated as
++12% for scan, +15% for the clock tree and repair, and +8% for the final
+revision's logic, or 1.391 times the synthesized area in all. The table
+gives each unit's synthesized area and its estimated area after growth.
+
+.. table:: Unit areas (estimates after growth)
+
+   ====================  ==============  ==================  ===================
+   Unit                  Synthesized     Base after tree     Final revision
+                         (um2)           and repair (um2)    (um2)
+   ====================  ==============  ==================  ===================
+   lanes (8)             635,093         818,000             883,440
+   residual              138,105         177,879             192,110
+   symbol processor      87,637          112,876             121,907
+   accumulation network  81,396          104,838             113,225
+   symbol output         73,458          94,614              102,183
+   sample input          38,454          49,529              53,491
+   descriptor input      30,277          38,997              42,117
+   sequencer             29,956          38,583              41,670
+   descriptor bank       8,368           10,778              11,640
+   other                 2,198           2,831               3,058
+   total                 1,124,943       1,448,925           1,564,839
+   ====================  ==============  ==================  ===================
+
+The symbol processor includes its feed, both arbiters and its clock gate,
+and the symbol output includes the two bank ports. Other covers the top
+level, the reset synchronizers, the bank wrappers and the tie cells of
+synthesis.
 
 The placer is not fenced, and each unit settles next to the SRAMs and pins
-that it serves. The intended homes are these: the lanes in the field;
-accumulation tree k and residual unit k in replica channel k and the strip
-beside it; the sample input in the sample channel, next to the sample pins;
-the symbol output in the symbol channel; the descriptor input and the
-sequencer in the west top strip, under the descriptor pins; the symbol
-processor and the room for the final revision's re-estimation in the east
-top strip and the symbol channel, next to desc.
+that it serves. The budget therefore takes each unit's share of every region
+from the placed base revision and applies it to the unit's synthesized area.
+The table gives, for every region, the units that take most of it, their
+synthesized area, the estimate for the final revision and the measured
+density of the base revision at placement.
 
-No region may exceed 62% cell density at placement, which is the density
-after scan, tree and repair growth with the final revision's logic included.
-The floorplan check measures every region of the placed database against
-that limit.
+.. table:: Region budget
 
-3 Macro placement
+   ====================  ==========  ==============================  ============  ============  ==========  ============
+   Region                Rows (um2)  Main units                      Synthesized   Final         Final       Measured at
+                                                                     (um2)         estimate      estimate    placement
+                                                                                   (um2)         density
+   ====================  ==========  ==============================  ============  ============  ==========  ============
+   channel rs4/rs0       51,823      residual, accumulation          15,586        21,681        41.8%       43.8%
+   strip rs4/rs0         50,812      residual                        18,771        26,111        51.4%       46.3%
+   channel rs5/rs1       51,823      residual, lanes, accumulation   15,585        21,679        41.8%       45.4%
+   strip rs5/rs1         50,812      lanes, residual, accumulation   22,264        30,970        60.9%       54.5%
+   channel rs6/rs2       51,823      residual, accumulation          15,876        22,085        42.6%       44.2%
+   strip rs6/rs2         50,733      residual, accumulation, lanes   20,621        28,684        56.5%       50.1%
+   channel rs7/rs3       51,823      lanes, accumulation, residual   16,282        22,649        43.7%       46.2%
+   strip rs7/rs3         50,733      lanes, accumulation             21,213        29,508        58.2%       51.5%
+   channel smp1/smp0     59,307      residual, sample input          19,220        26,736        45.1%       48.0%
+   channel sym1/sym0     59,307      symbol output, symbol           19,862        27,629        46.6%       45.1%
+                                     processor
+   top strip west        189,781     sample input, descriptor        89,043        123,862       65.3%       59.8%
+                                     input, sequencer
+   top strip east        189,859     symbol output, symbol           91,120        126,751       66.8%       58.6%
+                                     processor
+   field                 1,541,987   lanes, with accumulation,       721,488       1,003,618     65.1%       58.0%
+                                     residual and symbol processor
+                                     at its edges
+   beside smp2 and desc  88,833      residual, symbol processor      38,012        52,876        59.5%       52.5%
+   all rows              2,539,456                                   1,124,943     1,564,839     61.6%       55.8%
+   ====================  ==========  ==============================  ============  ============  ==========  ============
+
+The growth factors and every figure derived from them are estimates. The
+synthesized areas, the shares and the measured densities come from the run
+in ``runs/place_base_l8``, where the placed cells are 1.259 times the
+synthesized area: scan flops add 13.8%, one tie cell for every tied pin adds
+6.3% and placement buffers add 5.9%.
+
+No region may exceed 62% at placement. The base revision meets this with a
+largest measured density of 59.8%. For the final revision the estimate puts
+the field and both top strips at 65 to 67%, while the replica and port
+channels stay below 47%. The mean over all rows is 61.6%, so the final
+revision meets the limit only if its added cells go to the channels and
+strips. Growth at placement (1.259) already exceeds the 1.12 estimated for scan:
+the scan flops add 13.8% where 12% was assumed, and the tie cells and
+placement buffers add 12.2% more. Sharing a tie cell between neighbouring
+loads would return most of the 6.3%.
+
+5 Macro placement
 =================
 
 ``flow/scripts/macro_placement.tcl`` finds the SRAMs by master and wrapper
@@ -96,7 +186,9 @@ instance name and stacks each column from the south edge. Every SRAM has its
 pins on one long edge: R0 puts them south, MX north. In a pair the lower
 bank is MX and the upper bank R0, so both face the channel. Pairs meet back
 to back with one row between them. Column banks stand flush with their core
-edge, or within one site where the site grid does not allow it.
+edge, or within one site where the site grid does not allow it. smp2 stands
+on the south edge and desc under the north edge, both centred between the
+columns. The table gives the placement.
 
 .. table:: SRAM placement
 
@@ -109,33 +201,35 @@ edge, or within one site where the site grid does not allow it.
    rs1    RM_IHPSG13_2P_512x32_c2_bm_bist     R0      4.80, 826.87            channel rs5/rs1
    smp1   RM_IHPSG13_1P_512x64_c2_bm_bist     MX      4.80, 1,050.42          sample channel
    smp0   RM_IHPSG13_1P_512x64_c2_bm_bist     R0      4.80, 1,321.76          sample channel
-   rs6    RM_IHPSG13_2P_512x32_c2_bm_bist     MX      1,718.88, 3.78          channel rs6/rs2
-   rs2    RM_IHPSG13_2P_512x32_c2_bm_bist     R0      1,718.88, 303.55        channel rs6/rs2
-   rs7    RM_IHPSG13_2P_512x32_c2_bm_bist     MX      1,718.88, 527.10        channel rs7/rs3
-   rs3    RM_IHPSG13_2P_512x32_c2_bm_bist     R0      1,718.88, 826.87        channel rs7/rs3
-   sym1   RM_IHPSG13_1P_512x64_c2_bm_bist     MX      1,620.00, 1,050.42      symbol channel
-   sym0   RM_IHPSG13_1P_512x64_c2_bm_bist     R0      1,620.00, 1,321.76      symbol channel
-   smp2   RM_IHPSG13_1P_512x64_c2_bm_bist     MX      812.16, 3.78            field
-   desc   RM_IHPSG13_1P_256x64_c2_bm_bist     R0      812.16, 1,483.94        field
+   rs6    RM_IHPSG13_2P_512x32_c2_bm_bist     MX      1,958.88, 3.78          channel rs6/rs2
+   rs2    RM_IHPSG13_2P_512x32_c2_bm_bist     R0      1,958.88, 303.55        channel rs6/rs2
+   rs7    RM_IHPSG13_2P_512x32_c2_bm_bist     MX      1,958.88, 527.10        channel rs7/rs3
+   rs3    RM_IHPSG13_2P_512x32_c2_bm_bist     R0      1,958.88, 826.87        channel rs7/rs3
+   sym1   RM_IHPSG13_1P_512x64_c2_bm_bist     MX      1,860.00, 1,050.42      symbol channel
+   sym0   RM_IHPSG13_1P_512x64_c2_bm_bist     R0      1,860.00, 1,321.76      symbol channel
+   smp2   RM_IHPSG13_1P_512x64_c2_bm_bist     MX      932.16, 3.78            field
+   desc   RM_IHPSG13_1P_256x64_c2_bm_bist     R0      932.16, 1,638.92        field
    =====  ==================================  ======  ======================  =====================
 
 A replica pair is 2 x 219.77 + 80 = 519.54 um tall and a sample or symbol
 pair 2 x 191.34 + 80 = 462.68 um, so a column with its two back-to-back rows
 reaches 1,509.32 um above the core's lower edge and leaves a top strip of
-89.62 um. The 2-port banks are 98.99 um narrower than the 1-port banks,
-which leaves the strips beside the replica pairs.
+244.60 um. The 2-port banks are 98.99 um narrower than the 1-port banks,
+which leaves the strips beside the replica pairs. smp2 leaves an opening of
+about 242 um on the south edge between itself and each replica column.
 
 Rows are cut 1 um around every SRAM. Along the pin edge a placement
 blockage two rows deep (7.56 um) keeps cells away, so that the 350 to 380
 pins of a bank fan out on Metal2 and Metal3 before they meet a cell.
 
-4 Pins
+6 Pins
 ======
 
 ``flow/pin_order.txt`` states the order of the pins on each edge and is the
 file handed to the neighbouring blocks. ``flow/scripts/pin_placement.tcl``
 spreads the pins of each line evenly over its span, each on the nearest
-track, 0.24 um wide and 1.0 um deep. The table gives the spans.
+track, 0.24 um wide and 1.0 um deep. The table gives the spans in die
+coordinates.
 
 .. table:: Pin spans
 
@@ -146,20 +240,22 @@ track, 0.24 um wide and 1.0 um deep. The table gives the spans.
    north  Metal2  x 760.0 to 780.0          rst_n, clk
    west   Metal3  y 1,252.0 to 1,312.0      smp_clk, smp_rst_n, smp_valid, smp_data[15:0]
    east   Metal3  y 1,250.0 to 1,314.0      sym_ready, sym_valid, sym_data[31:0]
-   south  Metal2  x 700.0 to 800.0          scan_mode, scan_en, then scan_in and scan_out of
+   south  Metal2  x 761.0 to 861.0          scan_mode, scan_en, then scan_in and scan_out of
                                             chains 7, 0, 1 and 2
-   south  Metal2  x 1,608.0 to 1,708.0      scan_in and scan_out of chains 3 to 6
+   south  Metal2  x 1,788.0 to 1,888.0      scan_in and scan_out of chains 3 to 6
    =====  ======  ========================  =================================================
 
 The descriptor pins stand over the west top strip, where the descriptor
 input registers every bit next to its pin. The sample and symbol pins stand
-in the mouths of their channels. The test pins use the two openings of the
-south edge beside smp2.
+in the mouths of their channels (y 1,241.76 to 1,321.76). The test pins are
+centred in the two south openings beside smp2, which run from x 690.29 to
+932.16 and from 1,716.64 to 1,958.88.
 
-5 Power grid
+7 Power grid
 ============
 
-The grid has three layers, and TopMetal2 is left to the chip.
+The grid has three layers, and TopMetal2 is left to the chip. The table
+gives the layers.
 
 .. table:: Power grid
 
@@ -169,18 +265,25 @@ The grid has three layers, and TopMetal2 is left to the chip.
    Metal1      horizontal   0.44 um, on every row             standard-cell rails
    Metal5      horizontal   2.0 um, VDD and VSS every 10 um   SRAM Metal4 pins, only
                             over each SRAM                    over the SRAMs
-   TopMetal1   vertical     2.2 um, VDD and VSS 37.8 um       rails and SRAM straps;
+   TopMetal1   vertical     2.2 um, VDD and VSS 37.8 um       rails and SRAM straps,
                             apart, 75.6 um pitch              block supply pins
    ==========  ===========  ================================  ==========================
+
+The first TopMetal1 strap is centred 16.8 um from the core's west edge. At
+this offset every strap lies either over whole rows or over an SRAM, so each
+rail that it crosses gets its via, also beside smp2 and desc.
 
 The SRAM supply pins stand upright on Metal4: VDD! covers the 39 to 47 um
 beside the signal pins, VDDARRAY! the rest of the height and VSS! the whole
 height. VDD! and VDDARRAY! are both joined to VDD. The Metal5 straps repeat
-every 20 um, so each VDD! pin is crossed by at least one VDD strap. The
-TopMetal1 straps are the block's supply pins, and the chip's TopMetal2
-straps cross them from above.
+every 20 um, so each VDD! pin is crossed by at least one VDD strap.
 
-6 Clock structure
+The TopMetal1 straps are the block's supply pins. The chip's TopMetal2
+straps are expected to cross them from east to west, and the static IR
+drop is analysed with the feed points at those crossings. Their pitch is
+stated in ``doc/integration.rst``.
+
+8 Clock structure
 =================
 
 ``clk`` enters on the north edge beside the descriptor pins and ``smp_clk``
@@ -190,9 +293,9 @@ the kit's Liberty limits every fanout to eight. Clock gates (``sg13g2_slgcp_1``)
 stand in front of each lane, the residual unit, the accumulation network and
 the symbol processor. The SRAM clock pins lie in the channels. The
 ``smp_clk`` tree serves only the sample capture and the write side of the
-sample FIFO, which lie in the sample channel.
+sample FIFO.
 
-7 Scan chains
+9 Scan chains
 =============
 
 Every flop is replaced by its scan twin (``sg13g2_sdfrbp*``) at the
@@ -204,21 +307,23 @@ chains 0 to 2 lie in the west half and 3 to 6 in the east half, like their
 pins. The first stage of every synchronizer is followed in its chain by its
 own second stage, so that no chain ends on a first stage.
 
-8 Floorplan check
-=================
+Scan stitching and timing repair add cells after the power grid is built.
+``flow/scripts/supply_connect.tcl`` joins their supply pins at the end of
+detailed placement.
 
-``scripts/check_floorplan.tcl`` holds the placed database and the flow
-settings to the targets below, and ``make check-floorplan`` runs it.
-``make check-floorplan-bad`` runs it against
-``tests/cases/pin_order_sample_east.txt``, which moves the sample port to the
-east edge, and passes only when the check fails on the pin sides.
+10 Checks
+=========
+
+Two scripts hold the placed database (``3_place.odb``) to the floorplan and
+constraint targets. ``scripts/check_floorplan.tcl`` (``make check-floorplan``)
+checks the targets in the table below.
 
 .. table:: Floorplan check targets
 
    ==================  =================================================================
    Item                Target
    ==================  =================================================================
-   utilization         42 to 46%, as defined in section 1
+   utilization         43 to 45%, as defined in section 2
    macros              14, inside the core, on the 5 nm grid, R0 or MX, flush with a core
                        edge, pins facing free rows, none overlapping
    keep-outs           pin-side blockage 7.56 um deep over every SRAM; no cell within
@@ -231,5 +336,57 @@ east edge, and passes only when the check fails on the pin sides.
    scan                no flop without scan, eight chains from scan_in to scan_out,
                        chains 0 to 6 on clk and 7 on smp_clk, every scan flop in one
                        chain, no chain ending on a synchronizer's first stage
-   region density      at most 62% in every region of section 2
+   region density      at most 62% in every region of section 3
    ==================  =================================================================
+
+``scripts/check_placed.tcl`` (``make check-placed``) reads the constraints
+afresh with the flow's libraries and corners, ``func.sdc`` and ``shift.sdc``
+in separate passes, and checks the items in the table below.
+
+.. table:: Placement check items
+
+   ======================  ===============================================================
+   Item                    Fails on
+   ======================  ===============================================================
+   stage logs              a stage log from synthesis to detailed placement that is
+                           missing or unfinished
+   stage logs unmatched    an OpenSTA warning in those logs for an object that was not
+                           found or a list that matched nothing
+   sdc read                any other tool warning or error while the SDC is read
+   sdc unmatched           the same warnings as in the stage logs, while the SDC is read
+   sdc timed               no clock, or no timed path, once the SDC is read
+   endpoints               an unconstrained endpoint, an unclocked register, a register
+                           on more than one clock, a combinational loop or a bad
+                           generated clock
+   input and output        a port without a delay, unless every path through it is
+   delays                  bounded by set_max_delay (``rst_n`` and ``smp_rst_n`` in the
+                           functional mode)
+   macro legal             a block instance that is not fixed, lies outside the core, is
+                           off the manufacturing grid or overlaps another
+   cell placement          an unplaced instance, or any finding of ``check_placement``
+   supply pins             a supply pin without a net or on a net of the other kind
+   grid                    a supply net without pins, or ``check_power_grid`` failing on
+                           VDD or VSS
+   ======================  ===============================================================
+
+Each check is seen to fail on a bad input. ``make check-floorplan-bad``
+and ``make check-placed-bad`` pass only when the check fails on the item
+that the input breaks. The inputs are listed below.
+
+.. table:: Bad inputs
+
+   ====================================================  ============================================
+   Input                                                 Item that must fail
+   ====================================================  ============================================
+   ``tests/cases/pin_order_sample_east.txt``             pin sides and order (sample port on the
+                                                         east edge)
+   ``tests/cases/placement/sdc_unmatched.sdc``           SDC unmatched (a false path to a
+                                                         register that does not exist)
+   ``tests/cases/placement/sdc_no_input_delay.sdc``      input delays (``sym_ready`` without one)
+   ``tests/cases/placement/stage_log_unmatched.txt``     stage logs unmatched
+   ``tests/cases/placement/macro_illegal.tcl``           macros (rs0 not fixed, desc 1 nm off the
+                                                         grid, smp2 over rs4, sym0 outside the
+                                                         core)
+   ``tests/cases/placement/supply_open.tcl``             supply (one flop without supply pins, and
+                                                         the VDD vias over smp2 removed)
+   ====================================================  ============================================

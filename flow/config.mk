@@ -18,6 +18,9 @@ export VERILOG_FILES ?= $(PROJECT_ROOT)/rtl/alytus_pkg.sv \
                         $(filter-out %/alytus_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE          ?= $(FLOW_DIR)/constraints/func.sdc
+
+# ORFS unsets SDC_FILE after the floorplan; the clock-tree hooks read both
+# modes again under these names.
 export FLOW_SDC_FILE      = $(SDC_FILE)
 export SHIFT_SDC_FILE     = $(FLOW_DIR)/constraints/shift.sdc
 
@@ -25,7 +28,7 @@ export SHIFT_SDC_FILE     = $(FLOW_DIR)/constraints/shift.sdc
 # SRAM macros
 # ============================================================================
 
-SRAM_DIR    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_DIR     = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MASTERS = RM_IHPSG13_1P_512x64_c2_bm_bist \
                RM_IHPSG13_2P_512x32_c2_bm_bist \
                RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -49,28 +52,35 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export SYNTH_HIERARCHICAL = 1
 export ABC_AREA           = 1
 export REMOVE_ABC_BUFFERS = 1
-export LANES             ?= 12
+
+# The lane count is the RTL's own default; LANES=N on the command line
+# overrides it for a trial synthesis.
+ifneq ($(LANES),)
 export VERILOG_TOP_PARAMS = LANES $(LANES)
+endif
+
+# Cells and area by unit, without buffers and ties: make unit-report.
 
 # ============================================================================
 # Floorplan
 # ============================================================================
 
-# The core is counted in sites (0.48 um) and rows (3.78 um): 5,000 by 423
-# gives 2,400.00 x 1,598.94 um. A margin of ten sites and one row around it
+# The core is counted in sites (0.48 um) and rows (3.78 um): 5,500 by 464
+# gives 2,640.00 x 1,753.92 um. A margin of ten sites and one row around it
 # keeps the pins clear of the cells.
-export CORE_SITES ?= 5000
-export CORE_ROWS  ?= 423
+export CORE_SITES ?= 5500
+export CORE_ROWS  ?= 464
 CORE_WIDTH  := $(shell awk 'BEGIN { printf "%.2f", $(CORE_SITES) * 0.48 }')
 CORE_HEIGHT := $(shell awk 'BEGIN { printf "%.2f", $(CORE_ROWS) * 3.78 }')
 export CORE_AREA := 4.8 3.78 $(shell awk 'BEGIN { printf "%.2f %.2f", 4.8 + $(CORE_WIDTH), 3.78 + $(CORE_HEIGHT) }')
 export DIE_AREA  := 0 0 $(shell awk 'BEGIN { printf "%.2f %.2f", 9.6 + $(CORE_WIDTH), 7.56 + $(CORE_HEIGHT) }')
 
-export MAKE_TRACKS   = $(FLOW_DIR)/scripts/make_tracks.tcl
-export FASTROUTE_TCL = $(FLOW_DIR)/scripts/routing_layers.tcl
+export MAKE_TRACKS       = $(FLOW_DIR)/scripts/make_tracks.tcl
+export FASTROUTE_TCL     = $(FLOW_DIR)/scripts/routing_layers.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
+# Scan replacement runs before the power grid, where the kit's cells allow it.
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scripts/scan_replace.tcl
 export IO_CONSTRAINTS      = $(FLOW_DIR)/scripts/pin_placement.tcl
 export PIN_ORDER_FILE     ?= $(FLOW_DIR)/pin_order.txt
@@ -85,6 +95,7 @@ export PDN_TCL             = $(FLOW_DIR)/scripts/pdn.tcl
 
 export PLACE_DENSITY         = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/supply_connect.tcl
 
 # ============================================================================
 # Clock tree and repair

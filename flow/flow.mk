@@ -7,6 +7,7 @@ FLOW_WORK      ?= $(CURDIR)/build/flow/$(VARIANT)
 FLOW_CORES     ?= 8
 FLOW_RESULTS    = $(FLOW_WORK)/results/ihp-sg13g2/alytus_pic/base
 FLOW_REPORTS    = $(FLOW_WORK)/reports/ihp-sg13g2/alytus_pic/base
+FLOW_LOGS       = $(FLOW_WORK)/logs/ihp-sg13g2/alytus_pic/base
 PIN_ORDER_FILE ?= $(CURDIR)/flow/pin_order.txt
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -20,7 +21,9 @@ OPENROAD = openroad -no_init -exit
 FLOORPLAN_INPUTS = flow/config.mk flow/pin_order.txt flow/constraints/func.sdc \
                    $(wildcard flow/scripts/*.tcl)
 
-.PHONY: synth floorplan place unit-report check-floorplan check-floorplan-bad flow-clean
+.PHONY: synth floorplan place unit-report check-floorplan check-floorplan-bad flow-clean \
+        check-placed check-placed-bad check-placed-bad-unmatched check-placed-bad-input-delay \
+        check-placed-bad-stage-log check-placed-bad-macro check-placed-bad-supply
 
 # ============================================================================
 # Stages
@@ -66,3 +69,67 @@ check-floorplan-bad: place
 	  echo "check_floorplan passed a misplaced sample port"; exit 1; \
 	fi
 	grep "^FAIL  pin sides and order .*smp_clk on west, not east" $(FLOW_REPORTS)/check_floorplan_bad.log
+
+# ============================================================================
+# Placement checks
+# ============================================================================
+
+# Constraints are read fresh in each mode, next to macro legality, cell
+# placement and the supply grid, with the flow's libraries and corners.
+PLACED_MODES = func:$(CURDIR)/flow/constraints/func.sdc shift:$(CURDIR)/flow/constraints/shift.sdc
+PLACED_LOGS  = $(addprefix $(FLOW_LOGS)/,1_synth.log 2_1_floorplan.log 2_2_floorplan_macro.log \
+                 2_3_floorplan_tapcell.log 2_4_floorplan_pdn.log 3_1_place_gp_skip_io.log \
+                 3_2_place_iop.log 3_3_place_gp.log 3_4_place_resized.log 3_5_place_dp.log)
+PLACED_ODB   = $(FLOW_RESULTS)/3_place.odb
+PLACED_BAD   = $(FLOW_WORK)/check_placed_bad
+PLACED_CASES = $(CURDIR)/tests/cases/placement
+
+# $(call placed_check,log name,database,modes,stage logs,report folder)
+placed_check = CHECK_ODB=$(2) CHECK_MODES="$(3)" CHECK_LOGS="$(4)" CHECK_REPORT_DIR=$(5) \
+  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_placed.tcl RUN_LOG_NAME_STEM=$(1)
+
+check-placed: place
+	$(call placed_check,check_placed,$(PLACED_ODB),$(PLACED_MODES),$(PLACED_LOGS),$(FLOW_REPORTS))
+
+# Each bad case passes only when the check fails, and fails on its item.
+# $(call expect_failure,case,database,modes,stage logs,pattern)
+define expect_failure
+	@mkdir -p $(PLACED_BAD)
+	@if $(call placed_check,check_placed_bad_$(1),$(2),$(3),$(4),$(PLACED_BAD)/$(1)) \
+	      > $(PLACED_BAD)/$(1).log 2>&1; then \
+	  echo "check_placed passed the bad case $(1)"; exit 1; \
+	fi
+	@grep -E "$(strip $(5))" $(PLACED_BAD)/$(1).log || { echo "check_placed did not fail on $(1)"; exit 1; }
+endef
+
+check-placed-bad: check-placed-bad-unmatched check-placed-bad-input-delay check-placed-bad-stage-log \
+                  check-placed-bad-macro check-placed-bad-supply
+
+check-placed-bad-unmatched: place
+	$(call expect_failure,unmatched,$(PLACED_ODB),func:$(PLACED_CASES)/sdc_unmatched.sdc,$(PLACED_LOGS),\
+	  ^FAIL +sdc func unmatched .*STA-0363 pin 'u_sample_input/u_fifo/storage_spare\*/D' not found)
+
+check-placed-bad-input-delay: place
+	$(call expect_failure,input_delay,$(PLACED_ODB),func:$(PLACED_CASES)/sdc_no_input_delay.sdc,$(PLACED_LOGS),\
+	  ^FAIL +sdc func input delays +1 ports .*sym_ready)
+
+check-placed-bad-stage-log: place
+	$(call expect_failure,stage_log,$(PLACED_ODB),$(PLACED_MODES),$(PLACED_LOGS) $(PLACED_CASES)/stage_log_unmatched.txt,\
+	  ^FAIL +stage logs unmatched .*stage_log_unmatched.txt: STA-0363)
+
+# The bad databases are edits of the placed one.
+$(PLACED_BAD)/%.odb: $(PLACED_CASES)/%.tcl $(PLACED_ODB)
+	mkdir -p $(PLACED_BAD)
+	CASE_INPUT=$(PLACED_ODB) CASE_OUTPUT=$@ $(OPENROAD) $<
+
+check-placed-bad-macro: place $(PLACED_BAD)/macro_illegal.odb
+	$(call expect_failure,macro,$(PLACED_BAD)/macro_illegal.odb,$(PLACED_MODES),$(PLACED_LOGS),\
+	  ^FAIL +macro legal .*u_rs0/u_macro .*not fixed)
+	@grep -E "^FAIL +macro legal .*u_desc/u_macro .*off the 5 nm grid" $(PLACED_BAD)/macro.log
+	@grep -E "^FAIL +macro legal .*u_smp2/u_macro .*overlaps .*u_rs4/u_macro" $(PLACED_BAD)/macro.log
+	@grep -E "^FAIL +macro legal .*u_sym0/u_macro .*outside the core" $(PLACED_BAD)/macro.log
+
+check-placed-bad-supply: place $(PLACED_BAD)/supply_open.odb
+	$(call expect_failure,supply,$(PLACED_BAD)/supply_open.odb,$(PLACED_MODES),$(PLACED_LOGS),\
+	  ^FAIL +supply pins connected +2 open)
+	@grep -E "^FAIL +grid VDD +not connected" $(PLACED_BAD)/supply.log

@@ -14,7 +14,7 @@
 # Targets
 # ============================================================================
 
-set utilization_range  {0.42 0.46}
+set utilization_range  {0.43 0.45}
 set region_density_max 0.62
 set pin_keepout_um     7.56
 set macro_halo_um      1.0

@@ -21,10 +21,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 
 # The TopMetal1 straps are the block's supply pins; TopMetal2 is left to the
-# chip, whose straps cross them from above.
+# chip, whose straps cross them from above. The offset keeps every strap
+# either over whole rows or over an SRAM: at 18.9 um one strap half covered
+# the rail ends beside smp2 and desc, and those rails got no via.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.20 -pitch 75.6 -spacing 35.6 -offset 18.9
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.20 -pitch 75.6 -spacing 35.6 -offset 16.8
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # ----------------------------------------------------------------------------
