@@ -256,13 +256,14 @@ at a lane to the last write.
    Part              Cycles  Content
    ================  ======  ====================================================
    symbol prefetch   40      respread only: each lane's first two symbols
-   fill              7       address, SRAM, capture, multiply, subtract, broadcast
+   fill              8       address, SRAM, capture, select, multiply, subtract,
+                             broadcast
    sample words      1,024   four samples a cycle
    drain, despread   28      lane 3, longest grant wait 18, processor 6, write 1
    drain, respread   8       lane, adder tree, add and write
    ================  ======  ====================================================
 
-A despread sweep is then about 1,059 cycles and a respread sweep about 1,080,
+A despread sweep is then about 1,060 cycles and a respread sweep about 1,080,
 both within the 1,088-cycle limit. The lanes' descriptor loads for the next
 sweep are made into shadow registers during the current sweep, so they do
 not add to a sweep. The loads of a window's first sweep and the code
@@ -277,7 +278,7 @@ of a half-window period.
 
 A window still being processed when the next window's start arrives is
 aborted: its sweeps stop, and its output is only its status and timing words
-with the abort flag set. The next window then starts normally, within 34
+with the abort flag set. The next window then starts normally, within 35
 cycles of becoming due, once the cut sweep's pipeline has drained. A reset of
 ``smp_clk`` also aborts the window in progress (6.2).
 

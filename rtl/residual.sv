@@ -108,95 +108,95 @@ module residual
     replica_captured <= replica_data;
   end
 
+  logic       capture_valid;
+  logic [9:0] capture_word;
+  logic [1:0] capture_bank;
+  logic       capture_set;
+  logic       capture_use;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_valid <= 1'b0;
+    end else begin
+      capture_valid <= fetch_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    capture_word <= fetch_word;
+    capture_bank <= fetch_bank;
+    capture_set  <= fetch_set;
+    capture_use  <= fetch_use;
+  end
+
   // ==========================================================================
-  // Select and partial products
+  // Word pipeline
   // ==========================================================================
 
   logic       select_valid;
   logic [9:0] select_word;
+  logic       partial_valid;
+  logic [9:0] partial_word;
+  logic       scaled_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      select_valid <= 1'b0;
+      select_valid  <= 1'b0;
+      partial_valid <= 1'b0;
+      scaled_valid  <= 1'b0;
     end else begin
-      select_valid <= fetch_valid;
+      select_valid  <= capture_valid;
+      partial_valid <= select_valid;
+      scaled_valid  <= partial_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    select_word <= fetch_word;
+    select_word  <= capture_word;
+    partial_word <= select_word;
   end
 
-  sample_t [3:0]      select_sample;
-  replica_sum_t [3:0] select_sum;
-  logic signed [5:0]  factor_low;
-  logic signed [5:0]  factor_high;
+  // ==========================================================================
+  // Positions
+  // ==========================================================================
+
+  logic signed [5:0] factor_low;
+  logic signed [5:0] factor_high;
 
   assign factor_low  = {2'b00, sweep.factor[3:0]};
   assign factor_high = {2'b00, sweep.factor[7:4]};
 
-  logic          partial_valid;
-  logic [9:0]    partial_word;
-  sample_t [3:0] partial_sample;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      partial_valid <= 1'b0;
-    end else begin
-      partial_valid <= select_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    partial_word   <= select_word;
-    partial_sample <= select_sample;
-  end
-
-  // ==========================================================================
-  // Scaled sums and residual
-  // ==========================================================================
-
-  logic          scaled_valid;
-  sample_t [3:0] scaled_sample;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      scaled_valid <= 1'b0;
-    end else begin
-      scaled_valid <= partial_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    scaled_sample <= partial_sample;
-  end
-
   residual_t [3:0] residual_next;
   residual_t [3:0] residual_source;
 
-  // Each position keeps its own copy of the bank selects, because the four
-  // positions are placed in four replica channels; keep stops synthesis from
-  // merging the copies
+  // Each position registers its selected sample and sum, so that its
+  // multipliers start from its own registers. One set of bank and set
+  // selects serves all four, because only a mux follows them.
   for (genvar k = 0; k < 4; k++) begin : gen_position
-    (* keep *) logic [1:0] select_bank;
-    (* keep *) logic       select_set;
-    (* keep *) logic       select_use;
+    sample_t      sample_next;
+    replica_sum_t sum_next;
+    sample_t      select_sample;
+    replica_sum_t select_sum;
+    sample_t      partial_sample;
+    sample_t      scaled_sample;
 
-    always_ff @(posedge clk) begin
-      select_bank <= fetch_bank;
-      select_set  <= fetch_set;
-      select_use  <= fetch_use;
-    end
-
+    // Bank and set select, use mask
     always_comb begin
-      case (select_bank)
-        2'd0:    select_sample[k] = sample_captured[0][16*k +: 16];
-        2'd1:    select_sample[k] = sample_captured[1][16*k +: 16];
-        default: select_sample[k] = sample_captured[2][16*k +: 16];
+      case (capture_bank)
+        2'd0:    sample_next = sample_captured[0][16*k +: 16];
+        2'd1:    sample_next = sample_captured[1][16*k +: 16];
+        default: sample_next = sample_captured[2][16*k +: 16];
       endcase
     end
 
-    assign select_sum[k] = select_use ? replica_captured[{select_set, 2'(k)}] : '0;
+    assign sum_next = capture_use ? replica_captured[{capture_set, 2'(k)}] : '0;
+
+    always_ff @(posedge clk) begin
+      select_sample  <= sample_next;
+      select_sum     <= sum_next;
+      partial_sample <= select_sample;
+      scaled_sample  <= partial_sample;
+    end
 
     for (genvar c = 0; c < 2; c++) begin : gen_component
       logic signed [15:0] sum;
@@ -214,7 +214,7 @@ module residual
       logic signed [11:0] saturated;
 
       // f * R split into two 4-bit halves of f, added in the next stage
-      assign sum  = (c == 0) ? select_sum[k].i : select_sum[k].q;
+      assign sum  = (c == 0) ? select_sum.i : select_sum.q;
       assign low  = sum * factor_low;
       assign high = sum * factor_high;
 
@@ -229,7 +229,8 @@ module residual
         scaled <= product[23:8];
       end
 
-      assign sample     = (c == 0) ? scaled_sample[k].i : scaled_sample[k].q;
+      // Subtract and clip
+      assign sample     = (c == 0) ? scaled_sample.i : scaled_sample.q;
       assign difference = 17'(sample) - 17'(scaled);
 
       always_comb begin
@@ -249,6 +250,10 @@ module residual
       end
     end
   end
+
+  // ==========================================================================
+  // Broadcast
+  // ==========================================================================
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -271,8 +276,8 @@ module residual
   // Activity
   // ==========================================================================
 
-  assign busy = read_valid | fetch_valid | select_valid | partial_valid
-              | scaled_valid | tag_source_valid | tag_valid;
+  assign busy = read_valid | fetch_valid | capture_valid | select_valid
+              | partial_valid | scaled_valid | tag_source_valid | tag_valid;
 
   assign clock_enable = step.valid | busy | replica_capture;
 

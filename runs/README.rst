@@ -1,0 +1,36 @@
+.. ============================================================================
+.. README.rst : table of flow runs
+.. ============================================================================
+
+=======================
+Alytus-PIC flow runs
+=======================
+
+1 Runs
+======
+
+Each run below decided something. Slack is at the slow corner with 5% OCV and
+0.26 ns of setup uncertainty, hold at the fast corner, both with ideal clocks
+until a clock tree exists. Area is the standard-cell area at the stage
+reached. A dash means the figure does not exist at that stage.
+
+.. table:: Runs
+
+   ======================  ==========  ===========  =========  ==========  ==========  =======  ==============
+   Run                     Stage       WNS (ns)     TNS (ns)   Hold (ns)   Overflow    DRC      Area (um2)
+   ======================  ==========  ===========  =========  ==========  ==========  =======  ==============
+   synth_lanes12           synthesis   -            -          -           -           -        1,687,000
+   place_lanes12_planned   floorplan   -            -          -           -           -        1,687,000
+   place_lanes12_grown     placement   -0.50        -0.76      -           -           -        not recorded
+   place_lanes8_planned    floorplan   -            -          -           -           -        1,124,943
+   place_lanes8_trial      placement   +0.13        0.00       -0.54       -           -        not recorded
+   place_base_l8           placement   -0.642       -2.082     -0.206      -           -        1,416,551
+   ======================  ==========  ===========  =========  ==========  ==========  =======  ==============
+
+The records are:
+
+- ``runs/synth_lanes.rst``: the cell count at each lane count and the choice
+  of LANES = 8, with the runs ``synth_lanes12``, ``place_lanes12_*`` and
+  ``place_lanes8_planned``.
+- ``runs/place_base_l8.rst``: the outline grown to 2,640 x 1,754 um, and
+  the placed base revision (``place_lanes8_trial``, ``place_base_l8``).
