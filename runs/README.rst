@@ -25,6 +25,7 @@ reached. A dash means the figure does not exist at that stage.
    place_lanes8_planned    floorplan   -            -          -           -           -        1,124,943
    place_lanes8_trial      placement   +0.13        0.00       -0.54       -           -        not recorded
    place_base_l8           placement   -0.642       -2.082     -0.206      -           -        1,416,551
+   place_base_l8_select    placement   +1.14        0.00       -0.20       -           -        1,433,808
    ======================  ==========  ===========  =========  ==========  ==========  =======  ==============
 
 The records are:
@@ -32,5 +33,6 @@ The records are:
 - ``runs/synth_lanes.rst``: the cell count at each lane count and the choice
   of LANES = 8, with the runs ``synth_lanes12``, ``place_lanes12_*`` and
   ``place_lanes8_planned``.
-- ``runs/place_base_l8.rst``: the outline grown to 2,640 x 1,754 um, and
-  the placed base revision (``place_lanes8_trial``, ``place_base_l8``).
+- ``runs/place_base_l8.rst``: the outline grown to 2,640 x 1,754 um, the
+  placed base revision and the fix of its worst paths (``place_lanes8_trial``,
+  ``place_base_l8``, ``place_base_l8_select``).

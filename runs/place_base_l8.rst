@@ -61,9 +61,28 @@ land together.
 =====
 
 A register now follows the selection in each position, so the partial
-products start from local registers. The fill grows by one cycle. The
-placement is rerun on that RTL, and its figures are added to the runs table
-when made.
+products start from local registers (commit ``0436181``). The fill grows by
+one cycle and the longest sweep from 1,077 to 1,078 cycles. The rerun
+``place_base_l8_select`` (``make place`` on that commit, then
+``make check-floorplan check-placed``, both passing) gives:
+
+.. table:: Before and after
+
+   ==============================  ==============  ==============
+   Item                            place_base_l8   _select
+   ==============================  ==============  ==============
+   slow setup WNS                  -0.642 ns       +1.14 ns
+   slow setup TNS                  -2.082 ns       0.00 ns
+   fast hold, ideal clocks         -0.206 ns       -0.20 ns
+   utilization (spec definition)   43.6%           44.2%
+   cell area at placement          1,416,551 um2   1,433,808 um2
+   highest region density          59.8%           60.8%
+   ==============================  ==============  ==============
+
+The worst setup path is now ``u_symbol_path/sweep_factor[2]`` (+1.14 ns),
+followed by the replica capture registers behind the 2-port SRAMs (+1.17
+ns). Slack was read in OpenROAD with ``func.sdc``, the slow corner's
+Liberty, placement parasitics and ideal clocks.
 
 5 Not checked
 =============
