@@ -90,7 +90,7 @@ The project needs the installed `signoff` command, OpenROAD-flow-scripts in
 | `make lint` | Verilator lint of the whole RTL |
 | `make model-test` | self-test of the reference model |
 | `make check-vectors` | regenerates the testbench vectors and compares them |
-| `make function` | `signoff run --only lock,design,bench,mutants,goals` |
+| `make function` | `signoff run --only lock,design,bench,coverage,mutants,goals` |
 | `make place` | synthesis, floorplan and placement in `build/flow/base` |
 | `make check-placed` | the placed design against the floorplan, scan and constraint targets |
 | `make early` | `signoff run --early` on the placed database |
