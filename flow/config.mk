@@ -98,15 +98,21 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/supply_connect.tcl
 
 # ============================================================================
-# Clock tree and repair
+# Clock tree and routing
 # ============================================================================
 
-export HOLD_SLACK_MARGIN = 0.03
-export CTS_CLUSTER_SIZE  = 8
-export CTS_BUF_DISTANCE  = 100
+# Liberty limits every fanout to eight, clock nets included, so leaf clusters
+# hold eight sinks at most and the trunk is buffered every 400 um.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 400
 
-# ============================================================================
-# Finishing
-# ============================================================================
+# The port budgets follow the built tree, so the stage's own repair is skipped
+# and the hook repairs after reading the constraints again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/scripts/cts_repair.tcl
+export HOLD_SLACK_MARGIN      = 0.03
+
+export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/scripts/route_capacity.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

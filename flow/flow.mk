@@ -21,7 +21,7 @@ OPENROAD = openroad -no_init -exit
 FLOORPLAN_INPUTS = flow/config.mk flow/pin_order.txt flow/constraints/func.sdc \
                    $(wildcard flow/scripts/*.tcl)
 
-.PHONY: synth floorplan place unit-report check-floorplan check-floorplan-bad flow-clean \
+.PHONY: synth floorplan place cts route final clock-insertion clock-insertion-bad unit-report check-floorplan check-floorplan-bad flow-clean \
         check-placed check-placed-bad check-placed-bad-unmatched check-placed-bad-input-delay \
         check-placed-bad-stage-log check-placed-bad-macro check-placed-bad-supply
 
@@ -45,6 +45,56 @@ place: floorplan
 
 flow-clean:
 	rm -rf $(FLOW_WORK)
+
+# ============================================================================
+# Clock tree and routing
+# ============================================================================
+
+# ORFS rebuilds these stages only when the database before them changes, so a
+# change to their settings or hooks clears them.
+CTS_INPUTS   = flow/config.mk flow/constraints/func.sdc $(wildcard flow/scripts/cts_*.tcl)
+ROUTE_INPUTS = $(wildcard flow/scripts/route_*.tcl)
+
+$(FLOW_WORK)/cts.inputs: $(CTS_INPUTS)
+	mkdir -p $(FLOW_WORK)
+	$(ORFS) clean_cts clean_route clean_finish
+	touch $@
+
+$(FLOW_WORK)/route.inputs: $(ROUTE_INPUTS)
+	mkdir -p $(FLOW_WORK)
+	$(ORFS) clean_route clean_finish
+	touch $@
+
+cts: place $(FLOW_WORK)/cts.inputs
+	$(ORFS) cts
+
+route: cts $(FLOW_WORK)/route.inputs
+	$(ORFS) route
+
+final: route
+	$(ORFS) finish
+
+# Clock arrival at every register and SRAM clock pin, at the slow corner only.
+INSERTION_LIMIT_NS ?= 3.0
+INSERTION_ODB      ?= $(FLOW_RESULTS)/4_cts.odb
+INSERTION_SPEF     ?=
+INSERTION_GUIDES   ?=
+
+# $(call clock_insertion,log name,limit)
+clock_insertion = INSERTION_ODB=$(INSERTION_ODB) INSERTION_SDC=$(CURDIR)/flow/constraints/func.sdc \
+  INSERTION_SPEF=$(INSERTION_SPEF) INSERTION_GUIDES=$(INSERTION_GUIDES) INSERTION_LIMIT_NS=$(2) \
+  $(ORFS) run CORNERS=slow RUN_SCRIPT=$(CURDIR)/scripts/clock_insertion.tcl RUN_LOG_NAME_STEM=$(1)
+
+clock-insertion:
+	$(call clock_insertion,clock_insertion,$(INSERTION_LIMIT_NS))
+
+# The check must fail on a bound below the tree's insertion delay; this target
+# passes only when it does.
+clock-insertion-bad:
+	@if $(call clock_insertion,clock_insertion_bad,1.0) > $(FLOW_REPORTS)/clock_insertion_bad.log 2>&1; then \
+	  echo "clock_insertion passed a bound of 1.0 ns"; exit 1; \
+	fi
+	grep "^FAIL  clock insertion .*above 1.000 ns" $(FLOW_REPORTS)/clock_insertion_bad.log
 
 # ============================================================================
 # Reports and checks
