@@ -26,6 +26,7 @@ reached. A dash means the figure does not exist at that stage.
    place_lanes8_trial      placement   +0.13        0.00       -0.54       -           -        not recorded
    place_base_l8           placement   -0.642       -2.082     -0.206      -           -        1,416,551
    place_base_l8_select    placement   +1.14        0.00       -0.20       -           -        1,433,808
+   cts_base_l8             global rt.  +0.065       0.00       +0.028      4,131       -        1,577,753
    ======================  ==========  ===========  =========  ==========  ==========  =======  ==============
 
 The records are:
@@ -36,3 +37,7 @@ The records are:
 - ``runs/place_base_l8.rst``: the outline grown to 2,640 x 1,754 um, the
   placed base revision and the fix of its worst paths (``place_lanes8_trial``,
   ``place_base_l8``, ``place_base_l8_select``).
+- ``runs/cts_base_l8/summary.txt``: the clock tree, hold repair and the first
+  global route, which stopped on overflow in the west column (GRT-0116).
+  Its slack is after the tree and repair, on placement parasitics. It started
+  from ``place_base_l8`` (commit ``4f57b4e``), before the residual fix.

@@ -1,0 +1,41 @@
+# ============================================================================
+# cts_repair.tcl : constraints after the tree, then timing repair
+# ============================================================================
+
+# Constraints on the built tree
+# The port budgets count from the registers' mean clock arrival, which exists
+# only once the tree is built, so both the flag and the SDC are set again here.
+# ORFS has unset SDC_FILE by this stage, so the path comes as FLOW_SDC_FILE.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC_FILE)
+
+# The functional SDC holds scan_en at 0, which would leave the shift paths
+# into every SDI pin without hold repair. The flow frees it, as placement did.
+unset_case_analysis [get_ports scan_en]
+
+estimate_parasitics -placement
+
+# Before repair
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Repair
+# Setup and hold at both corners, with HOLD_SLACK_MARGIN on hold.
+repair_timing_helper
+
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+
+# Repair buffers join the supply nets
+global_connect
+
+# After repair
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns

@@ -1,0 +1,11 @@
+# ============================================================================
+# route_capacity.tcl : global-route capacity by layer
+# ============================================================================
+
+# Placement used one flat reduction of 0.30. Routing keeps a little more of
+# Metal2 free for the cell pins and the SRAM fan-out, and less of the upper
+# layers.
+set_global_routing_layer_adjustment Metal2 0.40
+set_global_routing_layer_adjustment Metal3 0.30
+set_global_routing_layer_adjustment Metal4 0.10
+set_global_routing_layer_adjustment Metal5 0.10

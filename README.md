@@ -10,8 +10,9 @@ Alytus-PIC is the parallel interference-cancellation burst demodulator of one
 
 ![Placed base revision](runs/place_base_l8/layout.png)
 
-**Status: not signed off.** The base revision is placed, not yet routed, and
-no whole `signoff run` has been made. The figures below come from
+**Status: not signed off.** The base revision is placed and has a first clock
+tree, but global routing overflows in the west column, so it is not routed,
+and no whole `signoff run` has been made. The figures below come from
 `make function`, `make place` and the checks on commit 0436181.
 
 ## Targets and results
@@ -31,8 +32,9 @@ figure, with the run that made it.
 | region density at placement | <= about 62% | 60.8% (west top strip) | `place_base_l8_select`, 0436181 |
 | mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | `make function`, 0436181 |
 | coverage (lines, branches) | 90%, 90% | 99.4%, 98.7% | `signoff run --only coverage`, 0436181 |
-| fast-corner hold | >= 0 | -0.20 ns before the clock tree and hold repair | `place_base_l8_select`, 0436181 |
-| clock insertion delay | <= 3.0 ns | not measured, no clock tree yet | |
+| fast-corner hold | >= 0 | +0.028 ns after the tree and hold repair, placement parasitics | `cts_base_l8`, RTL 4f57b4e |
+| clock insertion delay | <= 3.0 ns | 3.073 ns (missed), placement parasitics | `cts_base_l8`, RTL 4f57b4e |
+| global route overflow | 0 | 4,131, west column (missed) | `cts_base_l8`, RTL 4f57b4e |
 | static IR drop | <= 3% per rail | not measured | |
 | DRC, LVS, antennas | clean | not run | |
 
@@ -51,7 +53,13 @@ Open:
 - The design is 76,994 logic cells against the planned 32,000 (section
   "Size" below), so the outline is 2,640 x 1,754 um instead of the planned
   2,400 x 1,600 um.
-- Clock tree, routing, GDS and the full sign-off run.
+- Clock tree: the worst insertion delay is 3.073 ns against 3.0 ns
+  (`runs/cts_base_l8/summary.txt`).
+- Routing: global route overflows (4,131) over the west column, where routes
+  between the sample channel, the west pins and the west top strip must
+  cross the sample SRAMs on Metal5 alone. The floorplan of that column needs
+  a passage or another arrangement.
+- GDS, hand-off views and the full sign-off run.
 - Hand-off views, the final revision, and the four-state and scan shift
   simulations.
 
