@@ -10,7 +10,9 @@ VARIANT ?= base
 export TMPDIR := /tmp
 
 include tb/bench.mk
+include tb/scan.mk
 include flow/flow.mk
+include flow/checks.mk
 
 .PHONY: help lint model-test vectors check-vectors bench mutants ci signoff clean
 
@@ -55,6 +57,27 @@ function:
 
 early: place
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early -j $(SIGNOFF_CORES)
+
+# ============================================================================
+# Full sign-off
+# ============================================================================
+
+# The flow is rebuilt to GDS, then every own check and the signoff command
+# run, each to its own log, so that one failure does not hide the others.
+# Only SIGNOFF PASS with every own check passing makes this target pass.
+OWN_CHECKS = check-floorplan check-placed check-routed clock-insertion-final scan-shift four-state
+OWN_REPORT = build/signoff/own_checks.txt
+
+signoff: final
+	@mkdir -p build/signoff
+	@rm -f $(OWN_REPORT)
+	@for target in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$target > build/signoff/$$target.log 2>&1; then result=PASS; else result=FAIL; fi; \
+	  echo "$$result  $$target  build/signoff/$$target.log" | tee -a $(OWN_REPORT); \
+	done
+	signoff run $(CONFIG) -D variant=$(VARIANT) -j $(SIGNOFF_CORES) 2>&1 | tee build/signoff/signoff.log
+	@! grep -q "^FAIL" $(OWN_REPORT)
+	@tail -1 build/signoff/signoff.log | grep -q "^SIGNOFF PASS"
 
 # ============================================================================
 # Landing checks

@@ -102,9 +102,12 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/supply_connect.tcl
 # ============================================================================
 
 # Liberty limits every fanout to eight, clock nets included, so leaf clusters
-# hold eight sinks at most and the trunk is buffered every 600 um.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 600
+# hold eight sinks at most and the trunk is buffered every 600 um. The leaf
+# diameter is bounded because the latest registers sat at the ends of leaf
+# nets of up to 0.22 pF, spread along the channels.
+export CTS_CLUSTER_SIZE     = 8
+export CTS_CLUSTER_DIAMETER = 50
+export CTS_BUF_DISTANCE     = 600
 
 # The port budgets follow the built tree, so the stage's own repair is skipped
 # and the hook repairs after reading the constraints again.

@@ -19,9 +19,9 @@ OPENROAD = openroad -no_init -exit
 # script does, so a change to the project's floorplan inputs clears the stages
 # from the floorplan on.
 FLOORPLAN_INPUTS = flow/config.mk flow/pin_order.txt flow/constraints/func.sdc \
-                   $(wildcard flow/scripts/*.tcl)
+                   $(filter-out flow/scripts/cts_% flow/scripts/route_%,$(wildcard flow/scripts/*.tcl))
 
-.PHONY: synth floorplan place cts route final clock-insertion clock-insertion-bad unit-report check-floorplan check-floorplan-bad flow-clean \
+.PHONY: synth floorplan place cts grt route final clock-insertion clock-insertion-final clock-insertion-bad unit-report check-floorplan check-floorplan-bad flow-clean \
         check-placed check-placed-bad check-placed-bad-unmatched check-placed-bad-input-delay \
         check-placed-bad-stage-log check-placed-bad-macro check-placed-bad-supply
 
@@ -68,6 +68,9 @@ $(FLOW_WORK)/route.inputs: $(ROUTE_INPUTS)
 cts: place $(FLOW_WORK)/cts.inputs
 	$(ORFS) cts
 
+grt: cts $(FLOW_WORK)/route.inputs
+	$(ORFS) grt
+
 route: cts $(FLOW_WORK)/route.inputs
 	$(ORFS) route
 
@@ -87,6 +90,11 @@ clock_insertion = INSERTION_ODB=$(INSERTION_ODB) INSERTION_SDC=$(CURDIR)/flow/co
 
 clock-insertion:
 	$(call clock_insertion,clock_insertion,$(INSERTION_LIMIT_NS))
+
+# On the final layout, with its extracted parasitics.
+clock-insertion-final: final
+	$(MAKE) --no-print-directory clock-insertion INSERTION_ODB=$(FLOW_RESULTS)/6_final.odb \
+	  INSERTION_SPEF=$(FLOW_RESULTS)/6_final.spef
 
 # The check must fail on a bound below the tree's insertion delay; this target
 # passes only when it does.

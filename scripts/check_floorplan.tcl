@@ -118,7 +118,15 @@ proc check_all {} {
     if {[$box xMin] % 5 || [$box yMin] % 5} { lappend problems "off the 5 nm grid" }
     if {$orient ni {R0 MX}} { lappend problems "orientation $orient" }
     set flush [expr {$x1 - $core_llx < $reach || $core_urx - $x2 < $reach || $y1 - $core_lly < $reach || $core_ury - $y2 < $reach}]
-    if {!$flush} { lappend problems "not against a core edge" }
+    # A column may stand off its edge by a passage that a placement blockage
+    # fills from the core edge to the macro.
+    foreach blockage [$block getBlockages] {
+      set bb [$blockage getBBox]
+      if {[um [$bb xMin]] - $core_llx < 0.01 && abs([um [$bb xMax]] - $x1) < 0.01 && [um [$bb yMin]] <= $y1 && [um [$bb yMax]] >= $y2} {
+        set flush 1
+      }
+    }
+    if {!$flush} { lappend problems "not against a core edge or passage" }
 
     # The pin edge (south in R0, north in MX) faces free rows, never the core
     # edge, and its keep-out is a placement blockage over the full width.

@@ -2,7 +2,7 @@
 # alytus_pic.toml : sign-off configuration of both revisions
 # ============================================================================
 
-include = "signoff/alytus_pic.limits.toml"
+include = ["signoff/alytus_pic.limits.toml", "signoff/alytus_pic.sources.toml"]
 name    = "alytus_pic-$variant"
 design  = "design.json"
 patience = 4.0
@@ -62,8 +62,9 @@ reason = "asynchronous reset pins, released through two-stage synchronizers in e
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_sample_input.u_fifo.write_gray*", "u_sample_input.u_fifo.read_gray*"]
-reason = "Gray-coded pointers of the sample FIFO, one bit changes a step"
+from   = ["u_sample_input.u_fifo.write_gray*", "u_sample_input.u_fifo.read_gray*",
+          "u_sample_input.u_fifo.write_binary[3]", "u_sample_input.u_fifo.read_binary[3]"]
+reason = "Gray-coded pointers of the sample FIFO, one bit changes a step; a pointer's top Gray bit equals its binary top bit, and synthesis keeps that one register under the binary name"
 
 [[crossing]]
 scheme = "qualified"

@@ -53,10 +53,19 @@ proc on_site {x origin} {
 # The columns stand against the west and east edges. Each pair of banks faces
 # one channel with its pins; pairs meet back to back with one row between.
 # Listed from the south: replica pair k holds rs k and rs 4+k for tree k.
-set channel  80.0
 set back_gap 3.78
 set west_column {{rs4 rs0} {rs5 rs1} {smp1 smp0}}
 set east_column {{rs6 rs2} {rs7 rs3} {sym1 sym0}}
+
+# The sample channel holds the whole sample input, so it is wider than the
+# replica and symbol channels.
+set channel [dict create rs4 80.0 rs5 80.0 rs6 80.0 rs7 80.0 sym1 80.0 smp1 120.0]
+
+# The west column stands one passage off the core edge. Vertical routes cannot
+# cross an SRAM, and without the passage every west channel would open only
+# eastward, so that nets between two channels or between the sample channel
+# and the top strip would have to leave through the mouths.
+set passage 48.0
 
 foreach {column edge} [list $west_column west $east_column east] {
   set y $core_lly
@@ -65,12 +74,16 @@ foreach {column edge} [list $west_column west $east_column east] {
     foreach bank $pair orientation {MX R0} {
       lassign [sram_size $bank] width height
       if {$edge eq "west"} {
-        set x $core_llx
+        set x [on_site [expr {$core_llx + $passage}] $core_llx]
       } else {
         set x [on_site [expr {$core_urx - $width}] $core_llx]
       }
       put_sram $bank $x $y $orientation
-      set y [expr {$y + $height + ($bank eq $lower ? $channel : $back_gap)}]
+      if {$bank eq $lower} {
+        set y [expr {$y + $height + [dict get $channel $lower]}]
+      } else {
+        set y [expr {$y + $height + $back_gap}]
+      }
     }
   }
 }

@@ -2,8 +2,8 @@
 # regions.tcl : floorplan regions derived from the placed SRAMs
 # ============================================================================
 
-# Returns {name x1 y1 x2 y2} boxes in um. Macros against the west or east
-# core edge form the columns; each facing pair encloses a channel, and a pair
+# Returns {name x1 y1 x2 y2} boxes in um. Macros within 100 um of the west or
+# east core edge form the columns; each facing pair encloses a channel, and a pair
 # narrower than its column leaves a strip beside it. The field lies between
 # the columns and between the banks against the south and north edges.
 proc floorplan_regions {} {
@@ -15,6 +15,7 @@ proc floorplan_regions {} {
   set core_urx [expr {[$core xMax] / double($dbu)}]
   set core_ury [expr {[$core yMax] / double($dbu)}]
   set reach 1.0
+  set column_reach 100.0
 
   set macros {}
   foreach inst [$block getInsts] {
@@ -31,10 +32,10 @@ proc floorplan_regions {} {
   set inner(east) $core_urx
   foreach macro $macros {
     lassign $macro bank orient x1 y1 x2 y2
-    if {$x1 - $core_llx < $reach} {
+    if {$x1 - $core_llx < $column_reach} {
       set side($bank) west
       set inner(west) [expr {max($inner(west), $x2)}]
-    } elseif {$core_urx - $x2 < $reach} {
+    } elseif {$core_urx - $x2 < $column_reach} {
       set side($bank) east
       set inner(east) [expr {min($inner(east), $x1)}]
     } else {

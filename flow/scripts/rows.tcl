@@ -28,3 +28,23 @@ foreach inst [$block getInsts] {
   }
   odb::dbBlockage_create $block [$box xMin] $y1 [$box xMax] $y2
 }
+
+# ----------------------------------------------------------------------------
+# West passage
+# ----------------------------------------------------------------------------
+
+# The strip between the core edge and the west column carries only vertical
+# routes, so that each west channel also opens westward.
+set core     [$block getCoreArea]
+set column_x [$core xMax]
+set column_y [$core yMin]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box xMin] - [$core xMin] > 100 * $dbu} continue
+  set column_x [expr {min($column_x, [$box xMin])}]
+  set column_y [expr {max($column_y, [$box yMax])}]
+}
+if {$column_x - [$core xMin] > $dbu} {
+  odb::dbBlockage_create $block [$core xMin] [$core yMin] $column_x $column_y
+}
