@@ -13,8 +13,10 @@ The block is a rectangle with two columns of SRAMs against its west and east
 edges and a centre field between them. Metal1 to Metal4 are blocked over
 every SRAM and Metal5 runs horizontally, so a signal can cross an SRAM only
 from west to east. The banks therefore stand in pairs whose pins face one
-another across an 80 um channel, and every channel opens sideways into the
-field. The data flow follows the same order: samples enter the west edge at
+another across a channel of 80 um (120 um for the samples), and every
+channel opens sideways into the field. The west column stands 48 um off the
+west edge, and the passage between them carries only routes, so every west
+channel also opens westward. The data flow follows the same order: samples enter the west edge at
 the sample channel, the replica sums live in the four replica channels
 beside the field, the lanes fill the field, and symbols leave the east edge
 at the symbol channel.
@@ -34,7 +36,8 @@ standard-cell area, before scan and without the synthesis buffers that the
 floorplan removes, over the core area outside the SRAMs. The base revision
 is sized for 44%.
 
-The synthesized cell area is 1,124,943 um2 and the SRAMs cover 2,048,894 um2.
+The outline was sized for a synthesized cell area of 1,124,943 um2, and the
+SRAMs cover 2,048,894 um2.
 At 44% the area outside the SRAMs must be 2,556,689 um2, so the core needs
 4,605,582 um2, or 2,628.4 x 1,752.3 um at 1.5:1. The core is counted in
 placement sites (0.48 um) and rows (3.78 um), and this size is rounded up to
@@ -54,11 +57,13 @@ placement sites (0.48 um) and rows (3.78 um), and this size is rounded up to
                                                             + 93,181 um2
    Area outside the SRAMs      2.581 mm2
    Row area                    2.539 mm2                    after halos and row cuts
-   Utilization                 43.6%                        1,124,943 / 2,581,455 um2
+   Utilization                 44.2%                        1,140,151 / 2,581,455 um2
    ==========================  ===========================  ==============================
 
-The final revision adds about 8% of logic in the same outline, which is
-about 47% by the same definition.
+The residual's select register, added after the outline was fixed, raised
+the synthesized area to 1,140,151 um2, or 44.2%, as the floorplan check
+measures it. The final revision adds about 8% of logic in the same outline,
+which is about 48% by the same definition.
 
 3 Regions
 =========
@@ -83,16 +88,17 @@ the area of the rows inside it after the halos and pin keep-outs.
    strip rs5/rs1       98.99 x 519.54                  51,429        50,812
    strip rs6/rs2       98.88 x 519.54                  51,372        50,733
    strip rs7/rs3       98.88 x 519.54                  51,372        50,733
-   channel smp1/smp0   784.48 x 80.00                  62,758        59,307
+   channel smp1/smp0   784.48 x 120.00                 94,138        88,960
    channel sym1/sym0   784.48 x 80.00                  62,758        59,307
-   top strip west      784.48 x 244.60                 191,884       189,781
+   top strip west      832.48 x 204.60                 170,325       166,977
    top strip east      784.80 x 244.60                 191,962       189,859
-   field               1,070.72 x 1,443.80             1,545,906     1,541,987
+   field               1,022.72 x 1,443.80             1,476,603     1,472,679
    ==================  ==============================  ============  ==========
 
-The field holds 61% of the row area. The remaining 88,833 um2 of rows lie
-beside smp2 and desc and in the single rows between pairs. These belong to
-no region, and the check does not judge them.
+The field holds 58% of the row area. The remaining rows lie beside smp2 and
+desc, in the single rows between pairs and in the west passage (48.00 x
+1,549.32 um), where a placement blockage keeps every cell out. These belong
+to no region, and the check does not judge them.
 
 4 Region budget
 ===============
@@ -127,56 +133,48 @@ level, the reset synchronizers, the bank wrappers and the tie cells of
 synthesis.
 
 The placer is not fenced, and each unit settles next to the SRAMs and pins
-that it serves. The budget therefore takes each unit's share of every region
-from the placed base revision and applies it to the unit's synthesized area.
-The table gives, for every region, the units that take most of it, their
-synthesized area, the estimate for the final revision and the measured
-density of the base revision at placement.
+that it serves. The budget therefore scales the measured density of each
+region of the placed base revision by the growth still to come, 1.391 /
+1.259 = 1.105, where 1.259 is the ratio of placed to synthesized cell area
+measured in ``runs/place_base_l8``. The table gives the measured density of
+every region in the run ``route_base_l8`` at placement and the estimate for
+the final revision.
 
 .. table:: Region budget
 
-   ====================  ==========  ==============================  ============  ============  ==========  ============
-   Region                Rows (um2)  Main units                      Synthesized   Final         Final       Measured at
-                                                                     (um2)         estimate      estimate    placement
-                                                                                   (um2)         density
-   ====================  ==========  ==============================  ============  ============  ==========  ============
-   channel rs4/rs0       51,823      residual, accumulation          15,586        21,681        41.8%       43.8%
-   strip rs4/rs0         50,812      residual                        18,771        26,111        51.4%       46.3%
-   channel rs5/rs1       51,823      residual, lanes, accumulation   15,585        21,679        41.8%       45.4%
-   strip rs5/rs1         50,812      lanes, residual, accumulation   22,264        30,970        60.9%       54.5%
-   channel rs6/rs2       51,823      residual, accumulation          15,876        22,085        42.6%       44.2%
-   strip rs6/rs2         50,733      residual, accumulation, lanes   20,621        28,684        56.5%       50.1%
-   channel rs7/rs3       51,823      lanes, accumulation, residual   16,282        22,649        43.7%       46.2%
-   strip rs7/rs3         50,733      lanes, accumulation             21,213        29,508        58.2%       51.5%
-   channel smp1/smp0     59,307      residual, sample input          19,220        26,736        45.1%       48.0%
-   channel sym1/sym0     59,307      symbol output, symbol           19,862        27,629        46.6%       45.1%
-                                     processor
-   top strip west        189,781     sample input, descriptor        89,043        123,862       65.3%       59.8%
-                                     input, sequencer
-   top strip east        189,859     symbol output, symbol           91,120        126,751       66.8%       58.6%
-                                     processor
-   field                 1,541,987   lanes, with accumulation,       721,488       1,003,618     65.1%       58.0%
-                                     residual and symbol processor
-                                     at its edges
-   beside smp2 and desc  88,833      residual, symbol processor      38,012        52,876        59.5%       52.5%
-   all rows              2,539,456                                   1,124,943     1,564,839     61.6%       55.8%
-   ====================  ==========  ==============================  ============  ============  ==========  ============
+   ====================  ==========  ============  ============
+   Region                Rows (um2)  Measured at   Final
+                                     placement     estimate
+   ====================  ==========  ============  ============
+   channel rs4/rs0       51,823      45.0%         49.7%
+   strip rs4/rs0         50,812      52.4%         57.9%
+   channel rs5/rs1       51,823      46.1%         50.9%
+   strip rs5/rs1         50,812      57.2%         63.2%
+   channel rs6/rs2       51,823      47.2%         52.2%
+   strip rs6/rs2         50,733      51.5%         56.9%
+   channel rs7/rs3       51,823      47.2%         52.2%
+   strip rs7/rs3         50,733      55.7%         61.5%
+   channel smp1/smp0     88,960      57.2%         63.2%
+   channel sym1/sym0     59,307      46.2%         51.1%
+   top strip west        166,977     61.6%         68.1%
+   top strip east        189,859     61.2%         67.6%
+   field                 1,472,679   60.5%         66.9%
+   ====================  ==========  ============  ============
 
-The growth factors and every figure derived from them are estimates. The
-synthesized areas, the shares and the measured densities come from the run
-in ``runs/place_base_l8``, where the placed cells are 1.259 times the
-synthesized area: scan flops add 13.8%, one tie cell for every tied pin adds
-6.3% and placement buffers add 5.9%.
+The growth factors and every figure derived from them are estimates. In
+``runs/place_base_l8`` the placed cells were 1.259 times the synthesized
+area: scan flops added 13.8%, one tie cell for every tied pin 6.3% and
+placement buffers 5.9%.
 
 No region may exceed 62% at placement. The base revision meets this with a
-largest measured density of 59.8%. For the final revision the estimate puts
-the field and both top strips at 65 to 67%, while the replica and port
-channels stay below 47%. The mean over all rows is 61.6%, so the final
-revision meets the limit only if its added cells go to the channels and
-strips. Growth at placement (1.259) already exceeds the 1.12 estimated for scan:
-the scan flops add 13.8% where 12% was assumed, and the tie cells and
-placement buffers add 12.2% more. Sharing a tie cell between neighbouring
-loads would return most of the 6.3%.
+largest measured density of 61.6% (top strip west). For the final revision
+the estimate puts the field and both top strips at 67 to 68%, and the
+strip beside rs5/rs1 and the sample channel at 63%, so the final revision
+meets the limit only if its added cells go to the replica channels, or if
+area is returned elsewhere. Growth at placement (1.259) already exceeds the
+1.12 estimated for scan: the scan flops add 13.8% where 12% was assumed,
+and the tie cells and placement buffers add 12.2% more. Sharing a tie cell
+between neighbouring loads would return most of the 6.3%.
 
 5 Macro placement
 =================
@@ -185,8 +183,9 @@ loads would return most of the 6.3%.
 instance name and stacks each column from the south edge. Every SRAM has its
 pins on one long edge: R0 puts them south, MX north. In a pair the lower
 bank is MX and the upper bank R0, so both face the channel. Pairs meet back
-to back with one row between them. Column banks stand flush with their core
-edge, or within one site where the site grid does not allow it. smp2 stands
+to back with one row between them. East column banks stand flush with the
+core edge, or within one site where the site grid does not allow it. West
+column banks stand 48 um off the core edge, behind the west passage. smp2 stands
 on the south edge and desc under the north edge, both centred between the
 columns. The table gives the placement.
 
@@ -195,12 +194,12 @@ columns. The table gives the placement.
    =====  ==================================  ======  ======================  =====================
    Bank   Master                              Orient  Lower left (um)         Pins face
    =====  ==================================  ======  ======================  =====================
-   rs4    RM_IHPSG13_2P_512x32_c2_bm_bist     MX      4.80, 3.78              channel rs4/rs0
-   rs0    RM_IHPSG13_2P_512x32_c2_bm_bist     R0      4.80, 303.55            channel rs4/rs0
-   rs5    RM_IHPSG13_2P_512x32_c2_bm_bist     MX      4.80, 527.10            channel rs5/rs1
-   rs1    RM_IHPSG13_2P_512x32_c2_bm_bist     R0      4.80, 826.87            channel rs5/rs1
-   smp1   RM_IHPSG13_1P_512x64_c2_bm_bist     MX      4.80, 1,050.42          sample channel
-   smp0   RM_IHPSG13_1P_512x64_c2_bm_bist     R0      4.80, 1,321.76          sample channel
+   rs4    RM_IHPSG13_2P_512x32_c2_bm_bist     MX      52.80, 3.78             channel rs4/rs0
+   rs0    RM_IHPSG13_2P_512x32_c2_bm_bist     R0      52.80, 303.55           channel rs4/rs0
+   rs5    RM_IHPSG13_2P_512x32_c2_bm_bist     MX      52.80, 527.10           channel rs5/rs1
+   rs1    RM_IHPSG13_2P_512x32_c2_bm_bist     R0      52.80, 826.87           channel rs5/rs1
+   smp1   RM_IHPSG13_1P_512x64_c2_bm_bist     MX      52.80, 1,050.42         sample channel
+   smp0   RM_IHPSG13_1P_512x64_c2_bm_bist     R0      52.80, 1,361.76         sample channel
    rs6    RM_IHPSG13_2P_512x32_c2_bm_bist     MX      1,958.88, 3.78          channel rs6/rs2
    rs2    RM_IHPSG13_2P_512x32_c2_bm_bist     R0      1,958.88, 303.55        channel rs6/rs2
    rs7    RM_IHPSG13_2P_512x32_c2_bm_bist     MX      1,958.88, 527.10        channel rs7/rs3
@@ -211,13 +210,16 @@ columns. The table gives the placement.
    desc   RM_IHPSG13_1P_256x64_c2_bm_bist     R0      932.16, 1,638.92        field
    =====  ==================================  ======  ======================  =====================
 
-A replica pair is 2 x 219.77 + 80 = 519.54 um tall and a sample or symbol
-pair 2 x 191.34 + 80 = 462.68 um, so a column with its two back-to-back rows
-reaches 1,509.32 um above the core's lower edge and leaves a top strip of
+A replica pair is 2 x 219.77 + 80 = 519.54 um tall, the sample pair
+2 x 191.34 + 120 = 502.68 um and the symbol pair 462.68 um. With its two
+back-to-back rows the west column reaches 1,549.32 um above the core's lower
+edge and leaves a top strip of 204.60 um, the east column 1,509.32 um and
 244.60 um. The 2-port banks are 98.99 um narrower than the 1-port banks,
 which leaves the strips beside the replica pairs. smp2 leaves an opening of
 about 242 um on the south edge between itself and each replica column.
 
+The sample channel is 40 um wider than the others because the whole sample
+input (capture, FIFO and packer, 38,454 um2 synthesized) belongs in it.
 Rows are cut 1 um around every SRAM. Along the pin edge a placement
 blockage two rows deep (7.56 um) keeps cells away, so that the 350 to 380
 pins of a bank fan out on Metal2 and Metal3 before they meet a cell.
@@ -238,7 +240,7 @@ coordinates.
    =====  ======  ========================  =================================================
    north  Metal2  x 24.0 to 744.0           desc_valid, desc_ready, desc_data[63:0]
    north  Metal2  x 760.0 to 780.0          rst_n, clk
-   west   Metal3  y 1,252.0 to 1,312.0      smp_clk, smp_rst_n, smp_valid, smp_data[15:0]
+   west   Metal3  y 1,272.0 to 1,332.0      smp_clk, smp_rst_n, smp_valid, smp_data[15:0]
    east   Metal3  y 1,250.0 to 1,314.0      sym_ready, sym_valid, sym_data[31:0]
    south  Metal2  x 761.0 to 861.0          scan_mode, scan_en, then scan_in and scan_out of
                                             chains 7, 0, 1 and 2
@@ -247,7 +249,8 @@ coordinates.
 
 The descriptor pins stand over the west top strip, where the descriptor
 input registers every bit next to its pin. The sample and symbol pins stand
-in the mouths of their channels (y 1,241.76 to 1,321.76). The test pins are
+in the mouths of their channels (y 1,241.76 to 1,361.76 and 1,241.76 to
+1,321.76); the sample pins reach their channel across the west passage. The test pins are
 centred in the two south openings beside smp2, which run from x 690.29 to
 932.16 and from 1,716.64 to 1,958.88.
 
@@ -289,11 +292,18 @@ stated in ``doc/integration.rst``.
 ``clk`` enters on the north edge beside the descriptor pins and ``smp_clk``
 on the west edge in the sample channel. The ``clk`` tree is built from a
 root at the centre of the field, with at most eight sinks a buffer, since
-the kit's Liberty limits every fanout to eight. Clock gates (``sg13g2_slgcp_1``)
-stand in front of each lane, the residual unit, the accumulation network and
-the symbol processor. The SRAM clock pins lie in the channels. The
-``smp_clk`` tree serves only the sample capture and the write side of the
-sample FIFO.
+the kit's Liberty limits every fanout to eight, and leaf clusters at most
+50 um across. Clock gates (``sg13g2_slgcp_1``) stand in front of each lane,
+the residual unit, the accumulation network and the symbol processor. The
+tree builder puts the 22 SRAM clock pins and the 11 gates on one macro tree
+and the ungated registers on a register tree, and delays every branch to
+the latest gated tree. The ``smp_clk`` tree serves only the sample capture
+and the write side of the sample FIFO.
+
+The residual and accumulation registers stand in the replica channels of
+both columns, so their gated trees are the widest, and the delay buffers
+that match the other branches to them carry the insertion delay above
+3.0 ns (``runs/route_base_l8.rst``).
 
 9 Scan chains
 =============
@@ -325,7 +335,8 @@ checks the targets in the table below.
    ==================  =================================================================
    utilization         43 to 45%, as defined in section 2
    macros              14, inside the core, on the 5 nm grid, R0 or MX, flush with a core
-                       edge, pins facing free rows, none overlapping
+                       edge or with a passage that a blockage fills from the core edge,
+                       pins facing free rows, none overlapping
    keep-outs           pin-side blockage 7.56 um deep over every SRAM; no cell within
                        1 um of an SRAM or on a blockage
    pins                every port on the edge and layer of ``flow/pin_order.txt``, in
@@ -369,9 +380,34 @@ in separate passes, and checks the items in the table below.
                            VDD or VSS
    ======================  ===============================================================
 
-Each check is seen to fail on a bad input. ``make check-floorplan-bad``
-and ``make check-placed-bad`` pass only when the check fails on the item
-that the input breaks. The inputs are listed below.
+Four more checks run on the final layout in ``make signoff``. The table
+gives each one.
+
+.. table:: Checks of the final layout
+
+   ====================================  ====================================================
+   Check                                 Fails on
+   ====================================  ====================================================
+   ``scripts/check_routed.tcl``          a signal wire, via or pin above Metal5; anything on
+   (``make check-routed``)               TopMetal2; a supply wire off Metal1, Metal5 over an
+                                         SRAM or TopMetal1; a signal net without wires
+   ``scripts/clock_insertion.tcl``       a register or SRAM clock pin whose late arrival at
+   (``make clock-insertion-final``)      the slow corner, with OCV and extracted parasitics,
+                                         exceeds 3.0 ns
+   ``scripts/scan_shift.sh``             a chain that does not run from its scan_in to its
+   (``make scan-shift``)                 scan_out in the final netlist, or that does not
+                                         shift a pattern through unchanged (Icarus, kit
+                                         cell models)
+   ``scripts/four_state.sh``             ``desc_ready``, ``sym_valid`` or a ``scan_out``
+   (``make four-state``)                 unknown after both resets of the RTL, or
+                                         ``sym_data`` unknown while ``sym_valid`` is high
+   ====================================  ====================================================
+
+Each check is seen to fail on a bad input. ``make check-floorplan-bad``,
+``make check-placed-bad``, ``make check-routed-bad``, ``make
+clock-insertion-bad``, ``make scan-shift-bad`` and ``make four-state-bad``
+pass only when the check fails on the item that the input breaks. The
+inputs are listed below.
 
 .. table:: Bad inputs
 
@@ -389,4 +425,13 @@ that the input breaks. The inputs are listed below.
                                                          core)
    ``tests/cases/placement/supply_open.tcl``             supply (one flop without supply pins, and
                                                          the VDD vias over smp2 removed)
+   ``tests/cases/check_routed/topmetal2_wire.tcl``       chip layer and signal layers (a signal
+                                                         wire copied onto TopMetal2)
+   ``tests/cases/check_routed/grid_open.tcl``            grid layers and signal routing (a VDD
+                                                         strap on Metal3, a signal wire removed)
+   database before routing (``4_cts.odb``)               signal routing (no net routed)
+   clock insertion bound of 1.0 ns                       clock insertion
+   final netlist copy, written by the target             chains 2 (one SCD open) and 5 (one SCE
+                                                         tied low), while the other six pass
+   ``tests/cases/four_state/sym_valid_no_reset.patch``   ``sym_valid`` unknown after reset
    ====================================================  ============================================

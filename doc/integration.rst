@@ -64,8 +64,13 @@ The block's supply pins are its TopMetal1 straps (VDD and VSS), which run
 north to south at a pitch of 75.6 um. TopMetal2 belongs to the chip. The
 chip's TopMetal2 straps are expected to cross the block from east to west,
 one VDD and one VSS pair every 151.2 um, and to connect to every TopMetal1
-strap they cross. The static IR-drop target of 3% per rail is the block's
-own drop, measured from those crossings as feed points.
+strap they cross. In block coordinates the first VDD strap is centred at
+y 37.8 um above the die's south edge and the first VSS strap at y 113.4 um,
+so the chip aligns its TopMetal2 grid to the block's origin. The static
+IR-drop target of 3% per rail is the block's own drop, measured from those
+crossings as feed points. ``scripts/power_sources.tcl`` (``make
+power-sources``) writes them, one for each crossing of a strap of the same
+net, into ``signoff/alytus_pic.sources.toml``.
 
 5 Hand-off views
 ================

@@ -116,6 +116,11 @@ export POST_CTS_TCL           = $(FLOW_DIR)/scripts/cts_repair.tcl
 export HOLD_SLACK_MARGIN      = 0.03
 
 export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/scripts/route_capacity.tcl
+
+# Repair inside global routing reroutes after every move, and 265 hold
+# endpoints took more than 20 minutes there without closing. Hold left at
+# global route is repaired on the routed database instead.
+export SKIP_INCREMENTAL_REPAIR      = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -19,9 +19,9 @@ OPENROAD = openroad -no_init -exit
 # script does, so a change to the project's floorplan inputs clears the stages
 # from the floorplan on.
 FLOORPLAN_INPUTS = flow/config.mk flow/pin_order.txt flow/constraints/func.sdc \
-                   $(filter-out flow/scripts/cts_% flow/scripts/route_%,$(wildcard flow/scripts/*.tcl))
+                   $(filter-out flow/scripts/cts_% flow/scripts/route_% flow/scripts/eco_%,$(wildcard flow/scripts/*.tcl))
 
-.PHONY: synth floorplan place cts grt route final clock-insertion clock-insertion-final clock-insertion-bad unit-report check-floorplan check-floorplan-bad flow-clean \
+.PHONY: synth floorplan place cts grt route eco final handoff clock-insertion clock-insertion-final clock-insertion-bad unit-report check-floorplan check-floorplan-bad flow-clean \
         check-placed check-placed-bad check-placed-bad-unmatched check-placed-bad-input-delay \
         check-placed-bad-stage-log check-placed-bad-macro check-placed-bad-supply
 
@@ -74,7 +74,18 @@ grt: cts $(FLOW_WORK)/route.inputs
 route: cts $(FLOW_WORK)/route.inputs
 	$(ORFS) route
 
-final: route
+# Timing repair on the routed database, as its own stage: it starts from the
+# routed and filled database each time and writes the one that the final
+# report and the GDS read.
+$(FLOW_WORK)/eco.done: flow/scripts/eco_repair.tcl $(FLOW_RESULTS)/5_3_fillcell.odb
+	ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_route.odb \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco
+	touch $@
+
+eco: route
+	$(MAKE) --no-print-directory $(FLOW_WORK)/eco.done
+
+final: eco
 	$(ORFS) finish
 
 # Clock arrival at every register and SRAM clock pin, at the slow corner only.
@@ -191,3 +202,26 @@ check-placed-bad-supply: place $(PLACED_BAD)/supply_open.odb
 	$(call expect_failure,supply,$(PLACED_BAD)/supply_open.odb,$(PLACED_MODES),$(PLACED_LOGS),\
 	  ^FAIL +supply pins connected +2 open)
 	@grep -E "^FAIL +grid VDD +not connected" $(PLACED_BAD)/supply.log
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# Each timing view is written in a session of its own, since with several
+# corners loaded the fast view takes the slow corner's delays. The functional
+# SDC is the one the final stage writes, with the port budgets resolved.
+HANDOFF_DIR = $(CURDIR)/build/handoff/$(VARIANT)
+
+handoff: final
+	mkdir -p $(HANDOFF_DIR)
+	for corner in slow fast; do \
+	  $(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
+	  cp $(FLOW_RESULTS)/alytus_pic_$$corner.lib $(HANDOFF_DIR)/alytus_pic_$$corner.lib || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/alytus_pic.lef $(HANDOFF_DIR)/alytus_pic.lef
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/alytus_pic.gds
+	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF_DIR)/alytus_pic.v
+	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/alytus_pic.spef
+	cp $(FLOW_RESULTS)/6_final.sdc $(HANDOFF_DIR)/alytus_pic_func.sdc
+	cp flow/constraints/shift.sdc $(HANDOFF_DIR)/alytus_pic_shift.sdc
+	cp flow/pin_order.txt $(HANDOFF_DIR)/pin_order.txt
