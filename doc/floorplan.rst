@@ -80,22 +80,22 @@ the area of the rows inside it after the halos and pin keep-outs.
    ==================  ==============================  ============  ==========
    Region              Box (um)                        Box (um2)     Rows (um2)
    ==================  ==============================  ============  ==========
-   channel rs4/rs0     685.49 x 80.00                  54,839        51,823
-   channel rs5/rs1     685.49 x 80.00                  54,839        51,823
-   channel rs6/rs2     685.49 x 80.00                  54,839        51,823
-   channel rs7/rs3     685.49 x 80.00                  54,839        51,823
-   strip rs4/rs0       98.99 x 519.54                  51,429        50,812
-   strip rs5/rs1       98.99 x 519.54                  51,429        50,812
+   channel rs4/rs0     685.49 x 80.00                  54,839        41,458
+   channel rs5/rs1     685.49 x 80.00                  54,839        41,458
+   channel rs6/rs2     685.49 x 80.00                  54,839        41,458
+   channel rs7/rs3     685.49 x 80.00                  54,839        41,458
+   strip rs4/rs0       98.99 x 519.54                  51,429        50,806
+   strip rs5/rs1       98.99 x 519.54                  51,429        50,806
    strip rs6/rs2       98.88 x 519.54                  51,372        50,733
    strip rs7/rs3       98.88 x 519.54                  51,372        50,733
-   channel smp1/smp0   784.48 x 120.00                 94,138        88,960
-   channel sym1/sym0   784.48 x 80.00                  62,758        59,307
-   top strip west      832.48 x 204.60                 170,325       166,977
+   channel smp1/smp0   784.48 x 120.00                 94,138        80,064
+   channel sym1/sym0   784.48 x 80.00                  62,758        47,445
+   top strip west      832.48 x 204.60                 170,325       166,955
    top strip east      784.80 x 244.60                 191,962       189,859
-   field               1,022.72 x 1,443.80             1,476,603     1,472,679
+   field               1,022.72 x 1,443.80             1,476,603     1,460,810
    ==================  ==============================  ============  ==========
 
-The field holds 58% of the row area. The remaining rows lie beside smp2 and
+The field holds 59% of the row area. The remaining rows lie beside smp2 and
 desc, in the single rows between pairs and in the west passage (48.00 x
 1,549.32 um), where a placement blockage keeps every cell out. These belong
 to no region, and the check does not judge them.
@@ -137,8 +137,8 @@ that it serves. The budget therefore scales the measured density of each
 region of the placed base revision by the growth still to come, 1.391 /
 1.259 = 1.105, where 1.259 is the ratio of placed to synthesized cell area
 measured in ``runs/place_base_l8``. The table gives the measured density of
-every region in the run ``route_base_l8`` at placement and the estimate for
-the final revision.
+every region in the run ``route_base_l8`` at placement, with the rows under
+the pin keep-outs cut, and the estimate for the final revision.
 
 .. table:: Region budget
 
@@ -146,19 +146,19 @@ the final revision.
    Region                Rows (um2)  Measured at   Final
                                      placement     estimate
    ====================  ==========  ============  ============
-   channel rs4/rs0       51,823      45.0%         49.7%
-   strip rs4/rs0         50,812      52.4%         57.9%
-   channel rs5/rs1       51,823      46.1%         50.9%
-   strip rs5/rs1         50,812      57.2%         63.2%
-   channel rs6/rs2       51,823      47.2%         52.2%
-   strip rs6/rs2         50,733      51.5%         56.9%
-   channel rs7/rs3       51,823      47.2%         52.2%
-   strip rs7/rs3         50,733      55.7%         61.5%
-   channel smp1/smp0     88,960      57.2%         63.2%
-   channel sym1/sym0     59,307      46.2%         51.1%
-   top strip west        166,977     61.6%         68.1%
-   top strip east        189,859     61.2%         67.6%
-   field                 1,472,679   60.5%         66.9%
+   channel rs4/rs0       41,458      54.1%         59.8%
+   strip rs4/rs0         50,806      48.1%         53.2%
+   channel rs5/rs1       41,458      56.3%         62.2%
+   strip rs5/rs1         50,806      56.5%         62.4%
+   channel rs6/rs2       41,458      57.8%         63.9%
+   strip rs6/rs2         50,733      49.9%         55.1%
+   channel rs7/rs3       41,458      58.6%         64.8%
+   strip rs7/rs3         50,733      56.3%         62.2%
+   channel smp1/smp0     80,064      59.9%         66.2%
+   channel sym1/sym0     47,445      56.5%         62.4%
+   top strip west        166,955     61.2%         67.6%
+   top strip east        189,859     61.9%         68.4%
+   field                 1,460,810   61.8%         68.3%
    ====================  ==========  ============  ============
 
 The growth factors and every figure derived from them are estimates. In
@@ -167,11 +167,10 @@ area: scan flops added 13.8%, one tie cell for every tied pin 6.3% and
 placement buffers 5.9%.
 
 No region may exceed 62% at placement. The base revision meets this with a
-largest measured density of 61.6% (top strip west). For the final revision
-the estimate puts the field and both top strips at 67 to 68%, and the
-strip beside rs5/rs1 and the sample channel at 63%, so the final revision
-meets the limit only if its added cells go to the replica channels, or if
-area is returned elsewhere. Growth at placement (1.259) already exceeds the
+largest measured density of 61.9% (top strip east). For the final revision
+the estimate puts the field and both top strips at 68%, the sample channel
+at 66% and four more regions between 62 and 65%, so the final revision meets
+the limit only if area is returned elsewhere. Growth at placement (1.259) already exceeds the
 1.12 estimated for scan: the scan flops add 13.8% where 12% was assumed,
 and the tie cells and placement buffers add 12.2% more. Sharing a tie cell
 between neighbouring loads would return most of the 6.3%.

@@ -6,7 +6,8 @@
 #   INSERTION_ODB       database with a built tree
 #   INSERTION_SDC       functional constraints, read with the tree built
 #   INSERTION_SPEF      extracted parasitics, or
-#   INSERTION_GUIDES    route guides, for global-route estimates;
+#   INSERTION_GLOBAL    1 for global-route estimates, on a database that
+#                       holds its global routes (5_1_grt.odb);
 #                       placement estimates when neither is given
 #   INSERTION_LIMIT_NS  largest allowed arrival (3.0 ns)
 # The figure is the late arrival of the active edge, OCV derate included.
@@ -42,8 +43,10 @@ if {[catch {
   read_sdc $::env(INSERTION_SDC)
   if {[info exists ::env(INSERTION_SPEF)] && $::env(INSERTION_SPEF) ne ""} {
     read_spef $::env(INSERTION_SPEF)
-  } elseif {[info exists ::env(INSERTION_GUIDES)] && $::env(INSERTION_GUIDES) ne ""} {
-    read_guides $::env(INSERTION_GUIDES)
+  } elseif {[info exists ::env(INSERTION_GLOBAL)] && $::env(INSERTION_GLOBAL) eq "1"} {
+    # Guides read from a file give no parasitics (GRT-0008), so the routes
+    # must come with the database.
+    if {![grt::have_routes]} { fail "no global routes in $::env(INSERTION_ODB)" }
     estimate_parasitics -global_routing
   } else {
     estimate_parasitics -placement

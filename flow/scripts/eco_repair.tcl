@@ -36,7 +36,10 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getLocation]
 }
 
+# Slew and load first: global routing lengthened some repair buffers' nets,
+# and a buf_1 on 0.4 pF reached a 2.5 ns slew.
 global_route -start_incremental
+repair_design_helper
 repair_timing_helper
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

@@ -9,3 +9,8 @@ set_global_routing_layer_adjustment Metal2 0.40
 set_global_routing_layer_adjustment Metal3 0.30
 set_global_routing_layer_adjustment Metal4 0.10
 set_global_routing_layer_adjustment Metal5 0.10
+
+# Clock nets run on Metal4 and Metal5, whose resistance is a quarter to a
+# half of Metal2's and Metal3's. On Metal2 to Metal5 the latest clock pin
+# arrived at 3.52 ns at global route, on Metal4 and Metal5 at 2.93 ns.
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
