@@ -76,7 +76,9 @@ route: cts $(FLOW_WORK)/route.inputs
 
 # Timing repair on the routed database, as its own stage: it starts from the
 # routed and filled database each time and writes the one that the final
-# report and the GDS read.
+# report and the GDS read. It is not yet part of the flow: its detailed route
+# stopped on the first try (DRT-1010) and diverged on the second (878,103
+# violations after the first iteration), so final starts from the route.
 $(FLOW_WORK)/eco.done: flow/scripts/eco_repair.tcl $(FLOW_RESULTS)/5_3_fillcell.odb
 	ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_route.odb \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco
@@ -85,7 +87,7 @@ $(FLOW_WORK)/eco.done: flow/scripts/eco_repair.tcl $(FLOW_RESULTS)/5_3_fillcell.
 eco: route
 	$(MAKE) --no-print-directory $(FLOW_WORK)/eco.done
 
-final: eco
+final: route
 	$(ORFS) finish
 
 # Clock arrival at every register and SRAM clock pin, at the slow corner only.

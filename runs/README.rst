@@ -27,6 +27,8 @@ reached. A dash means the figure does not exist at that stage.
    place_base_l8           placement   -0.642       -2.082     -0.206      -           -        1,416,551
    place_base_l8_select    placement   +1.14        0.00       -0.20       -           -        1,433,808
    cts_base_l8             global rt.  +0.065       0.00       +0.028      4,131       -        1,577,753
+   grt_base_l8_passage     det. route  -            -          -           0           9        1,597,580
+   route_base_l8           det. route  +0.21        0.00       -1.06       0           0        1,599,450
    ======================  ==========  ===========  =========  ==========  ==========  =======  ==============
 
 The records are:
@@ -41,3 +43,9 @@ The records are:
   global route, which stopped on overflow in the west column (GRT-0116).
   Its slack is after the tree and repair, on placement parasitics. It started
   from ``place_base_l8`` (commit ``4f57b4e``), before the residual fix.
+- ``runs/route_base_l8.rst``: the west passage that cleared global route
+  (``grt_base_l8_passage``, commit ``918af6a``, whose detailed route left 9
+  shorts at the rs0 and rs2 pin edges), the clock insertion trials, the rows
+  cut under the pin keep-outs, and the run of record ``route_base_l8``
+  (commit ``55bf50a``). Its slack is from extracted parasitics of the routed
+  database before repair; its area is at global route.

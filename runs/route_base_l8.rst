@@ -116,3 +116,48 @@ the row below, and the rows under the pin keep-out still carried rails, so
 the grid's via stacks from TopMetal1 stood among the pin escapes. The rows
 under every pin keep-out and under the west passage are now cut
 (``flow/scripts/rows.tcl``).
+
+5 Run of record
+===============
+
+``route_base_l8`` ran the flow of commit ``55bf50a`` on the synthesized
+netlist of 0436181, on 8 threads. The floorplan and placement checks pass,
+with a largest region density of 61.9%. After the tree and its repair,
+setup slack was +0.06 ns and hold +0.03 ns on placement parasitics, with
+1,488 hold buffers. Global route ended with no overflow and the latest
+clock pin at 2.873 ns. Detailed route ended with no violation:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 108.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+
+With parasitics extracted from the routed database, setup slack is +0.21 ns
+and hold -1.06 ns at 984 endpoints (hold margin 0.03 ns), mostly SRAM data
+inputs.
+
+6 Repair on the routed database
+===============================
+
+``flow/scripts/eco_repair.tcl`` repaired slew, setup and hold on the routed
+database (34 buffers for fanout, 703 hold buffers) and then failed in its
+detailed route. The first try stopped on wires that the router had written
+itself into off-grid SRAM and port pins:
+
+::
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(2626.32, 746.74)
+                    end=(2626.08, 747.18), layer Metal2 on net net1743
+
+With every SRAM and port net routed afresh as well (8,454 nets), the route
+diverged, with 878,103 violations after its first iteration, and was
+stopped. The stage is therefore left out of ``make final`` until it works,
+and the hold misses stand.
+
+7 Not done
+==========
+
+Fill and GDS of this run, the full sign-off run in both modes, the scan
+shift simulation on its final netlist and the hand-off views were not run
+when this record was written.

@@ -57,6 +57,23 @@ foreach inst [$block getInsts] {
     dict set touched [$net getName] $net
   }
 }
+# The router's own wires into off-grid pins, those of the SRAMs and the
+# block's ports, hold diagonal steps that it cannot read back (DRT-1010), so
+# every net on such a pin is routed afresh.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  dict set touched [$net getName] $net
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] $net
+  }
+}
+
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

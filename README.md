@@ -10,10 +10,12 @@ Alytus-PIC is the parallel interference-cancellation burst demodulator of one
 
 ![Placed base revision](runs/place_base_l8/layout.png)
 
-**Status: not signed off.** The base revision is placed and has a first clock
-tree, but global routing overflows in the west column, so it is not routed,
-and no whole `signoff run` has been made. The figures below come from
-`make function`, `make place` and the checks on commit 0436181.
+**Status: not signed off.** The base revision is routed (`route_base_l8`,
+commit 55bf50a flow, RTL of 0436181) with no overflow and no violation left
+by the detailed router. Hold after routing is not repaired yet, because the
+stage that repairs the routed database failed (see below), and the full
+`signoff run` on the GDS has not been made yet. The figures below name the
+run and commit that made them.
 
 ## Targets and results
 
@@ -22,46 +24,51 @@ figure, with the run that made it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| clk 115 MHz, slow corner, 5% OCV, 0.26 ns uncertainty | WNS >= 0 | +1.14 ns at placement, ideal clocks | `place_base_l8_select`, 0436181 |
-| placed slack, trial-netlist bar | >= -0.43 ns | +1.14 ns | `place_base_l8_select`, 0436181 |
+| clk 115 MHz setup, slow corner, 5% OCV | WNS >= 0 | +0.21 ns, extracted parasitics of the routed database | `route_base_l8`, 55bf50a |
+| hold, fast corner | >= 0 | -1.06 ns, 984 endpoints (missed, not repaired after routing) | `route_base_l8`, 55bf50a |
+| clock insertion delay | <= 3.0 ns | 2.873 ns, global-route parasitics (was 3.519 with clock nets on Metal2 to Metal5) | `route_base_l8`, 55bf50a |
+| global route overflow | 0 | 0 | `route_base_l8`, 55bf50a |
+| detailed-route violations | 0 | 0 | `route_base_l8`, 55bf50a |
 | longest sweep (`bench_sweep_cycles`) | <= 1,088 cycles | 1,078 | `make function`, 0436181 |
 | longest window (`bench_window_cycles`) | <= 30,666 cycles | 29,624 | `make function`, 0436181 |
 | cells | about 32,000 | 76,994 logic cells at LANES = 8 | `place_base_l8`, 4f57b4e |
-| starting utilization | 44% | 44.2% | `place_base_l8_select`, 0436181 |
-| aspect ratio | about 1.5:1 | 1.505:1 (core 2,640.00 x 1,753.92 um) | `place_base_l8_select`, 0436181 |
-| region density at placement | <= about 62% | 60.8% (west top strip) | `place_base_l8_select`, 0436181 |
+| starting utilization | 44% | 44.2% | `route_base_l8`, 55bf50a |
+| aspect ratio | about 1.5:1 | 1.505:1 (core 2,640.00 x 1,753.92 um) | `route_base_l8`, 55bf50a |
+| region density at placement | <= about 62% | 61.9% (top strip east) | `route_base_l8`, 55bf50a |
 | mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | `make function`, 0436181 |
-| coverage (lines, branches) | 90%, 90% | 99.4%, 98.7% | `signoff run --only coverage`, 0436181 |
-| fast-corner hold | >= 0 | +0.028 ns after the tree and hold repair, placement parasitics | `cts_base_l8`, RTL 4f57b4e |
-| clock insertion delay | <= 3.0 ns | 3.073 ns (missed), placement parasitics | `cts_base_l8`, RTL 4f57b4e |
-| global route overflow | 0 | 4,131, west column (missed) | `cts_base_l8`, RTL 4f57b4e |
+| coverage (lines, branches) | 90%, 90% | 99.4%, 98.7% | `make function`, in CI |
+| equivalence, crossings, gate-level bench | pass | pass on the synthesized and the clock-tree netlist | `signoff run --only gatesim,crossings,equiv`, 918af6a flow |
 | static IR drop | <= 3% per rail | not measured | |
-| DRC, LVS, antennas | clean | not run | |
+| DRC, LVS, antennas, power | clean | not run | |
 
-The runs are described in `runs/README.rst`. The picture above is from
-`place_base_l8` (commit 4f57b4e), whose floorplan and placement pattern the
-later run keeps.
+The runs are described in `runs/README.rst` and `runs/route_base_l8.rst`.
+The picture above is from `place_base_l8` (commit 4f57b4e); the floorplan
+has since gained the west passage.
 
 ## Closed and open
 
 Closed: the specification with its review table, the reference model and its
 vectors, the full RTL at LANES = 8, the testbench (eight runs, all passing),
-mutants and coverage, constraints for both modes, and the flow through
-placement on the designed floorplan.
+mutants and coverage in CI, constraints for both modes, the floorplan with
+the west passage, scan insertion, the clock tree, global and detailed
+routing without violations, and the project's own checks (`check-floorplan`,
+`check-placed`, `check-routed`, `clock-insertion`, `scan-shift`,
+`four-state`), each seen to fail on a bad input.
 
 Open:
+- Hold repair on the routed database: `flow/scripts/eco_repair.tcl` stopped
+  on diagonal pin-access wires that the router cannot read back (DRT-1010),
+  and with those nets rerouted its detailed route diverged (878,103
+  violations after the first iteration). `make final` therefore starts from
+  the routed database, and 984 hold endpoints (-1.06 ns) remain.
+- Fill, GDS, the full `signoff run` in both modes, `make signoff` and the
+  hand-off views (`make handoff`) have not been run to the end.
 - The design is 76,994 logic cells against the planned 32,000 (section
   "Size" below), so the outline is 2,640 x 1,754 um instead of the planned
   2,400 x 1,600 um.
-- Clock tree: the worst insertion delay is 3.073 ns against 3.0 ns
-  (`runs/cts_base_l8/summary.txt`).
-- Routing: global route overflows (4,131) over the west column, where routes
-  between the sample channel, the west pins and the west top strip must
-  cross the sample SRAMs on Metal5 alone. The floorplan of that column needs
-  a passage or another arrangement.
-- GDS, hand-off views and the full sign-off run.
-- Hand-off views, the final revision, and the four-state and scan shift
-  simulations.
+- The final revision's region budget: the estimate puts the field and both
+  top strips at 68% against about 62% (signoff/pending).
+- RTL freeze is not declared yet.
 
 ## Size
 
@@ -84,13 +91,16 @@ was cut and no logic was added to reach a size.
 - The timing words are checked against bounds, not bit-exactly, and the
   losses of a slow decoder are checked for consistency, because both depend
   on cycle timing.
-- The crossing entries in `signoff/alytus_pic.toml` have not been run against
-  a final netlist yet.
+- The crossing entries pass on the clock-tree netlist, not yet on a final one.
+- The four-state run covers idle after both resets only, and the scan shift
+  run holds scan_en and scan_mode both high, so a test enable wired to the
+  wrong one would pass.
 
 ## Use
 
 The project needs the installed `signoff` command, OpenROAD-flow-scripts in
-`$FLOW_HOME`, Yosys, OpenROAD, Verilator, Icarus Verilog and Python 3.
+`$FLOW_HOME`, Yosys, OpenROAD, Verilator, Icarus Verilog (version 13 for
+the scan shift and four-state simulations) and Python 3.
 
 | Command | What it does |
 |---|---|
@@ -102,5 +112,8 @@ The project needs the installed `signoff` command, OpenROAD-flow-scripts in
 | `make place` | synthesis, floorplan and placement in `build/flow/base` |
 | `make check-placed` | the placed design against the floorplan, scan and constraint targets |
 | `make early` | `signoff run --early` on the placed database |
+| `make final` | the flow to GDS in `build/flow/base` |
+| `make signoff` | the flow to GDS, the project's own checks and the full `signoff run` |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC in `build/handoff` |
 
 The test command is `make ci`.
