@@ -95,32 +95,13 @@ export PDN_TCL             = $(FLOW_DIR)/scripts/pdn.tcl
 
 export PLACE_DENSITY         = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/scripts/place_wells.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/supply_connect.tcl
 
 # ============================================================================
 # Clock tree and routing
 # ============================================================================
 
-# Liberty limits every fanout to eight, clock nets included, so leaf clusters
-# hold eight sinks at most and the trunk is buffered every 600 um. The leaf
-# diameter is bounded because the latest registers sat at the ends of leaf
-# nets of up to 0.22 pF, spread along the channels.
-export CTS_CLUSTER_SIZE     = 8
-export CTS_CLUSTER_DIAMETER = 50
-export CTS_BUF_DISTANCE     = 600
-
-# The port budgets follow the built tree, so the stage's own repair is skipped
-# and the hook repairs after reading the constraints again.
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(FLOW_DIR)/scripts/cts_repair.tcl
-export HOLD_SLACK_MARGIN      = 0.03
-
-export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/scripts/route_capacity.tcl
-
-# Repair inside global routing reroutes after every move, and 265 hold
-# endpoints took more than 20 minutes there without closing. Hold left at
-# global route is repaired on the routed database instead.
-export SKIP_INCREMENTAL_REPAIR      = 1
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+# Their settings live in a file of their own, so that a change to them
+# clears the stages from the clock tree on and keeps the placement.
+include $(FLOW_DIR)/backend.mk

@@ -52,7 +52,7 @@ flow-clean:
 
 # ORFS rebuilds these stages only when the database before them changes, so a
 # change to their settings or hooks clears them.
-CTS_INPUTS   = flow/config.mk flow/constraints/func.sdc $(wildcard flow/scripts/cts_*.tcl)
+CTS_INPUTS   = flow/backend.mk flow/constraints/func.sdc $(wildcard flow/scripts/cts_*.tcl)
 ROUTE_INPUTS = $(wildcard flow/scripts/route_*.tcl)
 
 $(FLOW_WORK)/cts.inputs: $(CTS_INPUTS)

@@ -13,6 +13,19 @@ source $::env(FLOW_SDC_FILE)
 # into every SDI pin without hold repair. The flow frees it, as placement did.
 unset_case_analysis [get_ports scan_en]
 
+# Clock buffers over the fanout limit are split, and leaf buffers that
+# legalisation moved away from their registers are brought back, before any
+# repair.
+source [file join [file dirname [info script]] cts_fanout.tcl]
+split_clock_fanout 8
+count_far_clock_leaves 20
+pull_clock_leaves 20
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+count_far_clock_leaves 20
+
 estimate_parasitics -placement
 
 # Before repair

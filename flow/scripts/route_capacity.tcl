@@ -14,3 +14,13 @@ set_global_routing_layer_adjustment Metal5 0.10
 # half of Metal2's and Metal3's. On Metal2 to Metal5 the latest clock pin
 # arrived at 3.52 ns at global route, on Metal4 and Metal5 at 2.93 ns.
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+
+# ----------------------------------------------------------------------------
+# Hold margin of the repair inside global routing
+# ----------------------------------------------------------------------------
+
+# The tree's repair keeps HOLD_SLACK_MARGIN (0.08 ns). Here, with that margin,
+# hold rose from -0.306 to +0.029 ns in 130 moves, then stayed at +0.029 on
+# u_datapath/gen_lane[1].u_lane/stage_end/SCD for 80 more buffers without a
+# gain (run route_base_l8_grtrepair). Global routing asks for 0.02 ns.
+set ::env(HOLD_SLACK_MARGIN) 0.02
