@@ -140,8 +140,15 @@ The project's own checks on the final layout of ``route_base_l8``:
   20 um outside their registers' box are moved back and legalised again
   (``flow/scripts/cts_fanout.tcl``). On the tree of ``route_base_l8_grt``
   this left 7 of 172 such buffers.
-- Every SRAM side edge that faces rows keeps 5 um free
-  (``flow/scripts/rows.tcl``).
+- The east edge of ``u_descriptor_bank/u_desc`` keeps 5 um free of rows,
+  cut after global placement (``flow/scripts/place_wells.tcl``). Two tries
+  that cut the rows at the floorplan changed the global placement and broke
+  the region density target of 62%: a keep-out at every SRAM side edge
+  raised the sample channel to 62.2%, and one at this edge alone to 63.6%
+  with the top strip west at 62.8% (against 59.9% and 61.2% in
+  ``route_base_l8``). The design stands at about 62% after placement
+  everywhere (the placer's own utilization is 62.1%), so any change to the
+  global placement moves a region across the target.
 - Feed points generated again (``signoff/alytus_pic.sources.toml``).
 - The settings from the tree on moved to ``flow/backend.mk``, so that a
   change to them keeps the placement.
