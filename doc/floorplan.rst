@@ -223,6 +223,15 @@ Rows are cut 1 um around every SRAM. Along the pin edge a placement
 blockage two rows deep (7.56 um) keeps cells away, so that the 350 to 380
 pins of a bank fan out on Metal2 and Metal3 before they meet a cell.
 
+The east edge of desc keeps 5 um free of rows as well. With cells 1.28 um
+from it, the kit's deck found well-spacing errors along it (NW.b1, NBL.d,
+NBL.c), which no other side edge showed at the same gap: the SRAMs' wells
+reach their side edges, and whether a gap passes depends on how the rows'
+wells fall against the macro, so on its height above the row grid. The rows
+there are cut just before legalisation (``flow/scripts/place_wells.tcl``),
+so that the global placement, and with it every region's density, stays
+as it was (``runs/signoff_base_l8.rst``).
+
 6 Pins
 ======
 
@@ -303,6 +312,17 @@ The residual and accumulation registers stand in the replica channels of
 both columns, so their gated trees are the widest, and the delay buffers
 that match the other branches to them carry the insertion delay above
 3.0 ns (``runs/route_base_l8.rst``).
+
+Two corrections follow the tree builder (``flow/scripts/cts_fanout.tcl``,
+called from the tree's repair hook). A buffer that drives more than eight
+loads is cloned beside itself and the loads are split between the two by
+position; the top buffer of the symbol processor's gated tree drove
+sixteen. Legalisation after the tree moves leaf buffers that land on an
+SRAM or in a full row out to the next free rows, up to 305 um away, so a
+leaf buffer more than 20 um outside the box of its clock pins is moved
+back to their centre and legalised again: 172 to 188 such buffers a run,
+and 0 to 7 left after the second legalisation. The positions are those of
+the clock pins, since an SRAM's clock pin lies far from its centre.
 
 9 Scan chains
 =============

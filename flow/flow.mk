@@ -76,9 +76,11 @@ route: cts $(FLOW_WORK)/route.inputs
 
 # Timing repair on the routed database, as its own stage: it starts from the
 # routed and filled database each time and writes the one that the final
-# report and the GDS read. It is not yet part of the flow: its detailed route
-# stopped on the first try (DRT-1010) and diverged on the second (878,103
-# violations after the first iteration), so final starts from the route.
+# report and the GDS read. It is not yet part of the flow. Its detailed route
+# stops on the router's own wires into off-grid SRAM pins (DRT-1010), and
+# with those nets routed afresh on their guides it diverged every time
+# (878,103 and then 479,857 violations in the first iteration; see
+# runs/signoff_base_l8.rst), so final starts from the route.
 $(FLOW_WORK)/eco.done: flow/scripts/eco_repair.tcl $(FLOW_RESULTS)/5_3_fillcell.odb
 	ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_route.odb \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco

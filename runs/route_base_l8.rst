@@ -133,9 +133,10 @@ clock pin at 2.873 ns. Detailed route ended with no violation:
    [INFO DRT-0199]   Number of violations = 2.
    [INFO DRT-0199]   Number of violations = 0.
 
-With parasitics extracted from the routed database, setup slack is +0.21 ns
-and hold -1.06 ns at 984 endpoints (hold margin 0.03 ns), mostly SRAM data
-inputs.
+The repair stage of section 6 printed setup slack +0.21 ns and hold
+-1.06 ns at 984 endpoints before its repair, mostly SRAM data inputs. Those
+figures were read without wire parasitics (section 7); sign-off read -4.189
+ns of setup and -0.412 ns of hold.
 
 6 Repair on the routed database
 ===============================
@@ -155,9 +156,12 @@ diverged, with 878,103 violations after its first iteration, and was
 stopped. The stage is therefore left out of ``make final`` until it works,
 and the hold misses stand.
 
-7 Not done
-==========
+7 After this record
+===================
 
-Fill and GDS of this run, the full sign-off run in both modes, the scan
-shift simulation on its final netlist and the hand-off views were not run
-when this record was written.
+Fill, GDS, the full sign-off run in both modes and the own checks on the
+final netlist were made afterwards on this run's layout; they are recorded
+in ``runs/signoff_base_l8.rst``. The slack figures of section 5 were read
+by ``eco_repair.tcl`` before it read its extracted parasitics back into
+timing, so they were without wire parasitics: sign-off read setup -4.189 ns
+and hold -0.412 ns on the same layout.

@@ -152,3 +152,51 @@ The project's own checks on the final layout of ``route_base_l8``:
 - Feed points generated again (``signoff/alytus_pic.sources.toml``).
 - The settings from the tree on moved to ``flow/backend.mk``, so that a
   change to them keeps the placement.
+
+5 Repair on the routed database, second try
+===========================================
+
+``flow/scripts/eco_repair.tcl`` was run again on the routed database of
+``route_base_l8_grt`` (the placement of ``route_base_l8`` with repair at
+global route and the 0.08 ns hold margin after the tree), now with the
+extracted parasitics read into timing, unchanged cells locked during
+legalisation and only the nets of new, resized or moved cells rerouted.
+
+::
+
+   Before repair
+   worst slack max -1.20
+   worst slack min -0.16
+   tns max -69.17
+
+Its repair reached setup +0.019 ns and hold +0.080 ns with 249 hold
+buffers (326 cells new, resized or moved). Its detailed route stopped
+before routing:
+
+::
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(2641.03, 826.98)
+                    end=(2641.44, 826.56), layer Metal2 on net net9757
+
+The router's own wires into off-grid SRAM and port pins hold extended
+points (4,429 SRAM nets and 139 port nets), and it reads some of them back
+as diagonal steps. With all of them routed afresh on their global-route
+guides (5,192 nets), the first iteration reached 479,857 violations at 60%
+and the run was stopped, as the first try had diverged at 878,103. The
+stage stays out of ``make final``. What it would have repaired is repaired
+at global route instead, with the margins below.
+
+6 Global-route repair against routed parasitics
+===============================================
+
+On ``route_base_l8_grt`` the repair at global route had closed setup
+(-0.02 ns) and left 7 slew pins, but the extracted routed database read
+-1.20 ns: the symbol output path's nets were 1.5 to 1.7 times slower than
+their global-route estimate (``u_symbol_path/u_output/_1129_`` 2.65 ns at
+global route, its neighbours 3.5 to 4.3 ns extracted, against 2.51 ns).
+Those registers sit on both sides of sym0, whose nets cross the SRAM on
+Metal5 alone. The repair inside global routing now aims at half the slew
+and load limits (``SLEW_MARGIN`` and ``CAP_MARGIN`` of 50 in
+``flow/scripts/route_capacity.tcl``). Only global routing gets the
+margins: set for the whole flow, they would change the placement stage's
+repair and with it the region densities.

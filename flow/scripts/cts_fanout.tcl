@@ -55,6 +55,10 @@ proc split_clock_fanout {max_fanout} {
 # ----------------------------------------------------------------------------
 # Leaf buffers beside their registers
 # ----------------------------------------------------------------------------
+# Positions are those of the clock pins, not of the cells: an SRAM's clock
+# pin lies up to 400 um from its centre, and a first version that used the
+# centre moved the SRAMs' own clock drivers away from their pins (hold at
+# the descriptor SRAM's data pins fell to -1.49 ns after the tree).
 # Legalisation after the tree moved leaf buffers up to 305 um, out of the
 # channels between SRAMs to the next free rows beyond a macro, so that their
 # nets reached 0.3 pF and 137 register clock pins had a slew of up to 275 ps
@@ -82,12 +86,12 @@ proc pull_clock_leaves {max_um} {
       set master [[$load getMaster] getName]
       if {[string match "clkload*" [$load getName]]} { lappend dummies $load; continue }
       if {[string match "sg13g2_buf_*" $master] || [string match "sg13g2_*lgcp*" $master]} { set leaf 0; break }
-      lappend sinks $load
+      lappend sinks $it
     }
     if {!$leaf || [llength $sinks] == 0} continue
     set xs {}; set ys {}
-    foreach load $sinks {
-      set b [$load getBBox]
+    foreach it $sinks {
+      set b [$it getBBox]
       lappend xs [expr {([$b xMin] + [$b xMax]) / 2}]
       lappend ys [expr {([$b yMin] + [$b yMax]) / 2}]
     }
@@ -130,7 +134,7 @@ proc count_far_clock_leaves {max_um} {
       set master [[$load getMaster] getName]
       if {[string match "clkload*" [$load getName]]} continue
       if {[string match "sg13g2_buf_*" $master] || [string match "sg13g2_*lgcp*" $master]} { set leaf 0; break }
-      set b [$load getBBox]
+      set b [$it getBBox]
       lappend xs [expr {([$b xMin] + [$b xMax]) / 2}]
       lappend ys [expr {([$b yMin] + [$b yMax]) / 2}]
     }

@@ -89,11 +89,31 @@ foreach inst [$block getInsts] {
     dict set touched [$net getName] $net
   }
 }
+# The router cannot read back its own wires into off-grid pins: it stopped on
+# DRT-1010 (a diagonal step) at SRAM pins, on nets whose wires hold extended
+# points. Every such net is routed afresh too, on its global-route guides.
+# dbWireDecoder op codes: 5 is POINT_EXT, 12 is END_DECODE.
+set decoder [odb::dbWireDecoder]
+set extended 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [dict exists $touched [$net getName]]} continue
+  $decoder begin $wire
+  while {1} {
+    set op [$decoder next]
+    if {$op == 12} break
+    if {$op == 5} {
+      dict set touched [$net getName] $net
+      incr extended
+      break
+    }
+  }
+}
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-utl::info FLW 501 "$changed cells new, resized or moved; [dict size $touched] nets rerouted"
+utl::info FLW 501 "$changed cells new, resized or moved; [dict size $touched] nets rerouted, $extended of them for extended points"
 global_route -end_incremental
 
 # ----------------------------------------------------------------------------
@@ -111,23 +131,7 @@ append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 
-# The router cannot read back some of its own wires into off-grid pins
-# (DRT-1010, a diagonal step). Such a net loses its wires and the route is
-# started again, up to 20 times; each net is named in the log.
-set tries 0
-while 1 {
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt {*}$route_args -verbose 1} message]} break
-  incr tries
-  if {$tries > 20 || ![regexp {on net (\S+)} $message -> bad]} {
-    error "eco_repair: detailed route failed: $message"
-  }
-  set net [$block findNet $bad]
-  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-    error "eco_repair: detailed route failed on $bad: $message"
-  }
-  utl::info FLW 502 "net $bad rerouted after DRT-1010"
-  odb::dbWire_destroy [$net getWire]
-}
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt {*}$route_args -verbose 1
 
 if {![design_is_routed]} {
   error "eco_repair: nets left unrouted"

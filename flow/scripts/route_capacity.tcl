@@ -24,3 +24,16 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 # u_datapath/gen_lane[1].u_lane/stage_end/SCD for 80 more buffers without a
 # gain (run route_base_l8_grtrepair). Global routing asks for 0.02 ns.
 set ::env(HOLD_SLACK_MARGIN) 0.02
+
+# ----------------------------------------------------------------------------
+# Slew and load margins of the repair inside global routing
+# ----------------------------------------------------------------------------
+
+# Detailed routing lengthened the symbol output path's nets well beyond
+# their global-route estimate: u_symbol_path/u_output/_1129_ read a slew of
+# 2.65 ns at global route and its neighbours 3.5 to 4.3 ns extracted after
+# detailed routing, where 2.51 ns is the limit (run route_base_l8_grt). Its
+# registers sit on both sides of sym0, whose nets cross the SRAM on Metal5
+# alone. The repair at global route therefore aims at half the limits.
+set ::env(SLEW_MARGIN) 50
+set ::env(CAP_MARGIN)  50
