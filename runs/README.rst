@@ -28,7 +28,10 @@ reached. A dash means the figure does not exist at that stage.
    place_base_l8_select    placement   +1.14        0.00       -0.20       -           -        1,433,808
    cts_base_l8             global rt.  +0.065       0.00       +0.028      4,131       -        1,577,753
    grt_base_l8_passage     det. route  -            -          -           0           9        1,597,580
-   route_base_l8           det. route  +0.21        0.00       -1.06       0           0        1,599,450
+   route_base_l8           sign-off    -4.189       -746.3     -0.412      0           682      1,599,800
+   place_wells_all         placement   -            -          -           -           -        not recorded
+   place_wells_fp          placement   -            -          -           -           -        not recorded
+   route_base_l8_grt       det. route  -1.20        -69.17     -0.16       0           0        not recorded
    ======================  ==========  ===========  =========  ==========  ==========  =======  ==============
 
 The records are:
@@ -47,5 +50,14 @@ The records are:
   (``grt_base_l8_passage``, commit ``918af6a``, whose detailed route left 9
   shorts at the rs0 and rs2 pin edges), the clock insertion trials, the rows
   cut under the pin keep-outs, and the run of record ``route_base_l8``
-  (commit ``55bf50a``). Its slack is from extracted parasitics of the routed
-  database before repair; its area is at global route.
+  (commit ``55bf50a``).
+- ``runs/signoff_base_l8.rst``: the full sign-off run on ``route_base_l8``
+  (slack, TNS and hold from sign-off at the slow corner, DRC as markers,
+  area from sign-off), the own checks on its final layout, the two well
+  keep-out trials cut at the floorplan (``place_wells_all``, a keep-out at
+  every SRAM side edge: sample channel 62.2%; ``place_wells_fp``, at the
+  descriptor SRAM's east edge alone: 63.6% and top strip west 62.8%), and
+  ``route_base_l8_grt`` (the flow of commit ``c9ca4a4`` without its leaf
+  correction and well keep-out, on the placement of ``route_base_l8``), whose slack is from
+  OpenROAD's extraction of the routed database and whose repair on the
+  routed database diverged.

@@ -8,14 +8,24 @@ Alytus-PIC is the parallel interference-cancellation burst demodulator of one
 `doc/spec.rst`, the ports and packets `doc/interface.rst`, the floorplan
 `doc/floorplan.rst`.
 
-![Placed base revision](runs/place_base_l8/layout.png)
+![Routed base revision](runs/route_base_l8/layout.png)
 
-**Status: not signed off.** The base revision is routed (`route_base_l8`,
-commit 55bf50a flow, RTL of 0436181) with no overflow and no violation left
-by the detailed router. Hold after routing is not repaired yet, because the
-stage that repairs the routed database failed (see below), and the full
-`signoff run` on the GDS has not been made yet. The figures below name the
-run and commit that made them.
+**Status: not signed off.** The base revision runs from RTL to GDS
+(`route_base_l8`, flow of commit 55bf50a, RTL of 0436181), and one full
+`signoff run` of every check, in both modes and at every corner, has been
+made on its GDS: SIGNOFF FAIL, with 24 checks passed and slack,
+electrical, clocks, drc, ir and record failed (ir passed once its feed
+points were generated again). A second run with the fixes that these misses
+called for, `route_base_l8_leaves` (flow of commit 757994f), was being
+routed when this was written. Every miss is listed in
+`signoff/pending` with its figure and cause. The figures below name the run
+and commit that made them.
+
+**RTL freeze** is declared at commit 0436181: the RTL has not changed since,
+and no sign-off or own-check report of the routed runs calls for an RTL
+change (their misses are in timing repair, the clock tree and well
+spacing). A later RTL change needs a reason from a report, a review finding
+or a failing test, named in its commit.
 
 ## Targets and results
 
@@ -24,51 +34,66 @@ figure, with the run that made it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| clk 115 MHz setup, slow corner, 5% OCV | WNS >= 0 | +0.21 ns, extracted parasitics of the routed database | `route_base_l8`, 55bf50a |
-| hold, fast corner | >= 0 | -1.06 ns, 984 endpoints (missed, not repaired after routing) | `route_base_l8`, 55bf50a |
-| clock insertion delay | <= 3.0 ns | 2.873 ns, global-route parasitics (was 3.519 with clock nets on Metal2 to Metal5) | `route_base_l8`, 55bf50a |
+| clk 115 MHz setup, slow corner, 5% OCV | WNS >= 0 | -4.189 ns, 571 endpoints (sign-off) | `route_base_l8`, 55bf50a |
+| hold, all corners | >= 0 | -0.412 ns slow, -0.248 typical, -0.224 fast (sign-off) | `route_base_l8`, 55bf50a |
+| slew, load, fanout | Liberty limits | 304 slew pins, 92 load pins, 1 fanout pin over (sign-off) | `route_base_l8`, 55bf50a |
+| clock slew, typical corner | <= 150 ps | 275.4 ps, 137 pins over (sign-off) | `route_base_l8`, 55bf50a |
+| clock insertion delay | <= 3.0 ns | 2.913 ns, extracted parasitics of the final layout (own check) | `route_base_l8`, 55bf50a |
+| static IR drop | <= 3% per rail | 0.216% VSS, 0.163% VDD (sign-off `ir`, regenerated feed points) | `route_base_l8`, bd3f625 feed points |
+| DRC | clean | 682 well-spacing markers at one SRAM edge (sign-off) | `route_base_l8`, 55bf50a |
+| LVS, antennas | clean | clean (sign-off) | `route_base_l8`, 55bf50a |
+| power, workload, typical | reported | 111.2 mW (sign-off) | `route_base_l8`, 55bf50a |
+| equivalence, crossings, gate-level bench | pass | pass on the synthesized and the final netlist (sign-off) | `route_base_l8`, 55bf50a |
 | global route overflow | 0 | 0 | `route_base_l8`, 55bf50a |
 | detailed-route violations | 0 | 0 | `route_base_l8`, 55bf50a |
-| longest sweep (`bench_sweep_cycles`) | <= 1,088 cycles | 1,078 | `make function`, 0436181 |
-| longest window (`bench_window_cycles`) | <= 30,666 cycles | 29,624 | `make function`, 0436181 |
+| longest sweep (`bench_sweep_cycles`) | <= 1,088 cycles | 1,078 | sign-off `bench`, 0436181 |
+| longest window (`bench_window_cycles`) | <= 30,666 cycles | 29,624 | sign-off `bench`, 0436181 |
 | cells | about 32,000 | 76,994 logic cells at LANES = 8 | `place_base_l8`, 4f57b4e |
 | starting utilization | 44% | 44.2% | `route_base_l8`, 55bf50a |
 | aspect ratio | about 1.5:1 | 1.505:1 (core 2,640.00 x 1,753.92 um) | `route_base_l8`, 55bf50a |
 | region density at placement | <= about 62% | 61.9% (top strip east) | `route_base_l8`, 55bf50a |
-| mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | `make function`, 0436181 |
-| coverage (lines, branches) | 90%, 90% | 99.4%, 98.7% | `make function`, in CI |
-| equivalence, crossings, gate-level bench | pass | pass on the synthesized and the clock-tree netlist | `signoff run --only gatesim,crossings,equiv`, 918af6a flow |
-| static IR drop | <= 3% per rail | not measured | |
-| DRC, LVS, antennas, power | clean | not run | |
+| mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | sign-off `mutants`, 0436181 |
+| coverage (lines, branches) | 90%, 90% | 99.4%, 98.7% | sign-off `coverage`, in CI |
+| scan shift, four-state | pass | 8 chains shift 512 bits on the final netlist; no control output unknown | `route_base_l8`, own checks |
 
-The runs are described in `runs/README.rst` and `runs/route_base_l8.rst`.
-The picture above is from `place_base_l8` (commit 4f57b4e); the floorplan
-has since gained the west passage.
+The runs are described in `runs/README.rst`; the sign-off runs in
+`runs/signoff_base_l8.rst`.
 
 ## Closed and open
 
 Closed: the specification with its review table, the reference model and its
-vectors, the full RTL at LANES = 8, the testbench (eight runs, all passing),
-mutants and coverage in CI, constraints for both modes, the floorplan with
-the west passage, scan insertion, the clock tree, global and detailed
-routing without violations, and the project's own checks (`check-floorplan`,
-`check-placed`, `check-routed`, `clock-insertion`, `scan-shift`,
-`four-state`), each seen to fail on a bad input.
+vectors, the full RTL at LANES = 8 (frozen), the testbench (eight runs, all
+passing), mutants and coverage in CI, constraints for both modes, the
+floorplan with the west passage, scan insertion, the clock tree, repair at
+global route, global and detailed routing, fill and GDS, one full `signoff
+run` on the routed GDS, and the project's own checks
+(`check-floorplan`, `check-placed`, `check-routed`, `clock-insertion`,
+`scan-shift`, `four-state`), each seen to fail on a bad input.
 
 Open:
-- Hold repair on the routed database: `flow/scripts/eco_repair.tcl` stopped
-  on diagonal pin-access wires that the router cannot read back (DRT-1010),
-  and with those nets rerouted its detailed route diverged (878,103
-  violations after the first iteration). `make final` therefore starts from
-  the routed database, and 984 hold endpoints (-1.06 ns) remain.
-- Fill, GDS, the full `signoff run` in both modes, `make signoff` and the
-  hand-off views (`make handoff`) have not been run to the end.
+- The misses of the sign-off run (signoff/pending): setup and hold, slew
+  and load, clock slew at the leaves, and the well spacing beside the
+  descriptor SRAM. Their fixes are committed (repair at global route with
+  50% slew and load margins, a 0.08 ns hold margin after the tree, clock
+  leaf and fanout corrections, the well keep-out) and are being measured in
+  `route_base_l8_leaves`.
+- `make signoff` has not been run end to end from a clean checkout; each of
+  its parts has (flow to GDS, the own checks, the full `signoff run`).
+- `runs/signoff.csv` (the `record` check): no full run has been made with
+  `--record` yet.
+- Repair on the routed database (`make eco`, `flow/scripts/eco_repair.tcl`):
+  its detailed route stops on the router's own wires into off-grid SRAM
+  pins (DRT-1010), and with those nets routed afresh it diverged twice
+  (878,103 and 479,857 violations in the first iteration). `make final`
+  starts from the route; repair happens at global route instead.
 - The design is 76,994 logic cells against the planned 32,000 (section
   "Size" below), so the outline is 2,640 x 1,754 um instead of the planned
-  2,400 x 1,600 um.
+  2,400 x 1,600 um, and every region stands at about 62% after placement
+  (top strip east 62.0% in the run of record), against a target of about
+  62%. Any change to the global placement can move a region across it.
 - The final revision's region budget: the estimate puts the field and both
   top strips at 68% against about 62% (signoff/pending).
-- RTL freeze is not declared yet.
+- The hand-off views (`make handoff`) have not been made from this run.
 
 ## Size
 
@@ -91,7 +116,8 @@ was cut and no logic was added to reach a size.
 - The timing words are checked against bounds, not bit-exactly, and the
   losses of a slow decoder are checked for consistency, because both depend
   on cycle timing.
-- The crossing entries pass on the clock-tree netlist, not yet on a final one.
+- The crossing entries pass on the final netlist of `route_base_l8`; on
+  the run of record see `runs/signoff_base_l8.rst`.
 - The four-state run covers idle after both resets only, and the scan shift
   run holds scan_en and scan_mode both high, so a test enable wired to the
   wrong one would pass.
