@@ -32,6 +32,7 @@ reached. A dash means the figure does not exist at that stage.
    place_wells_all         placement   -            -          -           -           -        not recorded
    place_wells_fp          placement   -            -          -           -           -        not recorded
    route_base_l8_grt       det. route  -1.20        -69.17     -0.16       0           0        not recorded
+   route_base_l8_leaves    sign-off    -1.073       -11.69     -0.077      0           645      1,621,460
    ======================  ==========  ===========  =========  ==========  ==========  =======  ==============
 
 The records are:
@@ -61,3 +62,7 @@ The records are:
   correction and well keep-out, on the placement of ``route_base_l8``), whose slack is from
   OpenROAD's extraction of the routed database and whose repair on the
   routed database diverged.
+- ``runs/route_base_l8_leaves.rst``: the run of record (commit ``757994f``),
+  with the fixes of the first sign-off run, its stages and its full
+  sign-off run with ``--record`` (slack, TNS and hold from sign-off, hold at
+  the worst corner, DRC as markers, area from sign-off).

@@ -8,18 +8,18 @@ Alytus-PIC is the parallel interference-cancellation burst demodulator of one
 `doc/spec.rst`, the ports and packets `doc/interface.rst`, the floorplan
 `doc/floorplan.rst`.
 
-![Routed base revision](runs/route_base_l8/layout.png)
+![Routed base revision](runs/route_base_l8_leaves/layout.png)
 
-**Status: not signed off.** The base revision runs from RTL to GDS
-(`route_base_l8`, flow of commit 55bf50a, RTL of 0436181), and one full
-`signoff run` of every check, in both modes and at every corner, has been
-made on its GDS: SIGNOFF FAIL, with 24 checks passed and slack,
-electrical, clocks, drc, ir and record failed (ir passed once its feed
-points were generated again). A second run with the fixes that these misses
-called for, `route_base_l8_leaves` (flow of commit 757994f), was being
-routed when this was written. Every miss is listed in
-`signoff/pending` with its figure and cause. The figures below name the run
-and commit that made them.
+**Status: not signed off.** The base revision runs from RTL to GDS, and
+the full `signoff run` of every check, in both modes and at every corner,
+has been made on the GDS of two runs. The run of record is
+`route_base_l8_leaves` (flow of commit 757994f, RTL of 0436181):
+`SIGNOFF FAIL`, with 25 checks passed, `drc`, `slack`, `clocks` and
+`electrical` open (listed in `signoff/pending` with figures and causes),
+and `record` failed only on a pending row that the run emptied, since
+removed. The first full run, on `route_base_l8`, is in
+`runs/signoff_base_l8.rst`. The figures below name the run and commit that
+made them.
 
 **RTL freeze** is declared at commit 0436181: the RTL has not changed since,
 and no sign-off or own-check report of the routed runs calls for an RTL
@@ -34,30 +34,32 @@ figure, with the run that made it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| clk 115 MHz setup, slow corner, 5% OCV | WNS >= 0 | -4.189 ns, 571 endpoints (sign-off) | `route_base_l8`, 55bf50a |
-| hold, all corners | >= 0 | -0.412 ns slow, -0.248 typical, -0.224 fast (sign-off) | `route_base_l8`, 55bf50a |
-| slew, load, fanout | Liberty limits | 304 slew pins, 92 load pins, 1 fanout pin over (sign-off) | `route_base_l8`, 55bf50a |
-| clock slew, typical corner | <= 150 ps | 275.4 ps, 137 pins over (sign-off) | `route_base_l8`, 55bf50a |
-| clock insertion delay | <= 3.0 ns | 2.913 ns, extracted parasitics of the final layout (own check) | `route_base_l8`, 55bf50a |
-| static IR drop | <= 3% per rail | 0.216% VSS, 0.163% VDD (sign-off `ir`, regenerated feed points) | `route_base_l8`, bd3f625 feed points |
-| DRC | clean | 682 well-spacing markers at one SRAM edge (sign-off) | `route_base_l8`, 55bf50a |
-| LVS, antennas | clean | clean (sign-off) | `route_base_l8`, 55bf50a |
-| power, workload, typical | reported | 111.2 mW (sign-off) | `route_base_l8`, 55bf50a |
-| equivalence, crossings, gate-level bench | pass | pass on the synthesized and the final netlist (sign-off) | `route_base_l8`, 55bf50a |
-| global route overflow | 0 | 0 | `route_base_l8`, 55bf50a |
-| detailed-route violations | 0 | 0 | `route_base_l8`, 55bf50a |
+| clk 115 MHz setup, slow corner, 5% OCV | WNS >= 0 | -1.073 ns, 24 endpoints (sign-off) | `route_base_l8_leaves`, 757994f |
+| hold, all corners | >= 0 | -0.055 ns slow, -0.053 typical, -0.077 fast; 23, 21, 71 endpoints (sign-off) | `route_base_l8_leaves`, 757994f |
+| slew, load, fanout | Liberty limits | 2 slew pins (2.566 ns), 7 load pins (SRAM outputs, 86.7 fF), 0 fanout; 3 scan_out ports unbuffered (sign-off) | `route_base_l8_leaves`, 757994f |
+| clock slew, typical corner | <= 150 ps | 372.5 ps, 7 of 10,887 pins over (sign-off) | `route_base_l8_leaves`, 757994f |
+| port skew, slow corner | <= 0.5 ns | 0.599 ns, 12 of 174 port registers over (sign-off) | `route_base_l8_leaves`, 757994f |
+| clock insertion delay | <= 3.0 ns | 3.041 ns at a `sym_data` register, extracted (own check, missed) | `route_base_l8_leaves`, 757994f |
+| static IR drop | <= 3% per rail | 0.115% VDD, 0.087% VSS (sign-off) | `route_base_l8_leaves`, 757994f |
+| DRC | clean | 645 well-spacing markers at four SRAM side edges (sign-off) | `route_base_l8_leaves`, 757994f |
+| LVS, antennas | clean | clean (sign-off) | `route_base_l8_leaves`, 757994f |
+| power, workload, typical | reported | 110.9 mW (sign-off) | `route_base_l8_leaves`, 757994f |
+| equivalence, crossings, gate-level bench | pass | pass on the synthesized and the final netlist (sign-off) | `route_base_l8_leaves`, 757994f |
+| global route overflow | 0 | 0 | `route_base_l8_leaves`, 757994f |
+| detailed-route violations | 0 | 0 | `route_base_l8_leaves`, 757994f |
 | longest sweep (`bench_sweep_cycles`) | <= 1,088 cycles | 1,078 | sign-off `bench`, 0436181 |
 | longest window (`bench_window_cycles`) | <= 30,666 cycles | 29,624 | sign-off `bench`, 0436181 |
 | cells | about 32,000 | 76,994 logic cells at LANES = 8 | `place_base_l8`, 4f57b4e |
-| starting utilization | 44% | 44.2% | `route_base_l8`, 55bf50a |
-| aspect ratio | about 1.5:1 | 1.505:1 (core 2,640.00 x 1,753.92 um) | `route_base_l8`, 55bf50a |
-| region density at placement | <= about 62% | 61.9% (top strip east) | `route_base_l8`, 55bf50a |
+| starting utilization | 44% | 44.2% | `route_base_l8_leaves`, 757994f |
+| aspect ratio | about 1.5:1 | 1.505:1 (core 2,640.00 x 1,753.92 um) | `route_base_l8_leaves`, 757994f |
+| region density at placement | <= about 62% | 62.0% (top strip east) | `route_base_l8_leaves`, 757994f, and CI |
 | mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | sign-off `mutants`, 0436181 |
 | coverage (lines, branches) | 90%, 90% | 99.4%, 98.7% | sign-off `coverage`, in CI |
-| scan shift, four-state | pass | 8 chains shift 512 bits on the final netlist; no control output unknown | `route_base_l8`, own checks |
+| scan shift, four-state | pass | 8 chains shift 512 bits on the final netlist; no control output unknown | `route_base_l8_leaves`, own checks |
 
 The runs are described in `runs/README.rst`; the sign-off runs in
-`runs/signoff_base_l8.rst`.
+`runs/signoff_base_l8.rst` and `runs/route_base_l8_leaves.rst`.
+`runs/signoff.csv` holds the figures of the recorded run.
 
 ## Closed and open
 
@@ -65,22 +67,20 @@ Closed: the specification with its review table, the reference model and its
 vectors, the full RTL at LANES = 8 (frozen), the testbench (eight runs, all
 passing), mutants and coverage in CI, constraints for both modes, the
 floorplan with the west passage, scan insertion, the clock tree, repair at
-global route, global and detailed routing, fill and GDS, one full `signoff
-run` on the routed GDS, and the project's own checks
+global route, global and detailed routing, fill and GDS, two full `signoff
+run`s on routed GDS, and the project's own checks
 (`check-floorplan`, `check-placed`, `check-routed`, `clock-insertion`,
 `scan-shift`, `four-state`), each seen to fail on a bad input.
 
 Open:
-- The misses of the sign-off run (signoff/pending): setup and hold, slew
-  and load, clock slew at the leaves, and the well spacing beside the
-  descriptor SRAM. Their fixes are committed (repair at global route with
-  50% slew and load margins, a 0.08 ns hold margin after the tree, clock
-  leaf and fanout corrections, the well keep-out) and are being measured in
-  `route_base_l8_leaves`.
+- The misses of the run of record (signoff/pending): setup (-1.073 ns, the
+  accumulation network's write data) and hold (up to -0.077 ns, SRAM and
+  scan inputs); two slew pins, the descriptor SRAM's output loads and
+  three unbuffered scan_out ports; the `sym_data` registers' late clock
+  (port skew 0.599 ns, insertion 3.041 ns) and seven slow clock pins; well
+  spacing at four SRAM side edges.
 - `make signoff` has not been run end to end from a clean checkout; each of
   its parts has (flow to GDS, the own checks, the full `signoff run`).
-- `runs/signoff.csv` (the `record` check): no full run has been made with
-  `--record` yet.
 - Repair on the routed database (`make eco`, `flow/scripts/eco_repair.tcl`):
   its detailed route stops on the router's own wires into off-grid SRAM
   pins (DRT-1010), and with those nets routed afresh it diverged twice
@@ -116,8 +116,9 @@ was cut and no logic was added to reach a size.
 - The timing words are checked against bounds, not bit-exactly, and the
   losses of a slow decoder are checked for consistency, because both depend
   on cycle timing.
-- The crossing entries pass on the final netlist of `route_base_l8`; on
-  the run of record see `runs/signoff_base_l8.rst`.
+- The crossing entries pass on the final netlists of both routed runs;
+  they check structure only, and Gray coding and data stability are left
+  to the bench.
 - The four-state run covers idle after both resets only, and the scan shift
   run holds scan_en and scan_mode both high, so a test enable wired to the
   wrong one would pass.
