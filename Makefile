@@ -53,7 +53,7 @@ mutants:
 	signoff run $(CONFIG) --only mutants --out build/signoff/mutants -j $(SIGNOFF_CORES)
 
 function:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants,goals --out build/signoff/function -j $(SIGNOFF_CORES)
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(SIGNOFF_CORES)
 
 early: place
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early -j $(SIGNOFF_CORES)

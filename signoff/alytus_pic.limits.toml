@@ -69,3 +69,9 @@ max = 1088
 [[goal]]
 figure = "bench_window_cycles"     # longest window at full capacity and three stages
 max = 30666
+
+# Outline, fixed at RTL freeze: core 2,640 x 1,753.92 um, 44% on the base netlist
+[[goal]]
+figure = "die_area_um2"
+min = 4650000
+max = 4670000

@@ -135,7 +135,7 @@ the scan shift and four-state simulations) and Python 3.
 | `make lint` | Verilator lint of the whole RTL |
 | `make model-test` | self-test of the reference model |
 | `make check-vectors` | regenerates the testbench vectors and compares them |
-| `make function` | `signoff run --only lock,design,bench,coverage,mutants,goals` |
+| `make function` | `signoff run --only lock,design,bench,coverage,mutants` (the goals are judged by the full run: the die-area goal needs a layout) |
 | `make place` | synthesis, floorplan and placement in `build/flow/base` |
 | `make check-placed` | the placed design against the floorplan, scan and constraint targets |
 | `make early` | `signoff run --early` on the placed database |
