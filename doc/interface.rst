@@ -98,6 +98,9 @@ write holds:
    ==========  =============  ==================================================
    Bits        Field          Meaning
    ==========  =============  ==================================================
+   [46:39]     blend_weight   Final revision only. Weight w of the estimate
+                              blend (spec 12.4), w/256, 0 after ``rst_n``.
+                              The base revision ignores these bits.
    [38:34]     symbol_shift   derotation shift k, 0 to 31
    [33:32]     stages         stage count S, 0 to 3
    [31:24]     factor3        f_3, unsigned fraction of 256

@@ -684,8 +684,331 @@ window that is missing.
 12 Final revision
 =================
 
-Between stages, the symbol processor correlates each slot's despread outputs
-with that stage's decisions and writes a blended estimate back into the
-descriptor bank, which the next stage uses. The blending rule awaits approval.
-The final revision is a patch on a copy of the base RTL, placed and routed in
-the base floorplan unchanged.
+12.1 Design
+-----------
+
+The final revision adds per-slot channel re-estimation to the base. After
+each stage but the last, the symbol processor correlates the completed
+despread values of every slot of every burst with that stage's decisions,
+blends the measured estimate with the estimate in use, and writes the result
+into the descriptor bank. The next stage respreads, adds back and derotates
+with the written estimate. The blend weight is a configuration field, so the
+blending rule below is fixed in silicon and its weight is chosen by the
+operator. At a weight of 0, the reset value, the final revision gives exactly
+the base revision's output.
+
+The ports, the output words, the schedule of 4.1, the memories and their
+address maps are those of the base, with the additions below. The final
+revision is a patch on a copy of the base RTL and is placed and routed in the
+base floorplan unchanged. Sections 1 to 11 apply to it, with ``h(m)`` read
+as the estimate in use at the stage (12.2).
+
+12.2 Estimates by stage
+-----------------------
+
+The estimate of slot k of burst b in use at stage s is written
+``e_s[b, k]``, and ``e_s(m)`` is the estimate of the slot that holds symbol
+m. Stage 0 uses the descriptor's estimates, ``e_0 = h``. After stage s, for
+every s below S, the re-estimation of 12.3 and 12.4 gives ``e_(s+1)``. Stage
+S makes no re-estimation. At stage s the rules of section 3 change as
+follows:
+
+- the respread (3.6) adds the change of estimate times symbol (12.5),
+- the add-back and the derotation (3.9) use ``e_s(m)`` in place of ``h(m)``,
+- the carried sums (3.7) are built with ``e_S`` of the window before.
+
+Estimates never pass from one window to the next. Every window starts from
+its own descriptors.
+
+12.3 Correlation
+----------------
+
+After the add-back of stage s, the symbol processor decides each symbol from
+its derotated value z of 3.9 and correlates the slot's completed values D'
+with these decisions. The steps below are exact, apart from the rounding and
+saturation of g:
+
+::
+
+   z     = D'[m] * conj(e_s(m))                  as in 3.9, before the shift
+   a[m]  = aI + j aQ, aI = (zI < 0) ? -1 : +1     aQ likewise from zQ
+   C     = sum over m = 8k .. 8k+7 of D'[m] * conj(a[m])
+   CI   += aI * D'I + aQ * D'Q
+   CQ   += aI * D'Q - aQ * D'I
+   g     = sat((C + 2^10) >>> 11, -16, 15)       per component
+
+The decision is taken from z, not from the 4-bit symbol, because a symbol
+that rounds to 0 has lost its sign. With an estimate of half the true
+amplitude and the default shift, a unit symbol derotates to plus or minus one
+half, which rounds to 1 or 0, so every negative component would be decided
+as positive. A zero component of z counts as positive.
+
+The shift by 11 divides by the gain of a slot. With exact estimates, correct
+decisions and no other signal, ``D' = 128 * h * a`` for data of unit
+amplitude per component, so ``C = 8 x 128 x 2 x h = 2,048 h`` and g equals h.
+A slot whose data are larger than the acquisition block's scale measures a
+larger estimate, and g saturates at the 5-bit range.
+
+The widths of every step are given in the table below. The slot sum never
+saturates, because its bound lies inside 24 bits.
+
+.. table:: Correlation formats
+
+   ====================  ======================  ==============================
+   Quantity              Format                  Range
+   ====================  ======================  ==============================
+   completed value D'    20-bit I, 20-bit Q      within -293,764 to 294,784
+   decision a            one bit per component   -1 or +1
+   term D' * conj(a)     21-bit I, 21-bit Q      within -589,568 to 589,568
+   slot sum C            24-bit I, 24-bit Q      within -4,716,544 to 4,716,544
+   measured estimate g   5-bit I, 5-bit Q        -16 to 15, saturated
+   ====================  ======================  ==============================
+
+12.4 Blending
+-------------
+
+The estimate written for the next stage blends the measured estimate with the
+estimate in use:
+
+::
+
+   e_(s+1)[b, k] = e_s[b, k] + ((w * (g - e_s[b, k]) + 2^7) >>> 8)
+
+per component, where w is the blend weight of the window's configuration
+(12.7), an 8-bit unsigned fraction w/256. The difference ``g - e_s`` lies
+within -31 to 31 and the weighted difference within -7,905 to 7,905, so 14
+bits hold it with the rounding term. The result always lies between ``e_s`` and g, so it needs no
+saturation. The weight has two exact extremes:
+
+- at w = 0 the estimate never changes, and the final revision gives the base
+  revision's symbols bit for bit,
+- at w = 255 the written estimate equals g exactly, because
+  ``(255 d + 128) >>> 8 = d`` for every d from -31 to 31.
+
+For example, with ``e_s = 4j``, ``g = 8j`` and w = 128 the written estimate
+is ``4j + ((128 x 4 + 128) >>> 8) j = 6j``.
+
+12.5 Respread of the change
+---------------------------
+
+In the final revision the respread of stage s (1 to S) adds, for every
+symbol m of burst b:
+
+::
+
+   p = e_s(m) * s_(s-1)[b, m] - e_(s-1)(m) * s_(s-2)[b, m]    -496 to 496
+   R[o + j] += p * c(q)                                         -511 to 511
+
+per component, with ``e_0 * s_-1 = 0``. The sum telescopes as in 3.6, so
+after the respread R holds ``e_s * s_(s-1) * c`` summed over all bursts, plus
+the carried sums, and the add-back of 12.2 restores exactly the replica that
+the residual removed. The replica sample stays within the 12 bits of section 2.
+
+The base rule of 3.6, which respreads only the change of symbol with the
+current estimate, is wrong as soon as an estimate moves. Where a slot's
+symbols do not change between two stages, it adds nothing for that slot, and
+the slot's replica keeps the earlier estimate while the add-back uses the new
+one. The failing case is a lone burst with h = 8j, data of ``+-1 +- j``, a
+slot-3 descriptor estimate of 4j, w = 128 and k = 13. Its slot-3 estimates
+at stages 0 to 3 are 4j, 6j, 7j and 8j, while its symbols at stages 1 to 3
+are the same. With the base rule, the replica sums of that quarter of the
+burst are wrong after the respreads of stages 2 and 3.
+
+12.6 Write-back
+---------------
+
+The blended estimates of stage s are written into the descriptor bank during
+stage s's despread sweeps. Slot k of a burst is written as soon as the symbol
+processor has completed its eight symbols (8k to 8k + 7), one write per slot,
+into bits ``[10k+9:10k]`` (Q in the upper five bits) of the word given by the
+table below, through the bank's bit mask. In the table, l is the window's
+list slot (5.1). Each lane has at most one write waiting. The sweep is
+complete only when every write of its group has been made, so no write-back
+is made after its sweep.
+
+The list entries of the base keep their address. The second half of the bank,
+unused by the base, holds a second estimate word per entry, so that each
+stage finds both its own estimates and those of the stage before.
+
+.. table:: Descriptor bank words, final revision
+
+   ===================  ========  ==============================================
+   Word                 Bits      Content
+   ===================  ========  ==============================================
+   {0, l, entry[5:0]}   [61:40]   offset and seed as received
+   {0, l, entry[5:0]}   [39:0]    e_0 as received, then e_2, written after stage 1
+   {1, l, entry[5:0]}   [39:0]    e_1, written after stage 0, then e_3, written
+                                  after stage 2
+   {1, l, entry[5:0]}   [63:40]   never written or read
+   ===================  ========  ==============================================
+
+After stage s the estimates go to word ``{(s + 1) mod 2, l, entry}``, which
+held ``e_(s-1)``, no longer needed. A lane load for a sweep of stage s reads
+word {0, l, entry}, and also word {1, l, entry} when s is not 0. The
+lane takes ``e_s`` from word ``s mod 2`` and, in a respread sweep, ``e_(s-1)``
+from the other word. The loads of a window's first sweep therefore read one
+word a lane, as in the base, and every later sweep's loads read two.
+
+Stage s + 1 reads the estimates of a group that the despread sweep of that
+group wrote in stage s. With two or more groups these writes end before the
+sweep in which the loads of stage s + 1 begin (4.1). With one group, the loads
+of stage s + 1's respread sweep would fall inside the despread sweep that
+writes its estimates, so they are made after that sweep is complete, and the
+respread sweep starts once they are done. This adds at most
+``2 x LANES + 75`` cycles a stage to a one-group window, outside its sweeps.
+
+The special cases are fixed as follows:
+
+.. table:: Write-back in special cases
+
+   ======================  ========================================================
+   Case                    Outcome
+   ======================  ========================================================
+   last stage S            No correlation and no write-back. The stage's despread
+                           sweeps end as in the base.
+   S = 0                   No write-back. The output equals the base's.
+   window with no list     No sweeps, so no correlation and no write-back. The
+   or an empty list        window's timing is the base's.
+   abort (4.4)             The write-backs of slots completed before the cut are
+                           made before the cut sweep counts as drained, and a
+                           slot cut part way is dropped. No write-back reaches
+                           the bank after the window's list slot is freed.
+   ======================  ========================================================
+
+The descriptor bank now has three requesters. The sequencer's lane loads go
+first, the write-backs second and the port's descriptor writes last. A
+write-back never meets a lane load on one word, because the loads read another
+group or, with one group, wait for the writes. It never meets a descriptor
+write on one word either, because descriptors are written into the open list,
+never into the slot of the running window. A descriptor write therefore waits
+for up to ``2 x LANES`` load cycles and ``4 x LANES`` write-back cycles a
+sweep, and the port's skid buffer holds the packets meanwhile.
+
+12.7 Configuration
+------------------
+
+The blend weight is set by the configuration write, in bits [46:39]
+(``blend_weight``, ``doc/interface.rst``). Like the other fields it takes
+effect at the next window start, and a window keeps the weight it started
+with. After ``rst_n`` the weight is 0.
+
+The reset value of 0 keeps the final revision's output equal to the base's
+until the operator writes a weight, because the blending rule awaits the
+operator's approval. Approval then changes the value written, not the
+silicon. The base revision ignores [46:39], so a configuration write for the
+final revision is valid for the base. A sender that leaves other bits in
+[46:39] for the base must write the intended weight there for the final
+revision. Bits [61:47] stay ignored in both revisions.
+
+12.8 Resets
+-----------
+
+The final revision adds no clock domain and no crossing, so the reset lengths
+of 6.2 hold. The re-estimation state (slot sums, waiting writes and the
+estimates held by the lanes) belongs to the ``clk`` domain.
+
+.. table:: Re-estimation under reset
+
+   ==============  ==========================================================
+   Reset           Effect
+   ==============  ==========================================================
+   rst_n alone     The slot sums and waiting writes are cleared and the
+                   weight returns to 0 with the rest of the configuration.
+                   A write cut by the reset may leave its word undefined,
+                   but the word belongs to a list that the reset dropped,
+                   and every word is written again before it is read.
+   smp_rst_n       The window in progress is aborted as in 4.4, with its
+   alone           write-backs as in 12.6. The weight is kept with the rest
+                   of the configuration.
+   both            As ``rst_n`` alone, with the grid restart of 6.2.
+   ==============  ==========================================================
+
+A window that starts after any reset reads only estimates written in its own
+run. Word {1, l, entry} is read first at stage 1, after the write-backs of
+stage 0 have written all four of its slot fields, and word {0, l, entry} is
+written by the descriptor itself.
+
+12.9 Cycle budget
+-----------------
+
+Both throughput limits of the base hold unchanged. At full capacity and three
+stages the longest sweep must stay within 1,088 cycles and the longest window
+within 30,666 cycles, as reported by the testbench's ``FIGURE sweep_cycles``
+and ``FIGURE window_cycles`` lines. The base measures them as follows:
+
+.. table:: Base figures and margins
+
+   ============================  ========  ========  ========
+   Figure                        Base      Limit     Margin
+   ============================  ========  ========  ========
+   longest sweep (respread)      1,078     1,088     10
+   longest window, 28 sweeps     29,624    30,666    1,042
+   ============================  ========  ========  ========
+
+The write-back lengthens only despread sweeps of stages 0 to S - 1. A despread
+sweep has no 40-cycle prefetch and a drain 20 cycles longer than a respread
+sweep (4.3), so by those parts it is about 1,078 - 20 = 1,058 cycles, and the
+timing words of the base's despread-only windows read at most 1,042. A
+despread sweep may therefore grow by 20 cycles and still stay at or below the
+longest respread sweep, which leaves ``FIGURE sweep_cycles`` at 1,078.
+
+The window margin of 1,042 cycles must also hold the wait of up to 256 cycles
+for a list (4.2), so 786 cycles remain for the three stages that write back,
+or 262 cycles a stage.
+
+The write-back of a sweep overlaps the sweep except for the slots completed
+last. These are at most one a lane, written one a cycle after the symbol
+processor's last result, with 4 cycles for the decision, sum, saturation and
+blend. The budget and the cost of this design are listed below.
+
+.. table:: Write-back budget
+
+   ==================================  ==========  ==================================
+   Item                                Budget      Cost
+   ==================================  ==========  ==================================
+   per despread sweep                  20 cycles   LANES + 4, 12 at LANES = 8
+   per stage, two to four groups       262 cycles  4 x (LANES + 4), 48 at LANES = 8
+   per stage, one group                262 cycles  LANES + 4 + 2 x LANES + 75,
+                                                   103 at LANES = 8
+   per window at full capacity         786 cycles  144 at LANES = 8
+   ==================================  ==========  ==================================
+
+At LANES = 16 the cost per despread sweep reaches its budget of 20 cycles.
+At the chosen LANES = 8 the final revision's longest window should measure
+about 29,624 + 144 = 29,768 cycles, and its longest sweep 1,078.
+
+12.10 Changes by unit
+---------------------
+
+The re-estimation adds logic to the units listed below. No other unit
+changes.
+
+.. table:: Unit changes, final revision
+
+   =====================  ======================================================
+   Unit                   Change
+   =====================  ======================================================
+   descriptor_input       decodes ``blend_weight`` into the configuration
+   sequencer              two-word lane loads, the one-group reload after the
+                          write-back, the weight in the sweep attributes
+   lane (x LANES)         holds ``e_s`` and ``e_(s-1)`` in its shadow and active
+                          descriptor; its respread multiplier forms the
+                          change of 12.5
+   symbol_processor       decisions, one slot sum per lane, measured estimate,
+                          blend, one waiting write a lane, the descriptor-bank
+                          write and its arbitration
+   =====================  ======================================================
+
+12.11 Verification
+------------------
+
+The reference model computes the final revision when it is given
+``revision="final"``, and the base revision otherwise, whose output it leaves
+unchanged. The folders ``final_workload``, ``final_estimates`` and
+``final_resets`` of ``tests/cases`` hold the final revision's vectors, with
+the revision in word 10 of ``meta.hex``. They cover full capacity with a
+weight, the weights 0, 128 and 255, saturated measured estimates, a burst
+whose descriptor estimates lie far from its channel, an empty window, S = 0,
+and the weight across each reset alone and both together. The model's
+self-test holds a case for every rule of this section, and for each a wrong
+variant of the model that the case must reject.

@@ -24,6 +24,9 @@ IGNORE_EARLIEST = 14
 DEFAULT_STAGES = 3
 DEFAULT_FACTORS = (128, 128, 128, 128)
 DEFAULT_SHIFT = 13
+DEFAULT_WEIGHT = 0
+
+REVISIONS = ("base", "final")
 
 PACKET_DESCRIPTOR = 0
 PACKET_END_OF_LIST = 1
@@ -122,13 +125,17 @@ class Burst:
 
 
 class Config:
-    def __init__(self, stages=DEFAULT_STAGES, factors=DEFAULT_FACTORS, shift=DEFAULT_SHIFT):
+    def __init__(self, stages=DEFAULT_STAGES, factors=DEFAULT_FACTORS, shift=DEFAULT_SHIFT,
+                 weight=DEFAULT_WEIGHT):
         self.stages = stages
         self.factors = tuple(factors)
         self.shift = shift
+        self.weight = weight
 
     def __repr__(self):
-        return "Config(S=%d, f=%s, k=%d)" % (self.stages, self.factors, self.shift)
+        if self.weight == DEFAULT_WEIGHT:
+            return "Config(S=%d, f=%s, k=%d)" % (self.stages, self.factors, self.shift)
+        return "Config(S=%d, f=%s, k=%d, w=%d)" % (self.stages, self.factors, self.shift, self.weight)
 
 
 def descriptor_word(burst):
@@ -150,8 +157,12 @@ def end_of_list_word(window, junk=0):
     return (PACKET_END_OF_LIST << 62) | ((junk & ((1 << 46) - 1)) << 16) | (window & MASK16)
 
 
-def config_word(config, junk=0):
-    word = (PACKET_CONFIG << 62) | ((junk & ((1 << 23) - 1)) << 39)
+def config_word(config, junk=0, revision="base"):
+    if revision == "final":
+        word = (PACKET_CONFIG << 62) | ((junk & ((1 << 15) - 1)) << 47)
+        word |= (config.weight & 0xFF) << 39
+    else:
+        word = (PACKET_CONFIG << 62) | ((junk & ((1 << 23) - 1)) << 39)
     word |= (config.shift & 0x1F) << 34
     word |= (config.stages & 0x3) << 32
     for stage, factor in enumerate(config.factors):
@@ -159,9 +170,10 @@ def config_word(config, junk=0):
     return word
 
 
-def decode_config(word):
+def decode_config(word, revision="base"):
     factors = tuple((word >> (8 * stage)) & 0xFF for stage in range(4))
-    return Config((word >> 32) & 0x3, factors, (word >> 34) & 0x1F)
+    weight = (word >> 39) & 0xFF if revision == "final" else DEFAULT_WEIGHT
+    return Config((word >> 32) & 0x3, factors, (word >> 34) & 0x1F, weight)
 
 
 def grid_restart_word(junk=0):
@@ -195,6 +207,86 @@ def complete_symbol(despread, prior, estimate, factor, shift):
     return (full_i, full_q), ((z_i + rounding) >> shift, (z_q + rounding) >> shift)
 
 
+# ============================================================================
+# Channel re-estimation, final revision
+# ============================================================================
+
+CORRELATION_LIMIT = 1 << 23
+
+
+def derotate(completed, estimate):
+    v_i, v_q = completed
+    h_i, h_q = estimate
+    return v_i * h_i + v_q * h_q, v_q * h_i - v_i * h_q
+
+
+def decision(derotated):
+    return (-1 if derotated[0] < 0 else 1, -1 if derotated[1] < 0 else 1)
+
+
+def correlate_slot(completed, decisions):
+    """Completed values of one slot times the conjugate of their decisions."""
+    sum_i = 0
+    sum_q = 0
+    for (v_i, v_q), (a_i, a_q) in zip(completed, decisions):
+        sum_i += a_i * v_i + a_q * v_q
+        sum_q += a_i * v_q - a_q * v_i
+    if not (-CORRELATION_LIMIT <= sum_i < CORRELATION_LIMIT
+            and -CORRELATION_LIMIT <= sum_q < CORRELATION_LIMIT):
+        raise ModelError("slot correlation %d%+dj leaves 24 bits" % (sum_i, sum_q))
+    return sum_i, sum_q
+
+
+def measured_estimate(correlation):
+    return tuple(sat((value + 1024) >> 11, -16, 15) for value in correlation)
+
+
+def blend_estimate(old, measured, weight):
+    return tuple(o + ((weight * (m - o) + 128) >> 8) for o, m in zip(old, measured))
+
+
+def reestimate(estimates, completed, weight):
+    """Blended and measured estimates of one burst's four slots."""
+    blended = []
+    measured = []
+    for slot in range(4):
+        part = completed[8 * slot:8 * slot + 8]
+        decisions = [decision(derotate(value, estimates[slot])) for value in part]
+        value = measured_estimate(correlate_slot(part, decisions))
+        measured.append(value)
+        blended.append(blend_estimate(estimates[slot], value, weight))
+    return blended, measured
+
+
+def writeback_stages(stages):
+    return range(stages)
+
+
+def replica_change(estimate, symbol, old_estimate, old_symbol):
+    """Change of one symbol's replica, estimate times symbol less the old product."""
+    e_i, e_q = estimate
+    s_i, s_q = symbol
+    o_i, o_q = old_estimate
+    t_i, t_q = old_symbol
+    return (e_i * s_i - e_q * s_q - (o_i * t_i - o_q * t_q),
+            e_i * s_q + e_q * s_i - (o_i * t_q + o_q * t_i))
+
+
+def writeback_address(list_slot, entry, stage):
+    """Descriptor-bank word that receives the estimates written after stage."""
+    return (((stage + 1) & 1) << 7) | ((list_slot & 1) << 6) | (entry & 0x3F)
+
+
+def writeback_writes(list_slot, entry, stage, estimates):
+    """(address, bit mask, data) of the four slot writes after stage."""
+    address = writeback_address(list_slot, entry, stage)
+    writes = []
+    for slot, (h_i, h_q) in enumerate(estimates):
+        field = ((h_q & 0x1F) << 5) | (h_i & 0x1F)
+        writes.append((address, 0x3FF << (10 * slot), field << (10 * slot)))
+    return writes
+
+
 class WindowStats:
     def __init__(self):
         self.residual_saturated = 0
@@ -203,12 +295,16 @@ class WindowStats:
         self.largest_despread = 0
 
 
-def process_window(samples_i, samples_q, bursts, config, carry=None, stats=None, trace=None):
+def process_window(samples_i, samples_q, bursts, config, carry=None, stats=None, trace=None,
+                   revision="base"):
     """Return (final symbols per burst, second-half replica sums or None).
 
     samples_* hold the 4,096 window samples. carry is (RI, RQ) of the first
     half, 16-bit unsigned, or None. trace, if a list, receives one dict per
-    stage with the despread values before and after the add-back."""
+    stage with the despread values before and after the add-back, the
+    estimates in use and the replica sums after the respread."""
+    if revision not in REVISIONS:
+        raise ModelError("unknown revision %s" % revision)
     stages = config.stages
     shift = config.shift
     count = len(bursts)
@@ -231,6 +327,8 @@ def process_window(samples_i, samples_q, bursts, config, carry=None, stats=None,
     zero = [(0, 0)] * SYMBOLS
     prior = [zero] * count
     prior2 = [zero] * count
+    estimates = [list(burst.estimates) for burst in bursts]
+    previous_estimates = estimates
 
     for stage in range(stages + 1):
         factor = config.factors[stage]
@@ -240,11 +338,8 @@ def process_window(samples_i, samples_q, bursts, config, carry=None, stats=None,
             for b, burst in enumerate(bursts):
                 run = chip_runs[b]
                 for m in range(SYMBOLS):
-                    d_i = prior[b][m][0] - prior2[b][m][0]
-                    d_q = prior[b][m][1] - prior2[b][m][1]
-                    h_i, h_q = burst.estimates[m >> 3]
-                    p_i = h_i * d_i - h_q * d_q
-                    p_q = h_i * d_q + h_q * d_i
+                    p_i, p_q = replica_change(estimates[b][m >> 3], prior[b][m],
+                                              previous_estimates[b][m >> 3], prior2[b][m])
                     if p_i == 0 and p_q == 0:
                         continue
                     base = burst.offset + 64 * m
@@ -259,6 +354,8 @@ def process_window(samples_i, samples_q, bursts, config, carry=None, stats=None,
                             exact_i[n] += add_i
                             exact_q[n] += add_q
 
+        stage_sums = (list(sum_i), list(sum_q)) if trace is not None else None
+
         # residual
         residual_i = [0] * WINDOW
         residual_q = [0] * WINDOW
@@ -272,6 +369,7 @@ def process_window(samples_i, samples_q, bursts, config, carry=None, stats=None,
 
         # despread and symbol processor
         current = []
+        completed_rows = []
         stage_trace = {"despread": [], "completed": []} if trace is not None else None
         for b, burst in enumerate(bursts):
             run = chip_runs[b]
@@ -292,7 +390,7 @@ def process_window(samples_i, samples_q, bursts, config, carry=None, stats=None,
                     raise ModelError("despread value %d%+dj leaves 20 bits" % (acc_i, acc_q))
                 prior_symbol = prior[b][m] if stage else (0, 0)
                 full, raw = complete_symbol((acc_i, acc_q), prior_symbol,
-                                            burst.estimates[m >> 3], factor, shift)
+                                            estimates[b][m >> 3], factor, shift)
                 full_i, full_q = full
                 o_i, o_q = raw
                 if stats is not None:
@@ -303,12 +401,29 @@ def process_window(samples_i, samples_q, bursts, config, carry=None, stats=None,
                 despread_row.append((acc_i, acc_q))
                 completed_row.append((full_i, full_q))
             current.append(symbols)
+            completed_rows.append(completed_row)
             if stage_trace is not None:
                 stage_trace["despread"].append(despread_row)
                 stage_trace["completed"].append(completed_row)
         if trace is not None:
             stage_trace["symbols"] = current
+            stage_trace["estimates"] = estimates
+            stage_trace["sums"] = stage_sums
             trace.append(stage_trace)
+
+        # re-estimation and write-back for the next stage
+        previous_estimates = estimates
+        if revision == "final" and stage in writeback_stages(stages):
+            blended_rows = []
+            measured_rows = []
+            for b in range(count):
+                blended, measured = reestimate(estimates[b], completed_rows[b], config.weight)
+                blended_rows.append(blended)
+                measured_rows.append(measured)
+            estimates = blended_rows
+            if stage_trace is not None:
+                stage_trace["measured"] = measured_rows
+                stage_trace["written"] = blended_rows
         prior2 = prior
         prior = current
 
@@ -385,6 +500,7 @@ class Stimulus:
         self.events = []
         self.expect_loss = False
         self.figures = False
+        self.revision = "base"
 
     def event(self, op, arg=0, data=0):
         self.events.append(Event(len(self.samples), op, arg, data))
@@ -498,7 +614,7 @@ class Timing:
     """One set of assumptions about cycle timing inside the block."""
 
     def __init__(self, name, sweep, overhead, flag_latency, packet_cycles, drain_cycles,
-                 drain_overhead):
+                 drain_overhead, writeback_tail=0, reload=0):
         self.name = name
         self.sweep = sweep
         self.overhead = overhead
@@ -506,12 +622,16 @@ class Timing:
         self.packet_cycles = packet_cycles
         self.drain_cycles = drain_cycles
         self.drain_overhead = drain_overhead
+        self.writeback_tail = writeback_tail
+        self.reload = reload
 
 
 # The slow set is the specification's budget: 28 sweeps of 1,088 cycles and
-# 202 cycles more still fit one half-window period of 30,666 cycles.
+# 202 cycles more still fit one half-window period of 30,666 cycles. The final
+# revision keeps that window limit, so its write-back adds nothing to the slow
+# set. The nominal write-back tail and one-group reload are those of LANES = 8.
 TIMING_FAST = Timing("fast", 1024, 80, 20.0, 1, 2, 50)
-TIMING_NOMINAL = Timing("nominal", 1075, 150, 45.0, 3, 4, 200)
+TIMING_NOMINAL = Timing("nominal", 1075, 150, 45.0, 3, 4, 200, writeback_tail=12, reload=91)
 TIMING_SLOW = Timing("slow", 1088, 202, 90.0, 6, 6, 1500)
 
 WAIT_CYCLES = 256
@@ -532,6 +652,16 @@ SLOW_RECOVERY_NS = 5000 * CLK_PERIOD_NS
 # half-window must not begin near the release.
 RELEASE_DROP_NS = 3.5 * SMP_PERIOD_NS
 RELEASE_BAND_NS = (-1.0 * SMP_PERIOD_NS, 6.0 * SMP_PERIOD_NS)
+
+
+def window_cycles(timing, groups, stages, count, revision="base"):
+    if not count:
+        return EMPTY_WINDOW_CYCLES
+    cycles = groups * (1 + 2 * stages) * timing.sweep + timing.overhead
+    if revision == "final":
+        for _ in writeback_stages(stages):
+            cycles += groups * timing.writeback_tail + (timing.reload if groups == 1 else 0)
+    return cycles
 
 
 class ListSlot:
@@ -579,6 +709,7 @@ class Simulation:
     def __init__(self, stimulus, timeline, timing):
         self.timeline = timeline
         self.timing = timing
+        self.revision = stimulus.revision
         self.lanes = stimulus.lanes
         self.capacity = 4 * stimulus.lanes
         self.samples = {}
@@ -681,7 +812,7 @@ class Simulation:
         count = len(record.bursts)
         groups = (count + self.lanes - 1) // self.lanes
         record.sweeps = groups * (1 + 2 * record.config.stages)
-        cycles = record.sweeps * self.timing.sweep + self.timing.overhead if count else EMPTY_WINDOW_CYCLES
+        cycles = window_cycles(self.timing, groups, record.config.stages, count, self.revision)
         self.waiting = None
         self.active = record
         self.active_end = now + cycles * CLK_PERIOD_NS
@@ -700,7 +831,7 @@ class Simulation:
             samples_i, samples_q = self.window_samples(record.epoch, record.number)
             carry = self.previous_carry if record.carry_used else None
             record.symbols, record.carry_out = process_window(
-                samples_i, samples_q, record.bursts, record.config, carry)
+                samples_i, samples_q, record.bursts, record.config, carry, revision=self.revision)
         self.previous_carry = record.carry_out
         self.emit(record)
         self.log(now, "window %d ends" % record.number)
@@ -823,7 +954,7 @@ class Simulation:
                 self.log(now, "packet type %d discarded" % kind)
             return True
         if kind == PACKET_CONFIG:
-            self.config = decode_config(word)
+            self.config = decode_config(word, self.revision)
             self.log(now, "configuration %s" % self.config)
             return True
         if kind == PACKET_GRID_RESTART:

@@ -119,11 +119,12 @@ class Epoch:
 # ============================================================================
 
 class Builder:
-    def __init__(self, name, lanes, seed, noise=3):
+    def __init__(self, name, lanes, seed, noise=3, revision="base"):
         self.lanes = lanes
         self.capacity = 4 * lanes
         self.rng = random.Random(seed)
         self.stimulus = Stimulus(name, lanes, seed)
+        self.stimulus.revision = revision
         self.noise = noise
         self.epoch = Epoch(random.Random(seed * 7 + 1), noise)
         self.grid = 0
@@ -150,7 +151,7 @@ class Builder:
         self.packet(grid_restart_word(junk), during)
 
     def config(self, config, junk=0, during=False):
-        self.packet(config_word(config, junk), during)
+        self.packet(config_word(config, junk, self.stimulus.revision), during)
 
     def send_list(self, window, bursts=None, name=None, extra=0, junk=0, during=False):
         if bursts is None:
@@ -591,4 +592,123 @@ CASES = {
     "reset_clk": case_reset_clk,
     "reset_smp": case_reset_smp,
     "reset_both": case_reset_both,
+}
+
+
+# ============================================================================
+# Final revision cases
+# ============================================================================
+
+def misjudged_bursts(rng, count, error, magnitude=(4.0, 7.0), amplitude=1, offsets=None):
+    """Bursts whose descriptor estimates are off by up to error in each component."""
+    bursts = random_bursts(rng, count, magnitude=magnitude, amplitude=amplitude, offsets=offsets)
+    for burst in bursts:
+        burst.estimates = [(sat(h[0] + rng.randint(-error, error), -16, 15),
+                            sat(h[1] + rng.randint(-error, error), -16, 15))
+                           for h in burst.channel]
+    return bursts
+
+
+def case_final_workload(lanes):
+    """Full capacity, three stages and a blend weight, at the carrier rate."""
+    b = Builder("final_workload", lanes, 111, revision="final")
+    windows = 5
+    for w in range(windows + 1):
+        b.air(w, misjudged_bursts(b.rng, b.capacity, 2, magnitude=(3.0, 5.0)))
+    b.stimulus.sym_mode(SYM_SPELLS, 1500, 400)
+    b.stimulus.desc_mode(3)
+    power_up(b, Config(3, (96, 112, 160, 208), 11, weight=160))
+    for w in range(windows):
+        b.drive_to(w + 1, 100)
+        b.send_list(w, junk=b.junk())
+    b.drive_to(windows + 1, 200)
+    b.stimulus.figures = True
+    return b.build()
+
+
+def case_final_estimates(lanes):
+    """Weights at reset and both extremes, saturation, an empty window, zero stages."""
+    b = Builder("final_estimates", lanes, 424, revision="final")
+
+    # the estimate moves while the decisions stay (respread of the change)
+    moving = AirBurst(300, 77, [(0, 8)] * 4, [(1, -1), (-1, -1), (1, 1), (-1, 1)] * 8,
+                      estimates=[(0, 4), (1, 5), (-1, 4), (0, 12)])
+    b.air(0, misjudged_bursts(b.rng, 5, 2, magnitude=(5.0, 8.0)))
+    b.air(1, [moving] + misjudged_bursts(b.rng, 2, 3, offsets=[0, 1500]))
+    b.air(2, misjudged_bursts(b.rng, lanes + 3, 4, magnitude=(4.0, 6.0)))
+    b.air(3, misjudged_bursts(b.rng, 3, 1, magnitude=(6.0, 7.0), amplitude=3))
+    b.air(5, misjudged_bursts(b.rng, 4, 3, magnitude=(5.0, 8.0), offsets=[0, 2047, 1, 1023]))
+    b.air(6, misjudged_bursts(b.rng, 3, 3, magnitude=(5.0, 8.0)))
+    b.air(7, misjudged_bursts(b.rng, b.capacity, 2, magnitude=(3.0, 5.0)))
+    configs = [
+        None,
+        Config(3, (128, 128, 128, 128), 13, weight=128),
+        Config(3, (128, 200, 180, 160), 13, weight=255),
+        Config(2, (128, 255, 255, 0), 13, weight=255),
+        Config(3, (128, 128, 128, 128), 13, weight=200),
+        Config(1, (128, 160, 0, 0), 13, weight=200),
+        Config(0, (77, 0, 0, 0), 13, weight=255),
+        Config(3, (128, 140, 150, 160), 12, weight=64),
+    ]
+    b.stimulus.sym_mode(SYM_SPELLS, 800, 200)
+    b.stimulus.desc_mode(2)
+    power_up(b)
+    for w, config in enumerate(configs):
+        b.drive_to(w + 1, 10)
+        if config is not None:
+            b.config(config, b.junk())
+        b.send_list(w, junk=b.junk())
+    b.drive_to(9, 100)
+    return b.build()
+
+
+def case_final_resets(lanes):
+    """The blend weight across rst_n alone, smp_rst_n alone and both."""
+    b = Builder("final_resets", lanes, 929, revision="final")
+    for w in range(2):
+        b.air(w, misjudged_bursts(b.rng, 2 * lanes, 2))
+    b.air(4, misjudged_bursts(b.rng, 4, 3, magnitude=(5.0, 8.0)))
+    b.air(5, misjudged_bursts(b.rng, 2 * lanes, 2))
+    power_up(b, Config(3, (128, 150, 140, 130), 13, weight=200))
+    b.drive_to(1, 100)
+    b.send_list(0)
+    b.drive_to(2, 100)
+    b.send_list(1)
+
+    # rst_n alone while window 1 runs; window 4 keeps the reset weight
+    b.drive_to(3, 600)
+    b.reset(RESET_CLK, 3, 40, 2300)
+    b.marker(b.junk(), during=True)
+    b.send_list(4, during=True)
+    b.drive_to(6, 100)
+    b.config(Config(3, (128, 150, 140, 130), 13, weight=230), b.junk())
+    b.send_list(5)
+
+    # smp_rst_n alone while window 5 runs; the new grid keeps weight 230
+    b.drive_to(7, 600)
+    b.reset(RESET_SMP, 2, 40, 3100)
+    for w in range(2):
+        b.air(w, misjudged_bursts(b.rng, 3, 3, magnitude=(5.0, 8.0)))
+    b.marker(b.junk())
+    b.send_list(0)
+    b.drive_to(1, 100)
+    b.send_list(1)
+
+    # both resets with window 1's list waiting; weight back to 0
+    b.drive_to(2, 700)
+    b.reset(RESET_BOTH, 5, 8, 1700)
+    for w in range(2):
+        b.air(w, misjudged_bursts(b.rng, 3, 3, magnitude=(5.0, 8.0)))
+    b.marker(b.junk())
+    b.send_list(0)
+    b.drive_to(1, 100)
+    b.send_list(1)
+    b.drive_to(3, 100)
+    return b.build()
+
+
+FINAL_CASES = {
+    "final_workload": case_final_workload,
+    "final_estimates": case_final_estimates,
+    "final_resets": case_final_resets,
 }

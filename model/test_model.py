@@ -7,16 +7,19 @@ import os
 import random
 import sys
 import unittest
+from unittest import mock
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from alytus_model import (
-    HALF, WINDOW, Burst, Config, ModelError, code_chips, complete_symbol,
+    HALF, WINDOW, Burst, Config, ModelError, code_chips, complete_symbol, sat,
     config_word, decode_config, decode_descriptor, descriptor_word, end_of_list_word,
     expected_output, header_word, process_window, residual_value, signed, status_word,
-    symbol_words, Simulation, Timeline, WindowStats, ABORT_TOLERANCE, CLK_PERIOD_NS, RESET_CLK, RESET_SMP,
-    TIMING_NOMINAL, WINDOW_NO_SWEEP)
-from cases import CASES, AirBurst, Builder, burst_signal, power_up, random_bursts
+    symbol_words, Simulation, Timeline, WindowStats, ABORT_TOLERANCE, CLK_PERIOD_NS, RESET_BOTH,
+    RESET_CLK, RESET_SMP, TIMING_NOMINAL, WINDOW_NO_SWEEP)
+from cases import (CASES, FINAL_CASES, AirBurst, Builder, burst_signal, misjudged_bursts, power_up,
+                   random_bursts, stress_bursts)
+import alytus_model as model
 
 
 # ============================================================================
@@ -413,6 +416,633 @@ class Schedule(unittest.TestCase):
         with self.assertRaises(ModelError) as caught:
             expected_output(builder.build())
         print("\n  grid restart during smp_rst_n: %s" % caught.exception)
+
+
+# ============================================================================
+# Final revision: reference rules
+# ============================================================================
+
+# The rules below are written out again from the specification, apart from
+# the model, so that a wrong model function shows up as a mismatch.
+
+def spec_correlation(completed, estimate):
+    h_i, h_q = estimate
+    sum_i = 0
+    sum_q = 0
+    for v_i, v_q in completed:
+        a_i = -1 if v_i * h_i + v_q * h_q < 0 else 1
+        a_q = -1 if v_q * h_i - v_i * h_q < 0 else 1
+        sum_i += a_i * v_i + a_q * v_q
+        sum_q += a_i * v_q - a_q * v_i
+    return sum_i, sum_q
+
+
+def spec_measured(correlation):
+    return tuple(max(-16, min(15, (value + 1024) // 2048)) for value in correlation)
+
+
+def spec_blend(old, measured, weight):
+    return tuple(o + (weight * (m - o) + 128) // 256 for o, m in zip(old, measured))
+
+
+def spec_slot(entry, b, slot):
+    part = slice(8 * slot, 8 * slot + 8)
+    return spec_correlation(entry["completed"][b][part], entry["estimates"][b][slot])
+
+
+def correlation_failures(trace, stages):
+    failures = []
+    for s in range(stages):
+        entry = trace[s]
+        for b in range(len(entry["symbols"])):
+            for slot in range(4):
+                correlation = spec_slot(entry, b, slot)
+                if not all(-(1 << 23) <= value < (1 << 23) for value in correlation):
+                    failures.append("stage %d burst %d slot %d correlation %s leaves 24 bits"
+                                    % (s, b, slot, correlation))
+                want = spec_measured(correlation)
+                got = entry["measured"][b][slot]
+                if tuple(got) != want:
+                    failures.append("stage %d burst %d slot %d measured %s, expected %s"
+                                    % (s, b, slot, got, want))
+    return failures
+
+
+def estimate_failures(trace, bursts, weight):
+    """Stage 0 uses the descriptors, stage s + 1 the blend written after stage s."""
+    failures = []
+    if trace[0]["estimates"] != [list(burst.estimates) for burst in bursts]:
+        failures.append("stage 0 does not use the descriptors' estimates")
+    for s in range(1, len(trace)):
+        for b in range(len(bursts)):
+            for slot in range(4):
+                old = trace[s - 1]["estimates"][b][slot]
+                want = spec_blend(old, spec_measured(spec_slot(trace[s - 1], b, slot)), weight)
+                got = tuple(trace[s]["estimates"][b][slot])
+                if got != want:
+                    failures.append("stage %d burst %d slot %d uses %s, expected %s"
+                                    % (s, b, slot, got, want))
+    return failures
+
+
+def symbol_failures(trace, config):
+    """Each stage's add-back and derotation use that stage's estimates."""
+    failures = []
+    shift = config.shift
+    for s, entry in enumerate(trace):
+        factor = config.factors[s]
+        for b, row in enumerate(entry["despread"]):
+            for m, (d_i, d_q) in enumerate(row):
+                h_i, h_q = entry["estimates"][b][m >> 3]
+                p_i, p_q = trace[s - 1]["symbols"][b][m] if s else (0, 0)
+                full_i = d_i + ((factor * (h_i * p_i - h_q * p_q)) >> 1)
+                full_q = d_q + ((factor * (h_i * p_q + h_q * p_i)) >> 1)
+                z_i = full_i * h_i + full_q * h_q
+                z_q = full_q * h_i - full_i * h_q
+                rounding = (1 << (shift - 1)) if shift else 0
+                want = (max(-8, min(7, (z_i + rounding) >> shift)),
+                        max(-8, min(7, (z_q + rounding) >> shift)))
+                if entry["symbols"][b][m] != want:
+                    failures.append("stage %d burst %d symbol %d is %s, expected %s"
+                                    % (s, b, m, entry["symbols"][b][m], want))
+    return failures
+
+
+def written_failures(trace, stages):
+    written = [s for s, entry in enumerate(trace) if "written" in entry]
+    if written != list(range(stages)):
+        return ["write-back after stages %s, expected after %s" % (written, list(range(stages)))]
+    return []
+
+
+def replica_errors(trace, bursts, carry=None):
+    """Samples whose replica sum differs, by stage. After each respread R must
+    be the carry plus every burst's estimate times symbol times code."""
+    errors = {}
+    for s in range(1, len(trace)):
+        want_i = [0] * WINDOW
+        want_q = [0] * WINDOW
+        if carry is not None:
+            want_i[:HALF] = carry[0]
+            want_q[:HALF] = carry[1]
+        for b, burst in enumerate(bursts):
+            chips = code_chips(burst.seed)
+            for m in range(32):
+                h_i, h_q = trace[s]["estimates"][b][m >> 3]
+                p_i, p_q = trace[s - 1]["symbols"][b][m]
+                r_i = h_i * p_i - h_q * p_q
+                r_q = h_i * p_q + h_q * p_i
+                for j in range(64):
+                    c_i, c_q = chips[j >> 1]
+                    n = burst.offset + 64 * m + j
+                    want_i[n] += r_i * c_i - r_q * c_q
+                    want_q[n] += r_i * c_q + r_q * c_i
+        sums_i, sums_q = trace[s]["sums"]
+        wrong = [n for n in range(WINDOW)
+                 if sums_i[n] != want_i[n] & 0xFFFF or sums_q[n] != want_q[n] & 0xFFFF]
+        if wrong:
+            errors[s] = wrong
+    return errors
+
+
+def replica_failures(trace, bursts, carry=None):
+    return ["stage %d: replica sum wrong at %d samples, first at %d" % (s, len(wrong), wrong[0])
+            for s, wrong in sorted(replica_errors(trace, bursts, carry).items())]
+
+
+def bank_failures(trace, bursts, list_slot):
+    """Replays the write-backs on the descriptor bank and reads each stage's estimates back."""
+    failures = []
+    bank = {}
+    for entry, burst in enumerate(bursts):
+        bank[(list_slot << 6) | entry] = descriptor_word(burst)
+
+    def estimates(address):
+        word = bank.get(address, 0)
+        return [(signed(word >> (10 * k), 5), signed(word >> (10 * k + 5), 5)) for k in range(4)]
+
+    for s, stage_entry in enumerate(trace):
+        for entry in range(len(bursts)):
+            current = estimates(((s & 1) << 7) | (list_slot << 6) | entry)
+            if current != [tuple(h) for h in stage_entry["estimates"][entry]]:
+                failures.append("stage %d entry %d reads %s" % (s, entry, current))
+            if s:
+                old = estimates((((s - 1) & 1) << 7) | (list_slot << 6) | entry)
+                if old != [tuple(h) for h in trace[s - 1]["estimates"][entry]]:
+                    failures.append("stage %d entry %d reads old %s" % (s, entry, old))
+        if "written" not in stage_entry:
+            continue
+        for entry in range(len(bursts)):
+            for address, mask, data in model.writeback_writes(list_slot, entry, s,
+                                                              stage_entry["written"][entry]):
+                if (address >> 6) & 1 != list_slot or mask & ~((1 << 40) - 1):
+                    failures.append("write outside the list slot's estimates: %02x %x"
+                                    % (address, mask))
+                bank[address] = (bank.get(address, 0) & ~mask) | (data & mask)
+    return failures
+
+
+def window_of(bursts, noise=0, seed=1, carry_bursts=()):
+    """Samples of air bursts in one window, with the bursts of the previous one."""
+    rng = random.Random(seed)
+    samples_i = [0] * WINDOW
+    samples_q = [0] * WINDOW
+    for burst, start in [(air, air.offset) for air in bursts] + [(air, air.offset - HALF)
+                                                                 for air in carry_bursts]:
+        signal_i, signal_q = burst_signal(burst)
+        for j in range(HALF):
+            if 0 <= start + j < WINDOW:
+                samples_i[start + j] += signal_i[j]
+                samples_q[start + j] += signal_q[j]
+    for n in range(WINDOW):
+        samples_i[n] = max(-128, min(127, samples_i[n] + rng.randint(-noise, noise)))
+        samples_q[n] = max(-128, min(127, samples_q[n] + rng.randint(-noise, noise)))
+    return samples_i, samples_q
+
+
+def final_trace(samples, bursts, config, carry=None):
+    trace = []
+    symbols, carry_out = model.process_window(samples[0], samples[1], bursts, config, carry,
+                                              trace=trace, revision="final")
+    return trace, symbols, carry_out
+
+
+class FinalWindows:
+    """Windows shared by the final revision's tests."""
+
+    _cache = {}
+
+    @classmethod
+    def misjudged(cls):
+        if "misjudged" not in cls._cache:
+            rng = random.Random(41)
+            air = misjudged_bursts(rng, 11, 4, magnitude=(4.0, 6.0))
+            cls._cache["misjudged"] = (window_of(air, noise=3, seed=42), [a.descriptor() for a in air])
+        return cls._cache["misjudged"]
+
+    @classmethod
+    def strong(cls):
+        """Data of amplitude 3, so the measured estimates saturate."""
+        if "strong" not in cls._cache:
+            rng = random.Random(43)
+            air = misjudged_bursts(rng, 3, 1, magnitude=(6.0, 7.0), amplitude=3)
+            cls._cache["strong"] = (window_of(air, noise=2, seed=44), [a.descriptor() for a in air])
+        return cls._cache["strong"]
+
+    @classmethod
+    def stress(cls):
+        """Full-scale estimates and stacked offsets: residuals and despread values at their range."""
+        if "stress" not in cls._cache:
+            rng = random.Random(45)
+            air = stress_bursts(rng, 32)
+            cls._cache["stress"] = (window_of(air, noise=0, seed=46), [a.descriptor() for a in air])
+        return cls._cache["stress"]
+
+    @classmethod
+    def moving(cls):
+        """One slot's estimate moves while its decisions stay (design review S1)."""
+        if "moving" not in cls._cache:
+            data = [(1, -1), (-1, -1), (1, 1), (-1, 1)] * 8
+            lone = AirBurst(300, 77, [(0, 8)] * 4, data, estimates=[(0, 8), (0, 8), (0, 8), (0, 4)])
+            air = [lone]
+            cls._cache["moving"] = (window_of(air, noise=0, seed=48), [a.descriptor() for a in air])
+        return cls._cache["moving"]
+
+
+# ============================================================================
+# Final revision: correlation
+# ============================================================================
+
+class FinalCorrelation(unittest.TestCase):
+
+    def test_measured_estimate_rounding_and_saturation(self):
+        cases = {(1023, -1024): (0, 0), (1024, -1025): (1, -1), (3071, 3072): (1, 2),
+                 (-3072, -3073): (-1, -2), (30719, 30720): (15, 15), (-32768, -32769): (-16, -16),
+                 ((1 << 23) - 1, -(1 << 23)): (15, -16), (0, 2048 * 7): (0, 7)}
+        for correlation, want in cases.items():
+            self.assertEqual(model.measured_estimate(correlation), want, correlation)
+
+    def test_correlation_range(self):
+        completed = [(294784, -293764)] * 8
+        correlation = model.correlate_slot(completed, [(1, -1)] * 8)
+        self.assertEqual(correlation, spec_correlation(completed, (1, 0)))
+        self.assertEqual(correlation[0], 8 * (294784 + 293764))
+        completed = [(-293764, 294784)] * 8
+        correlation = model.correlate_slot(completed, [(1, 1)] * 8)
+        self.assertEqual(correlation, spec_correlation(completed, (0, 0)))
+        self.assertEqual(correlation[1], 8 * (294784 + 293764))
+        self.assertLess(correlation[1], 1 << 23)
+        self.assertEqual(model.decision((0, -1)), (1, -1))
+        self.assertEqual(model.derotate((100, -50), (2, 1)), (150, -200))
+
+    def test_model_follows_the_rule(self):
+        for window, config in ((FinalWindows.misjudged(), Config(3, (128, 160, 140, 120), 13, 128)),
+                               (FinalWindows.strong(), Config(2, (128, 200, 200, 0), 13, 255)),
+                               (FinalWindows.stress(), Config(3, (255,) * 4, 9, 100))):
+            samples, bursts = window
+            trace, _, _ = final_trace(samples, bursts, config)
+            self.assertEqual(correlation_failures(trace, config.stages), [])
+        saturated = [h for entry in trace[:3] for row in entry.get("measured", []) for h in row
+                     if -16 in h or 15 in h]
+        self.assertTrue(saturated)
+
+    def check_mutant(self, name, wrong, window, config, text):
+        samples, bursts = window
+        with mock.patch.object(model, name, wrong):
+            trace, _, _ = final_trace(samples, bursts, config)
+        failures = correlation_failures(trace, config.stages)
+        print("\n  %s: %s" % (text, failures[0] if failures else "not seen"))
+        self.assertTrue(failures)
+
+    def test_check_rejects_truncation(self):
+        def wrong(correlation):
+            return tuple(sat(value >> 11, -16, 15) for value in correlation)
+        self.check_mutant("measured_estimate", wrong, FinalWindows.misjudged(),
+                          Config(2, (128, 128, 128, 0), 13, 128), "correlation without rounding")
+
+    def test_check_rejects_wrapping(self):
+        def wrong(correlation):
+            return tuple(signed((value + 1024) >> 11, 5) for value in correlation)
+        self.check_mutant("measured_estimate", wrong, FinalWindows.strong(),
+                          Config(2, (128, 128, 128, 0), 13, 255), "measured estimate wrapped")
+
+    def test_check_rejects_narrow_accumulator(self):
+        real = model.correlate_slot
+
+        def wrong(completed, symbols):
+            return tuple(signed(value, 20) for value in real(completed, symbols))
+        self.check_mutant("correlate_slot", wrong, FinalWindows.stress(),
+                          Config(3, (255,) * 4, 9, 100), "20-bit slot correlation")
+
+    def test_check_rejects_decisions_from_rounded_symbols(self):
+        def wrong(derotated):
+            return tuple(-1 if (value + 4096) >> 13 < 0 else 1 for value in derotated)
+        self.check_mutant("decision", wrong, FinalWindows.misjudged(),
+                          Config(2, (128, 128, 128, 0), 13, 128), "decisions from rounded symbols")
+
+
+# ============================================================================
+# Final revision: blending
+# ============================================================================
+
+class FinalBlend(unittest.TestCase):
+
+    def test_rule_over_every_estimate(self):
+        for weight in (0, 1, 64, 127, 128, 129, 200, 254, 255):
+            for first in range(-16, 16):
+                for second in range(-16, 16):
+                    old = (first, second)
+                    measured = (second, first)
+                    got = model.blend_estimate(old, measured, weight)
+                    self.assertEqual(got, spec_blend(old, measured, weight))
+                    for g, o, m in zip(got, old, measured):
+                        self.assertTrue(min(o, m) <= g <= max(o, m))
+                    if weight == 0:
+                        self.assertEqual(got, old)
+                    if weight == 255:
+                        self.assertEqual(got, measured)
+
+    def test_reset_weight_gives_the_base(self):
+        self.assertEqual(Config().weight, 0)
+        for samples, bursts in (FinalWindows.misjudged(), FinalWindows.stress()):
+            config = Config(3, (128, 200, 180, 160), 11)
+            base = process_window(samples[0], samples[1], bursts, config)
+            final = model.process_window(samples[0], samples[1], bursts, config, revision="final")
+            self.assertEqual(final, base)
+
+    def blend_check(self, weight, wrong=None):
+        samples, bursts = FinalWindows.misjudged()
+        config = Config(3, (128, 160, 140, 120), 13, weight)
+        if wrong is None:
+            trace, _, _ = final_trace(samples, bursts, config)
+        else:
+            with mock.patch.object(model, "blend_estimate", wrong):
+                trace, _, _ = final_trace(samples, bursts, config)
+        return estimate_failures(trace, bursts, weight)
+
+    def test_model_blends_at_reset_and_extremes(self):
+        for weight in (0, 128, 255):
+            self.assertEqual(self.blend_check(weight), [])
+
+    def test_check_rejects_inverted_weight_at_reset(self):
+        def wrong(old, measured, weight):
+            return tuple(o + ((256 - weight) * (m - o) + 128) // 256 for o, m in zip(old, measured))
+        failures = self.blend_check(0, wrong)
+        print("\n  inverted weight at 0: %s" % failures[0])
+        self.assertTrue(failures)
+
+    def test_check_rejects_truncated_weighted_sum(self):
+        def wrong(old, measured, weight):
+            return tuple((weight * m + (256 - weight) * o) >> 8 for o, m in zip(old, measured))
+        failures = self.blend_check(255, wrong)
+        print("\n  weighted sum truncated at 255: %s" % failures[0])
+        self.assertTrue(failures)
+
+    def test_check_rejects_blend_without_rounding(self):
+        def wrong(old, measured, weight):
+            return tuple(o + ((weight * (m - o)) >> 8) for o, m in zip(old, measured))
+        failures = self.blend_check(128, wrong)
+        print("\n  blend without rounding at 128: %s" % failures[0])
+        self.assertTrue(failures)
+
+    def test_configuration_field(self):
+        config = Config(2, (1, 2, 254, 255), 31, weight=0xA5)
+        word = config_word(config, junk=(1 << 23) - 1, revision="final")
+        self.assertEqual((word >> 39) & 0xFF, 0xA5)
+        self.assertEqual(word >> 47, (2 << 15) | 0x7FFF)
+        again = decode_config(word, "final")
+        self.assertEqual((again.stages, again.factors, again.shift, again.weight),
+                         (2, (1, 2, 254, 255), 31, 0xA5))
+        self.assertEqual(decode_config(word).weight, 0)
+        base = config_word(Config(2, (1, 2, 254, 255), 31))
+        self.assertEqual(decode_config(base, "final").weight, 0)
+        self.assertEqual(config_word(Config(2, (1, 2, 254, 255), 31)), base)
+
+
+# ============================================================================
+# Final revision: write-back and the respread of the change
+# ============================================================================
+
+class FinalWriteBack(unittest.TestCase):
+
+    def test_stage_uses_the_estimates_written_after_the_previous_one(self):
+        samples, bursts = FinalWindows.misjudged()
+        config = Config(3, (128, 160, 140, 120), 13, 200)
+        trace, _, _ = final_trace(samples, bursts, config)
+        self.assertEqual(estimate_failures(trace, bursts, 200), [])
+        self.assertEqual(symbol_failures(trace, config), [])
+        self.assertEqual(bank_failures(trace, bursts, 1), [])
+        self.assertNotEqual(trace[1]["estimates"], trace[0]["estimates"])
+
+    def test_check_rejects_a_late_write_back(self):
+        real = model.reestimate
+        calls = []
+
+        def wrong(estimates, completed, weight):
+            calls.append(real(estimates, completed, weight))
+            if len(calls) > len(bursts):
+                return calls[-1 - len(bursts)][0], calls[-1][1]
+            return [tuple(h) for h in estimates], calls[-1][1]
+
+        samples, bursts = FinalWindows.misjudged()
+        config = Config(3, (128, 160, 140, 120), 13, 200)
+        with mock.patch.object(model, "reestimate", wrong):
+            trace, _, _ = final_trace(samples, bursts, config)
+        failures = estimate_failures(trace, bursts, 200)
+        print("\n  write-back one stage late: %s" % failures[0])
+        self.assertTrue(failures)
+
+    def test_check_rejects_the_wrong_bank_word(self):
+        samples, bursts = FinalWindows.misjudged()
+        trace, _, _ = final_trace(samples, bursts, Config(3, (128, 160, 140, 120), 13, 200))
+
+        def wrong(list_slot, entry, stage):
+            return ((stage & 1) << 7) | ((list_slot & 1) << 6) | (entry & 0x3F)
+        with mock.patch.object(model, "writeback_address", wrong):
+            failures = bank_failures(trace, bursts, 0)
+        print("\n  write-back into the word of its own stage: %s" % failures[0])
+        self.assertTrue(failures)
+
+    def test_no_write_back_after_the_last_stage(self):
+        samples, bursts = FinalWindows.misjudged()
+        for stages in range(4):
+            config = Config(stages, (128, 160, 140, 120), 13, 255)
+            trace, symbols, _ = final_trace(samples, bursts, config)
+            self.assertEqual(written_failures(trace, stages), [])
+            if stages == 0:
+                self.assertEqual(symbols, process_window(samples[0], samples[1], bursts, config)[0])
+
+    def test_check_rejects_a_write_back_after_the_last_stage(self):
+        samples, bursts = FinalWindows.misjudged()
+        with mock.patch.object(model, "writeback_stages", lambda stages: range(stages + 1)):
+            trace, _, _ = final_trace(samples, bursts, Config(2, (128, 160, 140, 0), 13, 255))
+        failures = written_failures(trace, 2)
+        print("\n  write-back after the last stage: %s" % failures[0])
+        self.assertTrue(failures)
+
+    def test_replica_follows_estimate_and_symbol(self):
+        samples, bursts = FinalWindows.moving()
+        trace, _, _ = final_trace(samples, bursts, Config(3, (128, 128, 128, 128), 13, 128))
+        self.assertEqual(replica_failures(trace, bursts), [])
+
+        # slot 3 of the lone burst moves its estimate from stage 1 to 2, not its symbols
+        lone = [entry["estimates"][0][3] for entry in trace]
+        self.assertNotEqual(lone[1], lone[2])
+        self.assertEqual(trace[1]["symbols"][0][24:], trace[2]["symbols"][0][24:])
+
+    def test_replica_with_carried_sums(self):
+        rng = random.Random(49)
+        previous = misjudged_bursts(rng, 4, 3, offsets=[1900, 2047, 1200, 1600])
+        current = misjudged_bursts(rng, 4, 3)
+        samples = window_of(previous, noise=2, seed=50)
+        _, _, carry = final_trace(samples, [a.descriptor() for a in previous],
+                                  Config(2, (128, 128, 128, 0), 13, 180))
+        samples = window_of(current, noise=2, seed=51, carry_bursts=previous)
+        bursts = [a.descriptor() for a in current]
+        trace, _, _ = final_trace(samples, bursts, Config(3, (200, 128, 128, 128), 13, 180), carry)
+        self.assertEqual(replica_failures(trace, bursts, carry), [])
+
+    def test_check_rejects_respread_of_symbol_changes_alone(self):
+        def wrong(estimate, symbol, old_estimate, old_symbol):
+            e_i, e_q = estimate
+            d_i = symbol[0] - old_symbol[0]
+            d_q = symbol[1] - old_symbol[1]
+            return e_i * d_i - e_q * d_q, e_i * d_q + e_q * d_i
+
+        samples, bursts = FinalWindows.moving()
+        with mock.patch.object(model, "replica_change", wrong):
+            trace, _, _ = final_trace(samples, bursts, Config(3, (128, 128, 128, 128), 13, 128))
+        failures = replica_failures(trace, bursts)
+        print("\n  respread of the symbol change alone: %s" % failures[0])
+        self.assertTrue(failures)
+
+        # only slot 3, the quarter whose estimate moved, is wrong
+        slot = range(300 + 1536, 300 + 2048)
+        wrong = replica_errors(trace, bursts)
+        self.assertEqual(sorted(wrong), [2, 3])
+        self.assertTrue(all(n in slot for positions in wrong.values() for n in positions))
+
+
+# ============================================================================
+# Final revision: windows, empty lists and resets
+# ============================================================================
+
+def window_record(expectation, epoch, number):
+    for record in expectation.windows:
+        if (record.epoch, record.number) == (epoch, number):
+            return record
+    return None
+
+
+def base_symbols(stimulus, expectation, record):
+    """The base revision's symbols of a window, with the carry the window received."""
+    simulation = Simulation(stimulus, Timeline(stimulus), TIMING_NOMINAL)
+    samples_i, samples_q = simulation.window_samples(record.epoch, record.number)
+    carry = None
+    if record.carry_used:
+        carry = expectation.windows[expectation.windows.index(record) - 1].carry_out
+    return process_window(samples_i, samples_q, record.bursts, record.config, carry)[0]
+
+
+class FinalSchedule(unittest.TestCase):
+
+    def empty_window_failures(self):
+        stimulus = FINAL_CASES["final_estimates"](LANES)
+        expectation = expected_output(stimulus)
+        failures = []
+        empty = window_record(expectation, 0, 4)
+        if empty.bursts or len(empty.words) != 2:
+            failures.append("window 4 is not empty")
+        span = (empty.finish - empty.start) / CLK_PERIOD_NS
+        if abs(span - model.EMPTY_WINDOW_CYCLES) > 1e-6:
+            failures.append("empty window takes %.0f cycles, the base's take %d"
+                            % (span, model.EMPTY_WINDOW_CYCLES))
+        after = window_record(expectation, 0, 5)
+        simulation = Simulation(stimulus, Timeline(stimulus), TIMING_NOMINAL)
+        samples = simulation.window_samples(0, 5)
+        trace, symbols, _ = final_trace(samples, after.bursts, after.config)
+        failures += estimate_failures(trace, after.bursts, after.config.weight)
+        if symbols != after.symbols:
+            failures.append("window 5 after the empty window differs")
+        return failures
+
+    def test_empty_window(self):
+        self.assertEqual(self.empty_window_failures(), [])
+
+    def test_check_rejects_write_back_cycles_in_an_empty_window(self):
+        def wrong(timing, groups, stages, count, revision="base"):
+            cycles = (groups * (1 + 2 * stages) * timing.sweep + timing.overhead
+                      if count else model.EMPTY_WINDOW_CYCLES)
+            if revision == "final":
+                cycles += stages * max(groups, 1) * timing.writeback_tail
+            return cycles
+        with mock.patch.object(model, "window_cycles", wrong):
+            failures = self.empty_window_failures()
+        print("\n  write-back counted in an empty window: %s" % failures[0])
+        self.assertTrue(failures)
+
+    def reset_failures(self):
+        stimulus = FINAL_CASES["final_resets"](LANES)
+        expectation = expected_output(stimulus)
+        failures = []
+        weights = {(0, 0): 200, (0, 4): 0, (0, 5): 230, (1, 0): 230, (2, 0): 0, (2, 1): 0}
+        for (epoch, number), weight in weights.items():
+            record = window_record(expectation, epoch, number)
+            if record is None:
+                failures.append("no window %d of grid %d" % (number, epoch))
+            elif record.config.weight != weight:
+                failures.append("window %d of grid %d has weight %d, expected %d"
+                                % (number, epoch, record.config.weight, weight))
+        for key in ((0, 4), (2, 0)):
+            record = window_record(expectation, *key)
+            if record is not None and record.symbols != base_symbols(stimulus, expectation, record):
+                failures.append("window %d of grid %d differs from the base" % (key[1], key[0]))
+        return failures
+
+    def test_weight_across_each_reset(self):
+        self.assertEqual(self.reset_failures(), [])
+
+    def test_check_rejects_weight_kept_through_rst_n(self):
+        real = Simulation.reset_clk_state
+
+        def wrong(simulation):
+            kept = getattr(simulation, "config", None)
+            real(simulation)
+            if kept is not None:
+                simulation.config.weight = kept.weight
+        with mock.patch.object(Simulation, "reset_clk_state", wrong):
+            failures = self.reset_failures()
+        print("\n  weight kept through rst_n: %s" % failures[0])
+        self.assertTrue(failures)
+
+    def test_check_rejects_weight_kept_through_both_resets(self):
+        real = Simulation.clk_reset
+
+        def wrong(simulation, now, kind):
+            kept = simulation.config
+            real(simulation, now, kind)
+            if kind == RESET_BOTH:
+                simulation.config = kept
+        with mock.patch.object(Simulation, "clk_reset", wrong):
+            failures = self.reset_failures()
+        print("\n  weight kept through both resets: %s" % failures[0])
+        self.assertTrue(failures)
+
+    def test_check_rejects_weight_cleared_by_smp_rst_n(self):
+        real = Simulation.smp_reset
+
+        def wrong(simulation, now):
+            real(simulation, now)
+            simulation.config = Config(simulation.config.stages, simulation.config.factors,
+                                       simulation.config.shift)
+        with mock.patch.object(Simulation, "smp_reset", wrong):
+            failures = self.reset_failures()
+        print("\n  weight cleared by smp_rst_n: %s" % failures[0])
+        self.assertTrue(failures)
+
+    def test_check_rejects_another_reset_weight(self):
+        class Config96(Config):
+            def __init__(self, *args, **keywords):
+                if len(args) < 4:
+                    keywords.setdefault("weight", 96)
+                super().__init__(*args, **keywords)
+        with mock.patch.object(model, "Config", Config96):
+            failures = self.reset_failures()
+        print("\n  reset weight 96: %s" % failures[0])
+        self.assertTrue(failures)
+
+    def test_final_cases_exercise_the_rules(self):
+        stimulus = FINAL_CASES["final_estimates"](LANES)
+        expectation = expected_output(stimulus)
+        weights = {r.number: r.config.weight for r in expectation.windows}
+        self.assertEqual(weights, {0: 0, 1: 128, 2: 255, 3: 255, 4: 200, 5: 200, 6: 255, 7: 64})
+        first = window_record(expectation, 0, 0)
+        self.assertEqual(first.symbols, base_symbols(stimulus, expectation, first))
+        zero = window_record(expectation, 0, 6)
+        self.assertEqual(zero.config.stages, 0)
+        self.assertEqual(zero.symbols, base_symbols(stimulus, expectation, zero))
+        moved = window_record(expectation, 0, 2)
+        self.assertNotEqual(moved.symbols, base_symbols(stimulus, expectation, moved))
 
 
 if __name__ == "__main__":
