@@ -14,6 +14,7 @@ module accumulation_network
 
   /* verilator lint_off UNUSEDSIGNAL */
   input  sweep_t                       sweep,
+  input  sweep_t                       sweep_next,
   /* verilator lint_on UNUSEDSIGNAL */
 
   // word tag from the residual unit, a cycle ahead of the lanes' tag
@@ -48,8 +49,8 @@ module accumulation_network
 
   logic [ADD_STAGE:0]      pipe_valid;
   logic [9:0]              pipe_word [ADD_STAGE + 1];
-  logic [ADD_STAGE:0]      pipe_set;
-  logic [ADD_STAGE:0]      pipe_use;
+  logic [ADD_STAGE-1:0]    pipe_set;
+  logic [ADD_STAGE-1:0]    pipe_use;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -66,7 +67,7 @@ module accumulation_network
     end
   end
 
-  for (genvar s = 0; s <= ADD_STAGE; s++) begin : gen_half
+  for (genvar s = 0; s < ADD_STAGE; s++) begin : gen_half
     assign pipe_set[s] = pipe_word[s][9] ^ sweep.replica_set_first;
     assign pipe_use[s] = pipe_word[s][9] ? sweep.replica_use_second : sweep.replica_use_first;
   end
@@ -100,6 +101,22 @@ module accumulation_network
     logic [15:0]            tree_q;
     replica_sum_t           old_sum;
 
+    logic                   add_use;
+    logic                   add_set;
+
+    // Each position registers its own add-stage selects from stage
+    // ADD_STAGE-1 and the next edge's sweep fields, because the sweep register
+    // in the sequencer is too far away to drive all 128 old-sum bits in one
+    // cycle. Keep stops synthesis from merging the four copies. A sweep change
+    // while the network clock is stopped is missed, which is harmless: the
+    // clock stops only with the pipeline empty, and the edge that moves the
+    // next word into the add stage loads the copies again.
+    (* keep *)
+    always_ff @(posedge clk) begin
+      add_use <= pipe_word[ADD_STAGE - 1][9] ? sweep_next.replica_use_second : sweep_next.replica_use_first;
+      add_set <= pipe_word[ADD_STAGE - 1][9] ^ sweep_next.replica_set_first;
+    end
+
     for (genvar l = 0; l < LANES; l++) begin : gen_lane
       assign values_i[l]  = replica_i[l][k];
       assign values_q[l]  = replica_q[l][k];
@@ -129,7 +146,7 @@ module accumulation_network
       .sum     (tree_q)
     );
 
-    assign old_sum              = pipe_use[ADD_STAGE] ? captured[{pipe_set[ADD_STAGE], 2'(k)}] : '0;
+    assign old_sum              = add_use ? captured[{add_set, 2'(k)}] : '0;
     assign write_data_next[k].i = old_sum.i + tree_i;
     assign write_data_next[k].q = old_sum.q + tree_q;
   end
@@ -143,7 +160,7 @@ module accumulation_network
   end
 
   always_ff @(posedge clk) begin
-    write_set  <= pipe_set[ADD_STAGE];
+    write_set  <= gen_position[0].add_set;
     write_word <= pipe_word[ADD_STAGE][8:0];
     write_data <= write_data_next;
   end

@@ -194,6 +194,7 @@ module alytus_pic
   // ==========================================================================
 
   sweep_t         sweep;
+  sweep_t         sweep_next;
   logic           sweep_start;
   sweep_step_t    step;
   lane_load_t     lane_load;
@@ -226,6 +227,7 @@ module alytus_pic
     .read_address        (desc_read_address),
     .read_data           (desc_read_data),
     .sweep               (sweep),
+    .sweep_next          (sweep_next),
     .sweep_start         (sweep_start),
     .step                (step),
     .lane_load           (lane_load),
@@ -256,6 +258,7 @@ module alytus_pic
     .rst_n              (rst_n_clk),
     .scan_en            (scan_en),
     .sweep              (sweep),
+    .sweep_next         (sweep_next),
     .sweep_start        (sweep_start),
     .step               (step),
     .lane_load          (lane_load),

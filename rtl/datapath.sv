@@ -13,6 +13,7 @@ module datapath
 
   // sequencer
   input  sweep_t                      sweep,
+  input  sweep_t                      sweep_next,
   input  logic                        sweep_start,
   input  sweep_step_t                 step,
   input  lane_load_t                  lane_load,
@@ -298,6 +299,7 @@ module datapath
     .clock_enable     (network_clock_enable),
     .busy             (network_busy),
     .sweep            (sweep),
+    .sweep_next       (sweep_next),
     .tag_valid        (tag_source_valid),
     .tag_address      (tag_source_address),
     .replica_i        (replica_i),

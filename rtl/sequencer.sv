@@ -33,6 +33,7 @@ module sequencer
 
   // datapath and symbol path
   output sweep_t         sweep,
+  output sweep_t         sweep_next,
   output logic           sweep_start,
   output sweep_step_t    step,
   output lane_load_t     lane_load,
@@ -309,6 +310,30 @@ module sequencer
   // Sweep attributes and steps
   // ==========================================================================
 
+  // The accumulation network loads its own copy of the replica fields from
+  // sweep_next at the same edge as sweep.
+  always_comb begin
+    sweep_next = sweep;
+    if (launch && !start_now) begin
+      sweep_next.despread           = launch_despread;
+      sweep_next.stage              = launch_stage;
+      sweep_next.group              = launch_group;
+      sweep_next.sample_bank_first  = bank_first;
+      sweep_next.sample_bank_second = bank_second;
+      sweep_next.replica_set_first  = window_number[0];
+      sweep_next.replica_use_first  = launch_partial ? carry : 1'b1;
+      sweep_next.replica_use_second = ~launch_partial;
+      sweep_next.symbol_shift       = window_config.symbol_shift;
+      sweep_next.symbol_half        = half;
+      case (launch_stage)
+        2'd0:    sweep_next.factor = window_config.factor0;
+        2'd1:    sweep_next.factor = window_config.factor1;
+        2'd2:    sweep_next.factor = window_config.factor2;
+        default: sweep_next.factor = window_config.factor3;
+      endcase
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage       <= 2'd0;
@@ -318,30 +343,15 @@ module sequencer
       sweep_start <= 1'b0;
     end else begin
       sweep_start <= launch;
+      sweep       <= sweep_next;
       if (start_now) begin
         stage    <= 2'd0;
         despread <= 1'b1;
         group    <= 2'd0;
       end else if (launch) begin
-        stage                    <= launch_stage;
-        despread                 <= launch_despread;
-        group                    <= launch_group;
-        sweep.despread           <= launch_despread;
-        sweep.stage              <= launch_stage;
-        sweep.group              <= launch_group;
-        sweep.sample_bank_first  <= bank_first;
-        sweep.sample_bank_second <= bank_second;
-        sweep.replica_set_first  <= window_number[0];
-        sweep.replica_use_first  <= launch_partial ? carry : 1'b1;
-        sweep.replica_use_second <= ~launch_partial;
-        sweep.symbol_shift       <= window_config.symbol_shift;
-        sweep.symbol_half        <= half;
-        case (launch_stage)
-          2'd0:    sweep.factor <= window_config.factor0;
-          2'd1:    sweep.factor <= window_config.factor1;
-          2'd2:    sweep.factor <= window_config.factor2;
-          default: sweep.factor <= window_config.factor3;
-        endcase
+        stage    <= launch_stage;
+        despread <= launch_despread;
+        group    <= launch_group;
       end
     end
   end
