@@ -223,14 +223,19 @@ Rows are cut 1 um around every SRAM. Along the pin edge a placement
 blockage two rows deep (7.56 um) keeps cells away, so that the 350 to 380
 pins of a bank fan out on Metal2 and Metal3 before they meet a cell.
 
-The east edge of desc keeps 5 um free of rows as well. With cells 1.28 um
-from it, the kit's deck found well-spacing errors along it (NW.b1, NBL.d,
-NBL.c), which no other side edge showed at the same gap: the SRAMs' wells
-reach their side edges, and whether a gap passes depends on how the rows'
-wells fall against the macro, so on its height above the row grid. The rows
-there are cut just before legalisation (``flow/scripts/place_wells.tcl``),
-so that the global placement, and with it every region's density, stays
-as it was (``runs/signoff_base_l8.rst``).
+Every SRAM side edge that rows meet keeps 3.84 um free of rows (16 edges).
+The SRAMs' N-wells reach their side edges, and a cell's N-well reaches
+0.24 um beyond the cell, so cells 1.28 to 1.44 um from a side edge broke the
+deck's well rules at four edges of one run and at another edge of the run
+before, depending on how the rows' wells fell against each macro. The width
+is the deck's widest well rule (NBL.c, 3.2 um between n-buried-layer
+regions; NW.b1 is 1.8 um and NBL.d 2.2 um) plus the 0.24 um overhang,
+rounded up to whole sites. ``flow/scripts/place_wells.tcl`` reads the rule
+values from the kit at run time and cuts the rows just before
+legalisation, so that the global placement stays as it was and only the
+cells in the strips move (``runs/signoff_base_l8.rst``). The north and
+south edges keep the 1 um row cut and the pin keep-out, and have shown no
+well marker in any run.
 
 6 Pins
 ======

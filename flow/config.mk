@@ -76,6 +76,7 @@ export CORE_AREA := 4.8 3.78 $(shell awk 'BEGIN { printf "%.2f %.2f", 4.8 + $(CO
 export DIE_AREA  := 0 0 $(shell awk 'BEGIN { printf "%.2f %.2f", 9.6 + $(CORE_WIDTH), 7.56 + $(CORE_HEIGHT) }')
 
 export MAKE_TRACKS       = $(FLOW_DIR)/scripts/make_tracks.tcl
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/wire_rc.tcl
 export FASTROUTE_TCL     = $(FLOW_DIR)/scripts/routing_layers.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
@@ -94,7 +95,7 @@ export PDN_TCL             = $(FLOW_DIR)/scripts/pdn.tcl
 # ============================================================================
 
 export PLACE_DENSITY         = 0.60
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/after_global_place.tcl
 export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/scripts/place_wells.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/supply_connect.tcl
 

@@ -1,45 +1,40 @@
 # ============================================================================
-# place_wells.tcl : well spacing beside an SRAM side edge, before legalisation
+# place_wells.tcl : well keep-out at SRAM side edges, before legalisation
 # ============================================================================
-# PRE_DETAIL_PLACE hook. The SRAMs' wells reach their side edges, and the
-# cells' N-wells reach 0.24 um beyond the cell. Whether the gap between them
-# breaks the kit's well rules depends on how the rows' wells fall against the
-# macro's, so on the macro's height above the row grid. With cells 1.28 um
-# from the east edge of u_descriptor_bank/u_desc, the deck found NW.b1 (428),
-# NBL.d (225) and NBL.c (29, 3.2 um) along it (run route_base_l8); every
-# other side edge passed at 1.28 to 1.44 um.
-#
-# That edge keeps 5 um free of rows, so of cells and fill. The rows are cut
-# here, after global placement, because the same keep-out cut at the
-# floorplan changed the global placement and raised the sample channel from
-# 59.9% to 63.6% at placement; here only legalisation moves the few cells in
-# the strip.
+# PRE_DETAIL_PLACE hook. The SRAMs' N-wells reach their side edges, and a
+# cell's N-well reaches 0.24 um beyond the cell. Cells 1.28 to 1.44 um from a
+# side edge broke NW.b1, NBL.c and NBL.d at some edges and not at others, so
+# every side edge that rows meet keeps the deck's widest well rule plus the
+# overhang, rounded up to whole sites. The rows are cut here, after global
+# placement, so that only legalisation moves the few cells in the strips.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
-set well_keepout [expr {round(5.0 * $dbu)}]
-set well_edges {u_descriptor_bank/u_desc/u_macro east}
-set min_row_sites 10
 
-foreach {name side} $well_edges {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    puts "ERROR place_wells.tcl: no instance $name"
+# Keep-out width from the deck
+set rule_file [file join $::env(PDK_ROOT) ihp-sg13g2 libs.tech klayout tech drc rule_decks sg13g2_tech_default.json]
+set handle [open $rule_file]
+set rule_text [read $handle]
+close $handle
+set widest 0.0
+foreach rule {NW_b1 NBL_c NBL_d} {
+  if {![regexp "\"$rule\": *(\[0-9.\]+)" $rule_text -> value]} {
+    puts "ERROR place_wells.tcl: no rule $rule in $rule_file"
     exit 1
   }
-  set box [$inst getBBox]
-  if {$side eq "east"} {
-    set kx1 [$box xMax]
-    set kx2 [expr {min([$box xMax] + $well_keepout, [$core xMax])}]
-  } else {
-    set kx1 [expr {max([$box xMin] - $well_keepout, [$core xMin])}]
-    set kx2 [$box xMin]
-  }
-  set ky1 [$box yMin]
-  set ky2 [$box yMax]
-  odb::dbBlockage_create $block $kx1 $ky1 $kx2 $ky2
+  set widest [expr {max($widest, $value)}]
+}
+set cell_well_overhang 0.24
+set site_width 0.48
+set keepout_um [expr {ceil(($widest + $cell_well_overhang) / $site_width - 1e-6) * $site_width}]
+set well_keepout [expr {round($keepout_um * $dbu)}]
+puts "place_wells: keep-out [format %.2f $keepout_um] um (rule [format %.2f $widest] um, overhang $cell_well_overhang um)"
 
+set min_row_sites 10
+
+# Row cut
+proc cut_rows {block kx1 ky1 kx2 ky2 min_row_sites} {
   set cut 0
   foreach row [$block getRows] {
     set row_box [$row getBBox]
@@ -67,5 +62,35 @@ foreach {name side} $well_edges {
     }
     incr cut
   }
-  puts "place_wells: $cut rows cut beside the $side edge of $name"
+  return $cut
 }
+
+# Every SRAM side edge that rows meet
+set edges 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  set box [$inst getBBox]
+  foreach side {west east} {
+    if {$side eq "east"} {
+      set kx1 [$box xMax]
+      set kx2 [expr {min([$box xMax] + $well_keepout, [$core xMax])}]
+    } else {
+      set kx1 [expr {max([$box xMin] - $well_keepout, [$core xMin])}]
+      set kx2 [$box xMin]
+    }
+    if {$kx2 <= $kx1} continue
+    set ky1 [$box yMin]
+    set ky2 [$box yMax]
+    set cut [cut_rows $block $kx1 $ky1 $kx2 $ky2 $min_row_sites]
+    if {$cut == 0} continue
+    odb::dbBlockage_create $block $kx1 $ky1 $kx2 $ky2
+    incr edges
+    puts "place_wells: $cut rows cut beside the $side edge of [$inst getName]"
+  }
+}
+if {$edges == 0} {
+  puts "ERROR place_wells.tcl: no SRAM side edge meets a row"
+  exit 1
+}
+puts "place_wells: $edges SRAM side edges kept free"

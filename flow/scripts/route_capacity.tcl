@@ -16,14 +16,18 @@ set_global_routing_layer_adjustment Metal5 0.10
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
 # ----------------------------------------------------------------------------
-# Hold margin of the repair inside global routing
+# Timing margins of the repair inside global routing
 # ----------------------------------------------------------------------------
 
 # The tree's repair keeps HOLD_SLACK_MARGIN (0.08 ns). Here, with that margin,
 # hold rose from -0.306 to +0.029 ns in 130 moves, then stayed at +0.029 on
 # u_datapath/gen_lane[1].u_lane/stage_end/SCD for 80 more buffers without a
-# gain (run route_base_l8_grtrepair). Global routing asks for 0.02 ns.
-set ::env(HOLD_SLACK_MARGIN) 0.02
+# gain (run route_base_l8_grtrepair). At 0.02 ns sign-off read -0.077 ns at
+# the fast corner, where the wire load was then estimated 27% high; with the
+# corner-scaled wire RC, global routing asks for 0.05 ns of hold and 0.10 ns
+# of setup, the gap between its estimate and extraction on the worst path.
+set ::env(HOLD_SLACK_MARGIN)  0.05
+set ::env(SETUP_SLACK_MARGIN) 0.10
 
 # ----------------------------------------------------------------------------
 # Slew and load margins of the repair inside global routing

@@ -131,8 +131,8 @@ lappend chains {*}[split_runs [serpentine [dict get $units smp_clk]] 1]
 # ----------------------------------------------------------------------------
 
 # A scan input gets a buffer beside its pin. A scan output is tied low in the
-# RTL, so its tie cell is removed and the last flop drives the port, through
-# the port buffer where placement has added one.
+# RTL, so its tie cell is removed and the last flop drives the port through
+# a buffer beside its pin.
 proc pin_location {bterm} {
   foreach pin [$bterm getBPins] {
     set box [$pin getBBox]
@@ -182,9 +182,16 @@ foreach chain $chains {
   if {$driver eq "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
     utl::error FLW 403 "scan_out\[$index\] is not tied low, so it is stitched already"
   }
+  # buffer_ports leaves a tied output without a buffer, so one is added here.
   if {$load eq [$scan_out getNet]} {
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+    set buffered [odb::dbNet_create $block "scan_out_buffered_$index"]
     $scan_out disconnect
-    $scan_out connect $previous
+    $scan_out connect $buffered
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm X] connect $buffered
+    $buffer setLocation {*}[pin_location $scan_out]
+    $buffer setPlacementStatus PLACED
   } else {
     $load disconnect
     $load connect $previous
