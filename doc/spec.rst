@@ -657,6 +657,14 @@ and SRAM clock pin. Setup uncertainty is 0.26 ns and hold uncertainty 50 ps.
 9.5 Area and power
 ------------------
 
+The base revision at LANES = 8 synthesizes to 76,994 logic cells and
+1,124,943 um2 of standard cells, buffers and tie cells left out (83,520 cells
+with them, as counted by sign-off). This measured figure is the block's
+planned size. The first estimate of about 32,000 cells did not allow for the
+kit's lack of a full adder, for a reset pin and no enable on every register,
+or for the residual unit's eight 16 x 8 multipliers (``runs/synth_lanes.rst``).
+The final revision adds about 8%.
+
 Macros cover 2.049 mm2. Utilization is the synthesized standard-cell area over
 the core area outside the macros, measured at floorplan before scan, with a
 target of 44%. ``doc/floorplan.rst`` derives the outline and the region budget.
