@@ -13,6 +13,9 @@ export CTS_CLUSTER_SIZE     = 8
 export CTS_CLUSTER_DIAMETER = 50
 export CTS_BUF_DISTANCE     = 600
 
+# The tree builder times clock wires as Metal4, on which they are routed.
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_tree.tcl
+
 # The port budgets follow the built tree, so the stage's own repair is skipped
 # and the hook repairs after reading the constraints again.
 export SKIP_CTS_REPAIR_TIMING = 1

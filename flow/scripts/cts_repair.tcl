@@ -26,6 +26,14 @@ set_placement_padding -global \
 detailed_placement
 count_far_clock_leaves 20
 
+# Leaves behind an SRAM, then delay chains to the mean
+# The SRAM clock pins lead their launching registers by 0.1 ns, which hold
+# at their inputs needs and their read paths can use.
+source [file join [file dirname [info script]] cts_balance.tcl]
+rehang_leaves_behind_srams 8
+estimate_parasitics -placement
+balance_clock_chains clk [lindex $::env(CORNERS) 0] 0.1
+
 estimate_parasitics -placement
 
 # Before repair
