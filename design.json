@@ -77,7 +77,8 @@
       "+test=reset_smp",
       "+test=reset_both",
       "+test=slow_consumer",
-      "+test=overrun"
+      "+test=overrun",
+      "+test=reset_edge"
     ]
   },
   "spec": "doc/spec.rst",

@@ -583,6 +583,41 @@ def case_reset_both(lanes):
     return b.build()
 
 
+def case_reset_edge(lanes):
+    """smp_rst_n alone just after the last sample of a whole half-window."""
+    b = Builder("reset_edge", lanes, 909)
+    for w in range(3):
+        b.air(w, random_bursts(b.rng, lanes, magnitude=(4.0, 7.0)))
+    power_up(b)
+    b.drive_to(1, 100)
+    b.send_list(0)
+    b.drive_to(2, 100)
+    b.send_list(1)
+
+    # both halves of window 2 are whole when the grid restarts, and neither
+    # may count towards a window of the new grid
+    b.drive_to(3, 2047)
+    b.reset(RESET_SMP, 4, 8, 1500)
+    b.air(0, random_bursts(b.rng, 3, magnitude=(5.0, 8.0), offsets=[0, 2047, 1024]))
+    b.air(1, random_bursts(b.rng, lanes, magnitude=(5.0, 8.0)))
+    b.marker(b.junk())
+    b.config(Config(2, (128, 140, 100, 0), 13), b.junk())
+    b.send_list(0)
+    b.drive_to(1, 100)
+    b.send_list(1)
+
+    # window 1 running at the next restart, and a list for window 1 of the
+    # new grid closed as soon as the discard period ends
+    b.drive_to(3, 200)
+    b.reset(RESET_SMP, 1, 8, 700)
+    b.marker(b.junk())
+    b.end_of_list(1)
+    b.air(0, random_bursts(b.rng, 2, magnitude=(5.0, 8.0)))
+    b.send_list(0)
+    b.drive_to(3, 100)
+    return b.build()
+
+
 CASES = {
     "workload": case_workload,
     "slow_consumer": case_slow_consumer,
@@ -592,6 +627,7 @@ CASES = {
     "reset_clk": case_reset_clk,
     "reset_smp": case_reset_smp,
     "reset_both": case_reset_both,
+    "reset_edge": case_reset_edge,
 }
 
 

@@ -66,10 +66,12 @@ delayed=$(grep -c 'buf #1 (Q' "$OUT/sg13g2_stdcell_delayed.v")
 # ============================================================================
 
 echo "scan shift: netlist $NETLIST"
-rm -f "$OUT/chains.plusargs" "$OUT/chains.order"
-python3 scripts/scan_shift.py trace "$NETLIST" --plusargs "$OUT/chains.plusargs" --order "$OUT/chains.order"
+rm -f "$OUT/chains.plusargs" "$OUT/chains.order" "$OUT/capture.txt"
+python3 scripts/scan_shift.py trace "$NETLIST" --plusargs "$OUT/chains.plusargs" --order "$OUT/chains.order" \
+  --capture "$OUT/capture.txt"
 trace_status=$?
 [ -f "$OUT/chains.plusargs" ] || fail "no chain traced"
+[ -s "$OUT/capture.txt" ] || fail "no capture bits written"
 
 # ============================================================================
 # Simulation
@@ -88,13 +90,23 @@ fi
 grep -q "delayed signal .* will not be driven" "$OUT/compile.log" \
   && fail "$(iverilog -V 2>&1 | head -1) leaves the cell models' delayed inputs undriven"
 
+# Three runs: the shift with scan_en and scan_mode high, the same shift with
+# scan_mode low, and one capture edge with scan_en low.
 start=$(date +%s)
-timeout "$TIMEOUT" vvp -n "$OUT/scan_shift.vvp" $(cat "$OUT/chains.plusargs") > "$OUT/simulation.log" 2>&1
-simulation_status=$?
+for run in shift low capture; do
+  case $run in
+    shift)   log=$OUT/simulation.log;         extra="" ;;
+    low)     log=$OUT/simulation_low.log;     extra="+scan_mode=0" ;;
+    capture) log=$OUT/simulation_capture.log; extra="+capture=$OUT/capture.txt" ;;
+  esac
+  timeout "$TIMEOUT" vvp -n "$OUT/scan_shift.vvp" $(cat "$OUT/chains.plusargs") $extra > "$log" 2>&1
+  simulation_status=$?
+  grep -E "^(PASS|FAIL|SKIP) |^scan shift" "$log"
+  [ $simulation_status -eq 124 ] && fail "$run run timed out after $TIMEOUT s"
+  [ $simulation_status -eq 0 ] || fail "$run run: simulator exit status $simulation_status, see $log"
+  grep -q "^scan shift" "$log" || fail "no summary in $log"
+done
 seconds=$(( $(date +%s) - start ))
-grep -E "^(PASS|FAIL|SKIP) |^scan shift:" "$OUT/simulation.log"
-[ $simulation_status -eq 124 ] && fail "timed out after $TIMEOUT s"
-[ $simulation_status -eq 0 ] || fail "simulator exit status $simulation_status, see $OUT/simulation.log"
 
 # ============================================================================
 # Verdict
@@ -102,7 +114,11 @@ grep -E "^(PASS|FAIL|SKIP) |^scan shift:" "$OUT/simulation.log"
 
 traced=$(wc -l < "$OUT/chains.plusargs")
 passed=$(grep -c "^PASS  chain" "$OUT/simulation.log")
-grep -q "^scan shift: " "$OUT/simulation.log" || fail "no summary in $OUT/simulation.log"
+held=$(grep -c "^PASS  chain [0-9] low " "$OUT/simulation_low.log")
+kept=$(grep -c "^PASS  chain [0-9] capture " "$OUT/simulation_capture.log")
 [ $trace_status -eq 0 ] && [ "$passed" -eq "$traced" ] && [ "$traced" -eq 8 ] \
   || fail "$passed of 8 chains pass, $traced traced, $seconds s"
-echo "PASS  scan shift     8 chains, $seconds s"
+[ "$held" -eq 8 ] || fail "$held of 8 chains held in reset with scan_mode low"
+grep -q "^FAIL " "$OUT/simulation_capture.log" && fail "flops behind closed clock gates changed in capture"
+[ "$kept" -ge 1 ] || fail "no chain checked in capture"
+echo "PASS  scan shift     8 chains, held in reset with scan_mode low, $kept chains checked in capture, $seconds s"

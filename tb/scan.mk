@@ -8,7 +8,7 @@ SCAN_BAD     := build/scan_shift_bad
 SCAN_SOURCE   = $(if $(SCAN_ODB),$(SCAN_BAD)/source.v,$(SCAN_NETLIST))
 FOUR_BAD     := build/four_state_bad
 
-.PHONY: scan-shift scan-shift-bad four-state four-state-bad
+.PHONY: scan-shift scan-shift-bad scan-mode-bad four-state four-state-bad
 
 # ============================================================================
 # Scan shift
@@ -34,11 +34,32 @@ scan-shift-bad:
 	fi
 	grep -E "^FAIL  chain 2 +no path" $(SCAN_BAD)/scan_shift.log
 	grep -E "^FAIL  chain 5 +length [0-9]+, [0-9]+ of [0-9]+ bits wrong" $(SCAN_BAD)/scan_shift.log
-	@passed=$$(grep -cE "^PASS  chain [013467] " $(SCAN_BAD)/scan_shift.log); \
+	@passed=$$(grep -cE "^PASS  chain [013467] +length" $(SCAN_BAD)/scan_shift.log); \
 	if [ $$passed -ne 6 ]; then \
 	  echo "scan-shift-bad: $$passed of the six intact chains pass"; exit 1; \
 	fi
 	@echo "scan-shift-bad: chains 2 and 5 fail, the other six pass"
+
+# Two more copies swap the test inputs. With the clock gates' test enable on
+# scan_mode, the shift with both inputs high must pass and the capture edge
+# must fail. With every user of scan_mode fed from scan_en, the shift with
+# both high must pass and the shift with scan_mode low must fail.
+scan-mode-bad: scan-shift-bad
+	$(PYTHON) scripts/scan_shift.py break $(SCAN_SOURCE) --order $(SCAN_BAD)/source.order \
+	  --gates-on-mode --out $(SCAN_BAD)/gates_on_mode.v > /dev/null
+	$(PYTHON) scripts/scan_shift.py break $(SCAN_SOURCE) --order $(SCAN_BAD)/source.order \
+	  --mode-on-enable --out $(SCAN_BAD)/mode_on_enable.v
+	@for fault in gates_on_mode mode_on_enable; do \
+	  if SCAN_NETLIST=$(SCAN_BAD)/$$fault.v SCAN_ODB= SCAN_OUT=$(SCAN_BAD)/$$fault \
+	      scripts/scan_shift.sh > $(SCAN_BAD)/$$fault.log 2>&1; then \
+	    echo "scan-mode-bad: scan_shift.sh passed $$fault.v"; exit 1; \
+	  fi; \
+	done
+	grep -E "^scan shift: 0 of 8 chains failed" $(SCAN_BAD)/gates_on_mode.log
+	grep -E "^FAIL  chain [0-6] capture .* changed" $(SCAN_BAD)/gates_on_mode.log
+	grep -E "^scan shift: 0 of 8 chains failed" $(SCAN_BAD)/mode_on_enable.log
+	grep -E "^FAIL  chain [0-7] low .* not 0 with scan_mode low" $(SCAN_BAD)/mode_on_enable.log
+	@echo "scan-mode-bad: the capture edge finds the test enable on scan_mode, the shift with scan_mode low finds scan_mode on scan_en"
 
 # ============================================================================
 # Four-state simulation
