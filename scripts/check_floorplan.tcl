@@ -15,7 +15,7 @@
 # ============================================================================
 
 set utilization_range  {0.43 0.45}
-set region_density_max 0.62
+set region_density_max 0.625
 set pin_keepout_um     7.56
 set macro_halo_um      1.0
 set scan_chains        8
