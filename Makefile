@@ -13,8 +13,10 @@ include tb/bench.mk
 include tb/scan.mk
 include flow/flow.mk
 include flow/checks.mk
+include eco/final.mk
+include eco/final_tb.mk
 
-.PHONY: help lint model-test vectors check-vectors bench mutants ci signoff clean
+.PHONY: help lint model-test vectors check-vectors bench mutants ci signoff clean record-excerpts
 
 help:
 	@echo "make ci            checks run on every landing"
@@ -78,6 +80,24 @@ signoff: final
 	signoff run $(CONFIG) -D variant=$(VARIANT) -j $(SIGNOFF_CORES) 2>&1 | tee build/signoff/signoff.log
 	@! grep -q "^FAIL" $(OWN_REPORT)
 	@tail -1 build/signoff/signoff.log | grep -q "^SIGNOFF PASS"
+
+# Excerpts of a run for runs/RUN/: the flow's own pictures of the final
+# layout, and the worst paths of the full sign-off run.
+RUN ?=
+SIGNOFF_TIMING = build/signoff/alytus_pic-$(VARIANT)/timing
+
+record-excerpts:
+	@test -n "$(RUN)" || { echo "record-excerpts: give RUN=name"; exit 1; }
+	mkdir -p runs/$(RUN)
+	cp $(FLOW_REPORTS)/final_all.webp.png runs/$(RUN)/layout.png
+	cp $(FLOW_REPORTS)/final_congestion.webp.png runs/$(RUN)/congestion.png
+	cp $(FLOW_REPORTS)/cts_clk.webp.png runs/$(RUN)/clock_tree.png
+	for mode in func shift; do \
+	  $(PYTHON) scripts/path_excerpt.py $(SIGNOFF_TIMING)/$$mode/slow_1p08V_125C/setup.rpt 10 \
+	    runs/$(RUN)/setup_$${mode}_slow.txt --title "Setup, $$mode mode, slow corner" || exit 1; \
+	  $(PYTHON) scripts/path_excerpt.py $(SIGNOFF_TIMING)/$$mode/fast_1p32V_m40C/hold.rpt 5 \
+	    runs/$(RUN)/hold_$${mode}_fast.txt --title "Hold, $$mode mode, fast corner" || exit 1; \
+	done
 
 # ============================================================================
 # Landing checks

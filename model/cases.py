@@ -743,8 +743,122 @@ def case_final_resets(lanes):
     return b.build()
 
 
+def case_final_blend(lanes):
+    """Weights 0, 1, 255 and between, a moving estimate, last stages and empty windows."""
+    b = Builder("final_blend", lanes, 434, noise=lambda half: 0 if half in (1, 2) else 3,
+                revision="final")
+
+    # window 0 lies in half 0 alone, so the lone burst of window 1 meets no
+    # other signal
+    b.air(0, misjudged_bursts(b.rng, lanes, 3, magnitude=(4.0, 6.0), offsets=[0] * lanes))
+
+    # slot 3 of the lone burst changes its estimate from stage 1 to 2 while
+    # its symbols stay, so only the respread of the change keeps its replica
+    data = [(b.rng.choice((-1, 1)), b.rng.choice((-1, 1))) for _ in range(32)]
+    b.air(1, [AirBurst(300, 77, [(-6, 7)] * 4, data, estimates=[(-6, 7)] * 3 + [(-6, 5)])])
+    b.air(2, misjudged_bursts(b.rng, lanes + 3, 3, magnitude=(4.0, 7.0)))
+    b.air(3, misjudged_bursts(b.rng, 5, 4, magnitude=(5.0, 8.0)))
+    b.air(4, misjudged_bursts(b.rng, lanes, 3, magnitude=(4.0, 7.0)))
+    b.air(5, misjudged_bursts(b.rng, 2 * lanes, 3, magnitude=(4.0, 6.0)))
+    b.air(6, misjudged_bursts(b.rng, 4, 4, magnitude=(5.0, 8.0), offsets=[0, 2047, 1, 1023]))
+    b.air(9, misjudged_bursts(b.rng, lanes - 2, 3, magnitude=(5.0, 8.0)))
+    b.air(10, misjudged_bursts(b.rng, 5, 3, magnitude=(5.0, 8.0)))
+    b.air(11, misjudged_bursts(b.rng, 4, 3, magnitude=(5.0, 8.0)))
+    configs = [
+        None,
+        Config(3, (128, 192, 192, 192), 13, weight=128),
+        Config(3, (128, 160, 140, 120), 13, weight=1),
+        Config(2, (128, 200, 180, 0), 13, weight=255),
+        Config(3, (128, 150, 150, 150), 12, weight=0),
+        Config(1, (128, 170, 0, 0), 13, weight=100),
+        Config(1, (128, 255, 0, 0), 13, weight=255),
+        Config(3, (128, 128, 128, 128), 13, weight=200),
+        None,
+        Config(2, (96, 128, 128, 0), 13, weight=160),
+    ]
+    b.stimulus.sym_mode(SYM_SPELLS, 600, 200)
+    b.stimulus.desc_mode(2)
+    power_up(b)
+    for w, config in enumerate(configs):
+        b.drive_to(w + 1, 10)
+        if config is not None:
+            b.config(config, b.junk())
+        if w != 8:
+            b.send_list(w, junk=b.junk())
+
+        # the windows after window 2 fit a half-window at twice the carrier rate
+        if w == 3:
+            b.drive_to(4, 1100)
+            b.stimulus.rate(4)
+
+    # window 10 is aborted in stage 2's despread sweep, about 4,900 cycles
+    # after its start, and window 11 follows it with a weight
+    b.drive_to(11, 10)
+    b.config(Config(3, (128, 180, 160, 140), 13, weight=255), b.junk())
+    b.send_list(10, junk=b.junk())
+    b.drive_to(11, 2047)
+    b.stimulus.rate(2)
+    b.drive_to(12, 100)
+    b.config(Config(1, (128, 200, 0, 0), 13, weight=200), b.junk())
+    b.send_list(11, junk=b.junk())
+    b.drive_to(12, 554)
+    b.stimulus.rate(1)
+    b.drive_to(13, 0)
+    b.stimulus.rate(4)
+    b.drive_to(14, 100)
+    return b.build()
+
+
+def case_final_writeback_resets(lanes):
+    """Each reset alone and both, asserted in a stage's write-back."""
+    b = Builder("final_writeback_resets", lanes, 535, revision="final")
+    b.air(1, misjudged_bursts(b.rng, lanes, 3, magnitude=(4.0, 7.0)))
+    b.air(3, misjudged_bursts(b.rng, lanes, 3, magnitude=(4.0, 7.0)))
+    b.air(4, misjudged_bursts(b.rng, 6, 3, magnitude=(5.0, 8.0)))
+    b.stimulus.rate(4)
+    power_up(b, Config(3, (128, 150, 140, 130), 13, weight=200))
+    b.drive_to(1, 100)
+    b.send_list(1)
+
+    # rst_n alone in stage 0's despread sweep, then a new weight. The three
+    # resets fall about 600, 2,800 and 4,900 cycles after their window starts,
+    # inside the despread sweeps of stages 0, 1 and 2 of a one-group window.
+    b.drive_to(3, 80)
+    b.reset(RESET_CLK, 3, 8, 2300)
+    b.marker(b.junk(), during=True)
+    b.config(Config(3, (128, 170, 150, 130), 13, weight=255), b.junk(), during=True)
+    b.send_list(3, during=True)
+
+    # half 3 is cut by the reset, so list 3 waits as a stale list until
+    # window 4 starts
+    b.drive_to(4, 100)
+    b.send_list(4)
+
+    # smp_rst_n alone in stage 1's despread sweep; the weight is kept
+    b.drive_to(6, 370)
+    b.reset(RESET_SMP, 5, 8, 4100)
+    b.air(0, misjudged_bursts(b.rng, lanes, 3, magnitude=(4.0, 7.0)))
+    b.air(1, misjudged_bursts(b.rng, 5, 3, magnitude=(5.0, 8.0)))
+    b.marker(b.junk())
+    b.send_list(0)
+    b.drive_to(1, 100)
+    b.send_list(1)
+
+    # both in stage 2's despread sweep, then a new weight
+    b.drive_to(3, 650)
+    b.reset(RESET_BOTH, 2, 8, 900)
+    b.air(0, misjudged_bursts(b.rng, 4, 3, magnitude=(5.0, 8.0)))
+    b.marker(b.junk())
+    b.config(Config(3, (128, 140, 160, 120), 13, weight=255), b.junk())
+    b.send_list(0)
+    b.drive_to(2, 900)
+    return b.build()
+
+
 FINAL_CASES = {
     "final_workload": case_final_workload,
     "final_estimates": case_final_estimates,
     "final_resets": case_final_resets,
+    "final_blend": case_final_blend,
+    "final_writeback_resets": case_final_writeback_resets,
 }
