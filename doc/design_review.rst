@@ -137,3 +137,51 @@ no part in it. The table lists the faults shown with a failing case.
    S13   Despread drain 34 against parts     minor     Drain is 27 cycles (spec 4.3)         ``FIGURE sweep_cycles``
          that sum to 27
    ====  ==================================  ========  ====================================  ==========================
+
+5 Layout review
+===============
+
+A reading of the first routed runs and their sign-off reports gave the
+cases below. Each that held is fixed at its cause; the table names the run
+that shows the result.
+
+.. table:: Layout review findings
+
+   ====  ==================================  ========  ====================================  ==========================
+   Id    Failing case                        Severity  Fix                                   Covered by
+   ====  ==================================  ========  ====================================  ==========================
+   P1    Cells 1.28 to 1.44 um from an SRAM  serious   Every SRAM side edge that rows meet   ``drc`` in the full
+         side edge break NW.b1, NBL.c and              keeps 3.84 um free (floorplan 5)      sign-off run
+         NBL.d at some edges
+   P2    One tie cell per tied pin, 6.3% of  minor     Tie cells shared by up to eight       ``tie_share`` lines of the
+         the placed area, two thirds on                loads within 30 um                    placement log,
+         registers' reset pins                                                               ``scripts/tie_report.tcl``
+   P3    Estimated wire load on Metal5 is    serious   Wire RC fitted by layer to sign-off   ``scripts/rc_correlation.*``
+         0.086 fF/um, extracted 0.208; the             extraction, scaled by corner
+         worst path reads +0.08 ns at
+         global route and -1.07 ns routed
+   P4    One select from the sweep register  serious   Selects registered beside each of     ``slack``; proofs
+         drives 128 old-sum bits across the            the four positions from the           ``scripts/equiv_sweep_*``
+         die                                           sequencer's next sweep value
+   P5    SRAM clock pins reached 0.3 to      serious   Delay chains shortened so each SRAM   ``slack`` (hold)
+         0.5 ns after their launching                  clock pin leads its launching
+         registers (hold -1.49 ns before               registers by 0.1 ns
+         repair)
+   P6    Descriptor SRAM outputs drive       minor     SRAM outputs that leave their         ``electrical``
+         86.7 fF against 64 fF                         channel are buffered beside the pin
+   P7    scan_out ports driven by a chain's  minor     Buffer added when the chain is        ``electrical``
+         last flop without a buffer                    stitched
+   P8    The routed-database repair stops    serious   Not held as stated: the SRAM pins     open (README)
+         on off-grid SRAM pins; snapping               stand 0.51, 0.855, 0.865, 3.4 and
+         the macro origin to the track                 5.61 um apart, so no origin puts
+         pitch would cure it                           them on the 0.48 um grid
+   P9    The sym_data registers hang behind  serious   Leaves behind an SRAM move to a       ``clocks``, own check
+         an SRAM column on the longest                 nearer parent of the same tree        ``clock-insertion-final``
+         branch (port skew 0.599 ns,
+         insertion 3.041 ns)
+   P10   A scan shift with scan_en and       minor     Shift with scan_mode low and one      ``make scan-shift``,
+         scan_mode both high passes a test             capture edge                          ``make scan-mode-bad``
+         enable wired to the wrong input
+   P11   The second mutant draw catches 24   minor     Bench run ``reset_edge``; the rest    ``mutants`` (README lists
+         of 30                                         of the survivors listed               the survivors)
+   ====  ==================================  ========  ====================================  ==========================

@@ -21,11 +21,27 @@ removed. The first full run, on `route_base_l8`, is in
 `runs/signoff_base_l8.rst`. The figures below name the run and commit that
 made them.
 
-**RTL freeze** is declared at commit 0436181: the RTL has not changed since,
-and no sign-off or own-check report of the routed runs calls for an RTL
-change (their misses are in timing repair, the clock tree and well
-spacing). A later RTL change needs a reason from a report, a review finding
-or a failing test, named in its commit.
+**RTL freeze** was declared at commit 0436181. One change was made since,
+under the freeze, at f2b076f: the accumulation network registers its
+add-stage selects beside each position, because sign-off's worst setup path
+(`runs/route_base_l8_leaves/setup_worst_func_slow.txt`, -1.073 ns) ran from
+one sweep register across the die. The bench figures are unchanged, and
+proofs in `scripts/equiv_sweep_*` show the ports unchanged.
+
+**In progress:** the closure run `route_base_l8_closure` (flow of 1f7e7cc,
+RTL of f2b076f, `runs/route_base_l8_closure.rst`) carries the fixes of
+every open class: a well keep-out at all 16 SRAM side edges, shared tie
+cells, wire RC fitted to extraction, the registered selects, SRAM output
+and scan_out buffers, and a rebalanced clock tree. It has placed (largest
+region 62.1%), built its tree and routed globally with no overflow and
++0.33 ns of setup at the global-route estimate. Until its sign-off run is
+recorded, the table below keeps the figures of `route_base_l8_leaves`.
+
+**Final revision:** section 12 of the specification, the model's final
+switch and vectors, the RTL patch `eco/final/rtl.patch` and its bench
+`eco/final/tb.patch` exist; `make final-bench` passes 14 of 14 runs. It
+synthesizes to 11.9% more area than the base, against about 8% planned,
+and has not been placed and routed.
 
 ## Targets and results
 
