@@ -127,7 +127,10 @@ The specification (5.1) gives how lists are formed, the deadline for closing
 a list, and the outcome of late, early, duplicate, oversized, missing and
 stale lists. A packet waits with ``desc_ready`` low while both list slots are
 busy, which lasts at most until the active window ends, and for up to
-``LANES`` cycles a sweep while the sequencer loads the lanes.
+``LANES`` cycles a sweep while the sequencer loads the lanes. In the final
+revision the loads take up to ``2 x LANES`` cycles a sweep, the write-backs
+up to ``4 x LANES`` more, and a one-group window ``LANES`` more a stage for
+its refresh (spec 12.6).
 
 4 Soft-symbol port
 ==================

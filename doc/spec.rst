@@ -860,10 +860,11 @@ word a lane, as in the base, and every later sweep's loads read two.
 Stage s + 1 reads the estimates of a group that the despread sweep of that
 group wrote in stage s. With two or more groups these writes end before the
 sweep in which the loads of stage s + 1 begin (4.1). With one group, the loads
-of stage s + 1's respread sweep would fall inside the despread sweep that
-writes its estimates, so they are made after that sweep is complete, and the
-respread sweep starts once they are done. This adds at most
-``2 x LANES + 75`` cycles a stage to a one-group window, outside its sweeps.
+of stage s + 1's respread sweep fall inside the despread sweep that writes
+its estimates. They are made there as in the base, and once that sweep is
+complete every lane reads word ``{(s + 1) mod 2, l, entry}`` again, which
+now holds ``e_(s+1)``, before the respread sweep starts. This refresh takes
+``LANES + 4`` cycles a stage in a one-group window, outside its sweeps.
 
 The special cases are fixed as follows:
 
@@ -976,20 +977,19 @@ blend. The budget and the cost of this design are listed below.
    ==================================  ==========  ==================================
    per despread sweep                  20 cycles   LANES + 4, 12 at LANES = 8
    per stage, two to four groups       262 cycles  4 x (LANES + 4), 48 at LANES = 8
-   per stage, one group                262 cycles  LANES + 4 + 2 x LANES + 75,
-                                                   103 at LANES = 8
+   per stage, one group                262 cycles  2 x (LANES + 4), 24 at LANES = 8
    per window at full capacity         786 cycles  144 at LANES = 8
    ==================================  ==========  ==================================
 
 At LANES = 16 the cost per despread sweep reaches its budget of 20 cycles.
-At the chosen LANES = 8 the final revision's longest window should measure
-about 29,624 + 144 = 29,768 cycles, and its longest sweep 1,078.
+These costs are bounds. The RTL of the final revision measures 1 to 2 cycles
+a despread sweep, and in the workload 1,078 cycles for the longest sweep and
+29,639 for the longest window at weight 0 (``make final-bench``).
 
 12.10 Changes by unit
 ---------------------
 
-The re-estimation adds logic to the units listed below. No other unit
-changes.
+The re-estimation adds logic to the units listed below.
 
 .. table:: Unit changes, final revision
 
@@ -1003,8 +1003,13 @@ changes.
                           descriptor; its respread multiplier forms the
                           change of 12.5
    symbol_processor       decisions, one slot sum per lane, measured estimate,
-                          blend, one waiting write a lane, the descriptor-bank
-                          write and its arbitration
+                          blend and one waiting write a lane
+                          (``estimate_writeback``)
+   descriptor_bank        the third requester and its arbitration: lane loads,
+                          then write-backs, then descriptor writes
+   lane_loader,           the second word of each load, the list slot and the
+   list_manager           weight carried to the sweep
+   symbol_path, top       wiring of the write-back request and grant
    =====================  ======================================================
 
 12.11 Verification
