@@ -89,9 +89,9 @@ SIGNOFF_TIMING = build/signoff/alytus_pic-$(VARIANT)/timing
 record-excerpts:
 	@test -n "$(RUN)" || { echo "record-excerpts: give RUN=name"; exit 1; }
 	mkdir -p runs/$(RUN)
-	cp $(FLOW_REPORTS)/final_all.webp.png runs/$(RUN)/layout.png
-	cp $(FLOW_REPORTS)/final_congestion.webp.png runs/$(RUN)/congestion.png
-	cp $(FLOW_REPORTS)/cts_clk.webp.png runs/$(RUN)/clock_tree.png
+	convert $(FLOW_REPORTS)/final_all.webp.png -resize 1000x1000 -colors 128 PNG8:runs/$(RUN)/layout.png
+	convert $(FLOW_REPORTS)/final_congestion.webp.png -resize 1000x1000 -colors 128 PNG8:runs/$(RUN)/congestion.png
+	convert $(FLOW_REPORTS)/cts_clk.webp.png -resize 1000x1000 -colors 128 PNG8:runs/$(RUN)/clock_tree.png
 	for mode in func shift; do \
 	  $(PYTHON) scripts/path_excerpt.py $(SIGNOFF_TIMING)/$$mode/slow_1p08V_125C/setup.rpt 10 \
 	    runs/$(RUN)/setup_$${mode}_slow.txt --title "Setup, $$mode mode, slow corner" || exit 1; \

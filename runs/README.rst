@@ -33,6 +33,10 @@ reached. A dash means the figure does not exist at that stage.
    place_wells_fp          placement   -            -          -           -           -        not recorded
    route_base_l8_grt       det. route  -1.20        -69.17     -0.16       0           0        not recorded
    route_base_l8_leaves    sign-off    -1.073       -11.69     -0.077      0           645      1,621,460
+   place_wells_sides       placement   -            -          -           -           -        not recorded
+   closure_tree0           det. route  -            -          -           0           stopped  not recorded
+   route_base_l8_closure   sign-off    +0.649       0.00       -0.092      0           12       1,565,300
+   place_final_trial       global rt.  -5.22        -1,223     -           0           -        not recorded
    ======================  ==========  ===========  =========  ==========  ==========  =======  ==============
 
 The records are:
@@ -66,3 +70,16 @@ The records are:
   with the fixes of the first sign-off run, its stages and its full
   sign-off run with ``--record`` (slack, TNS and hold from sign-off, hold at
   the worst corner, DRC as markers, area from sign-off).
+- ``runs/route_base_l8_closure.rst``: the closure run (commit ``1f7e7cc``,
+  RTL ``f2b076f``), with the well keep-out at every side edge, shared tie
+  cells, wire RC fitted to extraction, the registered selects, SRAM output
+  and scan_out buffers and the rebalanced clock tree, and its full sign-off
+  run with ``--record``. It also records ``place_wells_sides`` (the keep-out
+  at all 16 edges on the old RTL, largest region 61.9%) and
+  ``closure_tree0`` (the same placement with the previous tree, stopped in
+  detailed routing to free cores once the tree comparison was made; its
+  figures are the tree comparison at placement parasitics). Its sign-off
+  hold is at the slow corner, the worst of the three.
+- ``runs/place_final_trial.rst``: the final revision's first cut placed in
+  the base floorplan, and a global route of it before any tree or repair
+  (slack and TNS with ideal clocks and no repair).

@@ -108,3 +108,78 @@ setup):
 On the global-route database, with the fitted wire RC, setup stood at
 +0.33 ns and hold at +0.01 ns. The run of record read +0.08 ns of setup at
 the same point and -1.07 ns once extracted.
+
+Detailed routing ended with no violation after 64 iterations and four
+rounds of antenna repair (36, 5, 2 and 0 nets), in 1 h 15 min. The flow's
+own final report (OpenROAD extraction) read setup +0.64 ns, no slew or load
+miss, and hold -0.12 ns at the slow corner at ``u_datapath/u_rs0/u_macro``.
+
+3 Sign-off
+==========
+
+The full ``signoff run signoff/alytus_pic.toml -j 10 --record`` on this
+run's GDS, both modes, every corner, took 59 minutes:
+
+::
+
+   SIGNOFF FAIL alytus_pic-base (not signed off): 25 passed; failed: electrical;
+   open: drc, slack, clocks; not applicable: frozen, rebuilt, levels, faults, record
+   figures: ... synth_cells=83624 die_area_um2=4.6672e+06 cell_area_um2=1.5653e+06
+   wire_length_um=5.4699e+06 power_mw=111.11 setup_slack_ns=0.64931 hold_slack_ns=-0.092435
+
+``electrical`` failed only on its pending row, under which nothing failed
+any more. The row is removed. Every other check passed, the goals with the
+die area among them.
+
+.. table:: Sign-off against the run of record before
+
+   ===========================  ==========================  ==========================
+   Item                         route_base_l8_leaves        route_base_l8_closure
+   ===========================  ==========================  ==========================
+   setup, slow corner           -1.073 ns, 24 endpoints     +0.649 ns
+   hold, slow / typ / fast      -0.055 / -0.053 / -0.077    -0.092 / -0.044 / -0.040
+   hold endpoints missing       23 / 21 / 71                15 / 14 / 19, all rs0 A_DIN
+   slew, load, fanout           2, 7, 0 pins over           0, 0, 0
+   unbuffered ports             scan_out[0], [3], [6]       none
+   port skew, slow              0.599 ns                    0.226 ns
+   clock slew over, typical     7 pins (372.5 ps)           8 pins (301.6 ps)
+   DRC                          645 well markers            12 NW.b1 markers
+   IR drop VDD / VSS            0.115% / 0.087%             0.142% / 0.109%
+   cell area                    1,621,460 um2               1,565,300 um2
+   power, workload              110.9 mW                    111.1 mW
+   ===========================  ==========================  ==========================
+
+Own checks on the final layout: ``check-routed``, ``scan-shift`` (the
+shift with both test inputs high, the shift with ``scan_mode`` low and the
+capture edge), ``four-state`` and ``clock-insertion-final`` pass. The
+largest clock insertion is 2.639 ns at ``u_sequencer/sweep[7]``, against
+3.041 ns before and a limit of 3.0 ns.
+
+The worst paths of each mode are in ``runs/route_base_l8_closure/``
+(``setup_*_slow.txt``, ``hold_*_fast.txt``), with the layout, the
+congestion map and the clock tree as the flow's final report drew them, all
+written by ``make record-excerpts RUN=route_base_l8_closure``.
+
+4 What is left, and why
+=======================
+
+- Hold: 14 to 19 data pins of rs0, written by the accumulation network's
+  ``write_data`` registers, by up to 0.092 ns. The routed rs0 clock pin
+  arrives about 0.2 ns after those registers, where the tree's estimate
+  placed it 0.1 ns before them. The estimate reads the gated trees' long
+  wires about 0.3 ns slow and the SRAMs' delay chains, which are mostly
+  cell delay, nearly right.
+- Clock slew: the tree builder hung ``u_sequencer/sweep[6]``, ``[8]`` and
+  ``[12]`` straight on branch buffers 1,170 to 1,270 um away, and its own
+  long-wire repair, timing clock wires as Metal4, left those nets without a
+  buffer (301.6 ps at the typical corner).
+- DRC: 12 NW.b1 markers stand diagonally off seven SRAM corners. The
+  keep-out strip beside each side edge ended at the macro's height, so the
+  rows just past a corner kept their cells.
+
+The run ``route_base_l8_trees`` (``build/flow/run8``) starts from this
+placement with two more tree fixes: registers far from their clock driver
+move to a near leaf or get a leaf of their own, and the SRAM clock pins
+lead by 0.4 ns in the estimate. The run ``route_base_l8_corners``
+(``build/flow/run9``) adds the keep-out past the corners from legalisation
+on. Neither had finished when this record was written.

@@ -8,18 +8,27 @@ Alytus-PIC is the parallel interference-cancellation burst demodulator of one
 `doc/spec.rst`, the ports and packets `doc/interface.rst`, the floorplan
 `doc/floorplan.rst`.
 
-![Routed base revision](runs/route_base_l8_leaves/layout.png)
+![Routed base revision](runs/route_base_l8_closure/layout.png)
 
-**Status: not signed off.** The base revision runs from RTL to GDS, and
-the full `signoff run` of every check, in both modes and at every corner,
-has been made on the GDS of two runs. The run of record is
-`route_base_l8_leaves` (flow of commit 757994f, RTL of 0436181):
-`SIGNOFF FAIL`, with 25 checks passed, `drc`, `slack`, `clocks` and
-`electrical` open (listed in `signoff/pending` with figures and causes),
-and `record` failed only on a pending row that the run emptied, since
-removed. The first full run, on `route_base_l8`, is in
-`runs/signoff_base_l8.rst`. The figures below name the run and commit that
-made them.
+**Status: not signed off.** The run of record is `route_base_l8_closure`
+(flow of commit 1f7e7cc, RTL of f2b076f, 8 threads): the full `signoff run`
+of every check, in both modes and at every corner, with `--record`, gave
+`SIGNOFF FAIL` with 25 checks passed, `drc`, `slack` and `clocks` open
+(listed in `signoff/pending` with figures and causes), and `electrical`
+failed only on its pending row, under which nothing failed any more and
+which is removed. Setup, slew, load, fanout, port buffers, port skew, LVS,
+antennas, IR drop and the goals pass. What stays open is hold at the data
+pins of one SRAM (rs0, -0.092 ns), the clock slew at three sweep registers
+(301.6 ps against 150) and 12 well markers off SRAM corners. The project's
+own checks on that layout all pass, clock insertion at 2.639 ns.
+`runs/route_base_l8_closure.rst` gives the run and its sign-off, and the
+figures below name the run and commit that made them.
+
+Two runs were still in the flow when this was written, each with fixes for
+the open items: `route_base_l8_trees` (far registers moved to a near clock
+leaf, SRAM clock pins earlier) and `route_base_l8_corners` (the same, and
+the well keep-out past the SRAM corners). Their figures are not yet in this
+file.
 
 **RTL freeze** was declared at commit 0436181. One change was made since,
 under the freeze, at f2b076f: the accumulation network registers its
@@ -28,20 +37,14 @@ add-stage selects beside each position, because sign-off's worst setup path
 one sweep register across the die. The bench figures are unchanged, and
 proofs in `scripts/equiv_sweep_*` show the ports unchanged.
 
-**In progress:** the closure run `route_base_l8_closure` (flow of 1f7e7cc,
-RTL of f2b076f, `runs/route_base_l8_closure.rst`) carries the fixes of
-every open class: a well keep-out at all 16 SRAM side edges, shared tie
-cells, wire RC fitted to extraction, the registered selects, SRAM output
-and scan_out buffers, and a rebalanced clock tree. It has placed (largest
-region 62.1%), built its tree and routed globally with no overflow and
-+0.33 ns of setup at the global-route estimate. Until its sign-off run is
-recorded, the table below keeps the figures of `route_base_l8_leaves`.
-
 **Final revision:** section 12 of the specification, the model's final
 switch and vectors, the RTL patch `eco/final/rtl.patch` and its bench
-`eco/final/tb.patch` exist; `make final-bench` passes 14 of 14 runs. It
-synthesizes to 11.9% more area than the base, against about 8% planned,
-and has not been placed and routed.
+`eco/final/tb.patch` exist, and `make final-bench` passes 14 of 14 runs. The
+patch synthesizes to 11.9% more area than the base, against about 8%
+planned. Placed in the base floorplan it stands at 49.5% utilization with
+regions up to 70.0%, and routes globally with no overflow
+(`runs/place_final_trial.rst`). It has no tree, detailed route or sign-off
+yet, and no hand-off views.
 
 ## Targets and results
 
@@ -50,94 +53,99 @@ figure, with the run that made it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| clk 115 MHz setup, slow corner, 5% OCV | WNS >= 0 | -1.073 ns, 24 endpoints (sign-off) | `route_base_l8_leaves`, 757994f |
-| hold, all corners | >= 0 | -0.055 ns slow, -0.053 typical, -0.077 fast; 23, 21, 71 endpoints (sign-off) | `route_base_l8_leaves`, 757994f |
-| slew, load, fanout | Liberty limits | 2 slew pins (2.566 ns), 7 load pins (SRAM outputs, 86.7 fF), 0 fanout; 3 scan_out ports unbuffered (sign-off) | `route_base_l8_leaves`, 757994f |
-| clock slew, typical corner | <= 150 ps | 372.5 ps, 7 of 10,887 pins over (sign-off) | `route_base_l8_leaves`, 757994f |
-| port skew, slow corner | <= 0.5 ns | 0.599 ns, 12 of 174 port registers over (sign-off) | `route_base_l8_leaves`, 757994f |
-| clock insertion delay | <= 3.0 ns | 3.041 ns at a `sym_data` register, extracted (own check, missed) | `route_base_l8_leaves`, 757994f |
-| static IR drop | <= 3% per rail | 0.115% VDD, 0.087% VSS (sign-off) | `route_base_l8_leaves`, 757994f |
-| DRC | clean | 645 well-spacing markers at four SRAM side edges (sign-off) | `route_base_l8_leaves`, 757994f |
-| LVS, antennas | clean | clean (sign-off) | `route_base_l8_leaves`, 757994f |
-| power, workload, typical | reported | 110.9 mW (sign-off) | `route_base_l8_leaves`, 757994f |
-| equivalence, crossings, gate-level bench | pass | pass on the synthesized and the final netlist (sign-off) | `route_base_l8_leaves`, 757994f |
-| global route overflow | 0 | 0 | `route_base_l8_leaves`, 757994f |
-| detailed-route violations | 0 | 0 | `route_base_l8_leaves`, 757994f |
-| longest sweep (`bench_sweep_cycles`) | <= 1,088 cycles | 1,078 | sign-off `bench`, 0436181 |
-| longest window (`bench_window_cycles`) | <= 30,666 cycles | 29,624 | sign-off `bench`, 0436181 |
-| cells | about 32,000 | 76,994 logic cells at LANES = 8 | `place_base_l8`, 4f57b4e |
-| starting utilization | 44% | 44.2% | `route_base_l8_leaves`, 757994f |
-| aspect ratio | about 1.5:1 | 1.505:1 (core 2,640.00 x 1,753.92 um) | `route_base_l8_leaves`, 757994f |
-| region density at placement | <= about 62% | 62.0% (top strip east) | `route_base_l8_leaves`, 757994f, and CI |
-| mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | sign-off `mutants`, 0436181 |
-| coverage (lines, branches) | 90%, 90% | 99.4%, 98.7% | sign-off `coverage`, in CI |
-| scan shift, four-state | pass | 8 chains shift 512 bits on the final netlist; no control output unknown | `route_base_l8_leaves`, own checks |
+| clk 115 MHz setup, slow corner, 5% OCV | WNS >= 0 | +0.649 ns (sign-off) | `route_base_l8_closure`, 1f7e7cc |
+| hold, all corners | >= 0 | -0.092 ns slow, -0.044 typical, -0.040 fast; 15, 14, 19 endpoints, all at rs0's data pins (sign-off) | `route_base_l8_closure`, 1f7e7cc |
+| slew, load, fanout, port buffers | Liberty limits | 0 pins over; every port buffered (sign-off) | `route_base_l8_closure`, 1f7e7cc |
+| clock slew, typical corner | <= 150 ps | 301.6 ps, 8 of 10,894 pins over (sign-off) | `route_base_l8_closure`, 1f7e7cc |
+| port skew, slow corner | <= 0.5 ns | 0.226 ns (sign-off) | `route_base_l8_closure`, 1f7e7cc |
+| clock insertion delay | <= 3.0 ns | 2.639 ns, extracted (own check) | `route_base_l8_closure`, 1f7e7cc |
+| static IR drop | <= 3% per rail | 0.142% VDD, 0.109% VSS (sign-off) | `route_base_l8_closure`, 1f7e7cc |
+| DRC | clean | 12 NW.b1 markers off seven SRAM corners (sign-off) | `route_base_l8_closure`, 1f7e7cc |
+| LVS, antennas | clean | clean (sign-off) | `route_base_l8_closure`, 1f7e7cc |
+| power, workload, typical | reported | 111.1 mW (sign-off) | `route_base_l8_closure`, 1f7e7cc |
+| equivalence, crossings, gate-level bench | pass | pass on the synthesized and the final netlist (sign-off) | `route_base_l8_closure`, 1f7e7cc |
+| global route overflow | 0 | 0 | `route_base_l8_closure`, 1f7e7cc |
+| detailed-route violations | 0 | 0 | `route_base_l8_closure`, 1f7e7cc |
+| longest sweep (`bench_sweep_cycles`) | <= 1,088 cycles | 1,078 (sign-off `goals`) | `route_base_l8_closure`, f2b076f |
+| longest window (`bench_window_cycles`) | <= 30,666 cycles | 29,624 (sign-off `goals`) | `route_base_l8_closure`, f2b076f |
+| die area | 4,650,000 to 4,670,000 um2 | 4,667,200 um2 (sign-off `goals`) | `route_base_l8_closure`, 1f7e7cc |
+| cells | the specification's size section | 83,624 cells synthesized, 76,994 logic cells | `route_base_l8_closure`; `place_base_l8` |
+| starting utilization | 44% | 44.1% | `route_base_l8_closure`, 1f7e7cc |
+| aspect ratio | about 1.5:1 | 1.505:1 (core 2,640.00 x 1,753.92 um) | `route_base_l8_closure`, 1f7e7cc |
+| region density at placement | about 62% (check: <= 62.5%) | 62.1% (top strip west) | `route_base_l8_closure`, 4692de6 |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20; second draw 24 of 30, 16 of 20 | sign-off `mutants`, b8fcdf4 |
+| coverage (lines, branches) | 90%, 90% | pass (sign-off `coverage`) | `route_base_l8_closure`, in CI |
+| scan shift, four-state | pass | 8 chains shift on the final netlist, with scan_mode low and one capture edge as well; no control output unknown | `route_base_l8_closure`, own checks |
 
-The runs are described in `runs/README.rst`; the sign-off runs in
-`runs/signoff_base_l8.rst` and `runs/route_base_l8_leaves.rst`.
-`runs/signoff.csv` holds the figures of the recorded run.
+The runs are described in `runs/README.rst`. `runs/signoff.csv` holds the
+figures of the recorded run.
 
 ## Closed and open
 
-Closed: the specification with its review table, the reference model and its
-vectors, the full RTL at LANES = 8 (frozen), the testbench (eight runs, all
-passing), mutants and coverage in CI, constraints for both modes, the
-floorplan with the west passage, scan insertion, the clock tree, repair at
-global route, global and detailed routing, fill and GDS, two full `signoff
-run`s on routed GDS, and the project's own checks
-(`check-floorplan`, `check-placed`, `check-routed`, `clock-insertion`,
-`scan-shift`, `four-state`), each seen to fail on a bad input.
+Closed: the specification with its review tables, the reference model and
+its vectors, the full RTL at LANES = 8, the testbench (nine runs), mutants
+and coverage in CI, constraints for both modes, the floorplan, scan
+insertion, the clock tree, repair at global route on wire RC fitted to
+extraction, global and detailed routing, fill and GDS, four full `signoff
+run`s on routed GDS, and the project's own checks (`check-floorplan`,
+`check-placed`, `check-routed`, `clock-insertion`, `scan-shift`,
+`four-state`), each seen to fail on a bad input. Setup, slew, load, port
+skew and clock insertion, open in the run before, are met.
 
 Open:
-- The misses of the run of record (signoff/pending): setup (-1.073 ns, the
-  accumulation network's write data) and hold (up to -0.077 ns, SRAM and
-  scan inputs); two slew pins, the descriptor SRAM's output loads and
-  three unbuffered scan_out ports; the `sym_data` registers' late clock
-  (port skew 0.599 ns, insertion 3.041 ns) and seven slow clock pins; well
-  spacing at four SRAM side edges.
+- The misses of the run of record (signoff/pending): hold at rs0's data
+  pins, the clock slew at three sweep registers, and 12 well markers off
+  SRAM corners. The runs `route_base_l8_trees` and `route_base_l8_corners`
+  carry their fixes and had not finished.
 - `make signoff` has not been run end to end from a clean checkout; each of
   its parts has (flow to GDS, the own checks, the full `signoff run`).
 - Repair on the routed database (`make eco`, `flow/scripts/eco_repair.tcl`):
   its detailed route stops on the router's own wires into off-grid SRAM
   pins (DRT-1010), and with those nets routed afresh it diverged twice
-  (878,103 and 479,857 violations in the first iteration). `make final`
-  starts from the route; repair happens at global route instead.
-- The design is 76,994 logic cells against the planned 32,000 (section
-  "Size" below), so the outline is 2,640 x 1,754 um instead of the planned
-  2,400 x 1,600 um, and every region stands at about 62% after placement
-  (top strip east 62.0% in the run of record), against a target of about
-  62%. Any change to the global placement can move a region across it.
-- The final revision's region budget: the estimate puts the field and both
-  top strips at 68% against about 62% (signoff/pending).
-- The hand-off views (`make handoff`) have not been made from this run.
+  (878,103 and 479,857 violations in the first iteration). Snapping the
+  macros cannot cure it: the SRAM pins stand 0.51 to 5.61 um apart, off any
+  common grid with the 0.48 um tracks. `make final` starts from the route;
+  repair happens at global route instead.
+- The final revision: tree, detailed route, sign-off configuration with its
+  `[frozen]` table, the macro and grid comparison, and its region budget
+  (`region_budget_final`, regions up to 70.0% at placement).
+- The hand-off views (`make handoff`) have not been made from this run, and
+  `doc/integration.rst` has no pin-order table yet.
 
 ## Size
 
 The first synthesis gave about 112,600 logic cells at the planned LANES = 12
 and 76,994 at LANES = 8, the lowest allowed, which is therefore the chosen
-value (capacity 32 bursts a window). The logic outside the lanes alone is
-about 32,700 cells. The plan's unit estimates are about three times below
-what this library needs: it has no full-adder cell, and every flip-flop has a
-reset and no enable. `runs/synth_lanes.rst` gives the figures. No function
-was cut and no logic was added to reach a size.
+value (capacity 32 bursts a window). The specification's section 9.5 now
+states this measured size as the planned size. The plan's unit estimates are
+about three times below what this library needs: it has no full-adder cell,
+and every flip-flop has a reset and no enable. `runs/synth_lanes.rst` gives
+the figures. No function was cut and no logic was added to reach a size.
+Tie cells are shared by up to eight loads (9,978 to 2,774 in the run of
+record), because two thirds of the tied pins are the reset pins of
+registers that have none in the RTL.
 
 ## Known weaknesses
 
-- Six mutants survive the default draw, which still meets both bars: a
-  synchronizer's first stage without reset, the symbol bank's read enable
-  during writes, the FIFO pointers not reset by `smp_rst_n`, two in a lane's
-  result buffer branch that LANES = 8 never reaches, and a redundant reload
-  in the lane loader. No port-level test was found that reaches them. A
-  second draw (`--seed 2`) catches only 24 of 30.
+- Three mutants survive the default draw (27 of 30 caught) and six the
+  second draw (24 of 30, below the 85% bar of that draw). They are
+  registers that are clocked to idle values during any legal reset
+  (`lane_loader` entry, the result arbiter's `last`, `lane_feed`
+  `access_valid`, a synchronizer's first stage), the symbol bank's read
+  enable during writes, which only an assertion on the SRAM pins would
+  see and which the bench cannot reach inside the design, a packer branch
+  that needs three back-to-back FIFO reads, which the clock ratio never
+  gives, and lane branches that LANES = 8 never reaches or whose effect
+  shows only in timing words, which are checked against bounds.
 - The timing words are checked against bounds, not bit-exactly, and the
   losses of a slow decoder are checked for consistency, because both depend
   on cycle timing.
-- The crossing entries pass on the final netlists of both routed runs;
-  they check structure only, and Gray coding and data stability are left
-  to the bench.
-- The four-state run covers idle after both resets only, and the scan shift
-  run holds scan_en and scan_mode both high, so a test enable wired to the
-  wrong one would pass.
+- The crossing entries pass on the final netlists of the routed runs; they
+  check structure only, and Gray coding and data stability are left to the
+  bench.
+- The four-state run covers idle after both resets only.
+- The bench's nine runs take 33 to 56 s together on a loaded machine,
+  against sign-off's 40 s budget; sign-off passed them.
 
 ## Use
 
@@ -158,5 +166,9 @@ the scan shift and four-state simulations) and Python 3.
 | `make final` | the flow to GDS in `build/flow/base` |
 | `make signoff` | the flow to GDS, the project's own checks and the full `signoff run` |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC in `build/handoff` |
+| `make record-excerpts RUN=name` | the flow's pictures and sign-off's worst paths into `runs/name/` |
+| `make scan-mode-bad` | the scan check seen to fail on netlists with the test inputs swapped |
+| `make final-rtl`, `final-lint` | the final revision's RTL patched into `build/final/rtl`, and its lint |
+| `make final-base-bench`, `final-bench` | the base bench, and the final revision's bench, on the patched RTL |
 
 The test command is `make ci`.
