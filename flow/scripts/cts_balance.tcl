@@ -354,3 +354,128 @@ proc clock_tree_depth {inst} {
   }
   return $depth
 }
+
+# ----------------------------------------------------------------------------
+# Registers far from their clock driver
+# ----------------------------------------------------------------------------
+
+# The tree builder hung u_sequencer/sweep[12] straight on a branch buffer
+# 1,270 um away, and its long-wire repair, timing clock wires as Metal4, left
+# the net unbuffered: 301.6 ps of clock slew at the typical corner in run
+# route_base_l8_closure. Such a register moves to the nearest leaf buffer of
+# the same tree with fanout to spare, or else gets a leaf buffer of its own
+# beside it, driven by the nearest buffer of the same tree that drives leaf
+# buffers.
+# The tree builder names each buffer after its tree (clkbuf_6_26_0_clk_regs
+# is in clk_regs), which tells the register tree from the macro tree that
+# shares its root.
+proc clock_tree_name {inst} {
+  regsub {^clkbuf_(leaf_)?([0-9]+_)+(_f_)?} [$inst getName] {} name
+  return $name
+}
+
+proc rehang_far_clock_sinks {max_distance_um max_fanout} {
+  set block [ord::get_db_block]
+  set max_distance [expr {round($max_distance_um * [$block getDbUnitsPerMicron])}]
+
+  set clock_buffers {}
+  set leaves {}
+  set branches {}
+  foreach inst [$block getInsts] {
+    if {![string match "sg13g2_buf_*" [[$inst getMaster] getName]]} continue
+    set out [$inst findITerm X]
+    if {$out eq "NULL" || [$out getNet] eq "NULL" || [[$out getNet] getSigType] ne "CLOCK"} continue
+    lappend clock_buffers $inst
+    if {[string match "*delaybuf_*" [$inst getName]]} continue
+    set registers 0
+    set buffers 0
+    foreach it [clock_loads [$out getNet]] {
+      set master [[$it getInst] getMaster]
+      if {[string match "sg13g2_buf_*" [$master getName]]} {
+        incr buffers
+      } elseif {![string match "*lgcp*" [$master getName]] && ![$master isBlock]} {
+        incr registers
+      }
+    }
+    if {$buffers == 0 && $registers > 0} { lappend leaves $inst }
+    if {$buffers > 0 && $registers == 0} { lappend branches $inst }
+  }
+
+  set moved 0
+  set added 0
+  set kept 0
+  foreach driver $clock_buffers {
+    set net [[$driver findITerm X] getNet]
+    lassign [inst_centre $driver] dx dy
+    foreach load [clock_loads $net] {
+      set sink [$load getInst]
+      set master [$sink getMaster]
+      if {[$master isBlock] || [string match "sg13g2_buf_*" [$master getName]] || [string match "*lgcp*" [$master getName]]} continue
+      if {[string match "clkload*" [$sink getName]]} continue
+      lassign [inst_centre $sink] sx sy
+      set reach [expr {abs($sx - $dx) + abs($sy - $dy)}]
+      if {$reach <= $max_distance} continue
+      set root [clock_tree_root $net]
+      set tree [clock_tree_name $driver]
+
+      # Nearest leaf with room
+      set best ""
+      set best_distance $reach
+      foreach leaf $leaves {
+        if {$leaf eq $driver} continue
+        lassign [inst_centre $leaf] lx ly
+        set distance [expr {abs($sx - $lx) + abs($sy - $ly)}]
+        if {$distance >= $best_distance || $distance > $max_distance} continue
+        set leaf_net [[$leaf findITerm X] getNet]
+        if {[llength [clock_loads $leaf_net]] >= $max_fanout} continue
+        if {[clock_tree_root $leaf_net] ne $root || [clock_tree_name $leaf] ne $tree} continue
+        set best $leaf
+        set best_distance $distance
+      }
+      if {$best ne ""} {
+        $load disconnect
+        $load connect [[$best findITerm X] getNet]
+        incr moved
+        puts "rehang_far_clock_sinks: [$sink getName] from [$driver getName] to [$best getName]"
+        continue
+      }
+
+      # Own leaf buffer under the nearest branch with room, at the depth of
+      # the buffer that drove the register, so that the register keeps its
+      # place in the tree.
+      set depth [clock_tree_depth $driver]
+      set parent ""
+      set parent_distance $reach
+      foreach branch $branches {
+        if {[clock_tree_depth $branch] != $depth} continue
+        lassign [inst_centre $branch] bx by
+        set distance [expr {abs($sx - $bx) + abs($sy - $by)}]
+        if {$distance >= $parent_distance} continue
+        set branch_net [[$branch findITerm X] getNet]
+        if {[llength [clock_loads $branch_net]] >= $max_fanout} continue
+        if {[clock_tree_root $branch_net] ne $root || [clock_tree_name $branch] ne $tree} continue
+        set parent $branch
+        set parent_distance $distance
+      }
+      if {$parent eq ""} {
+        incr kept
+        puts "rehang_far_clock_sinks: [$sink getName] [expr {$reach / [$block getDbUnitsPerMicron]}] um from its clock, no leaf or branch with room"
+        continue
+      }
+      incr added
+      set buffer [odb::dbInst_create $block [$driver getMaster] "clkbuf_leaf_[expr {9000 + $added}]_$tree"]
+      set leaf_net [odb::dbNet_create $block "clknet_leaf_[expr {9000 + $added}]_$tree"]
+      $leaf_net setSigType CLOCK
+      [$buffer findITerm A] connect [[$parent findITerm X] getNet]
+      [$buffer findITerm X] connect $leaf_net
+      $load disconnect
+      $load connect $leaf_net
+      $buffer setLocation $sx $sy
+      $buffer setPlacementStatus PLACED
+      lappend leaves $buffer
+      puts "rehang_far_clock_sinks: [$sink getName] from [$driver getName] to new [$buffer getName] under [$parent getName]"
+    }
+  }
+  puts "rehang_far_clock_sinks: $moved registers moved, $added leaf buffers added, $kept left"
+  return [expr {$moved + $added}]
+}

@@ -26,13 +26,18 @@ set_placement_padding -global \
 detailed_placement
 count_far_clock_leaves 20
 
-# Leaves behind an SRAM, then delay chains to the mean
-# The SRAM clock pins lead their launching registers by 0.1 ns, which hold
-# at their inputs needs and their read paths can use.
+# Leaves behind an SRAM, far registers, then delay chains to the mean
+# The SRAM clock pins lead their launching registers by 0.4 ns in this
+# estimate. With a lead of 0.1 ns the routed rs0 clock pin came 0.2 ns after
+# the gated registers that write it, whose long wires the estimate reads
+# 0.3 ns slow, and hold at its data pins missed by 0.09 ns (run
+# route_base_l8_closure). The SRAM inputs' setup times are negative, so the
+# specification allows a lead of up to 0.5 ns.
 source [file join [file dirname [info script]] cts_balance.tcl]
 rehang_leaves_behind_srams 8
+rehang_far_clock_sinks 300 8
 estimate_parasitics -placement
-balance_clock_chains clk [lindex $::env(CORNERS) 0] 0.1
+balance_clock_chains clk [lindex $::env(CORNERS) 0] 0.4
 
 estimate_parasitics -placement
 

@@ -5,8 +5,11 @@
 # cell's N-well reaches 0.24 um beyond the cell. Cells 1.28 to 1.44 um from a
 # side edge broke NW.b1, NBL.c and NBL.d at some edges and not at others, so
 # every side edge that rows meet keeps the deck's widest well rule plus the
-# overhang, rounded up to whole sites. The rows are cut here, after global
-# placement, so that only legalisation moves the few cells in the strips.
+# overhang, rounded up to whole sites. The strip reaches the same width past
+# the macro's corners, where 12 NW.b1 markers stood diagonally off seven
+# corners with the strip cut to the macro's height (run
+# route_base_l8_closure). The rows are cut here, after global placement, so
+# that only legalisation moves the few cells in the strips.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -80,8 +83,8 @@ foreach inst [$block getInsts] {
       set kx2 [$box xMin]
     }
     if {$kx2 <= $kx1} continue
-    set ky1 [$box yMin]
-    set ky2 [$box yMax]
+    set ky1 [expr {max([$box yMin] - $well_keepout, [$core yMin])}]
+    set ky2 [expr {min([$box yMax] + $well_keepout, [$core yMax])}]
     set cut [cut_rows $block $kx1 $ky1 $kx2 $ky2 $min_row_sites]
     if {$cut == 0} continue
     odb::dbBlockage_create $block $kx1 $ky1 $kx2 $ky2
