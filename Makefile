@@ -16,7 +16,7 @@ include flow/checks.mk
 include eco/final.mk
 include eco/final_tb.mk
 
-.PHONY: help lint model-test vectors check-vectors bench mutants ci signoff clean record-excerpts
+.PHONY: help lint model-test vectors check-vectors bench mutants ci signoff clean record-excerpts pin-table
 
 help:
 	@echo "make ci            checks run on every landing"
@@ -98,6 +98,11 @@ record-excerpts:
 	  $(PYTHON) scripts/path_excerpt.py $(SIGNOFF_TIMING)/$$mode/fast_1p32V_m40C/hold.rpt 5 \
 	    runs/$(RUN)/hold_$${mode}_fast.txt --title "Hold, $$mode mode, fast corner" || exit 1; \
 	done
+
+# Pin groups of the routed database for doc/integration.rst.
+pin-table:
+	PIN_ODB=$(FLOW_RESULTS)/6_final.odb PIN_ORDER_FILE=flow/pin_order.txt PIN_OUT=doc/pin_table.inc \
+	  openroad -no_init -exit scripts/pin_table.tcl
 
 # ============================================================================
 # Landing checks

@@ -34,6 +34,20 @@ file handed to the neighbouring blocks. The table summarizes the sides.
 Signal pins lie on Metal2 (north and south) and Metal3 (west and east). The
 block routes signals on Metal1 to Metal5 only.
 
+Each edge faces one neighbour: the acquisition block on the north (the
+descriptor port, with ``clk`` and ``rst_n``), the channelizer on the west
+(the sample port), the FEC decoder on the east (the soft-symbol port) and
+the chip's scan access on the south. The table below gives every group of
+``flow/pin_order.txt`` as placed in the routed base revision
+(``route_base_l8_closure``), in the file's order: north and south edges run
+west to east, west and east edges south to north, and buses run from their
+high bit to bit 0. Coordinates are pin centres from the die's lower left
+corner, and the pitch is the mean step between neighbouring pins. Every pin
+is 0.24 um wide and 1.0 um deep. ``make pin-table`` writes the table from the
+routed database.
+
+.. include:: pin_table.inc
+
 3 Timing at the boundary
 ========================
 

@@ -109,8 +109,10 @@ Open:
 - The final revision: tree, detailed route, sign-off configuration with its
   `[frozen]` table, the macro and grid comparison, and its region budget
   (`region_budget_final`, regions up to 70.0% at placement).
-- The hand-off views (`make handoff`) have not been made from this run, and
-  `doc/integration.rst` has no pin-order table yet.
+- The hand-off views (`make handoff`) have not been made from this run.
+  `doc/integration.rst` gives the pin groups of the routed base with their
+  coordinates and pitch (`make pin-table`); its timing, power and hand-off
+  sections have not been brought to the closure run's figures.
 
 ## Size
 
@@ -166,6 +168,7 @@ the scan shift and four-state simulations) and Python 3.
 | `make final` | the flow to GDS in `build/flow/base` |
 | `make signoff` | the flow to GDS, the project's own checks and the full `signoff run` |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC in `build/handoff` |
+| `make pin-table` | the pin groups of the routed database, for `doc/integration.rst` |
 | `make record-excerpts RUN=name` | the flow's pictures and sign-off's worst paths into `runs/name/` |
 | `make scan-mode-bad` | the scan check seen to fail on netlists with the test inputs swapped |
 | `make final-rtl`, `final-lint` | the final revision's RTL patched into `build/final/rtl`, and its lint |
