@@ -363,7 +363,8 @@ proc clock_tree_depth {inst} {
 # 1,270 um away, and its long-wire repair, timing clock wires as Metal4, left
 # the net unbuffered: 301.6 ps of clock slew at the typical corner in run
 # route_base_l8_closure. Such a register moves to the nearest leaf buffer of
-# the same tree with fanout to spare, or else gets a leaf buffer of its own
+# the same tree with fanout to spare, within the distance given or half its
+# present one, or else gets a leaf buffer of its own
 # beside it, driven by the nearest buffer of the same tree that drives leaf
 # buffers.
 # The tree builder names each buffer after its tree (clkbuf_6_26_0_clk_regs
@@ -397,7 +398,7 @@ proc rehang_far_clock_sinks {max_distance_um max_fanout} {
         incr registers
       }
     }
-    if {$buffers == 0 && $registers > 0} { lappend leaves $inst }
+    if {$registers > 0 && [string match "clkbuf_leaf_*" [$inst getName]]} { lappend leaves $inst }
     if {$buffers > 0 && $registers == 0} { lappend branches $inst }
   }
 
@@ -425,7 +426,7 @@ proc rehang_far_clock_sinks {max_distance_um max_fanout} {
         if {$leaf eq $driver} continue
         lassign [inst_centre $leaf] lx ly
         set distance [expr {abs($sx - $lx) + abs($sy - $ly)}]
-        if {$distance >= $best_distance || $distance > $max_distance} continue
+        if {$distance >= $best_distance || $distance > max($max_distance, $reach / 2)} continue
         set leaf_net [[$leaf findITerm X] getNet]
         if {[llength [clock_loads $leaf_net]] >= $max_fanout} continue
         if {[clock_tree_root $leaf_net] ne $root || [clock_tree_name $leaf] ne $tree} continue
@@ -442,20 +443,25 @@ proc rehang_far_clock_sinks {max_distance_um max_fanout} {
 
       # Own leaf buffer under the nearest branch with room, at the depth of
       # the buffer that drove the register, so that the register keeps its
-      # place in the tree.
+      # place in the tree. A branch one level up or down serves when none at
+      # that depth has room: the register then moves by one buffer delay,
+      # which the repair after the tree sees.
       set depth [clock_tree_depth $driver]
       set parent ""
-      set parent_distance $reach
-      foreach branch $branches {
-        if {[clock_tree_depth $branch] != $depth} continue
-        lassign [inst_centre $branch] bx by
-        set distance [expr {abs($sx - $bx) + abs($sy - $by)}]
-        if {$distance >= $parent_distance} continue
-        set branch_net [[$branch findITerm X] getNet]
-        if {[llength [clock_loads $branch_net]] >= $max_fanout} continue
-        if {[clock_tree_root $branch_net] ne $root || [clock_tree_name $branch] ne $tree} continue
-        set parent $branch
-        set parent_distance $distance
+      foreach allowed [list 0 1] {
+        set parent_distance $reach
+        foreach branch $branches {
+          if {abs([clock_tree_depth $branch] - $depth) != $allowed} continue
+          lassign [inst_centre $branch] bx by
+          set distance [expr {abs($sx - $bx) + abs($sy - $by)}]
+          if {$distance >= $parent_distance} continue
+          set branch_net [[$branch findITerm X] getNet]
+          if {[llength [clock_loads $branch_net]] >= $max_fanout} continue
+          if {[clock_tree_root $branch_net] ne $root || [clock_tree_name $branch] ne $tree} continue
+          set parent $branch
+          set parent_distance $distance
+        }
+        if {$parent ne ""} break
       }
       if {$parent eq ""} {
         incr kept
