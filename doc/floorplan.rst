@@ -321,8 +321,8 @@ and the write side of the sample FIFO.
 
 The residual and accumulation registers stand in the replica channels of
 both columns, so their gated trees are the widest, and the delay buffers
-that match the other branches to them carry the insertion delay above
-3.0 ns (``runs/route_base_l8.rst``).
+that match the other branches to them carried the insertion delay above
+3.0 ns in the first routed runs (``runs/route_base_l8.rst``).
 
 Two corrections follow the tree builder (``flow/scripts/cts_fanout.tcl``,
 called from the tree's repair hook). A buffer that drives more than eight
@@ -334,6 +334,32 @@ leaf buffer more than 20 um outside the box of its clock pins is moved
 back to their centre and legalised again: 172 to 188 such buffers a run,
 and 0 to 7 left after the second legalisation. The positions are those of
 the clock pins, since an SRAM's clock pin lies far from its centre.
+
+The tree builder times clock wires as Metal4, on which they are routed
+(``flow/scripts/cts_tree.tcl``). With the platform's model, near Metal2, it
+put the wide gated trees 0.6 to 0.9 ns later than the routed layout and the
+register tree only 0.3 to 0.4 ns later, so it delayed the register tree
+too far. Three more corrections follow the tree
+(``flow/scripts/cts_balance.tcl``):
+
+- A leaf buffer that reaches its parent only round an SRAM column moves to
+  a buffer of the same tree and depth with a shorter route. The symbol
+  output registers' leaves hung so in ``route_base_l8_leaves``, 0.6 ns late.
+- A register more than 300 um from its clock driver moves to a near leaf
+  buffer of the same tree, or gets a leaf of its own under a branch near
+  it. The tree builder hung three sweep registers straight on branch
+  buffers 1,170 to 1,270 um away (301.6 ps of clock slew in
+  ``route_base_l8_closure``).
+- The delay chains that the tree builder puts in front of the register
+  tree and the SRAM clock pins are shortened, never lengthened, so that the
+  register tree sits at the mean of the registers and every SRAM clock pin
+  0.4 ns ahead of the registers that launch into it. In the routed layout
+  the SRAM pins come about 0.3 ns later than this estimate against the
+  gated registers, and specification 9.3 allows a lead of up to 0.5 ns.
+
+In ``route_base_l8_closure`` the largest insertion delay was 2.639 ns and
+the port skew 0.226 ns, against 3.041 and 0.599 ns before these
+corrections.
 
 9 Scan chains
 =============
