@@ -8,27 +8,27 @@ Alytus-PIC is the parallel interference-cancellation burst demodulator of one
 `doc/spec.rst`, the ports and packets `doc/interface.rst`, the floorplan
 `doc/floorplan.rst`.
 
-![Routed base revision](runs/route_base_l8_closure/layout.png)
+![Routed base revision](runs/route_base_l8_trees/layout.png)
 
-**Status: not signed off.** The run of record is `route_base_l8_closure`
-(flow of commit 1f7e7cc, RTL of f2b076f, 8 threads): the full `signoff run`
-of every check, in both modes and at every corner, with `--record`, gave
-`SIGNOFF FAIL` with 25 checks passed, `drc`, `slack` and `clocks` open
-(listed in `signoff/pending` with figures and causes), and `electrical`
-failed only on its pending row, under which nothing failed any more and
-which is removed. Setup, slew, load, fanout, port buffers, port skew, LVS,
-antennas, IR drop and the goals pass. What stays open is hold at the data
-pins of one SRAM (rs0, -0.092 ns), the clock slew at three sweep registers
-(301.6 ps against 150) and 12 well markers off SRAM corners. The project's
-own checks on that layout all pass, clock insertion at 2.639 ns.
-`runs/route_base_l8_closure.rst` gives the run and its sign-off, and the
-figures below name the run and commit that made them.
+**Status: not signed off.** The run of record is `route_base_l8_trees`:
+the placement of `route_base_l8_closure` (flow of 4692de6, RTL of f2b076f)
+with the clock tree of commit b04fd87, routed on 8 threads
+(`runs/route_base_l8_trees.rst`). Its full `signoff run` of every check, in
+both modes and at every corner, gave `SIGNOFF OPEN`: 27 checks passed, and
+`drc`, `slack` and `clocks` are open on rows of `signoff/pending`. What
+stays open is hold at a few SRAM data pins (-0.066 ns slow, -0.010
+typical, -0.007 fast, 8, 2 and 2 endpoints), one clock pin at 151.0 ps
+against 150, and 12 well markers off seven SRAM corners. Setup (+0.666
+ns), slew, load, fanout, port buffers, port skew, LVS, antennas, IR drop
+and the goals pass, and the project's own checks all pass (clock
+insertion 2.654 ns). The recorded figures in `runs/signoff.csv` are those
+of the run before, `route_base_l8_closure` (`SIGNOFF FAIL`, 25 passed,
+`runs/route_base_l8_closure.rst`), which was run with `--record`.
 
-Two runs were still in the flow when this was written, each with fixes for
-the open items: `route_base_l8_trees` (far registers moved to a near clock
-leaf, SRAM clock pins earlier) and `route_base_l8_corners` (the same, and
-the well keep-out past the SRAM corners). Their figures are not yet in this
-file.
+`route_base_l8_corners` adds the well keep-out past the SRAM corners, the
+flow of commit 50feb31 from legalisation on. Its sign-off run had not
+ended when this was written; its own checks pass, and its open slack,
+clock and slew items are in `runs/route_base_l8_trees.rst`.
 
 **RTL freeze** was declared at commit 0436181. One change was made since,
 under the freeze, at f2b076f: the accumulation network registers its
@@ -53,19 +53,19 @@ figure, with the run that made it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| clk 115 MHz setup, slow corner, 5% OCV | WNS >= 0 | +0.649 ns (sign-off) | `route_base_l8_closure`, 1f7e7cc |
-| hold, all corners | >= 0 | -0.092 ns slow, -0.044 typical, -0.040 fast; 15, 14, 19 endpoints, all at rs0's data pins (sign-off) | `route_base_l8_closure`, 1f7e7cc |
-| slew, load, fanout, port buffers | Liberty limits | 0 pins over; every port buffered (sign-off) | `route_base_l8_closure`, 1f7e7cc |
-| clock slew, typical corner | <= 150 ps | 301.6 ps, 8 of 10,894 pins over (sign-off) | `route_base_l8_closure`, 1f7e7cc |
-| port skew, slow corner | <= 0.5 ns | 0.226 ns (sign-off) | `route_base_l8_closure`, 1f7e7cc |
-| clock insertion delay | <= 3.0 ns | 2.639 ns, extracted (own check) | `route_base_l8_closure`, 1f7e7cc |
-| static IR drop | <= 3% per rail | 0.142% VDD, 0.109% VSS (sign-off) | `route_base_l8_closure`, 1f7e7cc |
-| DRC | clean | 12 NW.b1 markers off seven SRAM corners (sign-off) | `route_base_l8_closure`, 1f7e7cc |
-| LVS, antennas | clean | clean (sign-off) | `route_base_l8_closure`, 1f7e7cc |
-| power, workload, typical | reported | 111.1 mW (sign-off) | `route_base_l8_closure`, 1f7e7cc |
-| equivalence, crossings, gate-level bench | pass | pass on the synthesized and the final netlist (sign-off) | `route_base_l8_closure`, 1f7e7cc |
-| global route overflow | 0 | 0 | `route_base_l8_closure`, 1f7e7cc |
-| detailed-route violations | 0 | 0 | `route_base_l8_closure`, 1f7e7cc |
+| clk 115 MHz setup, slow corner, 5% OCV | WNS >= 0 | +0.666 ns (sign-off) | `route_base_l8_trees`, b04fd87 |
+| hold, all corners | >= 0 | -0.066 ns slow, -0.010 typical, -0.007 fast; 8, 2, 2 endpoints, at SRAM data pins (sign-off) | `route_base_l8_trees`, b04fd87 |
+| slew, load, fanout, port buffers | Liberty limits | 0 pins over; every port buffered (sign-off) | `route_base_l8_trees`, b04fd87 |
+| clock slew, typical corner | <= 150 ps | 151.0 ps, 1 of 10,894 pins over (sign-off) | `route_base_l8_trees`, b04fd87 |
+| port skew, slow corner | <= 0.5 ns | 0.213 ns (sign-off) | `route_base_l8_trees`, b04fd87 |
+| clock insertion delay | <= 3.0 ns | 2.654 ns, extracted (own check) | `route_base_l8_trees`, b04fd87 |
+| static IR drop | <= 3% per rail | 0.144% VDD, 0.110% VSS (sign-off) | `route_base_l8_trees`, b04fd87 |
+| DRC | clean | 12 NW.b1 markers off seven SRAM corners (sign-off) | `route_base_l8_trees`, b04fd87 |
+| LVS, antennas | clean | clean (sign-off) | `route_base_l8_trees`, b04fd87 |
+| power, workload, typical | reported | 110.7 mW (sign-off) | `route_base_l8_trees`, b04fd87 |
+| equivalence, crossings, gate-level bench | pass | pass on the synthesized and the final netlist (sign-off) | `route_base_l8_trees`, b04fd87 |
+| global route overflow | 0 | 0 | `route_base_l8_trees`, b04fd87 |
+| detailed-route violations | 0 | 0 | `route_base_l8_trees`, b04fd87 |
 | longest sweep (`bench_sweep_cycles`) | <= 1,088 cycles | 1,078 (sign-off `goals`) | `route_base_l8_closure`, f2b076f |
 | longest window (`bench_window_cycles`) | <= 30,666 cycles | 29,624 (sign-off `goals`) | `route_base_l8_closure`, f2b076f |
 | die area | 4,650,000 to 4,670,000 um2 | 4,667,200 um2 (sign-off `goals`) | `route_base_l8_closure`, 1f7e7cc |
@@ -75,7 +75,7 @@ figure, with the run that made it.
 | region density at placement | about 62% (check: <= 62.5%) | 62.1% (top strip west) | `route_base_l8_closure`, 4692de6 |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20; second draw 24 of 30, 16 of 20 | sign-off `mutants`, b8fcdf4 |
 | coverage (lines, branches) | 90%, 90% | pass (sign-off `coverage`) | `route_base_l8_closure`, in CI |
-| scan shift, four-state | pass | 8 chains shift on the final netlist, with scan_mode low and one capture edge as well; no control output unknown | `route_base_l8_closure`, own checks |
+| scan shift, four-state | pass | 8 chains shift on the final netlist, with scan_mode low and one capture edge as well; no control output unknown | `route_base_l8_trees`, own checks |
 
 The runs are described in `runs/README.rst`. `runs/signoff.csv` holds the
 figures of the recorded run.
@@ -86,17 +86,16 @@ Closed: the specification with its review tables, the reference model and
 its vectors, the full RTL at LANES = 8, the testbench (nine runs), mutants
 and coverage in CI, constraints for both modes, the floorplan, scan
 insertion, the clock tree, repair at global route on wire RC fitted to
-extraction, global and detailed routing, fill and GDS, four full `signoff
+extraction, global and detailed routing, fill and GDS, five full `signoff
 run`s on routed GDS, and the project's own checks (`check-floorplan`,
 `check-placed`, `check-routed`, `clock-insertion`, `scan-shift`,
 `four-state`), each seen to fail on a bad input. Setup, slew, load, port
 skew and clock insertion, open in the run before, are met.
 
 Open:
-- The misses of the run of record (signoff/pending): hold at rs0's data
-  pins, the clock slew at three sweep registers, and 12 well markers off
-  SRAM corners. The runs `route_base_l8_trees` and `route_base_l8_corners`
-  carry their fixes and had not finished.
+- The misses of the run of record (signoff/pending): hold at a few SRAM
+  data pins, one clock pin 1 ps over its slew limit, and 12 well markers
+  off SRAM corners, which `route_base_l8_corners` addresses.
 - `make signoff` has not been run end to end from a clean checkout; each of
   its parts has (flow to GDS, the own checks, the full `signoff run`).
 - Repair on the routed database (`make eco`, `flow/scripts/eco_repair.tcl`):
