@@ -109,3 +109,28 @@ runs), ``four-state`` and ``clock-insertion-final`` pass, the largest
 insertion 2.654 ns at ``u_sample_input/u_packer/fill_word[31]``. The worst
 paths, the layout, the congestion map and the tree are in
 ``runs/route_base_l8_trees/`` (``make record-excerpts``).
+
+4 Sign-off of the corners run
+=============================
+
+The full ``signoff run signoff/alytus_pic.toml -D variant=run9 -j 7`` on the
+corners run's GDS had these results when this was written, with ``drc``
+still running:
+
+::
+
+   FAIL  electrical   17 of 19 items passed
+         fail slew/func/slow_1p08V_125C: 4 pins over; worst ANTENNA_40/A 2.534 ns (at most 2.507),
+              u_datapath/u_residual/gen_position[3].gen_component[1].sum[12]$_SDFF_PN0_/D
+   OPEN  slack        32 of 36 items passed
+         fail hold/func/slow_1p08V_125C: -0.002906 ns, write_data[53] to u_rs1/u_macro/A_DIN[21]; 1 of 22800
+         fail hold/func/fast_1p32V_m40C: -0.017443 ns, u_residual/tag_source_address[2] to
+              u_sample_input/u_packer/fill_word[33]/SCD; 2 of 22800
+   OPEN  clocks       14 of 16 items passed
+         fail slew/func/typ_1p20V_25C: 178.33 ps, u_symbol_path/u_processor/write_byte_enable[3]/CLK; 2 of 10894
+
+Hold is nearly met (one endpoint at the slow corner, two scan inputs at the
+fast corner, none at the typical corner), but a long net of the residual
+unit, with an antenna diode on it, is 27 ps over its slew limit at four
+pins, and two clock pins of the symbol processor's gated tree are 28 ps
+over. Every other check that had ended passed, and the own checks pass.
