@@ -38,7 +38,7 @@ reached. A dash means the figure does not exist at that stage.
    route_base_l8_closure   sign-off    +0.649       0.00       -0.092      0           12       1,565,300
    place_final_trial       global rt.  -5.22        -1,223     -           0           -        not recorded
    route_base_l8_trees     sign-off    +0.666       0.00       -0.066      0           12       1,561,400
-   route_base_l8_corners   det. route  +0.91        0.00       -           0           0        not recorded
+   route_base_l8_corners   sign-off    +0.657       0.00       -0.017      0           0        1,558,600
    ======================  ==========  ===========  =========  ==========  ==========  =======  ==============
 
 The records are:
@@ -89,5 +89,4 @@ The records are:
   closure run, ``route_base_l8_trees`` (the run of record, tree of
   ``b04fd87``, full sign-off run without ``--record``) and
   ``route_base_l8_corners`` (keep-out past the SRAM corners and the tree of
-  ``50feb31``; its figures are the flow's own final report until its
-  sign-off run is recorded there).
+  ``50feb31``, whose full sign-off run found DRC clean).

@@ -114,23 +114,44 @@ paths, the layout, the congestion map and the tree are in
 =============================
 
 The full ``signoff run signoff/alytus_pic.toml -D variant=run9 -j 7`` on the
-corners run's GDS had these results when this was written, with ``drc``
-still running:
+corners run's GDS, both modes, every corner:
 
 ::
 
-   FAIL  electrical   17 of 19 items passed
-         fail slew/func/slow_1p08V_125C: 4 pins over; worst ANTENNA_40/A 2.534 ns (at most 2.507),
-              u_datapath/u_residual/gen_position[3].gen_component[1].sum[12]$_SDFF_PN0_/D
-   OPEN  slack        32 of 36 items passed
-         fail hold/func/slow_1p08V_125C: -0.002906 ns, write_data[53] to u_rs1/u_macro/A_DIN[21]; 1 of 22800
-         fail hold/func/fast_1p32V_m40C: -0.017443 ns, u_residual/tag_source_address[2] to
-              u_sample_input/u_packer/fill_word[33]/SCD; 2 of 22800
-   OPEN  clocks       14 of 16 items passed
-         fail slew/func/typ_1p20V_25C: 178.33 ps, u_symbol_path/u_processor/write_byte_enable[3]/CLK; 2 of 10894
+   SIGNOFF FAIL alytus_pic-run9 (not signed off): 25 passed; failed: drc, electrical, record;
+   open: slack, clocks; not applicable: frozen, rebuilt, levels, faults
+   FAIL  drc          fail pending/*: nothing fails under the pending row alytus_pic:drc: remove the row
+   FAIL  electrical   fail slew/func/slow_1p08V_125C: 4 pins over; worst ANTENNA_40/A 2.534 ns (at most 2.507),
+                      u_datapath/u_residual/gen_position[3].gen_component[1].sum[12]$_SDFF_PN0_/D
+   OPEN  slack        hold/func/slow_1p08V_125C: -0.002906 ns, write_data[53] to u_rs1/u_macro/A_DIN[21]; 1 of 22800
+                      hold/func/fast_1p32V_m40C: -0.017443 ns, u_residual/tag_source_address[2] to
+                      u_sample_input/u_packer/fill_word[33]/SCD; 2 of 22800
+   OPEN  clocks       slew/func/typ_1p20V_25C: 178.33 ps, u_symbol_path/u_processor/write_byte_enable[3]/CLK; 2 of 10894
+   figures: ... cell_area_um2=1.5586e+06 wire_length_um=5.4556e+06 power_mw=110.05
+   setup_slack_ns=0.6566 hold_slack_ns=-0.017446
 
-Hold is nearly met (one endpoint at the slow corner, two scan inputs at the
-fast corner, none at the typical corner), but a long net of the residual
-unit, with an antenna diode on it, is 27 ps over its slew limit at four
-pins, and two clock pins of the symbol processor's gated tree are 28 ps
-over. Every other check that had ended passed, and the own checks pass.
+DRC is clean: the keep-out past the SRAM corners removed the last 12
+markers, and ``drc`` failed only on its pending row. ``record`` failed only
+because the run carried the variant name ``run9``, which has no row in
+``runs/signoff.csv``.
+
+.. table:: Sign-off of the two runs
+
+   ===========================  ==========================  ==========================
+   Item                         route_base_l8_trees         route_base_l8_corners
+   ===========================  ==========================  ==========================
+   setup, slow corner           +0.666 ns                   +0.657 ns
+   hold, slow / typ / fast      -0.066 / -0.010 / -0.007    -0.003 / met / -0.017
+   hold endpoints missing       8 / 2 / 2                   1 / 0 / 2
+   slew pins over, slow         0                           4 (2.534 ns, limit 2.507)
+   clock slew over, typical     1 pin (151.0 ps)            2 pins (178.3 ps)
+   DRC                          12 NW.b1 markers            clean
+   power, workload              110.7 mW                    110.1 mW
+   ===========================  ==========================  ==========================
+
+Hold is nearly met. The four slew pins are one net of the residual unit,
+on which antenna repair after the repair at global route put a diode, 27 ps
+over its limit. The two slow clock pins hang on a leaf of the symbol
+processor's gated tree. The own checks on this layout pass: ``check-routed``,
+``scan-shift``, ``four-state`` and ``clock-insertion-final`` (2.615 ns at
+``u_sequencer/step[5]``).

@@ -25,10 +25,12 @@ insertion 2.654 ns). The recorded figures in `runs/signoff.csv` are those
 of the run before, `route_base_l8_closure` (`SIGNOFF FAIL`, 25 passed,
 `runs/route_base_l8_closure.rst`), which was run with `--record`.
 
-`route_base_l8_corners` adds the well keep-out past the SRAM corners, the
-flow of commit 50feb31 from legalisation on. Its sign-off run had not
-ended when this was written; its own checks pass, and its open slack,
-clock and slew items are in `runs/route_base_l8_trees.rst`.
+`route_base_l8_corners` adds the well keep-out past the SRAM corners and
+the tree of commit 50feb31. Its full `signoff run` found DRC clean and hold
+at one endpoint (-0.003 ns slow) and two scan inputs (-0.017 ns fast), but
+four pins of one residual-unit net 27 ps over their slew limit and two
+clock pins at 178.3 ps, so it is not the run of record
+(`runs/route_base_l8_trees.rst` section 4).
 
 **RTL freeze** was declared at commit 0436181. One change was made since,
 under the freeze, at f2b076f: the accumulation network registers its
