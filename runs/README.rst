@@ -89,4 +89,5 @@ The records are:
   closure run, ``route_base_l8_trees`` (the run of record, tree of
   ``b04fd87``, full sign-off run without ``--record``) and
   ``route_base_l8_corners`` (keep-out past the SRAM corners and the tree of
-  ``50feb31``, whose full sign-off run found DRC clean).
+  ``50feb31``, whose full sign-off run found DRC clean; the run of
+  record, signed off with ``--record``).

@@ -155,3 +155,19 @@ over its limit. The two slow clock pins hang on a leaf of the symbol
 processor's gated tree. The own checks on this layout pass: ``check-routed``,
 ``scan-shift``, ``four-state`` and ``clock-insertion-final`` (2.615 ns at
 ``u_sequencer/step[5]``).
+
+5 The corners run as the run of record
+======================================
+
+The corners run was then signed off again under the variant ``base``, with
+``--record`` and with ``signoff/pending`` holding its own misses
+(``electrical``, ``slack`` and ``clocks``) and no ``drc`` row:
+
+::
+
+   PASS  drc          3 of 3 items passed, 2589 s
+   SIGNOFF OPEN alytus_pic-base (not signed off): 26 passed; open: slack, clocks, electrical;
+   not applicable: frozen, rebuilt, levels, faults, record
+
+The figures are those of section 4, and ``runs/signoff.csv`` holds them.
+This is the run of record.

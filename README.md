@@ -8,29 +8,26 @@ Alytus-PIC is the parallel interference-cancellation burst demodulator of one
 `doc/spec.rst`, the ports and packets `doc/interface.rst`, the floorplan
 `doc/floorplan.rst`.
 
-![Routed base revision](runs/route_base_l8_trees/layout.png)
+![Routed base revision](runs/route_base_l8_corners/layout.png)
 
-**Status: not signed off.** The run of record is `route_base_l8_trees`:
+**Status: not signed off.** The run of record is `route_base_l8_corners`:
 the placement of `route_base_l8_closure` (flow of 4692de6, RTL of f2b076f)
-with the clock tree of commit b04fd87, routed on 8 threads
-(`runs/route_base_l8_trees.rst`). Its full `signoff run` of every check, in
-both modes and at every corner, gave `SIGNOFF OPEN`: 27 checks passed, and
-`drc`, `slack` and `clocks` are open on rows of `signoff/pending`. What
-stays open is hold at a few SRAM data pins (-0.066 ns slow, -0.010
-typical, -0.007 fast, 8, 2 and 2 endpoints), one clock pin at 151.0 ps
-against 150, and 12 well markers off seven SRAM corners. Setup (+0.666
-ns), slew, load, fanout, port buffers, port skew, LVS, antennas, IR drop
-and the goals pass, and the project's own checks all pass (clock
-insertion 2.654 ns). The recorded figures in `runs/signoff.csv` are those
-of the run before, `route_base_l8_closure` (`SIGNOFF FAIL`, 25 passed,
-`runs/route_base_l8_closure.rst`), which was run with `--record`.
+legalised again with the well keep-out of b04fd87 and the clock tree of
+50feb31, routed on 8 threads (`runs/route_base_l8_trees.rst`). Its full
+`signoff run` with `--record`, in both modes and at every corner, gave
+`SIGNOFF OPEN`: every check passed but `electrical`, `slack` and `clocks`,
+which are open on rows of `signoff/pending`. What stays open is hold at one
+SRAM data pin (-0.003 ns, slow corner) and two scan inputs (-0.017 ns, fast
+corner), four pins of one residual-unit net 27 ps over their slew limit,
+and two clock pins at 178.3 ps against 150. DRC is clean, and setup
+(+0.657 ns), load, fanout, port buffers, port skew, LVS, antennas, IR drop
+and the goals pass. The project's own checks all pass (clock insertion
+2.615 ns). `runs/signoff.csv` holds this run's figures.
 
-`route_base_l8_corners` adds the well keep-out past the SRAM corners and
-the tree of commit 50feb31. Its full `signoff run` found DRC clean and hold
-at one endpoint (-0.003 ns slow) and two scan inputs (-0.017 ns fast), but
-four pins of one residual-unit net 27 ps over their slew limit and two
-clock pins at 178.3 ps, so it is not the run of record
-(`runs/route_base_l8_trees.rst` section 4).
+`route_base_l8_trees`, with the closure run's placement, kept 12 well
+markers off SRAM corners but met every slew limit, with hold at -0.066 ns
+and one clock pin at 151.0 ps (`SIGNOFF OPEN` with its own pending rows,
+`runs/route_base_l8_trees.rst` section 3).
 
 **RTL freeze** was declared at commit 0436181. One change was made since,
 under the freeze, at f2b076f: the accumulation network registers its
@@ -55,19 +52,19 @@ figure, with the run that made it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| clk 115 MHz setup, slow corner, 5% OCV | WNS >= 0 | +0.666 ns (sign-off) | `route_base_l8_trees`, b04fd87 |
-| hold, all corners | >= 0 | -0.066 ns slow, -0.010 typical, -0.007 fast; 8, 2, 2 endpoints, at SRAM data pins (sign-off) | `route_base_l8_trees`, b04fd87 |
-| slew, load, fanout, port buffers | Liberty limits | 0 pins over; every port buffered (sign-off) | `route_base_l8_trees`, b04fd87 |
-| clock slew, typical corner | <= 150 ps | 151.0 ps, 1 of 10,894 pins over (sign-off) | `route_base_l8_trees`, b04fd87 |
-| port skew, slow corner | <= 0.5 ns | 0.213 ns (sign-off) | `route_base_l8_trees`, b04fd87 |
-| clock insertion delay | <= 3.0 ns | 2.654 ns, extracted (own check) | `route_base_l8_trees`, b04fd87 |
-| static IR drop | <= 3% per rail | 0.144% VDD, 0.110% VSS (sign-off) | `route_base_l8_trees`, b04fd87 |
-| DRC | clean | 12 NW.b1 markers off seven SRAM corners (sign-off) | `route_base_l8_trees`, b04fd87 |
-| LVS, antennas | clean | clean (sign-off) | `route_base_l8_trees`, b04fd87 |
-| power, workload, typical | reported | 110.7 mW (sign-off) | `route_base_l8_trees`, b04fd87 |
-| equivalence, crossings, gate-level bench | pass | pass on the synthesized and the final netlist (sign-off) | `route_base_l8_trees`, b04fd87 |
-| global route overflow | 0 | 0 | `route_base_l8_trees`, b04fd87 |
-| detailed-route violations | 0 | 0 | `route_base_l8_trees`, b04fd87 |
+| clk 115 MHz setup, slow corner, 5% OCV | WNS >= 0 | +0.657 ns (sign-off) | `route_base_l8_corners`, 50feb31 |
+| hold, all corners | >= 0 | -0.003 ns slow, met typical, -0.017 fast; 1 SRAM data pin, 2 scan inputs (sign-off) | `route_base_l8_corners`, 50feb31 |
+| slew, load, fanout, port buffers | Liberty limits | 4 slew pins 27 ps over on one net; every port buffered (sign-off) | `route_base_l8_corners`, 50feb31 |
+| clock slew, typical corner | <= 150 ps | 178.3 ps, 2 of 10,894 pins over (sign-off) | `route_base_l8_corners`, 50feb31 |
+| port skew, slow corner | <= 0.5 ns | 0.179 ns (sign-off) | `route_base_l8_corners`, 50feb31 |
+| clock insertion delay | <= 3.0 ns | 2.615 ns, extracted (own check) | `route_base_l8_corners`, 50feb31 |
+| static IR drop | <= 3% per rail | 0.115% VDD, 0.095% VSS (sign-off) | `route_base_l8_corners`, 50feb31 |
+| DRC | clean | clean (sign-off) | `route_base_l8_corners`, 50feb31 |
+| LVS, antennas | clean | clean (sign-off) | `route_base_l8_corners`, 50feb31 |
+| power, workload, typical | reported | 110.1 mW (sign-off) | `route_base_l8_corners`, 50feb31 |
+| equivalence, crossings, gate-level bench | pass | pass on the synthesized and the final netlist (sign-off) | `route_base_l8_corners`, 50feb31 |
+| global route overflow | 0 | 0 | `route_base_l8_corners`, 50feb31 |
+| detailed-route violations | 0 | 0 | `route_base_l8_corners`, 50feb31 |
 | longest sweep (`bench_sweep_cycles`) | <= 1,088 cycles | 1,078 (sign-off `goals`) | `route_base_l8_closure`, f2b076f |
 | longest window (`bench_window_cycles`) | <= 30,666 cycles | 29,624 (sign-off `goals`) | `route_base_l8_closure`, f2b076f |
 | die area | 4,650,000 to 4,670,000 um2 | 4,667,200 um2 (sign-off `goals`) | `route_base_l8_closure`, 1f7e7cc |
@@ -77,7 +74,7 @@ figure, with the run that made it.
 | region density at placement | about 62% (check: <= 62.5%) | 62.1% (top strip west) | `route_base_l8_closure`, 4692de6 |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20; second draw 24 of 30, 16 of 20 | sign-off `mutants`, b8fcdf4 |
 | coverage (lines, branches) | 90%, 90% | pass (sign-off `coverage`) | `route_base_l8_closure`, in CI |
-| scan shift, four-state | pass | 8 chains shift on the final netlist, with scan_mode low and one capture edge as well; no control output unknown | `route_base_l8_trees`, own checks |
+| scan shift, four-state | pass | 8 chains shift on the final netlist, with scan_mode low and one capture edge as well; no control output unknown | `route_base_l8_corners`, own checks |
 
 The runs are described in `runs/README.rst`. `runs/signoff.csv` holds the
 figures of the recorded run.
@@ -88,16 +85,17 @@ Closed: the specification with its review tables, the reference model and
 its vectors, the full RTL at LANES = 8, the testbench (nine runs), mutants
 and coverage in CI, constraints for both modes, the floorplan, scan
 insertion, the clock tree, repair at global route on wire RC fitted to
-extraction, global and detailed routing, fill and GDS, five full `signoff
-run`s on routed GDS, and the project's own checks (`check-floorplan`,
-`check-placed`, `check-routed`, `clock-insertion`, `scan-shift`,
-`four-state`), each seen to fail on a bad input. Setup, slew, load, port
-skew and clock insertion, open in the run before, are met.
+extraction, global and detailed routing, fill and GDS, seven full
+`signoff run`s on routed GDS, and the project's own checks
+(`check-floorplan`, `check-placed`, `check-routed`, `clock-insertion`,
+`scan-shift`, `four-state`), each seen to fail on a bad input. Setup, DRC,
+load, port skew and clock insertion, open in the first run of record, are
+met.
 
 Open:
-- The misses of the run of record (signoff/pending): hold at a few SRAM
-  data pins, one clock pin 1 ps over its slew limit, and 12 well markers
-  off SRAM corners, which `route_base_l8_corners` addresses.
+- The misses of the run of record (signoff/pending): hold at one SRAM data
+  pin and two scan inputs by a few ps, four slew pins of one net, and two
+  clock pins over 150 ps.
 - `make signoff` has not been run end to end from a clean checkout; each of
   its parts has (flow to GDS, the own checks, the full `signoff run`).
 - Repair on the routed database (`make eco`, `flow/scripts/eco_repair.tcl`):
