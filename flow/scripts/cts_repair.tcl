@@ -33,9 +33,13 @@ count_far_clock_leaves 20
 # 0.3 ns slow, and hold at its data pins missed by 0.09 ns (run
 # route_base_l8_closure). The SRAM inputs' setup times are negative, so the
 # specification allows a lead of up to 0.5 ns.
+# Registers more than 200 um from their clock buffer are moved to a nearer
+# leaf. At 300 um, a branch buffer of the symbol processor's gated tree kept
+# two registers 268 um away, whose clock pins read 178 ps of slew at the
+# typical corner (run route_base_l8_corners).
 source [file join [file dirname [info script]] cts_balance.tcl]
 rehang_leaves_behind_srams 8
-rehang_far_clock_sinks 300 8
+rehang_far_clock_sinks 200 8
 estimate_parasitics -placement
 balance_clock_chains clk [lindex $::env(CORNERS) 0] 0.4
 

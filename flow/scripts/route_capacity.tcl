@@ -24,9 +24,12 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 # u_datapath/gen_lane[1].u_lane/stage_end/SCD for 80 more buffers without a
 # gain (run route_base_l8_grtrepair). At 0.02 ns sign-off read -0.077 ns at
 # the fast corner, where the wire load was then estimated 27% high; with the
-# corner-scaled wire RC, global routing asks for 0.05 ns of hold and 0.10 ns
-# of setup, the gap between its estimate and extraction on the worst path.
-set ::env(HOLD_SLACK_MARGIN)  0.05
+# corner-scaled wire RC, global routing asked for 0.05 ns of hold, and
+# sign-off still read -0.017 ns at the fast corner on a scan input whose
+# capture clock came 0.28 ns late (u_sample_input/u_packer/fill_word[33]/SCD,
+# run route_base_l8_corners). Hold keeps the tree's margin of 0.08 ns, and
+# setup 0.10 ns, the gap between estimate and extraction on the worst path.
+set ::env(HOLD_SLACK_MARGIN)  0.08
 set ::env(SETUP_SLACK_MARGIN) 0.10
 
 # ----------------------------------------------------------------------------
