@@ -64,27 +64,54 @@ early: place
 # Full sign-off
 # ============================================================================
 
-# The flow is rebuilt to GDS, then every own check and the signoff command
-# run, each to its own log, so that one failure does not hide the others.
-# Only SIGNOFF PASS with every own check passing makes this target pass.
-OWN_CHECKS = check-floorplan check-placed check-routed clock-insertion-final scan-shift four-state
-OWN_REPORT = build/signoff/own_checks.txt
+# Both revisions are rebuilt to GDS, the base first, since the final
+# revision's frozen items and floorplan comparison read the base's
+# databases. Each own check and the signoff command run to their own logs,
+# so that one failure does not hide the others. Only SIGNOFF PASS with every
+# own check passing makes a revision's target pass.
+SIGNOFF_CONFIG = $(if $(filter final,$(VARIANT)),signoff/alytus_pic_final.toml,$(CONFIG))
+SIGNOFF_NAME   = $(if $(filter final,$(VARIANT)),alytus_pic-final,alytus_pic-$(VARIANT))
+SIGNOFF_LOGS   = build/signoff/$(VARIANT)
+OWN_CHECKS     = check-floorplan check-placed check-routed clock-insertion-final scan-shift four-state \
+                 $(if $(filter final,$(VARIANT)),compare-floorplans compare-floorplans-bad)
+OWN_REPORT     = $(SIGNOFF_LOGS)/own_checks.txt
+FOUR_STATE_RTL = $(if $(filter final,$(VARIANT)),$(FINAL_RTL),rtl)
 
-signoff: final
-	@mkdir -p build/signoff
+.PHONY: signoff signoff-base signoff-final signoff-variant release
+
+signoff:
+	@$(MAKE) --no-print-directory signoff-base; base=$$?; \
+	 $(MAKE) --no-print-directory signoff-final; final=$$?; \
+	 echo "make signoff: base $$( [ $$base -eq 0 ] && echo PASS || echo FAIL ), final $$( [ $$final -eq 0 ] && echo PASS || echo FAIL )"; \
+	 [ $$base -eq 0 ] && [ $$final -eq 0 ]
+
+signoff-base:
+	$(MAKE) --no-print-directory VARIANT=base signoff-variant
+
+signoff-final:
+	$(MAKE) --no-print-directory final-design
+	$(MAKE) --no-print-directory VARIANT=final signoff-variant
+
+signoff-variant: final
+	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(OWN_REPORT)
 	@for target in $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$target > build/signoff/$$target.log 2>&1; then result=PASS; else result=FAIL; fi; \
-	  echo "$$result  $$target  build/signoff/$$target.log" | tee -a $(OWN_REPORT); \
+	  if $(MAKE) --no-print-directory $$target FOUR_STATE_RTL=$(FOUR_STATE_RTL) > $(SIGNOFF_LOGS)/$$target.log 2>&1; then result=PASS; else result=FAIL; fi; \
+	  echo "$$result  $$target  $(SIGNOFF_LOGS)/$$target.log" | tee -a $(OWN_REPORT); \
 	done
-	signoff run $(CONFIG) -D variant=$(VARIANT) -j $(SIGNOFF_CORES) 2>&1 | tee build/signoff/signoff.log
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -j $(SIGNOFF_CORES) 2>&1 | tee $(SIGNOFF_LOGS)/signoff.log
 	@! grep -q "^FAIL" $(OWN_REPORT)
-	@tail -1 build/signoff/signoff.log | grep -q "^SIGNOFF PASS"
+	@tail -1 $(SIGNOFF_LOGS)/signoff.log | grep -q "^SIGNOFF PASS"
+
+# The release bars of both revisions, on the sign-off runs' databases
+release:
+	signoff run $(CONFIG) --release -D variant=base --out build/signoff/release-base -j $(SIGNOFF_CORES) 2>&1 | tee build/signoff/release-base.log
+	signoff run signoff/alytus_pic_final.toml --release --out build/signoff/release-final -j $(SIGNOFF_CORES) 2>&1 | tee build/signoff/release-final.log
 
 # Excerpts of a run for runs/RUN/: the flow's own pictures of the final
 # layout, and the worst paths of the full sign-off run.
 RUN ?=
-SIGNOFF_TIMING = build/signoff/alytus_pic-$(VARIANT)/timing
+SIGNOFF_TIMING = build/signoff/$(SIGNOFF_NAME)/timing
 
 record-excerpts:
 	@test -n "$(RUN)" || { echo "record-excerpts: give RUN=name"; exit 1; }

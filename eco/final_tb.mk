@@ -32,7 +32,7 @@ FINAL_TB_RUNS := \
   +test=final_blend \
   +test=final_writeback_resets
 
-.PHONY: final-tb final-bench
+.PHONY: final-tb final-bench final-design
 
 # ============================================================================
 # Patched testbench
@@ -92,3 +92,17 @@ final-bench: final-tb
 	printf "final-bench: %d runs, %d failed, %.1f s of simulation\n" \
 	  $(words $(FINAL_TB_RUNS)) $$failed $$(awk "BEGIN { print $$total / 1000 }"); \
 	test $$failed -eq 0
+
+# ============================================================================
+# Design file for sign-off
+# ============================================================================
+
+# Sign-off takes twelve runs of a bench at most. The two left out exercise
+# the output FIFO's back-pressure and the sample FIFO's overrun, which the
+# patch does not change; final-bench still runs all fourteen.
+FINAL_DESIGN        := build/final/design.json
+FINAL_SIGNOFF_RUNS   = $(filter-out +test=slow_consumer +test=overrun,$(FINAL_TB_RUNS))
+
+final-design: final-rtl final-tb
+	$(PYTHON) scripts/final_design.py design.json $(FINAL_RTL) $(FINAL_TB)/alytus_pic_tb.sv $(FINAL_DESIGN) \
+	  --new $(FINAL_NEW_FILES) --runs $(FINAL_SIGNOFF_RUNS)

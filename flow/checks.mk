@@ -10,7 +10,7 @@ ROUTED_BAD    = $(FLOW_WORK)/check_routed_bad
 ROUTED_CASES  = $(CURDIR)/tests/cases/check_routed
 
 .PHONY: check-routed check-routed-bad check-routed-bad-chip-layer check-routed-bad-grid \
-        check-routed-bad-unrouted power-sources
+        check-routed-bad-unrouted power-sources compare-floorplans compare-floorplans-bad
 
 # ============================================================================
 # Routed layers
@@ -56,3 +56,27 @@ check-routed-bad-unrouted: cts
 # is committed.
 power-sources:
 	SOURCES_ODB=$(SOURCES_ODB) SOURCES_FILE=$(SOURCES_FILE) $(OPENROAD) scripts/power_sources.tcl
+
+# ============================================================================
+# Floorplan of the final revision against the base
+# ============================================================================
+
+# Both revisions must hold the same SRAM placement and the same supply
+# shapes on Metal5 and TopMetal1, compared on their placed databases.
+BASE_PLACED_ODB  ?= $(CURDIR)/build/flow/base/results/ihp-sg13g2/alytus_pic/base/3_place.odb
+FINAL_PLACED_ODB ?= $(CURDIR)/build/flow/final/results/ihp-sg13g2/alytus_pic/base/3_place.odb
+COMPARE_BAD       = $(CURDIR)/build/compare_floorplans_bad
+
+compare-floorplans:
+	BASE_ODB=$(BASE_PLACED_ODB) OTHER_ODB=$(FINAL_PLACED_ODB) $(OPENROAD) scripts/compare_floorplans.tcl
+
+# The comparison must fail on a copy of the base with rs3 moved by one site.
+compare-floorplans-bad:
+	mkdir -p $(COMPARE_BAD)
+	CASE_INPUT=$(BASE_PLACED_ODB) CASE_OUTPUT=$(COMPARE_BAD)/macro_moved.odb \
+	  $(OPENROAD) tests/cases/floorplan_compare/macro_moved.tcl
+	@if BASE_ODB=$(BASE_PLACED_ODB) OTHER_ODB=$(COMPARE_BAD)/macro_moved.odb $(OPENROAD) scripts/compare_floorplans.tcl \
+	      > $(COMPARE_BAD)/compare.log 2>&1; then \
+	  echo "compare_floorplans passed a moved SRAM"; exit 1; \
+	fi
+	grep -E "^FAIL +SRAM +u_datapath/u_rs3/u_macro .*origin \(1959.360, 826.870\), not \(1958.880, 826.870\)" $(COMPARE_BAD)/compare.log

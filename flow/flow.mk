@@ -10,8 +10,12 @@ FLOW_REPORTS    = $(FLOW_WORK)/reports/ihp-sg13g2/alytus_pic/base
 FLOW_LOGS       = $(FLOW_WORK)/logs/ihp-sg13g2/alytus_pic/base
 PIN_ORDER_FILE ?= $(CURDIR)/flow/pin_order.txt
 
+# The final revision builds from the patched copy of the RTL (make final-rtl)
+# with the base's configuration and scripts unchanged.
+FLOW_SOURCES = $(if $(filter final,$(VARIANT)),VERILOG_FILES="$(abspath $(FINAL_FILES))")
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-         DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES)
+         DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) $(FLOW_SOURCES)
 
 OPENROAD = openroad -no_init -exit
 
@@ -128,8 +132,11 @@ unit-report: synth
 	  $(OPENROAD) flow/scripts/unit_report.tcl
 	cat $(FLOW_REPORTS)/unit_report.txt
 
-FLOORPLAN_CHECK = PLACED_ODB=$(FLOW_RESULTS)/3_place.odb SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb \
-                  FLOW_CONFIG=flow/config.mk $(OPENROAD) scripts/check_floorplan.tcl
+# The specification puts the base at 44% and the final revision, in the same
+# outline, at about 48%.
+UTILIZATION_RANGE = $(if $(filter final,$(VARIANT)),0.47 0.49,0.43 0.45)
+FLOORPLAN_CHECK   = PLACED_ODB=$(FLOW_RESULTS)/3_place.odb SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb \
+                    FLOW_CONFIG=flow/config.mk UTILIZATION_RANGE="$(UTILIZATION_RANGE)" $(OPENROAD) scripts/check_floorplan.tcl
 
 check-floorplan: place
 	PIN_ORDER_FILE=$(PIN_ORDER_FILE) $(FLOORPLAN_CHECK)

@@ -7,6 +7,7 @@
 #   SYNTH_ODB       synthesized database (1_synth.odb), for the utilization
 #   PIN_ORDER_FILE  committed pin order
 #   FLOW_CONFIG     flow/config.mk
+#   UTILIZATION_RANGE  optional bounds, 0.43 0.45 unless given
 # Every failed item prints FAIL and the run exits 1; anything that cannot be
 # read or measured fails the same way.
 
@@ -15,6 +16,7 @@
 # ============================================================================
 
 set utilization_range  {0.43 0.45}
+if {[info exists ::env(UTILIZATION_RANGE)]} { set utilization_range $::env(UTILIZATION_RANGE) }
 set region_density_max 0.625
 set pin_keepout_um     7.56
 set macro_halo_um      1.0
