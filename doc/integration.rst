@@ -9,99 +9,360 @@ Alytus-PIC integration notes
 1 Block
 =======
 
-``alytus_pic`` is one flat hard block. The chip places four copies, one for
-each 5 MHz return-link carrier. Both revisions (base and final) use one
-outline, one pin set, one macro placement and one power grid, so the chip
-floorplan does not change between them.
+``alytus_pic`` is one flat hard block of 2,649.60 x 1,761.48 um, and the chip
+places four copies, one for each 5 MHz return-link carrier. Both revisions
+(base and final) use one outline, one pin set, one macro placement and one
+power grid, and the chip floorplan does not change between them.
 
-2 Pins
+The figures below come from the base revision's run of record,
+``route_base_l8_corners`` (commit ``df19c48``), unless another run is named.
+That run is not signed off. Its open items are listed in ``signoff/pending``.
+
+2 Ports and budgets
+===================
+
+The sample port faces the channelizer on the west edge, the descriptor port
+the acquisition block on the north edge, the soft-symbol port the FEC decoder
+on the east edge and the test port the chip's scan access on the south edge.
+The table gives each port group with the clock it is timed against and its
+external delays from ``flow/constraints/func.sdc``, as maximum and minimum.
+The same figures stand in ``signoff/alytus_pic.limits.toml``.
+
+.. table:: Ports and external delays, functional mode
+
+   ===========  ==============================  =====  ===  =========  ===========  ============
+   Interface    Ports                           Edge   Dir  Clock      Input (ns)   Output (ns)
+   ===========  ==============================  =====  ===  =========  ===========  ============
+   sample       ``smp_valid``, ``smp_data``     west   in   smp_clk    6.5, 0.0
+   descriptor   ``desc_valid``, ``desc_data``   north  in   clk        5.65, 0.0
+   descriptor   ``desc_ready``                  north  out  clk                     5.65, 0.0
+   soft symbol  ``sym_ready``                   east   in   clk        3.5, 0.0
+   soft symbol  ``sym_valid``, ``sym_data``     east   out  clk                     3.5, 0.0
+   scan         ``scan_in[6:0]``                south  in   clk        10.0, 0.0
+   scan         ``scan_out[6:0]``               south  out  clk                     10.0, 0.0
+   scan         ``scan_in[7]``                  south  in   smp_clk    10.0, 0.0
+   scan         ``scan_out[7]``                 south  out  smp_clk                 10.0, 0.0
+   scan         ``scan_en``, ``scan_mode``      south  in   static
+   clock        ``clk``                         north  in
+   clock        ``smp_clk``                     west   in
+   reset        ``rst_n``                       north  in   async
+   reset        ``smp_rst_n``                   west   in   async
+   ===========  ==============================  =====  ===  =========  ===========  ============
+
+The delays count from the clock edge as it reaches the block's registers
+(section 3). The chip's path from its launching register to an input pin must
+fit in the input delay, and its path from an output pin to its capturing
+register, setup included, must fit in the output delay. A minimum of 0.0 ns
+means that no input may change, and no output be required to hold, before
+that edge. The share of each period left inside the block is derived in
+section 9.2 of the specification.
+
+Inputs are timed with a ``sg13g2_buf_4`` driver and outputs with a 20 fF
+load, and each port is buffered inside the block. In the shift mode
+(``flow/constraints/shift.sdc``) the functional ports keep the budgets above.
+In the functional mode the scan ports keep their budgets for hold, while
+setup from ``scan_in`` and to ``scan_out`` is false because ``scan_en`` is
+low. ``scan_en`` and ``scan_mode`` are static in each mode and must be 0 in
+functional operation. The reset pins carry no clocked budget. Their path to
+the first synchronizer stage is bounded at 8.0 ns inside the block.
+
+3 Clocks
+========
+
+The two clocks are asynchronous to each other. The table gives their periods
+and the clock latencies inside the block, which are measured at the slow
+corner (1.08 V, 125 C) with 5% OCV and extracted parasitics unless a corner
+is named.
+
+.. table:: Clocks
+
+   ===============================================  ==================  ==================
+   Item                                             clk                 smp_clk
+   ===============================================  ==================  ==================
+   period, functional mode                          8.695 ns (115 MHz)  16.276 ns
+                                                                        (61.44 MHz)
+   period, shift mode                               40 ns (25 MHz)      40 ns (25 MHz)
+   uncertainty, setup and hold                      0.26 ns, 0.05 ns    0.26 ns, 0.05 ns
+   largest insertion delay (limit 3.0 ns)           2.615 ns            0.659 ns
+   mean register arrival, slow corner               2.264 ns            0.613 ns
+   mean register arrival, typical corner            1.456 ns            0.395 ns
+   mean register arrival, fast corner               1.003 ns            0.269 ns
+   port register skew to the mean (limit 0.5 ns)    0.179 ns            0.034 ns
+   ===============================================  ==================  ==================
+
+The largest insertion delays are those of ``scripts/clock_insertion.tcl``
+(``make clock-insertion-final``), taken over all register and SRAM clock
+pins. The means and the port register skew come from the sign-off port-skew
+items. A mean covers all registers of its clock, and the skew covers the 174
+port registers on ``clk`` and the 17 on ``smp_clk``.
+
+The port budgets are referenced to the mean. Both SDC files call
+``at_mean_arrival`` from the sign-off tool's SDC procedures. Once the tree is
+built, it takes the latency of the active edge at each register clock pin of
+the clock, midway between early and late, leaves out clock gates and SRAMs,
+and averages them at each corner. It then names the register clock pin
+nearest that mean, and each ``set_input_delay`` and ``set_output_delay`` of
+the clock takes that pin as its ``-reference_pin``. Before the tree exists the
+delays count from the ideal clock at the pin.
+
+The chip must therefore treat ``clk`` and ``smp_clk`` of the block as clock
+sinks with the mean arrival above as their insertion delay. A chip tree that
+reaches the block's ``clk`` pin 2.264 ns (slow corner) before it reaches the
+neighbours' registers presents the edge to both at the same time, and the
+budgets of section 2 then hold as written. Any other offset adds to or takes
+from them.
+
+4 Resets
+========
+
+``rst_n`` resets the ``clk`` domain and ``smp_rst_n`` the ``smp_clk``
+domain. Both are active low, asserted asynchronously and released through a
+two-stage synchronizer in their own domain. Section 6.2 of the specification
+sets the minimum length of each reset, alone or together, at 8 cycles of
+``smp_clk`` (130.2 ns), which covers both synchronizers and the sample FIFO's
+pointers. The table gives what each reset does at the ports.
+
+.. table:: Resets at the ports
+
+   ==============  ==========================================================
+   Reset           Behaviour at the ports
+   ==============  ==========================================================
+   rst_n alone     ``desc_ready`` and ``sym_valid`` are low while it lasts,
+                   and unsent output is dropped. The sample port keeps
+                   taking samples, which are counted on the window grid but
+                   not stored until 3 cycles of ``smp_clk`` after release.
+   smp_rst_n       The sample port takes no samples while it lasts and
+   alone           ignores ``smp_valid`` for at least 14 cycles of
+                   ``smp_clk`` after release. The window in progress is
+                   aborted and its status word is sent on the soft-symbol
+                   port, as is the output of finished windows.
+   both            Both of the above.
+   ==============  ==========================================================
+
+After either reset the descriptor port takes and discards packets until a
+grid-restart packet arrives. The acquisition block must send one after every
+reset, power-on included, and the channelizer must hold ``smp_valid`` low for
+16 cycles of ``smp_clk`` after ``smp_rst_n`` rises. A packet offered in the
+first cycle after ``desc_ready`` rises is accepted normally. In the shift mode
+both reset pins must be held high, because ``scan_mode`` routes them
+directly to the flip-flops and a pulse would clear the chains.
+
+5 Scan
 ======
 
-The pin order on each edge is given in ``flow/pin_order.txt``, which is the
-file handed to the neighbouring blocks. The table summarizes the sides.
+The block has full scan in eight chains, with clock gates opened by
+``scan_en``. No chain crosses between clock domains. The table gives each
+chain, counted in the routed database of ``route_base_l8_corners``
+(``build/flow/run9``) by following each ``scan_in`` pin through the scan
+flops' ``SCD`` and ``Q`` pins and any buffers to its ``scan_out`` pin.
 
-.. table:: Pin sides
+.. table:: Scan chains
 
-   ==============  =====================================================
-   Edge            Pins
-   ==============  =====================================================
-   north           descriptor port, then ``rst_n`` and ``clk``
-   west            sample port with ``smp_clk`` and ``smp_rst_n``
-   east            soft-symbol port
-   south           ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
-   ==============  =====================================================
+   ========  =========  =====  ================================  ===================
+   Chains    Clock      Flops  Pins                              South edge (x, um)
+   ========  =========  =====  ================================  ===================
+   0 to 2    clk        1,509  ``scan_in[i]``, ``scan_out[i]``   761 to 861
+   3 to 6    clk        1,509  ``scan_in[i]``, ``scan_out[i]``   1,788 to 1,888
+   7         smp_clk    331    ``scan_in[7]``, ``scan_out[7]``   761 to 861
+   ========  =========  =====  ================================  ===================
 
-Signal pins lie on Metal2 (north and south) and Metal3 (west and east). The
-block routes signals on Metal1 to Metal5 only.
+Chains 0 to 6 hold the 10,563 registers of ``clk`` and chain 7 the 331 of
+``smp_clk``. Shift runs with ``scan_en`` and ``scan_mode`` at 1 and both
+clocks at 25 MHz. Capture runs with ``scan_en`` at 0 and ``scan_mode`` at 1.
+``scripts/scan_shift.sh`` shifts a pattern through all eight chains of the
+final netlist of ``route_base_l8_corners``, and also checks the chains with
+``scan_mode`` low and over one capture edge. All three runs pass. Hold at two
+scan data pins misses by 0.017 ns at the fast corner in that run
+(``signoff/pending``).
+
+6 Power
+=======
+
+The block's supply pins are its TopMetal1 straps, which run north to south
+over the height of the core. The table gives them as built by
+``flow/scripts/pdn.tcl``, in die coordinates.
+
+.. table:: Supply pins
+
+   =====  =========  ======  ========  ====================  =========
+   Net    Layer      Straps  Width     First centre (x, um)  Pitch
+   =====  =========  ======  ========  ====================  =========
+   VSS    TopMetal1  35      2.2 um    21.6                  75.6 um
+   VDD    TopMetal1  35      2.2 um    59.4                  75.6 um
+   =====  =========  ======  ========  ====================  =========
+
+The chip's TopMetal2 straps are expected to cross the block from east to
+west, one VDD and one VSS strap every 151.2 um, and to connect to each
+TopMetal1 strap of the same net that they cross. In block coordinates the
+VDD straps are centred at y 37.8 um and the VSS straps at y 113.4 um, each
+repeating every 151.2 um. The chip aligns its TopMetal2 grid to these
+positions. The crossings are the feed points of the static IR-drop
+analysis. ``scripts/power_sources.tcl`` (``make power-sources``) writes them
+into ``signoff/alytus_pic.sources.toml``.
+
+.. table:: Feed points
+
+   =====  ====================  ===========  ============
+   Net    TopMetal2 rows        Rows         Feed points
+   =====  ====================  ===========  ============
+   VDD    y 37.8 to 1,701.0     12           420
+   VSS    y 113.4 to 1,625.4    11           385
+   =====  ====================  ===========  ============
+
+Sign-off analyses the static drop with ideal supplies at these points. The
+table gives the result of ``route_base_l8_corners``.
+
+.. table:: Static IR drop
+
+   =====  ===================  ======  ===========================
+   Rail   Drop                 Limit   Worst point (x, y um)
+   =====  ===================  ======  ===========================
+   VDD    0.115% (1.38 mV)     3%      844.8, 1,527.6
+   VSS    0.095% (1.14 mV)     3%      1,952.1, 578.6
+   =====  ===================  ======  ===========================
+
+The 3% per rail is the block's share of the supply budget, counted from the
+feed points. In a hierarchy the IR-drop limit is shared out between the
+levels, since their drops add. The chip's drop from its pads to the feed
+points must therefore fit in what its budget leaves beside the block's 3%. The
+block draws 110.1 mW in the workload at the typical corner
+(``route_base_l8_corners``), without glitch power.
+
+7 Layers and keep-out
+=====================
+
+The block keeps its signals on Metal1 to Metal5 and its grid on Metal1,
+Metal5 and TopMetal1. TopMetal2 belongs to the chip, and the block has no
+shape on it. The table gives what the block uses on each layer, with the routed signal
+wire of ``route_base_l8_corners``.
+
+.. table:: Layer use
+
+   ==========  ===========================================  ==============
+   Layer       Block use                                    Signal wire
+   ==========  ===========================================  ==============
+   Metal1      cell rails, SRAM interiors                   0 um
+   Metal2      signals, north and south pins, SRAM          1,512,631 um
+               interiors
+   Metal3      signals, west and east pins, SRAM interiors  2,245,625 um
+   Metal4      signals, clock wires, SRAM interiors and     826,149 um
+               supply pins
+   Metal5      signals, supply straps over the SRAMs        871,183 um
+   TopMetal1   70 supply straps (section 6)                 0 um
+   TopMetal2   none                                         0 um
+   ==========  ===========================================  ==============
+
+Over the block the chip may use TopMetal2 only, with vias to TopMetal1 at
+the supply crossings of section 6. ``scripts/check_routed.tcl`` fails on any
+shape on TopMetal2 and on any signal wire above Metal5, and it passes on the
+run of record.
+
+8 Pin order
+===========
 
 Each edge faces one neighbour: the acquisition block on the north (the
 descriptor port, with ``clk`` and ``rst_n``), the channelizer on the west
-(the sample port), the FEC decoder on the east (the soft-symbol port) and
-the chip's scan access on the south. The table below gives every group of
-``flow/pin_order.txt`` as placed in the routed base revision
-(``route_base_l8_closure``), in the file's order: north and south edges run
-west to east, west and east edges south to north, and buses run from their
-high bit to bit 0. Coordinates are pin centres from the die's lower left
-corner, and the pitch is the mean step between neighbouring pins. Every pin
-is 0.24 um wide and 1.0 um deep. ``make pin-table`` writes the table from the
-routed database.
+(the sample port, with ``smp_clk`` and ``smp_rst_n``), the FEC decoder on the
+east (the soft-symbol port) and the chip's scan access on the south. The
+machine-readable order is ``flow/pin_order.txt``, from which the flow places
+the pins and which is handed to the neighbours. Each line gives an edge, a
+layer, a span and the pins spread evenly over it on the nearest tracks. The
+pins are 0.24 um wide and 1.0 um deep, on Metal2 at the north and south
+edges and on Metal3 at the west and east edges.
+
+The table below is written from the routed base database by
+``scripts/pin_table.tcl`` (``make pin-table``), one row for each line of
+``flow/pin_order.txt`` and in its order. Its columns give the edge and layer,
+the first and last pin of the line, the number of pins, the first and last
+pin centre in um from the die's lower left corner, and the mean step between
+neighbouring pins in um. North and south edges run west to east, west and
+east edges south to north, and buses run from their high bit to bit 0. The
+pin positions of ``route_base_l8_corners`` match the table.
 
 .. include:: pin_table.inc
 
-3 Timing at the boundary
-========================
-
-Port budgets count from the mean clock arrival at the block's registers. The
-chip must deliver each input within its external delay and take each output
-within the same budget.
-
-.. table:: External delays
-
-   ==============  ========  ==============  ===============
-   Interface       Clock     Input delay     Output delay
-   ==============  ========  ==============  ===============
-   sample          smp_clk   6.5 ns          none
-   descriptor      clk       5.65 ns         5.65 ns
-   soft symbol     clk       3.5 ns          3.5 ns
-   scan (shift)    both      10 ns           10 ns
-   ==============  ========  ==============  ===============
-
-Inputs are timed with a ``sg13g2_buf_4`` driver and outputs with a 20 fF
-load. ``rst_n`` and ``smp_rst_n`` are asynchronous, and each must be held low
-for at least 8 cycles of ``smp_clk``. After every reset the acquisition block
-sends a grid-restart packet before its first list (``doc/interface.rst``).
-
-4 Power
-=======
-
-The block's supply pins are its TopMetal1 straps (VDD and VSS), which run
-north to south at a pitch of 75.6 um. TopMetal2 belongs to the chip. The
-chip's TopMetal2 straps are expected to cross the block from east to west,
-one VDD and one VSS pair every 151.2 um, and to connect to every TopMetal1
-strap they cross. In block coordinates the first VDD strap is centred at
-y 37.8 um above the die's south edge and the first VSS strap at y 113.4 um,
-so the chip aligns its TopMetal2 grid to the block's origin. The static
-IR-drop target of 3% per rail is the block's own drop, measured from those
-crossings as feed points. ``scripts/power_sources.tcl`` (``make
-power-sources``) writes them, one for each crossing of a strap of the same
-net, into ``signoff/alytus_pic.sources.toml``.
-
-5 Hand-off views
+9 Hand-off views
 ================
 
-``make handoff`` writes the views below for each revision.
+``make handoff VARIANT=base`` and ``make handoff VARIANT=final`` build the
+views below for that revision into ``build/handoff/<variant>/``. The table gives each file.
 
 .. table:: Hand-off views
 
-   ==============  ===================================================
-   View            Content
-   ==============  ===================================================
-   GDS             layout with fill
-   LEF             abstract with pins and obstructions
-   Liberty         timing views at the slow, typical and fast corners
-   netlist         scan netlist after routing
-   SPEF            parasitics at each corner
-   SDC             ``flow/constraints/func.sdc`` and ``shift.sdc``
-   ==============  ===================================================
+   =========================================  ==================================================
+   File                                       Content
+   =========================================  ==================================================
+   ``alytus_pic.gds``                         layout with fill
+   ``alytus_pic.lef``                         abstract with pins and obstructions
+   ``alytus_pic_slow.lib``, ``_typ.lib``,     timing views at the slow, typical and fast
+   ``_fast.lib``                              corners, each written in a session of its own
+   ``alytus_pic_functional.v``                synthesis netlist, before scan
+   ``alytus_pic_scan.v``                      routed netlist with the scan chains
+   ``alytus_pic_slow.spef``, ``_typ.spef``,   extracted parasitics of the routed netlist, with
+   ``_fast.spef``                             the kit's maximum, nominal and minimum RC rules
+   ``alytus_pic_func.sdc``,                   functional and shift constraints, standalone, with
+   ``alytus_pic_shift.sdc``                   every port delay written as a number
+   ``pin_order.txt``                          copy of ``flow/pin_order.txt``
+   =========================================  ==================================================
 
-The views are not built yet. Section 6 of the README lists what is open.
+None of the views is committed. The base views of the run of record have not
+been built yet. The final revision's views exist only once its run
+completes.
+
+10 Estimates
+============
+
+The kit has SRAM Liberty files at all three corners for the three masters
+of the block (slow 1.08 V 125 C, typical 1.20 V 25 C, fast 1.32 V -55 C).
+No figure here rests on a typical-only SRAM model. Note that the fast SRAM
+model is characterised at -55 C, against -40 C for the standard cells. The
+table lists the figures that rest on an abstract and are therefore
+estimates.
+
+.. table:: Figures that are estimates
+
+   ======================================  ===================================================
+   Figure                                  Abstract it rests on
+   ======================================  ===================================================
+   static IR drop (section 6)              the SRAMs enter as current at their supply pins,
+                                           and the drop inside an SRAM is left out
+   DRC and LVS clean                       the SRAMs are checked as the kit's black boxes
+   chip timing through the Liberty views   the block's abstract, not its netlist and SPEF
+   chip checks against the LEF view        the block's abstract, not its GDS
+   ======================================  ===================================================
+
+The chip's final timing and layout checks should use ``alytus_pic_scan.v``
+with its SPEF and ``alytus_pic.gds``.
+
+11 Revisions
+============
+
+The final revision adds the channel re-estimation of section 12 of the
+specification. It shares the base's outline, pin set, macro placement and
+power grid. Its ports are those of the base. The configuration write gains
+``blend_weight`` in bits [46:39], which the base ignores. The final
+revision's sign-off configuration (``signoff/alytus_pic_final.toml``) holds
+the outline, pins and pin order frozen to the base, and
+``scripts/compare_floorplans.tcl`` compares the macro placement and grid.
+
+The final revision's run is not yet recorded. A trial placement in the base
+floorplan (``place_final_trial``) stands at 49.5% utilization and routes
+globally with no overflow, but has no clock tree, detailed route or
+sign-off. The table gives the base figures of this document. The final
+column is filled in when the final revision's run completes.
+
+.. table:: Figures by revision
+
+   ===================================  ===========================  ==========
+   Item                                 Base, route_base_l8_corners  Final
+   ===================================  ===========================  ==========
+   setup slack, slow corner             +0.657 ns
+   hold slack, slow and fast corners    -0.003 ns, -0.017 ns
+   largest clk insertion delay          2.615 ns
+   mean clk arrival, slow corner        2.264 ns
+   mean smp_clk arrival, slow corner    0.613 ns
+   port register skew, slow corner      0.179 ns
+   static IR drop, VDD and VSS          0.115%, 0.095%
+   DRC                                  clean
+   power, workload, typical corner      110.1 mW
+   ===================================  ===========================  ==========

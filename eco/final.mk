@@ -27,11 +27,13 @@ FINAL_BENCH_NAMES    := $(sort $(patsubst test=%,%,$(filter test=%,$(subst $(FIN
 # ============================================================================
 
 # The copy is made afresh and every hunk must match its context exactly, so
-# a change to the base RTL under a hunk stops here.
+# a change to the base RTL under a hunk stops here. Only files whose content
+# changed replace those in the RTL folder: the flow rebuilds synthesis on a
+# newer source file, not on new content.
 final-rtl:
 	@test -n "$(FINAL_PATCHES)" || { echo "final-rtl: no RTL patch in eco/final"; exit 1; }
-	rm -rf $(FINAL_RTL) $(FINAL_WORK)/rtl_tree
-	mkdir -p $(FINAL_WORK)/rtl_tree
+	rm -rf $(FINAL_WORK)/rtl_tree
+	mkdir -p $(FINAL_WORK)/rtl_tree $(FINAL_RTL)
 	cp -r rtl $(FINAL_WORK)/rtl_tree/rtl
 	for patch in $(FINAL_PATCHES); do \
 	  echo "applying $$patch"; \
@@ -40,7 +42,12 @@ final-rtl:
 	@if find $(FINAL_WORK)/rtl_tree -name '*.rej' -o -name '*.orig' | grep -q .; then \
 	  echo "final-rtl: rejected hunks"; exit 1; \
 	fi
-	mv $(FINAL_WORK)/rtl_tree/rtl $(FINAL_RTL)
+	@for file in $(FINAL_WORK)/rtl_tree/rtl/*; do \
+	  cmp -s $$file $(FINAL_RTL)/$${file##*/} || { cp $$file $(FINAL_RTL)/ && echo "final-rtl: $${file##*/} updated"; }; \
+	done
+	@for file in $(FINAL_RTL)/*; do \
+	  test -e $(FINAL_WORK)/rtl_tree/rtl/$${file##*/} || { rm -f $$file && echo "final-rtl: $${file##*/} removed"; }; \
+	done
 	rm -rf $(FINAL_WORK)/rtl_tree
 
 # ============================================================================

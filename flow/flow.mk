@@ -218,21 +218,83 @@ check-placed-bad-supply: place $(PLACED_BAD)/supply_open.odb
 # Hand-off views
 # ============================================================================
 
-# Each timing view is written in a session of its own, since with several
-# corners loaded the fast view takes the slow corner's delays. The functional
-# SDC is the one the final stage writes, with the port budgets resolved.
-HANDOFF_DIR = $(CURDIR)/build/handoff/$(VARIANT)
+# The views are written from the routed database of FLOW_WORK, and every run
+# writes all of them afresh, so that they come from one database. No flow
+# stage is started: without 6_final.odb the target stops.
+HANDOFF_DIR    ?= $(CURDIR)/build/handoff/$(VARIANT)
+HANDOFF_ODB     = $(FLOW_RESULTS)/6_final.odb
+HANDOFF_CORNERS = fast typ slow
+HANDOFF_SPEFS   = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/alytus_pic_$(corner).spef)
+HANDOFF_LIBS    = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/alytus_pic_$(corner).lib)
+HANDOFF_SDCS    = $(HANDOFF_DIR)/alytus_pic_func.sdc $(HANDOFF_DIR)/alytus_pic_shift.sdc
+HANDOFF_VIEWS   = $(HANDOFF_DIR)/alytus_pic.gds $(HANDOFF_DIR)/alytus_pic.lef $(HANDOFF_LIBS) \
+                  $(HANDOFF_DIR)/alytus_pic_functional.v $(HANDOFF_DIR)/alytus_pic_scan.v \
+                  $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_DIR)/pin_order.txt
+HANDOFF_CASES   = $(CURDIR)/tests/cases/handoff
+HANDOFF_BAD_LOG = $(CURDIR)/build/handoff/handoff_bad.log
 
-handoff: final
-	mkdir -p $(HANDOFF_DIR)
-	for corner in slow fast; do \
-	  $(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
-	  cp $(FLOW_RESULTS)/alytus_pic_$$corner.lib $(HANDOFF_DIR)/alytus_pic_$$corner.lib || exit 1; \
+.PHONY: handoff-bad
+
+handoff:
+	@test -s $(HANDOFF_ODB) || { echo "handoff: no routed database $(HANDOFF_ODB) (make final)"; exit 1; }
+	rm -f $(HANDOFF_VIEWS)
+	$(MAKE) --no-print-directory $(HANDOFF_VIEWS)
+	scripts/check_handoff.sh $(HANDOFF_VIEWS)
+
+# Layout, netlists and pin order
+# The flow writes 6_final.v without fill, decap and antenna diodes, which
+# makes it the scan netlist as delivered.
+$(HANDOFF_DIR)/alytus_pic.gds: $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/alytus_pic_functional.v: $(FLOW_RESULTS)/1_2_yosys.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/alytus_pic_scan.v: $(FLOW_RESULTS)/6_final.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/pin_order.txt: $(CURDIR)/flow/pin_order.txt
+	mkdir -p $(@D)
+	cp $< $@
+
+# Parasitics, one session a corner, with the kit's maximum RC at the slow
+# corner and its minimum RC at the fast one
+HANDOFF_RULES_DIR  = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+HANDOFF_RULES_slow = $(HANDOFF_RULES_DIR)/ihp-sg13g2.max.magic.rules
+HANDOFF_RULES_typ  = $(HANDOFF_RULES_DIR)/ihp-sg13g2.nom.magic.rules
+HANDOFF_RULES_fast = $(HANDOFF_RULES_DIR)/ihp-sg13g2.min.magic.rules
+
+$(HANDOFF_DIR)/alytus_pic_%.spef: $(HANDOFF_ODB) scripts/handoff_spef.tcl
+	mkdir -p $(@D)
+	HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_CORNER=$* HANDOFF_SPEF=$@ HANDOFF_RULES=$(HANDOFF_RULES_$*) \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/handoff_spef.tcl RUN_LOG_NAME_STEM=handoff_spef_$*
+
+# Constraints, one session a mode, with the flow's corners
+$(HANDOFF_DIR)/alytus_pic_%.sdc: $(CURDIR)/flow/constraints/%.sdc $(HANDOFF_SPEFS) scripts/handoff_sdc.tcl
+	HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE_SDC=$< HANDOFF_SDC=$@ \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$*
+
+# Timing models and abstract, one session a corner
+# With several corners loaded, the fast model takes the slow corner's
+# clock-to-output. The flow's generate_abstract is not used, because it reads
+# the final stage's SDC with its driving cells (see handoff_abstract.tcl).
+$(HANDOFF_LIBS) $(HANDOFF_DIR)/alytus_pic.lef &: $(HANDOFF_DIR)/alytus_pic_func.sdc $(HANDOFF_SPEFS) \
+                                                 scripts/handoff_abstract.tcl
+	for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_DIR)/alytus_pic_func.sdc \
+	  HANDOFF_LIB=$(HANDOFF_DIR)/alytus_pic_$$corner.lib HANDOFF_LEF=$(HANDOFF_DIR)/alytus_pic.lef \
+	    $(ORFS) run CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/scripts/handoff_abstract.tcl \
+	      RUN_LOG_NAME_STEM=handoff_abstract_$$corner || exit 1; \
 	done
-	cp $(FLOW_RESULTS)/alytus_pic.lef $(HANDOFF_DIR)/alytus_pic.lef
-	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/alytus_pic.gds
-	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF_DIR)/alytus_pic.v
-	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/alytus_pic.spef
-	cp $(FLOW_RESULTS)/6_final.sdc $(HANDOFF_DIR)/alytus_pic_func.sdc
-	cp flow/constraints/shift.sdc $(HANDOFF_DIR)/alytus_pic_shift.sdc
-	cp flow/pin_order.txt $(HANDOFF_DIR)/pin_order.txt
+
+# The check must fail on an SDC that sources a file; this target passes only
+# when it does, on that item.
+handoff-bad:
+	@mkdir -p $(dir $(HANDOFF_BAD_LOG))
+	@if scripts/check_handoff.sh $(HANDOFF_CASES)/func_source.sdc > $(HANDOFF_BAD_LOG) 2>&1; then \
+	  echo "check_handoff passed an SDC with a source line"; exit 1; \
+	fi
+	grep "^FAIL  hand-off SDC .*func_source.sdc sources another file" $(HANDOFF_BAD_LOG)
