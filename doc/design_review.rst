@@ -185,3 +185,43 @@ that shows the result.
    P11   The second mutant draw catches 24   minor     Bench run ``reset_edge``; the rest    ``mutants`` (README lists
          of 30                                         of the survivors listed               the survivors)
    ====  ==================================  ========  ====================================  ==========================
+
+6 Final revision review
+=======================
+
+Section 12 of the specification was reviewed by a reviewer who read only the
+requirements, the specification and the interface. Each case was then traced
+through the final revision's RTL. The table lists the faults shown with a
+failing case.
+
+.. table:: Final revision review findings
+
+   ====  ==================================  ========  ====================================  ==========================
+   Id    Failing case                        Severity  Fix                                   Covered by
+   ====  ==================================  ========  ====================================  ==========================
+   F1    The correlation counts the data     serious   None in this revision. The rule's     open (README); spec 12.3
+         amplitude twice: at the sample                form awaits the operator's approval,  gives the case
+         scale of 3.9 (h = 8j, data 7 + 7j)            and the weight resets to 0, at which
+         g saturates at 15j and the stage-2            no estimate changes. Spec 12.3 states
+         replica is 1.75 times the burst               the scale at which g equals h
+   F2    When the next sweep's lane loads    minor     Loads run from the cycle after        bench run
+         are made is not stated, so the                sweep_start, before the first         ``final_workload``
+         drain at LANES = 16 could exceed              write-back at 128 cycles or later
+         1,088 cycles                                  (spec 12.6, 12.9)
+   F3    A list slot freed at an abort while minor     The slot is freed after the last      bench run
+         write-backs wait could let one                write-back, also under ``smp_rst_n``  ``final_resets``
+         overwrite a new list's descriptor             (spec 12.6)
+   F4    The 35-cycle restart after an       minor     Write-backs add at most 2 cycles to   bench run
+         abort no longer holds                         the drain, restart within 37 (spec    ``final_resets``
+                                                       12.6)
+   F5    In a one-group window the text      minor     Loads at the start of the despread    bench run
+         says loads and write-backs never              sweep read word 0, the refresh then   ``final_estimates``
+         meet on one word, which is false              replaces the estimates (spec 12.6,
+                                                       12.8)
+   F6    The interface does not give the     minor     Four rows added: loads, then          bench run
+         outcome of a write-back against a             write-backs, then descriptor writes   ``final_workload``
+         lane load or descriptor write                 (interface 5)
+   F7    "At weight 0 the output equals the  minor     Symbols equal bit for bit, timing     ``final-base-bench``
+         base" fails for the timing word               words may read more cycles (spec
+         (29,639 against 29,624 cycles)                12.1, 12.9)
+   ====  ==================================  ========  ====================================  ==========================

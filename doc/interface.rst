@@ -237,6 +237,14 @@ Where two requests can meet on one address or resource the outcome is fixed.
    Case                                        Outcome
    ==========================================  ===================================
    descriptor write and lane load, desc bank   the lane load goes first
+   estimate write-back and lane load, desc     the lane load goes first (final
+   bank                                        revision)
+   estimate write-back and descriptor write,   the write-back goes first (final
+   desc bank                                   revision)
+   write-back and lane load on one word        the load first, then a refresh
+   within a sweep (final, one group, stage 1)  after the sweep (spec 12.6)
+   write-back and descriptor write on one      never, because the list slot is
+   word (final revision)                       freed after its last write-back
    processor write, lane feed and output on    processor and feed first, output
    one symbol bank                             in the free cycles
    read and write of one replica-sum bank      never the same address in a cycle

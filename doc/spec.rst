@@ -702,8 +702,9 @@ blends the measured estimate with the estimate in use, and writes the result
 into the descriptor bank. The next stage respreads, adds back and derotates
 with the written estimate. The blend weight is a configuration field, so the
 blending rule below is fixed in silicon and its weight is chosen by the
-operator. At a weight of 0, the reset value, the final revision gives exactly
-the base revision's output.
+operator. At a weight of 0, the reset value, the final revision gives the
+base revision's symbols bit for bit. Its timing words may read more cycles,
+because the write-back and the refresh of 12.6 lengthen some windows (12.9).
 
 The ports, the output words, the schedule of 4.1, the memories and their
 address maps are those of the base, with the additions below. The final
@@ -754,8 +755,22 @@ as positive. A zero component of z counts as positive.
 The shift by 11 divides by the gain of a slot. With exact estimates, correct
 decisions and no other signal, ``D' = 128 * h * a`` for data of unit
 amplitude per component, so ``C = 8 x 128 x 2 x h = 2,048 h`` and g equals h.
-A slot whose data are larger than the acquisition block's scale measures a
-larger estimate, and g saturates at the 5-bit range.
+
+In general the measured estimate is h times the data amplitude per
+component, so g equals h only for data of ``+-1 +- j``. The sample scale of
+3.9 (samples ``h * s * c`` with ``|h|`` near 8 and k = 13, where a soft symbol
+repeats the data) allows data of up to 7 per component, and the interface
+defines no other scale. At that scale the amplitude is counted twice, once in
+g and again in the soft symbols by which the respread and the add-back
+multiply the estimate. In the example of 3.9 (h = 8j, data 7 + 7j,
+f_1 = 128, k = 13) the slot sum is C = 114,688j and g saturates at 15j. The
+estimates of stages 1 and 2 are then 12j and 14j at w = 128, and 15j from
+stage 1 on at w = 255. At w = 128 the replica of stage 2 is
+``14j x (7 + 7j)``, 1.75 times the burst. D' of the burst itself stays exact,
+because the add-back restores what the residual removed, but the other
+bursts of the window see the excess as interference. The rule is kept as
+given until the operator approves its form, and the weight resets to 0, at
+which no estimate changes (12.4).
 
 The widths of every step are given in the table below. The slot sum never
 saturates, because its bound lies inside 24 bits.
@@ -830,9 +845,12 @@ stage s's despread sweeps. Slot k of a burst is written as soon as the symbol
 processor has completed its eight symbols (8k to 8k + 7), one write per slot,
 into bits ``[10k+9:10k]`` (Q in the upper five bits) of the word given by the
 table below, through the bank's bit mask. In the table, l is the window's
-list slot (5.1). Each lane has at most one write waiting. The sweep is
-complete only when every write of its group has been made, so no write-back
-is made after its sweep.
+list slot (5.1). The write of a slot is requested 2 cycles after the symbol
+write of its last symbol, from one request register that serves every lane.
+The symbol processor completes at most one symbol a cycle, and therefore at
+most one slot, and each request is granted in the cycle in which it is made,
+as explained with the requesters below. The sweep is complete only when every
+write of its group has been made, so no write-back is made after its sweep.
 
 The list entries of the base keep their address. The second half of the bank,
 unused by the base, holds a second estimate word per entry, so that each
@@ -854,17 +872,23 @@ After stage s the estimates go to word ``{(s + 1) mod 2, l, entry}``, which
 held ``e_(s-1)``, no longer needed. A lane load for a sweep of stage s reads
 word {0, l, entry}, and also word {1, l, entry} when s is not 0. The
 lane takes ``e_s`` from word ``s mod 2`` and, in a respread sweep, ``e_(s-1)``
-from the other word. The loads of a window's first sweep therefore read one
-word a lane, as in the base, and every later sweep's loads read two.
+from the other word. The loads for the sweeps of stage 0 therefore read one
+word a lane, as in the base, and the loads for later stages read two, apart
+from the one-group case below.
 
 Stage s + 1 reads the estimates of a group that the despread sweep of that
 group wrote in stage s. With two or more groups these writes end before the
 sweep in which the loads of stage s + 1 begin (4.1). With one group, the loads
-of stage s + 1's respread sweep fall inside the despread sweep that writes
-its estimates. They are made there as in the base, and once that sweep is
-complete every lane reads word ``{(s + 1) mod 2, l, entry}`` again, which
-now holds ``e_(s+1)``, before the respread sweep starts. This refresh takes
-``LANES + 4`` cycles a stage in a one-group window, outside its sweeps.
+of stage s + 1's respread sweep fall at the start of the despread sweep that
+writes its estimates, before its first write-back. When s + 1 is 1 or 3
+they read word {0, l, entry} alone, which holds ``e_s``, and load it into
+both estimate sets of the lane. When s + 1 is 2 they read both words, and
+word {0, l, entry} is read before the sweep writes ``e_2`` into it, so the
+lane's set for stage 2 holds ``e_0`` for the time being. Once the despread
+sweep is complete, every lane reads word ``{(s + 1) mod 2, l, entry}``,
+which now holds ``e_(s+1)``, into its set for stage s + 1 before the
+respread sweep starts. This refresh takes ``LANES + 5`` cycles a stage in a
+one-group window, outside its sweeps.
 
 The special cases are fixed as follows:
 
@@ -878,20 +902,34 @@ The special cases are fixed as follows:
    S = 0                   No write-back. The output equals the base's.
    window with no list     No sweeps, so no correlation and no write-back. The
    or an empty list        window's timing is the base's.
-   abort (4.4)             The write-backs of slots completed before the cut are
-                           made before the cut sweep counts as drained, and a
-                           slot cut part way is dropped. No write-back reaches
-                           the bank after the window's list slot is freed.
+   abort (4.4), also by    The write-backs of slots completed before the cut are
+   ``smp_rst_n``           made before the cut sweep counts as drained, and a
+                           slot cut part way is dropped. They add at most 2
+                           cycles to the drain, so the next window starts
+                           within 37 cycles of becoming due. The window's list
+                           slot is freed after its last write-back has reached
+                           the bank, so a list opened later in that slot is
+                           never overwritten. An abort during the refresh ends
+                           the window at once, because no write is waiting
+                           then.
    ======================  ========================================================
 
-The descriptor bank now has three requesters. The sequencer's lane loads go
-first, the write-backs second and the port's descriptor writes last. A
-write-back never meets a lane load on one word, because the loads read another
-group or, with one group, wait for the writes. It never meets a descriptor
-write on one word either, because descriptors are written into the open list,
-never into the slot of the running window. A descriptor write therefore waits
-for up to ``2 x LANES`` load cycles and ``4 x LANES`` write-back cycles a
-sweep, and the port's skid buffer holds the packets meanwhile.
+The descriptor bank now has three requesters and serves one of them a cycle.
+The sequencer's lane loads go first, the write-backs second and the port's
+descriptor writes last. A write-back never waits for a lane load. The loads
+for the next sweep are made one word a cycle from the cycle after
+sweep_start, at most ``2 x LANES`` of them, while the first slot of a sweep
+is completed at least 128 cycles after sweep_start. The refresh and the
+loads of a window's first sweep fall between sweeps. A write-back and a lane
+load address one word within a sweep only in the despread sweep of stage 1
+of a one-group window, where the loads for stage 2 read word {0, l, entry}
+before it is written and the refresh then replaces the estimates read. A
+write-back never meets a descriptor write on one word, because descriptors
+are written into the open list, and the slot of the running window is freed
+only after its last write-back. A descriptor write therefore waits for up to
+``2 x LANES`` load cycles and ``4 x LANES`` write-back cycles a sweep, and for
+``LANES`` refresh cycles a stage in a one-group window. The port's skid buffer
+holds the packets meanwhile.
 
 12.7 Configuration
 ------------------
@@ -901,19 +939,20 @@ The blend weight is set by the configuration write, in bits [46:39]
 effect at the next window start, and a window keeps the weight it started
 with. After ``rst_n`` the weight is 0.
 
-The reset value of 0 keeps the final revision's output equal to the base's
+The reset value of 0 keeps the final revision's symbols equal to the base's
 until the operator writes a weight, because the blending rule awaits the
-operator's approval. Approval then changes the value written, not the
-silicon. The base revision ignores [46:39], so a configuration write for the
-final revision is valid for the base. A sender that leaves other bits in
-[46:39] for the base must write the intended weight there for the final
-revision. Bits [61:47] stay ignored in both revisions.
+operator's approval. Only the timing words differ (12.9). Approval then
+changes the value written, not the silicon. The base revision ignores
+[46:39], so a configuration write for the final revision is valid for the
+base. A sender that leaves other bits in [46:39] for the base must write the
+intended weight there for the final revision. Bits [61:47] stay ignored in
+both revisions.
 
 12.8 Resets
 -----------
 
 The final revision adds no clock domain and no crossing, so the reset lengths
-of 6.2 hold. The re-estimation state (slot sums, waiting writes and the
+of 6.2 hold. The re-estimation state (slot sums, the write request and the
 estimates held by the lanes) belongs to the ``clk`` domain.
 
 .. table:: Re-estimation under reset
@@ -921,11 +960,12 @@ estimates held by the lanes) belongs to the ``clk`` domain.
    ==============  ==========================================================
    Reset           Effect
    ==============  ==========================================================
-   rst_n alone     The slot sums and waiting writes are cleared and the
+   rst_n alone     The slot sums and the write request are cleared and the
                    weight returns to 0 with the rest of the configuration.
                    A write cut by the reset may leave its word undefined,
                    but the word belongs to a list that the reset dropped,
-                   and every word is written again before it is read.
+                   and every word that a lane with a burst reads is
+                   written again before it is read.
    smp_rst_n       The window in progress is aborted as in 4.4, with its
    alone           write-backs as in 12.6. The weight is kept with the rest
                    of the configuration.
@@ -933,9 +973,12 @@ estimates held by the lanes) belongs to the ``clk`` domain.
    ==============  ==========================================================
 
 A window that starts after any reset reads only estimates written in its own
-run. Word {1, l, entry} is read first at stage 1, after the write-backs of
-stage 0 have written all four of its slot fields, and word {0, l, entry} is
-written by the descriptor itself.
+run. Word {0, l, entry} is written by the descriptor itself. Word
+{1, l, entry} is read first after the write-backs of stage 0 have written all
+four of its slot fields, by the loads for stage 1 in a window of two or more
+groups and by the refresh in a one-group window. A lane without a burst in
+the last group may read words that were never written, but it produces no
+results, so their content is never used.
 
 12.9 Cycle budget
 -----------------
@@ -965,26 +1008,29 @@ The window margin of 1,042 cycles must also hold the wait of up to 256 cycles
 for a list (4.2), so 786 cycles remain for the three stages that write back,
 or 262 cycles a stage.
 
-The write-back of a sweep overlaps the sweep except for the slots completed
-last. These are at most one a lane, written one a cycle after the symbol
-processor's last result, with 4 cycles for the decision, sum, saturation and
-blend. The budget and the cost of this design are listed below.
+The write-back of a sweep overlaps the sweep. Each slot's write is requested
+and granted 2 cycles after the symbol write of its last symbol (12.6), so only
+the slot completed last can outlast the symbol writes, by 2 cycles. The lane
+loads for the next sweep take the first ``2 x LANES`` cycles after
+sweep_start, long before the last result, and never lengthen the drain. A
+one-group window adds its refresh of ``LANES + 5`` cycles a stage between
+sweeps. The budget and the cost of this design are listed below.
 
 .. table:: Write-back budget
 
    ==================================  ==========  ==================================
    Item                                Budget      Cost
    ==================================  ==========  ==================================
-   per despread sweep                  20 cycles   LANES + 4, 12 at LANES = 8
-   per stage, two to four groups       262 cycles  4 x (LANES + 4), 48 at LANES = 8
-   per stage, one group                262 cycles  2 x (LANES + 4), 24 at LANES = 8
-   per window at full capacity         786 cycles  144 at LANES = 8
+   per despread sweep                  20 cycles   at most 2
+   per stage, two to four groups       262 cycles  at most 2 a group, 8 at G = 4
+   per stage, one group                262 cycles  at most LANES + 7, 15 at LANES = 8
+   per window at full capacity         786 cycles  at most 24
    ==================================  ==========  ==================================
 
-At LANES = 16 the cost per despread sweep reaches its budget of 20 cycles.
-These costs are bounds. The RTL of the final revision measures 1 to 2 cycles
-a despread sweep, and in the workload 1,078 cycles for the longest sweep and
-29,639 for the longest window at weight 0 (``make final-bench``).
+Only the refresh depends on ``LANES``, and at LANES = 16 a one-group stage
+costs at most 23 cycles. The RTL of the final revision measures, in the
+workload at weight 0, 1,078 cycles for the longest sweep and 29,639 for the
+longest window, 15 more than the base (``make final-bench``).
 
 12.10 Changes by unit
 ---------------------
@@ -1003,7 +1049,7 @@ The re-estimation adds logic to the units listed below.
                           descriptor; its respread multiplier forms the
                           change of 12.5
    symbol_processor       decisions, one slot sum per lane, measured estimate,
-                          blend and one waiting write a lane
+                          blend and one write request for all lanes
                           (``estimate_writeback``)
    descriptor_bank        the third requester and its arbitration: lane loads,
                           then write-backs, then descriptor writes
