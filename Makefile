@@ -135,4 +135,4 @@ pin-table:
 # Landing checks
 # ============================================================================
 
-ci: lint model-test check-vectors function place check-floorplan check-placed early
+ci: lint model-test check-vectors function place check-floorplan check-placed early compare-floorplans-bad handoff-bad
