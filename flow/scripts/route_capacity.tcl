@@ -27,9 +27,13 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 # corner-scaled wire RC, global routing asked for 0.05 ns of hold, and
 # sign-off still read -0.017 ns at the fast corner on a scan input whose
 # capture clock came 0.28 ns late (u_sample_input/u_packer/fill_word[33]/SCD,
-# run route_base_l8_corners). Hold keeps the tree's margin of 0.08 ns, and
-# setup 0.10 ns, the gap between estimate and extraction on the worst path.
-set ::env(HOLD_SLACK_MARGIN)  0.08
+# run route_base_l8_corners). At 0.08 ns the SRAM data pins fell short:
+# rs0 A_DIN[30] met 0.08 ns here and read -0.013 ns extracted at the fast
+# corner, since its clock pin hangs at the end of a 196 fF leaf and the
+# SRAM's hold time grows with that pin's slew (run route_base_l8_release).
+# Hold asks for 0.12 ns, and setup 0.10 ns, the gap between estimate and
+# extraction on the worst path.
+set ::env(HOLD_SLACK_MARGIN)  0.12
 set ::env(SETUP_SLACK_MARGIN) 0.10
 
 # ----------------------------------------------------------------------------
