@@ -46,6 +46,23 @@ module scan_shift_tb;
 
   int    mode_low     = scan_mode_low();
   string capture_path = capture_file();
+
+  // The clk chains share one clock, so each is loaded for as many cycles as
+  // the longest. A shorter chain that stopped after its own length would take
+  // the extra edges too, and every bit would land one place off.
+  function automatic int longest_clk_chain();
+    int longest;
+    int length;
+    longest = 0;
+    for (int i = 0; i < CHAINS - 1; i++) begin
+      if ($value$plusargs($sformatf("length%0d=%%d", i), length) && length > longest) begin
+        longest = length;
+      end
+    end
+    return longest;
+  endfunction
+
+  int capture_cycles = longest_clk_chain();
   logic  capture_load  [CHAINS][MAX_LENGTH];
   logic  capture_check [CHAINS][MAX_LENGTH];
 
@@ -161,9 +178,9 @@ module scan_shift_tb;
         if (length <= 0 || i == CHAINS - 1) begin
           loaded++;
         end else begin
-          for (int cycle = 0; cycle < length; cycle++) begin
+          for (int cycle = 0; cycle < capture_cycles; cycle++) begin
             @(negedge shift_clock);
-            scan_in[i] = capture_load[i][length - 1 - cycle];
+            scan_in[i] = (cycle < capture_cycles - length) ? 1'b0 : capture_load[i][capture_cycles - 1 - cycle];
           end
           loaded++;
           wait (captured);
