@@ -39,6 +39,7 @@ reached. A dash means the figure does not exist at that stage.
    place_final_trial       global rt.  -5.22        -1,223     -           0           -        not recorded
    route_base_l8_trees     sign-off    +0.666       0.00       -0.066      0           12       1,561,400
    route_base_l8_corners   sign-off    +0.657       0.00       -0.017      0           0        1,558,600
+   route_base_l8_release   sign-off    +0.703       0.00       -0.013      0           0        1,560,400
    ======================  ==========  ===========  =========  ==========  ==========  =======  ==============
 
 The records are:
@@ -91,3 +92,8 @@ The records are:
   ``route_base_l8_corners`` (keep-out past the SRAM corners and the tree of
   ``50feb31``, whose full sign-off run found DRC clean; the run of
   record, signed off with ``--record``).
+- ``runs/route_base_l8_release.rst``: the base flow from an empty build
+  folder with one commit's scripts (``d01bdec``), with far registers moved
+  beyond 200 um and a hold margin of 0.08 ns at global route; clock slew,
+  slew and load met, hold open at five rs0 data pins by up to 0.013 ns, and
+  the scan capture run's fix for chains of unequal length.
