@@ -181,6 +181,38 @@ estimate puts both top strips at 66 to 67%, the field at 64% and the
 sample channel at 62.4%, so the final revision needs its placement and
 global route to show that these regions route, or area returned elsewhere.
 
+The final revision's patch added 11.9% of synthesized area, not 8%. The
+table gives its measured placement in ``route_final_l8`` beside the base
+run of the same scripts, ``route_base_l8_release``.
+
+.. table:: Region densities of both revisions, measured
+
+   ====================  ==============  ==============
+   Region                Base            Final
+   ====================  ==============  ==============
+   utilization           44.1%           49.5%
+   channel rs4/rs0       48.0%           54.9%
+   strip rs4/rs0         56.6%           59.1%
+   channel rs5/rs1       50.1%           51.4%
+   strip rs5/rs1         56.9%           61.1%
+   channel rs6/rs2       46.9%           53.5%
+   strip rs6/rs2         54.5%           62.5%
+   channel rs7/rs3       48.2%           59.2%
+   strip rs7/rs3         54.7%           61.0%
+   channel smp1/smp0     57.7%           63.3%
+   channel sym1/sym0     54.9%           59.7%
+   top strip west        62.1%           70.0%
+   top strip east        61.2%           70.1%
+   field                 59.3%           66.5%
+   ====================  ==============  ==============
+
+Four regions of the final revision stand above the bound of 62.5%, and its
+utilization above the 47 to 49% that ``make VARIANT=final check-floorplan``
+holds it to. It routed globally with no overflow (Metal3 at 57.3%) and in
+detail with no violation, and its DRC is clean, so the base floorplan
+stands for both revisions. The pending row ``region_budget_final`` keeps
+these figures, since the regions exceed the plan's bound.
+
 5 Macro placement
 =================
 

@@ -40,6 +40,7 @@ reached. A dash means the figure does not exist at that stage.
    route_base_l8_trees     sign-off    +0.666       0.00       -0.066      0           12       1,561,400
    route_base_l8_corners   sign-off    +0.657       0.00       -0.017      0           0        1,558,600
    route_base_l8_release   sign-off    +0.703       0.00       -0.013      0           0        1,560,400
+   route_final_l8          sign-off    +0.350       0.00       -0.012      0           0        1,740,100
    ======================  ==========  ===========  =========  ==========  ==========  =======  ==============
 
 The records are:
@@ -97,3 +98,8 @@ The records are:
   beyond 200 um and a hold margin of 0.08 ns at global route; clock slew,
   slew and load met, hold open at five rs0 data pins by up to 0.013 ns, and
   the scan capture run's fix for chains of unequal length.
+- ``runs/route_final_l8.rst``: the final revision from synthesis to GDS in
+  the base floorplan with the base's scripts, its region densities, the
+  floorplan comparison, and its full sign-off run (frozen outline, pins and
+  pin order pass; hold at two SRAM address pins and load at three pins
+  open).
