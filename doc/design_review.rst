@@ -202,15 +202,16 @@ failing case.
    F1    The correlation counts the data     serious   None in this revision. The rule's     open (README); spec 12.3
          amplitude twice: at the sample                form awaits the operator's approval,  gives the case
          scale of 3.9 (h = 8j, data 7 + 7j)            and the weight resets to 0, at which
-         g saturates at 15j and the stage-2            no estimate changes. Spec 12.3 states
-         replica is 1.75 times the burst               the scale at which g equals h
+         g saturates at 15j and the stage-2            no estimate changes. Spec 12.3
+         replica is 1.75 times the burst               states the scale at which g equals h
    F2    When the next sweep's lane loads    minor     Loads run from the cycle after        bench run
          are made is not stated, so the                sweep_start, before the first         ``final_workload``
          drain at LANES = 16 could exceed              write-back at 128 cycles or later
          1,088 cycles                                  (spec 12.6, 12.9)
-   F3    A list slot freed at an abort while minor     The slot is freed after the last      bench run
-         write-backs wait could let one                write-back, also under ``smp_rst_n``  ``final_resets``
-         overwrite a new list's descriptor             (spec 12.6)
+   F3    A list slot freed at an abort       minor     The slot is freed after the last      bench run
+         while write-backs wait could let              write-back, also under ``smp_rst_n``  ``final_resets``
+         one overwrite a new list's                    (spec 12.6)
+         descriptor
    F4    The 35-cycle restart after an       minor     Write-backs add at most 2 cycles to   bench run
          abort no longer holds                         the drain, restart within 37 (spec    ``final_resets``
                                                        12.6)

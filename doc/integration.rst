@@ -305,9 +305,10 @@ views below for that revision into ``build/handoff/<variant>/``. The table gives
    ``pin_order.txt``                          copy of ``flow/pin_order.txt``
    =========================================  ==================================================
 
-None of the views is committed. The base views of the run of record have not
-been built yet. The final revision's views exist only once its run
-completes.
+None of the views is committed. Both revisions' views were built from the
+runs ``route_base_l8_hold`` and ``route_final_l8_hold``, 13 files each, and
+passed the target's own check. The two LEF abstracts are identical byte
+for byte, since the revisions share outline, pins and obstructions.
 
 10 Estimates
 ============
@@ -345,24 +346,26 @@ revision's sign-off configuration (``signoff/alytus_pic_final.toml``) holds
 the outline, pins and pin order frozen to the base, and
 ``scripts/compare_floorplans.tcl`` compares the macro placement and grid.
 
-The final revision's run is not yet recorded. A trial placement in the base
-floorplan (``place_final_trial``) stands at 49.5% utilization and routes
-globally with no overflow, but has no clock tree, detailed route or
-sign-off. The table gives the base figures of this document. The final
-column is filled in when the final revision's run completes.
+The table sets the figures of this document beside those of both
+revisions' runs of record, ``route_base_l8_hold`` and
+``route_final_l8_hold`` (``runs/route_base_l8_hold.rst``), whose sign-off
+runs ended before their last checks, so a dash marks a figure they did not
+reach.
 
 .. table:: Figures by revision
 
-   ===================================  ===========================  ==========
-   Item                                 Base, route_base_l8_corners  Final
-   ===================================  ===========================  ==========
-   setup slack, slow corner             +0.657 ns
-   hold slack, slow and fast corners    -0.003 ns, -0.017 ns
-   largest clk insertion delay          2.615 ns
-   mean clk arrival, slow corner        2.264 ns
-   mean smp_clk arrival, slow corner    0.613 ns
-   port register skew, slow corner      0.179 ns
-   static IR drop, VDD and VSS          0.115%, 0.095%
-   DRC                                  clean
-   power, workload, typical corner      110.1 mW
-   ===================================  ===========================  ==========
+   ===================================  ======================  ====================  ====================
+   Item                                 Base,                   Base,                 Final,
+                                        route_base_l8_corners   route_base_l8_hold    route_final_l8_hold
+   ===================================  ======================  ====================  ====================
+   setup slack, slow corner             +0.657 ns               +0.574 ns             +0.417 ns
+   hold slack, slow and fast corners    -0.003 ns, -0.017 ns    +0.127 ns, +0.029 ns  +0.148 ns, +0.025 ns
+   largest clk insertion delay          2.615 ns                2.619 ns              2.607 ns
+   static IR drop, VDD and VSS          0.115%, 0.095%          0.11%, 0.09%          \-
+   DRC                                  clean                   clean                 \-
+   ===================================  ======================  ====================  ====================
+
+The final revision's first run, ``route_final_l8``, read 0.168% on VDD and
+0.223% on VSS, a clean DRC, 116.6 mW in the workload against the base's
+110.0 mW, a mean clk arrival of 2.258 ns and a port register skew of
+0.281 ns at the slow corner (``runs/route_final_l8.rst``).

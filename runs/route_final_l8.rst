@@ -2,9 +2,9 @@
 .. route_final_l8.rst : final revision routed in the base floorplan
 .. ============================================================================
 
-==========================================
+===========================================
 Final revision routed in the base floorplan
-==========================================
+===========================================
 
 1 The run
 =========

@@ -4,155 +4,172 @@ Alytus-PIC is the parallel interference-cancellation burst demodulator of one
 5 MHz return-link carrier of a mobile-satellite gateway ASIC, in IHP SG13G2 at
 115 MHz. It keeps a 4,096-sample window, despreads up to 4 x LANES bursts
 (32 at the chosen LANES = 8) and runs up to three cancellation stages, with
-14 SRAMs and one flat level, `alytus_pic`. The specification is
-`doc/spec.rst`, the ports and packets `doc/interface.rst`, the floorplan
-`doc/floorplan.rst`.
+14 SRAMs, as one flat hard block, `alytus_pic`. It ships in two revisions in
+one outline and pin set: the base, and the final revision, which adds per-slot
+channel re-estimation as a patch on the frozen base (`eco/final/`). The
+specification is `doc/spec.rst`, the ports and packets `doc/interface.rst`,
+the floorplan `doc/floorplan.rst`, the notes for chip integration
+`doc/integration.rst`.
 
-![Routed base revision](runs/route_base_l8_corners/layout.png)
+![Routed base revision](runs/route_base_l8_hold/layout.png)
 
-**Status: not signed off.** The run of record is `route_base_l8_corners`:
-the placement of `route_base_l8_closure` (flow of 4692de6, RTL of f2b076f)
-legalised again with the well keep-out of b04fd87 and the clock tree of
-50feb31, routed on 8 threads (`runs/route_base_l8_trees.rst`). Its full
-`signoff run` with `--record`, in both modes and at every corner, gave
-`SIGNOFF OPEN`: every check passed but `electrical`, `slack` and `clocks`,
-which are open on rows of `signoff/pending`. What stays open is hold at one
-SRAM data pin (-0.003 ns, slow corner) and two scan inputs (-0.017 ns, fast
-corner), four pins of one residual-unit net 27 ps over their slew limit,
-and two clock pins at 178.3 ps against 150. DRC is clean, and setup
-(+0.657 ns), load, fanout, port buffers, port skew, LVS, antennas, IR drop
-and the goals pass. The project's own checks all pass (clock insertion
-2.615 ns). `runs/signoff.csv` holds this run's figures.
-
-`route_base_l8_trees`, with the closure run's placement, kept 12 well
-markers off SRAM corners but met every slew limit, with hold at -0.066 ns
-and one clock pin at 151.0 ps (`SIGNOFF OPEN` with its own pending rows,
-`runs/route_base_l8_trees.rst` section 3).
-
-**RTL freeze** was declared at commit 0436181. One change was made since,
-under the freeze, at f2b076f: the accumulation network registers its
-add-stage selects beside each position, because sign-off's worst setup path
-(`runs/route_base_l8_leaves/setup_worst_func_slow.txt`, -1.073 ns) ran from
-one sweep register across the die. The bench figures are unchanged, and
-proofs in `scripts/equiv_sweep_*` show the ports unchanged.
-
-**Final revision:** section 12 of the specification, the model's final
-switch and vectors, the RTL patch `eco/final/rtl.patch` and its bench
-`eco/final/tb.patch` exist, and `make final-bench` passes 14 of 14 runs. The
-patch synthesizes to 11.9% more area than the base, against about 8%
-planned. Placed in the base floorplan it stands at 49.5% utilization with
-regions up to 70.0%, and routes globally with no overflow
-(`runs/place_final_trial.rst`). It has no tree, detailed route or sign-off
-yet, and no hand-off views.
+**Release 1.0, not signed off.** Release 1.0 is the commit that carries
+this README. Its flow, RTL and patches are those of commit 7ed74a9, which
+built both revisions' runs of record: `route_base_l8_hold` for the
+base (`build/flow/run11`) and `route_final_l8_hold` for the final revision
+(`build/flow/final`), each from its clock tree with the hold margin of
+0.12 ns at global route, over the placements of
+`route_base_l8_release` and `route_final_l8`, which were built from empty
+build folders. Their sign-off runs on GDS (`signoff/alytus_pic.toml`,
+`signoff/alytus_pic_final.toml`, both modes, every corner) were stopped
+before their end: the base's `--release` run reached 29 of its 33 checks
+and the final revision's `--record` run 25, and every check reached passed
+except `electrical` in both, which is open on a few long nets (table
+below). The earlier full runs of the same revisions, `route_base_l8_release`
+and `route_final_l8`, ran to their end and give the figures of the checks
+not reached. Neither revision is signed off, and `signoff run --release`
+has no complete result in this release. What is open is listed in
+`signoff/pending` and below.
 
 ## Targets and results
 
-The table gives each target of the specification against its latest measured
-figure, with the run that made it.
+The table gives each target of the specification against the measured
+figure of each revision. Figures are from the runs of record named above
+unless a run is named in the cell, and sign-off figures are at the slow
+corner with 5% OCV unless a corner is named.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Base, `route_base_l8_hold` | Final, `route_final_l8_hold` |
 |---|---|---|---|
-| clk 115 MHz setup, slow corner, 5% OCV | WNS >= 0 | +0.657 ns (sign-off) | `route_base_l8_corners`, 50feb31 |
-| hold, all corners | >= 0 | -0.003 ns slow, met typical, -0.017 fast; 1 SRAM data pin, 2 scan inputs (sign-off) | `route_base_l8_corners`, 50feb31 |
-| slew, load, fanout, port buffers | Liberty limits | 4 slew pins 27 ps over on one net; every port buffered (sign-off) | `route_base_l8_corners`, 50feb31 |
-| clock slew, typical corner | <= 150 ps | 178.3 ps, 2 of 10,894 pins over (sign-off) | `route_base_l8_corners`, 50feb31 |
-| port skew, slow corner | <= 0.5 ns | 0.179 ns (sign-off) | `route_base_l8_corners`, 50feb31 |
-| clock insertion delay | <= 3.0 ns | 2.615 ns, extracted (own check) | `route_base_l8_corners`, 50feb31 |
-| static IR drop | <= 3% per rail | 0.115% VDD, 0.095% VSS (sign-off) | `route_base_l8_corners`, 50feb31 |
-| DRC | clean | clean (sign-off) | `route_base_l8_corners`, 50feb31 |
-| LVS, antennas | clean | clean (sign-off) | `route_base_l8_corners`, 50feb31 |
-| power, workload, typical | reported | 110.1 mW (sign-off) | `route_base_l8_corners`, 50feb31 |
-| equivalence, crossings, gate-level bench | pass | pass on the synthesized and the final netlist (sign-off) | `route_base_l8_corners`, 50feb31 |
-| global route overflow | 0 | 0 | `route_base_l8_corners`, 50feb31 |
-| detailed-route violations | 0 | 0 | `route_base_l8_corners`, 50feb31 |
-| longest sweep (`bench_sweep_cycles`) | <= 1,088 cycles | 1,078 (sign-off `goals`) | `route_base_l8_closure`, f2b076f |
-| longest window (`bench_window_cycles`) | <= 30,666 cycles | 29,624 (sign-off `goals`) | `route_base_l8_closure`, f2b076f |
-| die area | 4,650,000 to 4,670,000 um2 | 4,667,200 um2 (sign-off `goals`) | `route_base_l8_closure`, 1f7e7cc |
-| cells | the specification's size section | 83,624 cells synthesized, 76,994 logic cells | `route_base_l8_closure`; `place_base_l8` |
-| starting utilization | 44% | 44.1% | `route_base_l8_closure`, 1f7e7cc |
-| aspect ratio | about 1.5:1 | 1.505:1 (core 2,640.00 x 1,753.92 um) | `route_base_l8_closure`, 1f7e7cc |
-| region density at placement | about 62% (check: <= 62.5%) | 62.1% (top strip west) | `route_base_l8_closure`, 4692de6 |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20; second draw 24 of 30, 16 of 20 | sign-off `mutants`, b8fcdf4 |
-| coverage (lines, branches) | 90%, 90% | pass (sign-off `coverage`) | `route_base_l8_closure`, in CI |
-| scan shift, four-state | pass | 8 chains shift on the final netlist, with scan_mode low and one capture edge as well; no control output unknown | `route_base_l8_corners`, own checks |
+| clk 115 MHz setup, slow corner, 5% OCV | WNS >= 0 | +0.574 ns | +0.417 ns |
+| hold, slow, typical and fast corners | >= 0 | +0.127, +0.083, +0.029 ns | +0.148, +0.087, +0.025 ns |
+| slew and load | Liberty limits | open: 8 pins at 2.781 ns (limit 2.507) and 1 pin at 434.9 fF (limit 300), one sequencer net | open: 3 pins up to 384.4 fF (limit 300), 1 pin at 2.535 ns |
+| fanout, port buffers | 8, buffered | met | met |
+| clock slew, typical corner | <= 150 ps | met (88.3 ps in `route_base_l8_release`) | met (111.3 ps in `route_final_l8`) |
+| port skew, slow corner | <= 0.5 ns | met (0.159 ns in `route_base_l8_release`) | met (0.281 ns in `route_final_l8`) |
+| clock insertion delay (own check) | <= 3.0 ns | 2.619 ns | 2.607 ns |
+| static IR drop | <= 3% per rail | 0.11% VDD, 0.09% VSS | not reached; 0.168% VDD, 0.223% VSS in `route_final_l8` |
+| DRC | clean | clean | not reached; clean in `route_final_l8` |
+| LVS, antennas, routing | clean | clean | clean |
+| power, workload, typical corner | reported | 110.0 mW in `route_base_l8_release` | 116.6 mW in `route_final_l8` |
+| equivalence, crossings, gate-level bench | pass | pass | pass, gate-level bench in `route_final_l8` |
+| outline, pins, pin order against the base (`frozen`) | unchanged | - | unchanged |
+| SRAM placement, supply grid against the base (own check) | equal | - | equal (`make compare-floorplans`) |
+| hand-off LEF abstract | one outline and pin set | built | identical to the base's, byte for byte |
+| global-route overflow, detailed-route violations | 0 | 0, 0 | 0, 0 |
+| longest sweep (`bench_sweep_cycles`) | <= 1,088 cycles | 1,078 | 1,078 |
+| longest window (`bench_window_cycles`) | <= 30,666 cycles | 29,624 | 29,639 |
+| die area | 4,650,000 to 4,670,000 um2 | 4,667,200 um2 | 4,667,200 um2 |
+| cells (sign-off `size`) | the specification's size section | 83,624 synthesized | 93,347 synthesized |
+| starting utilization | 44% base, about 48% final | 44.1% | open: 49.5% |
+| aspect ratio | about 1.5:1 | 1.505:1 (core 2,640.00 x 1,753.92 um) | same outline |
+| region density at placement | <= 62.5% | 62.1% (top strip west) | open: 70.1% (top strip east) |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 in `route_base_l8_release` | 26 of 30, 19 of 20 in `route_final_l8` |
+| coverage (lines, branches) | 90%, 90% | 99.4%, 98.7% | 98.9%, 98.3% |
+| scan shift, four-state (own checks) | pass | pass | pass |
 
-The runs are described in `runs/README.rst`. `runs/signoff.csv` holds the
-figures of the recorded run.
+The runs are described in `runs/README.rst`, each with a record in `runs/`:
+`runs/route_base_l8_release.rst`, `runs/route_final_l8.rst` and
+`runs/route_base_l8_hold.rst` for the runs above. `runs/signoff.csv` holds
+the figures of the last recorded run, `route_base_l8_corners`.
 
-## Closed and open
+## Signed off and open
 
-Closed: the specification with its review tables, the reference model and
-its vectors, the full RTL at LANES = 8, the testbench (nine runs), mutants
-and coverage in CI, constraints for both modes, the floorplan, scan
-insertion, the clock tree, repair at global route on wire RC fitted to
-extraction, global and detailed routing, fill and GDS, seven full
-`signoff run`s on routed GDS, and the project's own checks
-(`check-floorplan`, `check-placed`, `check-routed`, `clock-insertion`,
-`scan-shift`, `four-state`), each seen to fail on a bad input. Setup, DRC,
-load, port skew and clock insertion, open in the first run of record, are
-met.
+Closed, in both revisions: the specification with its review tables
+(`doc/design_review.rst`, including the final revision's review), the
+reference model and its vectors, the RTL at LANES = 8 and the final
+revision's patch, the testbenches (nine base runs; fourteen final runs in
+`make final-bench`, twelve of them in sign-off), mutants and coverage,
+constraints for both modes, floorplan, scan, clock tree, repair at global
+route on wire RC fitted to extraction, routing, fill and GDS, the project's
+own checks (`check-floorplan`, `check-placed`, `check-routed`,
+`clock-insertion`, `scan-shift`, `four-state`, `compare-floorplans`), each
+seen to fail on a bad input, and the hand-off views of both revisions
+(`make handoff`, 13 views each). Setup, hold, clock slew, port skew, clock
+insertion, DRC, LVS, antennas, IR drop, the throughput goals and the
+outline are met in both revisions. The final revision keeps the base's
+outline, pins and pin order (sign-off `frozen`) and its SRAM placement and
+supply grid (`make compare-floorplans`).
 
 Open:
-- The misses of the run of record (signoff/pending): hold at one SRAM data
-  pin and two scan inputs by a few ps, four slew pins of one net, and two
-  clock pins over 150 ps.
-- `make signoff` has not been run end to end from a clean checkout; each of
-  its parts has (flow to GDS, the own checks, the full `signoff run`).
+- Slew and load on a few long nets in each revision (`signoff/pending`):
+  repair at global route aims at half the limits on estimated wires, and
+  these nets came out longer once routed. In the base the run with a hold
+  margin of 0.08 ns met every slew and load limit and missed hold by
+  0.013 ns at five SRAM pins; the run with 0.12 ns met hold and left one
+  sequencer net over.
 - Repair on the routed database (`make eco`, `flow/scripts/eco_repair.tcl`):
   its detailed route stops on the router's own wires into off-grid SRAM
   pins (DRT-1010), and with those nets routed afresh it diverged twice
-  (878,103 and 479,857 violations in the first iteration). Snapping the
-  macros cannot cure it: the SRAM pins stand 0.51 to 5.61 um apart, off any
-  common grid with the 0.48 um tracks. `make final` starts from the route;
-  repair happens at global route instead.
-- The final revision: tree, detailed route, sign-off configuration with its
-  `[frozen]` table, the macro and grid comparison, and its region budget
-  (`region_budget_final`, regions up to 70.0% at placement).
-- The hand-off views (`make handoff`) have not been made from this run.
-  `doc/integration.rst` gives the pin groups of the routed base with their
-  coordinates and pitch (`make pin-table`); its timing, power and hand-off
-  sections have not been brought to the closure run's figures.
+  (878,103 and 479,857 violations in the first iteration). It is the stage
+  that would close the residual slew and load misses, and it is not part of
+  `make final` or of the final revision's flow.
+- The final revision's utilization (49.5% against about 48%) and four
+  regions above 62.5% (`region_budget_final`): its patch adds 11.9% of
+  synthesized area against about 8% planned. It routes with no overflow and
+  no violation.
+- The final revision's correlation rule (finding F1), which awaits the
+  operator's approval (Known weaknesses).
+- `make signoff` has not been run end to end from a clean checkout as one
+  command; each of its parts has, and the base flow has run from an empty
+  build folder (`route_base_l8_release`, 1 h 38 min to GDS).
+- The sign-off runs of the runs of record were stopped before their end
+  (above), so `runs/signoff.csv` still holds `route_base_l8_corners`, and
+  `signoff run --release` has no complete result.
 
 ## Size
 
 The first synthesis gave about 112,600 logic cells at the planned LANES = 12
 and 76,994 at LANES = 8, the lowest allowed, which is therefore the chosen
-value (capacity 32 bursts a window). The specification's section 9.5 now
-states this measured size as the planned size. The plan's unit estimates are
-about three times below what this library needs: it has no full-adder cell,
-and every flip-flop has a reset and no enable. `runs/synth_lanes.rst` gives
-the figures. No function was cut and no logic was added to reach a size.
-Tie cells are shared by up to eight loads (9,978 to 2,774 in the run of
-record), because two thirds of the tied pins are the reset pins of
-registers that have none in the RTL.
+value (capacity 32 bursts a window). The specification's section 9.5 states
+this measured size as the planned size. The plan's unit estimates are about
+three times below what this library needs: it has no full-adder cell, and
+every flip-flop has a reset and no enable. `runs/synth_lanes.rst` gives the
+figures. No function was cut and no logic was added to reach a size. Tie
+cells are shared by up to eight loads, because two thirds of the tied pins
+are the reset pins of registers that have none in the RTL. The final
+revision's patch adds 11.9% of synthesized area (93,347 cells against
+83,624 in sign-off's count), against about 8% planned.
 
 ## Known weaknesses
 
-- Three mutants survive the default draw (27 of 30 caught) and six the
-  second draw (24 of 30, below the 85% bar of that draw). They are
-  registers that are clocked to idle values during any legal reset
-  (`lane_loader` entry, the result arbiter's `last`, `lane_feed`
-  `access_valid`, a synchronizer's first stage), the symbol bank's read
-  enable during writes, which only an assertion on the SRAM pins would
-  see and which the bench cannot reach inside the design, a packer branch
-  that needs three back-to-back FIFO reads, which the clock ratio never
-  gives, and lane branches that LANES = 8 never reaches or whose effect
-  shows only in timing words, which are checked against bounds.
+- The final revision's correlation counts the data amplitude twice at the
+  sample scale of section 3.9 of the specification (finding F1 of
+  `doc/design_review.rst`): there g saturates and the replica of a later
+  stage exceeds the burst. The rule awaits the operator's approval and the
+  weight resets to 0, at which no estimate changes, so the silicon holds
+  the base's function until a weight is written.
+- Surviving mutants: three of the base's default draw (27 of 30 caught) and
+  six of its second draw (24 of 30, below the 85% bar of that draw); four
+  of the final revision's draw (26 of 30) and one of its control draw (19
+  of 20). They are registers that are clocked to idle values during any
+  legal reset (`lane_loader` entry and start, the result arbiter's `last`,
+  `lane_feed` `access_valid`, a synchronizer's first stage, the final
+  revision's slot sum, which every slot loads before it adds), the symbol
+  bank's read enable during writes, which only an assertion on the SRAM
+  pins would see, a packer branch that needs three back-to-back FIFO
+  reads, which the clock ratio never gives, and lane branches that
+  LANES = 8 never reaches or whose effect shows only in timing words.
 - The timing words are checked against bounds, not bit-exactly, and the
   losses of a slow decoder are checked for consistency, because both depend
   on cycle timing.
-- The crossing entries pass on the final netlists of the routed runs; they
-  check structure only, and Gray coding and data stability are left to the
-  bench.
+- The crossing entries check structure only; Gray coding and data stability
+  are left to the bench.
 - The four-state run covers idle after both resets only.
-- The bench's nine runs take 33 to 56 s together on a loaded machine,
-  against sign-off's 40 s budget; sign-off passed them.
+- The scan capture run assumed chains of equal length until the final
+  revision's chains (1,719 and 1,720 flops) made it fail; it now pads the
+  shorter chains (`runs/route_base_l8_release.rst` section 5).
+- No SDC mode times the scan capture cycle (scan_en low, scan_mode high);
+  its paths are the functional ones at 25 MHz.
+- The hand-off Liberty views carry the port budgets' reference pin inside
+  the block, which a chip top that reads only the abstract cannot resolve.
+- The bench's runs take 33 to 56 s together on a loaded machine, against
+  sign-off's 40 s budget; sign-off passed them.
 
 ## Use
 
 The project needs the installed `signoff` command, OpenROAD-flow-scripts in
-`$FLOW_HOME`, Yosys, OpenROAD, Verilator, Icarus Verilog (version 13 for
-the scan shift and four-state simulations) and Python 3.
+`$FLOW_HOME`, Yosys, OpenROAD, Verilator, Icarus Verilog (version 13 for the
+scan shift and four-state simulations) and Python 3.
 
 | Command | What it does |
 |---|---|
@@ -164,13 +181,16 @@ the scan shift and four-state simulations) and Python 3.
 | `make place` | synthesis, floorplan and placement in `build/flow/base` |
 | `make check-placed` | the placed design against the floorplan, scan and constraint targets |
 | `make early` | `signoff run --early` on the placed database |
-| `make final` | the flow to GDS in `build/flow/base` |
-| `make signoff` | the flow to GDS, the project's own checks and the full `signoff run` |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC in `build/handoff` |
+| `make final` | the flow to GDS in `build/flow/base`; `VARIANT=final` builds the final revision in `build/flow/final` |
+| `make signoff` | both revisions to GDS, the base first, then each one's own checks and full `signoff run` |
+| `make release` | `signoff run --release` on both revisions |
+| `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF per corner and SDC per mode in `build/handoff/VARIANT` |
+| `make compare-floorplans` | SRAM placement and supply grid of the final revision against the base |
 | `make pin-table` | the pin groups of the routed database, for `doc/integration.rst` |
 | `make record-excerpts RUN=name` | the flow's pictures and sign-off's worst paths into `runs/name/` |
 | `make scan-mode-bad` | the scan check seen to fail on netlists with the test inputs swapped |
 | `make final-rtl`, `final-lint` | the final revision's RTL patched into `build/final/rtl`, and its lint |
 | `make final-base-bench`, `final-bench` | the base bench, and the final revision's bench, on the patched RTL |
+| `make final-design` | the final revision's design file for sign-off, `build/final/design.json` |
 
 The test command is `make ci`.
