@@ -348,9 +348,7 @@ the outline, pins and pin order frozen to the base, and
 
 The table sets the figures of this document beside those of both
 revisions' runs of record, ``route_base_l8_hold`` and
-``route_final_l8_hold`` (``runs/route_base_l8_hold.rst``), whose sign-off
-runs ended before their last checks, so a dash marks a figure they did not
-reach.
+``route_final_l8_hold`` (``runs/route_base_l8_hold.rst``).
 
 .. table:: Figures by revision
 
@@ -361,11 +359,9 @@ reach.
    setup slack, slow corner             +0.657 ns               +0.574 ns             +0.417 ns
    hold slack, slow and fast corners    -0.003 ns, -0.017 ns    +0.127 ns, +0.029 ns  +0.148 ns, +0.025 ns
    largest clk insertion delay          2.615 ns                2.619 ns              2.607 ns
-   static IR drop, VDD and VSS          0.115%, 0.095%          0.11%, 0.09%          \-
-   DRC                                  clean                   clean                 \-
+   mean clk arrival, slow corner        2.264 ns                2.276 ns              2.274 ns
+   port register skew, slow corner      0.179 ns                0.166 ns              0.281 ns
+   static IR drop, VDD and VSS          0.115%, 0.095%          0.115%, 0.094%        0.263%, 0.220%
+   DRC                                  clean                   clean                 clean
+   power, workload, typical corner      110.1 mW                110.2 mW              116.7 mW
    ===================================  ======================  ====================  ====================
-
-The final revision's first run, ``route_final_l8``, read 0.168% on VDD and
-0.223% on VSS, a clean DRC, 116.6 mW in the workload against the base's
-110.0 mW, a mean clk arrival of 2.258 ns and a port register skew of
-0.281 ns at the slow corner (``runs/route_final_l8.rst``).

@@ -41,8 +41,8 @@ reached. A dash means the figure does not exist at that stage.
    route_base_l8_corners   sign-off    +0.657       0.00       -0.017      0           0        1,558,600
    route_base_l8_release   sign-off    +0.703       0.00       -0.013      0           0        1,560,400
    route_final_l8          sign-off    +0.350       0.00       -0.012      0           0        1,740,100
-   route_base_l8_hold      sign-off    +0.574       0.00       +0.029      0           0        not recorded
-   route_final_l8_hold     sign-off    +0.417       0.00       +0.025      0           -        not recorded
+   route_base_l8_hold      sign-off    +0.574       0.00       +0.029      0           0        1,569,500
+   route_final_l8_hold     sign-off    +0.417       0.00       +0.025      0           0        1,750,100
    ======================  ==========  ===========  =========  ==========  ==========  =======  ==============
 
 The records are:
@@ -108,5 +108,5 @@ The records are:
 - ``runs/route_base_l8_hold.rst``: both revisions routed again from their
   trees with a hold margin of 0.12 ns at global route
   (``route_base_l8_hold``, ``route_final_l8_hold``); hold met in both, slew
-  and load open on a few long nets; their sign-off runs were stopped before
-  their end, and the table gives what they reached.
+  and load open on a few long nets; both signed off with ``--record``
+  (``SIGNOFF OPEN``, electrical open), the runs of record of release 1.0.

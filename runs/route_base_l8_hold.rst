@@ -101,6 +101,33 @@ limit on estimated wires, and these nets came out longer once routed. The
 class stays open in ``signoff/pending`` until repair runs on the routed
 database.
 
+Both ``--record`` runs were started again on 7 threads each. The final
+revision's ended as follows, and its figures are in ``runs/signoff.csv``:
+
+::
+
+   SIGNOFF OPEN alytus_pic-final (not signed off): 29 passed; open: electrical;
+   not applicable: rebuilt, levels, faults, record
+   figures: bench_sweep_cycles=1078 bench_window_cycles=29639 synth_cells=93347 die_area_um2=4.6672e+06
+   cell_area_um2=1.7501e+06 wire_length_um=5.8955e+06 power_mw=116.73 setup_slack_ns=0.41739 hold_slack_ns=0.0253
+
+Its DRC, LVS, gate-level bench, RTL comparison and mutants (26 of 30, 19
+of 20) pass, IR drop reads 0.263% on VDD and 0.220% on VSS, clock slew
+113.3 ps and port skew 0.281 ns. The base's ended as follows:
+
+::
+
+   SIGNOFF OPEN alytus_pic-base (not signed off): 28 passed; open: electrical;
+   not applicable: frozen, rebuilt, levels, faults, record
+   figures: bench_sweep_cycles=1078 bench_window_cycles=29624 synth_cells=83624 die_area_um2=4.6672e+06
+   cell_area_um2=1.5695e+06 wire_length_um=5.4558e+06 power_mw=110.15 setup_slack_ns=0.57414 hold_slack_ns=0.02899
+
+Its DRC, LVS, gate-level bench, RTL comparison and mutants (27 of 30, 18
+of 20) pass, IR drop reads 0.115% on VDD and 0.094% on VSS, clock slew
+86.3 ps and port skew 0.166 ns. Both runs are the runs of record, and
+``runs/signoff.csv`` holds their figures. The ``--release`` runs, stopped
+with the first four, were not run again.
+
 The own checks pass on both runs (clock insertion 2.619 and 2.607 ns, scan
 shift, four-state, routed layers, placement), except the final revision's
 ``check-floorplan`` (utilization and regions, ``runs/route_final_l8.rst``),

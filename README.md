@@ -20,15 +20,13 @@ base (`build/flow/run11`) and `route_final_l8_hold` for the final revision
 (`build/flow/final`), each from its clock tree with the hold margin of
 0.12 ns at global route, over the placements of
 `route_base_l8_release` and `route_final_l8`, which were built from empty
-build folders. Their sign-off runs on GDS (`signoff/alytus_pic.toml`,
-`signoff/alytus_pic_final.toml`, both modes, every corner) were stopped
-before their end: the base's `--release` run reached 29 of its 33 checks
-and the final revision's `--record` run 25, and every check reached passed
-except `electrical` in both, which is open on a few long nets (table
-below). The earlier full runs of the same revisions, `route_base_l8_release`
-and `route_final_l8`, ran to their end and give the figures of the checks
-not reached. Neither revision is signed off, and `signoff run --release`
-has no complete result in this release. What is open is listed in
+build folders. Their full sign-off runs on GDS with `--record`
+(`signoff/alytus_pic.toml`, `signoff/alytus_pic_final.toml`, both modes,
+every corner) both ended in `SIGNOFF OPEN`: 28 checks passed for the base
+and 29 for the final revision, and only `electrical` is open, on a few
+long nets in each (table below). Neither revision is signed off. The
+`signoff run --release` runs were stopped before their end and have no
+result in this release. What is open is listed in
 `signoff/pending` and below.
 
 ## Targets and results
@@ -44,14 +42,14 @@ corner with 5% OCV unless a corner is named.
 | hold, slow, typical and fast corners | >= 0 | +0.127, +0.083, +0.029 ns | +0.148, +0.087, +0.025 ns |
 | slew and load | Liberty limits | open: 8 pins at 2.781 ns (limit 2.507) and 1 pin at 434.9 fF (limit 300), one sequencer net | open: 3 pins up to 384.4 fF (limit 300), 1 pin at 2.535 ns |
 | fanout, port buffers | 8, buffered | met | met |
-| clock slew, typical corner | <= 150 ps | met (88.3 ps in `route_base_l8_release`) | met (111.3 ps in `route_final_l8`) |
-| port skew, slow corner | <= 0.5 ns | met (0.159 ns in `route_base_l8_release`) | met (0.281 ns in `route_final_l8`) |
+| clock slew, typical corner | <= 150 ps | 86.3 ps | 113.3 ps |
+| port skew, slow corner | <= 0.5 ns | 0.166 ns | 0.281 ns |
 | clock insertion delay (own check) | <= 3.0 ns | 2.619 ns | 2.607 ns |
-| static IR drop | <= 3% per rail | 0.11% VDD, 0.09% VSS | not reached; 0.168% VDD, 0.223% VSS in `route_final_l8` |
-| DRC | clean | clean | not reached; clean in `route_final_l8` |
+| static IR drop | <= 3% per rail | 0.115% VDD, 0.094% VSS | 0.263% VDD, 0.220% VSS |
+| DRC | clean | clean | clean |
 | LVS, antennas, routing | clean | clean | clean |
-| power, workload, typical corner | reported | 110.0 mW in `route_base_l8_release` | 116.6 mW in `route_final_l8` |
-| equivalence, crossings, gate-level bench | pass | pass | pass, gate-level bench in `route_final_l8` |
+| power, workload, typical corner | reported | 110.2 mW | 116.7 mW |
+| equivalence, crossings, gate-level bench | pass | pass | pass |
 | outline, pins, pin order against the base (`frozen`) | unchanged | - | unchanged |
 | SRAM placement, supply grid against the base (own check) | equal | - | equal (`make compare-floorplans`) |
 | hand-off LEF abstract | one outline and pin set | built | identical to the base's, byte for byte |
@@ -63,14 +61,14 @@ corner with 5% OCV unless a corner is named.
 | starting utilization | 44% base, about 48% final | 44.1% | open: 49.5% |
 | aspect ratio | about 1.5:1 | 1.505:1 (core 2,640.00 x 1,753.92 um) | same outline |
 | region density at placement | <= 62.5% | 62.1% (top strip west) | open: 70.1% (top strip east) |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 in `route_base_l8_release` | 26 of 30, 19 of 20 in `route_final_l8` |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | 26 of 30, 19 of 20 |
 | coverage (lines, branches) | 90%, 90% | 99.4%, 98.7% | 98.9%, 98.3% |
 | scan shift, four-state (own checks) | pass | pass | pass |
 
 The runs are described in `runs/README.rst`, each with a record in `runs/`:
 `runs/route_base_l8_release.rst`, `runs/route_final_l8.rst` and
 `runs/route_base_l8_hold.rst` for the runs above. `runs/signoff.csv` holds
-the figures of the last recorded run, `route_base_l8_corners`.
+the figures of both recorded runs.
 
 ## Signed off and open
 
@@ -112,9 +110,9 @@ Open:
 - `make signoff` has not been run end to end from a clean checkout as one
   command; each of its parts has, and the base flow has run from an empty
   build folder (`route_base_l8_release`, 1 h 38 min to GDS).
-- The sign-off runs of the runs of record were stopped before their end
-  (above), so `runs/signoff.csv` still holds `route_base_l8_corners`, and
-  `signoff run --release` has no complete result.
+- `signoff run --release` has no complete result for either revision: its
+  runs were stopped before their end, the base's after 29 of 33 checks with
+  only `electrical` failing.
 
 ## Size
 
