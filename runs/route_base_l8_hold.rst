@@ -125,8 +125,14 @@ of 20) pass, IR drop reads 0.263% on VDD and 0.220% on VSS, clock slew
 Its DRC, LVS, gate-level bench, RTL comparison and mutants (27 of 30, 18
 of 20) pass, IR drop reads 0.115% on VDD and 0.094% on VSS, clock slew
 86.3 ps and port skew 0.166 ns. Both runs are the runs of record, and
-``runs/signoff.csv`` holds their figures. The ``--release`` runs, stopped
-with the first four, were not run again.
+``runs/signoff.csv`` holds their figures. The ``--release`` runs on the
+same databases, on 7 threads each, ended as follows:
+
+::
+
+   SIGNOFF FAIL alytus_pic-base (not signed off): 29 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF FAIL alytus_pic-final (not signed off): 30 passed; failed: electrical; not applicable: rebuilt, levels, faults
+
 
 The own checks pass on both runs (clock insertion 2.619 and 2.607 ns, scan
 shift, four-state, routed layers, placement), except the final revision's

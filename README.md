@@ -24,9 +24,11 @@ build folders. Their full sign-off runs on GDS with `--record`
 (`signoff/alytus_pic.toml`, `signoff/alytus_pic_final.toml`, both modes,
 every corner) both ended in `SIGNOFF OPEN`: 28 checks passed for the base
 and 29 for the final revision, and only `electrical` is open, on a few
-long nets in each (table below). Neither revision is signed off. The
-`signoff run --release` runs were stopped before their end and have no
-result in this release. What is open is listed in
+long nets in each (table below). Neither revision is signed off.
+`signoff run --release` (`make release`) on the same databases ends in
+`SIGNOFF FAIL` for both, because the release bars count an open row as a
+failure: 29 checks pass for the base and 30 for the final revision, and
+`electrical` fails in each. What is open is listed in
 `signoff/pending` and below.
 
 ## Targets and results
@@ -110,9 +112,7 @@ Open:
 - `make signoff` has not been run end to end from a clean checkout as one
   command; each of its parts has, and the base flow has run from an empty
   build folder (`route_base_l8_release`, 1 h 38 min to GDS).
-- `signoff run --release` has no complete result for either revision: its
-  runs were stopped before their end, the base's after 29 of 33 checks with
-  only `electrical` failing.
+- `signoff run --release` fails on both revisions, on the open rows above.
 
 ## Size
 
