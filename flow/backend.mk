@@ -33,4 +33,9 @@ export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/scripts/route_capacity.tcl
 export SKIP_INCREMENTAL_REPAIR      = 0
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
+# The stage's repair runs before its own incremental reroutes, which lengthen
+# some nets round the SRAMs; the hook repairs slew and load again on the
+# final global routes (runs route_base_l8_hold and route_final_l8_hold).
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_recheck.tcl
+
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
