@@ -43,6 +43,8 @@ reached. A dash means the figure does not exist at that stage.
    route_final_l8          sign-off    +0.350       0.00       -0.012      0           0        1,740,100
    route_base_l8_hold      sign-off    +0.574       0.00       +0.029      0           0        1,569,500
    route_final_l8_hold     sign-off    +0.417       0.00       +0.025      0           0        1,750,100
+   route_base_l8_recheck   sign-off    +0.569       0.00       +0.024      0           0        1,570,400
+   route_final_l8_recheck  sign-off    +0.445       0.00       +0.032      0           0        1,750,800
    ======================  ==========  ===========  =========  ==========  ==========  =======  ==============
 
 The records are:
@@ -109,4 +111,11 @@ The records are:
   trees with a hold margin of 0.12 ns at global route
   (``route_base_l8_hold``, ``route_final_l8_hold``); hold met in both, slew
   and load open on a few long nets; both signed off with ``--record``
-  (``SIGNOFF OPEN``, electrical open), the runs of record of release 1.0.
+  (``SIGNOFF OPEN``, electrical open).
+- ``runs/route_base_l8_recheck.rst``: the slew and load misses traced to
+  nets that the global-route stage changed after its repair, whose final
+  guides went round an SRAM; slew and load repaired again on the final
+  global routes (``flow/scripts/route_recheck.tcl``), both revisions routed
+  again from their trees (``route_base_l8_recheck``,
+  ``route_final_l8_recheck``) and signed off with ``--record``:
+  ``SIGNOFF PASS`` for both, the runs of record of release 1.0.

@@ -139,3 +139,8 @@ shift, four-state, routed layers, placement), except the final revision's
 ``check-floorplan`` (utilization and regions, ``runs/route_final_l8.rst``),
 and ``make compare-floorplans`` passes against ``route_base_l8_hold``.
 ``make handoff`` built all 13 views of each revision from these runs.
+
+The slew and load misses of both runs were traced and closed in the next
+runs, ``route_base_l8_recheck`` and ``route_final_l8_recheck``
+(``runs/route_base_l8_recheck.rst``), without repair on the routed
+database.

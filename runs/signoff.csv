@@ -1,31 +1,31 @@
 name,figure,value
 alytus_pic-base,bench_sweep_cycles,1078
 alytus_pic-base,bench_window_cycles,29624
-alytus_pic-base,cell_area_um2,1.56949e+06
+alytus_pic-base,cell_area_um2,1.57043e+06
 alytus_pic-base,core_area_um2,4.63035e+06
 alytus_pic-base,die_area_um2,4.66722e+06
 alytus_pic-base,excepted_endpoints,212
 alytus_pic-base,exceptions,18
-alytus_pic-base,hold_slack_ns,0.02899
+alytus_pic-base,hold_slack_ns,0.024277
 alytus_pic-base,max_delays_ns,8
 alytus_pic-base,period_ns,8.695
-alytus_pic-base,power_mw,110.152
-alytus_pic-base,setup_slack_ns,0.57414
+alytus_pic-base,power_mw,110.167
+alytus_pic-base,setup_slack_ns,0.568714
 alytus_pic-base,synth_cells,83624
 alytus_pic-base,timed_endpoints,49775
-alytus_pic-base,wire_length_um,5.45582e+06
+alytus_pic-base,wire_length_um,5.46006e+06
 alytus_pic-final,bench_sweep_cycles,1078
 alytus_pic-final,bench_window_cycles,29639
-alytus_pic-final,cell_area_um2,1.75009e+06
+alytus_pic-final,cell_area_um2,1.75078e+06
 alytus_pic-final,core_area_um2,4.63035e+06
 alytus_pic-final,die_area_um2,4.66722e+06
 alytus_pic-final,excepted_endpoints,210
 alytus_pic-final,exceptions,18
-alytus_pic-final,hold_slack_ns,0.0253
+alytus_pic-final,hold_slack_ns,0.031628
 alytus_pic-final,max_delays_ns,8
 alytus_pic-final,period_ns,8.695
-alytus_pic-final,power_mw,116.727
-alytus_pic-final,setup_slack_ns,0.417389
+alytus_pic-final,power_mw,116.753
+alytus_pic-final,setup_slack_ns,0.445032
 alytus_pic-final,synth_cells,93347
 alytus_pic-final,timed_endpoints,56464
-alytus_pic-final,wire_length_um,5.8955e+06
+alytus_pic-final,wire_length_um,5.89783e+06
