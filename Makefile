@@ -79,9 +79,28 @@ FOUR_STATE_RTL = $(if $(filter final,$(VARIANT)),$(FINAL_RTL),rtl)
 
 .PHONY: signoff signoff-base signoff-final signoff-variant release
 
+# The two flows run side by side, then the two sign-offs, PAIR_CORES threads
+# each: at 7 and 7 on 15 cores the runs of record took about 1 h 20 min from
+# the tree and 50 min of sign-off each (runs/route_base_l8_recheck.rst), and
+# the base flow 1 h 40 min from an empty folder. The final revision's
+# sign-off reads the base's routed database (frozen items, floorplan
+# comparison), so both sign-offs start once both flows have ended. Each part
+# logs to build/signoff/.
+PAIR_CORES ?= 7
+
 signoff:
-	@$(MAKE) --no-print-directory signoff-base; base=$$?; \
-	 $(MAKE) --no-print-directory signoff-final; final=$$?; \
+	@mkdir -p build/signoff
+	$(MAKE) --no-print-directory final-design
+	@$(MAKE) --no-print-directory VARIANT=base FLOW_CORES=$(PAIR_CORES) final > build/signoff/flow_base.log 2>&1 & base=$$!; \
+	 $(MAKE) --no-print-directory VARIANT=final FLOW_CORES=$(PAIR_CORES) final > build/signoff/flow_final.log 2>&1 & final=$$!; \
+	 wait $$base; base=$$?; wait $$final; final=$$?; \
+	 echo "make signoff: flow base $$( [ $$base -eq 0 ] && echo ended || echo FAILED ), final $$( [ $$final -eq 0 ] && echo ended || echo FAILED )"; \
+	 [ $$base -eq 0 ] && [ $$final -eq 0 ] || exit 1; \
+	 $(MAKE) --no-print-directory SIGNOFF_CORES=$(PAIR_CORES) FLOW_CORES=2 signoff-base > build/signoff/signoff_base.log 2>&1 & base=$$!; \
+	 $(MAKE) --no-print-directory SIGNOFF_CORES=$(PAIR_CORES) FLOW_CORES=2 signoff-final > build/signoff/signoff_final.log 2>&1 & final=$$!; \
+	 wait $$base; base=$$?; wait $$final; final=$$?; \
+	 tail -n 1 build/signoff/base/signoff.log build/signoff/final/signoff.log; \
+	 cat build/signoff/base/own_checks.txt build/signoff/final/own_checks.txt; \
 	 echo "make signoff: base $$( [ $$base -eq 0 ] && echo PASS || echo FAIL ), final $$( [ $$final -eq 0 ] && echo PASS || echo FAIL )"; \
 	 [ $$base -eq 0 ] && [ $$final -eq 0 ]
 
@@ -96,17 +115,26 @@ signoff-variant: final
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(OWN_REPORT)
 	@for target in $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$target FOUR_STATE_RTL=$(FOUR_STATE_RTL) > $(SIGNOFF_LOGS)/$$target.log 2>&1; then result=PASS; else result=FAIL; fi; \
+	  if $(MAKE) --no-print-directory $$target FOUR_STATE_RTL=$(FOUR_STATE_RTL) \
+	       SCAN_OUT=build/scan_shift_$(VARIANT) FOUR_STATE_OUT=build/four_state_$(VARIANT) \
+	       > $(SIGNOFF_LOGS)/$$target.log 2>&1; then result=PASS; else result=FAIL; fi; \
 	  echo "$$result  $$target  $(SIGNOFF_LOGS)/$$target.log" | tee -a $(OWN_REPORT); \
 	done
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -j $(SIGNOFF_CORES) 2>&1 | tee $(SIGNOFF_LOGS)/signoff.log
 	@! grep -q "^FAIL" $(OWN_REPORT)
 	@tail -1 $(SIGNOFF_LOGS)/signoff.log | grep -q "^SIGNOFF PASS"
 
-# The release bars of both revisions, on the sign-off runs' databases
+# The release bars of both revisions, on the sign-off runs' databases, side
+# by side
 release:
-	signoff run $(CONFIG) --release -D variant=base --out build/signoff/release-base -j $(SIGNOFF_CORES) 2>&1 | tee build/signoff/release-base.log
-	signoff run signoff/alytus_pic_final.toml --release --out build/signoff/release-final -j $(SIGNOFF_CORES) 2>&1 | tee build/signoff/release-final.log
+	@mkdir -p build/signoff
+	@signoff run $(CONFIG) --release -D variant=base --out build/signoff/release-base -j $(PAIR_CORES) \
+	   > build/signoff/release-base.log 2>&1 & base=$$!; \
+	 signoff run signoff/alytus_pic_final.toml --release --out build/signoff/release-final -j $(PAIR_CORES) \
+	   > build/signoff/release-final.log 2>&1 & final=$$!; \
+	 wait $$base; base=$$?; wait $$final; final=$$?; \
+	 tail -n 1 build/signoff/release-base.log build/signoff/release-final.log; \
+	 [ $$base -eq 0 ] && [ $$final -eq 0 ]
 
 # Excerpts of a run for runs/RUN/: the flow's own pictures of the final
 # layout, and the worst paths of the full sign-off run.
