@@ -150,6 +150,15 @@ and started again with ``--record``.
    mutants, both draws' bars         27/30, 18/20        27/30, 18/20         26/30, 19/20        26/30, 19/20
    ================================  ==================  ===================  ==================  ===================
 
+``signoff run --release`` on the same databases, on 7 threads each side by
+side (27 and 33 min), compared the figures with the record and ended as
+follows:
+
+::
+
+   SIGNOFF PASS alytus_pic-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS alytus_pic-final: 31 passed; not applicable: rebuilt, levels, faults
+
 The frozen outline, pins and pin order pass for the final revision against
 ``route_base_l8_recheck``, and ``make compare-floorplans`` passes. The own
 checks pass on both runs, except the final revision's ``check-floorplan``,
@@ -181,8 +190,12 @@ closure asks for, and the logs of its last attempt (``eco_run3``, on
   tracks on as many guides (240,799 and 390,159) but reached 479,857
   violations at 60% of its first iteration.
 
-The next attempt is therefore the repair inside the detailed-route step
-(``POST_DETAIL_ROUTE_TCL``), where the antenna rounds already route
-incrementally, with the parasitics extracted there; whether the database
-read from a file is what makes the router read its wires as diagonal steps
-is not yet shown.
+- ``route_base_l8_recheck``'s ``5_2_route.odb``, read in a session of its
+  own and routed again with no change (``detailed_route
+  -droute_end_iter 3``, 2 threads), read every wire without DRT-1010: its
+  iterations read 63, 63, 63 and 1 violations, in about 20 min. So a
+  routed database read from its file routes incrementally too, and the
+  diagonal steps of ``eco_run3`` came from that older run's database or
+  from the ECO's own edits, not from the reading as such.
+
+The stage is therefore to be tried again on this release's databases.

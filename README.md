@@ -11,46 +11,52 @@ specification is `doc/spec.rst`, the ports and packets `doc/interface.rst`,
 the floorplan `doc/floorplan.rst`, the notes for chip integration
 `doc/integration.rst`.
 
-![Routed base revision](runs/route_base_l8_hold/layout.png)
+![Routed base revision](runs/route_base_l8_recheck/layout.png)
 
-**Release 1.0, not signed off.** Release 1.0 is the commit that carries
-this README. Its flow, RTL and patches are those of commit 7ed74a9, which
-built both revisions' runs of record: `route_base_l8_hold` for the
-base (`build/flow/run11`) and `route_final_l8_hold` for the final revision
-(`build/flow/final`), each from its clock tree with the hold margin of
-0.12 ns at global route, over the placements of
-`route_base_l8_release` and `route_final_l8`, which were built from empty
-build folders. Their full sign-off runs on GDS with `--record`
-(`signoff/alytus_pic.toml`, `signoff/alytus_pic_final.toml`, both modes,
-every corner) both ended in `SIGNOFF OPEN`: 28 checks passed for the base
-and 29 for the final revision, and only `electrical` is open, on a few
-long nets in each (table below). Neither revision is signed off.
-`signoff run --release` (`make release`) on the same databases ends in
-`SIGNOFF FAIL` for both, because the release bars count an open row as a
-failure: 29 checks pass for the base and 30 for the final revision, and
-`electrical` fails in each. What is open is listed in
-`signoff/pending` and below.
+**Release 1.0, signed off by `signoff` on both revisions' runs of record.**
+Release 1.0 is the commit that carries this README. Its flow scripts are
+those of commit 2d4b44b, which built both runs of record:
+`route_base_l8_recheck` for the base (`build/flow/run12`) and
+`route_final_l8_recheck` for the final revision (`build/flow/final3`). Each
+was routed from its clock tree, whose placement and tree come from
+`route_base_l8_release` (built from an empty build folder) and
+`route_final_l8` (built from synthesis); the synthesis, floorplan,
+placement and tree scripts and settings are unchanged since (commit
+d01bdec), and only the route stage's changed. Their full sign-off runs on
+GDS with `--record` (`signoff/alytus_pic.toml`,
+`signoff/alytus_pic_final.toml`, both modes, every corner) both ended in
+`SIGNOFF PASS`: 29 checks passed for the base and 30 for the final
+revision, none failed and none is pending. `signoff run --release` (the
+commands of `make release`) on the same databases also ended in
+`SIGNOFF PASS`: 30 checks passed for the base and 31 for the final
+revision, `record` among them. Not closed: the final revision's own
+floorplan check (utilization 49.5% against 47 to 49%,
+`region_budget_final`), the repair stage on the routed database, and one
+`make signoff` from a clean checkout (see Open).
 
 ## Targets and results
 
 The table gives each target of the specification against the measured
 figure of each revision. Figures are from the runs of record named above
-unless a run is named in the cell, and sign-off figures are at the slow
-corner with 5% OCV unless a corner is named.
+(full sign-off runs with `--record` on the databases that the flow of
+2d4b44b built) unless a run is named in the cell, and sign-off figures are
+at the slow corner with 5% OCV unless a corner is named.
 
-| Target | Limit | Base, `route_base_l8_hold` | Final, `route_final_l8_hold` |
+| Target | Limit | Base, `route_base_l8_recheck` | Final, `route_final_l8_recheck` |
 |---|---|---|---|
-| clk 115 MHz setup, slow corner, 5% OCV | WNS >= 0 | +0.574 ns | +0.417 ns |
-| hold, slow, typical and fast corners | >= 0 | +0.127, +0.083, +0.029 ns | +0.148, +0.087, +0.025 ns |
-| slew and load | Liberty limits | open: 8 pins at 2.781 ns (limit 2.507) and 1 pin at 434.9 fF (limit 300), one sequencer net | open: 3 pins up to 384.4 fF (limit 300), 1 pin at 2.535 ns |
+| sign-off verdict (`signoff run`, `--record`) | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed |
+| release bars (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed |
+| clk 115 MHz setup, slow corner, 5% OCV | WNS >= 0 | +0.569 ns | +0.445 ns |
+| hold, slow, typical and fast corners | >= 0 | +0.127, +0.084, +0.024 ns | +0.137, +0.094, +0.032 ns |
+| slew and load | Liberty limits | met (worst slew 0.371 ns at an SRAM pin, limit 0.595) | met (worst 0.501 ns at an SRAM pin, limit 0.595) |
 | fanout, port buffers | 8, buffered | met | met |
-| clock slew, typical corner | <= 150 ps | 86.3 ps | 113.3 ps |
-| port skew, slow corner | <= 0.5 ns | 0.166 ns | 0.281 ns |
-| clock insertion delay (own check) | <= 3.0 ns | 2.619 ns | 2.607 ns |
-| static IR drop | <= 3% per rail | 0.115% VDD, 0.094% VSS | 0.263% VDD, 0.220% VSS |
+| clock slew, typical corner | <= 150 ps | 84.5 ps | 112.7 ps |
+| port skew, slow corner | <= 0.5 ns | 0.152 ns | 0.270 ns |
+| clock insertion delay (own check) | <= 3.0 ns | 2.617 ns | 2.599 ns |
+| static IR drop | <= 3% per rail | 0.115% VDD, 0.094% VSS | 0.266% VDD, 0.222% VSS |
 | DRC | clean | clean | clean |
 | LVS, antennas, routing | clean | clean | clean |
-| power, workload, typical corner | reported | 110.2 mW | 116.7 mW |
+| power, workload, typical corner | reported | 110.2 mW | 116.8 mW |
 | equivalence, crossings, gate-level bench | pass | pass | pass |
 | outline, pins, pin order against the base (`frozen`) | unchanged | - | unchanged |
 | SRAM placement, supply grid against the base (own check) | equal | - | equal (`make compare-floorplans`) |
@@ -68,51 +74,56 @@ corner with 5% OCV unless a corner is named.
 | scan shift, four-state (own checks) | pass | pass | pass |
 
 The runs are described in `runs/README.rst`, each with a record in `runs/`:
+`runs/route_base_l8_recheck.rst` for the runs above, and
 `runs/route_base_l8_release.rst`, `runs/route_final_l8.rst` and
-`runs/route_base_l8_hold.rst` for the runs above. `runs/signoff.csv` holds
-the figures of both recorded runs.
+`runs/route_base_l8_hold.rst` for the runs whose placement and tree they
+reuse. `runs/signoff.csv` holds the figures of both recorded runs.
 
 ## Signed off and open
 
-Closed, in both revisions: the specification with its review tables
+Signed off by `signoff` (SIGNOFF PASS on the runs of record): both
+revisions. Closed with them: the specification with its review tables
 (`doc/design_review.rst`, including the final revision's review), the
 reference model and its vectors, the RTL at LANES = 8 and the final
 revision's patch, the testbenches (nine base runs; fourteen final runs in
 `make final-bench`, twelve of them in sign-off), mutants and coverage,
 constraints for both modes, floorplan, scan, clock tree, repair at global
-route on wire RC fitted to extraction, routing, fill and GDS, the project's
-own checks (`check-floorplan`, `check-placed`, `check-routed`,
-`clock-insertion`, `scan-shift`, `four-state`, `compare-floorplans`), each
-seen to fail on a bad input, and the hand-off views of both revisions
-(`make handoff`, 13 views each). Setup, hold, clock slew, port skew, clock
-insertion, DRC, LVS, antennas, IR drop, the throughput goals and the
-outline are met in both revisions. The final revision keeps the base's
-outline, pins and pin order (sign-off `frozen`) and its SRAM placement and
-supply grid (`make compare-floorplans`).
+route on wire RC fitted to extraction and again on the final global routes,
+routing, fill and GDS, the project's own checks (`check-floorplan`,
+`check-placed`, `check-routed`, `clock-insertion`, `scan-shift`,
+`four-state`, `compare-floorplans`), each seen to fail on a bad input, and
+the hand-off views of both revisions (`make handoff`, 13 views each, built
+from the runs of record). The final revision keeps the base's outline, pins
+and pin order (sign-off `frozen`) and its SRAM placement and supply grid
+(`make compare-floorplans`).
 
 Open:
-- Slew and load on a few long nets in each revision (`signoff/pending`):
-  repair at global route aims at half the limits on estimated wires, and
-  these nets came out longer once routed. In the base the run with a hold
-  margin of 0.08 ns met every slew and load limit and missed hold by
-  0.013 ns at five SRAM pins; the run with 0.12 ns met hold and left one
-  sequencer net over.
-- Repair on the routed database (`make eco`, `flow/scripts/eco_repair.tcl`):
-  its detailed route stops on the router's own wires into off-grid SRAM
-  pins (DRT-1010), and with those nets routed afresh it diverged twice
-  (878,103 and 479,857 violations in the first iteration). It is the stage
-  that would close the residual slew and load misses, and it is not part of
-  `make final` or of the final revision's flow.
 - The final revision's utilization (49.5% against about 48%) and four
-  regions above 62.5% (`region_budget_final`): its patch adds 11.9% of
+  regions above 62.5% (`region_budget_final` in `signoff/pending`, the
+  final revision's `check-floorplan` fails on it): its patch adds 11.9% of
   synthesized area against about 8% planned. It routes with no overflow and
-  no violation.
+  no violation, and signs off.
+- Repair on the routed database (`make eco`, `flow/scripts/eco_repair.tcl`)
+  is not a stage of `make final`. On the older `route_base_l8` its
+  detailed route stopped on the router's own wires into off-grid SRAM pins
+  (DRT-1010), and with those nets routed afresh it diverged twice (878,103
+  and 479,857 violations in the first iteration). This release's routed
+  database, read in a session of its own and routed again unchanged, reads
+  without DRT-1010 and routes incrementally (63 violations, then 1 after
+  three iterations), so the stage is to be tried again on it
+  (`runs/route_base_l8_recheck.rst` section 5). Nothing in the runs of
+  record needed it.
 - The final revision's correlation rule (finding F1), which awaits the
   operator's approval (Known weaknesses).
 - `make signoff` has not been run end to end from a clean checkout as one
-  command; each of its parts has, and the base flow has run from an empty
-  build folder (`route_base_l8_release`, 1 h 38 min to GDS).
-- `signoff run --release` fails on both revisions, on the open rows above.
+  command. Each part has: the base flow from an empty build folder
+  (`route_base_l8_release`, 1 h 38 min to GDS), the final flow from
+  synthesis (`route_final_l8`), the route from the tree with this release's
+  scripts (both runs of record), and each revision's full sign-off and own
+  checks. The target now runs both flows side by side and then both
+  sign-offs side by side (about 3 h in all on this machine, against about
+  5 h one after the other); that form has been tried only with its
+  commands replaced by `echo`.
 
 ## Size
 
@@ -180,8 +191,8 @@ scan shift and four-state simulations) and Python 3.
 | `make check-placed` | the placed design against the floorplan, scan and constraint targets |
 | `make early` | `signoff run --early` on the placed database |
 | `make final` | the flow to GDS in `build/flow/base`; `VARIANT=final` builds the final revision in `build/flow/final` |
-| `make signoff` | both revisions to GDS, the base first, then each one's own checks and full `signoff run` |
-| `make release` | `signoff run --release` on both revisions |
+| `make signoff` | both revisions to GDS side by side (`PAIR_CORES` = 7 threads each), then each one's own checks and full `signoff run`, side by side; logs in `build/signoff/` |
+| `make release` | `signoff run --release` on both revisions, side by side |
 | `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF per corner and SDC per mode in `build/handoff/VARIANT` |
 | `make compare-floorplans` | SRAM placement and supply grid of the final revision against the base |
 | `make pin-table` | the pin groups of the routed database, for `doc/integration.rst` |
