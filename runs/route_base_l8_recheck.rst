@@ -199,3 +199,16 @@ closure asks for, and the logs of its last attempt (``eco_run3``, on
   from the ECO's own edits, not from the reading as such.
 
 The stage is therefore to be tried again on this release's databases.
+
+6 From a clean checkout
+=======================
+
+``make signoff`` was started in a clean clone of commit ``5b8d209`` with an
+empty build folder, both flows side by side on 7 threads each. The base
+flow ended in 1 h 24 min. Every stage's database has the same checksum as
+in ``build/flow/run12`` except ``5_1_grt.odb``, and the routed and final
+databases are identical byte for byte (sha1 of ``6_final.odb``
+``801a016f07e28c52...``, also ``6_final.def``, ``6_final.v`` and
+``1_2_yosys.v``), so the base's run of record rebuilds from the committed
+files. The final revision's flow and both sign-off runs had not ended when
+this record was written.

@@ -122,8 +122,11 @@ Open:
   scripts (both runs of record), and each revision's full sign-off and own
   checks. The target now runs both flows side by side and then both
   sign-offs side by side (about 3 h in all on this machine, against about
-  5 h one after the other); that form has been tried only with its
-  commands replaced by `echo`.
+  5 h one after the other). Started from an empty build folder in a clean
+  clone of 5b8d209, its base flow ended in 1 h 24 min with `6_final.odb`,
+  `6_final.def`, `6_final.v` and `1_2_yosys.v` identical byte for byte to
+  those of `route_base_l8_recheck`; its final flow and both sign-offs had
+  not ended when this commit was made.
 
 ## Size
 
