@@ -210,5 +210,9 @@ in ``build/flow/run12`` except ``5_1_grt.odb``, and the routed and final
 databases are identical byte for byte (sha1 of ``6_final.odb``
 ``801a016f07e28c52...``, also ``6_final.def``, ``6_final.v`` and
 ``1_2_yosys.v``), so the base's run of record rebuilds from the committed
-files. The final revision's flow and both sign-off runs had not ended when
-this record was written.
+files. The final revision's flow ended in 1 h 49 min, side by side with
+the base's, and its ``6_final.odb``, ``6_final.def`` and ``6_final.v`` are
+identical byte for byte to those of ``build/flow/final3``; its
+``1_2_yosys.v`` differs only in the source paths of the ``src`` attributes,
+since the patched RTL is named by its absolute path. Both sign-off runs had
+not ended when this record was written.

@@ -125,8 +125,11 @@ Open:
   5 h one after the other). Started from an empty build folder in a clean
   clone of 5b8d209, its base flow ended in 1 h 24 min with `6_final.odb`,
   `6_final.def`, `6_final.v` and `1_2_yosys.v` identical byte for byte to
-  those of `route_base_l8_recheck`; its final flow and both sign-offs had
-  not ended when this commit was made.
+  those of `route_base_l8_recheck`, and its final flow in 1 h 49 min with
+  `6_final.odb`, `6_final.def` and `6_final.v` identical to those of
+  `route_final_l8_recheck` (its `1_2_yosys.v` differs only in the source
+  paths of its attributes). Both sign-off runs had not ended when this
+  commit was made.
 
 ## Size
 
