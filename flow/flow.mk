@@ -78,22 +78,26 @@ grt: cts $(FLOW_WORK)/route.inputs
 route: cts $(FLOW_WORK)/route.inputs
 	$(ORFS) route
 
-# Timing repair on the routed database, as its own stage: it starts from the
-# routed and filled database each time and writes the one that the final
-# report and the GDS read. It is not yet part of the flow. Its detailed route
-# stops on the router's own wires into off-grid SRAM pins (DRT-1010), and
-# with those nets routed afresh on their guides it diverged every time
-# (878,103 and then 479,857 violations in the first iteration; see
-# runs/signoff_base_l8.rst), so final starts from the route.
-$(FLOW_WORK)/eco.done: flow/scripts/eco_repair.tcl $(FLOW_RESULTS)/5_3_fillcell.odb
+# Repair on the routed database, as a stage of its own between the route and
+# the finish (flow/scripts/eco_extract.tcl, then eco_repair.tcl). It starts from the routed and
+# filled database each time and writes 5_route.odb, which the finish reads:
+# a copy of its input where the extracted database has nothing to repair,
+# else the result of one repair round. The output is touched so that the
+# finish is redone after it.
+$(FLOW_WORK)/eco.done: flow/scripts/eco_extract.tcl flow/scripts/eco_repair.tcl $(FLOW_RESULTS)/5_3_fillcell.odb
+	rm -f $@
+	ECO_INPUT=5_3_fillcell.odb \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_route.odb \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco
+	grep -q 'FLW-050[34]' $(FLOW_LOGS)/5_4_eco.log
+	touch $(FLOW_RESULTS)/5_route.odb
 	touch $@
 
 eco: route
 	$(MAKE) --no-print-directory $(FLOW_WORK)/eco.done
 
-final: route
+final: eco
 	$(ORFS) finish
 
 # Clock arrival at every register and SRAM clock pin, at the slow corner only.

@@ -1,10 +1,18 @@
 # ============================================================================
 # eco_repair.tcl : timing and slew repair on the routed database
 # ============================================================================
-# Run by 'make eco' as an ORFS stage of its own: it reads the routed and
-# filled database (ECO_INPUT) and writes the one that the final report and
-# the GDS read (ECO_OUTPUT). Only new and resized cells move, and only the
-# nets on them lose their wires; the rest of the routing stays.
+# A stage of 'make final' (flow.mk): it reads the routed and filled database
+# (ECO_INPUT) with parasitics extracted from its wires, and writes the one
+# that the final report and the GDS read (ECO_OUTPUT).
+#
+# Where the extracted database has no setup or hold miss and no slew or load
+# violation, there is nothing to repair: the input is copied to the output
+# unchanged, byte for byte, and the stage says so (FLW-0503). Otherwise
+# one repair round runs: fill out, incremental global route, repair_design
+# and repair_timing at the flow's margins, legalisation of the new and resized
+# cells only, their nets unrouted, incremental detailed route, fill back in.
+# ECO_FORCE = 1 runs the round whatever the check finds (used to try the round
+# on databases that need none).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT) 5_route.sdc
@@ -19,17 +27,12 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 unset_case_analysis [get_ports scan_en]
 
-# extract_parasitics keeps its result in the database only: timing reads it
-# once it is written out and read back. Without that step the first version
-# of this script read +0.21 ns of setup where sign-off read -4.19 ns.
-define_process_corner -ext_model_index 0 X
-proc read_extracted {stem} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/$stem.spef
-  write_spef $spef
-  read_spef $spef
-}
-read_extracted 5_4_eco_before
+# The parasitics of the input come from eco_extract.tcl, run before this
+# script in a session of its own (see there why). extract_parasitics keeps
+# its result in the database only, so timing reads it once it is written out
+# and read back: without that step a first version of this script read
+# +0.21 ns of setup where sign-off read -4.19 ns.
+read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
 
 proc report_state {title} {
   puts "$title"
@@ -39,6 +42,29 @@ proc report_state {title} {
   report_check_types -max_slew -max_cap -max_fanout -violators
 }
 report_state "Before repair"
+
+# Setup, hold, slew and load decide whether the round runs. Fanout is
+# reported but does not: OpenSTA counts the antenna diodes that the route
+# stage puts on a net as loads, and on the runs of record every net that it
+# reports over Liberty's fanout of 8 (5 in the base, 4 in the final revision)
+# has 8 logic loads or fewer and is over only with its diodes; signoff's
+# electrical check, which judges fanout, passes them. Buffering such a net
+# would also move diodes away from the wire that they protect.
+set misses [list \
+  setup [sta::endpoint_violation_count max] \
+  hold [sta::endpoint_violation_count min] \
+  slew [sta::max_slew_violation_count] \
+  load [sta::max_capacitance_violation_count]]
+set fanout [sta::max_fanout_violation_count]
+utl::info FLW 502 "violations on the extracted routed database: $misses; fanout over the limit, diodes counted, $fanout"
+set total 0
+foreach {kind count} $misses { incr total $count }
+set force [expr {[info exists ::env(ECO_FORCE)] && $::env(ECO_FORCE) eq "1"}]
+if {$total == 0 && !$force} {
+  file copy -force $::env(RESULTS_DIR)/$::env(ECO_INPUT) $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+  utl::info FLW 503 "nothing to repair: $::env(ECO_OUTPUT) is $::env(ECO_INPUT) unchanged"
+  exit
+}
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -89,31 +115,11 @@ foreach inst [$block getInsts] {
     dict set touched [$net getName] $net
   }
 }
-# The router cannot read back its own wires into off-grid pins: it stopped on
-# DRT-1010 (a diagonal step) at SRAM pins, on nets whose wires hold extended
-# points. Every such net is routed afresh too, on its global-route guides.
-# dbWireDecoder op codes: 5 is POINT_EXT, 12 is END_DECODE.
-set decoder [odb::dbWireDecoder]
-set extended 0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire eq "NULL" || [dict exists $touched [$net getName]]} continue
-  $decoder begin $wire
-  while {1} {
-    set op [$decoder next]
-    if {$op == 12} break
-    if {$op == 5} {
-      dict set touched [$net getName] $net
-      incr extended
-      break
-    }
-  }
-}
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-utl::info FLW 501 "$changed cells new, resized or moved; [dict size $touched] nets rerouted, $extended of them for extended points"
+utl::info FLW 501 "$changed cells new, resized or moved; [dict size $touched] nets rerouted"
 global_route -end_incremental
 
 # ----------------------------------------------------------------------------
@@ -131,10 +137,27 @@ append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt {*}$route_args -verbose 1
+set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+detailed_route -output_drc $drc_report {*}$route_args -verbose 1
+
+# Antennas as in the flow's detailed route: each repair routes again.
+set rounds 0
+while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas
+  detailed_route -output_drc $drc_report {*}$route_args -verbose 1
+  incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
 if {![design_is_routed]} {
   error "eco_repair: nets left unrouted"
+}
+# The router writes its remaining violations to the report; it must be empty.
+if {![file exists $drc_report]} {
+  error "eco_repair: no detailed-route report $drc_report"
+}
+if {[file size $drc_report] > 0} {
+  error "eco_repair: detailed route left violations, see $drc_report"
 }
 
 filler_placement $::env(FILL_CELLS)
@@ -145,7 +168,13 @@ check_placement -verbose
 # After repair
 # ----------------------------------------------------------------------------
 
-read_extracted 5_4_eco_after
-report_state "After repair"
-
+# The database is written before the check after repair, since extraction
+# reorders its wires (eco_extract.tcl).
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+read_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+report_state "After repair"
+utl::info FLW 504 "repaired database written to $::env(ECO_OUTPUT)"
