@@ -171,10 +171,13 @@ that shows the result.
          86.7 fF against 64 fF                         channel are buffered beside the pin
    P7    scan_out ports driven by a chain's  minor     Buffer added when the chain is        ``electrical``
          last flop without a buffer                    stitched
-   P8    The routed-database repair stops    serious   Not held as stated: the SRAM pins     open (README)
-         on off-grid SRAM pins; snapping               stand 0.51, 0.855, 0.865, 3.4 and
-         the macro origin to the track                 5.61 um apart, so no origin puts
-         pitch would cure it                           them on the 0.48 um grid
+   P8    The routed-database repair stops    serious   Not held as stated: the SRAM pins     ``make final`` (stage
+         on off-grid SRAM pins; snapping               stand 0.51, 0.855, 0.865, 3.4 and     ``5_4_eco``),
+         the macro origin to the track                 5.61 um apart, so no origin puts      ``runs/route_eco_stage.rst``
+         pitch would cure it                           more than 13 of 348 on the 0.48 um
+                                                       grid. The stop came with extraction
+                                                       in the routing session; the stage
+                                                       extracts in a session of its own
    P9    The sym_data registers hang behind  serious   Leaves behind an SRAM move to a       ``clocks``, own check
          an SRAM column on the longest                 nearer parent of the same tree        ``clock-insertion-final``
          branch (port skew 0.599 ns,

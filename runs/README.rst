@@ -119,3 +119,9 @@ The records are:
   again from their trees (``route_base_l8_recheck``,
   ``route_final_l8_recheck``) and signed off with ``--record``:
   ``SIGNOFF PASS`` for both, the runs of record of release 1.0.
+- ``runs/route_eco_stage.rst``: the repair on the routed database made a
+  stage of ``make final`` (commit ``d55011e``): DRT-1010 traced to
+  extraction in the routing session, the SRAM pins' offsets from the track
+  pitch, the stage finding nothing to repair on both runs of record
+  (``run13`` and ``final4``, rebuilt identical), and one forced round on the
+  base (``eco_base``) with its sign-off run.

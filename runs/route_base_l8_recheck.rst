@@ -199,6 +199,8 @@ closure asks for, and the logs of its last attempt (``eco_run3``, on
   from the ECO's own edits, not from the reading as such.
 
 The stage is therefore to be tried again on this release's databases.
+It was, and it became a stage of ``make final`` at commit ``d55011e``:
+``runs/route_eco_stage.rst``.
 
 6 From a clean checkout
 =======================
@@ -215,4 +217,20 @@ the base's, and its ``6_final.odb``, ``6_final.def`` and ``6_final.v`` are
 identical byte for byte to those of ``build/flow/final3``; its
 ``1_2_yosys.v`` differs only in the source paths of the ``src`` attributes,
 since the patched RTL is named by its absolute path. Both sign-off runs had
-not ended when this record was written.
+not ended when the session that ran them stopped, which ended them.
+
+The same ``make signoff`` was then run again in that clone (with
+``PAIR_CORES=5``, to leave cores for other runs). It found both flows up to
+date and ran both revisions' own checks and full sign-off side by side:
+
+- base: ``SIGNOFF PASS alytus_pic-base: 29 passed``; own checks
+  ``check-floorplan``, ``check-placed``, ``check-routed``,
+  ``clock-insertion-final``, ``scan-shift`` and ``four-state`` all PASS;
+- final revision: ``SIGNOFF PASS alytus_pic-final: 30 passed`` (``frozen``
+  among them); own checks PASS except ``check-floorplan`` (utilization
+  49.5%, four regions from 63.3% to 70.1%, ``region_budget_final``);
+- figures line equal to the runs of record's (setup +0.56871 and
+  +0.44503 ns, hold +0.024277 and +0.031628 ns, 110.17 and 116.75 mW), and
+  ``record`` passed on both;
+- the target's last line: ``make signoff: base PASS, final FAIL``, the
+  failure being the final revision's ``check-floorplan`` alone.

@@ -29,10 +29,14 @@ GDS with `--record` (`signoff/alytus_pic.toml`,
 revision, none failed and none is pending. `signoff run --release` (the
 commands of `make release`) on the same databases also ended in
 `SIGNOFF PASS`: 30 checks passed for the base and 31 for the final
-revision, `record` among them. Not closed: the final revision's own
-floorplan check (utilization 49.5% against 47 to 49%,
-`region_budget_final`), the repair stage on the routed database, and one
-`make signoff` from a clean checkout (see Open).
+revision, `record` among them. Since commit d55011e the routed-database
+repair is a stage of `make final`; on both runs of record it finds nothing
+to repair, and `make final` with it rebuilds their `6_final.odb`, `.def`
+and `.v` byte for byte (`runs/route_eco_stage.rst`), so the figures stand
+for the flow of that commit. Not closed: the final revision's own floorplan
+check (utilization 49.5% against 47 to 49%, `region_budget_final`), and one
+`make signoff` from a clean checkout that passes for both revisions in one
+command (see Open).
 
 ## Targets and results
 
@@ -89,7 +93,9 @@ revision's patch, the testbenches (nine base runs; fourteen final runs in
 `make final-bench`, twelve of them in sign-off), mutants and coverage,
 constraints for both modes, floorplan, scan, clock tree, repair at global
 route on wire RC fitted to extraction and again on the final global routes,
-routing, fill and GDS, the project's own checks (`check-floorplan`,
+routing, fill, the repair stage on the routed database (section 3 of
+`runs/route_eco_stage.rst`: nothing to repair on the runs of record; a
+forced round on the base added 40 cells and routed clean) and GDS, the project's own checks (`check-floorplan`,
 `check-placed`, `check-routed`, `clock-insertion`, `scan-shift`,
 `four-state`, `compare-floorplans`), each seen to fail on a bad input, and
 the hand-off views of both revisions (`make handoff`, 13 views each, built
@@ -103,33 +109,25 @@ Open:
   final revision's `check-floorplan` fails on it): its patch adds 11.9% of
   synthesized area against about 8% planned. It routes with no overflow and
   no violation, and signs off.
-- Repair on the routed database (`make eco`, `flow/scripts/eco_repair.tcl`)
-  is not a stage of `make final`. On the older `route_base_l8` its
-  detailed route stopped on the router's own wires into off-grid SRAM pins
-  (DRT-1010), and with those nets routed afresh it diverged twice (878,103
-  and 479,857 violations in the first iteration). This release's routed
-  database, read in a session of its own and routed again unchanged, reads
-  without DRT-1010 and routes incrementally (63 violations, then 1 after
-  three iterations), so the stage is to be tried again on it
-  (`runs/route_base_l8_recheck.rst` section 5). Nothing in the runs of
-  record needed it.
 - The final revision's correlation rule (finding F1), which awaits the
   operator's approval (Known weaknesses).
-- `make signoff` has not been run end to end from a clean checkout as one
-  command. Each part has: the base flow from an empty build folder
-  (`route_base_l8_release`, 1 h 38 min to GDS), the final flow from
-  synthesis (`route_final_l8`), the route from the tree with this release's
-  scripts (both runs of record), and each revision's full sign-off and own
-  checks. The target now runs both flows side by side and then both
-  sign-offs side by side (about 3 h in all on this machine, against about
-  5 h one after the other). Started from an empty build folder in a clean
-  clone of 5b8d209, its base flow ended in 1 h 24 min with `6_final.odb`,
-  `6_final.def`, `6_final.v` and `1_2_yosys.v` identical byte for byte to
-  those of `route_base_l8_recheck`, and its final flow in 1 h 49 min with
-  `6_final.odb`, `6_final.def` and `6_final.v` identical to those of
-  `route_final_l8_recheck` (its `1_2_yosys.v` differs only in the source
-  paths of its attributes). Both sign-off runs had not ended when this
-  commit was made.
+- `make signoff` from a clean checkout does not end in a pass for both
+  revisions, because the final revision's own `check-floorplan` fails on
+  `region_budget_final` (above); everything else in it passed. In a clean
+  clone of 5b8d209 with an empty build folder, both flows ran side by side
+  (base 1 h 24 min, final 1 h 49 min, 7 threads each) and rebuilt
+  `6_final.odb`, `6_final.def` and `6_final.v` of both runs of record byte
+  for byte. The session that ran it ended during its sign-off step; the
+  same `make signoff`, run again in that clone, found both flows up to date
+  and ran both sign-offs (5 threads each): the base gave `SIGNOFF PASS`
+  (29 passed) with all six own checks passing, the final revision
+  `SIGNOFF PASS` (30 passed, frozen items among them) with seven of its
+  eight own checks passing and `check-floorplan` failing, so the target
+  ended with "base PASS, final FAIL". Every figure equalled the runs of
+  record's (`runs/route_base_l8_recheck.rst` section 6). A clean clone of
+  d55011e, whose `make final` includes the repair stage, was started in one
+  command from an empty build folder; its result is in
+  `runs/route_eco_stage.rst` section 5 once it ends.
 
 ## Size
 
@@ -164,6 +162,14 @@ revision's patch adds 11.9% of synthesized area (93,347 cells against
   pins would see, a packer branch that needs three back-to-back FIFO
   reads, which the clock ratio never gives, and lane branches that
   LANES = 8 never reaches or whose effect shows only in timing words.
+- Fanout: `scan_mode_buffered` drives 10 logic loads against Liberty's
+  fanout of 8 in both revisions. The net is a constant in both modes (case
+  analysis on `scan_mode`), so neither the flow's timer nor sign-off's
+  `electrical` judges it and no repair buffers it. OpenSTA also counts the
+  route stage's antenna diodes as loads and reports 5 nets (base) and 4
+  (final) over 8, each with 8 logic loads or fewer; sign-off passes them
+  (`runs/route_eco_stage.rst` section 2). Found by a count over the routed
+  databases, not by a check.
 - The timing words are checked against bounds, not bit-exactly, and the
   losses of a slow decoder are checked for consistency, because both depend
   on cycle timing.
@@ -196,7 +202,7 @@ scan shift and four-state simulations) and Python 3.
 | `make place` | synthesis, floorplan and placement in `build/flow/base` |
 | `make check-placed` | the placed design against the floorplan, scan and constraint targets |
 | `make early` | `signoff run --early` on the placed database |
-| `make final` | the flow to GDS in `build/flow/base`; `VARIANT=final` builds the final revision in `build/flow/final` |
+| `make final` | the flow to GDS in `build/flow/base`, with the repair stage on the routed database between route and finish (`make eco` runs up to it); `VARIANT=final` builds the final revision in `build/flow/final` |
 | `make signoff` | both revisions to GDS side by side (`PAIR_CORES` = 7 threads each), then each one's own checks and full `signoff run`, side by side; logs in `build/signoff/` |
 | `make release` | `signoff run --release` on both revisions, side by side |
 | `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF per corner and SDC per mode in `build/handoff/VARIANT` |
