@@ -107,8 +107,13 @@ Open:
 - The final revision's utilization (49.5% against about 48%) and four
   regions above 62.5% (`region_budget_final` in `signoff/pending`, the
   final revision's `check-floorplan` fails on it): its patch adds 11.9% of
-  synthesized area against about 8% planned. It routes with no overflow and
-  no violation, and signs off.
+  synthesized area against about 8% planned, +139,000 um2 of which the
+  eight lanes' respread of the change of estimate (finding S1) takes 76,100
+  and the symbol processor's correlation and blend 56,600 (`make VARIANT=final unit-report` against the base's). It routes
+  with no overflow and no violation, and signs off. No attempt has been
+  made to cut the patch's area: that is an RTL change to the patch, which
+  the final bench, mutants and both the final flow and sign-off would
+  follow, and it did not fit beside the runs of this release.
 - The final revision's correlation rule (finding F1), which awaits the
   operator's approval (Known weaknesses).
 - `make signoff` from a clean checkout does not end in a pass for both
