@@ -95,9 +95,10 @@ constraints for both modes, floorplan, scan, clock tree, repair at global
 route on wire RC fitted to extraction and again on the final global routes,
 routing, fill, the repair stage on the routed database (section 3 of
 `runs/route_eco_stage.rst`: nothing to repair on the runs of record; a
-forced round on the base added 40 cells and routed clean) and GDS, the project's own checks (`check-floorplan`,
-`check-placed`, `check-routed`, `clock-insertion`, `scan-shift`,
-`four-state`, `compare-floorplans`), each seen to fail on a bad input, and
+forced round on the base added 40 cells and routed clean) and GDS, the
+project's own checks (`check-floorplan`, `check-placed`, `check-routed`,
+`clock-insertion`, `scan-shift`, `four-state`, `compare-floorplans`), each
+seen to fail on a bad input, and
 the hand-off views of both revisions (`make handoff`, 13 views each, built
 from the runs of record). The final revision keeps the base's outline, pins
 and pin order (sign-off `frozen`) and its SRAM placement and supply grid
@@ -109,8 +110,9 @@ Open:
   final revision's `check-floorplan` fails on it): its patch adds 11.9% of
   synthesized area against about 8% planned, +139,000 um2 of which the
   eight lanes' respread of the change of estimate (finding S1) takes 76,100
-  and the symbol processor's correlation and blend 56,600 (`make VARIANT=final unit-report` against the base's). It routes
-  with no overflow and no violation, and signs off. No attempt has been
+  and the symbol processor's correlation and blend 56,600
+  (`make VARIANT=final unit-report` against the base's). It routes with no
+  overflow and no violation, and signs off. No attempt has been
   made to cut the patch's area: that is an RTL change to the patch, which
   the final bench, mutants and both the final flow and sign-off would
   follow, and it did not fit beside the runs of this release.
