@@ -38,6 +38,11 @@ KIT_SIM  := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/ver
             $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
             $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
 
+# The testbench takes the single-port macros from its own models, which
+# check the read enable of every write
+BENCH_SIM := $(filter-out %/RM_IHPSG13_1P_256x64_c2_bm_bist.v %/RM_IHPSG13_1P_512x64_c2_bm_bist.v,$(KIT_SIM)) \
+             tb/sram_1p_256x64_model.sv tb/sram_1p_512x64_model.sv
+
 lint:
 	verilator --lint-only -Wall -DFUNCTIONAL --timescale 1ns/1ps --top-module alytus_pic \
 	  scripts/lint.vlt $(RTL_FILES) $(KIT_SIM)

@@ -185,8 +185,11 @@ that shows the result.
    P10   A scan shift with scan_en and       minor     Shift with scan_mode low and one      ``make scan-shift``,
          scan_mode both high passes a test             capture edge                          ``make scan-mode-bad``
          enable wired to the wrong input
-   P11   The second mutant draw catches 24   minor     Bench run ``reset_edge``; the rest    ``mutants`` (README lists
-         of 30                                         of the survivors listed               the survivors)
+   P11   The second mutant draw catches 24   minor     Bench run ``reset_edge``; the read    ``mutants`` (README lists
+         of 30                                         enable of a single-port SRAM during   the survivors),
+                                                       a write is checked by the bench's     ``tb/sram_1p_*_model.sv``
+                                                       macro models; the rest of the
+                                                       survivors listed
    ====  ==================================  ========  ====================================  ==========================
 
 6 Final revision review

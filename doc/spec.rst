@@ -448,7 +448,8 @@ enable, so every gate is open in shift and follows its enable in capture.
 The block holds 14 SRAMs of the IHP kit, each behind a wrapper module. Read
 data of every SRAM is captured in a register beside its pins with no logic
 between. The BIST inputs are held inactive, and ``A_DLY`` and ``B_DLY`` are
-tied to 1.
+tied to 1. On a single-port bank ``A_REN`` is low in every cycle in which
+``A_WEN`` is high, so a write never reads.
 
 .. table:: Memories
 
@@ -687,7 +688,10 @@ cycle timing. Where the decoder is slower than required, which bursts are
 read before the deadline also depends on cycle timing. The testbench then
 checks that the bursts sent are a correct prefix of the list, that
 bursts_lost is N less the bursts sent, and that window_lost marks every
-window that is missing.
+window that is missing. The testbench's models of the single-port macros
+(``tb/sram_1p_*_model.sv``, around the kit's behavioural core) report every
+write with ``A_REN`` high (section 7) as a testbench failure, on RTL and
+netlists alike.
 
 12 Final revision
 =================

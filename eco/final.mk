@@ -85,7 +85,7 @@ final-base-bench: final-rtl
 	done
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  -DFUNCTIONAL -j $(FINAL_CORES) --top-module $(FINAL_BENCH_TOP) --Mdir $(FINAL_BENCH)/obj \
-	  $(FINAL_FILES) $(KIT_SIM) $(FINAL_BENCH_SOURCES) > $(FINAL_BENCH)/build.log 2>&1 \
+	  $(FINAL_FILES) $(BENCH_SIM) $(FINAL_BENCH_SOURCES) > $(FINAL_BENCH)/build.log 2>&1 \
 	  || { tail -20 $(FINAL_BENCH)/build.log; exit 1; }
 	@status=0; \
 	for run in $(FINAL_BENCH_RUNS); do \

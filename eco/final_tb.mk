@@ -67,7 +67,7 @@ final-bench: final-tb
 	@echo "final-bench: building the bench in $(FINAL_TB_BUILD)"
 	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  -DFUNCTIONAL -j $(FINAL_TB_CORES) --top-module alytus_pic_tb --Mdir $(FINAL_TB_BUILD)/obj \
-	  -o bench $(KIT_SIM) $(FINAL_TB_SOURCES) $(FINAL_TB)/alytus_pic_tb.sv \
+	  -o bench $(BENCH_SIM) $(FINAL_TB_SOURCES) $(FINAL_TB)/alytus_pic_tb.sv \
 	  > $(FINAL_TB_BUILD)/build.log 2>&1 || { tail -20 $(FINAL_TB_BUILD)/build.log; exit 1; }
 	@failed=0; total=0; \
 	for run in $(FINAL_TB_RUNS); do \

@@ -7,13 +7,15 @@
 # ============================================================================
 
 [[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+name  = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/sram_1p_512x64_model.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+name  = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/sram_1p_256x64_model.sv"]
 
 # ============================================================================
 # Modes

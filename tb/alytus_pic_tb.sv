@@ -2,6 +2,34 @@
 // alytus_pic_tb.sv : self-checking top-level testbench
 // ============================================================================
 
+// The single-port SRAM models register here and report each write that also
+// reads. The testbench never names their pins, because a netlist names the
+// macro instances differently.
+package sram_usage;
+
+  bit    armed;
+  string names   [$];
+  int    writes  [$];
+  string reports [$];
+
+  function automatic int enter(string name);
+    names.push_back(name);
+    writes.push_back(0);
+    return names.size() - 1;
+  endfunction
+
+  function automatic void sample(int index, bit write, bit conflict, int address);
+    if (write) begin
+      writes[index]++;
+    end
+    if (conflict) begin
+      reports.push_back($sformatf("%s: A_REN high while A_WEN is high, address %0d", names[index],
+                                  address));
+    end
+  endfunction
+
+endpackage
+
 module alytus_pic_tb;
 
   timeunit 1ns;
@@ -722,6 +750,72 @@ module alytus_pic_tb;
   end
 
   // ==========================================================================
+  // Single-port SRAM usage
+  // ==========================================================================
+
+  localparam int    SRAM_COUNT = 6;
+  localparam string SRAM_NAMES [SRAM_COUNT] = '{
+    "u_datapath.u_smp0.u_macro",
+    "u_datapath.u_smp1.u_macro",
+    "u_datapath.u_smp2.u_macro",
+    "u_symbol_path.u_sym0.u_macro",
+    "u_symbol_path.u_sym1.u_macro",
+    "u_descriptor_bank.u_desc.u_macro"
+  };
+
+  int sram_index [SRAM_COUNT];
+
+  function automatic bit ends_with(string text, string tail);
+    if (text.len() < tail.len()) begin
+      return 0;
+    end
+    return text.substr(text.len() - tail.len(), text.len() - 1) == tail;
+  endfunction
+
+  // A bank without its model would go unchecked, so it fails the run
+  task automatic check_sram_models();
+    int found;
+    if (sram_usage::names.size() != SRAM_COUNT) begin
+      fail($sformatf("%0d single-port SRAM models registered, expected %0d",
+                     sram_usage::names.size(), SRAM_COUNT));
+    end
+    for (int i = 0; i < SRAM_COUNT; i++) begin
+      found = 0;
+      sram_index[i] = -1;
+      foreach (sram_usage::names[j]) begin
+        if (ends_with(sram_usage::names[j], SRAM_NAMES[i])) begin
+          found++;
+          sram_index[i] = j;
+        end
+      end
+      if (found != 1) begin
+        fail($sformatf("%0d single-port SRAM models registered as %s, expected one", found,
+                       SRAM_NAMES[i]));
+      end
+    end
+    sram_usage::armed = 1;
+  endtask
+
+  function automatic string sram_writes();
+    string text;
+    text = "";
+    for (int i = 0; i < SRAM_COUNT; i++) begin
+      text = {text, $sformatf(" %s %0d", SRAM_NAMES[i],
+                              sram_index[i] < 0 ? 0 : sram_usage::writes[sram_index[i]])};
+    end
+    return text;
+  endfunction
+
+  initial begin : sram_monitor
+    forever begin
+      @(negedge clk);
+      while (sram_usage::reports.size() > 0) begin
+        fail(sram_usage::reports.pop_front());
+      end
+    end
+  end
+
+  // ==========================================================================
   // Deadline snapshots
   // ==========================================================================
 
@@ -846,6 +940,7 @@ module alytus_pic_tb;
     repeat (POWER_UP + 1) @(posedge smp_clk);
     #1;
     checks_enabled = 1;
+    check_sram_models();
     rst_n = 1'b1;
     smp_rst_n = 1'b1;
     repeat (IGNORE_CYCLES) @(posedge smp_clk);
@@ -889,6 +984,7 @@ module alytus_pic_tb;
              test_name, words_received, window_index, reset_count, first_access_count);
     $display("test %s: longest sweep %0d cycles, longest full window %0d cycles, descriptor stall %0d cycles",
              test_name, longest_sweep, longest_window, desc_stall_longest);
+    $display("test %s: single-port SRAM writes checked:%s", test_name, sram_writes());
     if (expect_loss != 0) begin
       $display("test %s: %0d bursts lost, %0d windows lost whole", test_name, bursts_lost_total,
                windows_lost_total);

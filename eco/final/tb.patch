@@ -1,7 +1,7 @@
 diff -ruN a/tb/alytus_pic_tb.sv b/tb/alytus_pic_tb.sv
 --- a/tb/alytus_pic_tb.sv
 +++ b/tb/alytus_pic_tb.sv
-@@ -55,6 +55,18 @@
+@@ -83,6 +83,18 @@
    localparam logic [31:0] LOST_FIELD     = 32'h0000_7F00;
  
    // ==========================================================================
@@ -20,7 +20,7 @@ diff -ruN a/tb/alytus_pic_tb.sv b/tb/alytus_pic_tb.sv
    // Design under test
    // ==========================================================================
  
-@@ -113,6 +125,8 @@
+@@ -141,6 +153,8 @@
    int expect_loss;
    int print_figures;
    int desc_stall_needed;
@@ -29,7 +29,7 @@ diff -ruN a/tb/alytus_pic_tb.sv b/tb/alytus_pic_tb.sv
  
    function automatic int event_trigger(int index);
      return int'(events[index][127:96]);
-@@ -171,10 +185,14 @@
+@@ -199,10 +213,14 @@
    // ==========================================================================
  
    int error_count;
@@ -44,7 +44,7 @@ diff -ruN a/tb/alytus_pic_tb.sv b/tb/alytus_pic_tb.sv
      if (error_count <= MAX_REPORTS) begin
        $display("MISMATCH %s at %0.3f us: %s", test_name, $realtime / 1000.0, text);
      end
-@@ -190,6 +208,11 @@
+@@ -218,6 +236,11 @@
        return;
      end
      finished = 1;
@@ -56,7 +56,7 @@ diff -ruN a/tb/alytus_pic_tb.sv b/tb/alytus_pic_tb.sv
      if (error_count == 0) begin
        $display("BENCH PASS");
      end else begin
-@@ -248,11 +271,16 @@
+@@ -276,11 +299,16 @@
    int queue_write;
    int queue_read;
  
@@ -73,7 +73,7 @@ diff -ruN a/tb/alytus_pic_tb.sv b/tb/alytus_pic_tb.sv
      packet_queue[queue_write] = word;
      queue_write++;
    endtask
-@@ -426,15 +454,24 @@
+@@ -454,15 +482,24 @@
      end
    endtask
  
@@ -98,7 +98,7 @@ diff -ruN a/tb/alytus_pic_tb.sv b/tb/alytus_pic_tb.sv
      if (word[31:27] != 5'b11000) begin
        fail($sformatf("%s timing word %08h has a wrong type or reserved bits", window_name(index),
                       word));
-@@ -462,11 +499,10 @@
+@@ -490,11 +527,10 @@
        end
      end else if ((flags & FLAG_TIMED) != 0) begin
        if (cycles > WINDOW_LIMIT || cycles < SWEEP_MIN * sweeps
@@ -112,7 +112,7 @@ diff -ruN a/tb/alytus_pic_tb.sv b/tb/alytus_pic_tb.sv
                         sweeps, sweep));
        end
      end else if (cycles > WINDOW_LIMIT) begin
-@@ -750,6 +786,12 @@
+@@ -844,6 +880,12 @@
        fail($sformatf("no vectors for test '%s' in %s", test_name, folder));
        finish_run();
      end
@@ -125,7 +125,7 @@ diff -ruN a/tb/alytus_pic_tb.sv b/tb/alytus_pic_tb.sv
      sample_count = int'(meta[2]);
      event_count = int'(meta[3]);
      word_count = int'(meta[4]);
-@@ -768,8 +810,9 @@
+@@ -862,8 +904,9 @@
      $readmemh({folder, "events.hex"}, events, 0, event_count - 1);
      $readmemh({folder, "expect.hex"}, expected, 0, word_count - 1);
      $readmemh({folder, "windows.hex"}, windows, 0, window_count - 1);
@@ -137,7 +137,7 @@ diff -ruN a/tb/alytus_pic_tb.sv b/tb/alytus_pic_tb.sv
    endtask
  
    initial begin : watchdog
-@@ -830,6 +873,7 @@
+@@ -924,6 +967,7 @@
      watchdog_us = 0;
      for (int i = 0; i < MAX_WINDOWS; i++) begin
        bursts_received[i] = 0;

@@ -73,7 +73,7 @@ at the slow corner with 5% OCV unless a corner is named.
 | starting utilization | 44% base, about 48% final | 44.1% | open: 49.5% |
 | aspect ratio | about 1.5:1 | 1.505:1 (core 2,640.00 x 1,753.92 um) | same outline |
 | region density at placement | <= 62.5% | 62.1% (top strip west) | open: 70.1% (top strip east) |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | 26 of 30, 19 of 20 |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (28 of 30 with the SRAM models, `function_sram`) | 26 of 30, 19 of 20 (27 of 30, `function_sram_final`) |
 | coverage (lines, branches) | 90%, 90% | 99.4%, 98.7% | 98.9%, 98.3% |
 | scan shift, four-state (own checks) | pass | pass | pass |
 
@@ -158,17 +158,30 @@ revision's patch adds 11.9% of synthesized area (93,347 cells against
   stage exceeds the burst. The rule awaits the operator's approval and the
   weight resets to 0, at which no estimate changes, so the silicon holds
   the base's function until a weight is written.
-- Surviving mutants: three of the base's default draw (27 of 30 caught) and
-  six of its second draw (24 of 30, below the 85% bar of that draw); four
-  of the final revision's draw (26 of 30) and one of its control draw (19
-  of 20). They are registers that are clocked to idle values during any
-  legal reset (`lane_loader` entry and start, the result arbiter's `last`,
-  `lane_feed` `access_valid`, a synchronizer's first stage, the final
-  revision's slot sum, which every slot loads before it adds), the symbol
-  bank's read enable during writes, which only an assertion on the SRAM
-  pins would see, a packer branch that needs three back-to-back FIFO
-  reads, which the clock ratio never gives, and lane branches that
-  LANES = 8 never reaches or whose effect shows only in timing words.
+- Surviving mutants. The bench's models of the single-port SRAMs now fail
+  any write with the read enable high (`tb/sram_1p_*_model.sv`), which
+  kills the symbol bank's `A_REN` mutant in both revisions. With them,
+  function runs on the RTL (`function_sram`, `function_sram_final`, at the
+  commit that adds the models) catch 28 of 30 and 18 of 20 on the base and
+  27 of 30 and 19 of 20 on the final revision; the base's second draw
+  (`--seed 2`, `mutants_seed2_sram`) still catches 24 of 30, below the 85%
+  bar of that draw, and 16 of 20. The base's default-draw survivors cannot
+  be told apart at the ports by any stimulus that the specification
+  allows, for these reasons, each measured by a probe over all nine base
+  runs: `tail_ready_next` (`lane.sv`, two mutants) acts only while a lane
+  holds a second result, which never happens at LANES = 8 (results come 16
+  cycles apart and the head leaves within 9, over 63,963 results); the
+  loader's `list_slot` follows `slot` one cycle late under the `start`
+  mutant, but `slot` never changed during a load; and the write pointer
+  synchronizer's first stage is loaded with 0, its reset value, on every
+  `clk` edge of the read side's reset, since both sides reset together and
+  the write side releases later. The final revision's slot sum is loaded
+  by every slot before it adds. Of the second draw's survivors, the
+  loader's `entry`, the result arbiter's `last` and `lane_feed`
+  `access_valid` are registers that are clocked to idle values during any
+  legal reset, and the packer branch needs three back-to-back FIFO reads,
+  which the clock ratio never gives; the symbol output's `read_valid` term
+  and a lane's `need_prior_start` have not been analysed.
 - Fanout: `scan_mode_buffered` drives 10 logic loads against Liberty's
   fanout of 8 in both revisions. The net is a constant in both modes (case
   analysis on `scan_mode`), so neither the flow's timer nor sign-off's
