@@ -33,7 +33,10 @@ revision, `record` among them. Since commit d55011e the routed-database
 repair is a stage of `make final`; on both runs of record it finds nothing
 to repair, and `make final` with it rebuilds their `6_final.odb`, `.def`
 and `.v` byte for byte (`runs/route_eco_stage.rst`), so the figures stand
-for the flow of that commit. Not closed: the final revision's own floorplan
+for the flow of that commit. The bench gained its single-port SRAM models
+at commit b33f5d4, after those sign-off runs: function runs with them pass
+on both revisions (Known weaknesses), and a full sign-off run with them on
+the runs of record has not been made yet. Not closed: the final revision's own floorplan
 check (utilization 49.5% against 47 to 49%, `region_budget_final`), and one
 `make signoff` from a clean checkout that passes for both revisions in one
 command (see Open).
