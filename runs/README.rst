@@ -45,6 +45,7 @@ reached. A dash means the figure does not exist at that stage.
    route_final_l8_hold     sign-off    +0.417       0.00       +0.025      0           0        1,750,100
    route_base_l8_recheck   sign-off    +0.569       0.00       +0.024      0           0        1,570,400
    route_final_l8_recheck  sign-off    +0.445       0.00       +0.032      0           0        1,750,800
+   eco_base                sign-off    +0.567       0.00       +0.072      0           0        1,571,000
    ======================  ==========  ===========  =========  ==========  ==========  =======  ==============
 
 The records are:

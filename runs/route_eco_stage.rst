@@ -143,4 +143,32 @@ Its full sign-off run is section 4.
 4 Sign-off of the forced round
 ==============================
 
-Not yet ended when this record was written.
+``eco_base``'s GDS was signed off in full (``signoff run
+signoff/alytus_pic.toml -D variant=eco_base --record``, 2 threads, its row
+in ``runs/signoff.csv`` dropped afterwards since it is not a run of record):
+``SIGNOFF PASS alytus_pic-eco_base: 29 passed``. The bench's single-port
+SRAM models were added to the working tree while this run went on, so its
+``bench``, ``coverage`` and ``mutants`` items ran with the bench before them
+(27 of 30 and 18 of 20 caught) and its ``gatesim`` probably with them.
+
+==============================  ==================  ==================
+Sign-off figure                 run12 (record)      eco_base
+==============================  ==================  ==================
+setup, slow corner              +0.569 ns           +0.567 ns
+hold, slow / typical / fast     +0.127 / +0.084 /   +0.166 / +0.126 /
+                                +0.024 ns           +0.072 ns
+clock slew, typical             84.5 ps             84.5 ps
+port skew, clk, slow            0.152 ns            0.150 ns
+slew, load, fanout              met                 met
+DRC, LVS, antennas, routing     clean               clean
+IR drop VDD / VSS               0.115 / 0.094%      0.115 / 0.094%
+power, workload, typical        110.2 mW            110.2 mW
+cell area                       1,570,400 um2       1,571,007 um2
+==============================  ==================  ==================
+
+The round cost 607 um2 and gained 48 ps of hold at the fast corner, the
+block's closest margin. It is not part of the runs of record: the stage
+runs its round only on a miss, and both runs of record have none. Starting
+the round below the flow's margins rather than below zero would give every
+run this gain, at the cost of a new run of record for each revision; that
+was not done in this release.
