@@ -35,8 +35,11 @@ to repair, and `make final` with it rebuilds their `6_final.odb`, `.def`
 and `.v` byte for byte (`runs/route_eco_stage.rst`), so the figures stand
 for the flow of that commit. The bench gained its single-port SRAM models
 at commit b33f5d4, after those sign-off runs: function runs with them pass
-on both revisions (Known weaknesses), and a full sign-off run with them on
-the runs of record has not been made yet. Not closed: the final revision's own floorplan
+on both revisions (Known weaknesses), and so do the gate-level runs on the
+runs of record's netlists (`signoff run --only gatesim`: 18 of 18 for the
+base, 24 of 24 for the final revision, `gatesim_sram` and
+`gatesim_sram_final`); a full sign-off run with them has not been made yet.
+Not closed: the final revision's own floorplan
 check (utilization 49.5% against 47 to 49%, `region_budget_final`), and one
 `make signoff` from a clean checkout that passes for both revisions in one
 command (see Open).
