@@ -124,6 +124,12 @@ Open:
   follow, and it did not fit beside the runs of this release.
 - The final revision's correlation rule (finding F1), which awaits the
   operator's approval (Known weaknesses).
+- The base's second mutant draw (`--seed 2`) catches 24 of 30 against its
+  85% bar. None of its six survivors in that draw can be told apart at the
+  ports (Known weaknesses), so better tests cannot reach the bar. One
+  control-draw survivor could be, once the specification fixes when a
+  window starts after an abort: sections 4.2 and 4.4 place it at either
+  end of a gap of up to 15 cycles (finding P12).
 - `make signoff` from a clean checkout does not end in a pass for both
   revisions, because the final revision's own `check-floorplan` fails on
   `region_budget_final` (above); everything else in it passed. In a clean
@@ -182,12 +188,38 @@ revision's patch adds 11.9% of synthesized area (93,347 cells against
   synchronizer's first stage is loaded with 0, its reset value, on every
   `clk` edge of the read side's reset, since both sides reset together and
   the write side releases later. The final revision's slot sum is loaded
-  by every slot before it adds. Of the second draw's survivors, the
-  loader's `entry`, the result arbiter's `last` and `lane_feed`
-  `access_valid` are registers that are clocked to idle values during any
-  legal reset, and the packer branch needs three back-to-back FIFO reads,
-  which the clock ratio never gives; the symbol output's `read_valid` term
-  and a lane's `need_prior_start` have not been analysed.
+  by every slot before it adds. None of the second draw's ten survivors
+  can be told apart at the ports either. Each was applied by hand to a copy
+  of the RTL, and all nine base runs gave the same port signals cycle for
+  cycle, while a probe showed each mutant exercised and measured the
+  reason. `lane_feed` `access_valid` loses only its reset, so it takes
+  `address_valid`, itself held at 0, on the first `clk` edge of any legal
+  reset (one reset of `reset_clk` falls on a feed read). The loader's
+  `entry` is read only while a load runs, and every load sets it first.
+  The result arbiter's `last` sets only the order in which lanes are
+  served, which moves no word (18 resets leave it non-zero). The packer's
+  `word_address` branch differs only after five FIFO reads in consecutive
+  cycles, but the synchronized write pointer advances at most once a
+  `smp_clk` period, so reads come at most two in a row, also in `overrun`
+  at one sample a cycle. The symbol output's `read_valid` term adds reads
+  of symbol bank 0 in cycles in which it is idle, and every reader of a
+  bank samples its data two cycles after its own read, so the added data
+  is never used (1,768 added reads). A lane's `need_prior_start` mutant
+  delays its first prior request of a sweep until its gated clock next
+  runs, inside the 40-cycle prefetch, and in stage 0 adds one request whose
+  data is never used. `tail_ready` inverted acts only on a second result,
+  which never occurs at LANES = 8, and `waiting_fill` stuck at 1 only keeps
+  a lane's clock running. `duplicate` without the active slot differs only
+  for an end-of-list taken while an aborted window still holds its slot
+  after `smp_rst_n`. That slot is freed at most 24 cycles after the reset
+  falls, and the sender's grid restart, which ends the discard period,
+  comes at least 45 cycles after it (section 6.2), so both close such a
+  list alike. `offer_config` loaded in every cycle but the start differs only
+  for a configuration write taken between the start decision and the
+  sequencer's start after an abort, a gap of up to 15 cycles in `overrun`.
+  Sections 4.2 and 4.4 of the specification place the window start at
+  either end of that gap, so no test can expect one outcome until the
+  specification fixes the instant.
 - Fanout: `scan_mode_buffered` drives 10 logic loads against Liberty's
   fanout of 8 in both revisions. The net is a constant in both modes (case
   analysis on `scan_mode`), so neither the flow's timer nor sign-off's
