@@ -190,8 +190,8 @@ that shows the result.
                                                        a write is checked by the bench's     ``tb/sram_1p_*_model.sv``
                                                        macro models; the rest of the
                                                        survivors listed
-   P12   After an abort, sections 4.2    minor     Open: the specification must fix      open (README)
-         and 4.4 put a window's start at               the instant; until then no test can
+   P12   After an abort, sections 4.2 and    minor     Open: the specification must fix      open (README)
+         4.4 put a window's start at                   the instant; until then no test can
          either end of a gap of up to 15               expect one outcome for a
          cycles, so a configuration write              configuration write in the gap
          in the gap has no single expected
