@@ -172,3 +172,34 @@ runs its round only on a miss, and both runs of record have none. Starting
 the round below the flow's margins rather than below zero would give every
 run this gain, at the cost of a new run of record for each revision; that
 was not done in this release.
+
+5 From a clean checkout
+=======================
+
+``make signoff`` was run once in a clean clone of commit ``d55011e`` with no
+build folder (7 threads a flow, then 7 a sign-off). Both flows ran the new
+stage, which found nothing to repair (FLW-0503), and their ``6_final.odb``,
+``6_final.def``, ``6_final.v`` and ``5_route.odb`` are identical byte for
+byte to those of the runs of record. The base flow took 1 h 22 min and the
+final revision's 1 h 47 min, side by side.
+
+- Base: ``SIGNOFF PASS alytus_pic-base: 29 passed``, and all six own checks
+  (``check-floorplan``, ``check-placed``, ``check-routed``,
+  ``clock-insertion-final``, ``scan-shift``, ``four-state``) passed. Its
+  figures line equals the run of record's (setup +0.56871 ns, hold
+  +0.024277 ns, 110.17 mW, cell area 1,570,400 um2).
+- Final revision: its first sign-off run was ended by the kernel's
+  out-of-memory killer (a 10 GB sign-off process, 20 min in) when another
+  job started on the machine, so the target reported the revision as
+  failed. ``make signoff-final``, the target that ``make signoff`` runs for
+  it, was run again in the same clone, with both flows up to date:
+  ``SIGNOFF PASS alytus_pic-final: 30 passed`` (``frozen`` among them), and
+  seven of its eight own checks passed. ``check-floorplan`` failed on the
+  utilization of 49.5% and four regions from 63.3% to 70.1%
+  (``region_budget_final``). Its figures line equals the run of record's
+  (setup +0.44503 ns, hold +0.031628 ns, 116.75 mW, cell area
+  1,750,800 um2).
+
+The target's own last line, from its first pass, was ``make signoff: base
+PASS, final FAIL``. With the final revision's sign-off run again, the one
+failure left is that revision's ``check-floorplan``.

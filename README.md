@@ -39,10 +39,10 @@ on both revisions (Known weaknesses), and so do the gate-level runs on the
 runs of record's netlists (`signoff run --only gatesim`: 18 of 18 for the
 base, 24 of 24 for the final revision, `gatesim_sram` and
 `gatesim_sram_final`); a full sign-off run with them has not been made yet.
-Not closed: the final revision's own floorplan
-check (utilization 49.5% against 47 to 49%, `region_budget_final`), and one
-`make signoff` from a clean checkout that passes for both revisions in one
-command (see Open).
+Not closed: the final revision's own floorplan check (utilization 49.5%
+against 47 to 49%, `region_budget_final`), so `make signoff` from a clean
+checkout passes for the base and, for the final revision, everything but
+that check (clean clone of d55011e, see Open).
 
 ## Targets and results
 
@@ -132,21 +132,20 @@ Open:
   end of a gap of up to 15 cycles (finding P12).
 - `make signoff` from a clean checkout does not end in a pass for both
   revisions, because the final revision's own `check-floorplan` fails on
-  `region_budget_final` (above); everything else in it passed. In a clean
-  clone of 5b8d209 with an empty build folder, both flows ran side by side
-  (base 1 h 24 min, final 1 h 49 min, 7 threads each) and rebuilt
-  `6_final.odb`, `6_final.def` and `6_final.v` of both runs of record byte
-  for byte. The session that ran it ended during its sign-off step; the
-  same `make signoff`, run again in that clone, found both flows up to date
-  and ran both sign-offs (5 threads each): the base gave `SIGNOFF PASS`
-  (29 passed) with all six own checks passing, the final revision
-  `SIGNOFF PASS` (30 passed, frozen items among them) with seven of its
-  eight own checks passing and `check-floorplan` failing, so the target
-  ended with "base PASS, final FAIL". Every figure equalled the runs of
-  record's (`runs/route_base_l8_recheck.rst` section 6). A clean clone of
-  d55011e, whose `make final` includes the repair stage, was started in one
-  command from an empty build folder; its result is in
-  `runs/route_eco_stage.rst` section 5 once it ends.
+  `region_budget_final` (above); everything else in it passes. Run once in
+  a clean clone of d55011e with no build folder, both flows (base 1 h
+  22 min, final 1 h 47 min, side by side on 7 threads each, the repair
+  stage finding nothing to repair) rebuilt `6_final.odb`, `6_final.def`
+  and `6_final.v` of both runs of record byte for byte. The base then gave
+  `SIGNOFF PASS` (29 passed) with all six own checks passing. The final
+  revision's sign-off run was ended by the kernel's out-of-memory killer
+  when another job started on the machine; `make signoff-final`, run again
+  in the same clone, gave `SIGNOFF PASS` (30 passed, `frozen` among them)
+  with seven of its eight own checks passing and `check-floorplan`
+  failing. Every figure equalled the runs of record's
+  (`runs/route_eco_stage.rst` section 5). An earlier clean clone of
+  5b8d209, before the repair stage, gave the same results
+  (`runs/route_base_l8_recheck.rst` section 6).
 
 ## Size
 
