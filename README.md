@@ -34,11 +34,12 @@ repair is a stage of `make final`; on both runs of record it finds nothing
 to repair, and `make final` with it rebuilds their `6_final.odb`, `.def`
 and `.v` byte for byte (`runs/route_eco_stage.rst`), so the figures stand
 for the flow of that commit. The bench gained its single-port SRAM models
-at commit b33f5d4, after those sign-off runs: function runs with them pass
-on both revisions (Known weaknesses), and so do the gate-level runs on the
-runs of record's netlists (`signoff run --only gatesim`: 18 of 18 for the
-base, 24 of 24 for the final revision, `gatesim_sram` and
-`gatesim_sram_final`); a full sign-off run with them has not been made yet.
+at commit b33f5d4, after those sign-off runs, and full sign-off runs with
+them on the same databases (`head_base`, `head_final`, configuration of
+b430fae, checked against the locked limits and `runs/signoff.csv`) ended
+in `SIGNOFF PASS`: 30 checks passed for the base and 31 for the final
+revision, `lock` and `record` among them, with every figure as before and
+the mutant scores of Known weaknesses.
 Not closed: the final revision's own floorplan check (utilization 49.5%
 against 47 to 49%, `region_budget_final`), so `make signoff` from a clean
 checkout passes for the base and, for the final revision, everything but
@@ -55,6 +56,7 @@ at the slow corner with 5% OCV unless a corner is named.
 | Target | Limit | Base, `route_base_l8_recheck` | Final, `route_final_l8_recheck` |
 |---|---|---|---|
 | sign-off verdict (`signoff run`, `--record`) | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed |
+| sign-off verdict with the bench of b33f5d4 (`head_base`, `head_final`) | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed |
 | release bars (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed |
 | clk 115 MHz setup, slow corner, 5% OCV | WNS >= 0 | +0.569 ns | +0.445 ns |
 | hold, slow, typical and fast corners | >= 0 | +0.127, +0.084, +0.024 ns | +0.137, +0.094, +0.032 ns |
@@ -79,7 +81,7 @@ at the slow corner with 5% OCV unless a corner is named.
 | starting utilization | 44% base, about 48% final | 44.1% | open: 49.5% |
 | aspect ratio | about 1.5:1 | 1.505:1 (core 2,640.00 x 1,753.92 um) | same outline |
 | region density at placement | <= 62.5% | 62.1% (top strip west) | open: 70.1% (top strip east) |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (28 of 30 with the SRAM models, `function_sram`) | 26 of 30, 19 of 20 (27 of 30, `function_sram_final`) |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20; 28 of 30, 18 of 20 with the SRAM models (`head_base`) | 26 of 30, 19 of 20; 27 of 30, 19 of 20 with them (`head_final`) |
 | coverage (lines, branches) | 90%, 90% | 99.4%, 98.7% | 98.9%, 98.3% |
 | scan shift, four-state (own checks) | pass | pass | pass |
 
@@ -172,9 +174,8 @@ revision's patch adds 11.9% of synthesized area (93,347 cells against
 - Surviving mutants. The bench's models of the single-port SRAMs now fail
   any write with the read enable high (`tb/sram_1p_*_model.sv`), which
   kills the symbol bank's `A_REN` mutant in both revisions. With them,
-  function runs on the RTL (`function_sram`, `function_sram_final`, at the
-  commit that adds the models) catch 28 of 30 and 18 of 20 on the base and
-  27 of 30 and 19 of 20 on the final revision; the base's second draw
+  the full sign-off runs `head_base` and `head_final` catch 28 of 30 and
+  18 of 20 on the base and 27 of 30 and 19 of 20 on the final revision; the base's second draw
   (`--seed 2`, `mutants_seed2_sram`) still catches 24 of 30, below the 85%
   bar of that draw, and 16 of 20. The base's default-draw survivors cannot
   be told apart at the ports by any stimulus that the specification
