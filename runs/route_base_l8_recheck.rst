@@ -174,7 +174,7 @@ the congestion map and the clock tree of each run are in
 ===============================
 
 ``make eco`` (``flow/scripts/eco_repair.tcl``) stays out of ``make final``.
-This run does not need it, but the stage is the one that the issue of
+This run does not need it, but the stage is the one that the plan of
 closure asks for, and the logs of its last attempt (``eco_run3``, on
 ``route_base_l8``) were read again against the flow's own detailed route:
 
@@ -217,7 +217,7 @@ the base's, and its ``6_final.odb``, ``6_final.def`` and ``6_final.v`` are
 identical byte for byte to those of ``build/flow/final3``; its
 ``1_2_yosys.v`` differs only in the source paths of the ``src`` attributes,
 since the patched RTL is named by its absolute path. Both sign-off runs had
-not ended when the session that ran them stopped, which ended them.
+not ended when the machine's runs were stopped, which ended them.
 
 The same ``make signoff`` was then run again in that clone (with
 ``PAIR_CORES=5``, to leave cores for other runs). It found both flows up to

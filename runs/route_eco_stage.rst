@@ -62,8 +62,9 @@ extracts in a session of its own (``eco_extract.tcl``, which writes
 extracts before it routes. With that change, the same repair round
 (``eco_base``, section 3) read no diagonal step at all.
 
-The issue's proposed cure, putting each SRAM pin's centre on its layer's
-track by snapping the macro origin, cannot work on these macros: within one
+The cure proposed in review (finding P8), putting each SRAM pin's centre
+on its layer's track by snapping the macro origin, cannot work on these
+macros: within one
 macro the signal pins' centres on Metal2 stand at 3.420, 4.275, 9.885,
 10.750 and 11.260 um and so on from its origin, which no single shift puts
 on the 0.48 um track pitch. The best shift puts 13 of 348 pins on track for
