@@ -219,22 +219,69 @@ failing case.
    F2    When the next sweep's lane loads    minor     Loads run from the cycle after        bench run
          are made is not stated, so the                sweep_start, before the first         ``final_workload``
          drain at LANES = 16 could exceed              write-back at 128 cycles or later
-         1,088 cycles                                  (spec 12.6, 12.9)
+         1,088 cycles                                  (spec 12.7, 12.10)
    F3    A list slot freed at an abort       minor     The slot is freed after the last      bench run
          while write-backs wait could let              write-back, also under ``smp_rst_n``  ``final_resets``
-         one overwrite a new list's                    (spec 12.6)
+         one overwrite a new list's                    (spec 12.7)
          descriptor
-   F4    The 35-cycle restart after an       minor     Write-backs add at most 2 cycles to   bench run
-         abort no longer holds                         the drain, restart within 37 (spec    ``final_resets``
-                                                       12.6)
-   F5    In a one-group window the text      minor     Loads at the start of the despread    bench run
-         says loads and write-backs never              sweep read word 0, the refresh then   ``final_estimates``
-         meet on one word, which is false              replaces the estimates (spec 12.6,
-                                                       12.8)
+   F4    The 35-cycle restart after an       minor     Write-backs add at most 1 cycle to    bench run
+         abort no longer holds                         the drain, restart within 36 (spec    ``final_resets``
+                                                       12.7; 2 and 37 before G5)
+   F5    In a one-group window the text      minor     First a refresh after the sweep;      bench run
+         says loads and write-backs never              since section 7 every sweep loads     ``final_estimates``
+         meet on one word, which is false              its estimates at its start, after
+                                                       the write-backs (spec 12.7)
    F6    The interface does not give the     minor     Four rows added: loads, then          bench run
          outcome of a write-back against a             write-backs, then descriptor writes   ``final_workload``
          lane load or descriptor write                 (interface 5)
    F7    "At weight 0 the output equals the  minor     Symbols equal bit for bit, timing     ``final-base-bench``
-         base" fails for the timing word               words may read more cycles (spec
-         (29,639 against 29,624 cycles)                12.1, 12.9)
+         base" fails for the timing word               words may read other counts (spec
+         (29,639 against 29,624 cycles)                12.1, 12.10)
    ====  ==================================  ========  ====================================  ==========================
+
+7 Area recovery review
+======================
+
+The final revision's area was recovered by two changes to its architecture:
+each sweep loads its own estimates into the lanes' active sets at its start,
+so that the lanes keep no estimates in their shadows, and each slot sum starts
+from the rounding term of the measured estimate, so that one register stage
+goes (spec 12.3, 12.7, 12.12). The change was reviewed before its RTL was
+accepted by a reviewer who read only the requirements, the specification with
+the change and a summary of it, and who worked the cases of the sweep and
+window budgets, resets and aborts in mid-stage and the weight changed between
+stages. The table lists the faults shown.
+
+.. table:: Area recovery review findings
+
+   ====  ==================================  ========  ====================================  ==========================
+   Id    Failing case                        Severity  Fix                                   Covered by
+   ====  ==================================  ========  ====================================  ==========================
+   G1    A window due in cycle 1 of a        serious   The next window's loads cancel the    argument in spec 12.7; the
+         sweep: at LANES = 16 the start                loads still running, and the beats    bench's abort runs
+         loads run to cycle 53, and the                already read reach the lanes within   (``final_resets``,
+         text did not say whether they                 4 cycles, before any of the new       ``reset_*``) hold no
+         still write the shadows of the                window's own (spec 12.7)              directed case (README)
+         next window
+   G2    The last lane's estimate arrival    minor     One timeline: e_s from 2l + 7, the    probe over the 14 final
+         and its first use were given                  first product by 2 x LANES + 11,      bench runs; LANES = 16 by
+         with two different figures                    the first burst sample from cycle     argument only
+                                                       48 (spec 12.7)
+   G3    The slot sum's value after a reset  minor     The rounding term is loaded with the  bench runs
+         or a cut slot was not stated for              first symbol's term of every slot,    ``final_writeback_resets``,
+         a sum seeded with 2^10                        so a leftover sum is never used       ``final_estimates``
+                                                       (spec 12.3)
+   G4    "The words that a sweep reads are   minor     Restated: its estimate words are      bench run ``final_estimates``
+         never written during it" is                   never written, and its descriptor
+         false for its descriptor loads                loads use bits [61:40] only, before
+                                                       any write-back (spec 12.7)
+   G5    Section 5.1 and the abort row kept  minor     5.1 refers to 12.7; the abort row     bench run ``final_resets``
+         figures that the change made                  gives 1 cycle and 36
+         stale
+   G6    The rows of the area table did not  minor     A row for the differences of          ``make VARIANT=final
+         add up to its totals                          unchanged units (spec 12.12)          unit-report``
+   ====  ==================================  ========  ====================================  ==========================
+
+The reviewer also asked whether the path from a slot's last term through the
+saturation of g meets the clock at the slow corner. It is judged by the
+timing of the final revision's placement and sign-off runs (README).

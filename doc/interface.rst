@@ -128,9 +128,9 @@ a list, and the outcome of late, early, duplicate, oversized, missing and
 stale lists. A packet waits with ``desc_ready`` low while both list slots are
 busy, which lasts at most until the active window ends, and for up to
 ``LANES`` cycles a sweep while the sequencer loads the lanes. In the final
-revision the loads take up to ``2 x LANES`` cycles a sweep, the write-backs
-up to ``4 x LANES`` more, and a one-group window ``LANES`` more a stage for
-its refresh (spec 12.6).
+revision the loads take up to ``3 x LANES`` cycles of a respread sweep and
+``2 x LANES`` of a despread sweep, whose write-backs take up to
+``4 x LANES`` more (spec 12.7).
 
 4 Soft-symbol port
 ==================
@@ -241,8 +241,9 @@ Where two requests can meet on one address or resource the outcome is fixed.
    bank                                        revision)
    estimate write-back and descriptor write,   the write-back goes first (final
    desc bank                                   revision)
-   write-back and lane load on one word        the load first, then a refresh
-   within a sweep (final, one group, stage 1)  after the sweep (spec 12.6)
+   write-back and lane load on one word        never, because a sweep loads its
+   (final revision)                            estimates after the write-backs of
+                                               the sweeps before it (spec 12.7)
    write-back and descriptor write on one      never, because the list slot is
    word (final revision)                       freed after its last write-back
    processor write, lane feed and output on    processor and feed first, output

@@ -338,7 +338,8 @@ order of the table:
 With at most one list ahead of the next window, both slots are busy only while
 a window is active and the next window's list is closed, so a waiting packet
 waits at most until the active window ends (30,666 cycles). The sequencer's
-lane loads also hold descriptor writes for up to ``LANES`` cycles a sweep.
+lane loads also hold descriptor writes for up to ``LANES`` cycles a sweep
+(12.7 gives the final revision's waits).
 
 The rejected, duplicate and dropped counts are collected between window
 starts and reported in the status word of the window that starts next. Each
@@ -707,8 +708,9 @@ into the descriptor bank. The next stage respreads, adds back and derotates
 with the written estimate. The blend weight is a configuration field, so the
 blending rule below is fixed in silicon and its weight is chosen by the
 operator. At a weight of 0, the reset value, the final revision gives the
-base revision's symbols bit for bit. Its timing words may read more cycles,
-because the write-back and the refresh of 12.6 lengthen some windows (12.9).
+base revision's symbols bit for bit. Its timing words may read other cycle
+counts, because the write-back lengthens some sweeps and the estimate loads
+move (12.7, 12.10).
 
 The ports, the output words, the schedule of 4.1, the memories and their
 address maps are those of the base, with the additions below. The final
@@ -777,7 +779,10 @@ given until the operator approves its form, and the weight resets to 0, at
 which no estimate changes (12.4).
 
 The widths of every step are given in the table below. The slot sum never
-saturates, because its bound lies inside 24 bits.
+saturates, because its bound lies inside 24 bits. The symbol processor keeps
+``C + 2^10`` in place of C, loading the rounding term with the term of the
+slot's first symbol, so a sum left over from a reset or a cut slot is never
+used.
 
 .. table:: Correlation formats
 
@@ -802,7 +807,7 @@ estimate in use:
    e_(s+1)[b, k] = e_s[b, k] + ((w * (g - e_s[b, k]) + 2^7) >>> 8)
 
 per component, where w is the blend weight of the window's configuration
-(12.7), an 8-bit unsigned fraction w/256. The difference ``g - e_s`` lies
+(12.8), an 8-bit unsigned fraction w/256. The difference ``g - e_s`` lies
 within -31 to 31 and the weighted difference within -7,905 to 7,905, so 14
 bits hold it with the rounding term. The result always lies between ``e_s`` and g, so it needs no
 saturation. The weight has two exact extremes:
@@ -849,7 +854,7 @@ stage s's despread sweeps. Slot k of a burst is written as soon as the symbol
 processor has completed its eight symbols (8k to 8k + 7), one write per slot,
 into bits ``[10k+9:10k]`` (Q in the upper five bits) of the word given by the
 table below, through the bank's bit mask. In the table, l is the window's
-list slot (5.1). The write of a slot is requested 2 cycles after the symbol
+list slot (5.1). The write of a slot is requested 1 cycle after the symbol
 write of its last symbol, from one request register that serves every lane.
 The symbol processor completes at most one symbol a cycle, and therefore at
 most one slot, and each request is granted in the cycle in which it is made,
@@ -873,26 +878,64 @@ stage finds both its own estimates and those of the stage before.
    ===================  ========  ==============================================
 
 After stage s the estimates go to word ``{(s + 1) mod 2, l, entry}``, which
-held ``e_(s-1)``, no longer needed. A lane load for a sweep of stage s reads
-word {0, l, entry}, and also word {1, l, entry} when s is not 0. The
-lane takes ``e_s`` from word ``s mod 2`` and, in a respread sweep, ``e_(s-1)``
-from the other word. The loads for the sweeps of stage 0 therefore read one
-word a lane, as in the base, and the loads for later stages read two, apart
-from the one-group case below.
+held ``e_(s-1)``, no longer needed.
 
-Stage s + 1 reads the estimates of a group that the despread sweep of that
-group wrote in stage s. With two or more groups these writes end before the
-sweep in which the loads of stage s + 1 begin (4.1). With one group, the loads
-of stage s + 1's respread sweep fall at the start of the despread sweep that
-writes its estimates, before its first write-back. When s + 1 is 1 or 3
-they read word {0, l, entry} alone, which holds ``e_s``, and load it into
-both estimate sets of the lane. When s + 1 is 2 they read both words, and
-word {0, l, entry} is read before the sweep writes ``e_2`` into it, so the
-lane's set for stage 2 holds ``e_0`` for the time being. Once the despread
-sweep is complete, every lane reads word ``{(s + 1) mod 2, l, entry}``,
-which now holds ``e_(s+1)``, into its set for stage s + 1 before the
-respread sweep starts. This refresh takes ``LANES + 5`` cycles a stage in a
-one-group window, outside its sweeps.
+12.7 Lane loads
+---------------
+
+In the final revision a lane holds no estimates in its shadow. The shadow
+keeps the descriptor fields of the base (offset, seed, code counts and the
+active flag), which the lane needs 70 cycles ahead for its code. The
+estimates of a sweep are read into the lane's active sets at the start of
+that sweep, after every write-back of the sweeps before it has been made:
+
+.. table:: Lane loads of one sweep, final revision
+
+   =====================  ====================================  ================
+   Load                   Words a lane, in this order           Into
+   =====================  ====================================  ================
+   estimates, despread    ``{s mod 2, l, entry}``               e_s set
+   stage s
+   estimates, respread    ``{(s - 1) mod 2, l, entry}``, then   e_(s-1) set,
+   stage s                ``{s mod 2, l, entry}``               then e_s set
+   descriptors of the     ``{0, l, entry}``                     shadow
+   next sweep
+   =====================  ====================================  ================
+
+The sequencer starts the estimate loads in the cycle after sweep_start and
+the descriptor loads of the next sweep right after them, one word a cycle,
+lane 0 first. The loads of a window's first sweep read only the descriptor
+words, before the sweep, as in the base. Lane l can use its own estimates
+from ``l + 6`` cycles after sweep_start in a despread sweep and from
+``2l + 7`` cycles after it in a respread sweep. A lane starts the product of
+a respread symbol only once its e_s word has arrived, so the last lane's
+first product is ready ``2 x LANES + 11`` cycles after sweep_start at the
+latest, 43 at LANES = 16, while the stream reaches a burst sample 48 cycles
+after sweep_start at the earliest. A despread result takes its estimate when
+it enters the result buffer, at the end of the burst's first symbol, 25
+cycles after sweep_start at the earliest, and lane 15 has its estimates from
+cycle 21.
+
+Because every sweep reads its estimates once the previous sweep is complete,
+a load never meets a write-back on one word, and a one-group window needs no
+second read of its estimates. The estimate words that a sweep reads are never
+written during it, because its write-backs go to the other word of each
+entry. Its descriptor loads read word ``{0, l, entry}``, which a despread
+sweep of an odd stage writes back, but they are made within its first
+``2 x LANES`` cycles, the write-backs from 128 cycles on, and they use only
+bits [61:40], which a write-back never changes.
+
+The descriptor bank now has three requesters and serves one of them a cycle.
+The sequencer's lane loads go first, the write-backs second and the port's
+descriptor writes last. A write-back never waits for a lane load, because the
+loads of a despread sweep take its first ``2 x LANES`` cycles and the first
+slot of a sweep is completed at least 128 cycles after sweep_start. A
+write-back never meets a descriptor write on one word, because descriptors
+are written into the open list, and the slot of the running window is freed
+only after its last write-back. A descriptor write therefore waits for up to
+``3 x LANES`` load cycles a respread sweep and ``2 x LANES`` load cycles and
+``4 x LANES`` write-back cycles a despread sweep. The port's skid buffer
+holds the packets meanwhile.
 
 The special cases are fixed as follows:
 
@@ -908,34 +951,19 @@ The special cases are fixed as follows:
    or an empty list        window's timing is the base's.
    abort (4.4), also by    The write-backs of slots completed before the cut are
    ``smp_rst_n``           made before the cut sweep counts as drained, and a
-                           slot cut part way is dropped. They add at most 2
-                           cycles to the drain, so the next window starts
-                           within 37 cycles of becoming due. The window's list
+                           slot cut part way is dropped. They add at most 1
+                           cycle to the drain, so the next window starts
+                           within 36 cycles of becoming due. The window's list
                            slot is freed after its last write-back has reached
                            the bank, so a list opened later in that slot is
-                           never overwritten. An abort during the refresh ends
-                           the window at once, because no write is waiting
-                           then.
+                           never overwritten. Loads still running when the
+                           next window starts are cancelled by that window's
+                           own loads, and the beats already read are delivered
+                           before any of its own, so every lane holds the new
+                           window's words.
    ======================  ========================================================
 
-The descriptor bank now has three requesters and serves one of them a cycle.
-The sequencer's lane loads go first, the write-backs second and the port's
-descriptor writes last. A write-back never waits for a lane load. The loads
-for the next sweep are made one word a cycle from the cycle after
-sweep_start, at most ``2 x LANES`` of them, while the first slot of a sweep
-is completed at least 128 cycles after sweep_start. The refresh and the
-loads of a window's first sweep fall between sweeps. A write-back and a lane
-load address one word within a sweep only in the despread sweep of stage 1
-of a one-group window, where the loads for stage 2 read word {0, l, entry}
-before it is written and the refresh then replaces the estimates read. A
-write-back never meets a descriptor write on one word, because descriptors
-are written into the open list, and the slot of the running window is freed
-only after its last write-back. A descriptor write therefore waits for up to
-``2 x LANES`` load cycles and ``4 x LANES`` write-back cycles a sweep, and for
-``LANES`` refresh cycles a stage in a one-group window. The port's skid buffer
-holds the packets meanwhile.
-
-12.7 Configuration
+12.8 Configuration
 ------------------
 
 The blend weight is set by the configuration write, in bits [46:39]
@@ -945,14 +973,14 @@ with. After ``rst_n`` the weight is 0.
 
 The reset value of 0 keeps the final revision's symbols equal to the base's
 until the operator writes a weight, because the blending rule awaits the
-operator's approval. Only the timing words differ (12.9). Approval then
+operator's approval. Only the timing words differ (12.10). Approval then
 changes the value written, not the silicon. The base revision ignores
 [46:39], so a configuration write for the final revision is valid for the
 base. A sender that leaves other bits in [46:39] for the base must write the
 intended weight there for the final revision. Bits [61:47] stay ignored in
 both revisions.
 
-12.8 Resets
+12.9 Resets
 -----------
 
 The final revision adds no clock domain and no crossing, so the reset lengths
@@ -964,28 +992,28 @@ estimates held by the lanes) belongs to the ``clk`` domain.
    ==============  ==========================================================
    Reset           Effect
    ==============  ==========================================================
-   rst_n alone     The slot sums and the write request are cleared and the
+   rst_n alone     The slot sums and the write request are cleared, and the
                    weight returns to 0 with the rest of the configuration.
                    A write cut by the reset may leave its word undefined,
                    but the word belongs to a list that the reset dropped,
                    and every word that a lane with a burst reads is
                    written again before it is read.
    smp_rst_n       The window in progress is aborted as in 4.4, with its
-   alone           write-backs as in 12.6. The weight is kept with the rest
+   alone           write-backs as in 12.7. The weight is kept with the rest
                    of the configuration.
    both            As ``rst_n`` alone, with the grid restart of 6.2.
    ==============  ==========================================================
 
 A window that starts after any reset reads only estimates written in its own
 run. Word {0, l, entry} is written by the descriptor itself. Word
-{1, l, entry} is read first after the write-backs of stage 0 have written all
-four of its slot fields, by the loads for stage 1 in a window of two or more
-groups and by the refresh in a one-group window. A lane without a burst in
+{1, l, entry} is read first by the estimate loads of stage 1's first
+respread sweep, which start after every despread sweep of stage 0, and so
+after the write-backs that wrote all four of its slot fields. A lane without a burst in
 the last group may read words that were never written, but it produces no
 results, so their content is never used.
 
-12.9 Cycle budget
------------------
+12.10 Cycle budget
+------------------
 
 Both throughput limits of the base hold unchanged. At full capacity and three
 stages the longest sweep must stay within 1,088 cycles and the longest window
@@ -1013,30 +1041,29 @@ for a list (4.2), so 786 cycles remain for the three stages that write back,
 or 262 cycles a stage.
 
 The write-back of a sweep overlaps the sweep. Each slot's write is requested
-and granted 2 cycles after the symbol write of its last symbol (12.6), so only
-the slot completed last can outlast the symbol writes, by 2 cycles. The lane
-loads for the next sweep take the first ``2 x LANES`` cycles after
-sweep_start, long before the last result, and never lengthen the drain. A
-one-group window adds its refresh of ``LANES + 5`` cycles a stage between
-sweeps. The budget and the cost of this design are listed below.
+and granted 1 cycle after the symbol write of its last symbol (12.6), so only
+the slot completed last can outlast the symbol writes, by 1 cycle. The lane
+loads of a sweep take its first ``2 x LANES`` cycles, or ``3 x LANES`` in a
+respread sweep, and every lane has its estimates before it needs them
+(12.7), so the loads never lengthen a sweep. The budget and the cost of this
+design are listed below.
 
 .. table:: Write-back budget
 
    ==================================  ==========  ==================================
    Item                                Budget      Cost
    ==================================  ==========  ==================================
-   per despread sweep                  20 cycles   at most 2
-   per stage, two to four groups       262 cycles  at most 2 a group, 8 at G = 4
-   per stage, one group                262 cycles  at most LANES + 7, 15 at LANES = 8
-   per window at full capacity         786 cycles  at most 24
+   per despread sweep                  20 cycles   at most 1
+   per stage, one to four groups       262 cycles  at most 1 a group, 4 at G = 4
+   per window at full capacity         786 cycles  at most 12
    ==================================  ==========  ==================================
 
-Only the refresh depends on ``LANES``, and at LANES = 16 a one-group stage
-costs at most 23 cycles. The RTL of the final revision measures, in the
-workload at weight 0, 1,078 cycles for the longest sweep and 29,639 for the
-longest window, 15 more than the base (``make final-bench``).
+No cost depends on ``LANES``. The RTL of the final revision measures, in the workload at weight 0, 1,078
+cycles for the longest sweep and 29,630 for the longest window, 6 more than
+the base, and 29,607 in ``final_workload`` at weight 128
+(``make final-bench``).
 
-12.10 Changes by unit
+12.11 Changes by unit
 ---------------------
 
 The re-estimation adds logic to the units listed below.
@@ -1047,22 +1074,62 @@ The re-estimation adds logic to the units listed below.
    Unit                   Change
    =====================  ======================================================
    descriptor_input       decodes ``blend_weight`` into the configuration
-   sequencer              two-word lane loads, the one-group reload after the
-                          write-back, the weight in the sweep attributes
-   lane (x LANES)         holds ``e_s`` and ``e_(s-1)`` in its shadow and active
-                          descriptor; its respread multiplier forms the
-                          change of 12.5
+   sequencer              estimate loads at each sweep's start, the weight in
+                          the sweep attributes
+   lane (x LANES)         holds ``e_s`` and ``e_(s-1)`` in its active set only,
+                          loaded at the sweep's start (12.7); its respread
+                          multiplier forms the change of 12.5
    symbol_processor       decisions, one slot sum per lane, measured estimate,
                           blend and one write request for all lanes
                           (``estimate_writeback``)
    descriptor_bank        the third requester and its arbitration: lane loads,
                           then write-backs, then descriptor writes
-   lane_loader,           the second word of each load, the list slot and the
-   list_manager           weight carried to the sweep
+   lane_loader,           the estimate loads and their order, the list slot and
+   list_manager           the weight carried to the sweep
    symbol_path, top       wiring of the write-back request and grant
    =====================  ======================================================
 
-12.11 Verification
+12.12 Size
+----------
+
+The specification plans the final revision at about 8% more logic than the
+base, which places it at about 48% utilization in the base outline, or about
+1,239,000 um2 of synthesized cells over the 2,581,455 um2 outside the SRAMs.
+The table below gives the patch's synthesized area by unit and by kind of
+cell, as the difference to the base's 1,138,979 um2, before and after the
+two changes of this section (the estimate loads of 12.7 and the slot sum
+seeded with its rounding term in 12.3). Flip-flops include their reset, and
+the kit has no full adder, so adders and multipliers appear as XOR cells and
+other logic. Buffers and tie cells are left out
+(``flow/scripts/unit_kinds.tcl``). The row of other units holds the
+differences of unchanged units between two syntheses, and rows are rounded
+to 1 um2.
+
+.. table:: Patch area by unit and kind (um2)
+
+   ======================  ==========  ========  ========  ========  ==========  ==========
+   Unit                    Flip-flops  Muxes     XOR       Other     Total       Before
+   ======================  ==========  ========  ========  ========  ==========  ==========
+   lanes (x8)              +8,622      -9,054    +3,992    +29,624   +33,183     +76,143
+   symbol processor        +27,091     +1,379    +3,571    +21,129   +53,169     +56,628
+   sequencer and loader    +1,813      +236      +44       +316      +2,408      +2,406
+   descriptor bank         +245        0         0         +647      +893        +893
+   descriptor input        +784        +216      -29       +32       +1,003      +1,159
+   symbol path and feed    +490        +125      0         +414      +1,028      +1,028
+   other units             0           0         +233      -151      +83         +136
+   total                   +39,044     -7,098    +7,810    +52,012   +91,767     +138,391
+   ======================  ==========  ========  ========  ========  ==========  ==========
+
+In the lanes, the two shadow estimate sets went (80 flip-flops a lane), and
+what remains is the active set of ``e_(s-1)`` with the second half of the
+respread multiplier. In the symbol processor, the slot sums take 384
+flip-flops (two 24-bit sums for each of the eight lanes), the carry of D',
+the estimate and the lane number to the decision 119, and the measured
+estimate and the write request 50. The patch now adds 8.1% to the base and the
+final revision synthesizes to 1,230,746 um2, 47.7% of the area outside the
+SRAMs (``make VARIANT=final unit-report``).
+
+12.13 Verification
 ------------------
 
 The reference model computes the final revision when it is given

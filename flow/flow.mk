@@ -134,7 +134,9 @@ clock-insertion-bad:
 unit-report: synth
 	ODB_FILE=$(FLOW_RESULTS)/1_synth.odb REPORT_FILE=$(FLOW_REPORTS)/unit_report.txt \
 	  $(OPENROAD) flow/scripts/unit_report.tcl
-	cat $(FLOW_REPORTS)/unit_report.txt
+	ODB_FILE=$(FLOW_RESULTS)/1_synth.odb REPORT_FILE=$(FLOW_REPORTS)/unit_kinds.txt \
+	  $(OPENROAD) flow/scripts/unit_kinds.tcl
+	cat $(FLOW_REPORTS)/unit_report.txt $(FLOW_REPORTS)/unit_kinds.txt
 
 # The specification puts the base at 44% and the final revision, in the same
 # outline, at about 48%.

@@ -629,7 +629,9 @@ class Timing:
 # The slow set is the specification's budget: 28 sweeps of 1,088 cycles and
 # 202 cycles more still fit one half-window period of 30,666 cycles. The final
 # revision keeps that window limit, so its write-back adds nothing to the slow
-# set. The nominal write-back tail and one-group reload are those of LANES = 8.
+# set. The nominal set keeps the write-back tail and one-group reload of the
+# first final RTL at LANES = 8, which the present RTL does not exceed (it has
+# no reload), so that the vectors' run lengths stay as written.
 TIMING_FAST = Timing("fast", 1024, 80, 20.0, 1, 2, 50)
 TIMING_NOMINAL = Timing("nominal", 1075, 150, 45.0, 3, 4, 200, writeback_tail=12, reload=91)
 TIMING_SLOW = Timing("slow", 1088, 202, 90.0, 6, 6, 1500)

@@ -92,8 +92,8 @@ diff -ruN a/rtl/alytus_pkg.sv b/rtl/alytus_pkg.sv
    } sweep_step_t;
  
 -  // shadow load of one lane for the next sweep
-+  // shadow load of one lane for the next sweep, one descriptor-bank word a
-+  // beat; the estimates go to the stage's own set, the previous stage's, or both
++  // one descriptor-bank word a beat: a descriptor into a lane's shadow for the
++  // next sweep, or the running sweep's own estimates or the previous stage's
    typedef struct packed {
      logic            valid;
      logic [3:0]      lane;
@@ -193,7 +193,7 @@ diff -ruN a/rtl/descriptor_bank.sv b/rtl/descriptor_bank.sv
 diff -ruN a/rtl/estimate_writeback.sv b/rtl/estimate_writeback.sv
 --- a/rtl/estimate_writeback.sv
 +++ b/rtl/estimate_writeback.sv
-@@ -0,0 +1,214 @@
+@@ -0,0 +1,191 @@
 +// ============================================================================
 +// estimate_writeback.sv : slot correlation, blend and estimate write-back
 +// ============================================================================
@@ -261,10 +261,12 @@ diff -ruN a/rtl/estimate_writeback.sv b/rtl/estimate_writeback.sv
 +  logic               slot_first;
 +  logic               slot_last;
 +
++  // Each sum starts from the rounding term 2^10 of g, so that the measured
++  // estimate is saturated straight from the sum of the slot's last symbol.
 +  assign slot_first = symbol[2:0] == 3'd0;
 +  assign slot_last  = symbol[2:0] == 3'd7;
-+  assign sum_i      = (slot_first ? 24'sd0 : slot_sum_i[lane]) + 24'(term_i);
-+  assign sum_q      = (slot_first ? 24'sd0 : slot_sum_q[lane]) + 24'(term_q);
++  assign sum_i      = (slot_first ? 24'sd1024 : slot_sum_i[lane]) + 24'(term_i);
++  assign sum_q      = (slot_first ? 24'sd1024 : slot_sum_q[lane]) + 24'(term_q);
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
@@ -275,31 +277,6 @@ diff -ruN a/rtl/estimate_writeback.sv b/rtl/estimate_writeback.sv
 +    end else if (valid) begin
 +      slot_sum_i[lane] <= sum_i;
 +      slot_sum_q[lane] <= sum_q;
-+    end
-+  end
-+
-+  logic               total_valid;
-+  logic signed [23:0] total_i;
-+  logic signed [23:0] total_q;
-+  logic [5:0]         total_burst;
-+  logic [1:0]         total_slot;
-+  estimate_t          total_estimate;
-+
-+  always_ff @(posedge clk or negedge rst_n) begin
-+    if (!rst_n) begin
-+      total_valid    <= 1'b0;
-+      total_i        <= '0;
-+      total_q        <= '0;
-+      total_burst    <= '0;
-+      total_slot     <= '0;
-+      total_estimate <= '0;
-+    end else begin
-+      total_valid    <= valid & slot_last & enable;
-+      total_i        <= sum_i;
-+      total_q        <= sum_q;
-+      total_burst    <= burst;
-+      total_slot     <= symbol[4:3];
-+      total_estimate <= estimate;
 +    end
 +  end
 +
@@ -318,8 +295,8 @@ diff -ruN a/rtl/estimate_writeback.sv b/rtl/estimate_writeback.sv
 +  logic [1:0]         measure_slot;
 +  estimate_t          measure_estimate;
 +
-+  assign scaled_i = 13'((total_i + 24'sd1024) >>> 11);
-+  assign scaled_q = 13'((total_q + 24'sd1024) >>> 11);
++  assign scaled_i = 13'(sum_i >>> 11);
++  assign scaled_q = 13'(sum_q >>> 11);
 +
 +  always_comb begin
 +    if (scaled_i > 13'sd15) begin
@@ -349,12 +326,12 @@ diff -ruN a/rtl/estimate_writeback.sv b/rtl/estimate_writeback.sv
 +      measure_slot     <= '0;
 +      measure_estimate <= '0;
 +    end else begin
-+      measure_valid    <= total_valid;
++      measure_valid    <= valid & slot_last & enable;
 +      measure.i        <= measured_i;
 +      measure.q        <= measured_q;
-+      measure_burst    <= total_burst;
-+      measure_slot     <= total_slot;
-+      measure_estimate <= total_estimate;
++      measure_burst    <= burst;
++      measure_slot     <= symbol[4:3];
++      measure_estimate <= estimate;
 +    end
 +  end
 +
@@ -383,7 +360,7 @@ diff -ruN a/rtl/estimate_writeback.sv b/rtl/estimate_writeback.sv
 +  assign blended.q     = 5'(7'(measure_estimate.q) + step_q);
 +
 +  // One request register serves every lane. The lane loads that take the
-+  // bank first are made in the first 2 x LANES + 1 cycles of a sweep, or
++  // bank first are made in the first 2 x LANES + 1 cycles of a despread sweep, or
 +  // between sweeps, while a lane's first slot ends at least 128 cycles into
 +  // the sweep, so a request is granted in the cycle after its slot is
 +  // measured and the next one never finds it waiting. After stage s the
@@ -405,13 +382,13 @@ diff -ruN a/rtl/estimate_writeback.sv b/rtl/estimate_writeback.sv
 +    end
 +  end
 +
-+  assign active = total_valid | measure_valid | write_valid;
++  assign active = measure_valid | write_valid;
 +
 +endmodule
 diff -ruN a/rtl/lane.sv b/rtl/lane.sv
 --- a/rtl/lane.sv
 +++ b/rtl/lane.sv
-@@ -48,24 +48,27 @@
+@@ -48,24 +48,25 @@
    // ==========================================================================
  
    logic               load_hit;
@@ -421,8 +398,7 @@ diff -ruN a/rtl/lane.sv b/rtl/lane.sv
    logic [5:0]         shadow_burst;
    logic [9:0]         shadow_base;
    logic [1:0]         shadow_last;
-   estimate_t [3:0]    shadow_estimate;
-+  estimate_t [3:0]    shadow_previous;
+-  estimate_t [3:0]    shadow_estimate;
    logic [10:0]        shadow_seed;
    logic [6:0]         shadow_ones;
    logic signed [6:0]  shadow_difference;
@@ -442,7 +418,7 @@ diff -ruN a/rtl/lane.sv b/rtl/lane.sv
        shadow_active <= lane_load.active;
      end
    end
-@@ -73,19 +76,24 @@
+@@ -73,19 +74,18 @@
    // Base word and last early sample follow from o - 1: sample i of word t
    // lies in block w - 1 when i <= last, else in block w, with w = t - base
    always_ff @(posedge clk) begin
@@ -450,18 +426,13 @@ diff -ruN a/rtl/lane.sv b/rtl/lane.sv
 -      shadow_burst    <= lane_load.burst;
 -      shadow_base     <= load_offset[11:2];
 -      shadow_last     <= load_offset[1:0];
+-      shadow_estimate <= lane_load.estimate;
+-      shadow_seed     <= (lane_load.seed == 11'd0) ? 11'd1 : lane_load.seed;
 +    if (load_descriptor) begin
 +      shadow_burst <= lane_load.burst;
 +      shadow_base  <= load_offset[11:2];
 +      shadow_last  <= load_offset[1:0];
 +      shadow_seed  <= (lane_load.seed == 11'd0) ? 11'd1 : lane_load.seed;
-+    end
-+    if (load_hit & lane_load.current) begin
-       shadow_estimate <= lane_load.estimate;
--      shadow_seed     <= (lane_load.seed == 11'd0) ? 11'd1 : lane_load.seed;
-+    end
-+    if (load_hit & lane_load.previous) begin
-+      shadow_previous <= lane_load.estimate;
      end
    end
  
@@ -473,7 +444,7 @@ diff -ruN a/rtl/lane.sv b/rtl/lane.sv
      .seed       (lane_load.seed),
      .counting   (counting),
      .ones       (shadow_ones),
-@@ -101,6 +109,7 @@
+@@ -101,9 +101,11 @@
    logic [9:0]        active_base;
    logic [1:0]        active_last;
    estimate_t [3:0]   active_estimate;
@@ -481,15 +452,47 @@ diff -ruN a/rtl/lane.sv b/rtl/lane.sv
    logic [10:0]       active_seed;
    logic [6:0]        active_ones;
    logic signed [6:0] active_difference;
-@@ -122,6 +131,7 @@
++  logic              estimates_ready;
+   logic              despread;
+   logic              need_prior;
+   logic              need_prior_start;
+@@ -121,13 +123,34 @@
+       active_burst      <= shadow_burst;
        active_base       <= shadow_base;
        active_last       <= shadow_last;
-       active_estimate   <= shadow_estimate;
-+      active_previous   <= shadow_previous;
+-      active_estimate   <= shadow_estimate;
        active_seed       <= shadow_seed;
        active_ones       <= shadow_ones;
        active_difference <= shadow_difference;
-@@ -574,26 +584,34 @@
+     end
+   end
+ 
++  // The sweep's estimates arrive after sweep_start, the word of e_s last.
++  // Results take theirs no earlier than the end of the first symbol, long
++  // after the last lane's load, but a respread product waits for the flag.
++  always_ff @(posedge clk) begin
++    if (load_hit & lane_load.current) begin
++      active_estimate <= lane_load.estimate;
++    end
++    if (load_hit & lane_load.previous) begin
++      active_previous <= lane_load.estimate;
++    end
++  end
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      estimates_ready <= 1'b0;
++    end else if (sweep_start) begin
++      estimates_ready <= 1'b0;
++    end else if (load_hit & lane_load.current) begin
++      estimates_ready <= 1'b1;
++    end
++  end
++
+   assign despread         = sweep.despread;
+   assign need_prior       = active & ~(despread & (sweep.stage == 2'd0));
+   assign need_prior_start = shadow_active & ~(despread & (sweep.stage == 2'd0));
+@@ -574,26 +597,34 @@
    assign result_head.value    = head.value;
  
    // ==========================================================================
@@ -531,15 +534,17 @@ diff -ruN a/rtl/lane.sv b/rtl/lane.sv
    logic               current_valid;
    logic               upcoming_valid;
    logic signed [10:0] current_u;
-@@ -605,6 +623,7 @@
+@@ -605,7 +636,8 @@
    assign prepare_first    = prepare_steps[5];
    assign prepare_done     = prepare_steps[0];
    assign prepare_estimate = active_estimate[prepare_symbol[4:3]];
+-  assign prepare_start    = ~despread & active & prior_available & ~prepare_busy
 +  assign prepare_previous = active_previous[prepare_symbol[4:3]];
-   assign prepare_start    = ~despread & active & prior_available & ~prepare_busy
++  assign prepare_start    = ~despread & active & estimates_ready & prior_available & ~prepare_busy
                            & ~(current_valid & upcoming_valid);
    assign prior_pop        = despread ? result_prior_pop : prepare_start;
-@@ -624,20 +643,28 @@
+ 
+@@ -624,20 +656,28 @@
      end
    end
  
@@ -581,17 +586,35 @@ diff -ruN a/rtl/lane.sv b/rtl/lane.sv
 diff -ruN a/rtl/lane_loader.sv b/rtl/lane_loader.sv
 --- a/rtl/lane_loader.sv
 +++ b/rtl/lane_loader.sv
-@@ -13,6 +13,9 @@
-   // command
+@@ -1,5 +1,5 @@
+ // ============================================================================
+-// lane_loader.sv : descriptor reads into the lanes' shadow registers
++// lane_loader.sv : descriptor and estimate reads into the lanes
+ // ============================================================================
+ 
+ module lane_loader
+@@ -10,12 +10,19 @@
+   input  logic        clk,
+   input  logic        rst_n,
+ 
+-  // command
++  // descriptor loads for the next sweep
    input  logic        start,
    input  logic [1:0]  group,
-+  input  logic [1:0]  stage,
-+  input  logic        refresh,
-+  input  logic        deferred,
    input  logic        slot,
    input  logic [6:0]  bursts,
  
-@@ -31,6 +34,9 @@
++  // estimate loads for the sweep now starting, then its queued descriptor loads
++  input  logic        estimates,
++  input  logic [1:0]  estimate_group,
++  input  logic        stage_odd,
++  input  logic        despread,
++  input  logic        queue,
++
+   // descriptor bank, data three cycles after the request
+   output logic        read_valid,
+   output logic [7:0]  read_address,
+@@ -31,6 +38,9 @@
    typedef struct packed {
      logic       valid;
      logic [3:0] lane;
@@ -601,54 +624,87 @@ diff -ruN a/rtl/lane_loader.sv b/rtl/lane_loader.sv
      logic       active;
      logic [5:0] burst;
    } load_tag_t;
-@@ -40,6 +46,12 @@
+@@ -40,6 +50,17 @@
    logic [5:0] entry;
    logic       list_slot;
    logic [6:0] list_bursts;
++  logic       estimate_run;
 +  logic       two_words;
 +  logic       odd_stage;
-+  logic       refreshing;
 +  logic       second_word;
 +  logic       upper_word;
 +  logic       lane_done;
++  logic       run_done;
++  logic       queued;
++  logic [1:0] queued_group;
++  logic       queued_start;
++  logic [1:0] run_group;
    load_tag_t  tag_in;
    load_tag_t  tag_out;
    load_tag_t  [READ_LATENCY-1:0] tag;
-@@ -48,8 +60,15 @@
+@@ -48,26 +69,60 @@
    // Read requests
    // ==========================================================================
  
-+  // From stage 1 on, each lane reads its entry's word in the lower half and
-+  // then the one in the upper half. A load for stage 1 or 3 made while a lone
-+  // group's estimates are still being written reads the lower word alone,
-+  // and the refresh after that sweep reads only the word that holds the
-+  // stage's own estimates.
++  // Word {0, slot, entry} holds the descriptor with e_0 or e_2, and word
++  // {1, slot, entry} holds e_1 or e_3. An estimate run reads the stage's own
++  // word for each lane, after the previous stage's word in a respread sweep,
++  // so that a lane's e_s always comes last.
++  assign upper_word   = estimate_run & (odd_stage ^ (two_words & ~second_word));
    assign read_valid   = running;
 -  assign read_address = {1'b0, list_slot, entry};
-+  assign upper_word   = refreshing ? odd_stage : second_word;
 +  assign read_address = {upper_word, list_slot, entry};
 +  assign lane_done    = second_word | ~two_words;
++  assign run_done     = running & lane_done & (lane == LAST_LANE);
++  assign queued_start = run_done & estimate_run & queued;
++  assign run_group    = start ? group : queued_group;
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -58,16 +77,27 @@
-       entry       <= 6'd0;
-       list_slot   <= 1'b0;
-       list_bursts <= 7'd0;
-+      two_words   <= 1'b0;
-+      odd_stage   <= 1'b0;
-+      refreshing  <= 1'b0;
-+      second_word <= 1'b0;
-     end else if (start) begin
-       running     <= 1'b1;
-       lane        <= 4'd0;
-       entry       <= 6'(group * LANES);
-       list_slot   <= slot;
-       list_bursts <= bursts;
-+      two_words   <= (stage != 2'd0) & ~refresh & ~(deferred & stage[0]);
-+      odd_stage   <= stage[0];
-+      refreshing  <= refresh;
-+      second_word <= 1'b0;
+-      running     <= 1'b0;
+-      lane        <= 4'd0;
+-      entry       <= 6'd0;
+-      list_slot   <= 1'b0;
+-      list_bursts <= 7'd0;
+-    end else if (start) begin
+-      running     <= 1'b1;
+-      lane        <= 4'd0;
+-      entry       <= 6'(group * LANES);
+-      list_slot   <= slot;
+-      list_bursts <= bursts;
++      running      <= 1'b0;
++      lane         <= 4'd0;
++      entry        <= 6'd0;
++      list_slot    <= 1'b0;
++      list_bursts  <= 7'd0;
++      estimate_run <= 1'b0;
++      two_words    <= 1'b0;
++      odd_stage    <= 1'b0;
++      second_word  <= 1'b0;
++      queued       <= 1'b0;
++      queued_group <= 2'd0;
++    end else if (estimates) begin
++      running      <= 1'b1;
++      lane         <= 4'd0;
++      entry        <= 6'(estimate_group * LANES);
++      list_slot    <= slot;
++      list_bursts  <= bursts;
++      estimate_run <= 1'b1;
++      two_words    <= ~despread;
++      odd_stage    <= stage_odd;
++      second_word  <= 1'b0;
++      queued       <= queue;
++      queued_group <= group;
++    end else if (start || queued_start) begin
++      running      <= 1'b1;
++      lane         <= 4'd0;
++      entry        <= 6'(run_group * LANES);
++      list_slot    <= start ? slot : list_slot;
++      list_bursts  <= start ? bursts : list_bursts;
++      estimate_run <= 1'b0;
++      two_words    <= 1'b0;
++      second_word  <= 1'b0;
++      queued       <= 1'b0;
      end else if (running) begin
 -      running <= (lane != LAST_LANE);
 -      lane    <= lane + 4'd1;
@@ -662,7 +718,7 @@ diff -ruN a/rtl/lane_loader.sv b/rtl/lane_loader.sv
      end
    end
  
-@@ -75,10 +105,16 @@
+@@ -75,10 +130,13 @@
    // Tags aligned with the read data
    // ==========================================================================
  
@@ -670,20 +726,17 @@ diff -ruN a/rtl/lane_loader.sv b/rtl/lane_loader.sv
 -  assign tag_in.lane   = lane;
 -  assign tag_in.active = ({1'b0, entry} < list_bursts);
 -  assign tag_in.burst  = entry;
-+  // Word {0, slot, entry} holds e_0 or e_2 and word {1, slot, entry} holds
-+  // e_1 or e_3, so an odd stage finds its own estimates in the upper word.
-+  // A lower word read alone fills both sets.
 +  assign tag_in.valid      = running;
 +  assign tag_in.lane       = lane;
-+  assign tag_in.descriptor = ~refreshing & ~second_word;
-+  assign tag_in.current    = refreshing | ~two_words | (second_word == odd_stage);
-+  assign tag_in.previous   = ~refreshing & (~two_words | (second_word != odd_stage));
++  assign tag_in.descriptor = ~estimate_run;
++  assign tag_in.current    = estimate_run & lane_done;
++  assign tag_in.previous   = estimate_run & ~lane_done;
 +  assign tag_in.active     = ({1'b0, entry} < list_bursts);
 +  assign tag_in.burst      = entry;
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -90,17 +126,24 @@
+@@ -90,17 +148,24 @@
  
    assign tag_out = tag[READ_LATENCY-1];
  
@@ -730,31 +783,7 @@ diff -ruN a/rtl/list_manager.sv b/rtl/list_manager.sv
 diff -ruN a/rtl/sequencer.sv b/rtl/sequencer.sv
 --- a/rtl/sequencer.sv
 +++ b/rtl/sequencer.sv
-@@ -45,18 +45,21 @@
- );
- 
-   // Loads of the first sweep take LANES reads and four cycles of latency,
--  // and the lanes then need 70 cycles to expand their codes.
-+  // and the lanes then need 70 cycles to expand their codes. A refresh of the
-+  // estimates reads one word a lane and expands no code.
-   localparam logic [6:0]  PRELOAD_CYCLES = 7'(LANES + 75);
-+  localparam logic [6:0]  RELOAD_CYCLES  = 7'(LANES + 4);
-   localparam logic [5:0]  PREFETCH_LAST  = 6'd39;
-   localparam logic [10:0] SWEEP_MAX      = 11'd2047;
-   localparam logic [15:0] WINDOW_MAX     = 16'hffff;
-   localparam int          L2             = 2 * LANES;
-   localparam int          L3             = 3 * LANES;
- 
--  typedef enum logic [1:0] {
-+  typedef enum logic [2:0] {
-     IDLE,
-     PRELOAD,
-     SWEEP,
-+    RELOAD,
-     CLOSE
-   } state_t;
- 
-@@ -98,6 +101,7 @@
+@@ -98,6 +98,7 @@
    logic        launch_despread;
    logic [1:0]  launch_group;
    logic        launch_partial;
@@ -762,17 +791,7 @@ diff -ruN a/rtl/sequencer.sv b/rtl/sequencer.sv
  
    // timing
    logic [6:0]  preload_count;
-@@ -130,6 +134,9 @@
-   // loads
-   logic        load_start;
-   logic [1:0]  load_group;
-+  logic [1:0]  load_stage;
-+  logic        load_deferred;
-+  logic        reload_start;
- 
-   // ==========================================================================
-   // Pending window
-@@ -195,6 +202,9 @@
+@@ -195,6 +196,9 @@
    // stage 0 and the first respread of stage 1 use the carried first half only
    assign launch_partial = (launch_stage == 2'd0) | ((launch_stage == 2'd1) & ~launch_despread & (launch_group == 2'd0));
  
@@ -782,37 +801,7 @@ diff -ruN a/rtl/sequencer.sv b/rtl/sequencer.sv
    // ==========================================================================
    // Control
    // ==========================================================================
-@@ -237,11 +247,20 @@
-         if (done) begin
-           if (stop || !next_exists) begin
-             finish = 1'b1;
-+          end else if (load_deferred) begin
-+            state_next = RELOAD;
-           end else begin
-             launch = 1'b1;
-           end
-         end
-       end
-+      RELOAD: begin
-+        if (stop) begin
-+          finish = 1'b1;
-+        end else if (preload_count == RELOAD_CYCLES) begin
-+          launch = 1'b1;
-+        end
-+      end
-       default: begin
-         state_next = IDLE;
-       end
-@@ -262,7 +281,7 @@
-       state <= state_next;
-       if (start_now) begin
-         aborting <= 1'b0;
--      end else if ((state == PRELOAD || state == SWEEP) && (window_due || grid_restart)) begin
-+      end else if ((state == PRELOAD || state == SWEEP || state == RELOAD) && (window_due || grid_restart)) begin
-         aborting <= 1'b1;
-       end
-     end
-@@ -325,6 +344,9 @@
+@@ -325,6 +329,9 @@
        sweep_next.replica_use_second = ~launch_partial;
        sweep_next.symbol_shift       = window_config.symbol_shift;
        sweep_next.symbol_half        = half;
@@ -822,56 +811,49 @@ diff -ruN a/rtl/sequencer.sv b/rtl/sequencer.sv
        case (launch_stage)
          2'd0:    sweep_next.factor = window_config.factor0;
          2'd1:    sweep_next.factor = window_config.factor1;
-@@ -423,16 +445,27 @@
-   always_ff @(posedge clk or negedge rst_n) begin
-     if (!rst_n) begin
-       preload_count <= 7'd0;
--    end else if (start_now) begin
-+    end else if (start_now || reload_start) begin
-       preload_count <= 7'd0;
-     end else if (state == PRELOAD && preload_count != PRELOAD_CYCLES) begin
-       preload_count <= preload_count + 7'd1;
-+    end else if (state == RELOAD && preload_count != RELOAD_CYCLES) begin
-+      preload_count <= preload_count + 7'd1;
+@@ -430,23 +437,30 @@
      end
    end
  
-+  // The despread sweep of a lone group writes the estimates of the next
-+  // stage's respread while the lanes are being loaded for it. Those loads
-+  // skip the word being written when it holds nothing else, and the stage's
-+  // own estimates are read again once the sweep is complete, before the
-+  // respread starts.
-+  assign load_deferred = (groups == 3'd1) & despread & (stage != last_stage);
-+  assign reload_start  = (state == SWEEP) & done & ~stop & next_exists & load_deferred;
-+
-   // the next sweep's group is loaded right after this sweep's shadows move
+-  // the next sweep's group is loaded right after this sweep's shadows move
 -  assign load_start = (window_start & (groups != 3'd0)) | (sweep_start & next_exists & ~aborting);
-+  assign load_start = (window_start & (groups != 3'd0)) | (sweep_start & next_exists & ~aborting) | reload_start;
++  // Each sweep first loads its own estimates into the active sets, then the
++  // next sweep's descriptors into the shadows, which are free once this
++  // sweep's shadows have moved
++  assign load_start = window_start & (groups != 3'd0);
    assign load_group = window_start ? 2'd0 : next_group;
-+  assign load_stage = window_start ? 2'd0 : next_stage;
  
    lane_loader #(
      .LANES (LANES)
-@@ -441,6 +474,9 @@
-     .rst_n        (rst_n),
-     .start        (load_start),
-     .group        (load_group),
-+    .stage        (load_stage),
-+    .refresh      (reload_start),
-+    .deferred     (sweep_start & load_deferred),
-     .slot         (list_slot),
-     .bursts       (bursts),
-     .read_valid   (read_valid),
-@@ -477,7 +513,8 @@
-       // the window count stops at the cycle in which the abort is seen
-       if (start_now) begin
-         window_count <= 16'd1;
--      end else if ((state_next == PRELOAD || state_next == SWEEP) && !stop && window_count != WINDOW_MAX) begin
-+      end else if ((state_next == PRELOAD || state_next == SWEEP || state_next == RELOAD) && !stop
-+                   && window_count != WINDOW_MAX) begin
-         window_count <= window_count + 16'd1;
-       end
-     end
+   ) u_loader (
+-    .clk          (clk),
+-    .rst_n        (rst_n),
+-    .start        (load_start),
+-    .group        (load_group),
+-    .slot         (list_slot),
+-    .bursts       (bursts),
+-    .read_valid   (read_valid),
+-    .read_address (read_address),
+-    .read_data    (read_data),
+-    .lane_load    (lane_load)
++    .clk            (clk),
++    .rst_n          (rst_n),
++    .start          (load_start),
++    .group          (load_group),
++    .slot           (list_slot),
++    .bursts         (bursts),
++    .estimates      (sweep_start),
++    .estimate_group (group),
++    .stage_odd      (stage[0]),
++    .despread       (despread),
++    .queue          (next_exists & ~aborting),
++    .read_valid     (read_valid),
++    .read_address   (read_address),
++    .read_data      (read_data),
++    .lane_load      (lane_load)
+   );
+ 
+   // ==========================================================================
 diff -ruN a/rtl/symbol_path.sv b/rtl/symbol_path.sv
 --- a/rtl/symbol_path.sv
 +++ b/rtl/symbol_path.sv
