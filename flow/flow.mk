@@ -25,7 +25,7 @@ OPENROAD = openroad -no_init -exit
 FLOORPLAN_INPUTS = flow/config.mk flow/pin_order.txt flow/constraints/func.sdc \
                    $(filter-out flow/scripts/cts_% flow/scripts/route_% flow/scripts/eco_%,$(wildcard flow/scripts/*.tcl))
 
-.PHONY: synth floorplan place cts grt route eco final handoff clock-insertion clock-insertion-final clock-insertion-bad unit-report check-floorplan check-floorplan-bad flow-clean \
+.PHONY: synth floorplan place cts grt route eco final handoff clock-insertion clock-insertion-final clock-insertion-bad unit-report check-floorplan check-floorplan-bad check-floorplan-bad-region flow-clean \
         check-placed check-placed-bad check-placed-bad-unmatched check-placed-bad-input-delay \
         check-placed-bad-stage-log check-placed-bad-macro check-placed-bad-supply
 
@@ -144,8 +144,23 @@ UTILIZATION_RANGE = $(if $(filter final,$(VARIANT)),0.47 0.49,0.43 0.45)
 FLOORPLAN_CHECK   = PLACED_ODB=$(FLOW_RESULTS)/3_place.odb SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb \
                     FLOW_CONFIG=flow/config.mk UTILIZATION_RANGE="$(UTILIZATION_RANGE)" $(OPENROAD) scripts/check_floorplan.tcl
 
+# Regions of the final revision above the floorplan's 62.5% bound, each with
+# the bound that its routed run of record supports (doc/floorplan.rst,
+# section 4)
+REGION_LIMITS = $(if $(filter final,$(VARIANT)),{strip rs7/rs3} 0.635 {top strip west} 0.670 \
+                  {top strip east} 0.670 field 0.635)
+
 check-floorplan: place
-	PIN_ORDER_FILE=$(PIN_ORDER_FILE) $(FLOORPLAN_CHECK)
+	PIN_ORDER_FILE=$(PIN_ORDER_FILE) REGION_LIMITS='$(REGION_LIMITS)' $(FLOORPLAN_CHECK)
+
+# The check must fail where a region's density lies above its stated bound;
+# this target passes only when it does, on that item.
+check-floorplan-bad-region: place
+	@if PIN_ORDER_FILE=$(PIN_ORDER_FILE) REGION_LIMITS='field 0.50' $(FLOORPLAN_CHECK) \
+	      > $(FLOW_REPORTS)/check_floorplan_bad_region.log 2>&1; then \
+	  echo "check_floorplan passed a field bound of 50%"; exit 1; \
+	fi
+	grep "^FAIL  density field .* 50.0%$$" $(FLOW_REPORTS)/check_floorplan_bad_region.log
 
 # The check must fail on a pin order that moves the sample port to the east
 # edge; this target passes only when it does, on that item.

@@ -8,6 +8,8 @@
 #   PIN_ORDER_FILE  committed pin order
 #   FLOW_CONFIG     flow/config.mk
 #   UTILIZATION_RANGE  optional bounds, 0.43 0.45 unless given
+#   REGION_LIMITS   optional list of region name and density bound pairs,
+#                   for the regions whose bound is not the default
 # Every failed item prints FAIL and the run exits 1; anything that cannot be
 # read or measured fails the same way.
 
@@ -18,6 +20,8 @@
 set utilization_range  {0.43 0.45}
 if {[info exists ::env(UTILIZATION_RANGE)]} { set utilization_range $::env(UTILIZATION_RANGE) }
 set region_density_max 0.625
+array set region_limit {}
+if {[info exists ::env(REGION_LIMITS)]} { array set region_limit $::env(REGION_LIMITS) }
 set pin_keepout_um     7.56
 set macro_halo_um      1.0
 set scan_chains        8
@@ -56,7 +60,7 @@ proc is_buffer {inst} {
 }
 
 proc check_all {} {
-  global utilization_range region_density_max pin_keepout_um macro_halo_um
+  global utilization_range region_density_max region_limit pin_keepout_um macro_halo_um
   global scan_chains chain_clock signal_layers supply_pin_layer chip_layer
 
   foreach variable {PLACED_ODB SYNTH_ODB PIN_ORDER_FILE FLOW_CONFIG} {
@@ -425,12 +429,20 @@ proc check_all {} {
       }
     }
   }
-  puts [format "      %-28s %10s %10s %8s" region "rows um2" "cells um2" density]
+  # A bound given for a region that does not exist is an error, not a pass
+  foreach name [array names region_limit] {
+    if {![info exists region_rows($name)]} {
+      error "REGION_LIMITS names the unknown region '$name'"
+    }
+  }
+  puts [format "      %-28s %10s %10s %8s %8s" region "rows um2" "cells um2" density bound]
   foreach region $regions {
     set name [lindex $region 0]
+    set limit [expr {[info exists region_limit($name)] ? $region_limit($name) : $region_density_max}]
     set density [expr {$region_rows($name) > 0 ? $region_cells($name) / $region_rows($name) : 0.0}]
-    verdict [expr {$density <= $region_density_max}] "density $name" \
-      [format "%10.0f %10.0f %7.1f%%" $region_rows($name) $region_cells($name) [expr {100 * $density}]]
+    verdict [expr {$density <= $limit}] "density $name" \
+      [format "%10.0f %10.0f %7.1f%% %7.1f%%" $region_rows($name) $region_cells($name) [expr {100 * $density}] \
+         [expr {100 * $limit}]]
   }
 }
 
