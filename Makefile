@@ -84,26 +84,29 @@ FOUR_STATE_RTL = $(if $(filter final,$(VARIANT)),$(FINAL_RTL),rtl)
 
 .PHONY: signoff signoff-base signoff-final signoff-variant release
 
-# The two flows run side by side, then the two sign-offs, PAIR_CORES threads
-# each: at 7 and 7 on 15 cores the runs of record took about 1 h 20 min from
-# the tree and 50 min of sign-off each (runs/route_base_l8_recheck.rst), and
-# the base flow 1 h 40 min from an empty folder. The final revision's
-# sign-off reads the base's routed database (frozen items, floorplan
-# comparison), so both sign-offs start once both flows have ended. Each part
-# logs to build/signoff/.
+# The two flows run side by side, PAIR_CORES threads each. The base's
+# sign-off starts as soon as its flow ends, beside the final revision's
+# longer flow, and the final revision's sign-off once both have ended, since
+# it reads the base's routed database (frozen items, floorplan comparison).
+# One sign-off run at 7 threads peaked at 15.0 GB (the base's release run)
+# and one flow at 6.4 GB (detailed route), so with at most one of each at a
+# time the machine of 15 cores and 47 GB keeps about 25 GB free. Two
+# sign-offs side by side peaked at about 40.5 GB and were once ended by the
+# kernel's out-of-memory killer (runs/route_final_l8_recovery.rst). Each
+# part logs to build/signoff/.
 PAIR_CORES ?= 7
 
 signoff:
 	@mkdir -p build/signoff
 	$(MAKE) --no-print-directory final-design
-	@$(MAKE) --no-print-directory VARIANT=base FLOW_CORES=$(PAIR_CORES) final > build/signoff/flow_base.log 2>&1 & base=$$!; \
-	 $(MAKE) --no-print-directory VARIANT=final FLOW_CORES=$(PAIR_CORES) final > build/signoff/flow_final.log 2>&1 & final=$$!; \
-	 wait $$base; base=$$?; wait $$final; final=$$?; \
-	 echo "make signoff: flow base $$( [ $$base -eq 0 ] && echo ended || echo FAILED ), final $$( [ $$final -eq 0 ] && echo ended || echo FAILED )"; \
-	 [ $$base -eq 0 ] && [ $$final -eq 0 ] || exit 1; \
-	 $(MAKE) --no-print-directory SIGNOFF_CORES=$(PAIR_CORES) FLOW_CORES=2 signoff-base > build/signoff/signoff_base.log 2>&1 & base=$$!; \
-	 $(MAKE) --no-print-directory SIGNOFF_CORES=$(PAIR_CORES) FLOW_CORES=2 signoff-final > build/signoff/signoff_final.log 2>&1 & final=$$!; \
-	 wait $$base; base=$$?; wait $$final; final=$$?; \
+	@( $(MAKE) --no-print-directory VARIANT=base FLOW_CORES=$(PAIR_CORES) final > build/signoff/flow_base.log 2>&1 || exit 2; \
+	   $(MAKE) --no-print-directory SIGNOFF_CORES=$(PAIR_CORES) FLOW_CORES=2 signoff-base > build/signoff/signoff_base.log 2>&1 ) & base=$$!; \
+	 $(MAKE) --no-print-directory VARIANT=final FLOW_CORES=$(PAIR_CORES) final > build/signoff/flow_final.log 2>&1; final=$$?; \
+	 wait $$base; base=$$?; \
+	 echo "make signoff: flow base $$( [ $$base -ne 2 ] && echo ended || echo FAILED ), final $$( [ $$final -eq 0 ] && echo ended || echo FAILED )"; \
+	 if [ $$final -eq 0 ]; then \
+	   $(MAKE) --no-print-directory SIGNOFF_CORES=$(PAIR_CORES) FLOW_CORES=2 signoff-final > build/signoff/signoff_final.log 2>&1; final=$$?; \
+	 fi; \
 	 tail -n 1 build/signoff/base/signoff.log build/signoff/final/signoff.log; \
 	 cat build/signoff/base/own_checks.txt build/signoff/final/own_checks.txt; \
 	 echo "make signoff: base $$( [ $$base -eq 0 ] && echo PASS || echo FAIL ), final $$( [ $$final -eq 0 ] && echo PASS || echo FAIL )"; \
