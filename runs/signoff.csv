@@ -15,17 +15,17 @@ alytus_pic-base,synth_cells,83624
 alytus_pic-base,timed_endpoints,49775
 alytus_pic-base,wire_length_um,5.46006e+06
 alytus_pic-final,bench_sweep_cycles,1078
-alytus_pic-final,bench_window_cycles,29639
-alytus_pic-final,cell_area_um2,1.75078e+06
+alytus_pic-final,bench_window_cycles,29630
+alytus_pic-final,cell_area_um2,1.68863e+06
 alytus_pic-final,core_area_um2,4.63035e+06
 alytus_pic-final,die_area_um2,4.66722e+06
-alytus_pic-final,excepted_endpoints,210
+alytus_pic-final,excepted_endpoints,212
 alytus_pic-final,exceptions,18
-alytus_pic-final,hold_slack_ns,0.031628
+alytus_pic-final,hold_slack_ns,0.04131
 alytus_pic-final,max_delays_ns,8
 alytus_pic-final,period_ns,8.695
-alytus_pic-final,power_mw,116.753
-alytus_pic-final,setup_slack_ns,0.445032
-alytus_pic-final,synth_cells,93347
-alytus_pic-final,timed_endpoints,56464
-alytus_pic-final,wire_length_um,5.89783e+06
+alytus_pic-final,power_mw,112.995
+alytus_pic-final,setup_slack_ns,0.462192
+alytus_pic-final,synth_cells,91122
+alytus_pic-final,timed_endpoints,53720
+alytus_pic-final,wire_length_um,5.83265e+06
