@@ -132,15 +132,14 @@ signoff-variant: final
 	@! grep -q "^FAIL" $(OWN_REPORT)
 	@tail -1 $(SIGNOFF_LOGS)/signoff.log | grep -q "^SIGNOFF PASS"
 
-# The release bars of both revisions, on the sign-off runs' databases, side
-# by side
+# The release bars of both revisions, on the sign-off runs' databases, one
+# after the other for the memory that a sign-off takes (see signoff above)
 release:
 	@mkdir -p build/signoff
 	@signoff run $(CONFIG) --release -D variant=base --out build/signoff/release-base -j $(PAIR_CORES) \
-	   > build/signoff/release-base.log 2>&1 & base=$$!; \
+	   > build/signoff/release-base.log 2>&1; base=$$?; \
 	 signoff run signoff/alytus_pic_final.toml --release --out build/signoff/release-final -j $(PAIR_CORES) \
-	   > build/signoff/release-final.log 2>&1 & final=$$!; \
-	 wait $$base; base=$$?; wait $$final; final=$$?; \
+	   > build/signoff/release-final.log 2>&1; final=$$?; \
 	 tail -n 1 build/signoff/release-base.log build/signoff/release-final.log; \
 	 [ $$base -eq 0 ] && [ $$final -eq 0 ]
 

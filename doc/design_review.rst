@@ -283,5 +283,7 @@ stages. The table lists the faults shown.
    ====  ==================================  ========  ====================================  ==========================
 
 The reviewer also asked whether the path from a slot's last term through the
-saturation of g meets the clock at the slow corner. It is judged by the
-timing of the final revision's placement and sign-off runs (README).
+saturation of g meets the clock at the slow corner. In the sign-off run of
+``route_final_l8_recovery`` the worst such path, from the lane number of the
+derotation stage to the measured estimate, has +0.570 ns of slack at the
+slow corner with 5% OCV (``runs/route_final_l8_recovery/setup_func_slow.txt``).

@@ -46,6 +46,8 @@ reached. A dash means the figure does not exist at that stage.
    route_base_l8_recheck   sign-off    +0.569       0.00       +0.024      0           0        1,570,400
    route_final_l8_recheck  sign-off    +0.445       0.00       +0.032      0           0        1,750,800
    eco_base                sign-off    +0.567       0.00       +0.072      0           0        1,571,000
+   place_final_recovery    placement   +1.00        0.00       -           -           -        1,495,349
+   route_final_l8_recovery sign-off    +0.462       0.00       +0.041      0           0        1,688,600
    ======================  ==========  ===========  =========  ==========  ==========  =======  ==============
 
 The records are:
@@ -126,3 +128,10 @@ The records are:
   pitch, the stage finding nothing to repair on both runs of record
   (``run13`` and ``final4``, rebuilt identical), and one forced round on the
   base (``eco_base``) with its sign-off run.
+- ``runs/route_final_l8_recovery.rst``: the final revision's patch broken
+  down by unit and kind of cell, the two changes that cut it from +12.2% to
+  +8.1% of the base's synthesized area (commit ``9cb58aa``), its placement
+  at 47.7% (``place_final_recovery``, the same at 8 and at 7 threads) and
+  the run of record of release 1.1 (``route_final_l8_recovery``,
+  ``build/flow/final_b``), signed off with ``--record``: ``SIGNOFF PASS``,
+  with the final revision's region bounds and the memory of each run.
