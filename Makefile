@@ -88,9 +88,10 @@ FOUR_STATE_RTL = $(if $(filter final,$(VARIANT)),$(FINAL_RTL),rtl)
 # sign-off starts as soon as its flow ends, beside the final revision's
 # longer flow, and the final revision's sign-off once both have ended, since
 # it reads the base's routed database (frozen items, floorplan comparison).
-# One sign-off run at 7 threads peaked at 15.0 GB (the base's release run)
-# and one flow at 6.4 GB (detailed route), so with at most one of each at a
-# time the machine of 15 cores and 47 GB keeps about 25 GB free. Two
+# One sign-off run peaked at 15.0 GB (the base's, 7 threads) to 23.7 GB (the
+# final revision's, 4 threads) and one flow at 6.4 GB (detailed route), so
+# with at most one of each at a time the machine of 15 cores and 47 GB keeps
+# about 17 GB free. Two
 # sign-offs side by side peaked at about 40.5 GB and were once ended by the
 # kernel's out-of-memory killer (runs/route_final_l8_recovery.rst). Each
 # part logs to build/signoff/.

@@ -181,7 +181,7 @@ estimate puts both top strips at 66 to 67%, the field at 64% and the
 sample channel at 62.4%, so the final revision needs its placement and
 global route to show that these regions route, or area returned elsewhere.
 
-The final revision's first patch added 11.9% of synthesized area, not 8%,
+The final revision's first patch added 12.2% of synthesized area, not 8%,
 and placed at 49.5% (``route_final_l8``). Its lanes and symbol processor were
 then cut to 8.1% (specification section 12.12), and the final revision of
 that patch places at 47.7% in ``route_final_l8_recovery``. The table gives

@@ -306,9 +306,10 @@ views below for that revision into ``build/handoff/<variant>/``. The table gives
    =========================================  ==================================================
 
 None of the views is committed. Both revisions' views were built from the
-runs ``route_base_l8_recheck`` and ``route_final_l8_recheck``, 13 files each, and
-passed the target's own check. The two LEF abstracts are identical byte
-for byte, since the revisions share outline, pins and obstructions.
+runs of record ``route_base_l8_recheck`` and ``route_final_l8_recovery``,
+13 files each, and passed the target's own check. The two LEF abstracts are
+identical byte for byte, since the revisions share outline, pins and
+obstructions.
 
 10 Estimates
 ============
@@ -348,21 +349,22 @@ the outline, pins and pin order frozen to the base, and
 
 The table sets the figures of this document beside those of both
 revisions' runs of record, ``route_base_l8_recheck`` and
-``route_final_l8_recheck`` (``runs/route_base_l8_recheck.rst``), both
-signed off with ``SIGNOFF PASS``.
+``route_final_l8_recovery`` (``runs/route_base_l8_recheck.rst``,
+``runs/route_final_l8_recovery.rst``), both signed off with
+``SIGNOFF PASS``.
 
 .. table:: Figures by revision
 
    ===================================  ======================  ======================  ======================
    Item                                 Base,                   Base,                   Final,
-                                        route_base_l8_corners   route_base_l8_recheck   route_final_l8_recheck
+                                        route_base_l8_corners   route_base_l8_recheck   route_final_l8_recovery
    ===================================  ======================  ======================  ======================
-   setup slack, slow corner             +0.657 ns               +0.569 ns               +0.445 ns
-   hold slack, slow and fast corners    -0.003 ns, -0.017 ns    +0.127 ns, +0.024 ns    +0.137 ns, +0.032 ns
-   largest clk insertion delay          2.615 ns                2.617 ns                2.599 ns
-   mean clk arrival, slow corner        2.264 ns                2.279 ns                2.281 ns
-   port register skew, slow corner      0.179 ns                0.152 ns                0.270 ns
-   static IR drop, VDD and VSS          0.115%, 0.095%          0.115%, 0.094%          0.266%, 0.222%
+   setup slack, slow corner             +0.657 ns               +0.569 ns               +0.462 ns
+   hold slack, slow and fast corners    -0.003 ns, -0.017 ns    +0.127 ns, +0.024 ns    +0.094 ns, +0.041 ns
+   largest clk insertion delay          2.615 ns                2.617 ns                2.642 ns
+   mean clk arrival, slow corner        2.264 ns                2.279 ns                2.223 ns
+   port register skew, slow corner      0.179 ns                0.152 ns                0.300 ns
+   static IR drop, VDD and VSS          0.115%, 0.095%          0.115%, 0.094%          0.155%, 0.114%
    DRC                                  clean                   clean                   clean
-   power, workload, typical corner      110.1 mW                110.2 mW                116.8 mW
+   power, workload, typical corner      110.1 mW                110.2 mW                113.0 mW
    ===================================  ======================  ======================  ======================

@@ -203,14 +203,31 @@ run.
 6 Memory
 ========
 
-Memory was sampled every 10 s over each run's session. A flow peaked at
-6.1 GB (detailed route, ORFS's own figure), the base's sign-off at 7
-threads (``release-base``) at 15.0 GB, and the final revision's at 4
-threads at 23.7 GB, the sum of its processes' resident sizes, of which the
-``signoff`` process itself held up to 10 GB. The machine has 47 GB, and two
-sign-offs side by side had reached about 40.5 GB before. ``make signoff``
-therefore runs the base's sign-off beside the final revision's flow and the
-final revision's sign-off after both, so that no two sign-offs run at once.
+Memory was sampled every 10 s as the sum of the resident sizes of each
+run's processes, which counts shared pages more than once, beside the
+machine's memory in use. The table gives the peaks.
+
+.. table:: Peak memory of each run
+
+   ==========================================  ============  ========
+   Run                                         Threads       Peak
+   ==========================================  ============  ========
+   final revision's flow (ORFS's own figure,   7             6.1 GB
+   detailed route)
+   base sign-off, ``--release``                7             15.0 GB
+   final sign-off, ``--record``                4             23.7 GB
+   final sign-off, ``--release``               4             18.5 GB
+   clean checkout's base sign-off beside its   7 and 7       22.5 GB
+   final flow
+   machine, in use, over all of the above      -             33.9 GB
+   ==========================================  ============  ========
+
+The ``signoff`` process itself held up to 10 GB. The machine has 47 GB, and
+two sign-offs side by side had reached about 40.5 GB before, once ending in
+the kernel's out-of-memory killer. ``make signoff`` therefore runs the
+base's sign-off beside the final revision's flow and the final revision's
+sign-off after both, and ``make release`` runs its two sign-offs one after
+the other, so that no two sign-offs run at once.
 
 7 Not done
 ==========
