@@ -229,7 +229,26 @@ base's sign-off beside the final revision's flow and the final revision's
 sign-off after both, and ``make release`` runs its two sign-offs one after
 the other, so that no two sign-offs run at once.
 
-7 Not done
+7 Clean checkout
+================
+
+``make signoff`` ran once in a clone of ``41450cb`` with no build folder,
+brought to ``0e2e7fa`` before its sign-offs (that commit adds only the
+final revision's rows of ``runs/signoff.csv``), with an empty ``HOME``. It
+ended after 3 h 20 min::
+
+   SIGNOFF PASS alytus_pic-base: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS alytus_pic-final: 30 passed; not applicable: lock, rebuilt, levels, faults
+   make signoff: base PASS, final PASS
+
+Both flows rebuilt the runs of record's ``6_final.odb``, ``6_final.def``
+and ``6_final.v`` byte for byte (sha1 ``801a016f`` base, ``db7e7f0a``
+final), and all 14 own checks passed. ``lock`` had no lock beside the clone
+to compare with. The run's shell was held for 6 minutes after the base's
+sign-off ended, while the final revision's release run was in its heaviest
+part.
+
+8 Not done
 ==========
 
 - No directed test aborts a sweep while its start loads run (finding G1):
