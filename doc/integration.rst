@@ -130,7 +130,8 @@ pointers. The table gives what each reset does at the ports.
    rst_n alone     ``desc_ready`` and ``sym_valid`` are low while it lasts,
                    and unsent output is dropped. The sample port keeps
                    taking samples, which are counted on the window grid but
-                   not stored until 3 cycles of ``smp_clk`` after release.
+                   not stored up to the first, or in some cases the second,
+                   edge of ``smp_clk`` after release.
    smp_rst_n       The sample port takes no samples while it lasts and
    alone           ignores ``smp_valid`` for at least 14 cycles of
                    ``smp_clk`` after release. The window in progress is

@@ -44,8 +44,8 @@ The sample port has no ready. A sample is taken in every ``smp_clk`` cycle in
 which ``smp_valid`` is high, at up to one a cycle (the carrier's rate is one
 in eight). The port does not take samples while ``smp_rst_n`` is low, and
 ignores ``smp_valid`` after its release as given in the specification
-(6.2). Samples that arrive while ``rst_n`` is low are counted on the window
-grid but not stored.
+(6.2). Samples taken while ``rst_n`` is low, or just after its release, are
+counted on the window grid but not stored (the same section gives the edge).
 
 3 Descriptor port
 =================

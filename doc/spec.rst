@@ -395,11 +395,13 @@ domain also sees ``smp_rst_n`` through a synchronizer of its own.
                    in progress, both lists, the configuration and all unsent
                    output are dropped. ``desc_ready`` and ``sym_valid`` are
                    low while it lasts. The window grid, counted in the
-                   ``smp_clk`` domain, goes on unchanged, and samples that
-                   arrive during the reset, or within 3 cycles of
-                   ``smp_clk`` after its release, are counted but not stored.
-                   Processing resumes with the first window whose samples
-                   all arrive later, numbered on the unchanged grid.
+                   ``smp_clk`` domain, goes on unchanged. Samples taken
+                   during the reset or at the first edge of ``smp_clk``
+                   after its release are counted but not stored. A sample
+                   at the second edge may be stored or not, and later
+                   samples are stored. Processing resumes with the first
+                   window whose two halves were stored whole, numbered on
+                   the unchanged grid.
    smp_rst_n       The grid restarts at sample 0. The ``clk`` domain aborts
    alone           the window in progress (its status word is sent), and
                    drops every closed or open list. The configuration, the
