@@ -256,6 +256,9 @@ Where two requests can meet on one address or resource the outcome is fixed.
    more than 4 x LANES descriptors             the extra ones dropped and counted
    window starts with no list                  no sweeps, status with no_list
    descriptor while both slots are busy        waits, desc_ready low
+   packet waiting for an aborted window's      handled when the slot is freed,
+   slot, and the next window start             before or after that start, in
+                                               free order (spec 5.1)
    decoder slower than required                bursts or windows lost (4.3)
    window not finished when its bank refills   aborted (spec 4.4)
    ==========================================  ===================================

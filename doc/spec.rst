@@ -343,7 +343,9 @@ lane loads also hold descriptor writes for up to ``LANES`` cycles a sweep
 
 The rejected, duplicate and dropped counts are collected between window
 starts and reported in the status word of the window that starts next. Each
-saturates at its field's maximum.
+saturates at its field's maximum. A packet that waits for the slot of an
+aborted window is handled when that slot is freed, before or after the next
+window starts, and the order is free.
 
 Where an end-of-list or a configuration write is taken in the same cycle in
 which a window starts, the order is free.
