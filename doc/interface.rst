@@ -56,7 +56,7 @@ counted on the window grid but not stored (the same section gives the edge).
 A packet is transferred in each ``clk`` cycle with ``desc_valid`` and
 ``desc_ready`` both high. ``desc_ready`` comes from a register. It is low
 while ``rst_n`` is low, and whenever the skid buffer at the pins is full.
-Packets are handled in order.
+The skid buffer holds two packets. Packets are handled in order.
 
 3.2 Packets
 -----------
@@ -125,12 +125,13 @@ included, after the sample port's ignore period and before its first list.
 
 The specification (5.1) gives how lists are formed, the deadline for closing
 a list, and the outcome of late, early, duplicate, oversized, missing and
-stale lists. A packet waits with ``desc_ready`` low while both list slots are
-busy, which lasts at most until the active window ends, and for up to
-``LANES`` cycles a sweep while the sequencer loads the lanes. In the final
-revision the loads take up to ``3 x LANES`` cycles of a respread sweep and
-``2 x LANES`` of a despread sweep, whose write-backs take up to
-``4 x LANES`` more (spec 12.7).
+stale lists. While both list slots are busy, a packet that needs a free slot
+waits at the head of the skid buffer, and ``desc_ready`` is low once the
+buffer is full. The wait lasts at most until the active window ends. A
+descriptor also waits in the buffer for up to ``LANES`` cycles a sweep while
+the sequencer loads the lanes. In the final revision the loads take up to
+``3 x LANES`` cycles of a respread sweep and ``2 x LANES`` of a despread
+sweep, whose write-backs take up to ``4 x LANES`` more (spec 12.7).
 
 4 Soft-symbol port
 ==================
@@ -255,7 +256,8 @@ Where two requests can meet on one address or resource the outcome is fixed.
    second list for one window                  duplicate: discarded and counted
    more than 4 x LANES descriptors             the extra ones dropped and counted
    window starts with no list                  no sweeps, status with no_list
-   descriptor while both slots are busy        waits, desc_ready low
+   packet that needs a slot while both slots   waits at the head of the skid
+   are busy                                    buffer (3.4)
    packet waiting for an aborted window's      handled when the slot is freed,
    slot, and the next window start             before or after that start, in
                                                free order (spec 5.1)

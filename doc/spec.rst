@@ -331,8 +331,9 @@ order of the table:
                            and sends its status word with the no-list flag
    stale list              a closed list whose window number is below the
                            window now starting is freed without a count
-   both slots busy         a packet that needs a free slot waits, and
-                           ``desc_ready`` stays low until a slot is freed
+   both slots busy         a packet that needs a free slot waits at the head
+                           of the skid buffer, and ``desc_ready`` is low once
+                           the buffer is full
    ======================  ====================================================
 
 With at most one list ahead of the next window, both slots are busy only while
