@@ -190,12 +190,12 @@ that shows the result.
                                                        a write is checked by the bench's     ``tb/sram_1p_*_model.sv``
                                                        macro models; the rest of the
                                                        survivors listed
-   P12   After an abort, sections 4.2 and    minor     Open: the specification must fix      open (README)
-         4.4 put a window's start at                   the instant; until then no test can
-         either end of a gap of up to 15               expect one outcome for a
-         cycles, so a configuration write              configuration write in the gap
-         in the gap has no single expected
-         outcome
+   P12   After an abort, sections 4.2 and    minor     The window takes its list,            no directed test yet; the
+         4.4 put a window's start at                   configuration and counts at its       ``offer_config`` survivor
+         either end of a gap of up to 15               start, timed from its due time, and   (README)
+         cycles, so a configuration write              its first sweep begins once the cut
+         in the gap has no single expected             sweep has drained (spec 4.2, 4.4,
+         outcome                                       8.3)
    ====  ==================================  ========  ====================================  ==========================
 
 6 Final revision review

@@ -234,14 +234,15 @@ Window w is due once half-windows w and w + 1 have both been written into the
 sample banks, that is when the first sample of half-window w + 2 is taken
 from the sample FIFO. At that moment, if a window is still being processed,
 it is aborted (4.4). The due window then starts as soon as its list is
-closed, or 256 cycles after it became due, whichever comes first. A window
-that starts without a closed list has no list. A window is only due if both
-of its halves were captured whole since the last reset of either domain.
+closed, or 256 cycles after it became due, whichever comes first. At its
+start the window takes its list, its configuration (5.2) and the counts
+(5.1). A window that starts without a closed list has no list. A window is
+only due if both of its halves were captured whole since the last reset of
+either domain.
 
 The samples of half-window w + 3 overwrite the bank of half-window w, so a
 window must finish within one half-window period (2,048 samples, 266.7 us, or
-30,666 cycles of ``clk``), less the wait for its list. A window's list and
-configuration are taken at its start (section 5).
+30,666 cycles of ``clk``), less the wait for its list.
 
 4.3 Sweep timing
 ----------------
@@ -278,8 +279,9 @@ of a half-window period.
 
 A window still being processed when the next window's start arrives is
 aborted: its sweeps stop, and its output is only its status and timing words
-with the abort flag set. The next window then starts normally, within 35
-cycles of becoming due, once the cut sweep's pipeline has drained. A reset of
+with the abort flag set. The next window starts as 4.2 gives, and its first
+sweep begins once the cut sweep's pipeline has drained, within 35 cycles of
+its becoming due (12.7 gives the final revision's figure). A reset of
 ``smp_clk`` also aborts the window in progress (6.2).
 
 5 Burst lists and configuration
@@ -611,8 +613,9 @@ the upper limit.
 
 The sequencer counts, for each window, the cycles of its longest sweep and the
 cycles of the whole window. A sweep counts from its sweep_start to the cycle
-in which its completion is seen, both included. A window counts from its
-start to the completion of its last sweep, or to its abort. A window with no
+in which its completion is seen, both included. A window counts from the
+cycle in which its first sweep may begin to the completion of its last
+sweep, or to its abort. A window with no
 completed sweep reports a sweep count of 0. Both appear in the window's
 timing word, where the bounds are 1,088 cycles a sweep and 30,666 a window.
 

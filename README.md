@@ -114,9 +114,10 @@ Open:
 - The base's second mutant draw (`--seed 2`) catches 24 of 30 against its
   85% bar. None of its six survivors in that draw can be told apart at the
   ports (Known weaknesses), so better tests cannot reach the bar. One
-  control-draw survivor could be, once the specification fixes when a
-  window starts after an abort: sections 4.2 and 4.4 place it at either
-  end of a gap of up to 15 cycles (finding P12).
+  control-draw survivor (`offer_config`) can be told apart by a
+  configuration write between an abort and the next window's first sweep,
+  now that the specification fixes the instant (sections 4.2 and 4.4), but
+  no test makes that write yet.
 - No directed test aborts a sweep while its start loads run (finding G1 of
   the area recovery's review); the locked bench's aborts all fall 205
   cycles or more into a sweep, so the rule of spec 12.7 rests on argument.
@@ -198,9 +199,9 @@ in section 12.12 of the specification.
   list alike. `offer_config` loaded in every cycle but the start differs only
   for a configuration write taken between the start decision and the
   sequencer's start after an abort, a gap of up to 15 cycles in `overrun`.
-  Sections 4.2 and 4.4 of the specification place the window start at
-  either end of that gap, so no test can expect one outcome until the
-  specification fixes the instant.
+  The specification takes the configuration at the start decision
+  (section 4.2), so such a write tells the mutant apart, and no test makes
+  one yet.
 - Fanout: `scan_mode_buffered` drives 10 logic loads against Liberty's
   fanout of 8 in both revisions. The net is a constant in both modes (case
   analysis on `scan_mode`), so neither the flow's timer nor sign-off's
