@@ -220,10 +220,10 @@ decoder loses data by these rules:
   burst only when its FIFO can hold all nine words, so a burst is sent whole
   or not at all. The status word of window w counts the lost bursts.
 - The output holds the records of at most two finished windows. When a third
-  window finishes while the oldest still has words to send, the words of the
-  oldest that are not yet in the FIFO are lost, its status and timing words
-  among them, and the next status word sent has window_lost set. Words already
-  in the FIFO are always sent.
+  window finishes while the oldest has words that are not yet in the FIFO,
+  those words are lost, its status and timing words among them, and the next
+  status word sent has window_lost set. Words already in the FIFO are always
+  sent.
 
 The sweeps never wait for the output.
 
