@@ -615,9 +615,10 @@ The sequencer counts, for each window, the cycles of its longest sweep and the
 cycles of the whole window. A sweep counts from its sweep_start to the cycle
 in which its completion is seen, both included. A window counts from the
 cycle in which its first sweep may begin to the completion of its last
-sweep, or to its abort. A window with no
-completed sweep reports a sweep count of 0. Both appear in the window's
-timing word, where the bounds are 1,088 cycles a sweep and 30,666 a window.
+sweep, or to its abort. A window with no completed sweep reports a sweep
+count of 0, and a window without sweeps (no list, or an empty list) a window
+count of 1. Both counts appear in the window's timing word, where the bounds
+are 1,088 cycles a sweep and 30,666 a window.
 
 9 Budgets
 =========
