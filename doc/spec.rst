@@ -303,7 +303,8 @@ the window's processing time.
 
 A list holds at most ``4 x LANES`` descriptors. Further descriptors of the
 same list are dropped and counted, even if the list is later rejected. An
-end-of-list packet with no open list closes an empty list.
+end-of-list packet with no open list closes an empty list, so it needs a free
+slot like any list, also when the list is then rejected.
 
 Window numbers are compared modulo 2^16: n is below m when
 ``(n - m) mod 2^16`` is 2^15 or more. The next window to start is k - 1,
