@@ -14,9 +14,11 @@ places four copies, one for each 5 MHz return-link carrier. Both revisions
 (base and final) use one outline, one pin set, one macro placement and one
 power grid, and the chip floorplan does not change between them.
 
-The figures below come from the base revision's run of record,
-``route_base_l8_corners`` (commit ``df19c48``), unless another run is named.
-That run is not signed off. Its open items are listed in ``signoff/pending``.
+Measured figures are given for each revision from its run of record,
+``route_base_l8_recheck`` (``build/flow/run12``) for the base and
+``route_final_l8_recovery`` (``build/flow/final_b``) for the final revision.
+Both runs are signed off with ``SIGNOFF PASS``. A dash marks a figure that
+is not recorded for that run.
 
 2 Ports and budgets
 ===================
@@ -70,31 +72,45 @@ the first synchronizer stage is bounded at 8.0 ns inside the block.
 ========
 
 The two clocks are asynchronous to each other. The table gives their periods
-and the clock latencies inside the block, which are measured at the slow
-corner (1.08 V, 125 C) with 5% OCV and extracted parasitics unless a corner
-is named.
+and uncertainties, which both revisions share.
 
 .. table:: Clocks
 
-   ===============================================  ==================  ==================
-   Item                                             clk                 smp_clk
-   ===============================================  ==================  ==================
-   period, functional mode                          8.695 ns (115 MHz)  16.276 ns
-                                                                        (61.44 MHz)
-   period, shift mode                               40 ns (25 MHz)      40 ns (25 MHz)
-   uncertainty, setup and hold                      0.26 ns, 0.05 ns    0.26 ns, 0.05 ns
-   largest insertion delay (limit 3.0 ns)           2.615 ns            0.659 ns
-   mean register arrival, slow corner               2.264 ns            0.613 ns
-   mean register arrival, typical corner            1.456 ns            0.395 ns
-   mean register arrival, fast corner               1.003 ns            0.269 ns
-   port register skew to the mean (limit 0.5 ns)    0.179 ns            0.034 ns
-   ===============================================  ==================  ==================
+   ===============================  ==================  ==================
+   Item                             clk                 smp_clk
+   ===============================  ==================  ==================
+   period, functional mode          8.695 ns (115 MHz)  16.276 ns
+                                                        (61.44 MHz)
+   period, shift mode               40 ns (25 MHz)      40 ns (25 MHz)
+   uncertainty, setup and hold      0.26 ns, 0.05 ns    0.26 ns, 0.05 ns
+   ===============================  ==================  ==================
+
+The next table gives the clock latencies inside the block, from
+``route_base_l8_recheck`` for the base and ``route_final_l8_recovery`` for
+the final revision. They are measured at the slow corner (1.08 V, 125 C)
+with 5% OCV and extracted parasitics unless a corner is named.
+
+.. table:: Clock latencies
+
+   ==============================================  =======  ==========  ==========
+   Item                                            Limit    Base        Final
+   ==============================================  =======  ==========  ==========
+   clk, largest insertion delay                    3.0 ns   2.617 ns    -
+   clk, mean register arrival, slow corner                  -           -
+   clk, mean register arrival, typical corner               -           -
+   clk, mean register arrival, fast corner                  -           -
+   smp_clk, largest insertion delay                3.0 ns   -           -
+   smp_clk, mean register arrival, slow corner              -           -
+   smp_clk, mean register arrival, typical corner           -           -
+   smp_clk, mean register arrival, fast corner              -           -
+   port register skew to the mean, largest         0.5 ns   0.152 ns    0.300 ns
+   ==============================================  =======  ==========  ==========
 
 The largest insertion delays are those of ``scripts/clock_insertion.tcl``
 (``make clock-insertion-final``), taken over all register and SRAM clock
 pins. The means and the port register skew come from the sign-off port-skew
-items. A mean covers all registers of its clock, and the skew covers the 174
-port registers on ``clk`` and the 17 on ``smp_clk``.
+items. A mean covers all registers of its clock, and the skew covers the
+port registers of both clocks.
 
 The port budgets are referenced to the mean. Both SDC files call
 ``at_mean_arrival`` from the sign-off tool's SDC procedures. Once the tree is
@@ -106,11 +122,11 @@ the clock takes that pin as its ``-reference_pin``. Before the tree exists the
 delays count from the ideal clock at the pin.
 
 The chip must therefore treat ``clk`` and ``smp_clk`` of the block as clock
-sinks with the mean arrival above as their insertion delay. A chip tree that
-reaches the block's ``clk`` pin 2.264 ns (slow corner) before it reaches the
-neighbours' registers presents the edge to both at the same time, and the
-budgets of section 2 then hold as written. Any other offset adds to or takes
-from them.
+sinks with the mean register arrival of the revision in use as their
+insertion delay at each corner. A chip tree that reaches the block's ``clk``
+pin earlier than the neighbours' registers by that mean presents the edge to
+both at the same time, and the budgets of section 2 then hold as written.
+Any other offset adds to or takes from them.
 
 4 Resets
 ========
@@ -152,36 +168,45 @@ directly to the flip-flops and a pulse would clear the chains.
 ======
 
 The block has full scan in eight chains, with clock gates opened by
-``scan_en``. No chain crosses between clock domains. The table gives each
-chain, counted in the routed database of ``route_base_l8_corners``
-(``build/flow/run9``) by following each ``scan_in`` pin through the scan
-flops' ``SCD`` and ``Q`` pins and any buffers to its ``scan_out`` pin.
+``scan_en``. No chain crosses between clock domains. Chains 0 to 6 hold the
+registers of ``clk`` and chain 7 those of ``smp_clk``. The table gives each
+chain of both revisions, with its flops counted in the routed database of
+``route_base_l8_recheck`` for the base and ``route_final_l8_recovery`` for
+the final revision, by following its ``scan_in`` pin through the scan flops'
+``SCD`` and ``Q`` pins and any buffers to its ``scan_out`` pin. Both
+revisions use the same pins.
 
 .. table:: Scan chains
 
-   ========  =========  =====  ================================  ===================
-   Chains    Clock      Flops  Pins                              South edge (x, um)
-   ========  =========  =====  ================================  ===================
-   0 to 2    clk        1,509  ``scan_in[i]``, ``scan_out[i]``   761 to 861
-   3 to 6    clk        1,509  ``scan_in[i]``, ``scan_out[i]``   1,788 to 1,888
-   7         smp_clk    331    ``scan_in[7]``, ``scan_out[7]``   761 to 861
-   ========  =========  =====  ================================  ===================
+   =====  =========  ================================  ===================  ===========  ===========
+   Chain  Clock      Pins                              South edge (x, um)   Flops, base  Flops, final
+   =====  =========  ================================  ===================  ===========  ===========
+   0      clk        ``scan_in[0]``, ``scan_out[0]``   761 to 861           -            -
+   1      clk        ``scan_in[1]``, ``scan_out[1]``   761 to 861           -            -
+   2      clk        ``scan_in[2]``, ``scan_out[2]``   761 to 861           -            -
+   3      clk        ``scan_in[3]``, ``scan_out[3]``   1,788 to 1,888       -            -
+   4      clk        ``scan_in[4]``, ``scan_out[4]``   1,788 to 1,888       -            -
+   5      clk        ``scan_in[5]``, ``scan_out[5]``   1,788 to 1,888       -            -
+   6      clk        ``scan_in[6]``, ``scan_out[6]``   1,788 to 1,888       -            -
+   7      smp_clk    ``scan_in[7]``, ``scan_out[7]``   761 to 861           -            -
+   =====  =========  ================================  ===================  ===========  ===========
 
-Chains 0 to 6 hold the 10,563 registers of ``clk`` and chain 7 the 331 of
-``smp_clk``. Shift runs with ``scan_en`` and ``scan_mode`` at 1 and both
-clocks at 25 MHz. Capture runs with ``scan_en`` at 0 and ``scan_mode`` at 1.
-``scripts/scan_shift.sh`` shifts a pattern through all eight chains of the
-final netlist of ``route_base_l8_corners``, and also checks the chains with
-``scan_mode`` low and over one capture edge. All three runs pass. Hold at two
-scan data pins misses by 0.017 ns at the fast corner in that run
-(``signoff/pending``).
+The final revision has more flops than the base, so its chains are longer,
+and a shift must use the chain lengths of the revision under test. Shift
+runs with ``scan_en`` and ``scan_mode`` at 1 and both clocks at 25 MHz.
+Capture runs with ``scan_en`` at 0 and ``scan_mode`` at 1.
+``make scan-shift`` (``scripts/scan_shift.sh``) shifts a pattern through all
+eight chains of a revision's routed netlist, and also checks the chains with
+``scan_mode`` low and over one capture edge. It passes on both runs of
+record.
 
 6 Power
 =======
 
 The block's supply pins are its TopMetal1 straps, which run north to south
 over the height of the core. The table gives them as built by
-``flow/scripts/pdn.tcl``, in die coordinates.
+``flow/scripts/pdn.tcl``, in die coordinates. Both revisions have the same
+straps (``make compare-floorplans``).
 
 .. table:: Supply pins
 
@@ -210,53 +235,58 @@ into ``signoff/alytus_pic.sources.toml``.
    VSS    y 113.4 to 1,625.4    11           385
    =====  ====================  ===========  ============
 
-Sign-off analyses the static drop with ideal supplies at these points. The
-table gives the result of ``route_base_l8_corners``.
+Sign-off analyses the static drop with ideal supplies at these points, at
+the workload's power. The table gives the results of
+``route_base_l8_recheck`` for the base and ``route_final_l8_recovery`` for
+the final revision. Power is counted without glitches.
 
-.. table:: Static IR drop
+.. table:: Static IR drop and power
 
-   =====  ===================  ======  ===========================
-   Rail   Drop                 Limit   Worst point (x, y um)
-   =====  ===================  ======  ===========================
-   VDD    0.115% (1.38 mV)     3%      844.8, 1,527.6
-   VSS    0.095% (1.14 mV)     3%      1,952.1, 578.6
-   =====  ===================  ======  ===========================
+   ==============================  =======  ==========  ==========
+   Item                            Limit    Base        Final
+   ==============================  =======  ==========  ==========
+   VDD drop                        3%       0.115%      0.155%
+   VSS drop                        3%       0.094%      0.114%
+   VDD worst point (x, y um)                -           -
+   VSS worst point (x, y um)                -           -
+   power, workload, typical                 110.2 mW    113.0 mW
+   ==============================  =======  ==========  ==========
 
 The 3% per rail is the block's share of the supply budget, counted from the
 feed points. In a hierarchy the IR-drop limit is shared out between the
 levels, since their drops add. The chip's drop from its pads to the feed
-points must therefore fit in what its budget leaves beside the block's 3%. The
-block draws 110.1 mW in the workload at the typical corner
-(``route_base_l8_corners``), without glitch power.
+points must therefore fit in what its budget leaves beside the block's 3%.
 
 7 Layers and keep-out
 =====================
 
 The block keeps its signals on Metal1 to Metal5 and its grid on Metal1,
 Metal5 and TopMetal1. TopMetal2 belongs to the chip, and the block has no
-shape on it. The table gives what the block uses on each layer, with the routed signal
-wire of ``route_base_l8_corners``.
+shape on it. The table gives what the block uses on each layer, with the
+routed signal wire of ``route_base_l8_recheck`` for the base and
+``route_final_l8_recovery`` for the final revision.
 
 .. table:: Layer use
 
-   ==========  ===========================================  ==============
-   Layer       Block use                                    Signal wire
-   ==========  ===========================================  ==============
-   Metal1      cell rails, SRAM interiors                   0 um
-   Metal2      signals, north and south pins, SRAM          1,512,631 um
+   ==========  ===========================================  =============  =============
+   Layer       Block use                                    Wire, base     Wire, final
+   ==========  ===========================================  =============  =============
+   Metal1      cell rails, SRAM interiors                   -              -
+   Metal2      signals, north and south pins, SRAM          -              -
                interiors
-   Metal3      signals, west and east pins, SRAM interiors  2,245,625 um
-   Metal4      signals, clock wires, SRAM interiors and     826,149 um
+   Metal3      signals, west and east pins, SRAM interiors  -              -
+   Metal4      signals, clock wires, SRAM interiors and     -              -
                supply pins
-   Metal5      signals, supply straps over the SRAMs        871,183 um
-   TopMetal1   70 supply straps (section 6)                 0 um
-   TopMetal2   none                                         0 um
-   ==========  ===========================================  ==============
+   Metal5      signals, supply straps over the SRAMs        -              -
+   TopMetal1   70 supply straps (section 6)                 0 um           0 um
+   TopMetal2   none                                         0 um           0 um
+   all                                                      5,460,060 um   5,832,650 um
+   ==========  ===========================================  =============  =============
 
 Over the block the chip may use TopMetal2 only, with vias to TopMetal1 at
 the supply crossings of section 6. ``scripts/check_routed.tcl`` fails on any
-shape on TopMetal2 and on any signal wire above Metal5, and it passes on the
-run of record.
+shape on TopMetal2 and on any signal wire above Metal5, and it passes on
+both runs of record.
 
 8 Pin order
 ===========
@@ -277,8 +307,9 @@ The table below is written from the routed base database by
 the first and last pin of the line, the number of pins, the first and last
 pin centre in um from the die's lower left corner, and the mean step between
 neighbouring pins in um. North and south edges run west to east, west and
-east edges south to north, and buses run from their high bit to bit 0. The
-pin positions of ``route_base_l8_corners`` match the table.
+east edges south to north, and buses run from their high bit to bit 0.
+Sign-off holds the final revision's outline, pins and pin order to the
+base's (``frozen``).
 
 .. include:: pin_table.inc
 
@@ -348,24 +379,19 @@ revision's sign-off configuration (``signoff/alytus_pic_final.toml``) holds
 the outline, pins and pin order frozen to the base, and
 ``scripts/compare_floorplans.tcl`` compares the macro placement and grid.
 
-The table sets the figures of this document beside those of both
-revisions' runs of record, ``route_base_l8_recheck`` and
-``route_final_l8_recovery`` (``runs/route_base_l8_recheck.rst``,
-``runs/route_final_l8_recovery.rst``), both signed off with
-``SIGNOFF PASS``.
+The table gives the sign-off figures of both revisions that the sections
+above do not give, from ``route_base_l8_recheck`` for the base and
+``route_final_l8_recovery`` for the final revision
+(``runs/route_base_l8_recheck.rst``, ``runs/route_final_l8_recovery.rst``).
 
-.. table:: Figures by revision
+.. table:: Sign-off by revision
 
-   ===================================  ======================  ======================  ======================
-   Item                                 Base,                   Base,                   Final,
-                                        route_base_l8_corners   route_base_l8_recheck   route_final_l8_recovery
-   ===================================  ======================  ======================  ======================
-   setup slack, slow corner             +0.657 ns               +0.569 ns               +0.462 ns
-   hold slack, slow and fast corners    -0.003 ns, -0.017 ns    +0.127 ns, +0.024 ns    +0.094 ns, +0.041 ns
-   largest clk insertion delay          2.615 ns                2.617 ns                2.642 ns
-   mean clk arrival, slow corner        2.264 ns                2.279 ns                2.223 ns
-   port register skew, slow corner      0.179 ns                0.152 ns                0.300 ns
-   static IR drop, VDD and VSS          0.115%, 0.095%          0.115%, 0.094%          0.155%, 0.114%
-   DRC                                  clean                   clean                   clean
-   power, workload, typical corner      110.1 mW                110.2 mW                113.0 mW
-   ===================================  ======================  ======================  ======================
+   ===========================================  ==========================  ==========================
+   Item                                         Base                        Final
+   ===========================================  ==========================  ==========================
+   verdict                                      SIGNOFF PASS, 29 passed     SIGNOFF PASS, 30 passed
+   setup slack, slow corner                     +0.569 ns                   +0.462 ns
+   hold slack, slow, typical and fast corners   +0.127, +0.084, +0.024 ns   +0.094, +0.095, +0.041 ns
+   DRC, LVS and antennas                        clean                       clean
+   cell area                                    1,570,400 um2               1,688,600 um2
+   ===========================================  ==========================  ==========================
