@@ -135,7 +135,7 @@ Any other offset adds to or takes from them.
 domain. Both are active low, asserted asynchronously and released through a
 two-stage synchronizer in their own domain. Section 6.2 of the specification
 sets the minimum length of each reset, alone or together, at 8 cycles of
-``smp_clk`` (130.2 ns), which covers both synchronizers and the sample FIFO's
+``smp_clk`` (130.2 ns), which covers every synchronizer and the sample FIFO's
 pointers. The table gives what each reset does at the ports.
 
 .. table:: Resets at the ports

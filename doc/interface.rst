@@ -115,10 +115,11 @@ ignored.
 3.3 Discard period
 ------------------
 
-From a reset of either domain until the next grid-restart packet, every
-packet is taken and discarded, configuration writes included, and counts
-nothing. The sender issues a grid restart after every reset, power-on
-included, after the sample port's ignore period and before its first list.
+From a reset of either domain, as the ``clk`` domain sees it (specification
+6.2), until the next grid-restart packet, every packet is taken and
+discarded, configuration writes included, and counts nothing. The sender
+issues a grid restart after every reset, power-on included, after the sample
+port's ignore period and before its first list.
 
 3.4 Lists
 ---------

@@ -388,9 +388,14 @@ number. The ``clk`` domain takes its window numbers only from these flags.
 ----------
 
 Each domain has an active-low reset, asserted asynchronously and released
-through a two-stage synchronizer in its domain. The sample FIFO's pointers
-are reset by either reset and released in their own domain. The ``clk``
-domain also sees ``smp_rst_n`` through a synchronizer of its own.
+through a two-stage synchronizer in its domain. The ``clk`` domain sees
+``smp_rst_n`` only as the output of a two-stage synchronizer on ``clk``,
+which is reset by ``rst_n`` alone. While ``rst_n`` is high, the ``clk``
+domain therefore restarts the grid from two or three ``clk`` edges after
+``smp_rst_n`` falls until two or three edges after it rises. The sample
+FIFO's write side is reset by either reset and released on ``smp_clk``. Its
+read side and the sample packer are reset by ``rst_n`` and cleared
+synchronously while the grid restarts.
 
 .. table:: Reset behaviour
 
@@ -423,13 +428,14 @@ every reset, power-on included, before its first new list. Packets taken in
 the few cycles before the ``clk`` domain sees a ``smp_rst_n`` may be handled
 normally or discarded, and the order is free.
 
-Each reset must be held low for at least 8 cycles of ``smp_clk`` (130.2 ns),
-which covers both synchronizers and the FIFO's pointers. The sender must keep
-``smp_valid`` low for 16 cycles of ``smp_clk`` after ``smp_rst_n`` rises. The
-port ignores ``smp_valid`` for at least the first 14 of them (a counter of
-12 cycles after the synchronizer's release), so sample 0 does not depend on
-which edge the synchronizer releases on. Packets on the descriptor port in
-the first cycle after ``desc_ready`` rises are accepted normally.
+Each reset must be held low for at least 8 cycles of ``smp_clk`` (130.2 ns,
+about 15 cycles of ``clk``), which covers every synchronizer and the FIFO's
+pointers. The sender must keep ``smp_valid`` low for 16 cycles of
+``smp_clk`` after ``smp_rst_n`` rises. The port ignores ``smp_valid`` for at
+least the first 14 of them (a counter of 12 cycles after the synchronizer's
+release), so sample 0 does not depend on which edge the synchronizer
+releases on. Packets on the descriptor port in the first cycle after
+``desc_ready`` rises are accepted normally.
 
 6.3 Modes and scan
 ------------------
