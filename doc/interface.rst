@@ -125,14 +125,14 @@ port's ignore period and before its first list.
 ---------
 
 The specification (5.1) gives how lists are formed, the deadline for closing
-a list, and the outcome of late, early, duplicate, oversized, missing and
-stale lists. While both list slots are busy, a packet that needs a free slot
-waits at the head of the skid buffer, and ``desc_ready`` is low once the
-buffer is full. The wait lasts at most until the active window ends. A
-descriptor also waits in the buffer for up to ``LANES`` cycles a sweep while
-the sequencer loads the lanes. In the final revision the loads take up to
-``3 x LANES`` cycles of a respread sweep and ``2 x LANES`` of a despread
-sweep, whose write-backs take up to ``4 x LANES`` more (spec 12.7).
+a list, the outcome of late, early, duplicate, oversized, missing, stale and
+far lists, and how long a packet can wait for a slot. While both list slots
+are busy, a packet that needs a free slot waits at the head of the skid
+buffer, and ``desc_ready`` is low once the buffer is full. A descriptor also
+waits in the buffer for up to ``LANES`` cycles a sweep while the sequencer
+loads the lanes. In the final revision the loads take up to ``3 x LANES``
+cycles of a respread sweep and ``2 x LANES`` of a despread sweep, whose
+write-backs take up to ``4 x LANES`` more (spec 12.7).
 
 4 Soft-symbol port
 ==================

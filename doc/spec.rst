@@ -310,7 +310,9 @@ Window numbers are compared modulo 2^16: n is below m when
 ``(n - m) mod 2^16`` is 2^15 or more. The next window to start is k - 1,
 where k is the number of the latest half-window whose first sample was
 taken, or the due window while it waits for its list. Before the first such
-sample after a reset every window number is accepted.
+sample after a reset every window number is accepted, and at each window
+start a closed list more than one past the starting window is freed and
+counted as rejected in that window's status word (far list below).
 
 The outcome of each irregular case is fixed, and the checks apply in the
 order of the table:
@@ -334,16 +336,23 @@ order of the table:
                            and sends its status word with the no-list flag
    stale list              a closed list whose window number is below the
                            window now starting is freed without a count
+   far list                a closed list for window n, where
+                           ``(n - w) mod 2^16`` is 2 to 2^15 - 1 and w is the
+                           window now starting, is freed and counted as
+                           rejected in the status word of window w. A closed
+                           list for w + 1 is kept
    both slots busy         a packet that needs a free slot waits at the head
                            of the skid buffer, and ``desc_ready`` is low once
                            the buffer is full
    ======================  ====================================================
 
-With at most one list ahead of the next window, both slots are busy only while
-a window is active and the next window's list is closed, so a waiting packet
-waits at most until the active window ends (30,666 cycles). The sequencer's
-lane loads also hold descriptor writes for up to ``LANES`` cycles a sweep
-(12.7 gives the final revision's waits).
+While at most one closed list waits for its window to start, both slots are
+busy only while a window is active and the next window's list is closed, so a
+waiting packet waits at most until the active window ends (30,666 cycles).
+Far lists can only be closed before the first sample that starts a
+half-window after a reset, and they are freed at the next window start. The
+sequencer's lane loads also hold descriptor writes for up to ``LANES``
+cycles a sweep (12.7 gives the final revision's waits).
 
 The rejected, duplicate and dropped counts are collected between window
 starts and reported in the status word of the window that starts next. Each
