@@ -308,8 +308,7 @@ the first and last pin of the line, the number of pins, the first and last
 pin centre in um from the die's lower left corner, and the mean step between
 neighbouring pins in um. North and south edges run west to east, west and
 east edges south to north, and buses run from their high bit to bit 0.
-Sign-off holds the final revision's outline, pins and pin order to the
-base's (``frozen``).
+The final revision has the same pins (section 11).
 
 .. include:: pin_table.inc
 
