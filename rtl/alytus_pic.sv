@@ -42,11 +42,10 @@ module alytus_pic
   logic rst_n_smp;
   logic fifo_rst_n;
   logic fifo_write_rst_n;
-  logic fifo_read_rst_n;
-  logic grid_rst_n;
+  logic grid_live;
   logic grid_restart;
 
-  // the sample FIFO's pointers are held by either reset
+  // the sample FIFO's write side is held by either reset
   assign fifo_rst_n = rst_n & smp_rst_n;
 
   reset_sync u_reset_clk (
@@ -73,22 +72,19 @@ module alytus_pic
     .rst_n       (fifo_write_rst_n)
   );
 
-  reset_sync u_reset_fifo_read (
-    .clk         (clk),
-    .async_rst_n (fifo_rst_n),
-    .scan_mode   (scan_mode),
-    .scan_rst_n  (rst_n),
-    .rst_n       (fifo_read_rst_n)
+  // The clk domain sees smp_rst_n only as a synchronized level, and clears
+  // its grid state synchronously while it is low. A reset of clk alone sets
+  // the level high, so it does not restart the grid.
+  sync_bit #(
+    .RESET_VALUE (1'b1)
+  ) u_grid_sync (
+    .clk   (clk),
+    .rst_n (rst_n_clk),
+    .d     (smp_rst_n),
+    .q     (grid_live)
   );
 
-  // low while the grid restarts after smp_rst_n
-  reset_sync u_reset_grid (
-    .clk         (clk),
-    .async_rst_n (smp_rst_n),
-    .scan_mode   (scan_mode),
-    .scan_rst_n  (rst_n),
-    .rst_n       (grid_rst_n)
-  );
+  assign grid_restart = ~grid_live;
 
   // ==========================================================================
   // Sample input
@@ -108,7 +104,8 @@ module alytus_pic
     .smp_valid          (smp_valid),
     .smp_data           (smp_data),
     .clk                (clk),
-    .fifo_read_rst_n    (fifo_read_rst_n),
+    .rst_n              (rst_n_clk),
+    .grid_restart       (grid_restart),
     .sample_write       (sample_write),
     .half_start         (half_start),
     .half_number        (half_number),
@@ -148,7 +145,6 @@ module alytus_pic
   ) u_descriptor_input (
     .clk                (clk),
     .rst_n              (rst_n_clk),
-    .grid_rst_n         (grid_rst_n),
     .grid_restart       (grid_restart),
     .desc_valid         (desc_valid),
     .desc_ready         (desc_ready),

@@ -9,8 +9,7 @@ module descriptor_input
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        grid_rst_n,
-  output logic        grid_restart,
+  input  logic        grid_restart,
 
   // descriptor port
   input  logic        desc_valid,
@@ -68,7 +67,6 @@ module descriptor_input
   ) u_lists (
     .clk                (clk),
     .rst_n              (rst_n),
-    .grid_rst_n         (grid_rst_n),
     .grid_restart       (grid_restart),
     .packet_valid       (packet_valid),
     .packet_data        (packet_data),

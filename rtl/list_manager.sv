@@ -9,8 +9,7 @@ module list_manager
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        grid_rst_n,
-  output logic        grid_restart,
+  input  logic        grid_restart,
 
   // skid buffer head
   input  logic        packet_valid,
@@ -64,7 +63,6 @@ module list_manager
   logic [6:0]  count_next  [2];
 
   config_t     config_q;
-  logic        grid_live;
   logic        discarding;
   logic        next_known;
   logic [15:0] next_window;
@@ -321,20 +319,8 @@ module list_manager
   end
 
   // ==========================================================================
-  // Grid restart and discard period
+  // Discard period
   // ==========================================================================
-
-  // The restart indicator follows smp_rst_n alone, so a reset of clk alone
-  // does not restart the grid.
-  always_ff @(posedge clk or negedge grid_rst_n) begin
-    if (!grid_rst_n) begin
-      grid_live <= 1'b0;
-    end else begin
-      grid_live <= 1'b1;
-    end
-  end
-
-  assign grid_restart = ~grid_live;
 
   // Either reset opens a discard period, and only a grid-restart packet ends
   // it, so the tail of a list cut by a reset is never taken for a new list.

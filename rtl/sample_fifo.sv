@@ -12,6 +12,7 @@ module sample_fifo #(
 
   input  logic             read_clk,
   input  logic             read_rst_n,
+  input  logic             read_clear,
   output logic             read_valid,
   output logic [WIDTH-1:0] read_data
 );
@@ -49,12 +50,10 @@ module sample_fifo #(
     end
   end
 
-  always_ff @(posedge write_clk or negedge write_rst_n) begin
-    if (!write_rst_n) begin
-      for (int i = 0; i < 8; i++) begin
-        storage[i] <= '0;
-      end
-    end else if (push) begin
+  // The entries take no reset, because the read side outlives a write-side
+  // reset and an entry cleared under a read would reach clk unsynchronized.
+  always_ff @(posedge write_clk) begin
+    if (push) begin
       storage[write_binary[2:0]] <= write_data;
     end
   end
@@ -84,9 +83,16 @@ module sample_fifo #(
   assign empty            = (read_gray == write_gray_synced);
   assign read_binary_next = read_binary + 4'd1;
 
-  // the entry is read only once the synchronized write pointer shows it
+  // The entry is read only once the synchronized write pointer shows it. The
+  // clear holds the read pointer at zero while the write side restarts, so
+  // a torn write pointer seen in the meantime reads nothing.
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
+      read_binary <= 4'd0;
+      read_gray   <= 4'd0;
+      read_valid  <= 1'b0;
+      read_data   <= '0;
+    end else if (read_clear) begin
       read_binary <= 4'd0;
       read_gray   <= 4'd0;
       read_valid  <= 1'b0;

@@ -14,7 +14,8 @@ module sample_input
 
   // clk domain
   input  logic          clk,
-  input  logic          fifo_read_rst_n,
+  input  logic          rst_n,
+  input  logic          grid_restart,
   output sample_write_t sample_write,
   output logic          half_start,
   output logic [15:0]   half_number,
@@ -45,14 +46,16 @@ module sample_input
     .write_valid (captured_valid),
     .write_data  (captured_entry),
     .read_clk    (clk),
-    .read_rst_n  (fifo_read_rst_n),
+    .read_rst_n  (rst_n),
+    .read_clear  (grid_restart),
     .read_valid  (crossed_valid),
     .read_data   (crossed_entry)
   );
 
   sample_packer u_packer (
     .clk                (clk),
-    .rst_n              (fifo_read_rst_n),
+    .rst_n              (rst_n),
+    .clear              (grid_restart),
     .entry_valid        (crossed_valid),
     .entry              (crossed_entry),
     .sample_write       (sample_write),

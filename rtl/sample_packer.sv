@@ -7,6 +7,7 @@ module sample_packer
 (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          clear,
 
   // sample FIFO
   input  logic          entry_valid,
@@ -59,6 +60,12 @@ module sample_packer
       fill_index     <= 11'd0;
       previous_bank  <= 2'd0;
       previous_whole <= 1'b0;
+    end else if (clear) begin
+      fill_bank      <= 2'd0;
+      fill_whole     <= 1'b0;
+      fill_index     <= 11'd0;
+      previous_bank  <= 2'd0;
+      previous_whole <= 1'b0;
     end else if (entry_valid) begin
       if (entry_first) begin
         previous_bank  <= fill_bank;
@@ -74,6 +81,12 @@ module sample_packer
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      half_start         <= 1'b0;
+      half_number        <= 16'd0;
+      window_ready       <= 1'b0;
+      window_bank_first  <= 2'd0;
+      window_bank_second <= 2'd0;
+    end else if (clear) begin
       half_start         <= 1'b0;
       half_number        <= 16'd0;
       window_ready       <= 1'b0;
@@ -99,6 +112,8 @@ module sample_packer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fill_word <= 64'd0;
+    end else if (clear) begin
+      fill_word <= 64'd0;
     end else if (entry_valid) begin
       case (entry_first ? 2'd0 : fill_index[1:0])
         2'd0:    fill_word[15:0]  <= entry_sample;
@@ -111,6 +126,10 @@ module sample_packer
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      word_valid   <= 1'b0;
+      word_bank    <= 2'd0;
+      word_address <= 9'd0;
+    end else if (clear) begin
       word_valid   <= 1'b0;
       word_bank    <= 2'd0;
       word_address <= 9'd0;
