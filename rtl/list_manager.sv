@@ -98,7 +98,10 @@ module list_manager
   logic        starting;
   logic [1:0]  claim_hit;
   logic [1:0]  stale;
-  logic [15:0] stale_distance [2];
+  logic [1:0]  far;
+  logic [15:0] start_distance [2];
+  logic [1:0]  far_count;
+  logic [3:0]  rejected_total;
   logic        claim_slot;
 
   // ==========================================================================
@@ -206,15 +209,21 @@ module list_manager
   // Window start claim
   // ==========================================================================
 
+  // Besides the list it claims, a start frees closed lists below its window
+  // (stale) and more than one past it (far). A far list can be closed before
+  // the first half-window flag after a reset, when every window number is
+  // accepted, and would otherwise hold its slot until the grid reaches it.
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      stale_distance[i] = slot_window[i] - offer_window;
+      start_distance[i] = slot_window[i] - offer_window;
       claim_hit[i]      = (slot_state[i] == SLOT_CLOSED) & (slot_window[i] == offer_window);
-      stale[i]          = (slot_state[i] == SLOT_CLOSED) & (stale_distance[i] > 16'h7fff);
+      stale[i]          = (slot_state[i] == SLOT_CLOSED) & (start_distance[i] > 16'h7fff);
+      far[i]            = (slot_state[i] == SLOT_CLOSED) & (start_distance[i] > 16'd1) & (start_distance[i] < 16'h8000);
     end
   end
 
   assign claim_slot = claim_hit[1];
+  assign far_count  = {1'b0, far[0]} + {1'b0, far[1]};
 
   // ==========================================================================
   // Slot states
@@ -237,7 +246,7 @@ module list_manager
       end else if (starting) begin
         if (claim_hit[i]) begin
           state_next[i] = SLOT_ACTIVE;
-        end else if (stale[i]) begin
+        end else if (stale[i] || far[i]) begin
           state_next[i] = SLOT_FREE;
         end
       end else if (list_slot == 1'(i)) begin
@@ -350,6 +359,8 @@ module list_manager
   // Window due and offer
   // ==========================================================================
 
+  assign rejected_total = {1'b0, rejected_count} + {2'b00, far_count};
+
   // The window number and banks are taken when the window becomes due, and
   // the list, counts and configuration when it starts.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -378,7 +389,7 @@ module list_manager
         offer_list      <= |claim_hit;
         offer_slot      <= claim_slot;
         offer_bursts    <= slot_count[claim_slot];
-        offer_rejected  <= rejected_count;
+        offer_rejected  <= (rejected_total > 4'd7) ? 3'd7 : rejected_total[2:0];
         offer_duplicate <= duplicate_count;
         offer_dropped   <= dropped_count;
         offer_config    <= config_q;
