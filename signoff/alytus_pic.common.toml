@@ -47,7 +47,7 @@ reason = "scan flops and chains are inserted after synthesis by the flow's own o
 scheme = "reset"
 from   = ["rst_n", "smp_rst_n"]
 modes  = ["func"]
-reason = "asynchronous reset pins, released through two-stage synchronizers in each domain"
+reason = "asynchronous reset pins, released through two-stage synchronizers in each domain; the clk domain samples smp_rst_n as a level through a two-stage synchronizer of its own"
 
 [[crossing]]
 scheme = "synchroniser"

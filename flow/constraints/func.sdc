@@ -102,7 +102,9 @@ set_false_path -setup -to   [get_ports {scan_out[*]}]
 # ============================================================================
 
 # rst_n and smp_rst_n assert asynchronously and are released through a
-# reset_sync in their own domain. The bound keeps the pin-to-synchronizer wire
+# reset_sync in their own domain, and the clk domain reads smp_rst_n only
+# through the first stage of a sync_bit. Every path from these pins therefore
+# ends at a synchronizer, and the bound keeps the pin-to-synchronizer wire
 # short; hold has no meaning for an input that no clock launches.
 set reset_inputs [get_ports {rst_n smp_rst_n}]
 set_max_delay 8.0 -ignore_clock_latency -from $reset_inputs
