@@ -1,7 +1,7 @@
 diff -ruN a/rtl/alytus_pic.sv b/rtl/alytus_pic.sv
 --- a/rtl/alytus_pic.sv
 +++ b/rtl/alytus_pic.sv
-@@ -128,6 +128,11 @@
+@@ -125,6 +125,11 @@
    logic        desc_read_valid;
    logic [7:0]  desc_read_address;
    logic [61:0] desc_read_data;
@@ -13,7 +13,7 @@ diff -ruN a/rtl/alytus_pic.sv b/rtl/alytus_pic.sv
  
    logic        window_due;
    logic        offer_valid;
-@@ -178,15 +183,20 @@
+@@ -174,15 +179,20 @@
    );
  
    descriptor_bank u_descriptor_bank (
@@ -43,7 +43,7 @@ diff -ruN a/rtl/alytus_pic.sv b/rtl/alytus_pic.sv
    );
  
    // ==========================================================================
-@@ -286,6 +296,11 @@
+@@ -282,6 +292,11 @@
      .window_record_valid (window_record_valid),
      .window_record       (window_record),
      .busy                (symbol_busy),
@@ -771,7 +771,7 @@ diff -ruN a/rtl/lane_loader.sv b/rtl/lane_loader.sv
 diff -ruN a/rtl/list_manager.sv b/rtl/list_manager.sv
 --- a/rtl/list_manager.sv
 +++ b/rtl/list_manager.sv
-@@ -356,7 +356,7 @@
+@@ -351,7 +351,7 @@
      if (!rst_n) begin
        config_q <= CONFIG_RESET;
      end else if (take && !discard && packet_type == PACKET_CONFIG) begin
