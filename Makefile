@@ -16,7 +16,7 @@ include flow/checks.mk
 include eco/final.mk
 include eco/final_tb.mk
 
-.PHONY: help lint model-test vectors check-vectors bench mutants ci signoff clean record-excerpts pin-table
+.PHONY: help lint check-reset-paths check-reset-paths-bad model-test vectors check-vectors bench mutants ci signoff clean record-excerpts pin-table
 
 help:
 	@echo "make ci            checks run on every landing"
@@ -46,6 +46,37 @@ BENCH_SIM := $(filter-out %/RM_IHPSG13_1P_256x64_c2_bm_bist.v %/RM_IHPSG13_1P_51
 lint:
 	verilator --lint-only -Wall -DFUNCTIONAL --timescale 1ns/1ps --top-module alytus_pic \
 	  scripts/lint.vlt $(RTL_FILES) $(KIT_SIM)
+
+# ============================================================================
+# Reset paths
+# ============================================================================
+
+# No register may take data from a register of its own clock that the other
+# domain's reset clears asynchronously. Only port directions are read from
+# the libraries.
+RESET_PATHS_WORK  = build/reset_paths
+RESET_PATHS_FILES = $(if $(filter final,$(VARIANT)),$(FINAL_FILES),$(RTL_FILES))
+RESET_PATHS_LIBS  = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                    $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
+                    $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
+                    $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
+RESET_PATHS       = $(PYTHON) scripts/reset_paths.py --domain clk:rst_n --domain smp_clk:smp_rst_n \
+                      --constant scan_mode=0 --constant scan_en=0 $(addprefix --liberty ,$(RESET_PATHS_LIBS))
+
+check-reset-paths: $(if $(filter final,$(VARIANT)),final-rtl)
+	$(RESET_PATHS) --top alytus_pic --work $(RESET_PATHS_WORK)/$(VARIANT) $(RESET_PATHS_FILES)
+
+# The check must fail on a clk counter that is cleared through a flag that
+# smp_rst_n clears; this target passes only when it does, on that counter.
+check-reset-paths-bad:
+	@mkdir -p $(RESET_PATHS_WORK)/bad
+	@if $(RESET_PATHS) --top grid_count --work $(RESET_PATHS_WORK)/bad tests/cases/reset_paths/grid_count.sv \
+	      > $(RESET_PATHS_WORK)/bad/check.log 2>&1; then \
+	  echo "reset_paths passed a clk counter cleared through smp_rst_n"; exit 1; \
+	fi
+	grep -E "^  smp_rst_n -> clk +\(top\) +count +4$$" $(RESET_PATHS_WORK)/bad/check.log
+	grep -E "^reset-paths: smp_rst_n -> clk: 4 registers$$" $(RESET_PATHS_WORK)/bad/check.log
+	grep -E "^reset-paths: rst_n -> smp_clk: 0 registers$$" $(RESET_PATHS_WORK)/bad/check.log
 
 # ============================================================================
 # Sign-off
@@ -171,4 +202,4 @@ pin-table:
 # Landing checks
 # ============================================================================
 
-ci: lint model-test check-vectors function place check-floorplan check-placed early compare-floorplans-bad handoff-bad
+ci: lint check-reset-paths check-reset-paths-bad model-test check-vectors function place check-floorplan check-placed early compare-floorplans-bad handoff-bad

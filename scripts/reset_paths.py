@@ -71,7 +71,8 @@ def elaborate(arguments):
         print((result.stdout + result.stderr).strip()[-2000:])
         fail(f"yosys exit status {result.returncode}, see {log}")
     with open(log) as handle:
-        warnings = [line.strip() for line in handle if line.startswith("Warning:")]
+        warnings = [line.strip() for line in handle
+                    if line.startswith("Warning:") or re.search(r": warning: ", line)]
     if warnings:
         print("\n".join(warnings[:20]))
         fail(f"{len(warnings)} yosys warnings, see {log}")
