@@ -161,16 +161,19 @@ class Netlist:
 
     # Instance path and signal of a register. The reader names each register
     # after its signal, or after one field or element of it, so the name is
-    # cut after the first part that is a signal.
+    # cut after the first part that is a signal. Registers that the memory
+    # mapper makes carry the memory's name.
     def register(self, name):
-        if not name.startswith("$driver$"):
+        match = re.match(r"^\$driver\$(.*)$|^\$memory\\(.*)\$\d+$", name)
+        if not match:
             return (name, "")
-        parts = name[len("$driver$"):].split(".")
-        for count in range(1, len(parts) + 1):
-            signal = ".".join(parts[:count])
-            if re.sub(r"\[\d+\]$", "", signal) in self.signals:
-                return ("/".join(parts[:count - 1]) or "(top)", re.sub(r"\[\d+\]$", "", parts[count - 1]))
-        return ("/".join(parts[:-1]) or "(top)", parts[-1])
+        parts = (match.group(1) or match.group(2)).split(".")
+        for count in range(1, len(parts)):
+            if re.sub(r"\[\d+\]$", "", ".".join(parts[:count])) in self.signals:
+                break
+        else:
+            count = len(parts)
+        return ("/".join(parts[:count - 1]) or "(top)", re.sub(r"\[\d+\]$", "", parts[count - 1]))
 
 
 # ============================================================================
@@ -266,7 +269,7 @@ def main():
 
     try:
         domains = dict(item.split(":") for item in arguments.domain)
-        arguments.constant = [tuple(item.split("=")) for item in arguments.constant]
+        arguments.constant = list(dict(item.split("=") for item in arguments.constant).items())
     except ValueError:
         fail("give --domain CLOCK:RESET and --constant PORT=VALUE")
     if any(value not in ("0", "1") for _, value in arguments.constant):
