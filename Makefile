@@ -63,8 +63,14 @@ RESET_PATHS_LIBS  = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 RESET_PATHS       = $(PYTHON) scripts/reset_paths.py --domain clk:rst_n --domain smp_clk:smp_rst_n \
                       --constant scan_mode=0 --constant scan_en=0 $(addprefix --liberty ,$(RESET_PATHS_LIBS))
 
+# The sample FIFO's entries take no reset, so that an entry is never cleared
+# while the clk side reads it. A write at the edge where rst_n clears the
+# write pointer may land in a wrong entry, but rst_n resets the read side too,
+# and every entry is written again before the synchronized pointer shows it.
+RESET_PATHS_WAIVERS = --waive 'u_sample_input/u_fifo/storage=FIFO entries, rewritten before the read side reaches them after any rst_n'
+
 check-reset-paths: $(if $(filter final,$(VARIANT)),final-rtl)
-	$(RESET_PATHS) --top alytus_pic --work $(RESET_PATHS_WORK)/$(VARIANT) $(RESET_PATHS_FILES)
+	$(RESET_PATHS) $(RESET_PATHS_WAIVERS) --top alytus_pic --work $(RESET_PATHS_WORK)/$(VARIANT) $(RESET_PATHS_FILES)
 
 # The check must fail on a clk counter that is cleared through a flag that
 # smp_rst_n clears; this target passes only when it does, on that counter.

@@ -98,11 +98,14 @@ module list_manager
   logic        starting;
   logic [1:0]  claim_hit;
   logic [1:0]  stale;
-  logic [1:0]  far;
-  logic [15:0] start_distance [2];
-  logic [1:0]  far_count;
-  logic [3:0]  rejected_total;
+  logic [15:0] stale_distance [2];
   logic        claim_slot;
+
+  logic [15:0] flag_window;
+  logic        judging;
+  logic [15:0] judge_distance [2];
+  logic [1:0]  judge_reject;
+  logic [3:0]  rejected_total;
 
   // ==========================================================================
   // Packet decode
@@ -209,21 +212,37 @@ module list_manager
   // Window start claim
   // ==========================================================================
 
-  // Besides the list it claims, a start frees closed lists below its window
-  // (stale) and more than one past it (far). A far list can be closed before
-  // the first half-window flag after a reset, when every window number is
-  // accepted, and would otherwise hold its slot until the grid reaches it.
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      start_distance[i] = slot_window[i] - offer_window;
+      stale_distance[i] = slot_window[i] - offer_window;
       claim_hit[i]      = (slot_state[i] == SLOT_CLOSED) & (slot_window[i] == offer_window);
-      stale[i]          = (slot_state[i] == SLOT_CLOSED) & (start_distance[i] > 16'h7fff);
-      far[i]            = (slot_state[i] == SLOT_CLOSED) & (start_distance[i] > 16'd1) & (start_distance[i] < 16'h8000);
+      stale[i]          = (slot_state[i] == SLOT_CLOSED) & (stale_distance[i] > 16'h7fff);
     end
   end
 
   assign claim_slot = claim_hit[1];
-  assign far_count  = {1'b0, far[0]} + {1'b0, far[1]};
+
+  // ==========================================================================
+  // Lists closed before the first half-window flag
+  // ==========================================================================
+
+  // Every end-of-list is accepted until the first flag after a reset gives
+  // the window numbers. The first window that can then become due is the
+  // flag's own half-window f, so at that flag a closed list more than one
+  // past f is freed at once and never holds its slot until the grid
+  // reaches it.
+  assign flag_window = window_ready ? half_number - 16'd2 : half_number - 16'd1;
+  assign judging     = half_start & ~next_known & ~grid_restart;
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      judge_distance[i] = slot_window[i] - half_number;
+      judge_reject[i]   = judging & (slot_state[i] == SLOT_CLOSED)
+                        & (judge_distance[i] > 16'd1) & ~judge_distance[i][15];
+    end
+  end
+
+  assign rejected_total = {1'b0, rejected_count} + {3'b000, judge_reject[0]} + {3'b000, judge_reject[1]};
 
   // ==========================================================================
   // Slot states
@@ -246,7 +265,11 @@ module list_manager
       end else if (starting) begin
         if (claim_hit[i]) begin
           state_next[i] = SLOT_ACTIVE;
-        end else if (stale[i] || far[i]) begin
+        end else if (stale[i]) begin
+          state_next[i] = SLOT_FREE;
+        end
+      end else if (judging) begin
+        if (judge_reject[i]) begin
           state_next[i] = SLOT_FREE;
         end
       end else if (list_slot == 1'(i)) begin
@@ -295,7 +318,7 @@ module list_manager
       next_known <= 1'b0;
     end else if (half_start) begin
       next_known  <= 1'b1;
-      next_window <= window_ready ? half_number - 16'd2 : half_number - 16'd1;
+      next_window <= flag_window;
     end else if (starting) begin
       next_window <= offer_window + 16'd1;
     end
@@ -314,6 +337,8 @@ module list_manager
       rejected_count  <= 3'd0;
       duplicate_count <= 3'd0;
       dropped_count   <= 6'd0;
+    end else if (judging) begin
+      rejected_count <= (rejected_total > 4'd7) ? 3'd7 : rejected_total[2:0];
     end else begin
       if (reject && (late || early) && rejected_count != 3'd7) begin
         rejected_count <= rejected_count + 3'd1;
@@ -359,8 +384,6 @@ module list_manager
   // Window due and offer
   // ==========================================================================
 
-  assign rejected_total = {1'b0, rejected_count} + {2'b00, far_count};
-
   // The window number and banks are taken when the window becomes due, and
   // the list, counts and configuration when it starts.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -389,7 +412,7 @@ module list_manager
         offer_list      <= |claim_hit;
         offer_slot      <= claim_slot;
         offer_bursts    <= slot_count[claim_slot];
-        offer_rejected  <= (rejected_total > 4'd7) ? 3'd7 : rejected_total[2:0];
+        offer_rejected  <= rejected_count;
         offer_duplicate <= duplicate_count;
         offer_dropped   <= dropped_count;
         offer_config    <= config_q;

@@ -71,8 +71,14 @@ module sample_fifo #(
   // Read side (clk)
   // ==========================================================================
 
+  // smp_rst_n clears the write pointer and, through the grid synchronizer,
+  // the read side. A third stage here lets the grid restart reach the read
+  // side no later than the cleared pointer does, so a pointer torn by the
+  // reset is never read as entries.
   for (genvar b = 0; b < 4; b++) begin : g_write_pointer_sync
-    sync_bit u_sync (
+    sync_bit #(
+      .STAGES (3)
+    ) u_sync (
       .clk   (read_clk),
       .rst_n (read_rst_n),
       .d     (write_gray[b]),
@@ -83,9 +89,7 @@ module sample_fifo #(
   assign empty            = (read_gray == write_gray_synced);
   assign read_binary_next = read_binary + 4'd1;
 
-  // The entry is read only once the synchronized write pointer shows it. The
-  // clear holds the read pointer at zero while the write side restarts, so
-  // a torn write pointer seen in the meantime reads nothing.
+  // the entry is read only once the synchronized write pointer shows it
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
       read_binary <= 4'd0;

@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import fnmatch
 import json
 import os
 import re
@@ -265,6 +266,7 @@ def main():
     parser.add_argument("--liberty", action="append", default=[])
     parser.add_argument("--work", default="build/reset_paths")
     parser.add_argument("--timeout", type=int, default=600)
+    parser.add_argument("--waive", action="append", default=[], metavar="PATH/REGISTER=REASON")
     arguments = parser.parse_args()
 
     try:
@@ -274,6 +276,10 @@ def main():
         fail("give --domain CLOCK:RESET and --constant PORT=VALUE")
     if any(value not in ("0", "1") for _, value in arguments.constant):
         fail("a constant must be 0 or 1")
+    waivers = dict(item.split("=", 1) for item in arguments.waive if "=" in item)
+    if len(waivers) != len(arguments.waive) or not all(waivers.values()):
+        fail("give --waive PATH/REGISTER=REASON, with a reason")
+    used = set()
 
     netlist = Netlist(elaborate(arguments), arguments.top)
     for port in list(domains) + list(domains.values()):
@@ -300,15 +306,29 @@ def main():
             for index in found:
                 groups[elements[index]["label"]] += 1
             judged = own_reset != reset
+            waived = 0
             if judged:
                 for (path, register), bits in sorted(groups.items()):
-                    print(f"  {reset} -> {clock:<8} {path:<48} {register:<24} {bits:>4}")
+                    waiver = next((pattern for pattern in waivers
+                                   if fnmatch.fnmatchcase(f"{path}/{register}", pattern)), None)
+                    reason = ""
+                    if waiver:
+                        used.add(waiver)
+                        waived += bits
+                        reason = f"  waived: {waivers[waiver]}"
+                    print(f"  {reset} -> {clock:<8} {path:<48} {register:<24} {bits:>4}{reason}")
+            found = found[:len(found) - waived]
             note = "" if judged else ", own reset, not judged"
+            note += f", {waived} more waived" if waived else ""
             print(f"reset-paths: {reset} -> {clock}: {len(found)} registers{note}")
             if crossing:
                 print(f"reset-paths: {reset} -> {clock}: {len(crossing)} more from the other clock, "
                       f"not judged")
             failed |= judged and len(found) > 0
+
+    for pattern in sorted(set(waivers) - used):
+        print(f"reset-paths: waiver {pattern} matches no register")
+        failed = True
 
     print(f"reset-paths: {'FAIL' if failed else 'PASS'}")
     return 1 if failed else 0
