@@ -310,9 +310,9 @@ Window numbers are compared modulo 2^16: n is below m when
 ``(n - m) mod 2^16`` is 2^15 or more. The next window to start is k - 1,
 where k is the number of the latest half-window whose first sample was
 taken, or the due window while it waits for its list. Before the first such
-sample after a reset every window number is accepted, and at each window
-start a closed list more than one past the starting window is freed and
-counted as rejected in that window's status word (far list below).
+sample after a reset every window number is accepted. That sample's
+half-window f names the first window that can become due after the reset,
+and the lists closed before it are judged when it is taken (far list below).
 
 The outcome of each irregular case is fixed, and the checks apply in the
 order of the table:
@@ -336,11 +336,11 @@ order of the table:
                            and sends its status word with the no-list flag
    stale list              a closed list whose window number is below the
                            window now starting is freed without a count
-   far list                a closed list for window n, where
-                           ``(n - w) mod 2^16`` is 2 to 2^15 - 1 and w is the
-                           window now starting, is freed and counted as
-                           rejected in the status word of window w. A closed
-                           list for w + 1 is kept
+   far list                when the first sample of half-window f is taken
+                           after a reset, a closed list for window n, where
+                           ``(n - f) mod 2^16`` is 2 to 2^15 - 1, is freed and
+                           counted as rejected. Closed lists for f and f + 1
+                           are kept
    both slots busy         a packet that needs a free slot waits at the head
                            of the skid buffer, and ``desc_ready`` is low once
                            the buffer is full
@@ -350,7 +350,7 @@ While at most one closed list waits for its window to start, both slots are
 busy only while a window is active and the next window's list is closed, so a
 waiting packet waits at most until the active window ends (30,666 cycles).
 Far lists can only be closed before the first sample that starts a
-half-window after a reset, and they are freed at the next window start. The
+half-window after a reset, and they are freed when it is taken. The
 sequencer's lane loads also hold descriptor writes for up to ``LANES``
 cycles a sweep (12.7 gives the final revision's waits).
 
@@ -404,7 +404,9 @@ domain therefore restarts the grid from two or three ``clk`` edges after
 ``smp_rst_n`` falls until two or three edges after it rises. The sample
 FIFO's write side is reset by either reset and released on ``smp_clk``. Its
 read side and the sample packer are reset by ``rst_n`` and cleared
-synchronously while the grid restarts.
+synchronously while the grid restarts. The read side takes the write pointer
+through three stages, one more than the restart, so a write pointer cleared
+by ``smp_rst_n`` never reaches it before the restart does.
 
 .. table:: Reset behaviour
 
@@ -435,7 +437,10 @@ a grid-restart packet arrives, so the rest of a list that was cut by the
 reset is never taken for a new list. The sender sends a grid restart after
 every reset, power-on included, before its first new list. Packets taken in
 the few cycles before the ``clk`` domain sees a ``smp_rst_n`` may be handled
-normally or discarded, and the order is free.
+normally or discarded, and the order is free. A window whose start falls in
+the cycle in which the ``clk`` domain first sees the restart is either not
+started, and sends no words, or started and aborted at once, with its status
+and timing words. Which of the two happens is free.
 
 Each reset must be held low for at least 8 cycles of ``smp_clk`` (130.2 ns,
 about 15 cycles of ``clk``), which covers every synchronizer and the FIFO's
