@@ -114,7 +114,7 @@ early: place
 SIGNOFF_CONFIG = $(if $(filter final,$(VARIANT)),signoff/alytus_pic_final.toml,$(CONFIG))
 SIGNOFF_NAME   = $(if $(filter final,$(VARIANT)),alytus_pic-final,alytus_pic-$(VARIANT))
 SIGNOFF_LOGS   = build/signoff/$(VARIANT)
-OWN_CHECKS     = check-floorplan check-placed check-routed clock-insertion-final scan-shift four-state \
+OWN_CHECKS     = check-reset-paths check-floorplan check-placed check-routed clock-insertion-final scan-shift four-state \
                  $(if $(filter final,$(VARIANT)),compare-floorplans compare-floorplans-bad)
 OWN_REPORT     = $(SIGNOFF_LOGS)/own_checks.txt
 FOUR_STATE_RTL = $(if $(filter final,$(VARIANT)),$(FINAL_RTL),rtl)
