@@ -765,22 +765,28 @@ follows:
 Estimates never pass from one window to the next. Every window starts from
 its own descriptors.
 
-12.3 Correlation
-----------------
+12.3 Measured estimate
+----------------------
 
 After the add-back of stage s, the symbol processor decides each symbol from
 its derotated value z of 3.9 and correlates the slot's completed values D'
-with these decisions. The steps below are exact, apart from the rounding and
-saturation of g:
+with these decisions. For slot k of burst b, with ``e = e_s[b, k]`` the
+slot's estimate in use, the measured estimate g is:
 
 ::
 
-   z     = D'[m] * conj(e_s(m))                  as in 3.9, before the shift
-   a[m]  = aI + j aQ, aI = (zI < 0) ? -1 : +1     aQ likewise from zQ
+   z     = D'[m] * conj(e_s(m))                   as in 3.9, before the shift
+   a[m]  = aI + j aQ, aI = (zI < 0) ? -1 : +1      aQ likewise from zQ
    C     = sum over m = 8k .. 8k+7 of D'[m] * conj(a[m])
    CI   += aI * D'I + aQ * D'Q
    CQ   += aI * D'Q - aQ * D'I
-   g     = sat((C + 2^10) >>> 11, -16, 15)       per component
+   R     = eI * CI + eQ * CQ
+   P     = (eI^2 + eQ^2) * C                       per component
+   g     = sat(floor((2P + R) / 2R), -16, 15)      per component, when R > 0
+   g     = e                                       when R <= 0
+
+Every step is exact. The quotient is P/R rounded half up, and the slot sum
+starts from 0.
 
 The decision is taken from z, not from the 4-bit symbol, because a symbol
 that rounds to 0 has lost its sign. With an estimate of half the true
@@ -788,43 +794,72 @@ amplitude and the default shift, a unit symbol derotates to plus or minus one
 half, which rounds to 1 or 0, so every negative component would be decided
 as positive. A zero component of z counts as positive.
 
-The shift by 11 divides by the gain of a slot. With exact estimates, correct
-decisions and no other signal, ``D' = 128 * h * a`` for data of unit
-amplitude per component, so ``C = 8 x 128 x 2 x h = 2,048 h`` and g equals h.
+The amplitude R is the slot's sum of ``|zI| + |zQ|``. Because a[m] takes
+the signs of z, ``|zI| + |zQ| = Re(z * conj(a))``, and with
+``z = D' * conj(e)`` the sum over the slot is ``Re(conj(e) * C)``, which is
+R. R is therefore never negative, and it is 0 only where e or every D' of the
+slot is 0. For a lone burst with data of amplitude A per component, correct
+decisions and e in phase with h, ``C = 2,048 x A x h`` and
+``R = 2,048 x A x |h| x |e|``, so
 
-In general the measured estimate is h times the data amplitude per
-component, so g equals h only for data of ``+-1 +- j``. The sample scale of
-3.9 (samples ``h * s * c`` with ``|h|`` near 8 and k = 13, where a soft symbol
-repeats the data) allows data of up to 7 per component, and the interface
-defines no other scale. At that scale the amplitude is counted twice, once in
-g and again in the soft symbols by which the respread and the add-back
-multiply the estimate. In the example of 3.9 (h = 8j, data 7 + 7j,
-f_1 = 128, k = 13) the slot sum is C = 114,688j and g saturates at 15j. The
-estimates of stages 1 and 2 are then 12j and 14j at w = 128, and 15j from
-stage 1 on at w = 255. At w = 128 the replica of stage 2 is
-``14j x (7 + 7j)``, 1.75 times the burst. D' of the burst itself stays exact,
-because the add-back restores what the residual removed, but the other
-bursts of the window see the excess as interference. The rule is kept as
-given until the operator approves its form, and the weight resets to 0, at
-which no estimate changes (12.4).
+::
 
-The widths of every step are given in the table below. The slot sum never
-saturates, because its bound lies inside 24 bits. The symbol processor keeps
-``C + 2^10`` in place of C, loading the rounding term with the term of the
-slot's first symbol, so a sum left over from a reset or a cut slot is never
-used.
+   g = C * |e|^2 / R = (h / |h|) * |e|
 
-.. table:: Correlation formats
+The measured estimate takes its phase from the correlation and its
+magnitude from the estimate in use. Where e is off in phase by an angle
+below 45 degrees, g takes the phase of h and the magnitude ``|e|`` divided by
+the cosine of that angle. The magnitude of the channel cannot be
+told from the data, since ``h * d`` and ``(h * c) * (d / c)`` give the same
+samples for any real c. An exact estimate therefore stays exact for every
+channel magnitude, shift k and data amplitude, an estimate off in phase by
+less than 45 degrees is turned to the channel's phase, and an error of
+magnitude is never corrected.
 
-   ====================  ======================  ==============================
-   Quantity              Format                  Range
-   ====================  ======================  ==============================
-   completed value D'    20-bit I, 20-bit Q      within -293,764 to 294,784
-   decision a            one bit per component   -1 or +1
-   term D' * conj(a)     21-bit I, 21-bit Q      within -589,568 to 589,568
-   slot sum C            24-bit I, 24-bit Q      within -4,716,544 to 4,716,544
-   measured estimate g   5-bit I, 5-bit Q        -16 to 15, saturated
-   ====================  ======================  ==============================
+The examples below assume a lone burst without noise and k = 13, so that
+``D' = 128 x h x d`` for data d. The first three hold at every weight.
+
+- h = e = 8j, data ``+-3 +- 3j``. Each symbol gives
+  ``D' * conj(a) = 6,144j``, so C = 49,152j, R = 8 x 49,152 = 393,216 and
+  P = 64 x C = 3,145,728j. Then
+  g = floor((6,291,456 + 393,216) / 786,432) j = floor(8.5) j = 8j.
+- The same with data ``+-7 +- 7j`` or ``+-1 +- j`` also gives g = 8j, and
+  h = e = 5 + 5j with data ``+-3 +- 3j`` gives g = 5 + 5j.
+- h = 8j, e = 4j (an error of magnitude), data ``+-1 +- j``.
+  C = 16,384j, R = 65,536 and P = 262,144j, so g = 4j. The magnitude is
+  kept, and the estimate stays 4j.
+- h = 8j, e = 3 + 7j (a phase error of 23 degrees), data ``+-1 +- j``,
+  w = 255. The decisions are correct, so C = 16,384j. R = 7 x 16,384 =
+  114,688, ``|e|^2`` = 58 and P = 950,272j. Then gI = floor(114,688 /
+  229,376) = 0 and gQ = floor((1,900,544 + 114,688) / 229,376) =
+  floor(8.79) = 8, so g = 8j, and at w = 255 the written estimate is 8j.
+
+The widths of every step are given in the table below. No step saturates
+before g. A slot's first symbol loads its own term into the slot sum, so a
+sum left over from a reset or a cut slot is never used.
+
+.. table:: Measured estimate formats
+
+   ======================  ======================  ===============================
+   Quantity                Format                  Range
+   ======================  ======================  ===============================
+   completed value D'      20-bit I, 20-bit Q      within -293,764 to 294,784
+   decision a              one bit per component   -1 or +1
+   term D' * conj(a)       21-bit I, 21-bit Q      within -589,568 to 589,568
+   slot sum C              24-bit I, 24-bit Q      within -4,716,544 to 4,716,544
+   amplitude R             28-bit unsigned         0 to 150,929,408
+   power eI^2 + eQ^2       10-bit unsigned         0 to 512
+   product P               33-bit I, 33-bit Q      within -2,414,870,528 to
+                                                   2,414,870,528
+   dividend 2P + R         34-bit I, 34-bit Q      within -4,980,670,464 to
+                                                   4,980,670,464
+   divisor 2R              29-bit unsigned         2 to 301,858,816 when used
+   quotient                7-bit I, 7-bit Q        within -32 to 32
+   measured estimate g     5-bit I, 5-bit Q        -16 to 15, saturated
+   ======================  ======================  ===============================
+
+The quotient is bounded because R is at least ``|e| |C| / sqrt(2)``, so
+``|P / R|`` is at most ``sqrt(2) |e|``.
 
 12.4 Blending
 -------------
@@ -839,16 +874,17 @@ estimate in use:
 per component, where w is the blend weight of the window's configuration
 (12.8), an 8-bit unsigned fraction w/256. The difference ``g - e_s`` lies
 within -31 to 31 and the weighted difference within -7,905 to 7,905, so 14
-bits hold it with the rounding term. The result always lies between ``e_s`` and g, so it needs no
-saturation. The weight has two exact extremes:
+bits hold it with the rounding term. The result always lies between ``e_s``
+and g, so it needs no saturation. The weight has two exact extremes:
 
 - at w = 0 the estimate never changes, and the final revision gives the base
   revision's symbols bit for bit,
 - at w = 255 the written estimate equals g exactly, because
   ``(255 d + 128) >>> 8 = d`` for every d from -31 to 31.
 
-For example, with ``e_s = 4j``, ``g = 8j`` and w = 128 the written estimate
-is ``4j + ((128 x 4 + 128) >>> 8) j = 6j``.
+For example, with ``e_s = 3 + 7j``, ``g = 8j`` and w = 128 the written
+estimate is ``(3 + ((128 x -3 + 128) >>> 8)) + (7 + ((128 x 1 + 128) >>> 8)) j``,
+which is 2 + 8j.
 
 12.5 Respread of the change
 ---------------------------
@@ -870,11 +906,15 @@ The base rule of 3.6, which respreads only the change of symbol with the
 current estimate, is wrong as soon as an estimate moves. Where a slot's
 symbols do not change between two stages, it adds nothing for that slot, and
 the slot's replica keeps the earlier estimate while the add-back uses the new
-one. The failing case is a lone burst with h = 8j, data of ``+-1 +- j``, a
-slot-3 descriptor estimate of 4j, w = 128 and k = 13. Its slot-3 estimates
-at stages 0 to 3 are 4j, 6j, 7j and 8j, while its symbols at stages 1 to 3
-are the same. With the base rule, the replica sums of that quarter of the
-burst are wrong after the respreads of stages 2 and 3.
+one. Where the symbols do change, it weights each change with the estimate
+of its own stage, so the replica mixes the estimates of several stages. The
+failing case is a lone burst with h = 8j, data of ``+-1 +- j``, a slot-3
+descriptor estimate of 3 + 7j (a phase error), w = 128 and k = 13. Its
+slot-3 estimate is 3 + 7j at stage 0 and 2 + 8j at stage 1 (12.3, 12.4), and
+the real part of the estimate falls again after stage 1. With the base rule,
+the replica sums of that quarter of the burst are wrong from the respread of
+stage 2 on. After that respread they are off by ``(e_1 - e_2) * s_0 * c``
+for every symbol of the slot.
 
 12.6 Write-back
 ---------------
@@ -884,12 +924,30 @@ stage s's despread sweeps. Slot k of a burst is written as soon as the symbol
 processor has completed its eight symbols (8k to 8k + 7), one write per slot,
 into bits ``[10k+9:10k]`` (Q in the upper five bits) of the word given by the
 table below, through the bank's bit mask. In the table, l is the window's
-list slot (5.1). The write of a slot is requested 1 cycle after the symbol
+list slot (5.1). The write of a slot is requested 5 cycles after the symbol
 write of its last symbol, from one request register that serves every lane.
 The symbol processor completes at most one symbol a cycle, and therefore at
-most one slot, and each request is granted in the cycle in which it is made,
-as explained with the requesters below. The sweep is complete only when every
-write of its group has been made, so no write-back is made after its sweep.
+most one slot, so the products and the division of 12.3 are made once for
+all lanes, in a pipeline that takes one slot a cycle. Each request is
+granted in the cycle in which it is made, as explained with the requesters
+below. The sweep is complete only when every write of its group has been
+made, so no write-back is made after its sweep.
+
+The table below gives what the pipeline holds in each cycle, counted from
+cycle t, in which the symbol write of the slot's last symbol is made.
+
+.. table:: Write-back pipeline
+
+   =======  ==================================================================
+   Cycle    Content
+   =======  ==================================================================
+   t        symbol write of the slot's last symbol, slot sum C, ``|e|^2``
+   t + 1    R and P
+   t + 2    dividend 2P + R, as a sign and a magnitude in one's complement
+   t + 3    saturation and the quotient's bits of weight 8 and 4
+   t + 4    g, or e where R = 0
+   t + 5    blended estimate in the request register, granted
+   =======  ==================================================================
 
 The list entries of the base keep their address. The second half of the bank,
 unused by the base, holds a second estimate word per entry, so that each
@@ -981,9 +1039,9 @@ The special cases are fixed as follows:
    or an empty list        window's timing is the base's.
    abort (4.4), also by    The write-backs of slots completed before the cut are
    ``smp_rst_n``           made before the cut sweep counts as drained, and a
-                           slot cut part way is dropped. They add at most 1
-                           cycle to the drain, so the next window starts
-                           within 36 cycles of becoming due. The window's list
+                           slot cut part way is dropped. They add at most 5
+                           cycles to the drain, so the next window starts
+                           within 40 cycles of becoming due. The window's list
                            slot is freed after its last write-back has reached
                            the bank, so a list opened later in that slot is
                            never overwritten. Loads still running when the
@@ -1014,16 +1072,18 @@ both revisions.
 -----------
 
 The final revision adds no clock domain and no crossing, so the reset lengths
-of 6.2 hold. The re-estimation state (slot sums, the write request and the
-estimates held by the lanes) belongs to the ``clk`` domain.
+of 6.2 hold. The re-estimation state (slot sums, the write-back pipeline,
+the write request and the estimates held by the lanes) belongs to the
+``clk`` domain.
 
 .. table:: Re-estimation under reset
 
    ==============  ==========================================================
    Reset           Effect
    ==============  ==========================================================
-   rst_n alone     The slot sums and the write request are cleared, and the
-                   weight returns to 0 with the rest of the configuration.
+   rst_n alone     The slot sums, the write-back pipeline and the write
+                   request are cleared, and the weight returns to 0 with the
+                   rest of the configuration.
                    A write cut by the reset may leave its word undefined,
                    but the word belongs to a list that the reset dropped,
                    and every word that a lane with a burst reads is
@@ -1071,8 +1131,9 @@ for a list (4.2), so 786 cycles remain for the three stages that write back,
 or 262 cycles a stage.
 
 The write-back of a sweep overlaps the sweep. Each slot's write is requested
-and granted 1 cycle after the symbol write of its last symbol (12.6), so only
-the slot completed last can outlast the symbol writes, by 1 cycle. The lane
+and granted 5 cycles after the symbol write of its last symbol (12.6), so
+only the slot completed last can outlast the symbol writes, by 5 cycles. The
+lane
 loads of a sweep take its first ``2 x LANES`` cycles, or ``3 x LANES`` in a
 respread sweep, and every lane has its estimates before it needs them
 (12.7), so the loads never lengthen a sweep. The budget and the cost of this
@@ -1083,15 +1144,14 @@ design are listed below.
    ==================================  ==========  ==================================
    Item                                Budget      Cost
    ==================================  ==========  ==================================
-   per despread sweep                  20 cycles   at most 1
-   per stage, one to four groups       262 cycles  at most 1 a group, 4 at G = 4
-   per window at full capacity         786 cycles  at most 12
+   per despread sweep                  20 cycles   at most 5
+   per stage, one to four groups       262 cycles  at most 5 a group, 20 at G = 4
+   per window at full capacity         786 cycles  at most 60
    ==================================  ==========  ==================================
 
-No cost depends on ``LANES``. The RTL of the final revision measures, in the workload at weight 0, 1,078
-cycles for the longest sweep and 29,630 for the longest window, 6 more than
-the base, and 29,607 in ``final_workload`` at weight 128
-(``make final-bench``).
+No cost depends on ``LANES``. In ``make final-bench``, the base's
+``workload`` run at weight 0 measures 1,078 cycles for the longest sweep and
+29,666 for the longest window, 42 more than the base.
 
 12.11 Changes by unit
 ---------------------
@@ -1109,8 +1169,9 @@ The re-estimation adds logic to the units listed below.
    lane (x LANES)         holds ``e_s`` and ``e_(s-1)`` in its active set only,
                           loaded at the sweep's start (12.7); its respread
                           multiplier forms the change of 12.5
-   symbol_processor       decisions, one slot sum per lane, measured estimate,
-                          blend and one write request for all lanes
+   symbol_processor       decisions and one slot sum per lane, then for all
+                          lanes one pipeline of R, P, a 4-bit restoring
+                          divider, the blend and the write request
                           (``estimate_writeback``)
    descriptor_bank        the third requester and its arbitration: lane loads,
                           then write-backs, then descriptor writes
