@@ -78,7 +78,8 @@
       "+test=reset_both",
       "+test=slow_consumer",
       "+test=overrun",
-      "+test=reset_edge"
+      "+test=reset_edge",
+      "+test=far_lists"
     ]
   },
   "spec": "doc/spec.rst",

@@ -666,6 +666,11 @@ def window_cycles(timing, groups, stages, count, revision="base"):
     return cycles
 
 
+def far_list(window, starting):
+    """A closed list more than one window past the window that starts."""
+    return 2 <= (window - starting) & MASK16 < 0x8000
+
+
 class ListSlot:
     def __init__(self):
         self.state = "open"
@@ -793,10 +798,21 @@ class Simulation:
         record.due = due
         record.due_half = half
         record.config = self.config
+        freed = False
         for slot in list(self.slots):
-            if slot.state == "closed" and diff16(slot.window, number) < 0:
+            if slot.state != "closed" or slot.window == number:
+                continue
+            if diff16(slot.window, number) < 0:
                 self.slots.remove(slot)
+                freed = True
                 self.log(now, "stale list for window %d freed" % slot.window)
+            elif far_list(slot.window, number):
+                self.slots.remove(slot)
+                self.counts[0] += 1
+                freed = True
+                self.log(now, "far list for window %d freed and rejected" % slot.window)
+        if freed:
+            self.release_port(now, "start")
         taken = self.closed_list(number)
         if taken is not None:
             self.slots.remove(taken)
@@ -943,6 +959,16 @@ class Simulation:
             self.blocked = False
             self.port_free = max(self.port_free, now + 2 * CLK_PERIOD_NS)
 
+    def release_port(self, now, cause):
+        """A slot freed by a window start or a reset releases the waiting packets.
+
+        They act after that event in every cycle timing, so they are marked
+        and kept out of the margin checks."""
+        if self.blocked:
+            for entry in self.queue:
+                entry[2] = cause
+            self.unblock(now)
+
     def handle_packet(self, now, word):
         kind = packet_type(word)
         if self.discard:
@@ -1082,7 +1108,7 @@ class Simulation:
             external.append((time_ns, len(external), "packet", word))
         external.sort()
 
-        queue = deque()
+        queue = self.queue = deque()
         index = 0
         infinity = float("inf")
         while True:
@@ -1108,7 +1134,7 @@ class Simulation:
                 if kind == "flag":
                     self.half_flag(now, payload[0], payload[1])
                 elif kind == "packet":
-                    queue.append((now, payload))
+                    queue.append([now, payload, None])
                 elif kind == "assert":
                     self.reset_times.append((payload, now))
                     if payload == RESET_SMP:
@@ -1119,11 +1145,11 @@ class Simulation:
                     self.in_reset = False
                     self.port_free = max(self.port_free, now)
                 continue
-            word = queue[0][1]
+            _, word, held = queue[0]
             if self.handle_packet(now, word):
                 queue.popleft()
                 self.port_free = now + self.timing.packet_cycles * CLK_PERIOD_NS
-                self.handled.append((now, word))
+                self.handled.append((now, word, held))
             else:
                 self.blocked = True
                 self.log(now, "descriptor waits for a free list slot")
@@ -1185,12 +1211,12 @@ def expected_output(stimulus):
 
 def check_margins(simulation):
     flags = simulation.flag_times
-    for time_ns, word in simulation.handled:
+    for time_ns, word, held in simulation.handled:
         for flag in flags:
             if abs(time_ns - flag) < PACKET_MARGIN_NS:
                 raise ModelError("packet at %.0f ns within the margin of a half-window start at %.0f ns"
                                  % (time_ns, flag))
-        if packet_type(word) not in (PACKET_END_OF_LIST, PACKET_CONFIG):
+        if packet_type(word) not in (PACKET_END_OF_LIST, PACKET_CONFIG) or held == "start":
             continue
         for start, trigger in simulation.start_times:
             if time_ns != trigger and abs(time_ns - start) < PACKET_MARGIN_NS:
@@ -1217,7 +1243,7 @@ def check_margins(simulation):
             if abs(time_ns - timeout) < RESET_MARGIN_NS:
                 raise ModelError("reset at %.0f ns near the end of a list wait at %.0f ns"
                                  % (time_ns, timeout))
-        for handled, word in simulation.handled:
+        for handled, word, held in simulation.handled:
             after = 30 * CLK_PERIOD_NS if kind == RESET_SMP else 0.0
             if time_ns - RESET_MARGIN_NS < handled < time_ns + after:
                 raise ModelError("packet at %.0f ns too close to a reset at %.0f ns"

@@ -618,6 +618,32 @@ def case_reset_edge(lanes):
     return b.build()
 
 
+def case_far_lists(lanes):
+    """Lists closed for far windows after rst_n, freed and rejected at the next window start."""
+    b = Builder("far_lists", lanes, 1111)
+    first = 2
+    windows = 6
+    for w in range(first, first + windows):
+        b.air(w, random_bursts(b.rng, 1, magnitude=(5.0, 8.0)))
+    power_up(b)
+
+    # rst_n alone in the middle of the half-window before the first window
+    # due; the two lists close before that window's first half begins, since
+    # no window number is known yet
+    b.drive_to(first - 1, 1000)
+    b.reset(RESET_CLK, 3, 8, 1300)
+    b.marker(b.junk(), during=True)
+    b.packet(end_of_list_word(first + 0x4000, b.junk()), during=True)
+    b.packet(end_of_list_word(first + 0x4001, b.junk()), during=True)
+
+    # one burst a window, each list sent before its window is due
+    for w in range(first, first + windows):
+        b.drive_to(w + 1, 100)
+        b.send_list(w, junk=b.junk())
+    b.drive_to(first + windows + 1, 100)
+    return b.build()
+
+
 CASES = {
     "workload": case_workload,
     "slow_consumer": case_slow_consumer,
@@ -628,6 +654,7 @@ CASES = {
     "reset_smp": case_reset_smp,
     "reset_both": case_reset_both,
     "reset_edge": case_reset_edge,
+    "far_lists": case_far_lists,
 }
 
 

@@ -419,6 +419,59 @@ class Schedule(unittest.TestCase):
 
 
 # ============================================================================
+# Far lists
+# ============================================================================
+
+FAR_FIRST = 2
+FAR_WINDOWS = 6
+
+
+def far_list_failures():
+    """Lists for windows 0x4000 and 0x4001 past the first window due after
+    rst_n must be freed at its start and counted in its status word, so
+    that every later window starts with its own list."""
+    stimulus = CASES["far_lists"](LANES)
+    simulation = Simulation(stimulus, Timeline(stimulus), TIMING_NOMINAL)
+    failures = []
+    stopped = []
+    try:
+        simulation.run()
+    except ModelError as error:
+        stopped.append(str(error))
+    records = {r.number: r for r in simulation.records}
+    first = records.get(FAR_FIRST)
+    if first is None or not first.words:
+        return ["window %d never ends" % FAR_FIRST] + stopped
+    status = status_fields(first.words[-2])
+    if (status["no_list"], status["rejected"]) != (1, 2):
+        failures.append("window %d has no_list %d and %d rejected lists, expected 1 and 2"
+                        % (FAR_FIRST, status["no_list"], status["rejected"]))
+    for number in range(FAR_FIRST + 1, FAR_FIRST + FAR_WINDOWS):
+        record = records.get(number)
+        if record is None or not record.words:
+            failures.append("window %d never ends" % number)
+        elif status_fields(record.words[-2])["bursts"] != 1 or record.symbols is None:
+            failures.append("window %d starts without its list" % number)
+    return failures + stopped
+
+
+class FarLists(unittest.TestCase):
+
+    def test_far_lists_are_freed_and_counted(self):
+        self.assertEqual(far_list_failures(), [])
+        self.assertTrue(model.far_list(0x4002, 2))
+        self.assertTrue(model.far_list(0x8001, 2))
+        self.assertFalse(model.far_list(3, 2))
+        self.assertFalse(model.far_list(0x8002, 2))
+
+    def test_check_rejects_far_lists_kept(self):
+        with mock.patch.object(model, "far_list", lambda window, starting: False):
+            failures = far_list_failures()
+        print("\n  far lists kept: %s" % failures[0])
+        self.assertTrue(failures)
+
+
+# ============================================================================
 # Final revision: reference rules
 # ============================================================================
 
