@@ -79,7 +79,8 @@
       "+test=slow_consumer",
       "+test=overrun",
       "+test=reset_edge",
-      "+test=far_lists"
+      "+test=far_lists",
+      "+test=reset_smp_phases"
     ]
   },
   "spec": "doc/spec.rst",

@@ -56,6 +56,7 @@ WINDOW_FULL_LOAD = 0x08
 WINDOW_NO_SWEEP = 0x10
 WINDOW_SWEPT = 0x20
 WINDOW_WAITED_DEADLINE = 0x40
+WINDOW_CHOICE = 0x80
 
 STATUS_MASK = 0xFFFFFFFE
 TIMING_MASK = 0xC0000000
@@ -505,13 +506,15 @@ class Stimulus:
     def event(self, op, arg=0, data=0):
         self.events.append(Event(len(self.samples), op, arg, data))
 
-    def packet(self, word, during=False):
-        self.event(OP_PACKET, 1 if during else 0, word)
+    def packet(self, word, during=False, caught=False):
+        self.event(OP_PACKET, 2 if caught else (1 if during else 0), word)
 
-    def reset(self, kind, phase, length, delta_ps):
+    def reset(self, kind, phase, length, delta_ps, lead_ps=0):
         if length < 8:
             raise ModelError("reset shorter than 8 smp_clk cycles")
-        self.event(OP_RESET, kind | (phase << 2) | (length << 10), delta_ps)
+        if lead_ps > delta_ps:
+            raise ModelError("caught packets before the smp_clk edge of their reset")
+        self.event(OP_RESET, kind | (phase << 2) | (length << 10), delta_ps | (lead_ps << 16))
 
     def rate(self, cycles):
         self.event(OP_RATE, cycles)
@@ -544,6 +547,7 @@ class Timeline:
     def __init__(self, stimulus):
         self.captures = []
         self.packets = []
+        self.caught = {}
         self.resets = [(RESET_BOTH, 0.0, posedge_time(POWER_UP_CYCLES) + 1.0)]
         self.sym_modes = [(0.0, SYM_ALWAYS, 0, 0)]
         self.end_time = None
@@ -570,7 +574,16 @@ class Timeline:
                 if item.op == OP_PACKET:
                     if item.arg and not during:
                         raise ModelError("packet marked for a reset without one")
-                    self.packets.append((during or now, item.data))
+                    if item.arg == 2:
+
+                        # pushed ahead of the reset's edge; which of these the
+                        # port takes before the clk domain sees the reset is free
+                        if self.resets[-1][0] != RESET_SMP:
+                            raise ModelError("caught packets need smp_rst_n alone")
+                        self.caught[len(self.packets)] = len(self.resets) - 1
+                        self.packets.append((caught, item.data))
+                    else:
+                        self.packets.append((during or now, item.data))
                 elif item.op == OP_RESET:
                     kind = item.arg & 3
                     phase = (item.arg >> 2) & 0xFF
@@ -579,6 +592,7 @@ class Timeline:
                     start = (posedge_time(current + phase) if phase else now) + delta
                     release = start + length * SMP_PERIOD_NS
                     during = start + min(length - 2, 6) * SMP_PERIOD_NS
+                    caught = start - ((item.data >> 16) & 0xFFFF) / 1000.0
                     self.resets.append((kind, start, release))
                     if kind != RESET_CLK:
                         current = first_posedge_after(release) + IGNORE_CYCLES - 1
@@ -704,6 +718,8 @@ class WindowRecord:
         self.cycle_range = (0, 0)
         self.carry_out = None
         self.symbols = None
+        self.alternatives = []
+        self.choice_reset = None
 
     def describe(self):
         state = "aborted" if self.aborted else ("no list" if self.no_list else "%d bursts" % len(self.bursts))
@@ -713,9 +729,10 @@ class WindowRecord:
 
 
 class Simulation:
-    def __init__(self, stimulus, timeline, timing):
+    def __init__(self, stimulus, timeline, timing, taken=None):
         self.timeline = timeline
         self.timing = timing
+        self.taken = taken or {}
         self.revision = stimulus.revision
         self.lanes = stimulus.lanes
         self.capacity = 4 * stimulus.lanes
@@ -1043,11 +1060,11 @@ class Simulation:
     def smp_reset(self, now):
         if self.waiting is not None:
             raise ModelError("smp_rst_n while window %d waits for its list" % self.waiting[1])
+        self.release_port(now, "reset")
         if self.busy():
             self.abort_window(now)
         self.slots = []
         self.open_slot = None
-        self.blocked = False
         self.discard = True
         self.latest_half = None
         self.previous = None
@@ -1076,6 +1093,19 @@ class Simulation:
         else:
             self.log(now, "half %d begins, no window starts" % half)
 
+    def catch_packets(self, now, words, taken):
+        """smp_rst_n with the packets it catches: the first taken of them act
+        before the clk domain sees the reset, the others are discarded."""
+        if words and (self.queue or self.blocked):
+            raise ModelError("packets caught by the reset at %.0f ns wait behind others" % now)
+        for word in words[:taken]:
+            if not self.handle_packet(now, word):
+                raise ModelError("a packet caught by the reset at %.0f ns waits for a slot" % now)
+            self.handled.append((now, word, "caught"))
+        self.smp_reset(now)
+        for word in words[taken:]:
+            self.queue.append([now, word, "caught"])
+
     # main loop
 
     def run(self):
@@ -1101,12 +1131,13 @@ class Simulation:
             if grid % HALF == 0:
                 external.append((time_ns + self.timing.flag_latency, len(external), "flag",
                                  (epoch, grid // HALF)))
-        for kind, assert_ns, release_ns in self.timeline.resets:
-            external.append((assert_ns, len(external), "assert", kind))
+        for ordinal, (kind, assert_ns, release_ns) in enumerate(self.timeline.resets):
+            external.append((assert_ns, len(external), "assert", (kind, ordinal)))
             external.append((release_ns + 3 * CLK_PERIOD_NS, len(external), "release", kind))
-        for time_ns, word in self.timeline.packets:
-            external.append((time_ns, len(external), "packet", word))
+        for ordinal, (time_ns, word) in enumerate(self.timeline.packets):
+            external.append((time_ns, len(external), "packet", (word, ordinal)))
         external.sort()
+        caught = {}
 
         queue = self.queue = deque()
         index = 0
@@ -1134,13 +1165,18 @@ class Simulation:
                 if kind == "flag":
                     self.half_flag(now, payload[0], payload[1])
                 elif kind == "packet":
-                    queue.append([now, payload, None])
-                elif kind == "assert":
-                    self.reset_times.append((payload, now))
-                    if payload == RESET_SMP:
-                        self.smp_reset(now)
+                    word, ordinal = payload
+                    if ordinal in self.timeline.caught:
+                        caught.setdefault(self.timeline.caught[ordinal], []).append(word)
                     else:
-                        self.clk_reset(now, payload)
+                        queue.append([now, word, None])
+                elif kind == "assert":
+                    reset_kind, ordinal = payload
+                    self.reset_times.append((reset_kind, now))
+                    if reset_kind == RESET_SMP:
+                        self.catch_packets(now, caught.pop(ordinal, []), self.taken.get(ordinal, 0))
+                    else:
+                        self.clk_reset(now, reset_kind)
                 elif kind == "release" and payload != RESET_SMP:
                     self.in_reset = False
                     self.port_free = max(self.port_free, now)
@@ -1170,13 +1206,12 @@ class Expectation:
         self.notes = notes
 
 
-def expected_output(stimulus):
-    """Simulate the stimulus under three timing assumptions. The windows and
-    their words must not depend on the assumption."""
-    timeline = Timeline(stimulus)
+def settled_run(stimulus, timeline, taken):
+    """Simulate under three timing assumptions. The windows and their words
+    must not depend on the assumption."""
     results = {}
     for timing in (TIMING_FAST, TIMING_NOMINAL, TIMING_SLOW):
-        simulation = Simulation(stimulus, timeline, timing)
+        simulation = Simulation(stimulus, timeline, timing, taken)
         records = simulation.run()
         results[timing.name] = (simulation, records)
 
@@ -1206,6 +1241,40 @@ def expected_output(stimulus):
         elif record.flags & WINDOW_NO_SWEEP:
             record.cycle_range = (0, EMPTY_WINDOW_LIMIT)
     check_margins(simulation)
+    return simulation, records
+
+
+def add_alternatives(records, other, reset):
+    """Windows whose words change when packets caught by one reset act."""
+    if [(r.epoch, r.number, len(r.words)) for r in records] != \
+            [(r.epoch, r.number, len(r.words)) for r in other]:
+        raise ModelError("packets caught by reset %d change which windows run" % reset)
+    for record, changed in zip(records, other):
+        outcomes = [(record.words, record.masks)]
+        outcomes += [(r.words, r.masks) for r in record.alternatives]
+        if (changed.words, changed.masks) in outcomes:
+            continue
+        if (record.flags | changed.flags) & WINDOW_LOSSY:
+            raise ModelError("window %d may lose bursts and has two outcomes" % record.number)
+        if record.choice_reset not in (None, reset):
+            raise ModelError("packets caught by two resets change window %d" % record.number)
+        record.choice_reset = reset
+        changed.deadline = record.deadline
+        record.alternatives.append(changed)
+
+
+def expected_output(stimulus):
+    """Expected windows, each with the other outcomes that packets caught by
+    a reset allow."""
+    timeline = Timeline(stimulus)
+    simulation, records = settled_run(stimulus, timeline, {})
+    counts = {}
+    for reset in timeline.caught.values():
+        counts[reset] = counts.get(reset, 0) + 1
+    for reset, count in sorted(counts.items()):
+        for taken in range(1, count + 1):
+            _, other = settled_run(stimulus, timeline, {reset: taken})
+            add_alternatives(records, other, reset)
     return Expectation(timeline, records, simulation.notes)
 
 
@@ -1245,6 +1314,8 @@ def check_margins(simulation):
                                  % (time_ns, timeout))
         for handled, word, held in simulation.handled:
             after = 30 * CLK_PERIOD_NS if kind == RESET_SMP else 0.0
+            if held in ("reset", "caught"):
+                continue
             if time_ns - RESET_MARGIN_NS < handled < time_ns + after:
                 raise ModelError("packet at %.0f ns too close to a reset at %.0f ns"
                                  % (handled, time_ns))

@@ -8,8 +8,8 @@ import math
 import random
 
 from alytus_model import (
-    HALF, Burst, Config, ModelError, Stimulus, code_chips, config_word, descriptor_word,
-    expected_output,
+    CLK_PERIOD_NS, HALF, Burst, Config, ModelError, Stimulus, Timeline, code_chips, config_word,
+    descriptor_word, expected_output,
     end_of_list_word, grid_restart_word, sat, RESET_BOTH, RESET_CLK, RESET_SMP,
     SYM_ALWAYS, SYM_RANDOM, SYM_SLOW, SYM_SPELLS)
 
@@ -144,14 +144,14 @@ class Builder:
             self.stimulus.samples.append(words[self.grid % HALF])
             self.grid += 1
 
-    def packet(self, word, during=False):
-        self.stimulus.packet(word, during)
+    def packet(self, word, during=False, caught=False):
+        self.stimulus.packet(word, during, caught)
 
     def marker(self, junk=0, during=False):
         self.packet(grid_restart_word(junk), during)
 
-    def config(self, config, junk=0, during=False):
-        self.packet(config_word(config, junk, self.stimulus.revision), during)
+    def config(self, config, junk=0, during=False, caught=False):
+        self.stimulus.packet(config_word(config, junk, self.stimulus.revision), during, caught)
 
     def send_list(self, window, bursts=None, name=None, extra=0, junk=0, during=False):
         if bursts is None:
@@ -644,6 +644,71 @@ def case_far_lists(lanes):
     return b.build()
 
 
+def reset_at_clk_phase(builder, kind, phase, length, offset_ns, lead_ns=0.0):
+    """A reset whose edge falls offset_ns after a rising edge of clk."""
+    builder.reset(kind, phase, length, 0)
+    event = builder.stimulus.events[-1]
+    start = Timeline(builder.stimulus).resets[-1][1]
+    earliest = lead_ns + 1.0
+    shift = (offset_ns - (start + earliest - 0.5 * CLK_PERIOD_NS)) % CLK_PERIOD_NS
+    event.data = int(round((earliest + shift) * 1000)) | (int(round(lead_ns * 1000)) << 16)
+
+
+def case_reset_smp_phases(lanes):
+    """smp_rst_n alone at four phases of clk, with a descriptor waiting at the
+    pins or with packets taken just before the clk domain sees the reset.
+
+    The first four resets fall while both list slots are busy, so a
+    descriptor waits at the head of the pin buffer with a configuration
+    write and an end-of-list behind it, and all three must be discarded. The
+    last four catch an early end-of-list and a configuration write pushed one
+    to four cycles ahead of the reset's edge; each may act or be discarded,
+    in order, and window 0 of the next grid shows which. Zero-delay
+    simulation cannot tear a register, so this run passes whether smp_rst_n
+    reaches the clk domain directly or through a synchronizer."""
+    b = Builder("reset_smp_phases", lanes, 1212)
+    rounds = 8
+    for grid in range(rounds + 1):
+        b.air(0, random_bursts(b.rng, 3, magnitude=(5.0, 8.0)))
+        b.air(1, random_bursts(b.rng, 2, magnitude=(5.0, 8.0)))
+        b.air(2, random_bursts(b.rng, 2, magnitude=(5.0, 8.0)))
+        if grid == 0:
+            power_up(b, Config(3, (128, 140, 120, 100), 13))
+        else:
+            b.marker(b.junk())
+
+        # window 0 runs while list 1 is closed, and the configuration after
+        # it belongs to window 1
+        b.drive_to(1, 100)
+        b.send_list(0, junk=b.junk())
+        if grid == rounds:
+            break
+        b.drive_to(2, 100)
+        b.send_list(1, junk=b.junk())
+        b.drive_to(2, 150)
+        b.config(Config(2 + grid % 2, (128, 150 + grid, 130, 110), 12 + grid % 2), b.junk())
+
+        # window 1 runs at the reset
+        offset = (0.1 + 0.25 * (grid % 4)) * CLK_PERIOD_NS
+        if grid < 4:
+            b.drive_to(2, 200)
+            b.send_list(2, junk=b.junk())
+            b.drive_to(3, 100)
+            b.descriptors(random_bursts(b.rng, 1))
+            b.config(Config(0, (9, 9, 9, 9), 5), b.junk())
+            b.end_of_list(3, b.junk())
+            b.drive_to(3, 250)
+            reset_at_clk_phase(b, RESET_SMP, 1, 8, offset)
+        else:
+            b.drive_to(3, 250)
+            reset_at_clk_phase(b, RESET_SMP, 1, 8, offset, (1.25 + grid % 4) * CLK_PERIOD_NS)
+            b.packet(end_of_list_word(0x100 + grid, b.junk()), caught=True)
+            b.config(Config(3, (128, 100 + grid, 90, 80), 11), b.junk(), caught=True)
+    b.drive_to(2, 900)
+    b.stimulus.desc_stall = 2000
+    return b.build()
+
+
 CASES = {
     "workload": case_workload,
     "slow_consumer": case_slow_consumer,
@@ -655,6 +720,7 @@ CASES = {
     "reset_both": case_reset_both,
     "reset_edge": case_reset_edge,
     "far_lists": case_far_lists,
+    "reset_smp_phases": case_reset_smp_phases,
 }
 
 

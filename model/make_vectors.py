@@ -9,7 +9,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from alytus_model import (WINDOW_FULL_LOAD, WINDOW_LOSSY, ModelError,
+from alytus_model import (WINDOW_CHOICE, WINDOW_FULL_LOAD, WINDOW_LOSSY, ModelError,
                         expected_output)
 from cases import CASES, FINAL_CASES
 
@@ -53,9 +53,11 @@ All files are read with ``$readmemh``. Their first line is a comment.
                          [23:16] bursts sent, [15:8] sweeps, [7:0] flags
    ============  ======  ==========================================================
 
-Event codes: 1 packet (argument 1: presented during the reset before it),
-2 reset (argument [1:0] kind 1 rst_n, 2 smp_rst_n, 3 both, [9:2] phase in
-smp_clk cycles, [17:10] length in smp_clk cycles, data: extra delay in ps),
+Event codes: 1 packet (argument 1: presented during the reset before it,
+2: pushed ahead of the reset's edge, caught by it), 2 reset (argument [1:0]
+kind 1 rst_n, 2 smp_rst_n, 3 both, [9:2] phase in smp_clk cycles, [17:10]
+length in smp_clk cycles, data [15:0] extra delay in ps, [31:16] lead of the
+caught packets in ps),
 3 sample rate in smp_clk cycles, 4 sym_ready mode (argument 0 always, 1
 random with probability data[15:0]/256, 2 spells of at most data[15:0] cycles
 low and data[31:16] cycles high, 3 one cycle in data[15:0]), 5 descriptor
@@ -64,7 +66,9 @@ gap (data: longest gap in cycles), 6 end of the sample stream.
 Window flags: 0 bursts may be lost (slow decoder), 1 timing word bounded,
 2 aborted, 3 full capacity with three stages, 4 no sweep completed,
 5 at least one sweep completed before the abort, 6 the second window after
-it waits for its list.
+it waits for its list, 7 another outcome of the same window, which the next
+entry without this flag closes (packets caught by a reset may act or be
+discarded, and the testbench accepts any one entry of the group).
 """
 
 
@@ -91,14 +95,17 @@ def write_case(root, name, lanes):
     words = []
     windows = []
     for record in expectation.windows:
-        first = len(words)
-        for word, mask in zip(record.words, record.masks):
-            words.append((mask << 32) | word)
-        low, high = record.cycle_range
-        windows.append(((low & 0xFFFF) << 112) | ((high & 0xFFFF) << 96)
-                       | (record.epoch << 80) | ((record.number & 0xFFFF) << 64)
-                       | ((record.deadline & 0xFFFFFF) << 40) | ((first & 0xFFFF) << 24)
-                       | (len(record.symbols or []) << 16) | (record.sweeps << 8) | record.flags)
+        outcomes = record.alternatives + [record]
+        for outcome in outcomes:
+            first = len(words)
+            for word, mask in zip(outcome.words, outcome.masks):
+                words.append((mask << 32) | word)
+            low, high = outcome.cycle_range
+            flags = outcome.flags | (WINDOW_CHOICE if outcome is not record else 0)
+            windows.append(((low & 0xFFFF) << 112) | ((high & 0xFFFF) << 96)
+                           | (outcome.epoch << 80) | ((outcome.number & 0xFFFF) << 64)
+                           | ((outcome.deadline & 0xFFFFFF) << 40) | ((first & 0xFFFF) << 24)
+                           | (len(outcome.symbols or []) << 16) | (outcome.sweeps << 8) | flags)
 
     events = []
     for event in stimulus.events:

@@ -472,6 +472,73 @@ class FarLists(unittest.TestCase):
 
 
 # ============================================================================
+# Packets caught by smp_rst_n
+# ============================================================================
+
+CAUGHT_GRIDS = 8
+CAUGHT_FIRST = 4
+
+
+def config_fields(config):
+    return (config.stages, config.factors, config.shift)
+
+
+def caught_failures():
+    """Window 0 after each reset of reset_smp_phases, with its outcomes as
+    (configuration, rejected lists). Packets behind a waiting descriptor are
+    discarded, so that window keeps the configuration of the window cut by
+    the reset. An early end-of-list and a configuration write caught by the
+    reset act in order or are discarded, so three outcomes are allowed."""
+    stimulus = CASES["reset_smp_phases"](LANES)
+    expectation = expected_output(stimulus)
+    failures = []
+    for grid in range(CAUGHT_GRIDS):
+        record = window_record(expectation, grid + 1, 0)
+        cut = window_record(expectation, grid, 1)
+        if record is None or cut is None or not cut.aborted:
+            failures.append("grid %d does not end with an aborted window 1" % grid)
+            continue
+        old = config_fields(cut.config)
+        got = sorted((config_fields(r.config), status_fields(r.words[-2])["rejected"])
+                     for r in record.alternatives + [record])
+        if grid < CAUGHT_FIRST:
+            want = [(old, 0)]
+        else:
+            caught = (3, (128, 100 + grid, 90, 80), 11)
+            want = sorted([(old, 0), (old, 1), (caught, 1)])
+        if got != want:
+            failures.append("window 0 after reset %d has outcomes %s, expected %s"
+                            % (grid, got, want))
+    return failures
+
+
+class CaughtPackets(unittest.TestCase):
+
+    def test_outcomes_after_each_reset(self):
+        self.assertEqual(caught_failures(), [])
+
+    def test_check_rejects_caught_packets_always_discarded(self):
+        real = Simulation.catch_packets
+
+        def wrong(simulation, now, words, taken):
+            real(simulation, now, words, 0)
+        with mock.patch.object(Simulation, "catch_packets", wrong):
+            failures = caught_failures()
+        print("\n  caught packets always discarded: %s" % failures[0])
+        self.assertTrue(failures)
+
+    def test_check_rejects_caught_packets_out_of_order(self):
+        real = Simulation.catch_packets
+
+        def wrong(simulation, now, words, taken):
+            real(simulation, now, words[::-1], taken)
+        with mock.patch.object(Simulation, "catch_packets", wrong):
+            failures = caught_failures()
+        print("\n  caught packets out of order: %s" % failures[0])
+        self.assertTrue(failures)
+
+
+# ============================================================================
 # Final revision: reference rules
 # ============================================================================
 

@@ -71,6 +71,7 @@ module alytus_pic_tb;
   localparam int          FLAG_NO_SWEEP  = 16;
   localparam int          FLAG_SWEPT     = 32;
   localparam int          FLAG_WAITED    = 64;
+  localparam int          FLAG_CHOICE    = 128;
 
   localparam int          SWEEP_MIN      = 1024;
   localparam int          SWEEP_LIMIT    = 1088;
@@ -301,13 +302,24 @@ module alytus_pic_tb;
   int  first_access_pending;
   int  first_access_count;
 
-  task automatic reset_pulse(int kind, int phase, int length, int delta_ps, int first, int last);
+  // Packets of argument 2 are pushed lead_ps ahead of the reset's edge, so
+  // the port may take them just before the clk domain sees the reset.
+  task automatic reset_pulse(int kind, int phase, int length, int delta_ps, int lead_ps, int first,
+                             int last);
     int early;
+    int during;
     early = (length - 2 < 6) ? length - 2 : 6;
+    during = 0;
     repeat (phase) @(posedge smp_clk);
-    #(delta_ps / 1000.0);
+    #((delta_ps - lead_ps) / 1000.0);
+    for (int i = first; i < last; i++) begin
+      if (event_arg(i) == 2) begin
+        push_packet(events[i][63:0]);
+      end
+    end
+    #(lead_ps / 1000.0);
     if (trace_words) begin
-      $display("reset %0d at %0.3f ns, %0d packets during it", kind, $realtime, last - first);
+      $display("reset %0d at %0.3f ns, %0d packets around it", kind, $realtime, last - first);
     end
     if ((kind & 1) != 0) begin
       rst_n = 1'b0;
@@ -318,9 +330,12 @@ module alytus_pic_tb;
     reset_count++;
     #(early * SMP_PERIOD_NS);
     for (int i = first; i < last; i++) begin
-      push_packet(events[i][63:0]);
+      if (event_arg(i) == 1) begin
+        push_packet(events[i][63:0]);
+        during++;
+      end
     end
-    if ((kind & 1) != 0 && last > first) begin
+    if ((kind & 1) != 0 && during > 0) begin
       first_access_pending++;
     end
     #((length - early) * SMP_PERIOD_NS);
@@ -350,7 +365,7 @@ module alytus_pic_tb;
           first = index + 1;
           last = first;
           while (last < event_count && event_trigger(last) == samples_driven
-                 && event_op(last) == OP_PACKET && event_arg(last) == 1) begin
+                 && event_op(last) == OP_PACKET && (event_arg(last) == 1 || event_arg(last) == 2)) begin
             last++;
           end
           if ((arg & 3) == 1) begin
@@ -361,13 +376,14 @@ module alytus_pic_tb;
               automatic int phase = (arg >> 2) & 255;
               automatic int length = (arg >> 10) & 255;
               automatic int delta = int'(events[index][15:0]);
+              automatic int lead = int'(events[index][31:16]);
               automatic int from = first;
               automatic int to = last;
-              reset_pulse(1, phase, length, delta, from, to);
+              reset_pulse(1, phase, length, delta, lead, from, to);
             join_none
           end else begin
             reset_pulse(arg & 3, (arg >> 2) & 255, (arg >> 10) & 255, int'(events[index][15:0]),
-                        first, last);
+                        int'(events[index][31:16]), first, last);
             force_gap = 1;
           end
           index = last;
@@ -572,8 +588,59 @@ module alytus_pic_tb;
     word_position = 0;
   endtask
 
+  // ==========================================================================
+  // Windows with more than one outcome
+  // ==========================================================================
+
+  // Entries flagged FLAG_CHOICE and the entry after them are the outcomes
+  // that one window may have. Every word narrows the outcomes to those that
+  // match it, and the words are checked against the first one left. A
+  // mismatch of all is reported against the first outcome that matched
+  // the words before it.
+  logic [31:0] choice_alive;
+
+  function automatic int choice_group(int index);
+    int size;
+    size = 1;
+    while (index + size < window_count && (window_flags(index + size - 1) & FLAG_CHOICE) != 0) begin
+      size++;
+    end
+    return size;
+  endfunction
+
+  function automatic int choose_outcome(int start, int group, int position, logic [31:0] word);
+    int matching;
+    int bursts;
+    logic [63:0] entry;
+    logic [31:0] mask;
+    matching = 0;
+    for (int i = 0; i < group; i++) begin
+      if (choice_alive[i]) begin
+        bursts = window_bursts(start + i);
+        entry = expected[window_first(start + i) + position];
+        mask = entry[63:32];
+        if (position == 9 * bursts) begin
+          mask = mask & ~LOST_FIELD;
+        end
+        if (position == 9 * bursts + 1 || ((word ^ entry[31:0]) & mask) == 0) begin
+          matching = matching | (1 << i);
+        end
+      end
+    end
+    if (matching != 0) begin
+      choice_alive = matching;
+    end
+    for (int i = 0; i < group; i++) begin
+      if (choice_alive[i]) begin
+        return start + i;
+      end
+    end
+    return start;
+  endfunction
+
   task automatic receive_word(logic [31:0] word);
     int index;
+    int group;
     int bursts;
     int position;
     logic [63:0] entry;
@@ -590,6 +657,13 @@ module alytus_pic_tb;
       if (index >= window_count) begin
         fail($sformatf("word %08h after the last expected window", word));
         return;
+      end
+      group = choice_group(index);
+      if (group > 1) begin
+        if (word_position == 0) begin
+          choice_alive = (32'h1 << group) - 32'h1;
+        end
+        index = choose_outcome(window_index, group, word_position, word);
       end
       bursts = window_bursts(index);
       position = word_position;
@@ -646,7 +720,11 @@ module alytus_pic_tb;
       end
       word_position++;
       if (word_position == 9 * bursts + 2) begin
-        window_index++;
+        if (group > 1) begin
+          $display("test %s: %s took outcome %0d of %0d", test_name, window_name(index),
+                   index - window_index + 1, group);
+        end
+        window_index += group;
         word_position = 0;
       end
     end
