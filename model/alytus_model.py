@@ -1131,11 +1131,17 @@ class Simulation:
             if grid % HALF == 0:
                 external.append((time_ns + self.timing.flag_latency, len(external), "flag",
                                  (epoch, grid // HALF)))
+        # caught packets go first, so that one pushed with the reset's edge
+        # still reaches it
+        for ordinal, (time_ns, word) in enumerate(self.timeline.packets):
+            if ordinal in self.timeline.caught:
+                external.append((time_ns, len(external), "packet", (word, ordinal)))
         for ordinal, (kind, assert_ns, release_ns) in enumerate(self.timeline.resets):
             external.append((assert_ns, len(external), "assert", (kind, ordinal)))
             external.append((release_ns + 3 * CLK_PERIOD_NS, len(external), "release", kind))
         for ordinal, (time_ns, word) in enumerate(self.timeline.packets):
-            external.append((time_ns, len(external), "packet", (word, ordinal)))
+            if ordinal not in self.timeline.caught:
+                external.append((time_ns, len(external), "packet", (word, ordinal)))
         external.sort()
         caught = {}
 
@@ -1191,6 +1197,8 @@ class Simulation:
                 self.log(now, "descriptor waits for a free list slot")
         if queue:
             raise ModelError("%d packets never taken" % len(queue))
+        if caught:
+            raise ModelError("packets caught by a reset never reached it")
         self.settle_output()
         return self.records
 

@@ -661,9 +661,10 @@ def case_reset_smp_phases(lanes):
     The first four resets fall while both list slots are busy, so a
     descriptor waits at the head of the pin buffer with a configuration
     write and an end-of-list behind it, and all three must be discarded. The
-    last four catch an early end-of-list and a configuration write pushed one
-    to four cycles ahead of the reset's edge; each may act or be discarded,
-    in order, and window 0 of the next grid shows which. Zero-delay
+    last four catch an early end-of-list and a configuration write pushed
+    with the reset's edge or up to three cycles of clk ahead of it. Each may
+    act or be discarded, in order, and window 0 of the next grid shows which.
+    Zero-delay
     simulation cannot tear a register, so this run passes whether smp_rst_n
     reaches the clk domain directly or through a synchronizer."""
     b = Builder("reset_smp_phases", lanes, 1212)
@@ -701,7 +702,7 @@ def case_reset_smp_phases(lanes):
             reset_at_clk_phase(b, RESET_SMP, 1, 8, offset)
         else:
             b.drive_to(3, 250)
-            reset_at_clk_phase(b, RESET_SMP, 1, 8, offset, (1.25 + grid % 4) * CLK_PERIOD_NS)
+            reset_at_clk_phase(b, RESET_SMP, 1, 8, offset, (0.0, 0.5, 1.5, 3.25)[grid % 4] * CLK_PERIOD_NS)
             b.packet(end_of_list_word(0x100 + grid, b.junk()), caught=True)
             b.config(Config(3, (128, 100 + grid, 90, 80), 11), b.junk(), caught=True)
     b.drive_to(2, 900)
