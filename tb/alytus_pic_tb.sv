@@ -365,7 +365,8 @@ module alytus_pic_tb;
           first = index + 1;
           last = first;
           while (last < event_count && event_trigger(last) == samples_driven
-                 && event_op(last) == OP_PACKET && (event_arg(last) == 1 || event_arg(last) == 2)) begin
+                 && event_op(last) == OP_PACKET
+                 && (event_arg(last) == 1 || event_arg(last) == 2)) begin
             last++;
           end
           if ((arg & 3) == 1) begin
