@@ -44,8 +44,8 @@ The sample port has no ready. A sample is taken in every ``smp_clk`` cycle in
 which ``smp_valid`` is high, at up to one a cycle (the carrier's rate is one
 in eight). The port does not take samples while ``smp_rst_n`` is low, and
 ignores ``smp_valid`` after its release as given in the specification
-(6.2). Samples that arrive while ``rst_n`` is low are counted on the window
-grid but not stored.
+(6.2). Samples taken while ``rst_n`` is low, or just after its release, are
+counted on the window grid but not stored (the same section gives the edge).
 
 3 Descriptor port
 =================
@@ -56,7 +56,7 @@ grid but not stored.
 A packet is transferred in each ``clk`` cycle with ``desc_valid`` and
 ``desc_ready`` both high. ``desc_ready`` comes from a register. It is low
 while ``rst_n`` is low, and whenever the skid buffer at the pins is full.
-Packets are handled in order.
+The skid buffer holds two packets. Packets are handled in order.
 
 3.2 Packets
 -----------
@@ -115,22 +115,24 @@ ignored.
 3.3 Discard period
 ------------------
 
-From a reset of either domain until the next grid-restart packet, every
-packet is taken and discarded, configuration writes included, and counts
-nothing. The sender issues a grid restart after every reset, power-on
-included, after the sample port's ignore period and before its first list.
+From a reset of either domain, as the ``clk`` domain sees it (specification
+6.2), until the next grid-restart packet, every packet is taken and
+discarded, configuration writes included, and counts nothing. The sender
+issues a grid restart after every reset, power-on included, after the sample
+port's ignore period and before its first list.
 
 3.4 Lists
 ---------
 
 The specification (5.1) gives how lists are formed, the deadline for closing
-a list, and the outcome of late, early, duplicate, oversized, missing and
-stale lists. A packet waits with ``desc_ready`` low while both list slots are
-busy, which lasts at most until the active window ends, and for up to
-``LANES`` cycles a sweep while the sequencer loads the lanes. In the final
-revision the loads take up to ``3 x LANES`` cycles of a respread sweep and
-``2 x LANES`` of a despread sweep, whose write-backs take up to
-``4 x LANES`` more (spec 12.7).
+a list, the outcome of late, early, duplicate, oversized, missing, stale and
+far lists, and how long a packet can wait for a slot. While both list slots
+are busy, a packet that needs a free slot waits at the head of the skid
+buffer, and ``desc_ready`` is low once the buffer is full. A descriptor also
+waits in the buffer for up to ``LANES`` cycles a sweep while the sequencer
+loads the lanes. In the final revision the loads take up to ``3 x LANES``
+cycles of a respread sweep and ``2 x LANES`` of a despread sweep, whose
+write-backs take up to ``4 x LANES`` more (spec 12.7).
 
 4 Soft-symbol port
 ==================
@@ -219,10 +221,10 @@ decoder loses data by these rules:
   burst only when its FIFO can hold all nine words, so a burst is sent whole
   or not at all. The status word of window w counts the lost bursts.
 - The output holds the records of at most two finished windows. When a third
-  window finishes while the oldest still has words to send, the words of the
-  oldest that are not yet in the FIFO are lost, its status and timing words
-  among them, and the next status word sent has window_lost set. Words already
-  in the FIFO are always sent.
+  window finishes while the oldest has words that are not yet in the FIFO,
+  those words are lost, its status and timing words among them, and the next
+  status word sent has window_lost set. Words already in the FIFO are always
+  sent.
 
 The sweeps never wait for the output.
 
@@ -255,7 +257,11 @@ Where two requests can meet on one address or resource the outcome is fixed.
    second list for one window                  duplicate: discarded and counted
    more than 4 x LANES descriptors             the extra ones dropped and counted
    window starts with no list                  no sweeps, status with no_list
-   descriptor while both slots are busy        waits, desc_ready low
+   packet that needs a slot while both slots   waits at the head of the skid
+   are busy                                    buffer (3.4)
+   packet waiting for an aborted window's      handled when the slot is freed,
+   slot, and the next window start             before or after that start, in
+                                               free order (spec 5.1)
    decoder slower than required                bursts or windows lost (4.3)
    window not finished when its bank refills   aborted (spec 4.4)
    ==========================================  ===================================

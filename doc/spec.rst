@@ -234,14 +234,15 @@ Window w is due once half-windows w and w + 1 have both been written into the
 sample banks, that is when the first sample of half-window w + 2 is taken
 from the sample FIFO. At that moment, if a window is still being processed,
 it is aborted (4.4). The due window then starts as soon as its list is
-closed, or 256 cycles after it became due, whichever comes first. A window
-that starts without a closed list has no list. A window is only due if both
-of its halves were captured whole since the last reset of either domain.
+closed, or 256 cycles after it became due, whichever comes first. At its
+start the window takes its list, its configuration (5.2) and the counts
+(5.1). A window that starts without a closed list has no list. A window is
+only due if both of its halves were captured whole since the last reset of
+either domain.
 
 The samples of half-window w + 3 overwrite the bank of half-window w, so a
 window must finish within one half-window period (2,048 samples, 266.7 us, or
-30,666 cycles of ``clk``), less the wait for its list. A window's list and
-configuration are taken at its start (section 5).
+30,666 cycles of ``clk``), less the wait for its list.
 
 4.3 Sweep timing
 ----------------
@@ -278,8 +279,9 @@ of a half-window period.
 
 A window still being processed when the next window's start arrives is
 aborted: its sweeps stop, and its output is only its status and timing words
-with the abort flag set. The next window then starts normally, within 35
-cycles of becoming due, once the cut sweep's pipeline has drained. A reset of
+with the abort flag set. The next window starts as 4.2 gives, and its first
+sweep begins once the cut sweep's pipeline has drained, within 35 cycles of
+its becoming due (12.7 gives the final revision's figure). A reset of
 ``smp_clk`` also aborts the window in progress (6.2).
 
 5 Burst lists and configuration
@@ -301,13 +303,16 @@ the window's processing time.
 
 A list holds at most ``4 x LANES`` descriptors. Further descriptors of the
 same list are dropped and counted, even if the list is later rejected. An
-end-of-list packet with no open list closes an empty list.
+end-of-list packet with no open list closes an empty list, so it needs a free
+slot like any list, also when the list is then rejected.
 
 Window numbers are compared modulo 2^16: n is below m when
 ``(n - m) mod 2^16`` is 2^15 or more. The next window to start is k - 1,
 where k is the number of the latest half-window whose first sample was
 taken, or the due window while it waits for its list. Before the first such
-sample after a reset every window number is accepted.
+sample after a reset every window number is accepted. That sample's
+half-window f names the first window that can become due after the reset,
+and the lists closed before it are judged when it is taken (far list below).
 
 The outcome of each irregular case is fixed, and the checks apply in the
 order of the table:
@@ -331,19 +336,29 @@ order of the table:
                            and sends its status word with the no-list flag
    stale list              a closed list whose window number is below the
                            window now starting is freed without a count
-   both slots busy         a packet that needs a free slot waits, and
-                           ``desc_ready`` stays low until a slot is freed
+   far list                when the first sample of half-window f is taken
+                           after a reset, a closed list for window n, where
+                           ``(n - f) mod 2^16`` is 2 to 2^15 - 1, is freed and
+                           counted as rejected. Closed lists for f and f + 1
+                           are kept
+   both slots busy         a packet that needs a free slot waits at the head
+                           of the skid buffer, and ``desc_ready`` is low once
+                           the buffer is full
    ======================  ====================================================
 
-With at most one list ahead of the next window, both slots are busy only while
-a window is active and the next window's list is closed, so a waiting packet
-waits at most until the active window ends (30,666 cycles). The sequencer's
-lane loads also hold descriptor writes for up to ``LANES`` cycles a sweep
-(12.7 gives the final revision's waits).
+While at most one closed list waits for its window to start, both slots are
+busy only while a window is active and the next window's list is closed, so a
+waiting packet waits at most until the active window ends (30,666 cycles).
+Far lists can only be closed before the first sample that starts a
+half-window after a reset, and they are freed when it is taken. The
+sequencer's lane loads also hold descriptor writes for up to ``LANES``
+cycles a sweep (12.7 gives the final revision's waits).
 
 The rejected, duplicate and dropped counts are collected between window
 starts and reported in the status word of the window that starts next. Each
-saturates at its field's maximum.
+saturates at its field's maximum. A packet that waits for the slot of an
+aborted window is handled when that slot is freed, before or after the next
+window starts, and the order is free.
 
 Where an end-of-list or a configuration write is taken in the same cycle in
 which a window starts, the order is free.
@@ -382,9 +397,16 @@ number. The ``clk`` domain takes its window numbers only from these flags.
 ----------
 
 Each domain has an active-low reset, asserted asynchronously and released
-through a two-stage synchronizer in its domain. The sample FIFO's pointers
-are reset by either reset and released in their own domain. The ``clk``
-domain also sees ``smp_rst_n`` through a synchronizer of its own.
+through a two-stage synchronizer in its domain. The ``clk`` domain sees
+``smp_rst_n`` only as the output of a two-stage synchronizer on ``clk``,
+which is reset by ``rst_n`` alone. While ``rst_n`` is high, the ``clk``
+domain therefore restarts the grid from two or three ``clk`` edges after
+``smp_rst_n`` falls until two or three edges after it rises. The sample
+FIFO's write side is reset by either reset and released on ``smp_clk``. Its
+read side and the sample packer are reset by ``rst_n`` and cleared
+synchronously while the grid restarts. The read side takes the write pointer
+through three stages, one more than the restart, so a write pointer cleared
+by ``smp_rst_n`` never reaches it before the restart does.
 
 .. table:: Reset behaviour
 
@@ -395,11 +417,13 @@ domain also sees ``smp_rst_n`` through a synchronizer of its own.
                    in progress, both lists, the configuration and all unsent
                    output are dropped. ``desc_ready`` and ``sym_valid`` are
                    low while it lasts. The window grid, counted in the
-                   ``smp_clk`` domain, goes on unchanged, and samples that
-                   arrive during the reset, or within 3 cycles of
-                   ``smp_clk`` after its release, are counted but not stored.
-                   Processing resumes with the first window whose samples
-                   all arrive later, numbered on the unchanged grid.
+                   ``smp_clk`` domain, goes on unchanged. Samples taken
+                   during the reset or at the first edge of ``smp_clk``
+                   after its release are counted but not stored. A sample
+                   at the second edge may be stored or not, and later
+                   samples are stored. Processing resumes with the first
+                   window whose two halves were stored whole, numbered on
+                   the unchanged grid.
    smp_rst_n       The grid restarts at sample 0. The ``clk`` domain aborts
    alone           the window in progress (its status word is sent), and
                    drops every closed or open list. The configuration, the
@@ -413,15 +437,19 @@ a grid-restart packet arrives, so the rest of a list that was cut by the
 reset is never taken for a new list. The sender sends a grid restart after
 every reset, power-on included, before its first new list. Packets taken in
 the few cycles before the ``clk`` domain sees a ``smp_rst_n`` may be handled
-normally or discarded, and the order is free.
+normally or discarded, and the order is free. A window whose start falls in
+the cycle in which the ``clk`` domain first sees the restart is either not
+started, and sends no words, or started and aborted at once, with its status
+and timing words. Which of the two happens is free.
 
-Each reset must be held low for at least 8 cycles of ``smp_clk`` (130.2 ns),
-which covers both synchronizers and the FIFO's pointers. The sender must keep
-``smp_valid`` low for 16 cycles of ``smp_clk`` after ``smp_rst_n`` rises. The
-port ignores ``smp_valid`` for at least the first 14 of them (a counter of
-12 cycles after the synchronizer's release), so sample 0 does not depend on
-which edge the synchronizer releases on. Packets on the descriptor port in
-the first cycle after ``desc_ready`` rises are accepted normally.
+Each reset must be held low for at least 8 cycles of ``smp_clk`` (130.2 ns,
+about 15 cycles of ``clk``), which covers every synchronizer and the FIFO's
+pointers. The sender must keep ``smp_valid`` low for 16 cycles of
+``smp_clk`` after ``smp_rst_n`` rises. The port ignores ``smp_valid`` for at
+least the first 14 of them (a counter of 12 cycles after the synchronizer's
+release), so sample 0 does not depend on which edge the synchronizer
+releases on. Packets on the descriptor port in the first cycle after
+``desc_ready`` rises are accepted normally.
 
 6.3 Modes and scan
 ------------------
@@ -606,10 +634,12 @@ the upper limit.
 
 The sequencer counts, for each window, the cycles of its longest sweep and the
 cycles of the whole window. A sweep counts from its sweep_start to the cycle
-in which its completion is seen, both included. A window counts from its
-start to the completion of its last sweep, or to its abort. A window with no
-completed sweep reports a sweep count of 0. Both appear in the window's
-timing word, where the bounds are 1,088 cycles a sweep and 30,666 a window.
+in which its completion is seen, both included. A window counts from the
+cycle in which its first sweep may begin to the completion of its last
+sweep, or to its abort. A window with no completed sweep reports a sweep
+count of 0, and a window without sweeps (no list, or an empty list) a window
+count of 1. Both counts appear in the window's timing word, where the bounds
+are 1,088 cycles a sweep and 30,666 a window.
 
 9 Budgets
 =========

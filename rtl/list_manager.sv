@@ -9,8 +9,7 @@ module list_manager
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        grid_rst_n,
-  output logic        grid_restart,
+  input  logic        grid_restart,
 
   // skid buffer head
   input  logic        packet_valid,
@@ -64,7 +63,6 @@ module list_manager
   logic [6:0]  count_next  [2];
 
   config_t     config_q;
-  logic        grid_live;
   logic        discarding;
   logic        next_known;
   logic [15:0] next_window;
@@ -102,6 +100,12 @@ module list_manager
   logic [1:0]  stale;
   logic [15:0] stale_distance [2];
   logic        claim_slot;
+
+  logic [15:0] flag_window;
+  logic        judging;
+  logic [15:0] judge_distance [2];
+  logic [1:0]  judge_reject;
+  logic [3:0]  rejected_total;
 
   // ==========================================================================
   // Packet decode
@@ -219,6 +223,28 @@ module list_manager
   assign claim_slot = claim_hit[1];
 
   // ==========================================================================
+  // Lists closed before the first half-window flag
+  // ==========================================================================
+
+  // Every end-of-list is accepted until the first flag after a reset gives
+  // the window numbers. The first window that can then become due is the
+  // flag's own half-window f, so at that flag a closed list more than one
+  // past f is freed at once and never holds its slot until the grid
+  // reaches it.
+  assign flag_window = window_ready ? half_number - 16'd2 : half_number - 16'd1;
+  assign judging     = half_start & ~next_known & ~grid_restart;
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      judge_distance[i] = slot_window[i] - half_number;
+      judge_reject[i]   = judging & (slot_state[i] == SLOT_CLOSED)
+                        & (judge_distance[i] > 16'd1) & ~judge_distance[i][15];
+    end
+  end
+
+  assign rejected_total = {1'b0, rejected_count} + {3'b000, judge_reject[0]} + {3'b000, judge_reject[1]};
+
+  // ==========================================================================
   // Slot states
   // ==========================================================================
 
@@ -240,6 +266,10 @@ module list_manager
         if (claim_hit[i]) begin
           state_next[i] = SLOT_ACTIVE;
         end else if (stale[i]) begin
+          state_next[i] = SLOT_FREE;
+        end
+      end else if (judging) begin
+        if (judge_reject[i]) begin
           state_next[i] = SLOT_FREE;
         end
       end else if (list_slot == 1'(i)) begin
@@ -288,7 +318,7 @@ module list_manager
       next_known <= 1'b0;
     end else if (half_start) begin
       next_known  <= 1'b1;
-      next_window <= window_ready ? half_number - 16'd2 : half_number - 16'd1;
+      next_window <= flag_window;
     end else if (starting) begin
       next_window <= offer_window + 16'd1;
     end
@@ -307,6 +337,8 @@ module list_manager
       rejected_count  <= 3'd0;
       duplicate_count <= 3'd0;
       dropped_count   <= 6'd0;
+    end else if (judging) begin
+      rejected_count <= (rejected_total > 4'd7) ? 3'd7 : rejected_total[2:0];
     end else begin
       if (reject && (late || early) && rejected_count != 3'd7) begin
         rejected_count <= rejected_count + 3'd1;
@@ -321,20 +353,8 @@ module list_manager
   end
 
   // ==========================================================================
-  // Grid restart and discard period
+  // Discard period
   // ==========================================================================
-
-  // The restart indicator follows smp_rst_n alone, so a reset of clk alone
-  // does not restart the grid.
-  always_ff @(posedge clk or negedge grid_rst_n) begin
-    if (!grid_rst_n) begin
-      grid_live <= 1'b0;
-    end else begin
-      grid_live <= 1'b1;
-    end
-  end
-
-  assign grid_restart = ~grid_live;
 
   // Either reset opens a discard period, and only a grid-restart packet ends
   // it, so the tail of a list cut by a reset is never taken for a new list.

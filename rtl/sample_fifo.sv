@@ -12,6 +12,7 @@ module sample_fifo #(
 
   input  logic             read_clk,
   input  logic             read_rst_n,
+  input  logic             read_clear,
   output logic             read_valid,
   output logic [WIDTH-1:0] read_data
 );
@@ -49,12 +50,10 @@ module sample_fifo #(
     end
   end
 
-  always_ff @(posedge write_clk or negedge write_rst_n) begin
-    if (!write_rst_n) begin
-      for (int i = 0; i < 8; i++) begin
-        storage[i] <= '0;
-      end
-    end else if (push) begin
+  // The entries take no reset, because the read side outlives a write-side
+  // reset and an entry cleared under a read would reach clk unsynchronized.
+  always_ff @(posedge write_clk) begin
+    if (push) begin
       storage[write_binary[2:0]] <= write_data;
     end
   end
@@ -72,8 +71,14 @@ module sample_fifo #(
   // Read side (clk)
   // ==========================================================================
 
+  // smp_rst_n clears the write pointer and, through the grid synchronizer,
+  // the read side. A third stage here lets the grid restart reach the read
+  // side no later than the cleared pointer does, so a pointer torn by the
+  // reset is never read as entries.
   for (genvar b = 0; b < 4; b++) begin : g_write_pointer_sync
-    sync_bit u_sync (
+    sync_bit #(
+      .STAGES (3)
+    ) u_sync (
       .clk   (read_clk),
       .rst_n (read_rst_n),
       .d     (write_gray[b]),
@@ -87,6 +92,11 @@ module sample_fifo #(
   // the entry is read only once the synchronized write pointer shows it
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
+      read_binary <= 4'd0;
+      read_gray   <= 4'd0;
+      read_valid  <= 1'b0;
+      read_data   <= '0;
+    end else if (read_clear) begin
       read_binary <= 4'd0;
       read_gray   <= 4'd0;
       read_valid  <= 1'b0;
