@@ -680,9 +680,9 @@ def window_cycles(timing, groups, stages, count, revision="base"):
     return cycles
 
 
-def far_list(window, starting):
-    """A closed list more than one window past the window that starts."""
-    return 2 <= (window - starting) & MASK16 < 0x8000
+def far_list(window, first):
+    """A closed list two or more windows past the first half-window after a reset."""
+    return 2 <= (window - first) & MASK16 < 0x8000
 
 
 class ListSlot:
@@ -817,17 +817,10 @@ class Simulation:
         record.config = self.config
         freed = False
         for slot in list(self.slots):
-            if slot.state != "closed" or slot.window == number:
-                continue
-            if diff16(slot.window, number) < 0:
+            if slot.state == "closed" and diff16(slot.window, number) < 0:
                 self.slots.remove(slot)
                 freed = True
                 self.log(now, "stale list for window %d freed" % slot.window)
-            elif far_list(slot.window, number):
-                self.slots.remove(slot)
-                self.counts[0] += 1
-                freed = True
-                self.log(now, "far list for window %d freed and rejected" % slot.window)
         if freed:
             self.release_port(now, "start")
         taken = self.closed_list(number)
@@ -977,7 +970,8 @@ class Simulation:
             self.port_free = max(self.port_free, now + 2 * CLK_PERIOD_NS)
 
     def release_port(self, now, cause):
-        """A slot freed by a window start or a reset releases the waiting packets.
+        """A slot freed by a window start, a half-window flag or a reset releases
+        the waiting packets.
 
         They act after that event in every cycle timing, so they are marked
         and kept out of the margin checks."""
@@ -1078,6 +1072,8 @@ class Simulation:
             raise ModelError("half-window %d begins while window %d waits" % (half, self.waiting[1]))
         if half >= 2:
             self.flag_times.append(now)
+        if self.latest_half is None:
+            self.judge_lists(now, half & MASK16)
         self.latest_half = half & MASK16
         number = (half - 2) & MASK16
         if self.busy():
@@ -1092,6 +1088,18 @@ class Simulation:
                 self.log(now, "window %d due, waits for its list" % number)
         else:
             self.log(now, "half %d begins, no window starts" % half)
+
+    def judge_lists(self, now, first):
+        """Lists closed before the first half-window flag after a reset."""
+        freed = False
+        for slot in list(self.slots):
+            if slot.state == "closed" and far_list(slot.window, first):
+                self.slots.remove(slot)
+                self.counts[0] += 1
+                freed = True
+                self.log(now, "far list for window %d freed and rejected" % slot.window)
+        if freed:
+            self.release_port(now, "flag")
 
     def catch_packets(self, now, words, taken):
         """smp_rst_n with the packets it catches: the first taken of them act
@@ -1290,7 +1298,7 @@ def check_margins(simulation):
     flags = simulation.flag_times
     for time_ns, word, held in simulation.handled:
         for flag in flags:
-            if abs(time_ns - flag) < PACKET_MARGIN_NS:
+            if held != "flag" and abs(time_ns - flag) < PACKET_MARGIN_NS:
                 raise ModelError("packet at %.0f ns within the margin of a half-window start at %.0f ns"
                                  % (time_ns, flag))
         if packet_type(word) not in (PACKET_END_OF_LIST, PACKET_CONFIG) or held == "start":

@@ -619,7 +619,13 @@ def case_reset_edge(lanes):
 
 
 def case_far_lists(lanes):
-    """Lists closed for far windows after rst_n, freed and rejected at the next window start."""
+    """Lists closed for far windows after rst_n, freed and rejected when the
+    first half-window after it begins.
+
+    The lists name windows 0x4000 and 0x4001 past half-window 2, the first
+    that begins after the reset, and fill both list slots. The flag of
+    half-window 2 frees them, so window 2 takes its own list and its status
+    word counts 2 rejected lists, and every later window takes its list."""
     b = Builder("far_lists", lanes, 1111)
     first = 2
     windows = 6

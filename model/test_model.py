@@ -426,49 +426,159 @@ FAR_FIRST = 2
 FAR_WINDOWS = 6
 
 
-def far_list_failures():
-    """Lists for windows 0x4000 and 0x4001 past the first window due after
-    rst_n must be freed at its start and counted in its status word, so
-    that every later window starts with its own list."""
-    stimulus = CASES["far_lists"](LANES)
-    simulation = Simulation(stimulus, Timeline(stimulus), TIMING_NOMINAL)
-    failures = []
+class WindowStartFarLists(Simulation):
+    """Wrong form of the rule: far lists are freed and counted only when a
+    window starts, so they hold both slots until then and the starting
+    window loses its own list."""
+
+    def judge_lists(self, now, first):
+        pass
+
+    def start_window(self, now, epoch, number, due, half, trigger=None):
+        for slot in list(self.slots):
+            if slot.state == "closed" and model.far_list(slot.window, number):
+                self.slots.remove(slot)
+                self.counts[0] += 1
+                self.release_port(now, "start")
+        super().start_window(now, epoch, number, due, half, trigger)
+
+
+class UnjudgedFarLists(Simulation):
+    """Release behaviour: lists closed before the first flag are never judged."""
+
+    def judge_lists(self, now, first):
+        pass
+
+
+def far_outcomes(stimulus, simulation_class):
+    """(no list, bursts, rejected) of each window of epoch 0, and the model's
+    complaint if the run stopped."""
+    simulation = simulation_class(stimulus, Timeline(stimulus), TIMING_NOMINAL)
     stopped = []
     try:
         simulation.run()
     except ModelError as error:
         stopped.append(str(error))
-    records = {r.number: r for r in simulation.records}
-    first = records.get(FAR_FIRST)
-    if first is None or not first.words:
-        return ["window %d never ends" % FAR_FIRST] + stopped
-    status = status_fields(first.words[-2])
-    if (status["no_list"], status["rejected"]) != (1, 2):
-        failures.append("window %d has no_list %d and %d rejected lists, expected 1 and 2"
-                        % (FAR_FIRST, status["no_list"], status["rejected"]))
-    for number in range(FAR_FIRST + 1, FAR_FIRST + FAR_WINDOWS):
-        record = records.get(number)
-        if record is None or not record.words:
-            failures.append("window %d never ends" % number)
-        elif status_fields(record.words[-2])["bursts"] != 1 or record.symbols is None:
-            failures.append("window %d starts without its list" % number)
+    outcomes = {}
+    for record in simulation.records:
+        if record.epoch == 0 and record.words:
+            status = status_fields(record.words[-2])
+            outcomes[record.number] = (status["no_list"], status["bursts"], status["rejected"])
+    return outcomes, stopped
+
+
+def far_list_failures(simulation_class=Simulation):
+    """Lists for windows 0x4000 and 0x4001 past half-window 2, the first
+    after rst_n, must be freed when it begins, so window 2 takes its own
+    list and counts 2 rejected lists, and every later window takes its list."""
+    outcomes, stopped = far_outcomes(CASES["far_lists"](LANES), simulation_class)
+    failures = []
+    for number in range(FAR_FIRST, FAR_FIRST + FAR_WINDOWS):
+        want = (0, 1, 2 if number == FAR_FIRST else 0)
+        got = outcomes.get(number)
+        if got != want:
+            failures.append("window %d has (no list, bursts, rejected) %s, expected %s"
+                            % (number, got, want))
     return failures + stopped
+
+
+def far_stimulus(name, ahead, later, early=0):
+    """rst_n alone in half-window 1, end-of-lists for the windows ahead of
+    half-window 2 before it begins, early end-of-lists after it, and the
+    lists of the windows in later, each in the half-window before it is due."""
+    b = Builder(name, LANES, 1313)
+    for w in range(FAR_FIRST, FAR_FIRST + 3):
+        b.air(w, random_bursts(b.rng, 1, magnitude=(5.0, 8.0)))
+    power_up(b)
+    b.drive_to(FAR_FIRST - 1, 1000)
+    b.reset(RESET_CLK, 3, 8, 1300)
+    b.marker(b.junk(), during=True)
+    for distance in ahead:
+        b.send_list((FAR_FIRST + distance) & 0xFFFF, junk=b.junk(), during=True)
+    b.drive_to(FAR_FIRST, 300)
+    for _ in range(early):
+        b.end_of_list(FAR_FIRST + 0x100, b.junk())
+    for w in range(FAR_FIRST, FAR_FIRST + 3):
+        b.drive_to(w + 1, 100)
+        if w in later:
+            b.send_list(w, junk=b.junk())
+    b.drive_to(FAR_FIRST + 4, 100)
+    return b.build()
+
+
+# Lists closed before half-window 2 begins, lists sent after it, early
+# end-of-lists after it, and (no list, bursts, rejected) of windows 2 to 4.
+# A list 2^15 ahead lies below half-window 2, so it is kept and freed as
+# stale without a count when window 2 starts, and window 2 finds no list
+# because that list held its slot.
+FAR_BOUNDARIES = {
+    "far_edges":   ((2, 0x7FFF),      (2, 3, 4), 0, {2: (0, 1, 2), 3: (0, 1, 0), 4: (0, 1, 0)}),
+    "near_lists":  ((0, 1),           (4,),      0, {2: (0, 1, 0), 3: (0, 1, 0), 4: (0, 1, 0)}),
+    "below_first": ((0x8000, 1),      (4,),      0, {2: (1, 0, 0), 3: (0, 1, 0), 4: (0, 1, 0)}),
+    "saturated":   ((0x4000, 0x4001), (2, 3, 4), 6, {2: (0, 1, 7), 3: (0, 1, 0), 4: (0, 1, 0)}),
+}
+
+
+def far_boundary_failures(simulation_class=Simulation):
+    failures = []
+    for name, (ahead, later, early, want) in sorted(FAR_BOUNDARIES.items()):
+        outcomes, stopped = far_outcomes(far_stimulus(name, ahead, later, early), simulation_class)
+        for number, expected in sorted(want.items()):
+            if outcomes.get(number) != expected:
+                failures.append("%s: window %d has (no list, bursts, rejected) %s, expected %s"
+                                % (name, number, outcomes.get(number), expected))
+        failures += ["%s: %s" % (name, text) for text in stopped]
+    return failures
 
 
 class FarLists(unittest.TestCase):
 
-    def test_far_lists_are_freed_and_counted(self):
+    def test_far_lists_are_freed_at_the_first_flag(self):
         self.assertEqual(far_list_failures(), [])
-        self.assertTrue(model.far_list(0x4002, 2))
+        self.assertTrue(model.far_list(4, 2))
         self.assertTrue(model.far_list(0x8001, 2))
+        self.assertFalse(model.far_list(2, 2))
         self.assertFalse(model.far_list(3, 2))
         self.assertFalse(model.far_list(0x8002, 2))
 
-    def test_check_rejects_far_lists_kept(self):
-        with mock.patch.object(model, "far_list", lambda window, starting: False):
-            failures = far_list_failures()
-        print("\n  far lists kept: %s" % failures[0])
+    def test_boundaries_and_saturation(self):
+        self.assertEqual(far_boundary_failures(), [])
+
+    def test_boundary_cases_meet_the_margins(self):
+        for name, (ahead, later, early, _) in sorted(FAR_BOUNDARIES.items()):
+            expected_output(far_stimulus(name, ahead, later, early))
+
+    def test_saturated_count_is_eight(self):
+        ahead, later, early, _ = FAR_BOUNDARIES["saturated"]
+        stimulus = far_stimulus("saturated", ahead, later, early)
+        simulation = Simulation(stimulus, Timeline(stimulus), TIMING_NOMINAL)
+        simulation.run()
+        record = [r for r in simulation.records if r.number == FAR_FIRST][0]
+        self.assertEqual(record.counts[0], 8)
+
+    def test_check_rejects_window_start_rule(self):
+        failures = far_list_failures(WindowStartFarLists)
+        print("\n  far lists freed at a window start: %s" % failures[0])
         self.assertTrue(failures)
+        self.assertTrue(far_boundary_failures(WindowStartFarLists))
+
+    def test_check_rejects_unjudged_lists(self):
+        failures = far_list_failures(UnjudgedFarLists)
+        print("\n  far lists never judged: %s" % failures[0])
+        self.assertTrue(failures)
+        self.assertTrue(far_boundary_failures(UnjudgedFarLists))
+
+    def test_check_rejects_wrong_boundaries(self):
+        wrong = {
+            "one ahead": lambda window, first: 1 <= (window - first) & 0xFFFF < 0x8000,
+            "2^15 ahead": lambda window, first: 2 <= (window - first) & 0xFFFF <= 0x8000,
+            "2^15 - 1 kept": lambda window, first: 2 <= (window - first) & 0xFFFF < 0x7FFF,
+        }
+        for label, rule in sorted(wrong.items()):
+            with mock.patch.object(model, "far_list", rule):
+                failures = far_boundary_failures()
+            print("\n  far list from %s: %s" % (label, failures[0] if failures else "none"))
+            self.assertTrue(failures)
 
 
 # ============================================================================
