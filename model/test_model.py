@@ -427,9 +427,8 @@ FAR_WINDOWS = 6
 
 
 class WindowStartFarLists(Simulation):
-    """Wrong form of the rule: far lists are freed and counted only when a
-    window starts, so they hold both slots until then and the starting
-    window loses its own list."""
+    """The window-start form of the rule, which is wrong. Far lists hold
+    both slots until a window starts, so that window loses its own list."""
 
     def judge_lists(self, now, first):
         pass
@@ -444,7 +443,7 @@ class WindowStartFarLists(Simulation):
 
 
 class UnjudgedFarLists(Simulation):
-    """Release behaviour: lists closed before the first flag are never judged."""
+    """The release behaviour, which never judges lists closed before the first flag."""
 
     def judge_lists(self, now, first):
         pass
