@@ -78,7 +78,9 @@
       "+test=reset_both",
       "+test=slow_consumer",
       "+test=overrun",
-      "+test=reset_edge"
+      "+test=reset_edge",
+      "+test=far_lists",
+      "+test=reset_smp_phases"
     ]
   },
   "spec": "doc/spec.rst",

@@ -56,6 +56,7 @@ WINDOW_FULL_LOAD = 0x08
 WINDOW_NO_SWEEP = 0x10
 WINDOW_SWEPT = 0x20
 WINDOW_WAITED_DEADLINE = 0x40
+WINDOW_CHOICE = 0x80
 
 STATUS_MASK = 0xFFFFFFFE
 TIMING_MASK = 0xC0000000
@@ -505,13 +506,15 @@ class Stimulus:
     def event(self, op, arg=0, data=0):
         self.events.append(Event(len(self.samples), op, arg, data))
 
-    def packet(self, word, during=False):
-        self.event(OP_PACKET, 1 if during else 0, word)
+    def packet(self, word, during=False, caught=False):
+        self.event(OP_PACKET, 2 if caught else (1 if during else 0), word)
 
-    def reset(self, kind, phase, length, delta_ps):
+    def reset(self, kind, phase, length, delta_ps, lead_ps=0):
         if length < 8:
             raise ModelError("reset shorter than 8 smp_clk cycles")
-        self.event(OP_RESET, kind | (phase << 2) | (length << 10), delta_ps)
+        if lead_ps > delta_ps:
+            raise ModelError("caught packets before the smp_clk edge of their reset")
+        self.event(OP_RESET, kind | (phase << 2) | (length << 10), delta_ps | (lead_ps << 16))
 
     def rate(self, cycles):
         self.event(OP_RATE, cycles)
@@ -544,6 +547,7 @@ class Timeline:
     def __init__(self, stimulus):
         self.captures = []
         self.packets = []
+        self.caught = {}
         self.resets = [(RESET_BOTH, 0.0, posedge_time(POWER_UP_CYCLES) + 1.0)]
         self.sym_modes = [(0.0, SYM_ALWAYS, 0, 0)]
         self.end_time = None
@@ -570,7 +574,16 @@ class Timeline:
                 if item.op == OP_PACKET:
                     if item.arg and not during:
                         raise ModelError("packet marked for a reset without one")
-                    self.packets.append((during or now, item.data))
+                    if item.arg == 2:
+
+                        # pushed ahead of the reset's edge; which of these the
+                        # port takes before the clk domain sees the reset is free
+                        if self.resets[-1][0] != RESET_SMP:
+                            raise ModelError("caught packets need smp_rst_n alone")
+                        self.caught[len(self.packets)] = len(self.resets) - 1
+                        self.packets.append((caught, item.data))
+                    else:
+                        self.packets.append((during or now, item.data))
                 elif item.op == OP_RESET:
                     kind = item.arg & 3
                     phase = (item.arg >> 2) & 0xFF
@@ -579,6 +592,7 @@ class Timeline:
                     start = (posedge_time(current + phase) if phase else now) + delta
                     release = start + length * SMP_PERIOD_NS
                     during = start + min(length - 2, 6) * SMP_PERIOD_NS
+                    caught = start - ((item.data >> 16) & 0xFFFF) / 1000.0
                     self.resets.append((kind, start, release))
                     if kind != RESET_CLK:
                         current = first_posedge_after(release) + IGNORE_CYCLES - 1
@@ -666,6 +680,11 @@ def window_cycles(timing, groups, stages, count, revision="base"):
     return cycles
 
 
+def far_list(window, first):
+    """A closed list two or more windows past the first half-window after a reset."""
+    return 2 <= (window - first) & MASK16 < 0x8000
+
+
 class ListSlot:
     def __init__(self):
         self.state = "open"
@@ -699,6 +718,8 @@ class WindowRecord:
         self.cycle_range = (0, 0)
         self.carry_out = None
         self.symbols = None
+        self.alternatives = []
+        self.choice_reset = None
 
     def describe(self):
         state = "aborted" if self.aborted else ("no list" if self.no_list else "%d bursts" % len(self.bursts))
@@ -708,9 +729,10 @@ class WindowRecord:
 
 
 class Simulation:
-    def __init__(self, stimulus, timeline, timing):
+    def __init__(self, stimulus, timeline, timing, taken=None):
         self.timeline = timeline
         self.timing = timing
+        self.taken = taken or {}
         self.revision = stimulus.revision
         self.lanes = stimulus.lanes
         self.capacity = 4 * stimulus.lanes
@@ -793,10 +815,14 @@ class Simulation:
         record.due = due
         record.due_half = half
         record.config = self.config
+        freed = False
         for slot in list(self.slots):
             if slot.state == "closed" and diff16(slot.window, number) < 0:
                 self.slots.remove(slot)
+                freed = True
                 self.log(now, "stale list for window %d freed" % slot.window)
+        if freed:
+            self.release_port(now, "start")
         taken = self.closed_list(number)
         if taken is not None:
             self.slots.remove(taken)
@@ -943,6 +969,17 @@ class Simulation:
             self.blocked = False
             self.port_free = max(self.port_free, now + 2 * CLK_PERIOD_NS)
 
+    def release_port(self, now, cause):
+        """A slot freed by a window start, a half-window flag or a reset releases
+        the waiting packets.
+
+        They act after that event in every cycle timing, so they are marked
+        and kept out of the margin checks."""
+        if self.blocked:
+            for entry in self.queue:
+                entry[2] = cause
+            self.unblock(now)
+
     def handle_packet(self, now, word):
         kind = packet_type(word)
         if self.discard:
@@ -1017,11 +1054,11 @@ class Simulation:
     def smp_reset(self, now):
         if self.waiting is not None:
             raise ModelError("smp_rst_n while window %d waits for its list" % self.waiting[1])
+        self.release_port(now, "reset")
         if self.busy():
             self.abort_window(now)
         self.slots = []
         self.open_slot = None
-        self.blocked = False
         self.discard = True
         self.latest_half = None
         self.previous = None
@@ -1035,6 +1072,8 @@ class Simulation:
             raise ModelError("half-window %d begins while window %d waits" % (half, self.waiting[1]))
         if half >= 2:
             self.flag_times.append(now)
+        if self.latest_half is None:
+            self.judge_lists(now, half & MASK16)
         self.latest_half = half & MASK16
         number = (half - 2) & MASK16
         if self.busy():
@@ -1049,6 +1088,31 @@ class Simulation:
                 self.log(now, "window %d due, waits for its list" % number)
         else:
             self.log(now, "half %d begins, no window starts" % half)
+
+    def judge_lists(self, now, first):
+        """Lists closed before the first half-window flag after a reset."""
+        freed = False
+        for slot in list(self.slots):
+            if slot.state == "closed" and far_list(slot.window, first):
+                self.slots.remove(slot)
+                self.counts[0] += 1
+                freed = True
+                self.log(now, "far list for window %d freed and rejected" % slot.window)
+        if freed:
+            self.release_port(now, "flag")
+
+    def catch_packets(self, now, words, taken):
+        """smp_rst_n with the packets it catches: the first taken of them act
+        before the clk domain sees the reset, the others are discarded."""
+        if words and (self.queue or self.blocked):
+            raise ModelError("packets caught by the reset at %.0f ns wait behind others" % now)
+        for word in words[:taken]:
+            if not self.handle_packet(now, word):
+                raise ModelError("a packet caught by the reset at %.0f ns waits for a slot" % now)
+            self.handled.append((now, word, "caught"))
+        self.smp_reset(now)
+        for word in words[taken:]:
+            self.queue.append([now, word, "caught"])
 
     # main loop
 
@@ -1075,14 +1139,21 @@ class Simulation:
             if grid % HALF == 0:
                 external.append((time_ns + self.timing.flag_latency, len(external), "flag",
                                  (epoch, grid // HALF)))
-        for kind, assert_ns, release_ns in self.timeline.resets:
-            external.append((assert_ns, len(external), "assert", kind))
+        # caught packets go first, so that one pushed with the reset's edge
+        # still reaches it
+        for ordinal, (time_ns, word) in enumerate(self.timeline.packets):
+            if ordinal in self.timeline.caught:
+                external.append((time_ns, len(external), "packet", (word, ordinal)))
+        for ordinal, (kind, assert_ns, release_ns) in enumerate(self.timeline.resets):
+            external.append((assert_ns, len(external), "assert", (kind, ordinal)))
             external.append((release_ns + 3 * CLK_PERIOD_NS, len(external), "release", kind))
-        for time_ns, word in self.timeline.packets:
-            external.append((time_ns, len(external), "packet", word))
+        for ordinal, (time_ns, word) in enumerate(self.timeline.packets):
+            if ordinal not in self.timeline.caught:
+                external.append((time_ns, len(external), "packet", (word, ordinal)))
         external.sort()
+        caught = {}
 
-        queue = deque()
+        queue = self.queue = deque()
         index = 0
         infinity = float("inf")
         while True:
@@ -1108,27 +1179,34 @@ class Simulation:
                 if kind == "flag":
                     self.half_flag(now, payload[0], payload[1])
                 elif kind == "packet":
-                    queue.append((now, payload))
-                elif kind == "assert":
-                    self.reset_times.append((payload, now))
-                    if payload == RESET_SMP:
-                        self.smp_reset(now)
+                    word, ordinal = payload
+                    if ordinal in self.timeline.caught:
+                        caught.setdefault(self.timeline.caught[ordinal], []).append(word)
                     else:
-                        self.clk_reset(now, payload)
+                        queue.append([now, word, None])
+                elif kind == "assert":
+                    reset_kind, ordinal = payload
+                    self.reset_times.append((reset_kind, now))
+                    if reset_kind == RESET_SMP:
+                        self.catch_packets(now, caught.pop(ordinal, []), self.taken.get(ordinal, 0))
+                    else:
+                        self.clk_reset(now, reset_kind)
                 elif kind == "release" and payload != RESET_SMP:
                     self.in_reset = False
                     self.port_free = max(self.port_free, now)
                 continue
-            word = queue[0][1]
+            _, word, held = queue[0]
             if self.handle_packet(now, word):
                 queue.popleft()
                 self.port_free = now + self.timing.packet_cycles * CLK_PERIOD_NS
-                self.handled.append((now, word))
+                self.handled.append((now, word, held))
             else:
                 self.blocked = True
                 self.log(now, "descriptor waits for a free list slot")
         if queue:
             raise ModelError("%d packets never taken" % len(queue))
+        if caught:
+            raise ModelError("packets caught by a reset never reached it")
         self.settle_output()
         return self.records
 
@@ -1144,13 +1222,12 @@ class Expectation:
         self.notes = notes
 
 
-def expected_output(stimulus):
-    """Simulate the stimulus under three timing assumptions. The windows and
-    their words must not depend on the assumption."""
-    timeline = Timeline(stimulus)
+def settled_run(stimulus, timeline, taken):
+    """Simulate under three timing assumptions. The windows and their words
+    must not depend on the assumption."""
     results = {}
     for timing in (TIMING_FAST, TIMING_NOMINAL, TIMING_SLOW):
-        simulation = Simulation(stimulus, timeline, timing)
+        simulation = Simulation(stimulus, timeline, timing, taken)
         records = simulation.run()
         results[timing.name] = (simulation, records)
 
@@ -1180,17 +1257,51 @@ def expected_output(stimulus):
         elif record.flags & WINDOW_NO_SWEEP:
             record.cycle_range = (0, EMPTY_WINDOW_LIMIT)
     check_margins(simulation)
+    return simulation, records
+
+
+def add_alternatives(records, other, reset):
+    """Windows whose words change when packets caught by one reset act."""
+    if [(r.epoch, r.number, len(r.words)) for r in records] != \
+            [(r.epoch, r.number, len(r.words)) for r in other]:
+        raise ModelError("packets caught by reset %d change which windows run" % reset)
+    for record, changed in zip(records, other):
+        outcomes = [(record.words, record.masks)]
+        outcomes += [(r.words, r.masks) for r in record.alternatives]
+        if (changed.words, changed.masks) in outcomes:
+            continue
+        if (record.flags | changed.flags) & WINDOW_LOSSY:
+            raise ModelError("window %d may lose bursts and has two outcomes" % record.number)
+        if record.choice_reset not in (None, reset):
+            raise ModelError("packets caught by two resets change window %d" % record.number)
+        record.choice_reset = reset
+        changed.deadline = record.deadline
+        record.alternatives.append(changed)
+
+
+def expected_output(stimulus):
+    """Expected windows, each with the other outcomes that packets caught by
+    a reset allow."""
+    timeline = Timeline(stimulus)
+    simulation, records = settled_run(stimulus, timeline, {})
+    counts = {}
+    for reset in timeline.caught.values():
+        counts[reset] = counts.get(reset, 0) + 1
+    for reset, count in sorted(counts.items()):
+        for taken in range(1, count + 1):
+            _, other = settled_run(stimulus, timeline, {reset: taken})
+            add_alternatives(records, other, reset)
     return Expectation(timeline, records, simulation.notes)
 
 
 def check_margins(simulation):
     flags = simulation.flag_times
-    for time_ns, word in simulation.handled:
+    for time_ns, word, held in simulation.handled:
         for flag in flags:
-            if abs(time_ns - flag) < PACKET_MARGIN_NS:
+            if held != "flag" and abs(time_ns - flag) < PACKET_MARGIN_NS:
                 raise ModelError("packet at %.0f ns within the margin of a half-window start at %.0f ns"
                                  % (time_ns, flag))
-        if packet_type(word) not in (PACKET_END_OF_LIST, PACKET_CONFIG):
+        if packet_type(word) not in (PACKET_END_OF_LIST, PACKET_CONFIG) or held == "start":
             continue
         for start, trigger in simulation.start_times:
             if time_ns != trigger and abs(time_ns - start) < PACKET_MARGIN_NS:
@@ -1217,8 +1328,10 @@ def check_margins(simulation):
             if abs(time_ns - timeout) < RESET_MARGIN_NS:
                 raise ModelError("reset at %.0f ns near the end of a list wait at %.0f ns"
                                  % (time_ns, timeout))
-        for handled, word in simulation.handled:
+        for handled, word, held in simulation.handled:
             after = 30 * CLK_PERIOD_NS if kind == RESET_SMP else 0.0
+            if held in ("reset", "caught"):
+                continue
             if time_ns - RESET_MARGIN_NS < handled < time_ns + after:
                 raise ModelError("packet at %.0f ns too close to a reset at %.0f ns"
                                  % (handled, time_ns))
