@@ -1186,39 +1186,45 @@ The re-estimation adds logic to the units listed below.
 The specification plans the final revision at about 8% more logic than the
 base, which places it at about 48% utilization in the base outline, or about
 1,239,000 um2 of synthesized cells over the 2,581,455 um2 outside the SRAMs.
-The table below gives the patch's synthesized area by unit and by kind of
-cell, as the difference to the base's 1,138,979 um2, before and after the
-two changes of this section (the estimate loads of 12.7 and the slot sum
-seeded with its rounding term in 12.3). Flip-flops include their reset, and
-the kit has no full adder, so adders and multipliers appear as XOR cells and
-other logic. Buffers and tie cells are left out
-(``flow/scripts/unit_kinds.tcl``). The row of other units holds the
-differences of unchanged units between two syntheses, and rows are rounded
-to 1 um2.
+The measured estimate of 12.3 does not fit that plan. The table below gives
+the patch's synthesized area by unit and by kind of cell, as the difference
+between ``make VARIANT=final unit-report`` and ``make VARIANT=base
+unit-report``, both on the base RTL of commit 593649d with the patch of
+commit 8a68988. Flip-flops include their reset, and the kit has no full
+adder, so adders and multipliers appear as XOR cells and other logic.
+Buffers and tie cells are left out (``flow/scripts/unit_kinds.tcl``). The
+row of other units holds the differences of unchanged units between two
+syntheses, and rows are rounded to 1 um2.
 
 .. table:: Patch area by unit and kind (um2)
 
-   ======================  ==========  ========  ========  ========  ==========  ==========
-   Unit                    Flip-flops  Muxes     XOR       Other     Total       Before
-   ======================  ==========  ========  ========  ========  ==========  ==========
-   lanes (x8)              +8,622      -9,054    +3,992    +29,624   +33,183     +76,143
-   symbol processor        +27,091     +1,379    +3,571    +21,129   +53,169     +56,628
-   sequencer and loader    +1,813      +236      +44       +316      +2,408      +2,406
-   descriptor bank         +245        0         0         +647      +893        +893
-   descriptor input        +784        +216      -29       +32       +1,003      +1,159
-   symbol path and feed    +490        +125      0         +414      +1,028      +1,028
-   other units             0           0         +233      -151      +83         +136
-   total                   +39,044     -7,098    +7,810    +52,012   +91,767     +138,391
-   ======================  ==========  ========  ========  ========  ==========  ==========
+   ======================  ==========  ========  ========  ========  ==========
+   Unit                    Flip-flops  Muxes     XOR       Other     Total
+   ======================  ==========  ========  ========  ========  ==========
+   lanes (x8)              +8,622      -8,619    +5,153    +28,111   +33,267
+   symbol processor        +47,666     +1,506    +22,165   +63,807   +135,144
+   sequencer and loader    +1,813      +236      +44       +316      +2,408
+   descriptor bank         +245        0         0         +647      +893
+   descriptor input        +784        +291      -101      +62       +1,035
+   symbol path and feed    +490        +89       0         +23       +602
+   other units             0           0         +581      -4,019    -3,438
+   total                   +59,619     -6,497    +27,840   +88,947   +169,910
+   ======================  ==========  ========  ========  ========  ==========
 
-In the lanes, the two shadow estimate sets went (80 flip-flops a lane), and
+The base synthesizes to 1,142,520 um2 and the final revision to
+1,312,430 um2. The patch therefore adds 14.9% to the base, and the final
+revision fills 50.8% of the area outside the SRAMs, above the 47% to 49%
+that the floorplan check accepts for it.
+
+In the lanes, the shadow estimate sets are gone (80 flip-flops a lane), and
 what remains is the active set of ``e_(s-1)`` with the second half of the
 respread multiplier. In the symbol processor, the slot sums take 384
 flip-flops (two 24-bit sums for each of the eight lanes), the carry of D',
-the estimate and the lane number to the decision 119, and the measured
-estimate and the write request 50. The patch now adds 8.1% to the base and the
-final revision synthesizes to 1,230,746 um2, 47.7% of the area outside the
-SRAMs (``make VARIANT=final unit-report``).
+the estimate and the lane number to the decision 119, the write-back
+pipeline of 12.6 449 and the write request 21. A synthesis of
+``estimate_writeback`` alone, an estimate only, puts about 29,000 um2 of
+logic into the two products P, 13,000 um2 into R and 20,000 um2 into the
+divider.
 
 12.13 Verification
 ------------------
