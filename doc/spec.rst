@@ -1218,10 +1218,10 @@ that the floorplan check accepts for it.
 
 In the lanes, the shadow estimate sets are gone (80 flip-flops a lane), and
 what remains is the active set of ``e_(s-1)`` with the second half of the
-respread multiplier. In the symbol processor, the slot sums take 384
-flip-flops (two 24-bit sums for each of the eight lanes), the carry of D',
-the estimate and the lane number to the decision 119, the write-back
-pipeline of 12.6 449 and the write request 21. A synthesis of
+respread multiplier. In the symbol processor, the flip-flops are the slot
+sums (384, two 24-bit sums for each of the eight lanes), the carry of D',
+the estimate and the lane number to the decision (119), the write-back
+pipeline of 12.6 (449) and the write request (21). A synthesis of
 ``estimate_writeback`` alone, an estimate only, puts about 29,000 um2 of
 logic into the two products P, 13,000 um2 into R and 20,000 um2 into the
 divider.
