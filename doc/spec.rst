@@ -1190,7 +1190,7 @@ The measured estimate of 12.3 does not fit that plan. The table below gives
 the patch's synthesized area by unit and by kind of cell, as the difference
 between ``make VARIANT=final unit-report`` and ``make VARIANT=base
 unit-report``, both on the base RTL of commit 593649d with the patch of
-commit 8a68988. Flip-flops include their reset, and the kit has no full
+commit 117baa7. Flip-flops include their reset, and the kit has no full
 adder, so adders and multipliers appear as XOR cells and other logic.
 Buffers and tie cells are left out (``flow/scripts/unit_kinds.tcl``). The
 row of other units holds the differences of unchanged units between two
@@ -1202,18 +1202,18 @@ syntheses, and rows are rounded to 1 um2.
    Unit                    Flip-flops  Muxes     XOR       Other     Total
    ======================  ==========  ========  ========  ========  ==========
    lanes (x8)              +8,622      -8,619    +5,153    +28,111   +33,267
-   symbol processor        +47,666     +1,506    +22,165   +63,807   +135,144
+   symbol processor        +47,666     +1,106    +29,524   +62,099   +140,397
    sequencer and loader    +1,813      +236      +44       +316      +2,408
    descriptor bank         +245        0         0         +647      +893
    descriptor input        +784        +291      -101      +62       +1,035
    symbol path and feed    +490        +89       0         +23       +602
    other units             0           0         +581      -4,019    -3,438
-   total                   +59,619     -6,497    +27,840   +88,947   +169,910
+   total                   +59,619     -6,896    +35,199   +87,240   +175,163
    ======================  ==========  ========  ========  ========  ==========
 
 The base synthesizes to 1,142,520 um2 and the final revision to
-1,312,430 um2. The patch therefore adds 14.9% to the base, and the final
-revision fills 50.8% of the area outside the SRAMs, above the 47% to 49%
+1,317,683 um2. The patch therefore adds 15.3% to the base, and the final
+revision fills 51.0% of the area outside the SRAMs, above the 47% to 49%
 that the floorplan check accepts for it.
 
 In the lanes, the shadow estimate sets are gone (80 flip-flops a lane), and
@@ -1222,8 +1222,8 @@ respread multiplier. In the symbol processor, the flip-flops are the slot
 sums (384, two 24-bit sums for each of the eight lanes), the carry of D',
 the estimate and the lane number to the decision (119), the write-back
 pipeline of 12.6 (449) and the write request (21). A synthesis of
-``estimate_writeback`` alone, an estimate only, puts about 29,000 um2 of
-logic into the two products P, 13,000 um2 into R and 20,000 um2 into the
+``estimate_writeback`` alone, an estimate only, puts about 34,000 um2 of
+logic into the two products P, 14,000 um2 into R and 20,000 um2 into the
 divider.
 
 12.13 Verification
