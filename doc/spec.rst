@@ -1231,11 +1231,12 @@ divider.
 
 The reference model computes the final revision when it is given
 ``revision="final"``, and the base revision otherwise, whose output it leaves
-unchanged. The folders ``final_workload``, ``final_estimates`` and
-``final_resets`` of ``tests/cases`` hold the final revision's vectors, with
-the revision in word 10 of ``meta.hex``. They cover full capacity with a
-weight, the weights 0, 128 and 255, saturated measured estimates, a burst
-whose descriptor estimates lie far from its channel, an empty window, S = 0,
-and the weight across each reset alone and both together. The model's
+unchanged. The folders ``final_workload``, ``final_estimates``,
+``final_resets``, ``final_blend`` and ``final_writeback_resets`` of
+``tests/cases`` hold the final revision's vectors, with the revision in word
+10 of ``meta.hex``. They cover full capacity with a weight, the weights 0,
+128 and 255, saturated measured estimates, a burst whose descriptor
+estimates are off in phase from its channel, an empty window, S = 0, and the
+weight across each reset alone and both together. The model's
 self-test holds a case for every rule of this section, and for each a wrong
 variant of the model that the case must reject.
