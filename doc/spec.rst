@@ -808,10 +808,10 @@ decisions and e in phase with h, ``C = 2,048 x A x h`` and
 
 The measured estimate takes its phase from the correlation and its
 magnitude from the estimate in use. Where e is off in phase by an angle
-below 45 degrees, g takes the phase of h and the magnitude ``|e|`` divided by
-the cosine of that angle. The magnitude of the channel cannot be
-told from the data, since ``h * d`` and ``(h * c) * (d / c)`` give the same
-samples for any real c. An exact estimate therefore stays exact for every
+below 45 degrees, g takes the phase of h and the magnitude ``|e|`` divided
+by the cosine of that angle. The magnitude of the channel cannot be told
+from the data, because a channel h with data d gives the same samples as a
+channel 2h with data d/2. An exact estimate therefore stays exact for every
 channel magnitude, shift k and data amplitude, an estimate off in phase by
 less than 45 degrees is turned to the channel's phase, and an error of
 magnitude is never corrected.
@@ -882,9 +882,9 @@ and g, so it needs no saturation. The weight has two exact extremes:
 - at w = 255 the written estimate equals g exactly, because
   ``(255 d + 128) >>> 8 = d`` for every d from -31 to 31.
 
-For example, with ``e_s = 3 + 7j``, ``g = 8j`` and w = 128 the written
-estimate is ``(3 + ((128 x -3 + 128) >>> 8)) + (7 + ((128 x 1 + 128) >>> 8)) j``,
-which is 2 + 8j.
+For example, with ``e_s = 3 + 7j``, ``g = 8j`` and w = 128, the real part
+becomes ``3 + ((128 x -3 + 128) >>> 8) = 2`` and the imaginary part
+``7 + ((128 x 1 + 128) >>> 8) = 8``, so the written estimate is 2 + 8j.
 
 12.5 Respread of the change
 ---------------------------
