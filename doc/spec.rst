@@ -914,7 +914,7 @@ slot-3 estimate is 3 + 7j at stage 0 and 2 + 8j at stage 1 (12.3, 12.4), and
 the real part of the estimate falls again after stage 1. With the base rule,
 the replica sums of that quarter of the burst are wrong from the respread of
 stage 2 on. After that respread they are off by ``(e_1 - e_2) * s_0 * c``
-for every symbol of the slot.
+at every sample of the slot.
 
 12.6 Write-back
 ---------------
@@ -943,7 +943,7 @@ cycle t, in which the symbol write of the slot's last symbol is made.
    =======  ==================================================================
    t        symbol write of the slot's last symbol, slot sum C, ``|e|^2``
    t + 1    R and P
-   t + 2    dividend 2P + R, as a sign and a magnitude in one's complement
+   t + 2    ``floor((2P + R) / 2)`` as a sign and a one's-complement magnitude
    t + 3    saturation and the quotient's bits of weight 8 and 4
    t + 4    g, or e where R = 0
    t + 5    blended estimate in the request register, granted
