@@ -780,13 +780,19 @@ slot's estimate in use, the measured estimate g is:
    C     = sum over m = 8k .. 8k+7 of D'[m] * conj(a[m])
    CI   += aI * D'I + aQ * D'Q
    CQ   += aI * D'Q - aQ * D'I
-   R     = eI * CI + eQ * CQ
-   P     = (eI^2 + eQ^2) * C                       per component
-   g     = sat(floor((2P + R) / 2R), -16, 15)      per component, when R > 0
+   t     = least shift from 0 to 16 that brings CI >>> t and CQ >>> t
+           both within -128 .. 127
+   C'    = C >>> t                                 per component
+   R     = eI * C'I + eQ * C'Q
+   T     = eI * C'Q - eQ * C'I
+   u     = sat(floor((128 T + R) / 2R), -128, 127)
+   gI    = sat(eI + floor((32 - eQ * u) / 64), -16, 15)
+   gQ    = sat(eQ + floor((32 + eI * u) / 64), -16, 15)
    g     = e                                       when R <= 0
 
-Every step is exact. The quotient is P/R rounded half up, and the slot sum
-starts from 0.
+The slot sum starts from 0, and every shift is arithmetic, so it rounds
+towards minus infinity. The ratio u is 64 T/R rounded half up, and each
+component of g is rounded half up before it saturates.
 
 The decision is taken from z, not from the 4-bit symbol, because a symbol
 that rounds to 0 has lost its sign. With an estimate of half the true
@@ -794,48 +800,51 @@ amplitude and the default shift, a unit symbol derotates to plus or minus one
 half, which rounds to 1 or 0, so every negative component would be decided
 as positive. A zero component of z counts as positive.
 
-The amplitude R is the slot's sum of ``|zI| + |zQ|``. Because a[m] takes
-the signs of z, ``|zI| + |zQ| = Re(z * conj(a))``, and with
-``z = D' * conj(e)`` the sum over the slot is ``Re(conj(e) * C)``, which is
-R. R is therefore never negative, and it is 0 only where e or every D' of the
-slot is 0. For a lone burst with data of amplitude A per component, correct
-decisions and e in phase with h, ``C = 2,048 x A x h`` and
-``R = 2,048 x A x |h| x |e|``, so
+The rule keeps the magnitude of the estimate in use and takes its phase from
+the correlation, because the magnitude of the channel cannot be told from
+the data: a channel h with data d gives the same samples as a channel 2h
+with data d/2. Since ``R + jT = conj(e) * C'``, T/R is the tangent of the
+angle from e to the correlation, and ``g = e * (1 + j T/R)`` is the estimate
+in use turned by that angle. Where e is off in phase by an angle below 45
+degrees, the decisions are correct and g takes the phase of h with the
+magnitude ``|e|`` divided by the cosine of the angle. A magnitude error is
+never corrected. Scaling C by a shift common to both components changes
+neither T/R nor the phase, so the products and the one division work on 8-bit
+sums. Because a[m] takes the signs of z, ``|zI| + |zQ| = Re(z * conj(a))``,
+so R is the slot's sum of ``|zI| + |zQ|`` scaled by ``2^-t``, apart from the
+rounding of C'. That sum is at least ``|e| |C| / sqrt(2)``, so R is positive
+unless e or every D' of the slot is 0, and g = e is then kept.
 
-::
-
-   g = C * |e|^2 / R = (h / |h|) * |e|
-
-The measured estimate takes its phase from the correlation and its
-magnitude from the estimate in use. Where e is off in phase by an angle
-below 45 degrees, g takes the phase of h and the magnitude ``|e|`` divided
-by the cosine of that angle. The magnitude of the channel cannot be told
-from the data, because a channel h with data d gives the same samples as a
-channel 2h with data d/2. An exact estimate therefore stays exact for every
-channel magnitude, shift k and data amplitude, an estimate off in phase by
-less than 45 degrees is turned to the channel's phase, and an error of
-magnitude is never corrected.
+An exact estimate stays exact for every channel magnitude, shift k and data
+amplitude. With correct decisions C is a real multiple of e, and C' differs
+from a real multiple of e by less than one unit per component, while its
+larger component is at least 64 in magnitude (or C' equals C where t = 0).
+Then ``|T/R| < 0.023``, so ``|u| <= 1`` and ``|e u / 64| <= 16/64``, which
+rounds to 0 in both components, and g equals e.
 
 The examples below assume a lone burst without noise and k = 13, so that
 ``D' = 128 x h x d`` for data d. The first three hold at every weight.
 
 - h = e = 8j, data ``+-3 +- 3j``. Each symbol gives
-  ``D' * conj(a) = 6,144j``, so C = 49,152j, R = 8 x 49,152 = 393,216 and
-  P = 64 x C = 3,145,728j. Then
-  g = floor((6,291,456 + 393,216) / 786,432) j = floor(8.5) j = 8j.
-- The same with data ``+-7 +- 7j`` or ``+-1 +- j`` also gives g = 8j, and
-  h = e = 5 + 5j with data ``+-3 +- 3j`` gives g = 5 + 5j.
-- h = 8j, e = 4j (an error of magnitude), data ``+-1 +- j``.
-  C = 16,384j, R = 65,536 and P = 262,144j, so g = 4j. The magnitude is
-  kept, and the estimate stays 4j.
+  ``D' * conj(a) = 6,144j``, so C = 49,152j. The least shift is t = 9,
+  because 49,152 >>> 8 = 192 is too large and 49,152 >>> 9 = 96 fits, so
+  C' = 96j, R = 8 x 96 = 768 and T = 0. Then u = floor(768 / 1,536) = 0,
+  gI = 0 + floor(32 / 64) = 0 and gQ = 8 + floor(32 / 64) = 8, so g = 8j.
+- The same with data ``+-7 +- 7j`` (C' = 112j, t = 10) or ``+-1 +- j``
+  (C' = 64j, t = 8) also gives g = 8j, and h = e = 5 + 5j with data
+  ``+-3 +- 3j`` (C' = 120 + 120j, t = 8) gives g = 5 + 5j.
+- h = 8j, e = 4j (an error of magnitude), data ``+-1 +- j``. C = 16,384j,
+  C' = 64j, R = 256 and T = 0, so g = 4j. The magnitude is kept, and the
+  estimate stays 4j.
 - h = 8j, e = 3 + 7j (a phase error of 23 degrees), data ``+-1 +- j``,
-  w = 255. The decisions are correct, so C = 16,384j. R = 7 x 16,384 =
-  114,688, ``|e|^2`` = 58 and P = 950,272j. Then gI = floor(114,688 /
-  229,376) = 0 and gQ = floor((1,900,544 + 114,688) / 229,376) =
-  floor(8.79) = 8, so g = 8j, and at w = 255 the written estimate is 8j.
+  w = 255. The decisions are correct, so C = 16,384j and C' = 64j. R = 7 x
+  64 = 448, T = 3 x 64 = 192 and u = floor((24,576 + 448) / 896) =
+  floor(27.93) = 27. Then gI = 3 + floor((32 - 189) / 64) = 3 - 3 = 0 and
+  gQ = 7 + floor((32 + 81) / 64) = 7 + 1 = 8, so g = 8j, and at w = 255 the
+  written estimate is 8j.
 
 The widths of every step are given in the table below. No step saturates
-before g. A slot's first symbol loads its own term into the slot sum, so a
+before u. A slot's first symbol loads its own term into the slot sum, so a
 sum left over from a reset or a cut slot is never used.
 
 .. table:: Measured estimate formats
@@ -846,20 +855,18 @@ sum left over from a reset or a cut slot is never used.
    completed value D'      20-bit I, 20-bit Q      within -293,764 to 294,784
    decision a              one bit per component   -1 or +1
    term D' * conj(a)       21-bit I, 21-bit Q      within -589,568 to 589,568
+   sum of seven terms      23-bit I, 23-bit Q      within -4,126,976 to 4,126,976
    slot sum C              24-bit I, 24-bit Q      within -4,716,544 to 4,716,544
-   amplitude R             28-bit unsigned         0 to 150,929,408
-   power eI^2 + eQ^2       10-bit unsigned         0 to 512
-   product P               33-bit I, 33-bit Q      within -2,414,870,528 to
-                                                   2,414,870,528
-   dividend 2P + R         34-bit I, 34-bit Q      within -4,980,670,464 to
-                                                   4,980,670,464
-   divisor 2R              29-bit unsigned         2 to 301,858,816 when used
-   quotient                7-bit I, 7-bit Q        within -32 to 32
+   shift t                 5-bit unsigned          0 to 16
+   scaled sum C'           8-bit I, 8-bit Q        -128 to 127
+   R                       14-bit signed           -4,064 to 4,096
+   T                       13-bit signed           -4,080 to 4,080
+   dividend 128 T + R      21-bit signed           within -526,320 to 528,384
+   divisor 2R              14-bit unsigned         2 to 8,192 when used
+   ratio u                 8-bit signed            -128 to 127, saturated
+   eQ * u and eI * u       13-bit signed           within -2,048 to 2,048
    measured estimate g     5-bit I, 5-bit Q        -16 to 15, saturated
    ======================  ======================  ===============================
-
-The quotient is bounded because R is at least ``|e| |C| / sqrt(2)``, so
-``|P / R|`` is at most ``sqrt(2) |e|``.
 
 12.4 Blending
 -------------
@@ -924,7 +931,7 @@ stage s's despread sweeps. Slot k of a burst is written as soon as the symbol
 processor has completed its eight symbols (8k to 8k + 7), one write per slot,
 into bits ``[10k+9:10k]`` (Q in the upper five bits) of the word given by the
 table below, through the bank's bit mask. In the table, l is the window's
-list slot (5.1). The write of a slot is requested 5 cycles after the symbol
+list slot (5.1). The write of a slot is requested 6 cycles after the symbol
 write of its last symbol, from one request register that serves every lane.
 The symbol processor completes at most one symbol a cycle, and therefore at
 most one slot, so the products and the division of 12.3 are made once for
@@ -934,20 +941,28 @@ below. The sweep is complete only when every write of its group has been
 made, so no write-back is made after its sweep.
 
 The table below gives what the pipeline holds in each cycle, counted from
-cycle t, in which the symbol write of the slot's last symbol is made.
+cycle n, in which the symbol write of the slot's last symbol is made. The
+divider works on ``64 T + (R >> 1)``, the dividend halved with its rounding
+term, whose quotient by R equals u before the saturation.
 
 .. table:: Write-back pipeline
 
    =======  ==================================================================
    Cycle    Content
    =======  ==================================================================
-   t        symbol write of the slot's last symbol, slot sum C, ``|e|^2``
-   t + 1    R and P
-   t + 2    ``floor((2P + R) / 2)`` as a sign and a one's-complement magnitude
-   t + 3    saturation and the quotient's bits of weight 8 and 4
-   t + 4    g, or e where R = 0
-   t + 5    blended estimate in the request register, granted
+   n        symbol write of the slot's last symbol, slot sum C and shift t
+   n + 1    R and T, and whether R <= 0
+   n + 2    sign of the dividend, saturation of u and the quotient's bits of
+            weight 64 and 32
+   n + 3    the quotient's bits of weight 16 and 8
+   n + 4    u, or 0 where R <= 0, which leaves g = e
+   n + 5    g
+   n + 6    blended estimate in the request register, granted
    =======  ==================================================================
+
+Each lane's two slot sums are clocked only in the cycles in which that lane's
+symbols arrive, through a clock gate of its own that ``scan_en`` opens for
+scan shift.
 
 The list entries of the base keep their address. The second half of the bank,
 unused by the base, holds a second estimate word per entry, so that each
@@ -1039,9 +1054,9 @@ The special cases are fixed as follows:
    or an empty list        window's timing is the base's.
    abort (4.4), also by    The write-backs of slots completed before the cut are
    ``smp_rst_n``           made before the cut sweep counts as drained, and a
-                           slot cut part way is dropped. They add at most 5
+                           slot cut part way is dropped. They add at most 6
                            cycles to the drain, so the next window starts
-                           within 40 cycles of becoming due. The window's list
+                           within 41 cycles of becoming due. The window's list
                            slot is freed after its last write-back has reached
                            the bank, so a list opened later in that slot is
                            never overwritten. Loads still running when the
@@ -1131,10 +1146,9 @@ for a list (4.2), so 786 cycles remain for the three stages that write back,
 or 262 cycles a stage.
 
 The write-back of a sweep overlaps the sweep. Each slot's write is requested
-and granted 5 cycles after the symbol write of its last symbol (12.6), so
-only the slot completed last can outlast the symbol writes, by 5 cycles. The
-lane
-loads of a sweep take its first ``2 x LANES`` cycles, or ``3 x LANES`` in a
+and granted 6 cycles after the symbol write of its last symbol (12.6), so
+only the slot completed last can outlast the symbol writes, by 6 cycles. The
+lane loads of a sweep take its first ``2 x LANES`` cycles, or ``3 x LANES`` in a
 respread sweep, and every lane has its estimates before it needs them
 (12.7), so the loads never lengthen a sweep. The budget and the cost of this
 design are listed below.
@@ -1144,14 +1158,14 @@ design are listed below.
    ==================================  ==========  ==================================
    Item                                Budget      Cost
    ==================================  ==========  ==================================
-   per despread sweep                  20 cycles   at most 5
-   per stage, one to four groups       262 cycles  at most 5 a group, 20 at G = 4
-   per window at full capacity         786 cycles  at most 60
+   per despread sweep                  20 cycles   at most 6
+   per stage, one to four groups       262 cycles  at most 6 a group, 24 at G = 4
+   per window at full capacity         786 cycles  at most 72
    ==================================  ==========  ==================================
 
 No cost depends on ``LANES``. In ``make final-bench``, the base's
 ``workload`` run at weight 0 measures 1,078 cycles for the longest sweep and
-29,666 for the longest window, 42 more than the base.
+29,675 for the longest window, 51 more than the base.
 
 12.11 Changes by unit
 ---------------------
@@ -1169,15 +1183,17 @@ The re-estimation adds logic to the units listed below.
    lane (x LANES)         holds ``e_s`` and ``e_(s-1)`` in its active set only,
                           loaded at the sweep's start (12.7); its respread
                           multiplier forms the change of 12.5
-   symbol_processor       decisions and one slot sum per lane, then for all
-                          lanes one pipeline of R, P, a 4-bit restoring
-                          divider, the blend and the write request
-                          (``estimate_writeback``)
+   symbol_processor       decisions and two slot sums per lane, each lane's
+                          behind its own clock gate, then for all lanes one
+                          pipeline of the 8-bit scaling, R and T, a 7-bit
+                          restoring divider, the turn of e, the blend and the
+                          write request (``estimate_writeback``)
    descriptor_bank        the third requester and its arbitration: lane loads,
                           then write-backs, then descriptor writes
    lane_loader,           the estimate loads and their order, the list slot and
    list_manager           the weight carried to the sweep
-   symbol_path, top       wiring of the write-back request and grant
+   symbol_path, top       wiring of the write-back request and grant, and of
+                          ``scan_en`` to the symbol processor
    =====================  ======================================================
 
 12.12 Size
@@ -1186,45 +1202,46 @@ The re-estimation adds logic to the units listed below.
 The specification plans the final revision at about 8% more logic than the
 base, which places it at about 48% utilization in the base outline, or about
 1,239,000 um2 of synthesized cells over the 2,581,455 um2 outside the SRAMs.
-The measured estimate of 12.3 does not fit that plan. The table below gives
-the patch's synthesized area by unit and by kind of cell, as the difference
-between ``make VARIANT=final unit-report`` and ``make VARIANT=base
-unit-report``, both on the base RTL of commit 593649d with the patch of
-commit 117baa7. Flip-flops include their reset, and the kit has no full
-adder, so adders and multipliers appear as XOR cells and other logic.
-Buffers and tie cells are left out (``flow/scripts/unit_kinds.tcl``). The
-row of other units holds the differences of unchanged units between two
+The table below gives the patch's synthesized area by unit and by kind of
+cell, as the difference between ``make VARIANT=final unit-report`` and
+``make VARIANT=base unit-report``, both on the base RTL of commit 593649d
+with the patch of commit c698ec0. Flip-flops include their reset, and the kit
+has no full adder, so adders and multipliers appear as XOR cells and other
+logic. Buffers and tie cells are left out (``flow/scripts/unit_kinds.tcl``).
+The row of other units holds the differences of unchanged units between two
 syntheses, and rows are rounded to 1 um2.
 
 .. table:: Patch area by unit and kind (um2)
 
-   ======================  ==========  ========  ========  ========  ==========
-   Unit                    Flip-flops  Muxes     XOR       Other     Total
-   ======================  ==========  ========  ========  ========  ==========
-   lanes (x8)              +8,622      -8,619    +5,153    +28,111   +33,267
-   symbol processor        +47,666     +1,106    +29,524   +62,099   +140,397
-   sequencer and loader    +1,813      +236      +44       +316      +2,408
-   descriptor bank         +245        0         0         +647      +893
-   descriptor input        +784        +291      -101      +62       +1,035
-   symbol path and feed    +490        +89       0         +23       +602
-   other units             0           0         +581      -4,019    -3,438
-   total                   +59,619     -6,896    +35,199   +87,240   +175,163
-   ======================  ==========  ========  ========  ========  ==========
+   ======================  ==========  ===========  ========  ========  ========  ==========
+   Unit                    Flip-flops  Clock gates  Muxes     XOR       Other     Total
+   ======================  ==========  ===========  ========  ========  ========  ==========
+   lanes (x8)              +8,622      0            -8,619    +5,153    +28,111   +33,267
+   symbol processor        +38,799     +247         +163      +10,073   +26,793   +76,076
+   sequencer and loader    +1,813      0            +236      +44       +316      +2,408
+   descriptor bank         +245        0            0         0         +647      +893
+   descriptor input        +784        0            +291      -101      +62       +1,035
+   symbol path and feed    +490        0            +89       0         +23       +602
+   other units             0           0            0         +581      -4,019    -3,438
+   total                   +50,753     +247         -7,840    +15,750   +51,933   +110,843
+   ======================  ==========  ===========  ========  ========  ========  ==========
 
 The base synthesizes to 1,142,520 um2 and the final revision to
-1,317,683 um2. The patch therefore adds 15.3% to the base, and the final
-revision fills 51.0% of the area outside the SRAMs, above the 47% to 49%
+1,253,362 um2. The patch therefore adds 9.7% to the base, and the final
+revision fills 48.6% of the area outside the SRAMs, inside the 47% to 49%
 that the floorplan check accepts for it.
 
 In the lanes, the shadow estimate sets are gone (80 flip-flops a lane), and
 what remains is the active set of ``e_(s-1)`` with the second half of the
-respread multiplier. In the symbol processor, the flip-flops are the slot
-sums (384, two 24-bit sums for each of the eight lanes), the carry of D',
-the estimate and the lane number to the decision (119), the write-back
-pipeline of 12.6 (449) and the write request (21). A synthesis of
-``estimate_writeback`` alone, an estimate only, puts about 34,000 um2 of
-logic into the two products P, 14,000 um2 into R and 20,000 um2 into the
-divider.
+respread multiplier. In the symbol processor, the patch adds 792 flip-flops
+and 8 clock gates: the slot sums (368, two 23-bit sums for each of the eight
+lanes, behind one clock gate a lane), the carry of D', the estimate and the
+lane number to the decision (119), the write-back pipeline of 12.6 (284) and
+the write request (21). A synthesis of ``estimate_writeback`` alone, an
+estimate only, gives about 73,500 um2, of which 33,000 um2 are flip-flops.
+Its logic is about 13,500 um2 for the slot sums and the shift, 12,000 um2
+for the scaling and the products R and T, 5,500 um2 for the divider, 4,500
+um2 for the turn of e and 5,000 um2 for the blend.
 
 12.13 Verification
 ------------------
