@@ -1205,7 +1205,7 @@ base, which places it at about 48% utilization in the base outline, or about
 The table below gives the patch's synthesized area by unit and by kind of
 cell, as the difference between ``make VARIANT=final unit-report`` and
 ``make VARIANT=base unit-report``, both on the base RTL of commit 593649d
-with the patch of commit c698ec0. Flip-flops include their reset, and the kit
+with the patch of commit 895711b. Flip-flops include their reset, and the kit
 has no full adder, so adders and multipliers appear as XOR cells and other
 logic. Buffers and tie cells are left out (``flow/scripts/unit_kinds.tcl``).
 The row of other units holds the differences of unchanged units between two
@@ -1217,17 +1217,17 @@ syntheses, and rows are rounded to 1 um2.
    Unit                    Flip-flops  Clock gates  Muxes     XOR       Other     Total
    ======================  ==========  ===========  ========  ========  ========  ==========
    lanes (x8)              +8,622      0            -8,619    +5,153    +28,111   +33,267
-   symbol processor        +38,799     +247         +163      +10,073   +26,793   +76,076
+   symbol processor        +38,799     +247         +272      +9,798    +27,500   +76,617
    sequencer and loader    +1,813      0            +236      +44       +316      +2,408
    descriptor bank         +245        0            0         0         +647      +893
    descriptor input        +784        0            +291      -101      +62       +1,035
    symbol path and feed    +490        0            +89       0         +23       +602
    other units             0           0            0         +581      -4,019    -3,438
-   total                   +50,753     +247         -7,840    +15,750   +51,933   +110,843
+   total                   +50,753     +247         -7,731    +15,475   +52,640   +111,384
    ======================  ==========  ===========  ========  ========  ========  ==========
 
 The base synthesizes to 1,142,520 um2 and the final revision to
-1,253,362 um2. The patch therefore adds 9.7% to the base, and the final
+1,253,903 um2. The patch therefore adds 9.7% to the base, and the final
 revision fills 48.6% of the area outside the SRAMs, inside the 47% to 49%
 that the floorplan check accepts for it.
 
@@ -1238,7 +1238,7 @@ and 8 clock gates: the slot sums (368, two 23-bit sums for each of the eight
 lanes, behind one clock gate a lane), the carry of D', the estimate and the
 lane number to the decision (119), the write-back pipeline of 12.6 (284) and
 the write request (21). A synthesis of ``estimate_writeback`` alone, an
-estimate only, gives about 73,500 um2, of which 33,000 um2 are flip-flops.
+estimate only, gives about 74,000 um2, of which 33,000 um2 are flip-flops.
 Its logic is about 13,500 um2 for the slot sums and the shift, 12,000 um2
 for the scaling and the products R and T, 5,500 um2 for the divider, 4,500
 um2 for the turn of e and 5,000 um2 for the blend.
