@@ -3,10 +3,12 @@
 # test_model.py : self-test of the reference model
 # ============================================================================
 
+import math
 import os
 import random
 import sys
 import unittest
+from fractions import Fraction
 from unittest import mock
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -437,8 +439,12 @@ def spec_correlation(completed, estimate):
     return sum_i, sum_q
 
 
-def spec_measured(correlation):
-    return tuple(max(-16, min(15, (value + 1024) // 2048)) for value in correlation)
+def spec_measured(correlation, symbols, estimate):
+    amplitude = sum(abs(s_i) + abs(s_q) for s_i, s_q in symbols)
+    if amplitude == 0:
+        return tuple(estimate)
+    return tuple(max(-16, min(15, math.floor(Fraction(value, 128 * amplitude) + Fraction(1, 2))))
+                 for value in correlation)
 
 
 def spec_blend(old, measured, weight):
@@ -448,6 +454,12 @@ def spec_blend(old, measured, weight):
 def spec_slot(entry, b, slot):
     part = slice(8 * slot, 8 * slot + 8)
     return spec_correlation(entry["completed"][b][part], entry["estimates"][b][slot])
+
+
+def spec_slot_estimate(entry, b, slot):
+    part = slice(8 * slot, 8 * slot + 8)
+    return spec_measured(spec_slot(entry, b, slot), entry["symbols"][b][part],
+                         entry["estimates"][b][slot])
 
 
 def correlation_failures(trace, stages):
@@ -460,7 +472,7 @@ def correlation_failures(trace, stages):
                 if not all(-(1 << 23) <= value < (1 << 23) for value in correlation):
                     failures.append("stage %d burst %d slot %d correlation %s leaves 24 bits"
                                     % (s, b, slot, correlation))
-                want = spec_measured(correlation)
+                want = spec_slot_estimate(entry, b, slot)
                 got = entry["measured"][b][slot]
                 if tuple(got) != want:
                     failures.append("stage %d burst %d slot %d measured %s, expected %s"
@@ -477,7 +489,7 @@ def estimate_failures(trace, bursts, weight):
         for b in range(len(bursts)):
             for slot in range(4):
                 old = trace[s - 1]["estimates"][b][slot]
-                want = spec_blend(old, spec_measured(spec_slot(trace[s - 1], b, slot)), weight)
+                want = spec_blend(old, spec_slot_estimate(trace[s - 1], b, slot), weight)
                 got = tuple(trace[s]["estimates"][b][slot])
                 if got != want:
                     failures.append("stage %d burst %d slot %d uses %s, expected %s"
@@ -622,7 +634,7 @@ class FinalWindows:
 
     @classmethod
     def strong(cls):
-        """Data of amplitude 3, so the measured estimates saturate."""
+        """Data of amplitude 3."""
         if "strong" not in cls._cache:
             rng = random.Random(43)
             air = misjudged_bursts(rng, 3, 1, magnitude=(6.0, 7.0), amplitude=3)
@@ -656,11 +668,27 @@ class FinalWindows:
 class FinalCorrelation(unittest.TestCase):
 
     def test_measured_estimate_rounding_and_saturation(self):
+
+        # unit data (N = 16): 128 N = 2,048, the divisor of the earlier rule
         cases = {(1023, -1024): (0, 0), (1024, -1025): (1, -1), (3071, 3072): (1, 2),
                  (-3072, -3073): (-1, -2), (30719, 30720): (15, 15), (-32768, -32769): (-16, -16),
                  ((1 << 23) - 1, -(1 << 23)): (15, -16), (0, 2048 * 7): (0, 7)}
         for correlation, want in cases.items():
-            self.assertEqual(model.measured_estimate(correlation), want, correlation)
+            self.assertEqual(model.measured_estimate(correlation, 16, (3, -3)), want, correlation)
+
+        # other amplitudes, halves rounded up, and no change without symbols
+        cases = {(0, 49152, 48): (0, 8), (3071, 3072, 48): (0, 1), (-3073, -3072, 48): (-1, 0),
+                 (-9217, 9216, 48): (-2, 2), (92159, 92160, 48): (15, 15),
+                 (-95233, -95232, 48): (-16, -15), (63, 64, 1): (0, 1), (-65, -64, 1): (-1, 0),
+                 (1855, 1856, 1): (14, 15), (1983, 1984, 1): (15, 15), (-2112, 2047, 1): (-16, 15),
+                 (107519, 107520, 112): (7, 8), (0, 114688, 112): (0, 8), (-(1 << 23), (1 << 23) - 1, 128): (-16, 15)}
+        for (c_i, c_q, amplitude), want in cases.items():
+            got = model.measured_estimate((c_i, c_q), amplitude, (3, -3))
+            self.assertEqual(got, want, (c_i, c_q, amplitude))
+            self.assertEqual(got, spec_measured((c_i, c_q), [(amplitude, 0)] + [(0, 0)] * 7, (3, -3)))
+        self.assertEqual(model.measured_estimate((99999, -99999), 0, (3, -3)), (3, -3))
+        self.assertEqual(model.symbol_amplitude([(-8, 7)] * 8), 120)
+        self.assertEqual(model.symbol_amplitude([(-8, -8)] * 8), 128)
 
     def test_correlation_range(self):
         completed = [(294784, -293764)] * 8
@@ -695,16 +723,21 @@ class FinalCorrelation(unittest.TestCase):
         self.assertTrue(failures)
 
     def test_check_rejects_truncation(self):
-        def wrong(correlation):
-            return tuple(sat(value >> 11, -16, 15) for value in correlation)
+        def wrong(correlation, amplitude, estimate):
+            if amplitude == 0:
+                return tuple(estimate)
+            return tuple(sat(value // (128 * amplitude), -16, 15) for value in correlation)
         self.check_mutant("measured_estimate", wrong, FinalWindows.misjudged(),
                           Config(2, (128, 128, 128, 0), 13, 128), "correlation without rounding")
 
     def test_check_rejects_wrapping(self):
-        def wrong(correlation):
-            return tuple(signed((value + 1024) >> 11, 5) for value in correlation)
-        self.check_mutant("measured_estimate", wrong, FinalWindows.strong(),
-                          Config(2, (128, 128, 128, 0), 13, 255), "measured estimate wrapped")
+        def wrong(correlation, amplitude, estimate):
+            if amplitude == 0:
+                return tuple(estimate)
+            return tuple(signed((value + 64 * amplitude) // (128 * amplitude), 5)
+                         for value in correlation)
+        self.check_mutant("measured_estimate", wrong, FinalWindows.stress(),
+                          Config(3, (255,) * 4, 9, 100), "measured estimate wrapped")
 
     def test_check_rejects_narrow_accumulator(self):
         real = model.correlate_slot
@@ -818,8 +851,8 @@ class FinalWriteBack(unittest.TestCase):
         real = model.reestimate
         calls = []
 
-        def wrong(estimates, completed, weight):
-            calls.append(real(estimates, completed, weight))
+        def wrong(estimates, completed, symbols, weight):
+            calls.append(real(estimates, completed, symbols, weight))
             if len(calls) > len(bursts):
                 return calls[-1 - len(bursts)][0], calls[-1][1]
             return [tuple(h) for h in estimates], calls[-1][1]
