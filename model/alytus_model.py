@@ -57,6 +57,10 @@ WINDOW_NO_SWEEP = 0x10
 WINDOW_SWEPT = 0x20
 WINDOW_WAITED_DEADLINE = 0x40
 
+DATA_NONE = 0
+DATA_EQUAL = 1
+DATA_COUNT = 2
+
 STATUS_MASK = 0xFFFFFFFE
 TIMING_MASK = 0xC0000000
 
@@ -512,6 +516,8 @@ class Stimulus:
         self.expect_loss = False
         self.figures = False
         self.revision = "base"
+        self.transmitted = {}
+        self.data_rule = DATA_NONE
 
     def event(self, op, arg=0, data=0):
         self.events.append(Event(len(self.samples), op, arg, data))

@@ -8,8 +8,8 @@ import math
 import random
 
 from alytus_model import (
-    HALF, Burst, Config, ModelError, Stimulus, code_chips, config_word, descriptor_word,
-    expected_output,
+    DATA_COUNT, DATA_EQUAL, HALF, Burst, Config, ModelError, Stimulus, code_chips, config_word,
+    descriptor_word, expected_output,
     end_of_list_word, grid_restart_word, sat, RESET_BOTH, RESET_CLK, RESET_SMP,
     SYM_ALWAYS, SYM_RANDOM, SYM_SLOW, SYM_SPELLS)
 
@@ -855,10 +855,76 @@ def case_final_writeback_resets(lanes):
     return b.build()
 
 
+AMPLITUDE_WEIGHTS = (0, 64, 128, 255)
+AMPLITUDE_CONFIG = Config(3, (128, 128, 128, 128), 13)
+COMPANY_DRAWS = (71, 72, 73)
+
+
+def amplitude_config(weight):
+    return Config(AMPLITUDE_CONFIG.stages, AMPLITUDE_CONFIG.factors, AMPLITUDE_CONFIG.shift, weight)
+
+
+def amplitude_burst(rng, amplitude, offset=0):
+    """A burst with h = 8j in every slot and data of +-amplitude per component."""
+    data = [(rng.choice((-amplitude, amplitude)), rng.choice((-amplitude, amplitude)))
+            for _ in range(32)]
+    return AirBurst(offset, rng.randrange(2048), [(0, 8)] * 4, data)
+
+
+def company_bursts(draw, count=16):
+    """Bursts of data +-3 +-3j with exact estimates of magnitude near 8 in any phase."""
+    return random_bursts(random.Random(draw), count, magnitude=(7.5, 8.5), amplitude=3)
+
+
+def case_final_amplitude(lanes):
+    """A lone burst of data +-3 +-3j at four weights: the estimates stay and the symbols equal the data."""
+    b = Builder("final_amplitude", lanes, 616, noise=0, revision="final")
+
+    # every burst lies in the first half of its window alone, so the carry
+    # is zero and no window sees another burst
+    for w in range(len(AMPLITUDE_WEIGHTS)):
+        b.air(w, [amplitude_burst(b.rng, 3)])
+    power_up(b)
+    for w, weight in enumerate(AMPLITUDE_WEIGHTS):
+        b.drive_to(w + 1, 10)
+        b.config(amplitude_config(weight), b.junk())
+        b.send_list(w, junk=b.junk())
+    b.drive_to(len(AMPLITUDE_WEIGHTS) + 1, 100)
+    b.stimulus.transmitted = {(0, w): [burst.data for burst in b.epoch.air[w]]
+                              for w in range(len(AMPLITUDE_WEIGHTS))}
+    b.stimulus.data_rule = DATA_EQUAL
+    return b.build()
+
+
+def case_final_company(lanes):
+    """Sixteen bursts of data +-3 +-3j with exact estimates, the same window at four weights."""
+    b = Builder("final_company", lanes, 626, noise=0, revision="final")
+
+    # the odd windows have empty lists, so each even window meets no other
+    # window's bursts and takes no carry
+    for i in range(len(AMPLITUDE_WEIGHTS)):
+        b.air(2 * i, company_bursts(COMPANY_DRAWS[0]))
+    power_up(b)
+    for w in range(2 * len(AMPLITUDE_WEIGHTS) - 1):
+        b.drive_to(w + 1, 10)
+        if w % 2:
+            b.end_of_list(w, b.junk())
+            continue
+        b.config(amplitude_config(AMPLITUDE_WEIGHTS[w // 2]), b.junk())
+        b.send_list(w, junk=b.junk())
+    b.drive_to(2 * len(AMPLITUDE_WEIGHTS), 100)
+    b.stimulus.transmitted = {(0, 2 * i): [burst.data for burst in b.epoch.air[2 * i]]
+                              for i in range(len(AMPLITUDE_WEIGHTS))}
+    b.stimulus.data_rule = DATA_COUNT
+    return b.build()
+
+
 FINAL_CASES = {
     "final_workload": case_final_workload,
     "final_estimates": case_final_estimates,
     "final_resets": case_final_resets,
     "final_blend": case_final_blend,
     "final_writeback_resets": case_final_writeback_resets,
+    "final_amplitude": case_final_amplitude,
+    "final_company": case_final_company,
 }

@@ -9,8 +9,8 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from alytus_model import (WINDOW_FULL_LOAD, WINDOW_LOSSY, ModelError,
-                        expected_output)
+from alytus_model import (DATA_COUNT, DATA_EQUAL, DATA_NONE, WINDOW_FULL_LOAD, WINDOW_LOSSY,
+                          ModelError, expected_output, symbol_words)
 from cases import CASES, FINAL_CASES
 
 MAGIC = 0xA17A5001
@@ -39,9 +39,10 @@ All files are read with ``$readmemh``. Their first line is a comment.
    File          Bits    Content of one line
    ============  ======  ==========================================================
    meta.hex      32      magic, LANES, sample, event, word and window counts,
-                         watchdog in us, flags (0 loss expected, 1 figures),
-                         minimum descriptor stall in cycles, random seed,
-                         revision (0 base, 1 final)
+                         watchdog in us, flags (0 loss expected, 1 figures,
+                         2 symbols equal data.hex, 3 sign errors against
+                         data.hex counted), minimum descriptor stall in
+                         cycles, random seed, revision (0 base, 1 final)
    samples.hex   16      one sample in stream order, Q in [15:8], I in [7:0]
    events.hex    128     [127:96] samples driven before the event, [95:88] code,
                          [87:64] argument, [63:0] data
@@ -51,6 +52,10 @@ All files are read with ``$readmemh``. Their first line is a comment.
                          [79:64] window, [63:40] samples driven when the second
                          window after it is due (0: none), [39:24] first word,
                          [23:16] bursts sent, [15:8] sweeps, [7:0] flags
+   data.hex      64      only where meta flag 2 or 3 is set, one line for each
+                         line of expect.hex: [63:32] mask of the symbols whose
+                         transmitted data is known, [31:0] that data packed as
+                         a symbol word
    ============  ======  ==========================================================
 
 Event codes: 1 packet (argument 1: presented during the reset before it),
@@ -77,6 +82,25 @@ def write_file(path, banner, lines):
         handle.write("// %s\n" % banner)
         for line in lines:
             handle.write(line + "\n")
+
+
+def data_lines(stimulus, expectation):
+    """The transmitted data beside each expected word, where the case gives it."""
+    lines = []
+    for record in expectation.windows:
+        data = stimulus.transmitted.get((record.epoch, record.number))
+        words = [0] * len(record.words)
+        masks = [0] * len(record.words)
+        if data is not None and record.symbols is not None:
+            if len(data) != len(record.symbols):
+                raise ModelError("window %d: data of %d bursts for %d sent"
+                                 % (record.number, len(data), len(record.symbols)))
+            for b, symbols in enumerate(data):
+                for i, word in enumerate(symbol_words(symbols)):
+                    words[9 * b + 1 + i] = word
+                    masks[9 * b + 1 + i] = 0xFFFFFFFF
+        lines += [(mask << 32) | word for word, mask in zip(words, masks)]
+    return lines
 
 
 def write_case(root, name, lanes):
@@ -111,6 +135,7 @@ def write_case(root, name, lanes):
             last = max(last, record.drained)
     watchdog_us = int(last * 1.2 / 1000.0) + 400
     flags = int(stimulus.expect_loss) | (int(stimulus.figures) << 1)
+    flags |= (int(stimulus.data_rule == DATA_EQUAL) << 2) | (int(stimulus.data_rule == DATA_COUNT) << 3)
     meta = [MAGIC, lanes, len(stimulus.samples), len(events), len(words), len(windows),
             watchdog_us, flags, getattr(stimulus, "desc_stall", 0), stimulus.seed, int(final)]
     meta += [0] * (META_WORDS - len(meta))
@@ -120,6 +145,9 @@ def write_case(root, name, lanes):
     write_file(os.path.join(folder, "events.hex"), banner, hex_lines(events, 32))
     write_file(os.path.join(folder, "expect.hex"), banner, hex_lines(words, 16))
     write_file(os.path.join(folder, "windows.hex"), banner, hex_lines(windows, 32))
+    if stimulus.data_rule != DATA_NONE:
+        write_file(os.path.join(folder, "data.hex"), banner,
+                   hex_lines(data_lines(stimulus, expectation), 16))
 
     lossy = sum(1 for r in expectation.windows if r.flags & WINDOW_LOSSY)
     full = sum(1 for r in expectation.windows if r.flags & WINDOW_FULL_LOAD)
