@@ -19,8 +19,9 @@ from alytus_model import (
     expected_output, header_word, process_window, residual_value, signed, status_word,
     symbol_words, Simulation, Timeline, WindowStats, ABORT_TOLERANCE, CLK_PERIOD_NS, RESET_BOTH,
     RESET_CLK, RESET_SMP, TIMING_NOMINAL, WINDOW_NO_SWEEP)
-from cases import (CASES, FINAL_CASES, AirBurst, Builder, burst_signal, misjudged_bursts, power_up,
-                   random_bursts, stress_bursts)
+from cases import (AMPLITUDE_WEIGHTS, CASES, COMPANY_DRAWS, FINAL_CASES, AirBurst, Builder,
+                   amplitude_burst, amplitude_config, burst_signal, company_bursts, misjudged_bursts,
+                   power_up, random_bursts, stress_bursts)
 import alytus_model as model
 
 
@@ -752,6 +753,112 @@ class FinalCorrelation(unittest.TestCase):
             return tuple(-1 if (value + 4096) >> 13 < 0 else 1 for value in derotated)
         self.check_mutant("decision", wrong, FinalWindows.misjudged(),
                           Config(2, (128, 128, 128, 0), 13, 128), "decisions from rounded symbols")
+
+
+# ============================================================================
+# Final revision: data amplitude
+# ============================================================================
+
+def unscaled_estimate(correlation, amplitude, estimate):
+    """The release rule, whose estimate is h times the data amplitude."""
+    return tuple(sat((value + 1024) >> 11, -16, 15) for value in correlation)
+
+
+def amplitude_failures(amplitude, seed=61):
+    """Faults of a lone burst with h = 8j: at every weight the estimates must
+    stay 8j and the last stage's symbols must equal the data."""
+    air = amplitude_burst(random.Random(seed), amplitude, offset=300)
+    samples = window_of([air])
+    failures = []
+    for weight in AMPLITUDE_WEIGHTS:
+        trace, symbols, _ = final_trace(samples, [air.descriptor()], amplitude_config(weight))
+        for s, entry in enumerate(trace):
+            moved = [tuple(h) for h in entry["estimates"][0] if tuple(h) != (0, 8)]
+            if moved:
+                failures.append("data %d, weight %d: stage %d uses %s, expected 8j"
+                                % (amplitude, weight, s, moved[0]))
+        wrong = [m for m in range(32) if symbols[0][m] != air.data[m]]
+        if wrong:
+            failures.append("data %d, weight %d: symbol %d is %s, the data %s"
+                            % (amplitude, weight, wrong[0], symbols[0][wrong[0]], air.data[wrong[0]]))
+    return failures
+
+
+def sign_errors(symbols, data):
+    """Components whose sign differs from the data's; a zero counts as positive, as in 12.3."""
+    return sum(int((s_i < 0) != (d_i < 0)) + int((s_q < 0) != (d_q < 0))
+               for (s_i, s_q), (d_i, d_q) in zip(symbols, data))
+
+
+def company_errors(draw):
+    """Last-stage sign errors of one window of company bursts at each weight."""
+    air = company_bursts(draw)
+    samples = window_of(air)
+    bursts = [a.descriptor() for a in air]
+    counts = []
+    for weight in AMPLITUDE_WEIGHTS:
+        symbols, _ = model.process_window(samples[0], samples[1], bursts, amplitude_config(weight),
+                                          revision="final")
+        counts.append(sum(sign_errors(row, a.data) for row, a in zip(symbols, air)))
+    return counts
+
+
+class FinalAmplitude(unittest.TestCase):
+
+    def test_lone_burst_keeps_its_estimate(self):
+        for amplitude in (1, 3, 7):
+            self.assertEqual(amplitude_failures(amplitude), [])
+
+    def test_check_rejects_the_unscaled_correlation(self):
+        with mock.patch.object(model, "measured_estimate", unscaled_estimate):
+            failures = amplitude_failures(3)
+            self.assertEqual(amplitude_failures(1), [])
+        print("\n  unscaled correlation, data 3: %s" % failures[0])
+        self.assertTrue(failures)
+        samples, bursts = FinalWindows.strong()
+        config = Config(2, (128, 200, 200, 0), 13, 255)
+        with mock.patch.object(model, "measured_estimate", unscaled_estimate):
+            trace, _, _ = final_trace(samples, bursts, config)
+        self.assertTrue(correlation_failures(trace, config.stages))
+
+    def test_slot_without_symbols_keeps_its_estimate(self):
+        def wrong(correlation, amplitude, estimate):
+            return tuple(sat((value + 64 * amplitude) // (128 * max(amplitude, 1)), -16, 15)
+                         for value in correlation)
+        want = spec_measured((1200, -700), [(0, 0)] * 8, (2, -5))
+        self.assertEqual(want, (2, -5))
+        self.assertEqual(model.measured_estimate((1200, -700), 0, (2, -5)), want)
+        self.assertNotEqual(wrong((1200, -700), 0, (2, -5)), want)
+
+    def test_case_symbols_equal_the_data(self):
+        stimulus = FINAL_CASES["final_amplitude"](LANES)
+        expectation = expected_output(stimulus)
+        weights = [record.config.weight for record in expectation.windows]
+        self.assertEqual(weights, list(AMPLITUDE_WEIGHTS))
+        for record in expectation.windows:
+            self.assertEqual(record.symbols, stimulus.transmitted[(record.epoch, record.number)])
+
+    # Listed miss: the rule of 12.3 does not meet this bound in company.
+    # Draws 71, 72 and 73 give 2, 4, 4, 3 / 7, 5, 4, 10 / 3, 4, 6, 2 sign errors
+    # at weights 0, 64, 128 and 255, of 1,024 components each.
+    @unittest.expectedFailure
+    def test_reestimation_adds_no_sign_errors_in_company(self):
+        counts = {draw: company_errors(draw) for draw in COMPANY_DRAWS}
+        for draw in COMPANY_DRAWS:
+            print("\n  draw %d, sign errors at weights %s: %s"
+                  % (draw, AMPLITUDE_WEIGHTS, counts[draw]))
+        above = [(draw, weight, count) for draw in COMPANY_DRAWS
+                 for weight, count in zip(AMPLITUDE_WEIGHTS[1:], counts[draw][1:])
+                 if count > counts[draw][0]]
+        self.assertEqual(above, [])
+
+    def test_check_rejects_the_unscaled_correlation_in_company(self):
+        with mock.patch.object(model, "measured_estimate", unscaled_estimate):
+            for draw in COMPANY_DRAWS:
+                counts = company_errors(draw)
+                print("\n  unscaled correlation, draw %d, sign errors at weights %s: %s"
+                      % (draw, AMPLITUDE_WEIGHTS, counts))
+                self.assertGreater(max(counts[1:]), counts[0])
 
 
 # ============================================================================
