@@ -30,7 +30,9 @@ FINAL_TB_RUNS := \
   +test=final_estimates \
   +test=final_resets \
   +test=final_blend \
-  +test=final_writeback_resets
+  +test=final_writeback_resets \
+  +test=final_amplitude \
+  +test=final_company
 
 .PHONY: final-tb final-bench final-design
 
@@ -97,11 +99,12 @@ final-bench: final-tb
 # Design file for sign-off
 # ============================================================================
 
-# Sign-off takes twelve runs of a bench at most. The two left out exercise
-# the output FIFO's back-pressure and the sample FIFO's overrun, which the
-# patch does not change; final-bench still runs all fourteen.
+# Sign-off takes twelve runs of a bench at most. Two of those left out
+# exercise the output FIFO's back-pressure and the sample FIFO's overrun,
+# which the patch does not change. The data-amplitude runs are left out to
+# keep the signed-off run set; final-bench still runs all sixteen.
 FINAL_DESIGN        := build/final/design.json
-FINAL_SIGNOFF_RUNS   = $(filter-out +test=slow_consumer +test=overrun,$(FINAL_TB_RUNS))
+FINAL_SIGNOFF_RUNS   = $(filter-out +test=slow_consumer +test=overrun +test=final_amplitude +test=final_company,$(FINAL_TB_RUNS))
 
 final-design: final-rtl final-tb
 	$(PYTHON) scripts/final_design.py design.json $(FINAL_RTL) $(FINAL_TB)/alytus_pic_tb.sv $(FINAL_DESIGN) \
