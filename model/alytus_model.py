@@ -241,16 +241,18 @@ def correlate_slot(completed, decisions):
     return sum_i, sum_q
 
 
-def symbol_amplitude(symbols):
-    """N, the sum of |sI| + |sQ| over a slot's soft symbols, 0 to 128."""
-    return sum(abs(s_i) + abs(s_q) for s_i, s_q in symbols)
+def slot_amplitude(correlation, estimate):
+    """R, the slot's sum of |zI| + |zQ|, which equals Re(conj(e) * C)."""
+    return estimate[0] * correlation[0] + estimate[1] * correlation[1]
 
 
-def measured_estimate(correlation, amplitude, estimate):
-    """C / (128 N) rounded half up and saturated; the estimate in use when N = 0."""
-    if amplitude == 0:
+def measured_estimate(correlation, estimate):
+    """Phase of C with the magnitude of the estimate in use, P / R rounded half up."""
+    amplitude = slot_amplitude(correlation, estimate)
+    if amplitude <= 0:
         return tuple(estimate)
-    return tuple(sat((value + 64 * amplitude) // (128 * amplitude), -16, 15)
+    power = estimate[0] * estimate[0] + estimate[1] * estimate[1]
+    return tuple(sat((2 * power * value + amplitude) // (2 * amplitude), -16, 15)
                  for value in correlation)
 
 
@@ -258,15 +260,14 @@ def blend_estimate(old, measured, weight):
     return tuple(o + ((weight * (m - o) + 128) >> 8) for o, m in zip(old, measured))
 
 
-def reestimate(estimates, completed, symbols, weight):
+def reestimate(estimates, completed, weight):
     """Blended and measured estimates of one burst's four slots."""
     blended = []
     measured = []
     for slot in range(4):
         part = completed[8 * slot:8 * slot + 8]
         decisions = [decision(derotate(value, estimates[slot])) for value in part]
-        amplitude = symbol_amplitude(symbols[8 * slot:8 * slot + 8])
-        value = measured_estimate(correlate_slot(part, decisions), amplitude, estimates[slot])
+        value = measured_estimate(correlate_slot(part, decisions), estimates[slot])
         measured.append(value)
         blended.append(blend_estimate(estimates[slot], value, weight))
     return blended, measured
@@ -431,8 +432,7 @@ def process_window(samples_i, samples_q, bursts, config, carry=None, stats=None,
             blended_rows = []
             measured_rows = []
             for b in range(count):
-                blended, measured = reestimate(estimates[b], completed_rows[b], current[b],
-                                               config.weight)
+                blended, measured = reestimate(estimates[b], completed_rows[b], config.weight)
                 blended_rows.append(blended)
                 measured_rows.append(measured)
             estimates = blended_rows
