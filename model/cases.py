@@ -864,11 +864,11 @@ def amplitude_config(weight):
     return Config(AMPLITUDE_CONFIG.stages, AMPLITUDE_CONFIG.factors, AMPLITUDE_CONFIG.shift, weight)
 
 
-def amplitude_burst(rng, amplitude, offset=0):
-    """A burst with h = 8j in every slot and data of +-amplitude per component."""
+def amplitude_burst(rng, amplitude, offset=0, channel=(0, 8)):
+    """A burst with one exact estimate in every slot and data of +-amplitude per component."""
     data = [(rng.choice((-amplitude, amplitude)), rng.choice((-amplitude, amplitude)))
             for _ in range(32)]
-    return AirBurst(offset, rng.randrange(2048), [(0, 8)] * 4, data)
+    return AirBurst(offset, rng.randrange(2048), [channel] * 4, data)
 
 
 def company_bursts(draw, count=16):

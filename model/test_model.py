@@ -19,7 +19,7 @@ from alytus_model import (
     expected_output, header_word, process_window, residual_value, signed, status_word,
     symbol_words, Simulation, Timeline, WindowStats, ABORT_TOLERANCE, CLK_PERIOD_NS, RESET_BOTH,
     RESET_CLK, RESET_SMP, TIMING_NOMINAL, WINDOW_NO_SWEEP)
-from cases import (AMPLITUDE_WEIGHTS, CASES, COMPANY_DRAWS, FINAL_CASES, AirBurst, Builder,
+from cases import (AMPLITUDE_CONFIG, AMPLITUDE_WEIGHTS, CASES, COMPANY_DRAWS, FINAL_CASES, AirBurst, Builder,
                    amplitude_burst, amplitude_config, burst_signal, company_bursts, misjudged_bursts,
                    power_up, random_bursts, stress_bursts)
 import alytus_model as model
@@ -440,11 +440,13 @@ def spec_correlation(completed, estimate):
     return sum_i, sum_q
 
 
-def spec_measured(correlation, symbols, estimate):
-    amplitude = sum(abs(s_i) + abs(s_q) for s_i, s_q in symbols)
-    if amplitude == 0:
+def spec_measured(correlation, estimate):
+    e_i, e_q = estimate
+    amplitude = e_i * correlation[0] + e_q * correlation[1]
+    if amplitude <= 0:
         return tuple(estimate)
-    return tuple(max(-16, min(15, math.floor(Fraction(value, 128 * amplitude) + Fraction(1, 2))))
+    power = e_i * e_i + e_q * e_q
+    return tuple(max(-16, min(15, math.floor(Fraction(power * value, amplitude) + Fraction(1, 2))))
                  for value in correlation)
 
 
@@ -457,10 +459,15 @@ def spec_slot(entry, b, slot):
     return spec_correlation(entry["completed"][b][part], entry["estimates"][b][slot])
 
 
+def spec_slot_amplitude(entry, b, slot):
+    """The slot's sum of |zI| + |zQ|, which the rule takes as R."""
+    h_i, h_q = entry["estimates"][b][slot]
+    return sum(abs(v_i * h_i + v_q * h_q) + abs(v_q * h_i - v_i * h_q)
+               for v_i, v_q in entry["completed"][b][8 * slot:8 * slot + 8])
+
+
 def spec_slot_estimate(entry, b, slot):
-    part = slice(8 * slot, 8 * slot + 8)
-    return spec_measured(spec_slot(entry, b, slot), entry["symbols"][b][part],
-                         entry["estimates"][b][slot])
+    return spec_measured(spec_slot(entry, b, slot), entry["estimates"][b][slot])
 
 
 def correlation_failures(trace, stages):
@@ -473,6 +480,16 @@ def correlation_failures(trace, stages):
                 if not all(-(1 << 23) <= value < (1 << 23) for value in correlation):
                     failures.append("stage %d burst %d slot %d correlation %s leaves 24 bits"
                                     % (s, b, slot, correlation))
+                e_i, e_q = entry["estimates"][b][slot]
+                amplitude = e_i * correlation[0] + e_q * correlation[1]
+                if amplitude != spec_slot_amplitude(entry, b, slot) or not 0 <= amplitude < (1 << 28):
+                    failures.append("stage %d burst %d slot %d R = %d, sum of |z| %d"
+                                    % (s, b, slot, amplitude, spec_slot_amplitude(entry, b, slot)))
+                for value in correlation:
+                    power = (e_i * e_i + e_q * e_q) * value
+                    if not -(1 << 33) <= 2 * power + amplitude < (1 << 33):
+                        failures.append("stage %d burst %d slot %d 2P + R leaves 34 bits"
+                                        % (s, b, slot))
                 want = spec_slot_estimate(entry, b, slot)
                 got = entry["measured"][b][slot]
                 if tuple(got) != want:
@@ -653,10 +670,10 @@ class FinalWindows:
 
     @classmethod
     def moving(cls):
-        """One slot's estimate moves while its decisions stay (design review S1)."""
+        """One slot's estimate, off in phase, moves while its decisions stay (design review S1)."""
         if "moving" not in cls._cache:
             data = [(1, -1), (-1, -1), (1, 1), (-1, 1)] * 8
-            lone = AirBurst(300, 77, [(0, 8)] * 4, data, estimates=[(0, 8), (0, 8), (0, 8), (0, 4)])
+            lone = AirBurst(300, 77, [(0, 8)] * 4, data, estimates=[(0, 8), (0, 8), (0, 8), (3, 7)])
             air = [lone]
             cls._cache["moving"] = (window_of(air, noise=0, seed=48), [a.descriptor() for a in air])
         return cls._cache["moving"]
@@ -670,26 +687,50 @@ class FinalCorrelation(unittest.TestCase):
 
     def test_measured_estimate_rounding_and_saturation(self):
 
-        # unit data (N = 16): 128 N = 2,048, the divisor of the earlier rule
-        cases = {(1023, -1024): (0, 0), (1024, -1025): (1, -1), (3071, 3072): (1, 2),
-                 (-3072, -3073): (-1, -2), (30719, 30720): (15, 15), (-32768, -32769): (-16, -16),
-                 ((1 << 23) - 1, -(1 << 23)): (15, -16), (0, 2048 * 7): (0, 7)}
-        for correlation, want in cases.items():
-            self.assertEqual(model.measured_estimate(correlation, 16, (3, -3)), want, correlation)
+        # e = 1: g = C / CI, halves rounded up, then saturated
+        cases = {((2, 1), (1, 0)): (1, 1), ((2, -1), (1, 0)): (1, 0), ((2, -3), (1, 0)): (1, -1),
+                 ((4, 61), (1, 0)): (1, 15), ((4, 62), (1, 0)): (1, 15), ((4, -66), (1, 0)): (1, -16),
+                 ((4, -67), (1, 0)): (1, -16), ((-2, -3), (0, -1)): (-1, -1),
 
-        # other amplitudes, halves rounded up, and no change without symbols
-        cases = {(0, 49152, 48): (0, 8), (3071, 3072, 48): (0, 1), (-3073, -3072, 48): (-1, 0),
-                 (-9217, 9216, 48): (-2, 2), (92159, 92160, 48): (15, 15),
-                 (-95233, -95232, 48): (-16, -15), (63, 64, 1): (0, 1), (-65, -64, 1): (-1, 0),
-                 (1855, 1856, 1): (14, 15), (1983, 1984, 1): (15, 15), (-2112, 2047, 1): (-16, 15),
-                 (107519, 107520, 112): (7, 8), (0, 114688, 112): (0, 8), (-(1 << 23), (1 << 23) - 1, 128): (-16, 15)}
-        for (c_i, c_q, amplitude), want in cases.items():
-            got = model.measured_estimate((c_i, c_q), amplitude, (3, -3))
-            self.assertEqual(got, want, (c_i, c_q, amplitude))
-            self.assertEqual(got, spec_measured((c_i, c_q), [(amplitude, 0)] + [(0, 0)] * 7, (3, -3)))
-        self.assertEqual(model.measured_estimate((99999, -99999), 0, (3, -3)), (3, -3))
-        self.assertEqual(model.symbol_amplitude([(-8, 7)] * 8), 120)
-        self.assertEqual(model.symbol_amplitude([(-8, -8)] * 8), 128)
+                 # no change where R <= 0
+                 ((0, 0), (3, -3)): (3, -3), ((3, 3), (3, -3)): (3, -3),
+                 ((-1200, 700), (2, -5)): (2, -5),
+
+                 # largest sums, where R and P reach their widths
+                 ((-4716544, -4716544), (-16, -16)): (-16, -16),
+                 ((4716544, -4716544), (15, -16)): (15, -16)}
+        for (correlation, estimate), want in cases.items():
+            got = model.measured_estimate(correlation, estimate)
+            self.assertEqual(got, want, (correlation, estimate))
+            self.assertEqual(got, spec_measured(correlation, estimate), (correlation, estimate))
+        amplitude = model.slot_amplitude((-4716544, -4716544), (-16, -16))
+        self.assertEqual(amplitude, 150929408)
+        self.assertLess(amplitude, 1 << 28)
+        power = 512 * -4716544
+        self.assertEqual(power, -2414870528)
+        self.assertTrue(-(1 << 32) <= power < (1 << 32))
+        self.assertTrue(-(1 << 33) <= 2 * power + amplitude < (1 << 33))
+
+    def test_examples_of_the_rule(self):
+
+        # h = e = 8j, data +-3 +-3j, k = 13
+        self.assertEqual(model.slot_amplitude((0, 49152), (0, 8)), 393216)
+        self.assertEqual(64 * 49152, 3145728)
+        self.assertEqual((2 * 3145728 + 393216) // (2 * 393216), 8)
+        self.assertEqual(model.measured_estimate((0, 49152), (0, 8)), (0, 8))
+
+        # data +-1 +-j and +-7 +-7j, and h = e = 5 + 5j with data +-3 +-3j
+        self.assertEqual(model.measured_estimate((0, 16384), (0, 8)), (0, 8))
+        self.assertEqual(model.measured_estimate((0, 114688), (0, 8)), (0, 8))
+        self.assertEqual(model.measured_estimate((30720, 30720), (5, 5)), (5, 5))
+
+        # h = 8j, e = 4j, data +-1 +-j: the magnitude of e is kept
+        self.assertEqual(model.slot_amplitude((0, 16384), (0, 4)), 65536)
+        self.assertEqual(model.measured_estimate((0, 16384), (0, 4)), (0, 4))
+
+        # e = 3 + 7j, h = 8j, data +-1 +-j: R = 114,688, g = floor(58 / 7 + 1/2) j
+        self.assertEqual(model.slot_amplitude((0, 16384), (3, 7)), 114688)
+        self.assertEqual(model.measured_estimate((0, 16384), (3, 7)), (0, 8))
 
     def test_correlation_range(self):
         completed = [(294784, -293764)] * 8
@@ -724,18 +765,22 @@ class FinalCorrelation(unittest.TestCase):
         self.assertTrue(failures)
 
     def test_check_rejects_truncation(self):
-        def wrong(correlation, amplitude, estimate):
-            if amplitude == 0:
+        def wrong(correlation, estimate):
+            amplitude = model.slot_amplitude(correlation, estimate)
+            if amplitude <= 0:
                 return tuple(estimate)
-            return tuple(sat(value // (128 * amplitude), -16, 15) for value in correlation)
+            power = estimate[0] ** 2 + estimate[1] ** 2
+            return tuple(sat(power * value // amplitude, -16, 15) for value in correlation)
         self.check_mutant("measured_estimate", wrong, FinalWindows.misjudged(),
                           Config(2, (128, 128, 128, 0), 13, 128), "correlation without rounding")
 
     def test_check_rejects_wrapping(self):
-        def wrong(correlation, amplitude, estimate):
-            if amplitude == 0:
+        def wrong(correlation, estimate):
+            amplitude = model.slot_amplitude(correlation, estimate)
+            if amplitude <= 0:
                 return tuple(estimate)
-            return tuple(signed((value + 64 * amplitude) // (128 * amplitude), 5)
+            power = estimate[0] ** 2 + estimate[1] ** 2
+            return tuple(signed((2 * power * value + amplitude) // (2 * amplitude), 5)
                          for value in correlation)
         self.check_mutant("measured_estimate", wrong, FinalWindows.stress(),
                           Config(3, (255,) * 4, 9, 100), "measured estimate wrapped")
@@ -748,6 +793,14 @@ class FinalCorrelation(unittest.TestCase):
         self.check_mutant("correlate_slot", wrong, FinalWindows.stress(),
                           Config(3, (255,) * 4, 9, 100), "20-bit slot correlation")
 
+    def test_check_rejects_the_rounding_seed(self):
+        real = model.correlate_slot
+
+        def wrong(completed, symbols):
+            return tuple(value + 1024 for value in real(completed, symbols))
+        self.check_mutant("correlate_slot", wrong, FinalWindows.misjudged(),
+                          Config(2, (128, 128, 128, 0), 13, 128), "slot sum seeded with 2^10")
+
     def test_check_rejects_decisions_from_rounded_symbols(self):
         def wrong(derotated):
             return tuple(-1 if (value + 4096) >> 13 < 0 else 1 for value in derotated)
@@ -759,29 +812,68 @@ class FinalCorrelation(unittest.TestCase):
 # Final revision: data amplitude
 # ============================================================================
 
-def unscaled_estimate(correlation, amplitude, estimate):
+def unscaled_estimate(correlation, estimate):
     """The release rule, whose estimate is h times the data amplitude."""
     return tuple(sat((value + 1024) >> 11, -16, 15) for value in correlation)
 
 
-def amplitude_failures(amplitude, seed=61):
-    """Faults of a lone burst with h = 8j: at every weight the estimates must
-    stay 8j and the last stage's symbols must equal the data."""
-    air = amplitude_burst(random.Random(seed), amplitude, offset=300)
+def soft_symbol_reestimate(shift):
+    """The rejected rule g = C / (128 N), with N the sum of |sI| + |sQ| over the slot's soft symbols."""
+    rounding = (1 << (shift - 1)) if shift else 0
+
+    def wrong(estimates, completed, weight):
+        blended = []
+        measured = []
+        for slot in range(4):
+            part = completed[8 * slot:8 * slot + 8]
+            estimate = estimates[slot]
+            decisions = [model.decision(model.derotate(value, estimate)) for value in part]
+            correlation = model.correlate_slot(part, decisions)
+            amplitude = sum(abs(sat((z + rounding) >> shift, -8, 7))
+                            for value in part for z in model.derotate(value, estimate))
+            if amplitude == 0:
+                value = tuple(estimate)
+            else:
+                value = tuple(sat((c + 64 * amplitude) // (128 * amplitude), -16, 15)
+                              for c in correlation)
+            measured.append(value)
+            blended.append(model.blend_estimate(estimate, value, weight))
+        return blended, measured
+    return wrong
+
+
+def lone_config(shift, weight=0):
+    return Config(AMPLITUDE_CONFIG.stages, AMPLITUDE_CONFIG.factors, shift, weight)
+
+
+def amplitude_failures(amplitude, channel=(0, 8), shift=13, seed=61):
+    """Faults of a lone burst with an exact estimate: at every weight the estimates must
+    stay and the symbols must equal the base revision's, which equal the data where
+    |h|^2 = 2^(k-7)."""
+    air = amplitude_burst(random.Random(seed), amplitude, offset=300, channel=channel)
     samples = window_of([air])
+    base = process_window(samples[0], samples[1], [air.descriptor()], lone_config(shift))[0][0]
+    label = "data %d, h %s, k %d" % (amplitude, channel, shift)
     failures = []
+    if channel[0] ** 2 + channel[1] ** 2 == 1 << (shift - 7) and base != air.data:
+        failures.append("%s: the base symbols differ from the data" % label)
     for weight in AMPLITUDE_WEIGHTS:
-        trace, symbols, _ = final_trace(samples, [air.descriptor()], amplitude_config(weight))
+        trace, symbols, _ = final_trace(samples, [air.descriptor()], lone_config(shift, weight))
         for s, entry in enumerate(trace):
-            moved = [tuple(h) for h in entry["estimates"][0] if tuple(h) != (0, 8)]
+            moved = [tuple(h) for h in entry["estimates"][0] if tuple(h) != tuple(channel)]
             if moved:
-                failures.append("data %d, weight %d: stage %d uses %s, expected 8j"
-                                % (amplitude, weight, s, moved[0]))
-        wrong = [m for m in range(32) if symbols[0][m] != air.data[m]]
+                failures.append("%s, weight %d: stage %d uses %s" % (label, weight, s, moved[0]))
+        wrong = [m for m in range(32) if symbols[0][m] != base[m]]
         if wrong:
-            failures.append("data %d, weight %d: symbol %d is %s, the data %s"
-                            % (amplitude, weight, wrong[0], symbols[0][wrong[0]], air.data[wrong[0]]))
+            failures.append("%s, weight %d: symbol %d is %s, the base's %s"
+                            % (label, weight, wrong[0], symbols[0][wrong[0]], base[wrong[0]]))
     return failures
+
+
+# Other exact estimates, at which the soft-symbol rule moved the estimate.
+# 11j is not run with data of 7, which would clip the 8-bit samples.
+OTHER_MAGNITUDES = (((5, 5), 13, (1, 3, 7)), ((5, 5), 12, (1, 3, 7)),
+                    ((0, 11), 13, (1, 3)), ((0, 11), 12, (1, 3)))
 
 
 def sign_errors(symbols, data):
@@ -803,11 +895,41 @@ def company_errors(draw):
     return counts
 
 
+def lone_estimates(estimate, weight):
+    """Slot estimates of stages 0 to 3 for a lone burst with h = 8j, data +-1 +-j."""
+    data = [(1, -1), (-1, -1), (1, 1), (-1, 1)] * 8
+    air = AirBurst(300, 77, [(0, 8)] * 4, data, estimates=[estimate] * 4)
+    samples = window_of([air])
+    trace, symbols, _ = final_trace(samples, [air.descriptor()], lone_config(13, weight))
+    return [sorted(set(tuple(h) for h in entry["estimates"][0])) for entry in trace], symbols[0], data
+
+
 class FinalAmplitude(unittest.TestCase):
 
     def test_lone_burst_keeps_its_estimate(self):
         for amplitude in (1, 3, 7):
             self.assertEqual(amplitude_failures(amplitude), [])
+
+    def test_lone_burst_keeps_an_estimate_of_another_magnitude(self):
+        for channel, shift, amplitudes in OTHER_MAGNITUDES:
+            for amplitude in amplitudes:
+                self.assertEqual(amplitude_failures(amplitude, channel, shift), [])
+
+    def test_magnitude_error_is_kept(self):
+        for weight in AMPLITUDE_WEIGHTS:
+            estimates, _, _ = lone_estimates((0, 4), weight)
+            self.assertEqual(estimates, [[(0, 4)]] * 4, weight)
+
+    def test_phase_error_is_turned(self):
+
+        # g = floor(58 / 7 + 1/2) j = 8j from 3 + 7j, then 8j stays
+        estimates, symbols, data = lone_estimates((3, 7), 255)
+        self.assertEqual(estimates, [[(3, 7)], [(0, 8)], [(0, 8)], [(0, 8)]])
+        self.assertEqual(symbols, data)
+
+        # at w = 128 the blend stops at 1 + 9j, where g = 9j rounds back to 1 + 9j
+        estimates, _, _ = lone_estimates((3, 7), 128)
+        self.assertEqual(estimates, [[(3, 7)], [(2, 8)], [(1, 9)], [(1, 9)]])
 
     def test_check_rejects_the_unscaled_correlation(self):
         with mock.patch.object(model, "measured_estimate", unscaled_estimate):
@@ -821,14 +943,34 @@ class FinalAmplitude(unittest.TestCase):
             trace, _, _ = final_trace(samples, bursts, config)
         self.assertTrue(correlation_failures(trace, config.stages))
 
-    def test_slot_without_symbols_keeps_its_estimate(self):
-        def wrong(correlation, amplitude, estimate):
-            return tuple(sat((value + 64 * amplitude) // (128 * max(amplitude, 1)), -16, 15)
+    def test_check_rejects_the_soft_symbol_rule(self):
+        missed = []
+        for channel, shift, amplitudes in OTHER_MAGNITUDES:
+            for amplitude in amplitudes:
+                with mock.patch.object(model, "reestimate", soft_symbol_reestimate(shift)):
+                    failures = amplitude_failures(amplitude, channel, shift)
+                if failures:
+                    print("\n  soft-symbol rule: %s" % failures[0])
+                else:
+                    missed.append((channel, shift, amplitude))
+        self.assertEqual(missed, [((5, 5), 13, 1), ((5, 5), 12, 7)])
+        samples, bursts = FinalWindows.misjudged()
+        config = Config(2, (128, 128, 128, 0), 13, 128)
+        with mock.patch.object(model, "reestimate", soft_symbol_reestimate(13)):
+            trace, _, _ = final_trace(samples, bursts, config)
+        self.assertTrue(correlation_failures(trace, config.stages))
+
+    def test_slot_without_amplitude_keeps_its_estimate(self):
+        def wrong(correlation, estimate):
+            amplitude = max(abs(model.slot_amplitude(correlation, estimate)), 1)
+            power = estimate[0] ** 2 + estimate[1] ** 2
+            return tuple(sat((2 * power * value + amplitude) // (2 * amplitude), -16, 15)
                          for value in correlation)
-        want = spec_measured((1200, -700), [(0, 0)] * 8, (2, -5))
-        self.assertEqual(want, (2, -5))
-        self.assertEqual(model.measured_estimate((1200, -700), 0, (2, -5)), want)
-        self.assertNotEqual(wrong((1200, -700), 0, (2, -5)), want)
+        for correlation in ((1200, -700), (5, -2)):
+            want = spec_measured(correlation, (2, 5))
+            self.assertEqual(want, (2, 5))
+            self.assertEqual(model.measured_estimate(correlation, (2, 5)), want)
+            self.assertNotEqual(wrong(correlation, (2, 5)), want)
 
     def test_case_symbols_equal_the_data(self):
         stimulus = FINAL_CASES["final_amplitude"](LANES)
@@ -838,9 +980,10 @@ class FinalAmplitude(unittest.TestCase):
         for record in expectation.windows:
             self.assertEqual(record.symbols, stimulus.transmitted[(record.epoch, record.number)])
 
-    # Listed miss: the rule of 12.3 does not meet this bound in company.
-    # Draws 71, 72 and 73 give 2, 4, 4, 3 / 7, 5, 4, 10 / 3, 4, 6, 2 sign errors
-    # at weights 0, 64, 128 and 255, of 1,024 components each.
+    # Listed miss: re-estimation does not meet this bound in company.
+    # Draws 71, 72 and 73 give 2, 3, 4, 2 / 7, 6, 8, 8 / 3, 4, 3, 2 sign errors
+    # at weights 0, 64, 128 and 255, of 1,024 components each. The soft-symbol
+    # rule gave 2, 4, 4, 3 / 7, 5, 4, 10 / 3, 4, 6, 2.
     @unittest.expectedFailure
     def test_reestimation_adds_no_sign_errors_in_company(self):
         counts = {draw: company_errors(draw) for draw in COMPANY_DRAWS}
@@ -958,8 +1101,8 @@ class FinalWriteBack(unittest.TestCase):
         real = model.reestimate
         calls = []
 
-        def wrong(estimates, completed, symbols, weight):
-            calls.append(real(estimates, completed, symbols, weight))
+        def wrong(estimates, completed, weight):
+            calls.append(real(estimates, completed, weight))
             if len(calls) > len(bursts):
                 return calls[-1 - len(bursts)][0], calls[-1][1]
             return [tuple(h) for h in estimates], calls[-1][1]
