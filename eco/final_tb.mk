@@ -32,7 +32,8 @@ FINAL_TB_RUNS := \
   +test=final_blend \
   +test=final_writeback_resets \
   +test=final_amplitude \
-  +test=final_company
+  +test=final_company \
+  +test=final_divider
 
 .PHONY: final-tb final-bench final-design
 
@@ -101,10 +102,11 @@ final-bench: final-tb
 
 # Sign-off takes twelve runs of a bench at most. Two of those left out
 # exercise the output FIFO's back-pressure and the sample FIFO's overrun,
-# which the patch does not change. The data-amplitude runs are left out to
-# keep the signed-off run set; final-bench still runs all sixteen.
+# which the patch does not change. The data-amplitude and divider runs are
+# left out to keep the signed-off run set; final-bench still runs all
+# seventeen.
 FINAL_DESIGN        := build/final/design.json
-FINAL_SIGNOFF_RUNS   = $(filter-out +test=slow_consumer +test=overrun +test=final_amplitude +test=final_company,$(FINAL_TB_RUNS))
+FINAL_SIGNOFF_RUNS   = $(filter-out +test=slow_consumer +test=overrun +test=final_amplitude +test=final_company +test=final_divider,$(FINAL_TB_RUNS))
 
 final-design: final-rtl final-tb
 	$(PYTHON) scripts/final_design.py design.json $(FINAL_RTL) $(FINAL_TB)/alytus_pic_tb.sv $(FINAL_DESIGN) \

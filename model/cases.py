@@ -919,6 +919,31 @@ def case_final_company(lanes):
     return b.build()
 
 
+# Estimates against a lone burst of data +-1 +-j that bring the measured
+# estimate to the divider's edges: exact quotients of either sign, quotients
+# of 15, -16, 16 and -17 (the last two saturate) and R = 0.
+DIVIDER_WINDOWS = (
+    ((0, 8), ((1, 2), (1, -2), (-14, 7), (15, 4)), 255),
+    ((-9, -3), ((-11, -11), (-6, 14), (0, 0), (-16, 5)), 255),
+    ((0, 8), ((1, 2), (1, -2), (-14, 7), (15, 4)), 128),
+)
+
+
+def case_final_divider(lanes):
+    """Lone bursts whose estimates reach the rounding and saturation edges of the measured estimate."""
+    b = Builder("final_divider", lanes, 636, noise=0, revision="final")
+    data = [(1, -1), (-1, -1), (1, 1), (-1, 1)] * 8
+    for w, (channel, estimates, _) in enumerate(DIVIDER_WINDOWS):
+        b.air(w, [AirBurst(300, b.rng.randrange(2048), [channel] * 4, data, estimates=estimates)])
+    power_up(b)
+    for w, (_, _, weight) in enumerate(DIVIDER_WINDOWS):
+        b.drive_to(w + 1, 10)
+        b.config(amplitude_config(weight), b.junk())
+        b.send_list(w, junk=b.junk())
+    b.drive_to(len(DIVIDER_WINDOWS) + 1, 100)
+    return b.build()
+
+
 FINAL_CASES = {
     "final_workload": case_final_workload,
     "final_estimates": case_final_estimates,
@@ -927,4 +952,5 @@ FINAL_CASES = {
     "final_writeback_resets": case_final_writeback_resets,
     "final_amplitude": case_final_amplitude,
     "final_company": case_final_company,
+    "final_divider": case_final_divider,
 }

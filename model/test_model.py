@@ -19,10 +19,12 @@ from alytus_model import (
     expected_output, header_word, process_window, residual_value, signed, status_word,
     symbol_words, Simulation, Timeline, WindowStats, ABORT_TOLERANCE, CLK_PERIOD_NS, RESET_BOTH,
     RESET_CLK, RESET_SMP, TIMING_NOMINAL, WINDOW_NO_SWEEP)
-from cases import (AMPLITUDE_CONFIG, AMPLITUDE_WEIGHTS, CASES, COMPANY_DRAWS, FINAL_CASES, AirBurst, Builder,
+from cases import (AMPLITUDE_CONFIG, AMPLITUDE_WEIGHTS, CASES, COMPANY_DRAWS, DIVIDER_WINDOWS, FINAL_CASES,
+                   AirBurst, Builder,
                    amplitude_burst, amplitude_config, burst_signal, company_bursts, misjudged_bursts,
                    power_up, random_bursts, stress_bursts)
 import alytus_model as model
+import cases
 
 
 # ============================================================================
@@ -904,6 +906,30 @@ def lone_estimates(estimate, weight):
     return [sorted(set(tuple(h) for h in entry["estimates"][0])) for entry in trace], symbols[0], data
 
 
+def divider_edges_missed():
+    """Edges of the measured estimate that final_divider does not reach."""
+    real = model.measured_estimate
+    seen = set()
+
+    def probe(correlation, estimate):
+        amplitude = model.slot_amplitude(correlation, estimate)
+        if amplitude <= 0:
+            seen.add("R = 0")
+        power = estimate[0] ** 2 + estimate[1] ** 2
+        for value in correlation if amplitude > 0 else ():
+            quotient, remainder = divmod(2 * power * value + amplitude, 2 * amplitude)
+            if remainder == 0:
+                seen.add("exact %s" % ("negative" if quotient < 0 else "positive"))
+            if quotient in (15, 16, -16, -17):
+                seen.add("quotient %d" % quotient)
+        return real(correlation, estimate)
+    with mock.patch.object(model, "measured_estimate", probe):
+        expected_output(FINAL_CASES["final_divider"](LANES))
+    wanted = ["R = 0", "exact positive", "exact negative", "quotient 15", "quotient 16",
+              "quotient -16", "quotient -17"]
+    return [edge for edge in wanted if edge not in seen]
+
+
 class FinalAmplitude(unittest.TestCase):
 
     def test_lone_burst_keeps_its_estimate(self):
@@ -979,6 +1005,16 @@ class FinalAmplitude(unittest.TestCase):
         self.assertEqual(weights, list(AMPLITUDE_WEIGHTS))
         for record in expectation.windows:
             self.assertEqual(record.symbols, stimulus.transmitted[(record.epoch, record.number)])
+
+    def test_divider_case_reaches_the_edges(self):
+        self.assertEqual(divider_edges_missed(), [])
+
+    def test_check_rejects_a_divider_case_without_edges(self):
+        plain = tuple((channel, [channel] * 4, weight) for channel, _, weight in DIVIDER_WINDOWS)
+        with mock.patch.object(cases, "DIVIDER_WINDOWS", plain):
+            missed = divider_edges_missed()
+        print("\n  divider case with exact estimates misses: %s" % ", ".join(missed))
+        self.assertTrue(missed)
 
     # Listed miss: re-estimation does not meet this bound in company.
     # Draws 71, 72 and 73 give 2, 3, 4, 2 / 7, 6, 8, 8 / 3, 4, 3, 2 sign errors
