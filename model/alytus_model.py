@@ -242,18 +242,28 @@ def correlate_slot(completed, decisions):
 
 
 def slot_amplitude(correlation, estimate):
-    """R, the slot's sum of |zI| + |zQ|, which equals Re(conj(e) * C)."""
+    """Re(conj(e) * C), which for the unscaled C is the slot's sum of |zI| + |zQ|."""
     return estimate[0] * correlation[0] + estimate[1] * correlation[1]
+
+
+def scale_correlation(correlation):
+    """Least arithmetic shift t that brings both components of C within 9 bits, and C >>> t."""
+    for shift in range(16):
+        scaled = tuple(value >> shift for value in correlation)
+        if all(-256 <= value <= 255 for value in scaled):
+            return shift, scaled
+    raise ModelError("slot correlation %d%+dj needs a shift above 15" % tuple(correlation))
 
 
 def measured_estimate(correlation, estimate):
     """Phase of C with the magnitude of the estimate in use, P / R rounded half up."""
-    amplitude = slot_amplitude(correlation, estimate)
+    _, scaled = scale_correlation(correlation)
+    amplitude = slot_amplitude(scaled, estimate)
     if amplitude <= 0:
         return tuple(estimate)
     power = estimate[0] * estimate[0] + estimate[1] * estimate[1]
     return tuple(sat((2 * power * value + amplitude) // (2 * amplitude), -16, 15)
-                 for value in correlation)
+                 for value in scaled)
 
 
 def blend_estimate(old, measured, weight):
