@@ -442,7 +442,24 @@ def spec_correlation(completed, estimate):
     return sum_i, sum_q
 
 
+def spec_scaled(correlation):
+    """Least shift t that brings both components within -256..255, and C >>> t."""
+    for shift in range(16):
+        scaled = tuple(math.floor(Fraction(value, 1 << shift)) for value in correlation)
+        if all(-256 <= value <= 255 for value in scaled):
+            return shift, scaled
+    return None, None
+
+
 def spec_measured(correlation, estimate):
+    shift, scaled = spec_scaled(correlation)
+    if shift is None:
+        return None
+    return full_width_measured(scaled, estimate)
+
+
+def full_width_measured(correlation, estimate):
+    """The rule without the 9-bit scaling of C, which the scaled rule replaces."""
     e_i, e_q = estimate
     amplitude = e_i * correlation[0] + e_q * correlation[1]
     if amplitude <= 0:
@@ -450,6 +467,31 @@ def spec_measured(correlation, estimate):
     power = e_i * e_i + e_q * e_q
     return tuple(max(-16, min(15, math.floor(Fraction(power * value, amplitude) + Fraction(1, 2))))
                  for value in correlation)
+
+
+def scaled_width_failures(correlation, estimate):
+    """Operands of the scaled rule that leave the widths given for them."""
+    shift, scaled = spec_scaled(correlation)
+    if shift is None:
+        return ["C %s needs a shift above 15" % (correlation,)]
+    failures = []
+    e_i, e_q = estimate
+    amplitude = e_i * scaled[0] + e_q * scaled[1]
+    power = e_i * e_i + e_q * e_q
+    if not all(-256 <= value <= 255 for value in scaled):
+        failures.append("C' %s leaves 9 bits" % (scaled,))
+    if not -8160 <= amplitude <= 8192:
+        failures.append("R = %d leaves -8,160..8,192" % amplitude)
+    if power > 512:
+        failures.append("|e|^2 = %d leaves 10 bits" % power)
+    for value in scaled:
+        if abs(power * value) > 131072:
+            failures.append("P = %d leaves 131,072" % (power * value))
+        if not -(1 << 19) <= 2 * power * value + amplitude < (1 << 19):
+            failures.append("2P + R leaves 20 bits")
+    if amplitude > 0 and 2 * amplitude >= 1 << 15:
+        failures.append("2R = %d leaves 15 bits" % (2 * amplitude))
+    return failures
 
 
 def spec_blend(old, measured, weight):
@@ -462,7 +504,7 @@ def spec_slot(entry, b, slot):
 
 
 def spec_slot_amplitude(entry, b, slot):
-    """The slot's sum of |zI| + |zQ|, which the rule takes as R."""
+    """The slot's sum of |zI| + |zQ|, which equals R of the unscaled sum C."""
     h_i, h_q = entry["estimates"][b][slot]
     return sum(abs(v_i * h_i + v_q * h_q) + abs(v_q * h_i - v_i * h_q)
                for v_i, v_q in entry["completed"][b][8 * slot:8 * slot + 8])
@@ -482,16 +524,17 @@ def correlation_failures(trace, stages):
                 if not all(-(1 << 23) <= value < (1 << 23) for value in correlation):
                     failures.append("stage %d burst %d slot %d correlation %s leaves 24 bits"
                                     % (s, b, slot, correlation))
+
+                # The sum of |zI| + |zQ| equals R only before the scaling, so
+                # the identity is checked on the unscaled C.
                 e_i, e_q = entry["estimates"][b][slot]
                 amplitude = e_i * correlation[0] + e_q * correlation[1]
                 if amplitude != spec_slot_amplitude(entry, b, slot) or not 0 <= amplitude < (1 << 28):
-                    failures.append("stage %d burst %d slot %d R = %d, sum of |z| %d"
+                    failures.append("stage %d burst %d slot %d unscaled R = %d, sum of |z| %d"
                                     % (s, b, slot, amplitude, spec_slot_amplitude(entry, b, slot)))
-                for value in correlation:
-                    power = (e_i * e_i + e_q * e_q) * value
-                    if not -(1 << 33) <= 2 * power + amplitude < (1 << 33):
-                        failures.append("stage %d burst %d slot %d 2P + R leaves 34 bits"
-                                        % (s, b, slot))
+                for text in scaled_width_failures(correlation, entry["estimates"][b][slot]):
+                    failures.append("stage %d burst %d slot %d %s" % (s, b, slot, text))
+
                 want = spec_slot_estimate(entry, b, slot)
                 got = entry["measured"][b][slot]
                 if tuple(got) != want:
@@ -698,27 +741,58 @@ class FinalCorrelation(unittest.TestCase):
                  ((0, 0), (3, -3)): (3, -3), ((3, 3), (3, -3)): (3, -3),
                  ((-1200, 700), (2, -5)): (2, -5),
 
-                 # largest sums, where R and P reach their widths
+                 # largest sums, scaled by t = 15
                  ((-4716544, -4716544), (-16, -16)): (-16, -16),
-                 ((4716544, -4716544), (15, -16)): (15, -16)}
+                 ((4716544, -4716544), (15, -16)): (15, -16),
+
+                 # largest scaled sums, where R and P reach their widths
+                 ((-256, -256), (-16, -16)): (-16, -16),
+                 ((255, 255), (-16, -16)): (-16, -16),
+                 ((-256, 255), (-16, 15)): (-16, 15)}
         for (correlation, estimate), want in cases.items():
             got = model.measured_estimate(correlation, estimate)
             self.assertEqual(got, want, (correlation, estimate))
             self.assertEqual(got, spec_measured(correlation, estimate), (correlation, estimate))
+            self.assertEqual(scaled_width_failures(correlation, estimate), [], (correlation, estimate))
+
+        # unscaled R of the largest sum, still the slot's sum of |zI| + |zQ|
         amplitude = model.slot_amplitude((-4716544, -4716544), (-16, -16))
         self.assertEqual(amplitude, 150929408)
         self.assertLess(amplitude, 1 << 28)
-        power = 512 * -4716544
-        self.assertEqual(power, -2414870528)
-        self.assertTrue(-(1 << 32) <= power < (1 << 32))
-        self.assertTrue(-(1 << 33) <= 2 * power + amplitude < (1 << 33))
+
+        # scaled extremes
+        self.assertEqual(model.slot_amplitude((-256, -256), (-16, -16)), 8192)
+        self.assertEqual(model.slot_amplitude((255, 255), (-16, -16)), -8160)
+        self.assertEqual(512 * -256, -131072)
+        self.assertLess(2 * 131072 + 8192, 1 << 19)
+        self.assertLess(2 * 8192, 1 << 15)
+        self.assertTrue(scaled_width_failures((256, 0), (1, 0)) == [] and
+                        scaled_width_failures((0, 0), (-16, -16)) == [])
+
+    def test_scaling_shift(self):
+        cases = {(0, 0): (0, (0, 0)), (255, -256): (0, (255, -256)), (256, 0): (1, (128, 0)),
+                 (0, -257): (1, (0, -129)), (-512, 511): (1, (-256, 255)), (-513, 0): (2, (-129, 0)),
+                 (3, -16384): (6, (0, -256)), (16384, -3): (7, (128, -1)),
+                 ((1 << 23) - 1, -(1 << 23)): (15, (255, -256)), (-4716544, 4716544): (15, (-144, 143)),
+                 (0, 49152): (8, (0, 192)), (-1, 1): (0, (-1, 1))}
+        for correlation, want in cases.items():
+            self.assertEqual(model.scale_correlation(correlation), want, correlation)
+            self.assertEqual(spec_scaled(correlation), want, correlation)
+        with self.assertRaises(model.ModelError):
+            model.scale_correlation((1 << 23, 0))
 
     def test_examples_of_the_rule(self):
 
-        # h = e = 8j, data +-3 +-3j, k = 13
+        # h = e = 8j, data +-3 +-3j, k = 13, before and after the scaling
         self.assertEqual(model.slot_amplitude((0, 49152), (0, 8)), 393216)
         self.assertEqual(64 * 49152, 3145728)
         self.assertEqual((2 * 3145728 + 393216) // (2 * 393216), 8)
+        self.assertEqual(49152 >> 7, 384)
+        self.assertEqual(model.scale_correlation((0, 49152)), (8, (0, 192)))
+        self.assertEqual(model.slot_amplitude((0, 192), (0, 8)), 1536)
+        self.assertEqual(64 * 192, 12288)
+        self.assertEqual(1536 // 3072, 0)
+        self.assertEqual((2 * 12288 + 1536) // 3072, 8)
         self.assertEqual(model.measured_estimate((0, 49152), (0, 8)), (0, 8))
 
         # data +-1 +-j and +-7 +-7j, and h = e = 5 + 5j with data +-3 +-3j
@@ -768,22 +842,24 @@ class FinalCorrelation(unittest.TestCase):
 
     def test_check_rejects_truncation(self):
         def wrong(correlation, estimate):
-            amplitude = model.slot_amplitude(correlation, estimate)
+            _, scaled = model.scale_correlation(correlation)
+            amplitude = model.slot_amplitude(scaled, estimate)
             if amplitude <= 0:
                 return tuple(estimate)
             power = estimate[0] ** 2 + estimate[1] ** 2
-            return tuple(sat(power * value // amplitude, -16, 15) for value in correlation)
+            return tuple(sat(power * value // amplitude, -16, 15) for value in scaled)
         self.check_mutant("measured_estimate", wrong, FinalWindows.misjudged(),
                           Config(2, (128, 128, 128, 0), 13, 128), "correlation without rounding")
 
     def test_check_rejects_wrapping(self):
         def wrong(correlation, estimate):
-            amplitude = model.slot_amplitude(correlation, estimate)
+            _, scaled = model.scale_correlation(correlation)
+            amplitude = model.slot_amplitude(scaled, estimate)
             if amplitude <= 0:
                 return tuple(estimate)
             power = estimate[0] ** 2 + estimate[1] ** 2
             return tuple(signed((2 * power * value + amplitude) // (2 * amplitude), 5)
-                         for value in correlation)
+                         for value in scaled)
         self.check_mutant("measured_estimate", wrong, FinalWindows.stress(),
                           Config(3, (255,) * 4, 9, 100), "measured estimate wrapped")
 
@@ -808,6 +884,72 @@ class FinalCorrelation(unittest.TestCase):
             return tuple(-1 if (value + 4096) >> 13 < 0 else 1 for value in derotated)
         self.check_mutant("decision", wrong, FinalWindows.misjudged(),
                           Config(2, (128, 128, 128, 0), 13, 128), "decisions from rounded symbols")
+
+
+# ============================================================================
+# Final revision: scaling of the slot sum
+# ============================================================================
+
+def final_case_words(measured=None, slots=None):
+    """Output words of every final case, with another measured estimate if given.
+    slots collects (case, C, e, g) of every slot the model re-estimates."""
+    real = model.measured_estimate
+    rule = measured or real
+    words = {}
+    for name, case in FINAL_CASES.items():
+        def probe(correlation, estimate):
+            value = rule(correlation, estimate)
+            if slots is not None:
+                slots.append((name, tuple(correlation), tuple(estimate), value))
+            return value
+        with mock.patch.object(model, "measured_estimate", probe):
+            expectation = expected_output(case(LANES))
+        words[name] = [tuple(record.words) for record in expectation.windows]
+    return words
+
+
+class FinalScaling(unittest.TestCase):
+
+    _words = None
+    _slots = []
+
+    @classmethod
+    def reference(cls):
+        if cls._words is None:
+            cls._words = final_case_words(slots=cls._slots)
+        return cls._words, cls._slots
+
+    def test_every_slot_of_the_final_cases_within_widths(self):
+        _, slots = self.reference()
+        failures = []
+        shifts = set()
+        for name, correlation, estimate, got in slots:
+            shifts.add(spec_scaled(correlation)[0])
+            for text in scaled_width_failures(correlation, estimate):
+                failures.append("%s: C %s, e %s: %s" % (name, correlation, estimate, text))
+            if got != spec_measured(correlation, estimate):
+                failures.append("%s: C %s, e %s gives %s, expected %s"
+                                % (name, correlation, estimate, got, spec_measured(correlation, estimate)))
+        print("\n  %d slots, shifts %s" % (len(slots), sorted(shifts)))
+        self.assertEqual(failures, [])
+        self.assertEqual({name for name, _, _, _ in slots}, set(FINAL_CASES))
+
+    def test_check_rejects_an_unscaled_slot_sum(self):
+        self.assertTrue(scaled_width_failures((1 << 23, 0), (1, 0)))
+        with mock.patch.object(model, "scale_correlation", lambda correlation: (0, tuple(correlation))):
+            samples, bursts = FinalWindows.misjudged()
+            config = Config(2, (128, 128, 128, 0), 13, 128)
+            trace, _, _ = final_trace(samples, bursts, config)
+        failures = correlation_failures(trace, config.stages)
+        print("\n  slot sum not scaled: %s" % failures[0])
+        self.assertTrue(failures)
+
+    def test_check_rejects_the_full_width_rule(self):
+        reference, _ = self.reference()
+        words = final_case_words(full_width_measured)
+        differ = [name for name in FINAL_CASES if words[name] != reference[name]]
+        print("\n  full-width rule differs in: %s" % ", ".join(differ))
+        self.assertTrue(differ)
 
 
 # ============================================================================
@@ -912,11 +1054,12 @@ def divider_edges_missed():
     seen = set()
 
     def probe(correlation, estimate):
-        amplitude = model.slot_amplitude(correlation, estimate)
+        _, scaled = spec_scaled(correlation)
+        amplitude = model.slot_amplitude(scaled, estimate)
         if amplitude <= 0:
             seen.add("R = 0")
         power = estimate[0] ** 2 + estimate[1] ** 2
-        for value in correlation if amplitude > 0 else ():
+        for value in scaled if amplitude > 0 else ():
             quotient, remainder = divmod(2 * power * value + amplitude, 2 * amplitude)
             if remainder == 0:
                 seen.add("exact %s" % ("negative" if quotient < 0 else "positive"))
@@ -988,10 +1131,11 @@ class FinalAmplitude(unittest.TestCase):
 
     def test_slot_without_amplitude_keeps_its_estimate(self):
         def wrong(correlation, estimate):
-            amplitude = max(abs(model.slot_amplitude(correlation, estimate)), 1)
+            _, scaled = model.scale_correlation(correlation)
+            amplitude = max(abs(model.slot_amplitude(scaled, estimate)), 1)
             power = estimate[0] ** 2 + estimate[1] ** 2
             return tuple(sat((2 * power * value + amplitude) // (2 * amplitude), -16, 15)
-                         for value in correlation)
+                         for value in scaled)
         for correlation in ((1200, -700), (5, -2)):
             want = spec_measured(correlation, (2, 5))
             self.assertEqual(want, (2, 5))
@@ -1017,9 +1161,10 @@ class FinalAmplitude(unittest.TestCase):
         self.assertTrue(missed)
 
     # Listed miss: re-estimation does not meet this bound in company.
-    # Draws 71, 72 and 73 give 2, 3, 4, 2 / 7, 6, 8, 8 / 3, 4, 3, 2 sign errors
-    # at weights 0, 64, 128 and 255, of 1,024 components each. The soft-symbol
-    # rule gave 2, 4, 4, 3 / 7, 5, 4, 10 / 3, 4, 6, 2.
+    # Draws 71, 72 and 73 give 2, 4, 4, 4 / 7, 6, 7, 8 / 3, 4, 3, 2 sign errors
+    # at weights 0, 64, 128 and 255, of 1,024 components each. Without the
+    # 9-bit scaling of C the rule gave 2, 3, 4, 2 / 7, 6, 8, 8 / 3, 4, 3, 2, and
+    # the soft-symbol rule 2, 4, 4, 3 / 7, 5, 4, 10 / 3, 4, 6, 2.
     @unittest.expectedFailure
     def test_reestimation_adds_no_sign_errors_in_company(self):
         counts = {draw: company_errors(draw) for draw in COMPANY_DRAWS}
