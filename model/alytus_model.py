@@ -247,23 +247,34 @@ def slot_amplitude(correlation, estimate):
 
 
 def scale_correlation(correlation):
-    """Least arithmetic shift t that brings both components of C within 9 bits, and C >>> t."""
-    for shift in range(16):
+    """Least arithmetic shift t that brings both components of C within 8 bits, and C >>> t."""
+    for shift in range(17):
         scaled = tuple(value >> shift for value in correlation)
-        if all(-256 <= value <= 255 for value in scaled):
+        if all(-128 <= value <= 127 for value in scaled):
             return shift, scaled
-    raise ModelError("slot correlation %d%+dj needs a shift above 15" % tuple(correlation))
+    raise ModelError("slot correlation %d%+dj needs a shift above 16" % tuple(correlation))
+
+
+def phase_error(correlation, estimate):
+    """T = Im(conj(e) * C), so that T / R is the tangent of the phase error."""
+    return estimate[0] * correlation[1] - estimate[1] * correlation[0]
+
+
+def phase_turn(amplitude, error):
+    """u = 64 T / R rounded half up and saturated to 8 bits, for R > 0."""
+    return sat((128 * error + amplitude) // (2 * amplitude), -128, 127)
 
 
 def measured_estimate(correlation, estimate):
-    """Phase of C with the magnitude of the estimate in use, P / R rounded half up."""
+    """The estimate in use turned by the measured phase error, g = e + j e u / 64."""
     _, scaled = scale_correlation(correlation)
     amplitude = slot_amplitude(scaled, estimate)
     if amplitude <= 0:
         return tuple(estimate)
-    power = estimate[0] * estimate[0] + estimate[1] * estimate[1]
-    return tuple(sat((2 * power * value + amplitude) // (2 * amplitude), -16, 15)
-                 for value in scaled)
+    turn = phase_turn(amplitude, phase_error(scaled, estimate))
+    e_i, e_q = estimate
+    return (sat(e_i + (32 - e_q * turn) // 64, -16, 15),
+            sat(e_q + (32 + e_i * turn) // 64, -16, 15))
 
 
 def blend_estimate(old, measured, weight):
