@@ -920,12 +920,15 @@ def case_final_company(lanes):
 
 
 # Estimates against a lone burst of data +-1 +-j that bring the measured
-# estimate to the divider's edges: exact quotients of either sign, quotients
-# of 15, -16, 16 and -17 (the last two saturate) and R = 0.
+# estimate to its edges: exact halves of u and of the turn e * u / 64 of
+# either sign, u at 64 and -64, g at 15, 16, -16 and -17 before the
+# saturation, and R = 0. The last window gives each slot its own channel,
+# because no single channel gives exact halves of u of both signs.
 DIVIDER_WINDOWS = (
-    ((0, 8), ((1, 2), (1, -2), (-14, 7), (15, 4)), 255),
-    ((-9, -3), ((-11, -11), (-6, 14), (0, 0), (-16, 5)), 255),
-    ((0, 8), ((1, 2), (1, -2), (-14, 7), (15, 4)), 128),
+    (((0, 8),) * 4, ((1, 2), (1, -2), (-14, 7), (15, 4)), 255),
+    (((-9, -3),) * 4, ((-11, -11), (-6, 14), (0, 0), (-16, 5)), 255),
+    (((0, 8),) * 4, ((1, 2), (1, -2), (-14, 7), (15, 4)), 128),
+    (((-14, 19), (14, 19), (20, 3), (20, 1)), ((-1, 6), (1, 6), (15, -11), (10, 11)), 255),
 )
 
 
@@ -933,8 +936,8 @@ def case_final_divider(lanes):
     """Lone bursts whose estimates reach the rounding and saturation edges of the measured estimate."""
     b = Builder("final_divider", lanes, 636, noise=0, revision="final")
     data = [(1, -1), (-1, -1), (1, 1), (-1, 1)] * 8
-    for w, (channel, estimates, _) in enumerate(DIVIDER_WINDOWS):
-        b.air(w, [AirBurst(300, b.rng.randrange(2048), [channel] * 4, data, estimates=estimates)])
+    for w, (channels, estimates, _) in enumerate(DIVIDER_WINDOWS):
+        b.air(w, [AirBurst(300, b.rng.randrange(2048), channels, data, estimates=estimates)])
     power_up(b)
     for w, (_, _, weight) in enumerate(DIVIDER_WINDOWS):
         b.drive_to(w + 1, 10)
