@@ -3,6 +3,7 @@
 # test_model.py : self-test of the reference model
 # ============================================================================
 
+import cmath
 import math
 import os
 import random
@@ -442,24 +443,45 @@ def spec_correlation(completed, estimate):
     return sum_i, sum_q
 
 
-def spec_scaled(correlation):
-    """Least shift t that brings both components within -256..255, and C >>> t."""
-    for shift in range(16):
+def spec_scaled(correlation, bits=8):
+    """Least shift t that brings both components within bits signed, and C >>> t."""
+    limit = 1 << (bits - 1)
+    for shift in range(25 - bits):
         scaled = tuple(math.floor(Fraction(value, 1 << shift)) for value in correlation)
-        if all(-256 <= value <= 255 for value in scaled):
+        if all(-limit <= value < limit for value in scaled):
             return shift, scaled
     return None, None
 
 
+def half_up(numerator, denominator):
+    return math.floor(Fraction(numerator, denominator) + Fraction(1, 2))
+
+
+def spec_turn(correlation, estimate):
+    """R, T and u of the rule, from the scaled slot sum; u is None where R <= 0."""
+    _, scaled = spec_scaled(correlation)
+    e_i, e_q = estimate
+    amplitude = e_i * scaled[0] + e_q * scaled[1]
+    error = e_i * scaled[1] - e_q * scaled[0]
+    if amplitude <= 0:
+        return amplitude, error, None
+    return amplitude, error, max(-128, min(127, half_up(64 * error, amplitude)))
+
+
 def spec_measured(correlation, estimate):
-    shift, scaled = spec_scaled(correlation)
+    shift, _ = spec_scaled(correlation)
     if shift is None:
         return None
-    return full_width_measured(scaled, estimate)
+    _, _, turn = spec_turn(correlation, estimate)
+    if turn is None:
+        return tuple(estimate)
+    e_i, e_q = estimate
+    return (max(-16, min(15, e_i + half_up(-e_q * turn, 64))),
+            max(-16, min(15, e_q + half_up(e_i * turn, 64))))
 
 
 def full_width_measured(correlation, estimate):
-    """The rule without the 9-bit scaling of C, which the scaled rule replaces."""
+    """The rule g = P / R on the unscaled sum, which the T/R rule replaces."""
     e_i, e_q = estimate
     amplitude = e_i * correlation[0] + e_q * correlation[1]
     if amplitude <= 0:
@@ -469,28 +491,34 @@ def full_width_measured(correlation, estimate):
                  for value in correlation)
 
 
+def nine_bit_measured(correlation, estimate):
+    """The rule g = P / R on the sum scaled to 9 bits, which the T/R rule replaces."""
+    return full_width_measured(spec_scaled(correlation, 9)[1], estimate)
+
+
 def scaled_width_failures(correlation, estimate):
-    """Operands of the scaled rule that leave the widths given for them."""
+    """Operands of the rule that leave the widths given for them."""
     shift, scaled = spec_scaled(correlation)
     if shift is None:
-        return ["C %s needs a shift above 15" % (correlation,)]
+        return ["C %s needs a shift above 16" % (correlation,)]
     failures = []
     e_i, e_q = estimate
-    amplitude = e_i * scaled[0] + e_q * scaled[1]
-    power = e_i * e_i + e_q * e_q
-    if not all(-256 <= value <= 255 for value in scaled):
-        failures.append("C' %s leaves 9 bits" % (scaled,))
-    if not -8160 <= amplitude <= 8192:
-        failures.append("R = %d leaves -8,160..8,192" % amplitude)
-    if power > 512:
-        failures.append("|e|^2 = %d leaves 10 bits" % power)
-    for value in scaled:
-        if abs(power * value) > 131072:
-            failures.append("P = %d leaves 131,072" % (power * value))
-        if not -(1 << 19) <= 2 * power * value + amplitude < (1 << 19):
-            failures.append("2P + R leaves 20 bits")
-    if amplitude > 0 and 2 * amplitude >= 1 << 15:
-        failures.append("2R = %d leaves 15 bits" % (2 * amplitude))
+    amplitude, error, turn = spec_turn(correlation, estimate)
+    if not all(-128 <= value <= 127 for value in scaled):
+        failures.append("C' %s leaves 8 bits" % (scaled,))
+    if not -4080 <= amplitude <= 4096:
+        failures.append("R = %d leaves -4,080..4,096" % amplitude)
+    if not -4080 <= error <= 4096:
+        failures.append("T = %d leaves -4,080..4,096" % error)
+    if turn is None:
+        return failures
+    if not -526320 <= 128 * error + amplitude <= 528384:
+        failures.append("128T + R = %d leaves -526,320..528,384" % (128 * error + amplitude))
+    if 2 * amplitude > 8192:
+        failures.append("2R = %d leaves 8,192" % (2 * amplitude))
+    for product in (e_q * turn, e_i * turn):
+        if not -2048 <= product <= 2048:
+            failures.append("e * u = %d leaves -2,048..2,048" % product)
     return failures
 
 
@@ -728,32 +756,75 @@ class FinalWindows:
 # Final revision: correlation
 # ============================================================================
 
+def exact_failures(rule):
+    """Sums C = k e of the ideal case, over every e and many real k, that do not give g = e."""
+    rng = random.Random(81)
+    failures = []
+    largest = Fraction(0)
+    turns = set()
+    count = 0
+    for e_i in range(-16, 16):
+        for e_q in range(-16, 16):
+            if (e_i, e_q) == (0, 0):
+                continue
+
+            # every real k that gives an integer sum within 24 bits is a multiple of the step
+            common = math.gcd(e_i, e_q)
+            step = (e_i // common, e_q // common)
+            top = ((1 << 23) - 1) // max(abs(step[0]), abs(step[1]))
+            multiples = {1, 2, 3, 63, 64, 65, 127, 128, 129, top}
+            multiples |= {rng.randint(1, top) for _ in range(40)}
+            multiples |= {1 << rng.randint(0, top.bit_length() - 1) for _ in range(10)}
+            for multiple in sorted(multiples):
+                correlation = (multiple * step[0], multiple * step[1])
+                estimate = (e_i, e_q)
+                got = rule(correlation, estimate)
+                if got != estimate or spec_measured(correlation, estimate) != estimate:
+                    failures.append("C %s, e %s gives %s" % (correlation, estimate, got))
+                amplitude, error, turn = spec_turn(correlation, estimate)
+                largest = max(largest, abs(Fraction(error, amplitude)))
+                turns.add(turn)
+                count += 1
+    return failures, largest, turns, count
+
+
 class FinalCorrelation(unittest.TestCase):
 
     def test_measured_estimate_rounding_and_saturation(self):
 
-        # e = 1: g = C / CI, halves rounded up, then saturated
+        # e = 1: g = 1 + j u / 64 with u = 64 CQ / CI, turns of +0.5 and -0.5
+        # rounded up, u saturated past 127 and -128
         cases = {((2, 1), (1, 0)): (1, 1), ((2, -1), (1, 0)): (1, 0), ((2, -3), (1, 0)): (1, -1),
-                 ((4, 61), (1, 0)): (1, 15), ((4, 62), (1, 0)): (1, 15), ((4, -66), (1, 0)): (1, -16),
-                 ((4, -67), (1, 0)): (1, -16), ((-2, -3), (0, -1)): (-1, -1),
+                 ((4, 61), (1, 0)): (1, 2), ((4, 62), (1, 0)): (1, 2), ((4, -66), (1, 0)): (1, -2),
+                 ((4, -67), (1, 0)): (1, -2), ((-2, -3), (0, -1)): (-1, -1),
+
+                 # 64 T/R = 32.5 and -32.5 exactly, rounded to 33 and -32
+                 ((-28672, 38912), (-1, 6)): (-4, 5), ((28672, 38912), (1, 6)): (4, 6),
+
+                 # u and g saturated together, where T reaches its widths
+                 ((127, -128), (-16, -16)): (15, -16), ((-128, 127), (-16, -16)): (-16, 15),
 
                  # no change where R <= 0
                  ((0, 0), (3, -3)): (3, -3), ((3, 3), (3, -3)): (3, -3),
-                 ((-1200, 700), (2, -5)): (2, -5),
+                 ((-1200, 700), (2, -5)): (2, -5), ((0, 0), (5, -7)): (5, -7),
 
-                 # largest sums, scaled by t = 15
+                 # largest sums, scaled by t = 16
                  ((-4716544, -4716544), (-16, -16)): (-16, -16),
                  ((4716544, -4716544), (15, -16)): (15, -16),
 
-                 # largest scaled sums, where R and P reach their widths
-                 ((-256, -256), (-16, -16)): (-16, -16),
-                 ((255, 255), (-16, -16)): (-16, -16),
-                 ((-256, 255), (-16, 15)): (-16, 15)}
+                 # largest scaled sums, where R reaches its widths
+                 ((-128, -128), (-16, -16)): (-16, -16),
+                 ((127, 127), (-16, -16)): (-16, -16),
+                 ((-128, 127), (-16, 15)): (-16, 15)}
         for (correlation, estimate), want in cases.items():
             got = model.measured_estimate(correlation, estimate)
             self.assertEqual(got, want, (correlation, estimate))
             self.assertEqual(got, spec_measured(correlation, estimate), (correlation, estimate))
             self.assertEqual(scaled_width_failures(correlation, estimate), [], (correlation, estimate))
+        self.assertEqual(spec_turn((-28672, 38912), (-1, 6)), (512, 260, 33))
+        self.assertEqual(spec_turn((28672, 38912), (1, 6)), (512, -260, -32))
+        self.assertEqual(spec_turn((4, 61), (1, 0))[2], 127)
+        self.assertEqual(spec_turn((4, -66), (1, 0))[2], -128)
 
         # unscaled R of the largest sum, still the slot's sum of |zI| + |zQ|
         amplitude = model.slot_amplitude((-4716544, -4716544), (-16, -16))
@@ -761,20 +832,23 @@ class FinalCorrelation(unittest.TestCase):
         self.assertLess(amplitude, 1 << 28)
 
         # scaled extremes
-        self.assertEqual(model.slot_amplitude((-256, -256), (-16, -16)), 8192)
-        self.assertEqual(model.slot_amplitude((255, 255), (-16, -16)), -8160)
-        self.assertEqual(512 * -256, -131072)
-        self.assertLess(2 * 131072 + 8192, 1 << 19)
-        self.assertLess(2 * 8192, 1 << 15)
-        self.assertTrue(scaled_width_failures((256, 0), (1, 0)) == [] and
+        self.assertEqual(model.slot_amplitude((-128, -128), (-16, -16)), 4096)
+        self.assertEqual(model.slot_amplitude((127, 127), (-16, -16)), -4064)
+        self.assertEqual(model.phase_error((127, -128), (-16, -16)), 4080)
+        self.assertEqual(model.phase_error((-128, 127), (-16, -16)), -4080)
+        self.assertEqual(128 * -4080 - 4080, -526320)
+        self.assertEqual(128 * 4096 + 4096, 528384)
+        self.assertLess(528384, 1 << 20)
+        self.assertEqual(-16 * -128, 2048)
+        self.assertTrue(scaled_width_failures((128, 0), (1, 0)) == [] and
                         scaled_width_failures((0, 0), (-16, -16)) == [])
 
     def test_scaling_shift(self):
-        cases = {(0, 0): (0, (0, 0)), (255, -256): (0, (255, -256)), (256, 0): (1, (128, 0)),
-                 (0, -257): (1, (0, -129)), (-512, 511): (1, (-256, 255)), (-513, 0): (2, (-129, 0)),
-                 (3, -16384): (6, (0, -256)), (16384, -3): (7, (128, -1)),
-                 ((1 << 23) - 1, -(1 << 23)): (15, (255, -256)), (-4716544, 4716544): (15, (-144, 143)),
-                 (0, 49152): (8, (0, 192)), (-1, 1): (0, (-1, 1))}
+        cases = {(0, 0): (0, (0, 0)), (127, -128): (0, (127, -128)), (128, 0): (1, (64, 0)),
+                 (0, -129): (1, (0, -65)), (-256, 255): (1, (-128, 127)), (-257, 0): (2, (-65, 0)),
+                 (3, -16384): (7, (0, -128)), (16384, -3): (8, (64, -1)),
+                 ((1 << 23) - 1, -(1 << 23)): (16, (127, -128)), (-4716544, 4716544): (16, (-72, 71)),
+                 (0, 49152): (9, (0, 96)), (-1, 1): (0, (-1, 1))}
         for correlation, want in cases.items():
             self.assertEqual(model.scale_correlation(correlation), want, correlation)
             self.assertEqual(spec_scaled(correlation), want, correlation)
@@ -785,14 +859,13 @@ class FinalCorrelation(unittest.TestCase):
 
         # h = e = 8j, data +-3 +-3j, k = 13, before and after the scaling
         self.assertEqual(model.slot_amplitude((0, 49152), (0, 8)), 393216)
-        self.assertEqual(64 * 49152, 3145728)
-        self.assertEqual((2 * 3145728 + 393216) // (2 * 393216), 8)
-        self.assertEqual(49152 >> 7, 384)
-        self.assertEqual(model.scale_correlation((0, 49152)), (8, (0, 192)))
-        self.assertEqual(model.slot_amplitude((0, 192), (0, 8)), 1536)
-        self.assertEqual(64 * 192, 12288)
-        self.assertEqual(1536 // 3072, 0)
-        self.assertEqual((2 * 12288 + 1536) // 3072, 8)
+        self.assertEqual(49152 >> 8, 192)
+        self.assertEqual(model.scale_correlation((0, 49152)), (9, (0, 96)))
+        self.assertEqual(model.slot_amplitude((0, 96), (0, 8)), 768)
+        self.assertEqual(model.phase_error((0, 96), (0, 8)), 0)
+        self.assertEqual(model.phase_turn(768, 0), 0)
+        self.assertEqual((32 - 8 * 0) // 64, 0)
+        self.assertEqual(8 + (32 + 0 * 0) // 64, 8)
         self.assertEqual(model.measured_estimate((0, 49152), (0, 8)), (0, 8))
 
         # data +-1 +-j and +-7 +-7j, and h = e = 5 + 5j with data +-3 +-3j
@@ -804,9 +877,29 @@ class FinalCorrelation(unittest.TestCase):
         self.assertEqual(model.slot_amplitude((0, 16384), (0, 4)), 65536)
         self.assertEqual(model.measured_estimate((0, 16384), (0, 4)), (0, 4))
 
-        # e = 3 + 7j, h = 8j, data +-1 +-j: R = 114,688, g = floor(58 / 7 + 1/2) j
+        # e = 3 + 7j, h = 8j, data +-1 +-j: C' = 64j, R = 448, T = 192,
+        # u = floor(27.43 + 1/2) = 27, g = (3 - 2.95, 7 + 1.27) rounded = 8j
         self.assertEqual(model.slot_amplitude((0, 16384), (3, 7)), 114688)
+        self.assertEqual(spec_turn((0, 16384), (3, 7)), (448, 192, 27))
         self.assertEqual(model.measured_estimate((0, 16384), (3, 7)), (0, 8))
+
+    def test_exact_estimates_stay_exact(self):
+        failures, largest, turns, count = exact_failures(model.measured_estimate)
+        print("\n  %d exact sums, largest |T/R| %.4f, u in %s" % (count, float(largest), sorted(turns)))
+        self.assertEqual(failures, [])
+        self.assertLess(largest, Fraction(23, 1000))
+        self.assertTrue(turns <= {-1, 0, 1})
+
+    def test_check_rejects_a_turn_without_rounding(self):
+        def wrong(correlation, estimate):
+            amplitude, error, turn = spec_turn(correlation, estimate)
+            if turn is None:
+                return tuple(estimate)
+            return (sat(estimate[0] + (-estimate[1] * turn) // 64, -16, 15),
+                    sat(estimate[1] + (estimate[0] * turn) // 64, -16, 15))
+        failures = exact_failures(wrong)[0]
+        print("\n  turn without rounding: %d exact sums moved, first %s" % (len(failures), failures[0]))
+        self.assertTrue(failures)
 
     def test_correlation_range(self):
         completed = [(294784, -293764)] * 8
@@ -846,10 +939,11 @@ class FinalCorrelation(unittest.TestCase):
             amplitude = model.slot_amplitude(scaled, estimate)
             if amplitude <= 0:
                 return tuple(estimate)
-            power = estimate[0] ** 2 + estimate[1] ** 2
-            return tuple(sat(power * value // amplitude, -16, 15) for value in scaled)
+            turn = sat(64 * model.phase_error(scaled, estimate) // amplitude, -128, 127)
+            return (sat(estimate[0] + (32 - estimate[1] * turn) // 64, -16, 15),
+                    sat(estimate[1] + (32 + estimate[0] * turn) // 64, -16, 15))
         self.check_mutant("measured_estimate", wrong, FinalWindows.misjudged(),
-                          Config(2, (128, 128, 128, 0), 13, 128), "correlation without rounding")
+                          Config(2, (128, 128, 128, 0), 13, 128), "u without rounding")
 
     def test_check_rejects_wrapping(self):
         def wrong(correlation, estimate):
@@ -857,9 +951,9 @@ class FinalCorrelation(unittest.TestCase):
             amplitude = model.slot_amplitude(scaled, estimate)
             if amplitude <= 0:
                 return tuple(estimate)
-            power = estimate[0] ** 2 + estimate[1] ** 2
-            return tuple(signed((2 * power * value + amplitude) // (2 * amplitude), 5)
-                         for value in scaled)
+            turn = model.phase_turn(amplitude, model.phase_error(scaled, estimate))
+            return (signed(estimate[0] + (32 - estimate[1] * turn) // 64, 5),
+                    signed(estimate[1] + (32 + estimate[0] * turn) // 64, 5))
         self.check_mutant("measured_estimate", wrong, FinalWindows.stress(),
                           Config(3, (255,) * 4, 9, 100), "measured estimate wrapped")
 
@@ -890,20 +984,20 @@ class FinalCorrelation(unittest.TestCase):
 # Final revision: scaling of the slot sum
 # ============================================================================
 
-def final_case_words(measured=None, slots=None):
-    """Output words of every final case, with another measured estimate if given.
+def final_case_words(measured=None, slots=None, names=None):
+    """Output words of the final cases, with another measured estimate if given.
     slots collects (case, C, e, g) of every slot the model re-estimates."""
     real = model.measured_estimate
     rule = measured or real
     words = {}
-    for name, case in FINAL_CASES.items():
+    for name in names or FINAL_CASES:
         def probe(correlation, estimate):
             value = rule(correlation, estimate)
             if slots is not None:
                 slots.append((name, tuple(correlation), tuple(estimate), value))
             return value
         with mock.patch.object(model, "measured_estimate", probe):
-            expectation = expected_output(case(LANES))
+            expectation = expected_output(FINAL_CASES[name](LANES))
         words[name] = [tuple(record.words) for record in expectation.windows]
     return words
 
@@ -923,6 +1017,7 @@ class FinalScaling(unittest.TestCase):
         _, slots = self.reference()
         failures = []
         shifts = set()
+        largest = 0
         for name, correlation, estimate, got in slots:
             shifts.add(spec_scaled(correlation)[0])
             for text in scaled_width_failures(correlation, estimate):
@@ -930,9 +1025,40 @@ class FinalScaling(unittest.TestCase):
             if got != spec_measured(correlation, estimate):
                 failures.append("%s: C %s, e %s gives %s, expected %s"
                                 % (name, correlation, estimate, got, spec_measured(correlation, estimate)))
-        print("\n  %d slots, shifts %s" % (len(slots), sorted(shifts)))
+            amplitude, error, turn = spec_turn(correlation, estimate)
+            if turn is not None:
+                largest = max(largest, abs(half_up(64 * error, amplitude)))
+        print("\n  %d slots, shifts %s, largest |u| %d" % (len(slots), sorted(shifts), largest))
         self.assertEqual(failures, [])
         self.assertEqual({name for name, _, _, _ in slots}, set(FINAL_CASES))
+
+    def test_turn_never_reaches_its_saturation(self):
+
+        # |T| <= R holds for the unscaled sum, because each decision lies
+        # within 45 degrees of its z. The scaling adds less than |eI| + |eQ|
+        # to either, while R' stays above 43 |e|, so |u| <= 68.
+        rng = random.Random(83)
+        largest = 0
+        for draw in range(20000):
+            reach = 1 << rng.randint(2, 17)
+            estimate = (rng.randint(-16, 15), rng.randint(-16, 15))
+
+            # every other draw puts each z just off one axis, where T/R comes nearest to +-1
+            if draw % 2:
+                completed = [(rng.randint(-reach, reach), rng.randint(-reach, reach)) for _ in range(8)]
+            else:
+                rotation = cmath.rect(1.0, rng.choice((-1, 1)) * rng.uniform(0.0, 0.05))
+                direction = complex(*estimate) * rotation * reach / max(abs(complex(*estimate)), 1.0)
+                completed = [(round(value.real), round(value.imag))
+                             for value in (direction * rng.uniform(0.5, 1.0) for _ in range(8))]
+            correlation = spec_correlation(completed, estimate)
+            exact = estimate[0] * correlation[0] + estimate[1] * correlation[1]
+            self.assertLessEqual(abs(estimate[0] * correlation[1] - estimate[1] * correlation[0]), exact)
+            amplitude, error, turn = spec_turn(correlation, estimate)
+            if turn is not None:
+                largest = max(largest, abs(half_up(64 * error, amplitude)))
+        print("\n  largest |u| before saturation over random slots: %d" % largest)
+        self.assertLessEqual(largest, 68)
 
     def test_check_rejects_an_unscaled_slot_sum(self):
         self.assertTrue(scaled_width_failures((1 << 23, 0), (1, 0)))
@@ -944,12 +1070,18 @@ class FinalScaling(unittest.TestCase):
         print("\n  slot sum not scaled: %s" % failures[0])
         self.assertTrue(failures)
 
-    def test_check_rejects_the_full_width_rule(self):
+    def check_rejects_rule(self, rule, text):
         reference, _ = self.reference()
-        words = final_case_words(full_width_measured)
+        words = final_case_words(rule)
         differ = [name for name in FINAL_CASES if words[name] != reference[name]]
-        print("\n  full-width rule differs in: %s" % ", ".join(differ))
-        self.assertTrue(differ)
+        print("\n  %s differs in: %s" % (text, ", ".join(differ)))
+        self.assertIn("final_divider", differ)
+
+    def test_check_rejects_the_full_width_rule(self):
+        self.check_rejects_rule(full_width_measured, "full-width rule")
+
+    def test_check_rejects_the_nine_bit_rule(self):
+        self.check_rejects_rule(nine_bit_measured, "9-bit rule")
 
 
 # ============================================================================
@@ -1054,23 +1186,70 @@ def divider_edges_missed():
     seen = set()
 
     def probe(correlation, estimate):
-        _, scaled = spec_scaled(correlation)
-        amplitude = model.slot_amplitude(scaled, estimate)
-        if amplitude <= 0:
+        amplitude, error, turn = spec_turn(correlation, estimate)
+        if turn is None:
             seen.add("R = 0")
-        power = estimate[0] ** 2 + estimate[1] ** 2
-        for value in scaled if amplitude > 0 else ():
-            quotient, remainder = divmod(2 * power * value + amplitude, 2 * amplitude)
-            if remainder == 0:
-                seen.add("exact %s" % ("negative" if quotient < 0 else "positive"))
-            if quotient in (15, 16, -16, -17):
-                seen.add("quotient %d" % quotient)
+            return real(correlation, estimate)
+        quotient, remainder = divmod(128 * error + amplitude, 2 * amplitude)
+        if remainder == 0:
+            seen.add("u half %s" % ("negative" if quotient < 0 else "positive"))
+        if abs(quotient) == 64:
+            seen.add("u %d" % quotient)
+        e_i, e_q = estimate
+        for base, product in ((e_i, -e_q * turn), (e_q, e_i * turn)):
+            if (32 + product) % 64 == 0:
+                seen.add("turn half %s" % ("negative" if product < 0 else "positive"))
+            if base + (32 + product) // 64 in (15, 16, -16, -17):
+                seen.add("g %d" % (base + (32 + product) // 64))
         return real(correlation, estimate)
     with mock.patch.object(model, "measured_estimate", probe):
         expected_output(FINAL_CASES["final_divider"](LANES))
-    wanted = ["R = 0", "exact positive", "exact negative", "quotient 15", "quotient 16",
-              "quotient -16", "quotient -17"]
+    wanted = ["R = 0", "u half positive", "u half negative", "u 64", "u -64",
+              "turn half positive", "turn half negative", "g 15", "g 16", "g -16", "g -17"]
     return [edge for edge in wanted if edge not in seen]
+
+
+def turn_variant(turn_rule=None, round_rule=None, wrap=False):
+    """The rule with another rounding of u or of the turn, or with g wrapped."""
+    def wrong(correlation, estimate):
+        _, scaled = model.scale_correlation(correlation)
+        amplitude = model.slot_amplitude(scaled, estimate)
+        error = model.phase_error(scaled, estimate)
+        if amplitude <= 0:
+            return tuple(estimate)
+        if turn_rule is not None:
+            turn = sat(turn_rule(64 * error, amplitude), -128, 127)
+        else:
+            turn = model.phase_turn(amplitude, error)
+        rounding = round_rule or (lambda product: half_up(product, 64))
+        values = (estimate[0] + rounding(-estimate[1] * turn), estimate[1] + rounding(estimate[0] * turn))
+        if wrap:
+            return tuple(signed(value, 5) for value in values)
+        return tuple(sat(value, -16, 15) for value in values)
+    return wrong
+
+
+def half_down(numerator, denominator):
+    return math.ceil(Fraction(numerator, denominator) - Fraction(1, 2))
+
+
+def half_away(numerator, denominator):
+    magnitude = half_up(abs(numerator), denominator)
+    return magnitude if numerator >= 0 else -magnitude
+
+
+# A slot reaches R <= 0 only with C = 0 or e = 0, where its symbols are 0
+# whatever the estimate, so a divider without the R <= 0 bypass is not among
+# these variants: no vector can tell it apart.
+DIVIDER_VARIANTS = {
+    "u rounded half down": turn_variant(turn_rule=half_down),
+    "u rounded half away from zero": turn_variant(turn_rule=half_away),
+    "turn rounded half down": turn_variant(round_rule=lambda product: half_down(product, 64)),
+    "turn rounded half away from zero": turn_variant(round_rule=lambda product: half_away(product, 64)),
+    "g wrapped": turn_variant(wrap=True),
+    "9-bit rule": nine_bit_measured,
+    "full-width rule": full_width_measured,
+}
 
 
 class FinalAmplitude(unittest.TestCase):
@@ -1091,12 +1270,13 @@ class FinalAmplitude(unittest.TestCase):
 
     def test_phase_error_is_turned(self):
 
-        # g = floor(58 / 7 + 1/2) j = 8j from 3 + 7j, then 8j stays
+        # u = 27 turns 3 + 7j to 8j, then 8j stays
         estimates, symbols, data = lone_estimates((3, 7), 255)
         self.assertEqual(estimates, [[(3, 7)], [(0, 8)], [(0, 8)], [(0, 8)]])
         self.assertEqual(symbols, data)
 
-        # at w = 128 the blend stops at 1 + 9j, where g = 9j rounds back to 1 + 9j
+        # at w = 128, 2 + 8j gives u = 16 and g = 9j, and the blend stops at
+        # 1 + 9j, where u = 7 gives 9j again
         estimates, _, _ = lone_estimates((3, 7), 128)
         self.assertEqual(estimates, [[(3, 7)], [(2, 8)], [(1, 9)], [(1, 9)]])
 
@@ -1133,9 +1313,9 @@ class FinalAmplitude(unittest.TestCase):
         def wrong(correlation, estimate):
             _, scaled = model.scale_correlation(correlation)
             amplitude = max(abs(model.slot_amplitude(scaled, estimate)), 1)
-            power = estimate[0] ** 2 + estimate[1] ** 2
-            return tuple(sat((2 * power * value + amplitude) // (2 * amplitude), -16, 15)
-                         for value in scaled)
+            turn = model.phase_turn(amplitude, model.phase_error(scaled, estimate))
+            return (sat(estimate[0] + (32 - estimate[1] * turn) // 64, -16, 15),
+                    sat(estimate[1] + (32 + estimate[0] * turn) // 64, -16, 15))
         for correlation in ((1200, -700), (5, -2)):
             want = spec_measured(correlation, (2, 5))
             self.assertEqual(want, (2, 5))
@@ -1154,16 +1334,28 @@ class FinalAmplitude(unittest.TestCase):
         self.assertEqual(divider_edges_missed(), [])
 
     def test_check_rejects_a_divider_case_without_edges(self):
-        plain = tuple((channel, [channel] * 4, weight) for channel, _, weight in DIVIDER_WINDOWS)
+        plain = tuple((channels, channels, weight) for channels, _, weight in DIVIDER_WINDOWS)
         with mock.patch.object(cases, "DIVIDER_WINDOWS", plain):
             missed = divider_edges_missed()
         print("\n  divider case with exact estimates misses: %s" % ", ".join(missed))
         self.assertTrue(missed)
 
+    def test_divider_case_rejects_wrong_roundings(self):
+        reference = final_case_words(names=["final_divider"])["final_divider"]
+        passed = []
+        for text, wrong in DIVIDER_VARIANTS.items():
+            words = final_case_words(wrong, names=["final_divider"])["final_divider"]
+            windows = [w for w, (got, want) in enumerate(zip(words, reference)) if got != want]
+            print("\n  %s: windows %s differ" % (text, windows))
+            if not windows:
+                passed.append(text)
+        self.assertEqual(passed, [])
+
     # Listed miss: re-estimation does not meet this bound in company.
-    # Draws 71, 72 and 73 give 2, 4, 4, 4 / 7, 6, 7, 8 / 3, 4, 3, 2 sign errors
-    # at weights 0, 64, 128 and 255, of 1,024 components each. Without the
-    # 9-bit scaling of C the rule gave 2, 3, 4, 2 / 7, 6, 8, 8 / 3, 4, 3, 2, and
+    # Draws 71, 72 and 73 give 2, 3, 4, 4 / 7, 6, 6, 8 / 3, 4, 3, 3 sign errors
+    # at weights 0, 64, 128 and 255, of 1,024 components each. The rule
+    # g = P / R gave 2, 4, 4, 4 / 7, 6, 7, 8 / 3, 4, 3, 2 on the sum scaled to
+    # 9 bits and 2, 3, 4, 2 / 7, 6, 8, 8 / 3, 4, 3, 2 on the unscaled sum, and
     # the soft-symbol rule 2, 4, 4, 3 / 7, 5, 4, 10 / 3, 4, 6, 2.
     @unittest.expectedFailure
     def test_reestimation_adds_no_sign_errors_in_company(self):
