@@ -58,6 +58,10 @@ WINDOW_SWEPT = 0x20
 WINDOW_WAITED_DEADLINE = 0x40
 WINDOW_CHOICE = 0x80
 
+DATA_NONE = 0
+DATA_EQUAL = 1
+DATA_COUNT = 2
+
 STATUS_MASK = 0xFFFFFFFE
 TIMING_MASK = 0xC0000000
 
@@ -238,8 +242,40 @@ def correlate_slot(completed, decisions):
     return sum_i, sum_q
 
 
-def measured_estimate(correlation):
-    return tuple(sat((value + 1024) >> 11, -16, 15) for value in correlation)
+def slot_amplitude(correlation, estimate):
+    """Re(conj(e) * C), which for the unscaled C is the slot's sum of |zI| + |zQ|."""
+    return estimate[0] * correlation[0] + estimate[1] * correlation[1]
+
+
+def scale_correlation(correlation):
+    """Least arithmetic shift t that brings both components of C within 8 bits, and C >>> t."""
+    for shift in range(17):
+        scaled = tuple(value >> shift for value in correlation)
+        if all(-128 <= value <= 127 for value in scaled):
+            return shift, scaled
+    raise ModelError("slot correlation %d%+dj needs a shift above 16" % tuple(correlation))
+
+
+def phase_error(correlation, estimate):
+    """T = Im(conj(e) * C), so that T / R is the tangent of the phase error."""
+    return estimate[0] * correlation[1] - estimate[1] * correlation[0]
+
+
+def phase_turn(amplitude, error):
+    """u = 64 T / R rounded half up and saturated to 8 bits, for R > 0."""
+    return sat((128 * error + amplitude) // (2 * amplitude), -128, 127)
+
+
+def measured_estimate(correlation, estimate):
+    """The estimate in use turned by the measured phase error, g = e + j e u / 64."""
+    _, scaled = scale_correlation(correlation)
+    amplitude = slot_amplitude(scaled, estimate)
+    if amplitude <= 0:
+        return tuple(estimate)
+    turn = phase_turn(amplitude, phase_error(scaled, estimate))
+    e_i, e_q = estimate
+    return (sat(e_i + (32 - e_q * turn) // 64, -16, 15),
+            sat(e_q + (32 + e_i * turn) // 64, -16, 15))
 
 
 def blend_estimate(old, measured, weight):
@@ -253,7 +289,7 @@ def reestimate(estimates, completed, weight):
     for slot in range(4):
         part = completed[8 * slot:8 * slot + 8]
         decisions = [decision(derotate(value, estimates[slot])) for value in part]
-        value = measured_estimate(correlate_slot(part, decisions))
+        value = measured_estimate(correlate_slot(part, decisions), estimates[slot])
         measured.append(value)
         blended.append(blend_estimate(estimates[slot], value, weight))
     return blended, measured
@@ -502,6 +538,8 @@ class Stimulus:
         self.expect_loss = False
         self.figures = False
         self.revision = "base"
+        self.transmitted = {}
+        self.data_rule = DATA_NONE
 
     def event(self, op, arg=0, data=0):
         self.events.append(Event(len(self.samples), op, arg, data))
