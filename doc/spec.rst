@@ -960,10 +960,6 @@ term, whose quotient by R equals u before the saturation.
    n + 6    blended estimate in the request register, granted
    =======  ==================================================================
 
-Each lane's two slot sums are clocked only in the cycles in which that lane's
-symbols arrive, through a clock gate of its own that ``scan_en`` opens for
-scan shift.
-
 The list entries of the base keep their address. The second half of the bank,
 unused by the base, holds a second estimate word per entry, so that each
 stage finds both its own estimates and those of the stage before.
@@ -1183,17 +1179,15 @@ The re-estimation adds logic to the units listed below.
    lane (x LANES)         holds ``e_s`` and ``e_(s-1)`` in its active set only,
                           loaded at the sweep's start (12.7); its respread
                           multiplier forms the change of 12.5
-   symbol_processor       decisions and two slot sums per lane, each lane's
-                          behind its own clock gate, then for all lanes one
-                          pipeline of the 8-bit scaling, R and T, a 7-bit
-                          restoring divider, the turn of e, the blend and the
-                          write request (``estimate_writeback``)
+   symbol_processor       decisions and two slot sums per lane, then for all
+                          lanes one pipeline of the 8-bit scaling, R and T, a
+                          7-bit restoring divider, the turn of e, the blend
+                          and the write request (``estimate_writeback``)
    descriptor_bank        the third requester and its arbitration: lane loads,
                           then write-backs, then descriptor writes
    lane_loader,           the estimate loads and their order, the list slot and
    list_manager           the weight carried to the sweep
-   symbol_path, top       wiring of the write-back request and grant, and of
-                          ``scan_en`` to the symbol processor
+   symbol_path, top       wiring of the write-back request and grant
    =====================  ======================================================
 
 12.12 Size
@@ -1203,45 +1197,40 @@ The specification plans the final revision at about 8% more logic than the
 base, which places it at about 48% utilization in the base outline, or about
 1,239,000 um2 of synthesized cells over the 2,581,455 um2 outside the SRAMs.
 The table below gives the patch's synthesized area by unit and by kind of
-cell, as the difference between ``make VARIANT=final unit-report`` and
-``make VARIANT=base unit-report``, both on the base RTL of commit 593649d
-with the patch of commit 895711b. Flip-flops include their reset, and the kit
-has no full adder, so adders and multipliers appear as XOR cells and other
-logic. Buffers and tie cells are left out (``flow/scripts/unit_kinds.tcl``).
-The row of other units holds the differences of unchanged units between two
-syntheses, and rows are rounded to 1 um2.
+cell, as the difference between the final and the base revision's
+``unit-report`` (``flow/scripts/unit_kinds.tcl`` on ``1_synth.odb``), both of
+commit 62474e4. Flip-flops include their reset, and the kit has no full
+adder, so adders and multipliers appear as XOR cells and other logic.
+Buffers and tie cells are left out. The row of other units holds the
+differences of unchanged units between two syntheses, and rows are rounded to
+1 um2.
 
 .. table:: Patch area by unit and kind (um2)
 
-   ======================  ==========  ===========  ========  ========  ========  ==========
-   Unit                    Flip-flops  Clock gates  Muxes     XOR       Other     Total
-   ======================  ==========  ===========  ========  ========  ========  ==========
-   lanes (x8)              +8,622      0            -8,619    +5,153    +28,111   +33,267
-   symbol processor        +38,799     +247         +272      +9,798    +27,500   +76,617
-   sequencer and loader    +1,813      0            +236      +44       +316      +2,408
-   descriptor bank         +245        0            0         0         +647      +893
-   descriptor input        +784        0            +291      -101      +62       +1,035
-   symbol path and feed    +490        0            +89       0         +23       +602
-   other units             0           0            0         +581      -4,019    -3,438
-   total                   +50,753     +247         -7,731    +15,475   +52,640   +111,384
-   ======================  ==========  ===========  ========  ========  ========  ==========
+   ======================  ==========  ========  ========  ========  ==========
+   Unit                    Flip-flops  Muxes     XOR       Other     Total
+   ======================  ==========  ========  ========  ========  ==========
+   lanes (x8)              +8,622      -8,619    +5,153    +28,111   +33,267
+   symbol processor        +38,799     +1,143    +9,565    +33,528   +83,036
+   sequencer and loader    +1,813      +236      +44       +316      +2,408
+   descriptor bank         +245        0         0         +647      +893
+   descriptor input        +784        +291      -101      +62       +1,035
+   symbol path and feed    +490        +89       0         +23       +602
+   other units             0           0         +581      -4,019    -3,438
+   total                   +50,753     -6,860    +15,242   +58,668   +117,803
+   ======================  ==========  ========  ========  ========  ==========
 
 The base synthesizes to 1,142,520 um2 and the final revision to
-1,253,903 um2. The patch therefore adds 9.7% to the base, and the final
-revision fills 48.6% of the area outside the SRAMs, inside the 47% to 49%
+1,260,322 um2. The patch therefore adds 10.3% to the base, and the final
+revision fills 48.8% of the area outside the SRAMs, inside the 47% to 49%
 that the floorplan check accepts for it.
 
 In the lanes, the shadow estimate sets are gone (80 flip-flops a lane), and
 what remains is the active set of ``e_(s-1)`` with the second half of the
-respread multiplier. In the symbol processor, the patch adds 792 flip-flops
-and 8 clock gates: the slot sums (368, two 23-bit sums for each of the eight
-lanes, behind one clock gate a lane), the carry of D', the estimate and the
-lane number to the decision (119), the write-back pipeline of 12.6 (284) and
-the write request (21). A synthesis of ``estimate_writeback`` alone, an
-estimate only, gives about 74,000 um2, of which 33,000 um2 are flip-flops.
-Its logic is about 13,500 um2 for the slot sums and the shift, 12,000 um2
-for the scaling and the products R and T, 5,500 um2 for the divider, 4,500
-um2 for the turn of e and 5,000 um2 for the blend.
+respread multiplier. In the symbol processor, the patch adds 792
+flip-flops: the slot sums (368, two 23-bit sums for each of the eight
+lanes), the carry of D', the estimate and the lane number to the decision
+(119), the write-back pipeline of 12.6 (284) and the write request (21).
 
 12.13 Verification
 ------------------
@@ -1254,6 +1243,13 @@ unchanged. The folders ``final_workload``, ``final_estimates``,
 10 of ``meta.hex``. They cover full capacity with a weight, the weights 0,
 128 and 255, saturated measured estimates, a burst whose descriptor
 estimates are off in phase from its channel, an empty window, S = 0, and the
-weight across each reset alone and both together. The model's
-self-test holds a case for every rule of this section, and for each a wrong
-variant of the model that the case must reject.
+weight across each reset alone and both together. Three more folders check
+the measured estimate. In ``final_amplitude`` a lone burst with exact
+estimates of 8j and data of +-3 +-3j runs at the weights 0, 64, 128 and 255,
+and the testbench fails any symbol that differs from the data sent. In
+``final_company`` 16 bursts with exact estimates run at the same weights, and
+the testbench reports the last stage's sign errors against the data sent for
+each weight. ``final_divider`` reaches the rounding and saturation edges of u
+and g and a slot with R = 0. The model's self-test holds a case for every
+rule of this section, and for each a wrong variant of the model that the
+case must reject.
