@@ -124,11 +124,15 @@ no part in it. The table lists the faults shown with a failing case.
    S5    Loss deadline named by window       minor     Deadline counted in started windows   bench run ``slow_consumer``
          number fails after ``smp_rst_n``              (interface 4.3)
    S6    bursts_lost wraps at 64 bursts      minor     Field widened to 7 bits               bench run ``slow_consumer``
-   S7    A list for a far window holds a     minor     Lists more than one window ahead      bench run ``descriptors``
-         slot and blocks the port                      rejected and counted
+   S7    A list for a far window holds a     minor     Lists more than one window ahead      bench runs ``descriptors``,
+         slot and blocks the port                      rejected and counted; those closed    ``far_lists``
+                                                       before the first half-window flag
+                                                       after a reset are judged at that
+                                                       flag (D2, spec 5.1)
    S8    "below, modulo 2^16" undefined      minor     Signed modulo compare (spec 5.1)      bench run ``descriptors``
-   S9    Samples just after ``rst_n``        minor     Samples within 3 cycles of the        bench run ``reset_clk``
-         release stored or not by phase                release may be dropped (spec 6.2)
+   S9    Samples just after ``rst_n``        minor     A sample at the first ``smp_clk``     bench run ``reset_clk``
+         release stored or not by phase                edge after the release is lost, one
+                                                       at the second may be (spec 6.2)
    S10   carry_used for an empty window      minor     Defined as the carry condition with   bench run ``descriptors``
                                                        at least one burst (spec 3.7)
    S11   Status under backpressure not       minor     Bench checks prefix and counts        bench run ``slow_consumer``
@@ -211,11 +215,11 @@ failing case.
    ====  ==================================  ========  ====================================  ==========================
    Id    Failing case                        Severity  Fix                                   Covered by
    ====  ==================================  ========  ====================================  ==========================
-   F1    The correlation counts the data     serious   None in this revision. The rule's     open (README); spec 12.3
-         amplitude twice: at the sample                form awaits the operator's approval,  gives the case
-         scale of 3.9 (h = 8j, data 7 + 7j)            and the weight resets to 0, at which
-         g saturates at 15j and the stage-2            no estimate changes. Spec 12.3
-         replica is 1.75 times the burst               states the scale at which g equals h
+   F1    The correlation counts the data     serious   Mended as defect D3 (section 8):      bench runs
+         amplitude twice: at the sample                the measured estimate is the          ``final_amplitude``,
+         scale of 3.9 (h = 8j, data 7 + 7j)            estimate in use turned by the         ``final_company``
+         g saturates at 15j and the stage-2            measured phase error (spec 12.3)
+         replica is 1.75 times the burst
    F2    When the next sweep's lane loads    minor     Loads run from the cycle after        bench run
          are made is not stated, so the                sweep_start, before the first         ``final_workload``
          drain at LANES = 16 could exceed              write-back at 128 cycles or later
@@ -224,9 +228,9 @@ failing case.
          while write-backs wait could let              write-back, also under ``smp_rst_n``  ``final_resets``
          one overwrite a new list's                    (spec 12.7)
          descriptor
-   F4    The 35-cycle restart after an       minor     Write-backs add at most 1 cycle to    bench run
-         abort no longer holds                         the drain, restart within 36 (spec    ``final_resets``
-                                                       12.7; 2 and 37 before G5)
+   F4    The 35-cycle restart after an       minor     Write-backs add at most 6 cycles to   bench run
+         abort no longer holds                         the drain, first sweep within 41      ``final_resets``
+                                                       (spec 12.7; 36 before D3)
    F5    In a one-group window the text      minor     First a refresh after the sweep;      bench run
          says loads and write-backs never              since section 7 every sweep loads     ``final_estimates``
          meet on one word, which is false              its estimates at its start, after
@@ -287,3 +291,88 @@ saturation of g meets the clock at the slow corner. In the sign-off run of
 ``route_final_l8_recovery`` the worst such path, from the lane number of the
 derotation stage to the measured estimate, has +0.570 ns of slack at the
 slow corner with 5% OCV (``runs/route_final_l8_recovery/setup_func_slow.txt``).
+
+8 Defects of release 1.1
+========================
+
+Release 1.1 was simulated at its ports against the specification and the
+interface, and three defects of the design were found. Each was mended in the
+RTL of both revisions (the third in the final revision only), and each has a
+test that fails on the RTL of release 1.1. The table lists them.
+
+.. table:: Defects of release 1.1
+
+   ====  ==================================  ========  ====================================  ==========================
+   Id    Failing case                        Severity  Fix                                   Covered by
+   ====  ==================================  ========  ====================================  ==========================
+   D1    ``smp_rst_n`` cleared the grid      serious   ``clk`` sees ``smp_rst_n`` only       ``make check-reset-paths``
+         flag, the FIFO's read side and the            through a two-stage synchronizer      (575 register bits on
+         sample packer asynchronously, so              reset by ``rst_n``; the               release 1.1, none now);
+         its fall late in a ``clk`` cycle              FIFO's read side and the packer are   bench run
+         could tear the pin buffer, a                  reset by ``rst_n`` and cleared        ``reset_smp_phases``
+         configuration write or a cut                  synchronously during the grid         (zero-delay, passes on
+         window's record                               restart (spec 6.2)                    both)
+   D2    Lists closed for windows 0x4000     serious   Closed lists are judged at the first  bench run ``far_lists``
+         ahead before the first                        half-window flag after a reset, and
+         half-window flag after a reset                those more than one past its
+         held both slots, and every window             half-window are freed and counted as
+         started without its list for                  rejected (spec 5.1)
+         16,384 windows
+   D3    Final revision: the measured        serious   The measured estimate is the          bench runs
+         estimate was the channel times                estimate in use turned by the         ``final_amplitude``,
+         the data amplitude, so exact                  measured phase error T/R, so it       ``final_company``,
+         estimates with data of +-3 +-3j               takes its phase from the correlation  ``final_divider``; model
+         moved to 15j at any weight                    and its magnitude from the estimate   self-tests
+                                                       in use (spec 12.3)
+   ====  ==================================  ========  ====================================  ==========================
+
+9 Review of the mends
+=====================
+
+The three mends were reviewed before their RTL was accepted by a reviewer who
+read only the requirements, the specification of release 1.1 and the rule of
+each mend, and who worked resets at every phase and at the minimum length,
+lists at the window-number boundaries, and the measured estimate over data
+amplitudes, estimate errors, shifts and saturation. The table lists the
+faults shown, against the rules as first proposed.
+
+.. table:: Review findings of the mends
+
+   ====  ==================================  ========  ====================================  ==========================
+   Id    Failing case                        Severity  Fix                                   Covered by
+   ====  ==================================  ========  ====================================  ==========================
+   M1    ``smp_rst_n`` clears the FIFO's     serious   The read side takes the write         argument (spec 6.2); zero-
+         write pointer, which the read                 pointer through three stages, one     delay simulation cannot
+         side sees through its own                     more than the restart, so the         show it
+         synchronizer: it could see the                restart never reaches it later than
+         cleared pointer one edge before               the cleared pointer
+         the restart and pop a stale
+         first-sample flag
+   M2    A window start in the cycle in      minor     Both outcomes stated as free (spec    no directed test
+         which the restart is first seen               6.2)
+         has two outcomes at the port, and
+         neither was stated
+   M3    Far lists freed only at the next    minor     Judged at the first half-window       bench run ``far_lists``
+         window start held the port for                flag instead, against its
+         up to 92,250 cycles and lost the              half-window (spec 5.1)
+         first window's list
+   M4    A measured estimate scaled by the   serious   The measured estimate is the          model self-tests (exact
+         mean soft-symbol amplitude is                 estimate in use turned by the         estimates of 8j, 5 + 5j
+         exact only where ``|e|^2`` is                 measured phase error T/R, taken from  and 11j at k = 12 and 13,
+         2^(k-7): 5 + 5j and 11j moved,                z before the shift and clip, so       and every e with C = k e)
+         and k = 12 halved 8j                          exact estimates stay exact for any
+                                                       magnitude, shift and amplitude
+   M5    Soft components that round to 0     serious   As M4: no rounded symbol enters the   model self-tests; bench
+         leave the amplitude sum but stay              measurement                           run ``final_estimates``
+         in C, so g overshot (15j in the
+         case of spec 12.5)
+   ====  ==================================  ========  ====================================  ==========================
+
+No rule can correct an error of the estimate's magnitude, because a channel
+h with data d and a channel ch with data d/c give the same samples. The
+final revision therefore corrects phase errors below 45 degrees and keeps
+every estimate's magnitude. The first form of this rule computed the
+quotient of the full-width products and put the final revision at 51% of
+the area outside the SRAMs, so the slot sum is scaled to 8 bits and the
+estimate is turned by T/R in steps of 1/64 (spec 12.3). An exact estimate
+still gives T = 0 or a turn below half a unit, so it stays exact.
