@@ -371,8 +371,6 @@ faults shown, against the rules as first proposed.
 No rule can correct an error of the estimate's magnitude, because a channel
 h with data d and a channel ch with data d/c give the same samples. The
 final revision therefore corrects phase errors below 45 degrees and keeps
-every estimate's magnitude. The first form of this rule computed the
-quotient of the full-width products and put the final revision at 51% of
-the area outside the SRAMs, so the slot sum is scaled to 8 bits and the
-estimate is turned by T/R in steps of 1/64 (spec 12.3). An exact estimate
-still gives T = 0 or a turn below half a unit, so it stays exact.
+every estimate's magnitude. The slot sum is scaled to 8 bits and the
+estimate is turned by T/R in steps of 1/64 (spec 12.3), and an exact
+estimate still gives a turn below half a unit, so it stays exact.
