@@ -66,8 +66,11 @@ proc read_lines {path} {
 
 # An input or output without a port delay passes only when the worst path to
 # or from it at every endpoint is bounded by set_max_delay, as the reset
-# inputs are.
+# inputs are. So does an endpoint that the timer calls unconstrained because
+# only such an input reaches it (the first stage of the clk domain's
+# synchronizer of smp_rst_n).
 proc bounded_by_max_delay {port direction} {
+  if {[llength $port] == 0} { return 0 }
   set paths [find_timing_paths $direction $port -path_delay max -unconstrained \
                -group_path_count 100000 -endpoint_path_count 1]
   if {[llength $paths] == 0} { return 0 }
@@ -164,10 +167,19 @@ proc check_all {} {
       generated     {0 0 0 0 0 0 1}
     } {
       set names {}
+      set bounded {}
       foreach problem [sta::check_timing_cmd {*}$flags] {
-        lappend names {*}[lrange $problem 1 end]
+        foreach name [lrange $problem 1 end] {
+          if {$item eq "unconstrained" && [bounded_by_max_delay [get_pins -quiet $name] -to]} {
+            lappend bounded $name
+          } else {
+            lappend names $name
+          }
+        }
       }
-      verdict [expr {[llength $names] == 0}] "sdc $mode $item" "[llength $names] [first_few $names]"
+      set detail "[llength $names] [first_few $names]"
+      if {[llength $bounded] > 0} { set detail "[string trim $detail] (max delay only: [join $bounded {, }])" }
+      verdict [expr {[llength $names] == 0}] "sdc $mode $item" $detail
     }
 
     # Ports without a delay
