@@ -72,11 +72,17 @@ $(FLOW_WORK)/route.inputs: $(ROUTE_INPUTS)
 cts: place $(FLOW_WORK)/cts.inputs
 	$(ORFS) cts
 
+# The final revision's global route ends with one gcell over capacity on
+# Metal5 in the symbol channel (usage 25 of 24 at x 2,059 um, y 1,267 um,
+# run route_final_l8_mends), so it hands its last overflow to the detailed
+# router, which clears such single crossings. The base keeps the stock stop.
+ROUTE_SETTINGS = $(if $(filter final,$(VARIANT)),GLOBAL_ROUTE_ARGS="-congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion")
+
 grt: cts $(FLOW_WORK)/route.inputs
-	$(ORFS) grt
+	$(ORFS) $(ROUTE_SETTINGS) grt
 
 route: cts $(FLOW_WORK)/route.inputs
-	$(ORFS) route
+	$(ORFS) $(ROUTE_SETTINGS) route
 
 # Repair on the routed database, as a stage of its own between the route and
 # the finish (flow/scripts/eco_extract.tcl, then eco_repair.tcl). It starts from the routed and
