@@ -72,11 +72,11 @@ $(FLOW_WORK)/route.inputs: $(ROUTE_INPUTS)
 cts: place $(FLOW_WORK)/cts.inputs
 	$(ORFS) cts
 
-# The final revision's global route ends with one gcell over capacity on
-# Metal5 in the symbol channel (usage 25 of 24 at x 2,059 um, y 1,267 um,
-# run route_final_l8_mends), so it hands its last overflow to the detailed
-# router, which clears such single crossings. The base keeps the stock stop.
-ROUTE_SETTINGS = $(if $(filter final,$(VARIANT)),GLOBAL_ROUTE_ARGS="-congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion")
+# The final revision's global route ended with one Metal5 gcell of the
+# symbol channel over capacity (usage 25 of 24 at x 2,059 um, y 1,267 um,
+# GRT-0116), so its flow reserves 0.03 of Metal5 in place of the base's 0.10
+# (flow/scripts/route_capacity.tcl). The base's settings are unchanged.
+ROUTE_SETTINGS = $(if $(filter final,$(VARIANT)),ROUTE_METAL5_ADJUSTMENT=0.03)
 
 grt: cts $(FLOW_WORK)/route.inputs
 	$(ORFS) $(ROUTE_SETTINGS) grt

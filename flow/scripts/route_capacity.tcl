@@ -10,6 +10,13 @@ set_global_routing_layer_adjustment Metal3 0.30
 set_global_routing_layer_adjustment Metal4 0.10
 set_global_routing_layer_adjustment Metal5 0.10
 
+# The final revision's symbol channel needs one more Metal5 track in a few
+# gcells (usage 25 of 24 at x 2,059 um, y 1,267 um after 30 extra iterations),
+# so its flow reserves less of Metal5 there and everywhere else.
+if {[info exists ::env(ROUTE_METAL5_ADJUSTMENT)]} {
+  set_global_routing_layer_adjustment Metal5 $::env(ROUTE_METAL5_ADJUSTMENT)
+}
+
 # Clock nets run on Metal4 and Metal5, whose resistance is a quarter to a
 # half of Metal2's and Metal3's. On Metal2 to Metal5 the latest clock pin
 # arrived at 3.52 ns at global route, on Metal4 and Metal5 at 2.93 ns.
