@@ -1,19 +1,19 @@
 name,figure,value
 alytus_pic-base,bench_sweep_cycles,1078
 alytus_pic-base,bench_window_cycles,29624
-alytus_pic-base,cell_area_um2,1.57043e+06
+alytus_pic-base,cell_area_um2,1.57431e+06
 alytus_pic-base,core_area_um2,4.63035e+06
 alytus_pic-base,die_area_um2,4.66722e+06
-alytus_pic-base,excepted_endpoints,212
+alytus_pic-base,excepted_endpoints,202
 alytus_pic-base,exceptions,18
-alytus_pic-base,hold_slack_ns,0.024277
+alytus_pic-base,hold_slack_ns,0.069347
 alytus_pic-base,max_delays_ns,8
 alytus_pic-base,period_ns,8.695
-alytus_pic-base,power_mw,110.167
-alytus_pic-base,setup_slack_ns,0.568714
-alytus_pic-base,synth_cells,83624
-alytus_pic-base,timed_endpoints,49775
-alytus_pic-base,wire_length_um,5.46006e+06
+alytus_pic-base,power_mw,110.276
+alytus_pic-base,setup_slack_ns,0.746816
+alytus_pic-base,synth_cells,83835
+alytus_pic-base,timed_endpoints,49518
+alytus_pic-base,wire_length_um,5.41846e+06
 alytus_pic-final,bench_sweep_cycles,1078
 alytus_pic-final,bench_window_cycles,29630
 alytus_pic-final,cell_area_um2,1.68863e+06
