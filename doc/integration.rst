@@ -15,10 +15,11 @@ places four copies, one for each 5 MHz return-link carrier. Both revisions
 power grid, and the chip floorplan does not change between them.
 
 Measured figures are given for each revision from its run of record,
-``route_base_l8_recheck`` (``build/flow/run12``) for the base and
-``route_final_l8_recovery`` (``build/flow/final_b``) for the final revision.
-Both runs are signed off with ``SIGNOFF PASS``. A dash marks a figure that
-is not recorded for that run.
+``route_base_l8_mends`` for the base, signed off with ``SIGNOFF PASS``.
+The final revision of this release has been synthesized and placed but not
+yet routed (``runs/route_final_l8_mends.rst``), so its column gives only
+what its placed database fixes, and a dash marks a figure that needs its
+routed run.
 
 2 Ports and budgets
 ===================
@@ -86,8 +87,7 @@ and uncertainties, which both revisions share.
    ===============================  ==================  ==================
 
 The next table gives the clock latencies inside the block, from
-``route_base_l8_recheck`` for the base and ``route_final_l8_recovery`` for
-the final revision. They are measured at the slow corner (1.08 V, 125 C)
+``route_base_l8_mends`` for the base. They are measured at the slow corner (1.08 V, 125 C)
 with 5% OCV and extracted parasitics unless a corner is named.
 
 .. table:: Clock latencies
@@ -95,15 +95,15 @@ with 5% OCV and extracted parasitics unless a corner is named.
    ==============================================  =======  ==========  ==========
    Item                                            Limit    Base        Final
    ==============================================  =======  ==========  ==========
-   clk, largest insertion delay                    3.0 ns   2.617 ns    -
-   clk, mean register arrival, slow corner                  -           -
-   clk, mean register arrival, typical corner               -           -
-   clk, mean register arrival, fast corner                  -           -
-   smp_clk, largest insertion delay                3.0 ns   -           -
-   smp_clk, mean register arrival, slow corner              -           -
-   smp_clk, mean register arrival, typical corner           -           -
-   smp_clk, mean register arrival, fast corner              -           -
-   port register skew to the mean, largest         0.5 ns   0.152 ns    0.300 ns
+   clk, largest insertion delay                    3.0 ns   2.580 ns    -
+   clk, mean register arrival, slow corner                  2.239 ns    -
+   clk, mean register arrival, typical corner               1.442 ns    -
+   clk, mean register arrival, fast corner                  0.993 ns    -
+   smp_clk, largest insertion delay                3.0 ns   0.651 ns    -
+   smp_clk, mean register arrival, slow corner              0.612 ns    -
+   smp_clk, mean register arrival, typical corner           0.390 ns    -
+   smp_clk, mean register arrival, fast corner              0.261 ns    -
+   port register skew to the mean, largest         0.5 ns   0.136 ns    -
    ==============================================  =======  ==========  ==========
 
 The largest insertion delays are those of ``scripts/clock_insertion.tcl``
@@ -170,25 +170,25 @@ directly to the flip-flops and a pulse would clear the chains.
 The block has full scan in eight chains, with clock gates opened by
 ``scan_en``. No chain crosses between clock domains. Chains 0 to 6 hold the
 registers of ``clk`` and chain 7 those of ``smp_clk``. The table gives each
-chain of both revisions, with its flops counted in the routed database of
-``route_base_l8_recheck`` for the base and ``route_final_l8_recovery`` for
-the final revision, by following its ``scan_in`` pin through the scan flops'
-``SCD`` and ``Q`` pins and any buffers to its ``scan_out`` pin. Both
-revisions use the same pins.
+chain of both revisions, with its flops as the floorplan check counts them
+from ``scan_in`` to ``scan_out`` in the placed database of
+``route_base_l8_mends`` for the base and of ``route_final_l8_mends`` for the
+final revision. Routing does not change the chains. Both revisions use the
+same pins.
 
 .. table:: Scan chains
 
    =====  =========  ================================  ===================  ===========  ===========
    Chain  Clock      Pins                              South edge (x, um)   Flops, base  Flops, final
    =====  =========  ================================  ===================  ===========  ===========
-   0      clk        ``scan_in[0]``, ``scan_out[0]``   761 to 861           -            -
-   1      clk        ``scan_in[1]``, ``scan_out[1]``   761 to 861           -            -
-   2      clk        ``scan_in[2]``, ``scan_out[2]``   761 to 861           -            -
-   3      clk        ``scan_in[3]``, ``scan_out[3]``   1,788 to 1,888       -            -
-   4      clk        ``scan_in[4]``, ``scan_out[4]``   1,788 to 1,888       -            -
-   5      clk        ``scan_in[5]``, ``scan_out[5]``   1,788 to 1,888       -            -
-   6      clk        ``scan_in[6]``, ``scan_out[6]``   1,788 to 1,888       -            -
-   7      smp_clk    ``scan_in[7]``, ``scan_out[7]``   761 to 861           -            -
+   0      clk        ``scan_in[0]``, ``scan_out[0]``   761 to 861           1,510        1,658
+   1      clk        ``scan_in[1]``, ``scan_out[1]``   761 to 861           1,509        1,657
+   2      clk        ``scan_in[2]``, ``scan_out[2]``   761 to 861           1,509        1,657
+   3      clk        ``scan_in[3]``, ``scan_out[3]``   1,788 to 1,888       1,509        1,657
+   4      clk        ``scan_in[4]``, ``scan_out[4]``   1,788 to 1,888       1,509        1,657
+   5      clk        ``scan_in[5]``, ``scan_out[5]``   1,788 to 1,888       1,509        1,657
+   6      clk        ``scan_in[6]``, ``scan_out[6]``   1,788 to 1,888       1,509        1,657
+   7      smp_clk    ``scan_in[7]``, ``scan_out[7]``   761 to 861           331          331
    =====  =========  ================================  ===================  ===========  ===========
 
 The final revision has more flops than the base, so its chains are longer,
@@ -197,7 +197,7 @@ runs with ``scan_en`` and ``scan_mode`` at 1 and both clocks at 25 MHz.
 Capture runs with ``scan_en`` at 0 and ``scan_mode`` at 1.
 ``make scan-shift`` (``scripts/scan_shift.sh``) shifts a pattern through all
 eight chains of a revision's routed netlist, and also checks the chains with
-``scan_mode`` low and over one capture edge. It passes on both runs of
+``scan_mode`` low and over one capture edge. It passes on the base's run of
 record.
 
 6 Power
@@ -237,19 +237,18 @@ into ``signoff/alytus_pic.sources.toml``.
 
 Sign-off analyses the static drop with ideal supplies at these points, at
 the workload's power. The table gives the results of
-``route_base_l8_recheck`` for the base and ``route_final_l8_recovery`` for
-the final revision. Power is counted without glitches.
+``route_base_l8_mends`` for the base. Power is counted without glitches.
 
 .. table:: Static IR drop and power
 
    ==============================  =======  ==========  ==========
    Item                            Limit    Base        Final
    ==============================  =======  ==========  ==========
-   VDD drop                        3%       0.115%      0.155%
-   VSS drop                        3%       0.094%      0.114%
-   VDD worst point (x, y um)                -           -
-   VSS worst point (x, y um)                -           -
-   power, workload, typical                 110.2 mW    113.0 mW
+   VDD drop                        3%       0.173%      -
+   VSS drop                        3%       0.123%      -
+   VDD worst point (x, y um)                847, 1,406  -
+   VSS worst point (x, y um)                1,949, 700  -
+   power, workload, typical                 110.3 mW    -
    ==============================  =======  ==========  ==========
 
 The 3% per rail is the block's share of the supply budget, counted from the
@@ -263,24 +262,23 @@ points must therefore fit in what its budget leaves beside the block's 3%.
 The block keeps its signals on Metal1 to Metal5 and its grid on Metal1,
 Metal5 and TopMetal1. TopMetal2 belongs to the chip, and the block has no
 shape on it. The table gives what the block uses on each layer, with the
-routed signal wire of ``route_base_l8_recheck`` for the base and
-``route_final_l8_recovery`` for the final revision.
+routed signal wire of ``route_base_l8_mends`` for the base.
 
 .. table:: Layer use
 
    ==========  ===========================================  =============  =============
    Layer       Block use                                    Wire, base     Wire, final
    ==========  ===========================================  =============  =============
-   Metal1      cell rails, SRAM interiors                   -              -
-   Metal2      signals, north and south pins, SRAM          -              -
+   Metal1      cell rails, SRAM interiors                   0 um           -
+   Metal2      signals, north and south pins, SRAM          1,518,331 um   -
                interiors
-   Metal3      signals, west and east pins, SRAM interiors  -              -
-   Metal4      signals, clock wires, SRAM interiors and     -              -
+   Metal3      signals, west and east pins, SRAM interiors  2,225,699 um   -
+   Metal4      signals, clock wires, SRAM interiors and     810,902 um     -
                supply pins
-   Metal5      signals, supply straps over the SRAMs        -              -
-   TopMetal1   70 supply straps (section 6)                 0 um           0 um
-   TopMetal2   none                                         0 um           0 um
-   all                                                      5,460,060 um   5,832,650 um
+   Metal5      signals, supply straps over the SRAMs        863,530 um     -
+   TopMetal1   70 supply straps (section 6)                 0 um           -
+   TopMetal2   none                                         0 um           -
+   all                                                      5,418,462 um   -
    ==========  ===========================================  =============  =============
 
 Over the block the chip may use TopMetal2 only, with vias to TopMetal1 at
@@ -336,11 +334,11 @@ views below for that revision into ``build/handoff/<variant>/``. The table gives
    ``pin_order.txt``                          copy of ``flow/pin_order.txt``
    =========================================  ==================================================
 
-None of the views is committed. Both revisions' views were built from the
-runs of record ``route_base_l8_recheck`` and ``route_final_l8_recovery``,
-13 files each, and passed the target's own check. The two LEF abstracts are
-identical byte for byte, since the revisions share outline, pins and
-obstructions.
+None of the views is committed. The views of this release are built from
+the runs of record by ``make handoff``, which was not run on them; those of
+release 1.1 passed the target's own check, 13 files for each revision, with
+the two LEF abstracts identical byte for byte, since the revisions share
+outline, pins and obstructions.
 
 10 Estimates
 ============
@@ -378,19 +376,18 @@ revision's sign-off configuration (``signoff/alytus_pic_final.toml``) holds
 the outline, pins and pin order frozen to the base, and
 ``scripts/compare_floorplans.tcl`` compares the macro placement and grid.
 
-The table gives the sign-off figures of both revisions that the sections
-above do not give, from ``route_base_l8_recheck`` for the base and
-``route_final_l8_recovery`` for the final revision
-(``runs/route_base_l8_recheck.rst``, ``runs/route_final_l8_recovery.rst``).
+The table gives the sign-off figures that the sections above do not give,
+from ``route_base_l8_mends`` for the base (``runs/route_base_l8_mends.rst``).
+The final revision of this release has no sign-off run yet.
 
 .. table:: Sign-off by revision
 
    ===========================================  ==========================  ==========================
    Item                                         Base                        Final
    ===========================================  ==========================  ==========================
-   verdict                                      SIGNOFF PASS, 29 passed     SIGNOFF PASS, 30 passed
-   setup slack, slow corner                     +0.569 ns                   +0.462 ns
-   hold slack, slow, typical and fast corners   +0.127, +0.084, +0.024 ns   +0.094, +0.095, +0.041 ns
-   DRC, LVS and antennas                        clean                       clean
-   cell area                                    1,570,400 um2               1,688,600 um2
+   verdict                                      SIGNOFF PASS, 29 passed     -
+   setup slack, slow corner                     +0.747 ns                   -
+   hold slack, slow, typical and fast corners   +0.094, +0.088, +0.069 ns   -
+   DRC, LVS and antennas                        clean                       -
+   cell area                                    1,574,300 um2               -
    ===========================================  ==========================  ==========================

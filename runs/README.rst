@@ -16,39 +16,41 @@ reached. A dash means the figure does not exist at that stage.
 
 .. table:: Runs
 
-   ======================  ==========  ===========  =========  ==========  ==========  =======  ==============
-   Run                     Stage       WNS (ns)     TNS (ns)   Hold (ns)   Overflow    DRC      Area (um2)
-   ======================  ==========  ===========  =========  ==========  ==========  =======  ==============
-   synth_lanes12           synthesis   -            -          -           -           -        1,687,000
-   place_lanes12_planned   floorplan   -            -          -           -           -        1,687,000
-   place_lanes12_grown     placement   -0.50        -0.76      -           -           -        not recorded
-   place_lanes8_planned    floorplan   -            -          -           -           -        1,124,943
-   place_lanes8_trial      placement   +0.13        0.00       -0.54       -           -        not recorded
-   place_base_l8           placement   -0.642       -2.082     -0.206      -           -        1,416,551
-   place_base_l8_select    placement   +1.14        0.00       -0.20       -           -        1,433,808
-   cts_base_l8             global rt.  +0.065       0.00       +0.028      4,131       -        1,577,753
-   grt_base_l8_passage     det. route  -            -          -           0           9        1,597,580
-   route_base_l8           sign-off    -4.189       -746.3     -0.412      0           682      1,599,800
-   place_wells_all         placement   -            -          -           -           -        not recorded
-   place_wells_fp          placement   -            -          -           -           -        not recorded
-   route_base_l8_grt       det. route  -1.20        -69.17     -0.16       0           0        not recorded
-   route_base_l8_leaves    sign-off    -1.073       -11.69     -0.077      0           645      1,621,460
-   place_wells_sides       placement   -            -          -           -           -        not recorded
-   closure_tree0           det. route  -            -          -           0           stopped  not recorded
-   route_base_l8_closure   sign-off    +0.649       0.00       -0.092      0           12       1,565,300
-   place_final_trial       global rt.  -5.22        -1,223     -           0           -        not recorded
-   route_base_l8_trees     sign-off    +0.666       0.00       -0.066      0           12       1,561,400
-   route_base_l8_corners   sign-off    +0.657       0.00       -0.017      0           0        1,558,600
-   route_base_l8_release   sign-off    +0.703       0.00       -0.013      0           0        1,560,400
-   route_final_l8          sign-off    +0.350       0.00       -0.012      0           0        1,740,100
-   route_base_l8_hold      sign-off    +0.574       0.00       +0.029      0           0        1,569,500
-   route_final_l8_hold     sign-off    +0.417       0.00       +0.025      0           0        1,750,100
-   route_base_l8_recheck   sign-off    +0.569       0.00       +0.024      0           0        1,570,400
-   route_final_l8_recheck  sign-off    +0.445       0.00       +0.032      0           0        1,750,800
-   eco_base                sign-off    +0.567       0.00       +0.072      0           0        1,571,000
-   place_final_recovery    placement   +1.00        0.00       -           -           -        1,495,349
-   route_final_l8_recovery sign-off    +0.462       0.00       +0.041      0           0        1,688,600
-   ======================  ==========  ===========  =========  ==========  ==========  =======  ==============
+   =======================  ==========  ===========  =========  ==========  ==========  =======  ==============
+   Run                      Stage       WNS (ns)     TNS (ns)   Hold (ns)   Overflow    DRC      Area (um2)
+   =======================  ==========  ===========  =========  ==========  ==========  =======  ==============
+   synth_lanes12            synthesis   -            -          -           -           -        1,687,000
+   place_lanes12_planned    floorplan   -            -          -           -           -        1,687,000
+   place_lanes12_grown      placement   -0.50        -0.76      -           -           -        not recorded
+   place_lanes8_planned     floorplan   -            -          -           -           -        1,124,943
+   place_lanes8_trial       placement   +0.13        0.00       -0.54       -           -        not recorded
+   place_base_l8            placement   -0.642       -2.082     -0.206      -           -        1,416,551
+   place_base_l8_select     placement   +1.14        0.00       -0.20       -           -        1,433,808
+   cts_base_l8              global rt.  +0.065       0.00       +0.028      4,131       -        1,577,753
+   grt_base_l8_passage      det. route  -            -          -           0           9        1,597,580
+   route_base_l8            sign-off    -4.189       -746.3     -0.412      0           682      1,599,800
+   place_wells_all          placement   -            -          -           -           -        not recorded
+   place_wells_fp           placement   -            -          -           -           -        not recorded
+   route_base_l8_grt        det. route  -1.20        -69.17     -0.16       0           0        not recorded
+   route_base_l8_leaves     sign-off    -1.073       -11.69     -0.077      0           645      1,621,460
+   place_wells_sides        placement   -            -          -           -           -        not recorded
+   closure_tree0            det. route  -            -          -           0           stopped  not recorded
+   route_base_l8_closure    sign-off    +0.649       0.00       -0.092      0           12       1,565,300
+   place_final_trial        global rt.  -5.22        -1,223     -           0           -        not recorded
+   route_base_l8_trees      sign-off    +0.666       0.00       -0.066      0           12       1,561,400
+   route_base_l8_corners    sign-off    +0.657       0.00       -0.017      0           0        1,558,600
+   route_base_l8_release    sign-off    +0.703       0.00       -0.013      0           0        1,560,400
+   route_final_l8           sign-off    +0.350       0.00       -0.012      0           0        1,740,100
+   route_base_l8_hold       sign-off    +0.574       0.00       +0.029      0           0        1,569,500
+   route_final_l8_hold      sign-off    +0.417       0.00       +0.025      0           0        1,750,100
+   route_base_l8_recheck    sign-off    +0.569       0.00       +0.024      0           0        1,570,400
+   route_final_l8_recheck   sign-off    +0.445       0.00       +0.032      0           0        1,750,800
+   eco_base                 sign-off    +0.567       0.00       +0.072      0           0        1,571,000
+   place_final_recovery     placement   +1.00        0.00       -           -           -        1,495,349
+   route_final_l8_recovery  sign-off    +0.462       0.00       +0.041      0           0        1,688,600
+   route_base_l8_mends      sign-off    +0.747       0.00       +0.069      0           0        1,574,300
+   route_final_l8_mends     global rt.  -0.03        -0.03      +0.08       2           -        not recorded
+   =======================  ==========  ===========  =========  ==========  ==========  =======  ==============
 
 The records are:
 
@@ -135,3 +137,13 @@ The records are:
   the run of record of release 1.1 (``route_final_l8_recovery``,
   ``build/flow/final_b``), signed off with ``--record``: ``SIGNOFF PASS``,
   with the final revision's region bounds and the memory of each run.
+- ``runs/route_base_l8_mends.rst``: the base with the mends of release 1.2
+  (``smp_rst_n`` seen by ``clk`` only through a synchronizer, far lists
+  judged at the first half-window flag), the reset-path list before and
+  after, and the run of record of release 1.2 (``route_base_l8_mends``),
+  signed off with ``--record``: ``SIGNOFF PASS``.
+- ``runs/route_final_l8_mends.rst``: the final revision with the three
+  mends, placed at 48.8% with three regions above their bounds; two global
+  routes stopped on one Metal5 gcell of the symbol channel (slack and hold
+  in the table are those after the tree's repair, the overflow that of the
+  global route), and a third with less of Metal5 reserved.

@@ -11,118 +11,103 @@ specification is `doc/spec.rst`, the ports and packets `doc/interface.rst`,
 the floorplan `doc/floorplan.rst`, the notes for chip integration
 `doc/integration.rst`.
 
-![Routed final revision](runs/route_final_l8_recovery/layout.png)
+![Routed base revision](runs/route_base_l8_mends/layout.png)
 
-**Release 1.1, signed off by `signoff` on both revisions' runs of record.**
-Release 1.1 is the commit that carries this README. The base revision is
-unchanged from release 1.0: its run of record is `route_base_l8_recheck`
-(`build/flow/run12`, flow of 2d4b44b with the repair stage of d55011e). The
-final revision's patch was cut from +12.2% to +8.1% of the base's
-synthesized area (specification 12.7 and 12.12, commit 9cb58aa), and its
-run of record is `route_final_l8_recovery` (`build/flow/final_b`, the same
-flow scripts, 7 threads from an empty folder). Its full sign-off run with
-`--record` (`signoff/alytus_pic_final.toml`, both modes, every corner)
-ended in `SIGNOFF PASS` with 30 checks passed, and `runs/signoff.csv`
-holds its figures since commit 0e2e7fa. The base's full sign-off run with
-`--record` ended in `SIGNOFF PASS` with 29 checks passed (release 1.0),
-and `signoff run --release` on its database in `SIGNOFF PASS` with 30
-(`release-base`, configuration of 9cb58aa, the base's half of
-`make release`). Every own check of both revisions passes on its run of
-record. One `make signoff` from a clean checkout with an empty build
-folder, a clone of 41450cb brought to 0e2e7fa before its sign-offs (the
-later commit adds only the final revision's rows of `runs/signoff.csv`),
-ended `make signoff: base PASS, final PASS` after 3 h 20 min: both flows
-rebuilt the runs of record's `6_final.odb`, `.def` and `.v` byte for byte,
-the base gave `SIGNOFF PASS` with 29 checks passed and the final revision
-`SIGNOFF PASS` with 30 (`record` and `frozen` among them), and all 14 own
-checks passed. There `lock` had nothing to compare, since the clone has no
-lock beside it; `signoff lock` passes in the working tree. The run's shell
-was held for 6 minutes after the base's sign-off ended, to keep the final
-revision's release run, then in its heaviest part, from meeting a second
-sign-off; the two overlapped for 18 minutes after, and the machine never
-had more than 33.9 GB in use. The two
-halves of `make release` ran as `release-base` (configuration of 9cb58aa,
-7 threads) and `release-final` (configuration of 3ec9a2f, 4 threads).
+**Release 1.2 in progress: the base revision is signed off, the final
+revision is not yet laid out.** Release 1.2 mends three defects of release
+1.1 (`doc/design_review.rst` section 8): `smp_rst_n` reached `clk` registers
+asynchronously, lists closed for far windows before the first half-window
+flag after a reset could stop the descriptor port for 16,384 windows, and
+the final revision's re-estimation measured the channel times the data
+amplitude. The mends were reviewed before their RTL was accepted (section
+9). The base's run of record is `route_base_l8_mends` (`build/flow/base`,
+RTL and flow of 77f7ae4, 7 threads from an empty folder), and its full
+sign-off run with `--record` ended in `SIGNOFF PASS` with 29 checks passed,
+with every own check passing (`runs/route_base_l8_mends.rst`). The final
+revision's RTL, model, vectors and testbench are complete (19 of 19 runs of
+`make final-bench`), and its layout is open: two global routes of it ended
+with one Metal5 gcell of the symbol channel over capacity, and a third, with
+less of Metal5 reserved (flow of ae502da), had not ended when this README
+was written. The final revision's figures in the table below are therefore
+those of its synthesis and placement only. Release 1.1 (commit 227f75e, runs
+`route_base_l8_recheck` and `route_final_l8_recovery`) was signed off on
+both revisions and holds the defects above.
 
 ## Targets and results
 
 The table gives each target of the specification against the measured
-figure of each revision. Figures are from the full sign-off runs with
-`--record` of the runs of record named in the header unless a run is named
-in the cell, and sign-off figures are at the slow corner with 5% OCV unless
-a corner is named.
+figure of each revision. Base figures are from the full sign-off run with
+`--record` of `route_base_l8_mends` unless a run is named in the cell, and
+sign-off figures are at the slow corner with 5% OCV unless a corner is
+named. Final figures are from its synthesis and placement in the base
+floorplan (flow of ae502da); a dash marks a figure that needs the layout.
 
-| Target | Limit | Base, `route_base_l8_recheck` | Final, `route_final_l8_recovery` |
+| Target | Limit | Base, `route_base_l8_mends` | Final, placed |
 |---|---|---|---|
-| sign-off verdict (`signoff run`, `--record`) | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed |
-| sign-off verdict with the bench's SRAM models (`head_base` of b430fae; the final's own run) | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed |
-| release bars (`signoff run --release`) | SIGNOFF PASS | SIGNOFF PASS, 30 passed (`release-base`) | SIGNOFF PASS, 31 passed, `record` among them (`release-final`) |
-| clk 115 MHz setup, slow corner, 5% OCV | WNS >= 0 | +0.569 ns | +0.462 ns |
-| hold, slow, typical and fast corners | >= 0 | +0.127, +0.084, +0.024 ns | +0.094, +0.095, +0.041 ns |
-| slew and load | Liberty limits | met (worst slew 0.371 ns at an SRAM pin, limit 0.595) | met (worst 0.376 ns at an SRAM pin, limit 0.595) |
-| fanout, port buffers | 8, buffered | met | met |
-| clock slew, typical corner | <= 150 ps | 84.5 ps | 134.4 ps |
-| port skew, slow corner | <= 0.5 ns | 0.152 ns | 0.300 ns |
-| clock insertion delay (own check) | <= 3.0 ns | 2.617 ns | 2.642 ns |
-| static IR drop | <= 3% per rail | 0.115% VDD, 0.094% VSS | 0.155% VDD, 0.114% VSS |
-| DRC | clean | clean | clean |
-| LVS, antennas, routing | clean | clean | clean |
-| power, workload, typical corner | reported | 110.2 mW | 113.0 mW |
-| equivalence, crossings, gate-level bench | pass | pass | pass |
-| outline, pins, pin order against the base (`frozen`) | unchanged | - | unchanged |
-| SRAM placement, supply grid against the base (own check) | equal | - | equal (`make compare-floorplans`) |
-| hand-off LEF abstract | one outline and pin set | built | identical to the base's, byte for byte |
-| global-route overflow, detailed-route violations | 0 | 0, 0 | 0, 0 |
-| longest sweep (`bench_sweep_cycles`) | <= 1,088 cycles | 1,078 | 1,078 |
-| longest window (`bench_window_cycles`) | <= 30,666 cycles | 29,624 | 29,630 |
-| die area | 4,650,000 to 4,670,000 um2 | 4,667,200 um2 | 4,667,200 um2 |
-| cells (sign-off `size`) | the specification's size section | 83,624 synthesized | 91,122 synthesized |
-| starting utilization (own check) | 44% base, about 48% final | 44.1% | 47.7% |
+| sign-off verdict (`signoff run`, `--record`) | SIGNOFF PASS | SIGNOFF PASS, 29 passed | - (not laid out) |
+| clk 115 MHz setup, slow corner, 5% OCV | WNS >= 0 | +0.747 ns | - |
+| hold, slow, typical and fast corners | >= 0 | +0.094, +0.088, +0.069 ns | - |
+| slew and load | Liberty limits | met (worst slew 0.408 ns at an SRAM pin, limit 0.595) | - |
+| fanout, port buffers | 8, buffered | met | - |
+| clock slew, typical corner | <= 150 ps | 110.8 ps | - |
+| port skew, slow corner | <= 0.5 ns | 0.136 ns | - |
+| clock insertion delay (own check) | <= 3.0 ns | 2.580 ns | - |
+| static IR drop | <= 3% per rail | 0.173% VDD, 0.123% VSS | - |
+| DRC | clean | clean | - |
+| LVS, antennas, routing | clean | clean | - |
+| power, workload, typical corner | reported | 110.3 mW | - |
+| equivalence, crossings, gate-level bench | pass | pass | - |
+| global-route overflow, detailed-route violations | 0 | 0, 0 | - |
+| longest sweep (`bench_sweep_cycles`) | <= 1,088 cycles | 1,078 | 1,078 (`make final-bench`, `workload`) |
+| longest window (`bench_window_cycles`) | <= 30,666 cycles | 29,624 | 29,675 (`make final-bench`, `workload`) |
+| die area | 4,650,000 to 4,670,000 um2 | 4,667,217 um2 | same outline |
+| cells (sign-off `size`) | the specification's size section | 83,835 synthesized | - |
+| starting utilization (own check) | 44% base, about 48% final | 44.3% | 48.8% (1,260,765 um2) |
 | aspect ratio | about 1.5:1 | 1.505:1 (core 2,640.00 x 1,753.92 um) | same outline |
-| region density at placement (own check) | <= 62.5%, or the final revision's stated bounds | 62.1% (top strip west) | 66.9% (top strip west, bound 67.0%; four regions with bounds, `doc/floorplan.rst` section 4) |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20; 28 of 30, 18 of 20 with the SRAM models (`head_base`) | 26 of 30, 20 of 20 |
-| coverage (lines, branches) | 90%, 90% | 99.4%, 98.7% | 99.0%, 98.5% |
-| scan shift, four-state (own checks) | pass | pass | pass |
+| region density at placement (own check) | <= 62.5%, or the final revision's stated bounds | 61.3% (top strip west) | three regions above their bounds: field 66.1% (63.5%), top strip east 67.3% (67.0%), strip rs7/rs3 64.1% (63.5%) |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | - |
+| coverage (lines, branches) | 90%, 90% | 99.4%, 98.6% | - |
+| scan shift, four-state (own checks) | pass | pass | four-state passes on the RTL |
+| reset paths between the domains (own check) | none | none (575 bits on release 1.1) | none |
 
-The runs are described in `runs/README.rst`, each with a record in `runs/`:
-`runs/route_base_l8_recheck.rst` for the base's run of record and
-`runs/route_final_l8_recovery.rst` for the final revision's (the area
-breakdown, the changes, placement, route, sign-off and memory).
-`runs/signoff.csv` holds the figures of both recorded runs.
+The runs are described in `runs/README.rst`, each with a record in `runs/`.
+`runs/signoff.csv` holds the base's figures of `route_base_l8_mends` and the
+final revision's of `route_final_l8_recovery` (release 1.1).
 
 ## Signed off and open
 
-Signed off by `signoff` (SIGNOFF PASS on the runs of record): both
-revisions. Closed with them: the specification with its review tables
-(`doc/design_review.rst`, including the reviews of the final revision and
-of its area recovery), the reference model and its vectors, the RTL at
-LANES = 8 and the final revision's patch, the testbenches (nine base runs;
-fourteen final runs in `make final-bench`, twelve of them in sign-off),
-mutants and coverage, constraints for both modes, floorplan, scan, clock
-tree, repair at global route and on the routed database, routing, fill and
-GDS, the project's own checks (`check-floorplan`, `check-placed`,
-`check-routed`, `clock-insertion`, `scan-shift`, `four-state`,
-`compare-floorplans`), each seen to fail on a bad input, and the hand-off
-views of both revisions (`make handoff`, 13 views each). The final
-revision keeps the base's outline, pins and pin order (sign-off `frozen`)
-and its SRAM placement and supply grid (`make compare-floorplans`), and it
-now places at 47.7% against about 48%.
+Signed off by `signoff` (SIGNOFF PASS on its run of record, every own check
+passing): the base revision. Closed with it: the specification with its
+review tables (`doc/design_review.rst`), the reference model and its
+vectors, the RTL at LANES = 8, the testbench (eleven base runs, among them
+`far_lists` and `reset_smp_phases`), mutants and coverage, constraints for
+both modes, floorplan, scan, clock tree, repair at global route and on the
+routed database, routing, fill and GDS, and the project's own checks, each
+seen to fail on a bad input.
 
 Open:
-- The final revision's correlation rule (finding F1), which awaits the
-  operator's approval (Known weaknesses).
-- The base's second mutant draw (`--seed 2`) catches 24 of 30 against its
-  85% bar. None of its six survivors in that draw can be told apart at the
-  ports (Known weaknesses), so better tests cannot reach the bar. One
-  control-draw survivor (`offer_config`) can be told apart by a
-  configuration write between an abort and the next window's first sweep,
-  now that the specification fixes the instant (sections 4.2 and 4.4), but
-  no test makes that write yet.
-- No directed test aborts a sweep while its start loads run (finding G1 of
-  the area recovery's review); the locked bench's aborts all fall 205
-  cycles or more into a sweep, so the rule of spec 12.7 rests on argument.
-- The load timeline at LANES = 16 (spec 12.7) is by argument only, since
+- The final revision's layout and sign-off. Its RTL patch, model, vectors
+  and testbench are done (`make final-bench`: 19 of 19, among them
+  `final_amplitude`, `final_company` and `final_divider`; four-state and
+  reset-path checks pass). It synthesizes to 48.8% of the area outside the
+  SRAMs (patch +10.3%, specification 12.12). Its placement puts three
+  regions above the bounds that release 1.1's routing supported (table
+  above), and its global route left one Metal5 gcell of the symbol channel
+  over capacity twice (runs/README.rst); a third route with less of Metal5
+  reserved was running. Hand-off views and `make release` wait on it.
+- In company, re-estimation of exact estimates can make a few more decisions
+  wrong than weight 0 (Known weaknesses). The model's self-test asserts the
+  bound and is kept as a listed expected failure.
+- The base's second mutant draw (`--seed 2`) was not run on this RTL; on
+  release 1.1 it caught 24 of 30 against its 85% bar, with survivors that
+  cannot be told apart at the ports.
+- No directed test starts a window in the cycle in which the `clk` domain
+  first sees a grid restart (finding M2); both outcomes are allowed by the
+  specification (6.2).
+- No directed test aborts a sweep while its start loads run (finding G1),
+  and the load timeline at LANES = 16 (spec 12.7) rests on argument, since
   the vectors and the build are at LANES = 8.
+- No clean-checkout `make signoff` was run on this release.
 
 ## Size
 
@@ -135,101 +120,59 @@ every flip-flop has a reset and no enable. `runs/synth_lanes.rst` gives the
 figures. No function was cut and no logic was added to reach a size. Tie
 cells are shared by up to eight loads, because two thirds of the tied pins
 are the reset pins of registers that have none in the RTL. The final
-revision's patch adds 8.1% of synthesized area, +91,767 um2 against about
-8% planned (91,122 cells against 83,624 in sign-off's count). Its first
-form added 12.2%; the lanes' shadow estimates and one register stage of the
-symbol processor were removed, with the breakdown by unit and kind of cell
-in section 12.12 of the specification.
+revision's patch adds 10.3% of synthesized area, +117,802 um2 against about
+8% planned: the measured estimate needs a shared pipeline of a scaling, four
+small products and a divider (specification 12.3, 12.12).
 
 ## Known weaknesses
 
-- The final revision's correlation counts the data amplitude twice at the
-  sample scale of section 3.9 of the specification (finding F1 of
-  `doc/design_review.rst`): there g saturates and the replica of a later
-  stage exceeds the burst. The rule awaits the operator's approval and the
-  weight resets to 0, at which no estimate changes, so the silicon holds
-  the base's function until a weight is written.
-- Surviving mutants. The bench's models of the single-port SRAMs now fail
-  any write with the read enable high (`tb/sram_1p_*_model.sv`), which
-  kills the symbol bank's `A_REN` mutant in both revisions. With them,
-  the full sign-off run `head_base` catches 28 of 30 and 18 of 20 on the
-  base, and the final revision's run of record 26 of 30 and 20 of 20; the base's second draw
-  (`--seed 2`, `mutants_seed2_sram`) still catches 24 of 30, below the 85%
-  bar of that draw, and 16 of 20. The base's default-draw survivors cannot
-  be told apart at the ports by any stimulus that the specification
-  allows, for these reasons, each measured by a probe over all nine base
-  runs: `tail_ready_next` (`lane.sv`, two mutants) acts only while a lane
-  holds a second result, which never happens at LANES = 8 (results come 16
-  cycles apart and the head leaves within 9, over 63,963 results); the
-  loader's `list_slot` follows `slot` one cycle late under the `start`
-  mutant, but `slot` never changed during a load; and the write pointer
-  synchronizer's first stage is loaded with 0, its reset value, on every
-  `clk` edge of the read side's reset, since both sides reset together and
-  the write side releases later. The final revision's survivors are the
-  same `tail_ready_next` and synchronizer mutants, the slot sum's reset,
-  which is never used because every slot loads the rounding term with its
-  first term, and `prepare_start` without `~despread & active`: in a
-  despread sweep a lane's respread products are never used, and a lane
-  without a burst never has a prior symbol to start one. None of the second draw's ten survivors
-  can be told apart at the ports either. Each was applied by hand to a copy
-  of the RTL, and all nine base runs gave the same port signals cycle for
-  cycle, while a probe showed each mutant exercised and measured the
-  reason. `lane_feed` `access_valid` loses only its reset, so it takes
-  `address_valid`, itself held at 0, on the first `clk` edge of any legal
-  reset (one reset of `reset_clk` falls on a feed read). The loader's
-  `entry` is read only while a load runs, and every load sets it first.
-  The result arbiter's `last` sets only the order in which lanes are
-  served, which moves no word (18 resets leave it non-zero). The packer's
-  `word_address` branch differs only after five FIFO reads in consecutive
-  cycles, but the synchronized write pointer advances at most once a
-  `smp_clk` period, so reads come at most two in a row, also in `overrun`
-  at one sample a cycle. The symbol output's `read_valid` term adds reads
-  of symbol bank 0 in cycles in which it is idle, and every reader of a
-  bank samples its data two cycles after its own read, so the added data
-  is never used (1,768 added reads). A lane's `need_prior_start` mutant
-  delays its first prior request of a sweep until its gated clock next
-  runs, inside the 40-cycle prefetch, and in stage 0 adds one request whose
-  data is never used. `tail_ready` inverted acts only on a second result,
-  which never occurs at LANES = 8, and `waiting_fill` stuck at 1 only keeps
-  a lane's clock running. `duplicate` without the active slot differs only
-  for an end-of-list taken while an aborted window still holds its slot
-  after `smp_rst_n`. That slot is freed at most 24 cycles after the reset
-  falls, and the sender's grid restart, which ends the discard period,
-  comes at least 45 cycles after it (section 6.2), so both close such a
-  list alike. `offer_config` loaded in every cycle but the start differs only
-  for a configuration write taken between the start decision and the
-  sequencer's start after an abort, a gap of up to 15 cycles in `overrun`.
-  The specification takes the configuration at the start decision
-  (section 4.2), so such a write tells the mutant apart, and no test makes
-  one yet.
+- The final revision corrects only the phase of an estimate. The magnitude
+  of a channel cannot be told from the data amplitude, so an estimate off in
+  magnitude stays off, and one off in phase by an angle a grows to |e|/cos a
+  while it turns (3 + 7j against a channel of 8j settles at 1 + 9j at weight
+  128, and at 8j at weight 255).
+- In company the measured estimates of some slots land one step from the
+  channel, so re-estimation of exact estimates can add sign errors: 16
+  bursts of +-3 +-3j with exact estimates gave 2, 3, 4, 4 / 7, 6, 6, 8 /
+  3, 4, 3, 3 wrong components of 1,024 at weights 0, 64, 128 and 255 in
+  three draws (model self-test, listed expected failure; `final_company`
+  reports the first draw's counts), against 2, 11, 93, 238 with release
+  1.1's rule.
+- The saturation of u is never reached by data, because each decision lies
+  within 45 degrees of its z (|u| at most 68), and a slot with R <= 0 has
+  symbols of 0 whatever its estimate, so neither is visible at the ports;
+  both were checked only at unit level on the RTL.
+- An end-of-list for window f + 1 taken in the cycles around the first
+  half-window flag after a reset is kept when taken before the flag and
+  rejected as early when taken after it; the sender's margin rule does not
+  cover those cycles.
+- The sample FIFO's entries take no reset, so that an entry is never cleared
+  while the `clk` side reads it; the reset-path check carries a written
+  waiver for them (`Makefile`, `RESET_PATHS_WAIVERS`).
+- Surviving mutants of the base (default draw 28 of 30, 18 of 20): the
+  write pointer synchronizer's first stage without its reset takes 0, its
+  reset value, on every edge of the read side's reset; `tail_ready_next`
+  (`lane.sv`) acts only on a second result, which never occurs at
+  LANES = 8 (results come 16 cycles apart); the loader's `list_slot`
+  follows `slot` one cycle late under the `start` mutant, but `slot` never
+  changes during a load.
 - Fanout: `scan_mode_buffered` drives 10 logic loads against Liberty's
-  fanout of 8 in both revisions. The net is a constant in both modes (case
-  analysis on `scan_mode`), so neither the flow's timer nor sign-off's
-  `electrical` judges it and no repair buffers it. OpenSTA also counts the
-  route stage's antenna diodes as loads and reports 5 nets (base) and 4
-  (final) over 8, each with 8 logic loads or fewer; sign-off passes them
-  (`runs/route_eco_stage.rst` section 2). Found by a count over the routed
-  databases, not by a check.
+  fanout of 8. The net is a constant in both modes (case analysis on
+  `scan_mode`), so neither the flow's timer nor sign-off's `electrical`
+  judges it.
 - After `rst_n`, a lane's stage registers, which have no reset, drive one
-  cycle of replica samples while no sweep runs (27 times over the reset
-  runs of both final patches, seen by a scratch probe). The accumulation
-  network takes replicas only with a sweep's address tag, so none reaches
-  a bank.
+  cycle of replica samples while no sweep runs. The accumulation network
+  takes replicas only with a sweep's address tag, so none reaches a bank.
 - The timing words are checked against bounds, not bit-exactly, and the
   losses of a slow decoder are checked for consistency, because both depend
   on cycle timing.
 - The crossing entries check structure only; Gray coding and data stability
   are left to the bench.
 - The four-state run covers idle after both resets only.
-- The scan capture run assumed chains of equal length until the final
-  revision's chains (1,719 and 1,720 flops) made it fail; it now pads the
-  shorter chains (`runs/route_base_l8_release.rst` section 5).
 - No SDC mode times the scan capture cycle (scan_en low, scan_mode high);
   its paths are the functional ones at 25 MHz.
 - The hand-off Liberty views carry the port budgets' reference pin inside
   the block, which a chip top that reads only the abstract cannot resolve.
-- The bench's runs take 33 to 56 s together on a loaded machine, against
-  sign-off's 40 s budget; sign-off passed them.
 
 ## Use
 
@@ -241,6 +184,7 @@ scan shift and four-state simulations) and Python 3.
 |---|---|
 | `make ci` | the landing checks, also run by `.ci/run` |
 | `make lint` | Verilator lint of the whole RTL |
+| `make check-reset-paths` | registers of one clock domain fed from registers that the other domain's reset clears asynchronously (`VARIANT=final` for the final revision); `check-reset-paths-bad` shows it failing |
 | `make model-test` | self-test of the reference model |
 | `make check-vectors` | regenerates the testbench vectors and compares them |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` (the goals are judged by the full run: the die-area goal needs a layout) |
