@@ -63,11 +63,24 @@ on the same gcell::
 
 The third route reserves 0.03 of Metal5 in place of the base's 0.10, for
 the final revision only (flow of ``ae502da``,
-``flow/scripts/route_capacity.tcl``).
+``flow/scripts/route_capacity.tcl``). It ended with no overflow on any
+layer, and the incremental routes after repair passed::
+
+   Total          2398819        801015           33.39%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 7643685 um
+
+Its repair at global route found 758 slew and 456 load violations against
+half the limits (987 buffers in 813 nets), reached -0.083 ns of setup on
+``u_estimate_writeback/slot_shift[0]`` and met hold. The check of the final
+global routes then left setup at -1.17 ns on one net: a NOR gate of the output FIFO's
+read path (``u_symbol_path/u_output/u_fifo/_2649_``) drives a route
+with an antenna diode (``ANTENNA_109``) at a slew of 5.33 ns against a limit
+of 2.51 ns, into ``sym_data[15]``. The repair stage on the routed database
+is the flow's step for such a net.
 
 3 Not run
 =========
 
-At the commit of this record the third route had not ended, so the final
-revision has no routed database, no sign-off run and no hand-off views of
-this release.
+At the commit of this record the third run was in detailed routing, so the
+final revision has no routed database, no sign-off run and no hand-off
+views of this release.
