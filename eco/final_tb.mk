@@ -104,11 +104,13 @@ final-bench: final-tb
 
 # Sign-off takes twelve runs of a bench at most. Two of those left out
 # exercise the output FIFO's back-pressure and the sample FIFO's overrun,
-# which the patch does not change. The data-amplitude and divider runs are
-# left out to keep the signed-off run set; final-bench still runs all
-# seventeen.
+# which the patch does not change, and two more the base's far lists and
+# reset phases, which the base's sign-off runs on the same list and reset
+# RTL. The data-amplitude and divider runs are left out to keep the
+# signed-off run set; final-bench still runs all nineteen.
 FINAL_DESIGN        := build/final/design.json
-FINAL_SIGNOFF_RUNS   = $(filter-out +test=slow_consumer +test=overrun +test=final_amplitude +test=final_company +test=final_divider,$(FINAL_TB_RUNS))
+FINAL_SIGNOFF_RUNS   = $(filter-out +test=slow_consumer +test=overrun +test=far_lists +test=reset_smp_phases \
+                         +test=final_amplitude +test=final_company +test=final_divider,$(FINAL_TB_RUNS))
 
 final-design: final-rtl final-tb
 	$(PYTHON) scripts/final_design.py design.json $(FINAL_RTL) $(FINAL_TB)/alytus_pic_tb.sv $(FINAL_DESIGN) \
