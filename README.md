@@ -65,8 +65,8 @@ floorplan (flow of ae502da); a dash marks a figure that needs the layout.
 | starting utilization (own check) | 44% base, about 48% final | 44.3% | 48.8% (1,260,765 um2) |
 | aspect ratio | about 1.5:1 | 1.505:1 (core 2,640.00 x 1,753.92 um) | same outline |
 | region density at placement (own check) | <= 62.5%, or the final revision's stated bounds | 61.3% (top strip west) | three regions above their bounds: field 66.1% (63.5%), top strip east 67.3% (67.0%), strip rs7/rs3 64.1% (63.5%) |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | - |
-| coverage (lines, branches) | 90%, 90% | 99.4%, 98.6% | - |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 26 of 30, 19 of 20 (`signoff run --only ... mutants` on the RTL of 3484997) |
+| coverage (lines, branches) | 90%, 90% | 99.4%, 98.6% | 99.0%, 98.2% (same run) |
 | scan shift, four-state (own checks) | pass | pass | four-state passes on the RTL |
 | reset paths between the domains (own check) | none | none (575 bits on release 1.1) | none |
 
@@ -159,6 +159,12 @@ small products and a divider (specification 12.3, 12.12).
   LANES = 8 (results come 16 cycles apart); the loader's `list_slot`
   follows `slot` one cycle late under the `start` mutant, but `slot` never
   changes during a load.
+- Surviving mutants of the final revision (26 of 30, 19 of 20, on its
+  RTL), besides the base's synchronizer and `tail_ready_next`: bit 8 of the
+  blend's doubled weight stuck at 0, `prepare_start` without
+  `~despread & active`, and the write-back's `enable` stuck at 1, which
+  makes the last stage write estimates that no stage reads. They were not
+  yet probed at the ports.
 - Fanout: `scan_mode_buffered` drives 10 logic loads against Liberty's
   fanout of 8. The net is a constant in both modes (case analysis on
   `scan_mode`), so neither the flow's timer nor sign-off's `electrical`
