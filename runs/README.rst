@@ -49,7 +49,7 @@ reached. A dash means the figure does not exist at that stage.
    place_final_recovery     placement   +1.00        0.00       -           -           -        1,495,349
    route_final_l8_recovery  sign-off    +0.462       0.00       +0.041      0           0        1,688,600
    route_base_l8_mends      sign-off    +0.747       0.00       +0.069      0           0        1,574,300
-   route_final_l8_mends     global rt.  -1.17        -1.91      +0.08       0           -        not recorded
+   route_final_l8_mends     det. route  -0.12        -          +0.08       0           0        not recorded
    =======================  ==========  ===========  =========  ==========  ==========  =======  ==============
 
 The records are:
@@ -145,5 +145,6 @@ The records are:
 - ``runs/route_final_l8_mends.rst``: the final revision with the three
   mends, placed at 48.8% with three regions above their bounds; two global
   routes stopped on one Metal5 gcell of the symbol channel, and a third
-  with less of Metal5 reserved ended with no overflow (its figures in the
-  table), with setup open on one net of the symbol output.
+  with less of Metal5 reserved routed clean (setup in the table from the
+  extracted routed database, hold from global route), its repair stage
+  mending three setup endpoints when the session ended.

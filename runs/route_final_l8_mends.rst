@@ -78,9 +78,27 @@ with an antenna diode (``ANTENNA_109``) at a slew of 5.33 ns against a limit
 of 2.51 ns, into ``sym_data[15]``. The repair stage on the routed database
 is the flow's step for such a net.
 
-3 Not run
+3 Detailed route and repair
+===========================
+
+The detailed route converged to no violation, with three rounds of antenna
+repair (37, 3 and 1 violations found, each cleared by a diode and a
+reroute). The repair stage on the routed database then read the extracted
+parasitics and found setup open at three endpoints, far less than the
+global route's estimate::
+
+   worst slack max -0.12
+   [INFO FLW-0502] violations on the extracted routed database: setup 3 hold 0 slew 0 load 0; fanout over the limit, diodes counted, 6
+   [INFO FLW-0501] 28 cells new, resized or moved; 55 nets rerouted
+
+Its reroute needed antenna repair again and was still running at the
+commit of this record.
+
+4 Not run
 =========
 
-At the commit of this record the third run was in detailed routing, so the
-final revision has no routed database, no sign-off run and no hand-off
-views of this release.
+The run had not reached its final database at the commit of this record,
+so the final revision has no sign-off run, no floorplan bounds shown by
+routing and no hand-off views in this release. The routed and filled
+database (``5_3_fillcell.odb``) and the stage logs stay in the build
+folder of the run.

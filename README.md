@@ -26,9 +26,11 @@ sign-off run with `--record` ended in `SIGNOFF PASS` with 29 checks passed,
 with every own check passing (`runs/route_base_l8_mends.rst`). The final
 revision's RTL, model, vectors and testbench are complete (19 of 19 runs of
 `make final-bench`), and its layout is open: two global routes of it ended
-with one Metal5 gcell of the symbol channel over capacity, and a third, with
-less of Metal5 reserved (flow of ae502da), was in detailed routing at this
-commit. The final revision's figures in the table below are therefore
+with one Metal5 gcell of the symbol channel over capacity. A third, with
+less of Metal5 reserved (flow of ae502da), routed with no global-route
+overflow and no detailed-route violation, and its repair stage on the routed
+database was mending setup at three endpoints (-0.12 ns extracted) at this
+commit, so the final revision has no sign-off run in this release. The final revision's figures in the table below are therefore
 those of its synthesis and placement only. Release 1.1 (commit 227f75e, runs
 `route_base_l8_recheck` and `route_final_l8_recovery`) was signed off on
 both revisions and holds the defects above.
@@ -93,11 +95,12 @@ Open:
   SRAMs (patch +10.3%, specification 12.12). Its placement puts three
   regions above the bounds that release 1.1's routing supported (table
   above), and its global route left one Metal5 gcell of the symbol channel
-  over capacity twice; a third route with less of Metal5 reserved ended
-  with no overflow but with setup at -1.17 ns on one net of the symbol
-  output that an antenna diode lengthened (`runs/route_final_l8_mends.rst`),
-  and it was in detailed routing at this commit. Hand-off views and
-  `make release` wait on it.
+  over capacity twice; a third route with less of Metal5 reserved routed
+  clean (no overflow, no detailed-route violation), and its repair stage on
+  the routed database was mending setup at three endpoints (-0.12 ns
+  extracted) at this commit (`runs/route_final_l8_mends.rst`). Its sign-off,
+  the bounds of its three dense regions, hand-off views and `make release`
+  wait on it.
 - In company, re-estimation of exact estimates can make a few more decisions
   wrong than weight 0 (Known weaknesses). The model's self-test asserts the
   bound and is kept as a listed expected failure.
