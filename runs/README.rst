@@ -147,4 +147,4 @@ The records are:
   routes stopped on one Metal5 gcell of the symbol channel, and a third
   with less of Metal5 reserved routed clean (setup in the table from the
   extracted routed database, hold from global route), its repair stage
-  mending three setup endpoints when the session ended.
+  mending three setup endpoints at the commit of this table.
