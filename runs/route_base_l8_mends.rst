@@ -70,7 +70,7 @@ simulation cannot tear a register).
 empty folder (``build/flow/base``) on the RTL and flow of commit
 ``77f7ae4``. No flow input changed after that commit (``git diff 77f7ae4 --
 rtl flow`` is empty at the commit of this record). It ran 2 h 27 min beside
-the final revision's flows and the helpers' simulations.
+the final revision's flows and the testbench simulations.
 
 .. table:: Stages against the previous run of record (a dash: not recorded)
 
