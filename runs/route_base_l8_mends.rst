@@ -148,5 +148,21 @@ and the loader's ``start`` condition (README, known weaknesses).
 =========
 
 The flow ran once, at 7 threads. It was not rebuilt from a clean checkout,
-so the databases are not shown to rebuild byte for byte, and the base's
-second mutant draw (``--seed 2``) was not run on this RTL.
+so the databases are not shown to rebuild byte for byte.
+
+The second mutant draw (``signoff run signoff/alytus_pic.toml --only
+mutants --seed 2``, RTL of ``84f3eff``, 4 threads, 13 minutes) fails its
+bar: 24 of 30 caught (80%, at least 85), one set aside, and 15 of 20
+control mutants. No test was added for its survivors, which are::
+
+   3    rtl/lane_loader.sv:54: u_sequencer.u_loader.entry is never reset
+   9    rtl/symbol_output.sv:208: reader_bank stuck at 0 in '!reader_bank' (read_valid)
+   10   rtl/sample_packer.sv:138: entry_valid inverted as the condition of 'if (entry_valid)' (word_address)
+   13   rtl/round_robin_arbiter.sv:65: u_result_arbiter.last is never reset
+   14   rtl/lane_feed.sv:101: u_feed.access_valid is never reset
+   30   rtl/lane.sv:133: '~(despread & (sweep.stage == 2'd0))' inverted (lane 3, need_prior_start)
+   101  rtl/lane.sv:548: lane 5 tail_ready inverted (control)
+   103  rtl/lane.sv:735: lane 7 waiting_fill stuck at 1 (control)
+   104  rtl/list_manager.sv:139: 'slot_state[i] == SLOT_ACTIVE' stuck at 0 (duplicate, control)
+   106  rtl/list_manager.sv:411: 'starting && !grid_restart' inverted (offer_config, control)
+   110  rtl/lane.sv:263: lane 6 'request_limit != 6'd32' stuck at 1 (control)

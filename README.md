@@ -104,9 +104,10 @@ Open:
 - In company, re-estimation of exact estimates can make a few more decisions
   wrong than weight 0 (Known weaknesses). The model's self-test asserts the
   bound and is kept as a listed expected failure.
-- The base's second mutant draw (`--seed 2`) was not run on this RTL; on
-  release 1.1 it caught 24 of 30 against its 85% bar, with survivors that
-  cannot be told apart at the ports.
+- The base's second mutant draw (`signoff run --only mutants --seed 2` on
+  the RTL of 84f3eff) catches 24 of 30 against its 85% bar, and 15 of 20
+  control mutants. No better test was written for its eleven survivors in
+  this release; they are listed in `runs/route_base_l8_mends.rst` section 4.
 - No directed test starts a window in the cycle in which the `clk` domain
   first sees a grid restart (finding M2); both outcomes are allowed by the
   specification (6.2).
