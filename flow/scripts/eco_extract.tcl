@@ -14,4 +14,7 @@ load_design $::env(ECO_INPUT) 5_route.sdc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
-utl::info FLW 505 "parasitics of $::env(ECO_INPUT) written to 5_4_eco_before.spef"
+
+source [file join [file dirname [info script]] eco_parasitics.tcl]
+write_corner_spefs 5_4_eco_before
+utl::info FLW 505 "parasitics of $::env(ECO_INPUT) written to 5_4_eco_before_*.spef, one for each corner"

@@ -5,11 +5,12 @@
 # (ECO_INPUT) with parasitics extracted from its wires, and writes the one
 # that the final report and the GDS read (ECO_OUTPUT).
 #
-# Where the extracted database has no setup or hold miss and no slew or load
-# violation, there is nothing to repair: the input is copied to the output
-# unchanged, byte for byte, and the stage says so (FLW-0503). Otherwise
-# one repair round runs: fill out, incremental global route, repair_design
-# and repair_timing at the flow's margins, legalisation of the new and resized
+# Where the extracted database has no setup or hold miss, no slew or load
+# violation and no register far from its clock driver, there is nothing to
+# repair: the input is copied to the output unchanged, byte for byte, and the
+# stage says so (FLW-0503). Otherwise one repair round runs: fill out,
+# incremental global route, a leaf buffer for each far register,
+# repair_design and repair_timing, legalisation of the new and resized
 # cells only, their nets unrouted, incremental detailed route, fill back in.
 # ECO_FORCE = 1 runs the round whatever the check finds (used to try the round
 # on databases that need none).
@@ -32,7 +33,8 @@ unset_case_analysis [get_ports scan_en]
 # its result in the database only, so timing reads it once it is written out
 # and read back: without that step a first version of this script read
 # +0.21 ns of setup where sign-off read -4.19 ns.
-read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+source [file join [file dirname [info script]] eco_parasitics.tcl]
+read_corner_spefs 5_4_eco_before
 
 proc report_state {title} {
   puts "$title"
@@ -56,6 +58,41 @@ set misses [list \
   slew [sta::max_slew_violation_count] \
   load [sta::max_capacitance_violation_count]]
 set fanout [sta::max_fanout_violation_count]
+
+# Registers that the clock-tree stage left on a branch net, beyond the tree
+# builder's buffer distance from their driver, because no leaf or branch
+# nearby had room (cts_balance.tcl). The final revision's
+# u_accumulation_network/pipe_word[0][1] hung 1,325 um from its driver, and
+# its clock pin read 328 ps of slew at the typical corner against 150.
+# Registers kept at 200 to 290 um read 53 to 75 ps. Each such register gets
+# a leaf buffer of its own beside it, on the net that it leaves, so no
+# driver gains a load.
+source [file join [file dirname [info script]] cts_balance.tcl]
+set far_clock_distance $::env(CTS_BUF_DISTANCE)
+
+proc far_clock_sinks {max_distance_um} {
+  set block [ord::get_db_block]
+  set max_distance [expr {round($max_distance_um * [$block getDbUnitsPerMicron])}]
+  set far {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set driver_inst [$driver getInst]
+    if {![string match "sg13g2_buf_*" [[$driver_inst getMaster] getName]]} continue
+    lassign [inst_centre $driver_inst] dx dy
+    foreach load [clock_loads $net] {
+      set master [[$load getInst] getMaster]
+      if {[$master isBlock] || [string match "sg13g2_buf_*" [$master getName]] || [string match "*lgcp*" [$master getName]]} continue
+      lassign [inst_centre [$load getInst]] sx sy
+      if {abs($sx - $dx) + abs($sy - $dy) > $max_distance} { lappend far $load }
+    }
+  }
+  return $far
+}
+
+set far_sinks [far_clock_sinks $far_clock_distance]
+lappend misses {far clock} [llength $far_sinks]
 utl::info FLW 502 "violations on the extracted routed database: $misses; fanout over the limit, diodes counted, $fanout"
 set total 0
 foreach {kind count} $misses { incr total $count }
@@ -80,6 +117,29 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+set added 0
+foreach load $far_sinks {
+  set sink [$load getInst]
+  set net [$load getNet]
+  set driver [[$net getFirstOutput] getInst]
+  incr added
+  set tree [clock_tree_name $driver]
+  set buffer [odb::dbInst_create $block [$driver getMaster] "clkbuf_leaf_eco_${added}_$tree"]
+  set leaf_net [odb::dbNet_create $block "clknet_leaf_eco_${added}_$tree"]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $leaf_net
+  $load disconnect
+  $load connect $leaf_net
+  $buffer setLocation [[$sink getBBox] xMin] [[$sink getBBox] yMin]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 506 "[$sink getName]: own leaf buffer [$buffer getName] on [$net getName]"
+}
+
+# The repair aims 0.05 ns above zero, since the routes that it changes are
+# extracted again only after it.
+set ::env(SETUP_SLACK_MARGIN) 0.05
 repair_design_helper
 repair_timing_helper
 
@@ -175,6 +235,7 @@ orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
-read_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+write_corner_spefs 5_4_eco_after
+read_corner_spefs 5_4_eco_after
 report_state "After repair"
 utl::info FLW 504 "repaired database written to $::env(ECO_OUTPUT)"
