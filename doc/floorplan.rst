@@ -181,61 +181,61 @@ estimate puts both top strips at 66 to 67%, the field at 64% and the
 sample channel at 62.4%, so the final revision needs its placement and
 global route to show that these regions route, or area returned elsewhere.
 
-The final revision's first patch added 12.2% of synthesized area, not 8%,
-and placed at 49.5% (``route_final_l8``). Its lanes and symbol processor were
-then cut to 8.1% (specification section 12.12), and the final revision of
-that patch places at 47.7% in ``route_final_l8_recovery``. The table gives
-the measured densities at placement of the base run of the same scripts
-(``route_base_l8_release``), of the first patch and of the present one.
+The final revision's patch adds 10.3% of synthesized area (specification
+section 12.12) and places at 48.8%. The table gives the measured densities
+at placement of both revisions in their runs of record
+(``route_base_l8_mends`` and ``route_final_l8_mends``).
 
 .. table:: Region densities of both revisions, measured
 
-   ====================  ==============  ==============  ==============
-   Region                Base            Final, first    Final
-   ====================  ==============  ==============  ==============
-   utilization           44.1%           49.5%           47.7%
-   channel rs4/rs0       48.0%           54.9%           53.5%
-   strip rs4/rs0         56.6%           59.1%           60.6%
-   channel rs5/rs1       50.1%           51.4%           53.5%
-   strip rs5/rs1         56.9%           61.1%           59.2%
-   channel rs6/rs2       46.9%           53.5%           55.5%
-   strip rs6/rs2         54.5%           62.5%           59.9%
-   channel rs7/rs3       48.2%           59.2%           55.6%
-   strip rs7/rs3         54.7%           61.0%           63.0%
-   channel smp1/smp0     57.7%           63.3%           60.0%
-   channel sym1/sym0     54.9%           59.7%           59.3%
-   top strip west        62.1%           70.0%           66.9%
-   top strip east        61.2%           70.1%           66.8%
-   field                 59.3%           66.5%           63.4%
-   ====================  ==============  ==============  ==============
+   ====================  ==============  ==============
+   Region                Base            Final
+   ====================  ==============  ==============
+   utilization           44.3%           48.8%
+   channel rs4/rs0       48.5%           55.5%
+   strip rs4/rs0         56.8%           58.6%
+   channel rs5/rs1       49.5%           56.0%
+   strip rs5/rs1         56.2%           60.6%
+   channel rs6/rs2       49.3%           56.8%
+   strip rs6/rs2         55.0%           57.6%
+   channel rs7/rs3       49.9%           59.2%
+   strip rs7/rs3         55.3%           64.1%
+   channel smp1/smp0     58.8%           61.3%
+   channel sym1/sym0     56.0%           58.0%
+   top strip west        61.3%           66.3%
+   top strip east        60.9%           67.3%
+   field                 59.3%           66.1%
+   ====================  ==============  ==============
 
 The placer is not fenced and fills the free rows to a nearly uniform density,
 so the regions of the final revision follow its total area, and four stand
 above 62.5%, as the estimate of the region budget above foresaw for the top
 strips and the field. Their routability is shown by the final revision's run
-of record, as listed below, and these bounds hold the final revision in
-``make VARIANT=final check-floorplan`` (``REGION_LIMITS`` in
-``flow/flow.mk``). Every other region keeps the bound of 62.5%.
+of record, and the bounds below hold the final revision in ``make
+VARIANT=final check-floorplan`` (``REGION_LIMITS`` in ``flow/flow.mk``).
+Every other region keeps the bound of 62.5%.
 
 .. table:: Region bounds of the final revision
 
    ====================  ========  ========
    Region                Measured  Bound
    ====================  ========  ========
-   strip rs7/rs3         63.0%     63.5%
-   top strip west        66.9%     67.0%
-   top strip east        66.8%     67.0%
-   field                 63.4%     63.5%
+   strip rs7/rs3         64.1%     64.5%
+   top strip west        66.3%     67.0%
+   top strip east        67.3%     67.5%
+   field                 66.1%     66.5%
    ====================  ========  ========
 
-In ``route_final_l8_recovery`` the global route had no overflow on any
-layer (Metal2 at 50.0% and Metal3 at 56.6% of their resources), the
-detailed route ended with no violation, and sign-off's DRC of the GDS is
-clean, so each of these regions routes at its bound. The congestion map of
-that run (``runs/route_final_l8_recovery/congestion.png``) is heaviest at
-the mouths of the replica channels and around the descriptor SRAM between
-the top strips, where the base is heaviest too. A change that raises one of
-these densities must show its routability again before its bound is raised.
+In ``route_final_l8_mends`` the global route had no overflow on any layer
+(Metal2 at 50.2%, Metal3 at 57.0% and Metal5 at 19.2% of their resources,
+with 0.03 of Metal5 reserved in place of the base's 0.10), and the detailed
+route and the repair stage on the routed database ended with no violation,
+and sign-off's DRC of the GDS is clean, so each of these regions routes at
+its bound. Metal5 is the layer that
+crosses the symbol channel between sym1 and sym0 (section 5), where the
+final revision's first global routes left one gcell over capacity with the
+base's reserve. A change that raises one of these densities must show its
+routability again before its bound is raised.
 
 5 Macro placement
 =================

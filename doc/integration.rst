@@ -15,11 +15,8 @@ places four copies, one for each 5 MHz return-link carrier. Both revisions
 power grid, and the chip floorplan does not change between them.
 
 Measured figures are given for each revision from its run of record,
-``route_base_l8_mends`` for the base, signed off with ``SIGNOFF PASS``.
-The final revision of this release has been synthesized and placed but not
-yet routed (``runs/route_final_l8_mends.rst``), so its column gives only
-what its placed database fixes, and a dash marks a figure that needs its
-routed run.
+``route_base_l8_mends`` for the base and ``route_final_l8_mends`` for the
+final revision, both signed off with ``SIGNOFF PASS``.
 
 2 Ports and budgets
 ===================
@@ -87,7 +84,8 @@ and uncertainties, which both revisions share.
    ===============================  ==================  ==================
 
 The next table gives the clock latencies inside the block, from
-``route_base_l8_mends`` for the base. They are measured at the slow corner (1.08 V, 125 C)
+``route_base_l8_mends`` for the base and ``route_final_l8_mends`` for the
+final revision. They are measured at the slow corner (1.08 V, 125 C)
 with 5% OCV and extracted parasitics unless a corner is named.
 
 .. table:: Clock latencies
@@ -95,15 +93,15 @@ with 5% OCV and extracted parasitics unless a corner is named.
    ==============================================  =======  ==========  ==========
    Item                                            Limit    Base        Final
    ==============================================  =======  ==========  ==========
-   clk, largest insertion delay                    3.0 ns   2.580 ns    -
-   clk, mean register arrival, slow corner                  2.239 ns    -
-   clk, mean register arrival, typical corner               1.442 ns    -
-   clk, mean register arrival, fast corner                  0.993 ns    -
-   smp_clk, largest insertion delay                3.0 ns   0.651 ns    -
-   smp_clk, mean register arrival, slow corner              0.612 ns    -
-   smp_clk, mean register arrival, typical corner           0.390 ns    -
-   smp_clk, mean register arrival, fast corner              0.261 ns    -
-   port register skew to the mean, largest         0.5 ns   0.136 ns    -
+   clk, largest insertion delay                    3.0 ns   2.580 ns    2.938 ns
+   clk, mean register arrival, slow corner                  2.239 ns    2.455 ns
+   clk, mean register arrival, typical corner               1.442 ns    1.577 ns
+   clk, mean register arrival, fast corner                  0.993 ns    1.086 ns
+   smp_clk, largest insertion delay                3.0 ns   0.651 ns    0.672 ns
+   smp_clk, mean register arrival, slow corner              0.612 ns    0.594 ns
+   smp_clk, mean register arrival, typical corner           0.390 ns    0.384 ns
+   smp_clk, mean register arrival, fast corner              0.261 ns    0.263 ns
+   port register skew to the mean, largest         0.5 ns   0.136 ns    0.176 ns
    ==============================================  =======  ==========  ==========
 
 The largest insertion delays are those of ``scripts/clock_insertion.tcl``
@@ -197,7 +195,7 @@ runs with ``scan_en`` and ``scan_mode`` at 1 and both clocks at 25 MHz.
 Capture runs with ``scan_en`` at 0 and ``scan_mode`` at 1.
 ``make scan-shift`` (``scripts/scan_shift.sh``) shifts a pattern through all
 eight chains of a revision's routed netlist, and also checks the chains with
-``scan_mode`` low and over one capture edge. It passes on the base's run of
+``scan_mode`` low and over one capture edge. It passes on both runs of
 record.
 
 6 Power
@@ -237,18 +235,19 @@ into ``signoff/alytus_pic.sources.toml``.
 
 Sign-off analyses the static drop with ideal supplies at these points, at
 the workload's power. The table gives the results of
-``route_base_l8_mends`` for the base. Power is counted without glitches.
+``route_base_l8_mends`` for the base and of ``route_final_l8_mends`` for the
+final revision. Power is counted without glitches.
 
 .. table:: Static IR drop and power
 
    ==============================  =======  ==========  ==========
    Item                            Limit    Base        Final
    ==============================  =======  ==========  ==========
-   VDD drop                        3%       0.173%      -
-   VSS drop                        3%       0.123%      -
-   VDD worst point (x, y um)                847, 1,406  -
-   VSS worst point (x, y um)                1,949, 700  -
-   power, workload, typical                 110.3 mW    -
+   VDD drop                        3%       0.173%      0.104%
+   VSS drop                        3%       0.123%      0.104%
+   VDD worst point (x, y um)                847, 1,406  918, 1,088
+   VSS worst point (x, y um)                1,949, 700  1,949, 511
+   power, workload, typical                 110.3 mW    113.6 mW
    ==============================  =======  ==========  ==========
 
 The 3% per rail is the block's share of the supply budget, counted from the
@@ -262,23 +261,24 @@ points must therefore fit in what its budget leaves beside the block's 3%.
 The block keeps its signals on Metal1 to Metal5 and its grid on Metal1,
 Metal5 and TopMetal1. TopMetal2 belongs to the chip, and the block has no
 shape on it. The table gives what the block uses on each layer, with the
-routed signal wire of ``route_base_l8_mends`` for the base.
+routed signal wire of ``route_base_l8_mends`` for the base and of
+``route_final_l8_mends`` for the final revision.
 
 .. table:: Layer use
 
    ==========  ===========================================  =============  =============
    Layer       Block use                                    Wire, base     Wire, final
    ==========  ===========================================  =============  =============
-   Metal1      cell rails, SRAM interiors                   0 um           -
-   Metal2      signals, north and south pins, SRAM          1,518,331 um   -
+   Metal1      cell rails, SRAM interiors                   0 um           0 um
+   Metal2      signals, north and south pins, SRAM          1,518,331 um   1,556,439 um
                interiors
-   Metal3      signals, west and east pins, SRAM interiors  2,225,699 um   -
-   Metal4      signals, clock wires, SRAM interiors and     810,902 um     -
+   Metal3      signals, west and east pins, SRAM interiors  2,225,699 um   2,376,403 um
+   Metal4      signals, clock wires, SRAM interiors and     810,902 um     919,217 um
                supply pins
-   Metal5      signals, supply straps over the SRAMs        863,530 um     -
-   TopMetal1   70 supply straps (section 6)                 0 um           -
-   TopMetal2   none                                         0 um           -
-   all                                                      5,418,462 um   -
+   Metal5      signals, supply straps over the SRAMs        863,530 um     1,048,709 um
+   TopMetal1   70 supply straps (section 6)                 0 um           0 um
+   TopMetal2   none                                         0 um           0 um
+   all                                                      5,418,462 um   5,900,768 um
    ==========  ===========================================  =============  =============
 
 Over the block the chip may use TopMetal2 only, with vias to TopMetal1 at
@@ -377,17 +377,18 @@ the outline, pins and pin order frozen to the base, and
 ``scripts/compare_floorplans.tcl`` compares the macro placement and grid.
 
 The table gives the sign-off figures that the sections above do not give,
-from ``route_base_l8_mends`` for the base (``runs/route_base_l8_mends.rst``).
-The final revision of this release has no sign-off run yet.
+from ``route_base_l8_mends`` for the base (``runs/route_base_l8_mends.rst``)
+and ``route_final_l8_mends`` for the final revision
+(``runs/route_final_l8_mends.rst``).
 
 .. table:: Sign-off by revision
 
    ===========================================  ==========================  ==========================
    Item                                         Base                        Final
    ===========================================  ==========================  ==========================
-   verdict                                      SIGNOFF PASS, 29 passed     -
-   setup slack, slow corner                     +0.747 ns                   -
-   hold slack, slow, typical and fast corners   +0.094, +0.088, +0.069 ns   -
-   DRC, LVS and antennas                        clean                       -
-   cell area                                    1,574,300 um2               -
+   verdict                                      SIGNOFF PASS, 29 passed     SIGNOFF PASS, 30 passed
+   setup slack, slow corner                     +0.747 ns                   +0.128 ns
+   hold slack, slow, typical and fast corners   +0.094, +0.088, +0.069 ns   +0.136, +0.135, +0.035 ns
+   DRC, LVS and antennas                        clean                       clean
+   cell area                                    1,574,300 um2               1,733,100 um2
    ===========================================  ==========================  ==========================

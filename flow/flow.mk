@@ -90,7 +90,7 @@ route: cts $(FLOW_WORK)/route.inputs
 # a copy of its input where the extracted database has nothing to repair,
 # else the result of one repair round. The output is touched so that the
 # finish is redone after it.
-$(FLOW_WORK)/eco.done: flow/scripts/eco_extract.tcl flow/scripts/eco_repair.tcl $(FLOW_RESULTS)/5_3_fillcell.odb
+$(FLOW_WORK)/eco.done: $(wildcard flow/scripts/eco_*.tcl) flow/scripts/cts_balance.tcl $(FLOW_RESULTS)/5_3_fillcell.odb
 	rm -f $@
 	ECO_INPUT=5_3_fillcell.odb \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
@@ -153,8 +153,8 @@ FLOORPLAN_CHECK   = PLACED_ODB=$(FLOW_RESULTS)/3_place.odb SYNTH_ODB=$(FLOW_RESU
 # Regions of the final revision above the floorplan's 62.5% bound, each with
 # the bound that its routed run of record supports (doc/floorplan.rst,
 # section 4)
-REGION_LIMITS = $(if $(filter final,$(VARIANT)),{strip rs7/rs3} 0.635 {top strip west} 0.670 \
-                  {top strip east} 0.670 field 0.635)
+REGION_LIMITS = $(if $(filter final,$(VARIANT)),{strip rs7/rs3} 0.645 {top strip west} 0.670 \
+                  {top strip east} 0.675 field 0.665)
 
 check-floorplan: place
 	PIN_ORDER_FILE=$(PIN_ORDER_FILE) REGION_LIMITS='$(REGION_LIMITS)' $(FLOORPLAN_CHECK)

@@ -49,7 +49,7 @@ reached. A dash means the figure does not exist at that stage.
    place_final_recovery     placement   +1.00        0.00       -           -           -        1,495,349
    route_final_l8_recovery  sign-off    +0.462       0.00       +0.041      0           0        1,688,600
    route_base_l8_mends      sign-off    +0.747       0.00       +0.069      0           0        1,574,300
-   route_final_l8_mends     det. route  -0.12        -          +0.08       0           0        not recorded
+   route_final_l8_mends     sign-off    +0.128       0.00       +0.035      0           0        1,733,100
    =======================  ==========  ===========  =========  ==========  ==========  =======  ==============
 
 The records are:
@@ -143,8 +143,12 @@ The records are:
   after, and the run of record of release 1.2 (``route_base_l8_mends``),
   signed off with ``--record``: ``SIGNOFF PASS``.
 - ``runs/route_final_l8_mends.rst``: the final revision with the three
-  mends, placed at 48.8% with three regions above their bounds; two global
-  routes stopped on one Metal5 gcell of the symbol channel, and a third
-  with less of Metal5 reserved routed clean (setup in the table from the
-  extracted routed database, hold from global route), its repair stage
-  mending three setup endpoints at the commit of this table.
+  mends, placed at 48.8% with four regions above 62.5%; two global routes
+  stopped on one Metal5 gcell of the symbol channel, and a third with less
+  of Metal5 reserved routed clean. A first repair stage on the routed
+  database, reading one SPEF for both corners, left sign-off's setup at
+  -0.262 ns and one register clock pin at 328 ps of slew; the stage
+  changed to read sign-off's capacitance units and to give far registers
+  their own leaf buffer (commit ``476019c``), and the run of record of
+  release 1.2 (``route_final_l8_mends``) was signed off with ``--record``:
+  ``SIGNOFF PASS``.

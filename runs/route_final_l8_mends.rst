@@ -36,9 +36,11 @@ FLOW_CORES=7 final`` from an empty folder on the base RTL and flow of
 
 The worst path after the tree ends at ``u_estimate_writeback/slot_shift``,
 the shift of the slot sum found in the cycle of the slot's last symbol
-(specification 12.6). The floorplan check fails on the three regions above
-their stated bounds, which were those that release 1.1's final revision
-routed at (``doc/floorplan.rst`` section 4).
+(specification 12.6). At placement the floorplan check failed on three regions
+above the bounds that release 1.1's final revision had routed at. Once this
+run had routed with no violation, the bounds were set just above its
+densities (``doc/floorplan.rst`` section 4): strip rs7/rs3 64.5%, top strip
+east 67.5% and field 66.5%, with the top strip west at 67.0% as before.
 
 2 Global route
 ==============
@@ -83,22 +85,128 @@ is the flow's step for such a net.
 
 The detailed route converged to no violation, with three rounds of antenna
 repair (37, 3 and 1 violations found, each cleared by a diode and a
-reroute). The repair stage on the routed database then read the extracted
-parasitics and found setup open at three endpoints, far less than the
-global route's estimate::
+reroute).
+
+The repair stage on the routed database, in the form of ``ae502da``, read
+the extracted parasitics from one SPEF for both corners and found setup
+open at three endpoints::
 
    worst slack max -0.12
    [INFO FLW-0502] violations on the extracted routed database: setup 3 hold 0 slew 0 load 0; fanout over the limit, diodes counted, 6
    [INFO FLW-0501] 28 cells new, resized or moved; 55 nets rerouted
 
-Its reroute needed antenna repair again and was still running at the
-commit of this record.
+It repaired them to +0.09 ns of setup and +0.06 ns of hold, and its reroute
+was clean after three more antenna rounds. A full sign-off run of that
+database stopped after its timing checks, since two of them failed::
 
-4 Not run
+   fail setup/func/slow_1p08V_125C: -0.26169 ns (at least 0), u_sequencer/sweep[19]$_DFF_PN0_/Q to
+        u_datapath/u_residual/gen_position[3].gen_component[1].partial_low[17]$_DFF_P_/D; 9 of 24944 endpoints miss
+   fail slew/func/typ_1p20V_25C: 328.43 ps (at most 150), u_datapath/u_accumulation_network/pipe_word[0][1]$_DFF_P_/CLK; 1 of 11931 pins over
+
+Sign-off gives each corner its own SPEF, equal but for the capacitance unit
+(1.12 pF at the slow corner, 0.88 at the fast one), and the stage had read
+a unit of 1.0 at both, so it read the slow corner's wires 12% light. The
+worst path runs from ``sweep[19]`` through a chain of small fanout buffers
+(a 90 fF load on a ``sg13g2_buf_2`` at 0.69 ns of slew) into the residual
+unit, where wire load is most of the delay.
+
+The register ``pipe_word[0][1]`` hung straight on a branch net of the
+accumulation network's gated tree, 1,325 um from its driver, a buffer that
+the tree builder's long-wire repair had put in (``wire40846``). The
+clock-tree stage found no leaf or branch near it with room for one more
+load and kept it there::
+
+   rehang_far_clock_sinks: u_datapath/u_accumulation_network/pipe_word\[0\]\[1\]$_DFF_P_ 1325 um from its clock, no leaf or branch with room
+
+Its clock pin and the inputs of the five leaf buffers on the same net read
+213 to 328 ps of slew at the typical corner. The registers that the same
+stage kept at 202 to 290 um from their drivers read 53 to 75 ps.
+
+The repair stage was changed for both causes (commit ``476019c``). It reads
+one SPEF a corner with sign-off's capacitance units, and gives each register
+more than the tree's buffer distance (``CTS_BUF_DISTANCE``, 600 um) from its
+clock driver a leaf buffer of its own beside it, on the net that it leaves.
+Run again from the routed and filled database::
+
+   worst slack max -0.50
+   [INFO FLW-0502] violations on the extracted routed database: setup 20 hold 0 slew 0 load 0 {far clock} 1; fanout over the limit, diodes counted, 6
+   [INFO FLW-0506] u_datapath/u_accumulation_network/pipe_word\[0\]\[1\]$_DFF_P_: own leaf buffer clkbuf_leaf_eco_1_wire40846 on net40845
+   [INFO RSZ-0051] Resized 4 instances: 4 up, 0 up match, 0 down, 0 VT
+   [INFO RSZ-0032] Inserted 24 hold buffers.
+   [INFO FLW-0501] 34 cells new, resized or moved; 66 nets rerouted
+   worst slack max 0.13
+   worst slack min 0.03
+
+Its reroute (554, 140, 135 and 0 violations) needed one antenna round (14
+diodes, then 170, 41, 39 and 0 violations). On the base's routed and filled
+database the changed stage reads +0.75 ns of setup and +0.07 ns of hold,
+sign-off's +0.747 and +0.069, and has nothing to repair (run into a scratch
+output, so the base's databases are unchanged).
+
+.. table:: Repair stage on the final revision's routed database
+
+   ============================  ======================  ======================
+   Item                          One SPEF (ae502da)      A SPEF a corner
+   ============================  ======================  ======================
+   setup before repair           -0.12 ns, 3 endpoints   -0.50 ns, 20 endpoints
+   setup and hold after repair   +0.09 ns, +0.06 ns      +0.13 ns, +0.03 ns
+   cells changed, nets rerouted  28, 55                  34, 66
+   antenna rounds after repair   3                       1
+   sign-off setup, slow corner   -0.262 ns               +0.128 ns
+   sign-off clock slew, typical  328.4 ps                102.5 ps
+   ============================  ======================  ======================
+
+4 Sign-off
+==========
+
+The full ``signoff run signoff/alytus_pic_final.toml -D variant=final
+--record -j 10`` on the GDS, both modes and every corner, ended as
+follows::
+
+   figures: bench_sweep_cycles=1078 bench_window_cycles=29675 synth_cells=93295 die_area_um2=4.6672e+06
+   core_area_um2=4.6303e+06 cell_area_um2=1.7331e+06 wire_length_um=5.9008e+06 power_mw=113.59
+   period_ns=8.695 setup_slack_ns=0.12807 hold_slack_ns=0.034787
+   SIGNOFF PASS alytus_pic-final: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The ``frozen`` check passed on the outline, pins and pin order of the base's
+routed database (``route_base_l8_mends``). All nine own checks of the final
+revision passed on this database (``check-reset-paths``,
+``check-floorplan`` with the bounds above, ``check-placed``,
+``check-routed``, ``clock-insertion-final`` at 2.938 ns, ``scan-shift``,
+``four-state``, ``compare-floorplans`` and ``compare-floorplans-bad``).
+The repair stage's worst setup path, from ``sweep[19]`` into the residual
+unit, is sign-off's worst too, at +0.128 ns against the stage's +0.13 ns.
+``runs/signoff.csv`` holds the run's figures. The table compares them with
+those of release 1.1's final revision in the same file before this run.
+
+.. table:: Sign-off figures of the final revision, release 1.1 and this run
+
+   ===============================  =======================  =======================
+   Figure                           route_final_l8_recovery  route_final_l8_mends
+   ===============================  =======================  =======================
+   setup, slow corner               +0.462 ns                +0.128 ns
+   hold, fast corner                +0.041 ns                +0.035 ns
+   power, workload, typical         113.0 mW                 113.6 mW
+   cell area                        1,688,630 um2            1,733,082 um2
+   synthesized cells (sign-off)     91,122                   93,295
+   wire length                      5,832,650 um             5,900,768 um
+   ===============================  =======================  =======================
+
+The rest of this run's figures: hold +0.136 ns at the slow corner and
++0.135 ns at the typical one, clock slew 102.5 ps at the typical corner,
+port skew 0.176 ns (slow corner, functional mode), static IR drop 0.104%
+on VDD and on VSS, mutants 26 of 30 and 19 of 20, coverage 99.0% of lines
+and 98.2% of branches, DRC and LVS clean. The pictures of the layout, its
+congestion and its clock tree, and the worst paths of this run, are in
+``runs/route_final_l8_mends/``.
+
+5 Not run
 =========
 
-The run had not reached its final database at the commit of this record,
-so the final revision has no sign-off run, no floorplan bounds shown by
-routing and no hand-off views in this release. The routed and filled
-database (``5_3_fillcell.odb``) and the stage logs stay in the build
-folder of the run.
+The flow ran once to the routed and filled database, at 7 threads. Its
+repair stage was first run in the form of ``ae502da`` and then, from the
+same routed and filled database, in the form of ``476019c``, by ``make
+VARIANT=final FLOW_CORES=7 final`` in the build folder of the run. The
+whole flow was not rebuilt from a clean checkout, so the databases are not
+shown to rebuild byte for byte. The base's routed database was not routed
+again; the changed repair stage was run on it only as a check.

@@ -15,17 +15,17 @@ alytus_pic-base,synth_cells,83835
 alytus_pic-base,timed_endpoints,49518
 alytus_pic-base,wire_length_um,5.41846e+06
 alytus_pic-final,bench_sweep_cycles,1078
-alytus_pic-final,bench_window_cycles,29630
-alytus_pic-final,cell_area_um2,1.68863e+06
+alytus_pic-final,bench_window_cycles,29675
+alytus_pic-final,cell_area_um2,1.73308e+06
 alytus_pic-final,core_area_um2,4.63035e+06
 alytus_pic-final,die_area_um2,4.66722e+06
-alytus_pic-final,excepted_endpoints,212
+alytus_pic-final,excepted_endpoints,202
 alytus_pic-final,exceptions,18
-alytus_pic-final,hold_slack_ns,0.04131
+alytus_pic-final,hold_slack_ns,0.034787
 alytus_pic-final,max_delays_ns,8
 alytus_pic-final,period_ns,8.695
-alytus_pic-final,power_mw,112.995
-alytus_pic-final,setup_slack_ns,0.462192
-alytus_pic-final,synth_cells,91122
-alytus_pic-final,timed_endpoints,53720
-alytus_pic-final,wire_length_um,5.83265e+06
+alytus_pic-final,power_mw,113.595
+alytus_pic-final,setup_slack_ns,0.128066
+alytus_pic-final,synth_cells,93295
+alytus_pic-final,timed_endpoints,54658
+alytus_pic-final,wire_length_um,5.90077e+06

@@ -13,27 +13,24 @@ the floorplan `doc/floorplan.rst`, the notes for chip integration
 
 ![Routed base revision](runs/route_base_l8_mends/layout.png)
 
-**Release 1.2 in progress: the base revision is signed off, the final
-revision is not yet laid out.** Release 1.2 mends three defects of release
-1.1 (`doc/design_review.rst` section 8): `smp_rst_n` reached `clk` registers
-asynchronously, lists closed for far windows before the first half-window
-flag after a reset could stop the descriptor port for 16,384 windows, and
-the final revision's re-estimation measured the channel times the data
-amplitude. The mends were reviewed before their RTL was accepted (section
-9). The base's run of record is `route_base_l8_mends` (`build/flow/base`,
-RTL and flow of 77f7ae4, 7 threads from an empty folder), and its full
-sign-off run with `--record` ended in `SIGNOFF PASS` with 29 checks passed,
-with every own check passing (`runs/route_base_l8_mends.rst`). The final
-revision's RTL, model, vectors and testbench are complete (19 of 19 runs of
-`make final-bench`), and its layout is open: two global routes of it ended
-with one Metal5 gcell of the symbol channel over capacity. A third, with
-less of Metal5 reserved (flow of ae502da), routed with no global-route
-overflow and no detailed-route violation, and its repair stage on the routed
-database was mending setup at three endpoints (-0.12 ns extracted) at this
-commit, so the final revision has no sign-off run in this release. The final revision's figures in the table below are therefore
-those of its synthesis and placement only. Release 1.1 (commit 227f75e, runs
-`route_base_l8_recheck` and `route_final_l8_recovery`) was signed off on
-both revisions and holds the defects above.
+**Release 1.2: both revisions are signed off.** Release 1.2 mends three
+defects of release 1.1 (`doc/design_review.rst` section 8): `smp_rst_n`
+reached `clk` registers asynchronously, lists closed for far windows before
+the first half-window flag after a reset could stop the descriptor port for
+16,384 windows, and the final revision's re-estimation measured the channel
+times the data amplitude. The mends were reviewed before their RTL was
+accepted (section 9). The base's run of record is `route_base_l8_mends`
+(`build/flow/base`, RTL and flow of 77f7ae4, 7 threads from an empty
+folder), and its full sign-off run with `--record` ended in `SIGNOFF PASS`
+with 29 checks passed (`runs/route_base_l8_mends.rst`). The final
+revision's run of record is `route_final_l8_mends` (`build/flow/final`, RTL
+of 62474e4, flow of ae502da to the routed database and the repair stage of
+476019c after it, 7 threads), and its full sign-off run with `--record`
+ended in `SIGNOFF PASS` with 30 checks passed, the frozen outline, pins and
+pin order included (`runs/route_final_l8_mends.rst`). Every own check
+passes on both. Release 1.1 (commit 227f75e, runs `route_base_l8_recheck`
+and `route_final_l8_recovery`) was signed off on both revisions and holds
+the defects above.
 
 ## Targets and results
 
@@ -41,66 +38,59 @@ The table gives each target of the specification against the measured
 figure of each revision. Base figures are from the full sign-off run with
 `--record` of `route_base_l8_mends` unless a run is named in the cell, and
 sign-off figures are at the slow corner with 5% OCV unless a corner is
-named. Final figures are from its synthesis and placement in the base
-floorplan (flow of ae502da); a dash marks a figure that needs the layout.
+named. Final figures are from the full sign-off run with `--record` of
+`route_final_l8_mends` in the same way.
 
-| Target | Limit | Base, `route_base_l8_mends` | Final, placed |
+| Target | Limit | Base, `route_base_l8_mends` | Final, `route_final_l8_mends` |
 |---|---|---|---|
-| sign-off verdict (`signoff run`, `--record`) | SIGNOFF PASS | SIGNOFF PASS, 29 passed | - (not laid out) |
-| clk 115 MHz setup, slow corner, 5% OCV | WNS >= 0 | +0.747 ns | - |
-| hold, slow, typical and fast corners | >= 0 | +0.094, +0.088, +0.069 ns | - |
-| slew and load | Liberty limits | met (worst slew 0.408 ns at an SRAM pin, limit 0.595) | - |
-| fanout, port buffers | 8, buffered | met | - |
-| clock slew, typical corner | <= 150 ps | 110.8 ps | - |
-| port skew, slow corner | <= 0.5 ns | 0.136 ns | - |
-| clock insertion delay (own check) | <= 3.0 ns | 2.580 ns | - |
-| static IR drop | <= 3% per rail | 0.173% VDD, 0.123% VSS | - |
-| DRC | clean | clean | - |
-| LVS, antennas, routing | clean | clean | - |
-| power, workload, typical corner | reported | 110.3 mW | - |
-| equivalence, crossings, gate-level bench | pass | pass | - |
-| global-route overflow, detailed-route violations | 0 | 0, 0 | - |
-| longest sweep (`bench_sweep_cycles`) | <= 1,088 cycles | 1,078 | 1,078 (`make final-bench`, `workload`) |
-| longest window (`bench_window_cycles`) | <= 30,666 cycles | 29,624 | 29,675 (`make final-bench`, `workload`) |
-| die area | 4,650,000 to 4,670,000 um2 | 4,667,217 um2 | same outline |
-| cells (sign-off `size`) | the specification's size section | 83,835 synthesized | - |
+| sign-off verdict (`signoff run`, `--record`) | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed |
+| clk 115 MHz setup, slow corner, 5% OCV | WNS >= 0 | +0.747 ns | +0.128 ns |
+| hold, slow, typical and fast corners | >= 0 | +0.094, +0.088, +0.069 ns | +0.136, +0.135, +0.035 ns |
+| slew and load | Liberty limits | met (worst slew 0.408 ns at an SRAM pin, limit 0.595) | met (worst slew 0.427 ns at an SRAM clock pin, limit 0.595) |
+| fanout, port buffers | 8, buffered | met | met |
+| clock slew, typical corner | <= 150 ps | 110.8 ps | 102.5 ps |
+| port skew, slow corner | <= 0.5 ns | 0.136 ns | 0.176 ns |
+| clock insertion delay (own check) | <= 3.0 ns | 2.580 ns | 2.938 ns |
+| static IR drop | <= 3% per rail | 0.173% VDD, 0.123% VSS | 0.104% VDD, 0.104% VSS |
+| DRC | clean | clean | clean |
+| LVS, antennas, routing | clean | clean | clean |
+| power, workload, typical corner | reported | 110.3 mW | 113.6 mW |
+| equivalence, crossings, gate-level bench | pass | pass | pass |
+| global-route overflow, detailed-route violations | 0 | 0, 0 | 0, 0 |
+| longest sweep (`bench_sweep_cycles`) | <= 1,088 cycles | 1,078 | 1,078 |
+| longest window (`bench_window_cycles`) | <= 30,666 cycles | 29,624 | 29,675 |
+| die area | 4,650,000 to 4,670,000 um2 | 4,667,217 um2 | 4,667,217 um2 (frozen to the base) |
+| cells (sign-off `size`) | the specification's size section | 83,835 synthesized | 93,295 synthesized |
 | starting utilization (own check) | 44% base, about 48% final | 44.3% | 48.8% (1,260,765 um2) |
 | aspect ratio | about 1.5:1 | 1.505:1 (core 2,640.00 x 1,753.92 um) | same outline |
-| region density at placement (own check) | <= 62.5%, or the final revision's stated bounds | 61.3% (top strip west) | three regions above their bounds: field 66.1% (63.5%), top strip east 67.3% (67.0%), strip rs7/rs3 64.1% (63.5%) |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 26 of 30, 19 of 20 (`signoff run --only ... mutants` on the RTL of 3484997) |
-| coverage (lines, branches) | 90%, 90% | 99.4%, 98.6% | 99.0%, 98.2% (same run) |
-| scan shift, four-state (own checks) | pass | pass | four-state passes on the RTL |
+| region density at placement (own check) | <= 62.5%, or the final revision's stated bounds | 61.3% (top strip west) | within its stated bounds: field 66.1% (66.5%), top strip east 67.3% (67.5%), top strip west 66.3% (67.0%), strip rs7/rs3 64.1% (64.5%) |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 26 of 30, 19 of 20 |
+| coverage (lines, branches) | 90%, 90% | 99.4%, 98.6% | 99.0%, 98.2% |
+| scan shift, four-state (own checks) | pass | pass | pass |
 | reset paths between the domains (own check) | none | none (575 bits on release 1.1) | none |
 
 The runs are described in `runs/README.rst`, each with a record in `runs/`.
-`runs/signoff.csv` holds the base's figures of `route_base_l8_mends` and the
-final revision's of `route_final_l8_recovery` (release 1.1).
+`runs/signoff.csv` holds the figures of both runs of record,
+`route_base_l8_mends` and `route_final_l8_mends`.
 
 ## Signed off and open
 
 Signed off by `signoff` (SIGNOFF PASS on its run of record, every own check
-passing): the base revision. Closed with it: the specification with its
-review tables (`doc/design_review.rst`), the reference model and its
-vectors, the RTL at LANES = 8, the testbench (eleven base runs, among them
-`far_lists` and `reset_smp_phases`), mutants and coverage, constraints for
-both modes, floorplan, scan, clock tree, repair at global route and on the
-routed database, routing, fill and GDS, and the project's own checks, each
-seen to fail on a bad input.
+passing): the base and the final revision, in one outline and pin set (the
+final revision's `frozen` check and `make compare-floorplans`: 14 SRAMs and
+the supply grid equal). Closed with them: the specification with its review
+tables (`doc/design_review.rst`), the reference model and its vectors, the
+RTL at LANES = 8 and the final revision's patch, the testbench (eleven base
+runs, among them `far_lists` and `reset_smp_phases`, and nineteen runs of
+`make final-bench`, among them `final_amplitude`, `final_company` and
+`final_divider`), mutants and coverage, constraints for both modes,
+floorplan, scan, clock tree, repair at global route and on the routed
+database, routing, fill and GDS, hand-off views of both revisions (`make
+handoff`), and the project's own checks, each seen to fail on a bad input.
+Both layouts come from the flow with its repair stage on the routed
+database; no separate ECO script or metal patch is used or kept.
 
 Open:
-- The final revision's layout and sign-off. Its RTL patch, model, vectors
-  and testbench are done (`make final-bench`: 19 of 19, among them
-  `final_amplitude`, `final_company` and `final_divider`; four-state and
-  reset-path checks pass). It synthesizes to 48.8% of the area outside the
-  SRAMs (patch +10.3%, specification 12.12). Its placement puts three
-  regions above the bounds that release 1.1's routing supported (table
-  above), and its global route left one Metal5 gcell of the symbol channel
-  over capacity twice; a third route with less of Metal5 reserved routed
-  clean (no overflow, no detailed-route violation), and its repair stage on
-  the routed database was mending setup at three endpoints (-0.12 ns
-  extracted) at this commit (`runs/route_final_l8_mends.rst`). Its sign-off,
-  the bounds of its three dense regions, hand-off views and `make release`
-  wait on it.
 - In company, re-estimation of exact estimates can make a few more decisions
   wrong than weight 0 (Known weaknesses). The model's self-test asserts the
   bound and is kept as a listed expected failure.
@@ -163,12 +153,19 @@ small products and a divider (specification 12.3, 12.12).
   LANES = 8 (results come 16 cycles apart); the loader's `list_slot`
   follows `slot` one cycle late under the `start` mutant, but `slot` never
   changes during a load.
-- Surviving mutants of the final revision (26 of 30, 19 of 20, on its
-  RTL), besides the base's synchronizer and `tail_ready_next`: bit 8 of the
+- Surviving mutants of the final revision (26 of 30, 19 of 20, in its
+  sign-off run), besides the base's synchronizer and `tail_ready_next`: bit 8 of the
   blend's doubled weight stuck at 0, `prepare_start` without
   `~despread & active`, and the write-back's `enable` stuck at 1, which
   makes the last stage write estimates that no stage reads. They were not
   yet probed at the ports.
+- In the final revision, one branch net of the accumulation network's gated
+  clock tree (`net40845`) runs about 1.3 mm from a long-wire buffer of the
+  tree builder to five leaf buffers and to the leaf buffer that the repair
+  stage gave `pipe_word[0][1]`. Before that buffer the six inputs read 213 to
+  328 ps of slew at the typical corner (`runs/route_final_l8_mends.rst`).
+  The limit of 150 ps holds at every register clock pin, and the leaf
+  buffers restore the edge, but their inputs are not held to it.
 - Fanout: `scan_mode_buffered` drives 10 logic loads against Liberty's
   fanout of 8. The net is a constant in both modes (case analysis on
   `scan_mode`), so neither the flow's timer nor sign-off's `electrical`
