@@ -80,7 +80,8 @@
       "+test=overrun",
       "+test=reset_edge",
       "+test=far_lists",
-      "+test=reset_smp_phases"
+      "+test=reset_smp_phases",
+      "+test=abort_config"
     ]
   },
   "spec": "doc/spec.rst",

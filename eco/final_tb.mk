@@ -28,6 +28,7 @@ FINAL_TB_RUNS := \
   +test=reset_edge \
   +test=far_lists \
   +test=reset_smp_phases \
+  +test=abort_config \
   +test=final_workload \
   +test=final_estimates \
   +test=final_resets \
@@ -104,13 +105,14 @@ final-bench: final-tb
 
 # Sign-off takes twelve runs of a bench at most. Two of those left out
 # exercise the output FIFO's back-pressure and the sample FIFO's overrun,
-# which the patch does not change, and two more the base's far lists and
-# reset phases, which the base's sign-off runs on the same list and reset
-# RTL. The data-amplitude and divider runs are left out to keep the
-# signed-off run set; final-bench still runs all nineteen.
+# which the patch does not change, and three more the base's far lists,
+# reset phases and configuration write during an abort, which the base's
+# sign-off runs on the same list and reset RTL. The data-amplitude and
+# divider runs are left out to keep the signed-off run set; final-bench
+# still runs all twenty.
 FINAL_DESIGN        := build/final/design.json
 FINAL_SIGNOFF_RUNS   = $(filter-out +test=slow_consumer +test=overrun +test=far_lists +test=reset_smp_phases \
-                         +test=final_amplitude +test=final_company +test=final_divider,$(FINAL_TB_RUNS))
+                         +test=abort_config +test=final_amplitude +test=final_company +test=final_divider,$(FINAL_TB_RUNS))
 
 final-design: final-rtl final-tb
 	$(PYTHON) scripts/final_design.py design.json $(FINAL_RTL) $(FINAL_TB)/alytus_pic_tb.sv $(FINAL_DESIGN) \

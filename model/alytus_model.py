@@ -540,6 +540,7 @@ class Stimulus:
         self.revision = "base"
         self.transmitted = {}
         self.data_rule = DATA_NONE
+        self.packet_margin_ns = PACKET_MARGIN_NS
 
     def event(self, op, arg=0, data=0):
         self.events.append(Event(len(self.samples), op, arg, data))
@@ -772,6 +773,7 @@ class Simulation:
         self.timing = timing
         self.taken = taken or {}
         self.revision = stimulus.revision
+        self.packet_margin_ns = stimulus.packet_margin_ns
         self.lanes = stimulus.lanes
         self.capacity = 4 * stimulus.lanes
         self.samples = {}
@@ -1334,19 +1336,20 @@ def expected_output(stimulus):
 
 def check_margins(simulation):
     flags = simulation.flag_times
+    margin = simulation.packet_margin_ns
     for time_ns, word, held in simulation.handled:
         for flag in flags:
-            if held != "flag" and abs(time_ns - flag) < PACKET_MARGIN_NS:
+            if held != "flag" and abs(time_ns - flag) < margin:
                 raise ModelError("packet at %.0f ns within the margin of a half-window start at %.0f ns"
                                  % (time_ns, flag))
         if packet_type(word) not in (PACKET_END_OF_LIST, PACKET_CONFIG) or held == "start":
             continue
         for start, trigger in simulation.start_times:
-            if time_ns != trigger and abs(time_ns - start) < PACKET_MARGIN_NS:
+            if time_ns != trigger and abs(time_ns - start) < margin:
                 raise ModelError("packet at %.0f ns within the margin of a window start at %.0f ns"
                                  % (time_ns, start))
         for timeout in simulation.timeouts:
-            if abs(time_ns - timeout) < PACKET_MARGIN_NS:
+            if abs(time_ns - timeout) < margin:
                 raise ModelError("packet at %.0f ns within the margin of a list wait ending at %.0f ns"
                                  % (time_ns, timeout))
     for kind, assert_ns, release_ns in simulation.timeline.resets[1:]:

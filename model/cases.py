@@ -717,6 +717,40 @@ def case_reset_smp_phases(lanes):
     return b.build()
 
 
+def case_abort_config(lanes):
+    """A configuration write taken while an aborted window drains, after the
+    next window has started, applies to the window after that one.
+
+    Window 0 fills four groups, and its half-window at one sample a cycle
+    ends in its last despread sweep of stage 0. Window 1's list is closed
+    before window 1 becomes due, so window 1 starts at once and takes the
+    configuration of stage count 1, while its first sweep waits for the cut
+    sweep to drain. The write of stage count 2 reaches the pins in that
+    wait, so window 2 takes it."""
+    b = Builder("abort_config", lanes, 1414)
+    b.air(0, random_bursts(b.rng, 4 * lanes - 2, magnitude=(3.0, 5.0)))
+    b.air(1, random_bursts(b.rng, lanes - 3, magnitude=(5.0, 8.0)))
+    b.air(2, random_bursts(b.rng, 3, magnitude=(5.0, 8.0)))
+    power_up(b, Config(1, (128, 150, 0, 0), 11))
+    b.stimulus.rate(1)
+    b.drive_to(1, 100)
+    b.send_list(0, junk=b.junk())
+    b.drive_to(2, 100)
+    b.send_list(1, junk=b.junk())
+
+    # The write is taken about eight cycles after window 1 starts and nine
+    # before the cut sweep has drained, so this case narrows the model's
+    # margin around a start to two cycles.
+    b.drive_to(3, 8)
+    b.config(Config(2, (128, 170, 140, 0), 12), b.junk())
+    b.stimulus.packet_margin_ns = 2 * CLK_PERIOD_NS
+    b.stimulus.rate(2)
+    b.drive_to(3, 300)
+    b.send_list(2, junk=b.junk())
+    b.drive_to(4, 2000)
+    return b.build()
+
+
 CASES = {
     "workload": case_workload,
     "slow_consumer": case_slow_consumer,
@@ -729,6 +763,7 @@ CASES = {
     "reset_edge": case_reset_edge,
     "far_lists": case_far_lists,
     "reset_smp_phases": case_reset_smp_phases,
+    "abort_config": case_abort_config,
 }
 
 

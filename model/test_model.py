@@ -654,6 +654,56 @@ class CaughtPackets(unittest.TestCase):
 
 
 # ============================================================================
+# Configuration written during an abort
+# ============================================================================
+
+ABORT_CONFIG_STAGES = {0: 1, 1: 1, 2: 2}
+
+
+def abort_config_failures(simulation_class=Simulation):
+    """Window 0 is aborted, and window 1 starts at once with stage count 1.
+    The write of stage count 2 taken while the cut sweep drains belongs to
+    window 2."""
+    stimulus = CASES["abort_config"](LANES)
+    simulation = simulation_class(stimulus, Timeline(stimulus), TIMING_NOMINAL)
+    records = simulation.run()
+    failures = []
+    aborted = [r.number for r in records if r.aborted]
+    if aborted != [0] or not records[1].after_abort:
+        failures.append("aborted windows %s, window 1 after an abort: %s"
+                        % (aborted, records[1].after_abort))
+    stages = {r.number: r.config.stages for r in records}
+    if stages != ABORT_CONFIG_STAGES:
+        failures.append("stage counts %s, expected %s" % (stages, ABORT_CONFIG_STAGES))
+    return failures
+
+
+class FirstSweepConfiguration(Simulation):
+    """The configuration taken when the first sweep may begin, which is
+    wrong. After an abort the first sweep waits up to 35 cycles."""
+
+    def handle_packet(self, now, word):
+        record = self.active
+        handled = super().handle_packet(now, word)
+        if (handled and record is not None and record.after_abort
+                and now < record.start + model.ABORT_FLUSH * CLK_PERIOD_NS):
+            record.config = self.config
+        return handled
+
+
+class AbortConfiguration(unittest.TestCase):
+
+    def test_write_during_the_drain_belongs_to_the_next_window(self):
+        self.assertEqual(abort_config_failures(), [])
+        expected_output(CASES["abort_config"](LANES))
+
+    def test_check_rejects_configuration_at_the_first_sweep(self):
+        failures = abort_config_failures(FirstSweepConfiguration)
+        print("\n  configuration at the first sweep: %s" % failures[0])
+        self.assertTrue(failures)
+
+
+# ============================================================================
 # Final revision: reference rules
 # ============================================================================
 
