@@ -153,7 +153,7 @@ so the databases are not shown to rebuild byte for byte.
 The second mutant draw (``signoff run signoff/alytus_pic.toml --only
 mutants --seed 2``, RTL of ``84f3eff``, 4 threads, 13 minutes) fails its
 bar: 24 of 30 caught (80%, at least 85), one set aside, and 15 of 20
-control mutants. No test was added for its survivors, which are::
+control mutants. Its survivors were::
 
    3    rtl/lane_loader.sv:54: u_sequencer.u_loader.entry is never reset
    9    rtl/symbol_output.sv:208: reader_bank stuck at 0 in '!reader_bank' (read_valid)
@@ -166,3 +166,51 @@ control mutants. No test was added for its survivors, which are::
    104  rtl/list_manager.sv:139: 'slot_state[i] == SLOT_ACTIVE' stuck at 0 (duplicate, control)
    106  rtl/list_manager.sv:411: 'starting && !grid_restart' inverted (offer_config, control)
    110  rtl/lane.sv:263: lane 6 'request_limit != 6'd32' stuck at 1 (control)
+
+The bench run ``abort_config`` (commit ``24b30a4``, after this run) takes a
+configuration write while an aborted window's cut sweep drains, after the
+next window has started, so the write belongs to the window after it
+(specification 4.4 and 5.2). It catches mutant 106, and the draw then
+catches 24 of 30 and 16 of 20 control mutants (2 threads). The default draw
+stays at 28 of 30 and 18 of 20. For the other ten survivors an argument from
+the RTL and the specification finds no allowed input that changes a word at
+the ports. It is an argument, not a proof: the full output streams of
+``reset_clk``, ``geometry`` and ``overrun`` were compared with and without
+some of these mutants, not all of them on all three runs.
+
+.. table:: Survivors of the second draw without a test
+
+   ======  ==============================================================
+   Number  Reason no allowed input shows it at the ports
+   ======  ==============================================================
+   3       ``entry`` is loaded at every load start, and before that it
+           reaches the lanes and the bank only under the loader's valid,
+           which the reset clears
+   9       the extra read of bank 0 falls in a cycle that the processor
+           and the feed leave free, and nothing takes its data
+   10      ``word_address`` goes wrong only after five FIFO entries in
+           consecutive ``clk`` cycles, and the FIFO delivers at most one
+           entry a ``smp_clk`` cycle (1.87 ``clk`` cycles)
+   13      ``last`` changes only the order of the first grants after
+           ``rst_n``, which is free, and each result carries its own burst
+           and symbol
+   14      ``access_valid`` takes ``address_valid``, which the reset holds
+           at 0, at every ``clk`` edge of the reset
+   30      lane 3 makes one feed read in a stage-0 sweep, which it counts
+           and drops at the next sweep start, and its first prior requests
+           of other sweeps come up to eight cycles late, well before a
+           symbol needs them
+   101     ``tail_ready`` acts on the second result entry, which is never
+           used at LANES = 8
+   103     ``waiting_fill`` stuck at 1 only holds the lane's clock gate
+           open, and the registers that change in the extra cycles are read
+           only under valid flags that stay low there
+   104     a list naming the running window is late whenever the next
+           window is known, and after ``smp_rst_n`` the running window's
+           slot is freed within about 36 cycles of the fall, before the
+           earliest grid restart that the sender may send (24 ``smp_clk``
+           cycles, about 45 ``clk`` cycles)
+   110     lane 6 makes three more feed reads near the end of each burst,
+           whose symbols no result or replica uses, and the next sweep
+           start clears them
+   ======  ==============================================================

@@ -80,10 +80,10 @@ passing): the base and the final revision, in one outline and pin set (the
 final revision's `frozen` check and `make compare-floorplans`: 14 SRAMs and
 the supply grid equal). Closed with them: the specification with its review
 tables (`doc/design_review.rst`), the reference model and its vectors, the
-RTL at LANES = 8 and the final revision's patch, the testbench (eleven base
-runs, among them `far_lists` and `reset_smp_phases`, and nineteen runs of
-`make final-bench`, among them `final_amplitude`, `final_company` and
-`final_divider`), mutants and coverage, constraints for both modes,
+RTL at LANES = 8 and the final revision's patch, the testbench (twelve base
+runs, among them `far_lists`, `reset_smp_phases` and `abort_config`, the
+last added after the runs of record, and twenty runs of `make final-bench`,
+among them `final_amplitude`, `final_company` and `final_divider`), mutants and coverage, constraints for both modes,
 floorplan, scan, clock tree, repair at global route and on the routed
 database, routing, fill and GDS, hand-off views of both revisions (`make
 handoff`), and the project's own checks, each seen to fail on a bad input.
@@ -95,43 +95,13 @@ Open:
   wrong than weight 0 (Known weaknesses). The model's self-test asserts the
   bound and is kept as a listed expected failure.
 - The base's second mutant draw (`signoff run --only mutants --seed 2`)
-  catches 24 of 30 against its 85% bar, and 16 of 20 control mutants. The
-  `abort_config` run, added after the runs of record, catches the capture of
-  the configuration at a window start (`offer_config` in `list_manager.sv`),
-  since a write taken while an aborted window drains belongs to the window
-  after the one that has just started. No input that the specification
-  allows makes the other ten survivors change a word at the ports:
-  - The lane loader's `entry` without its reset is loaded at every load
-    start, and before that it reaches the lanes and the bank only under the
-    loader's valid, which the reset clears.
-  - The lane feed's `access_valid` without its reset takes `address_valid`,
-    which the reset holds at 0, at every `clk` edge of the reset.
-  - The result arbiter's `last` without its reset changes only the order of
-    the first grants after `rst_n`, which is free, and each result carries
-    its own burst and symbol.
-  - The symbol output's `read_valid[0]` set also for reads of bank 1 adds a
-    read of bank 0 in a cycle that the processor and the feed leave free,
-    and nothing takes its data.
-  - The sample packer's `word_address` loaded only without a FIFO entry goes
-    wrong only after five entries in consecutive `clk` cycles, and the FIFO
-    delivers at most one entry a `smp_clk` cycle (1.87 `clk` cycles).
-  - Lane 3's `need_prior_start` inverted makes one feed read in a stage-0
-    sweep, which the lane counts and drops at the next sweep_start, and
-    delays the first prior requests of every other sweep by up to eight
-    cycles, well before a symbol needs them.
-  - Lane 5's `tail_ready` inverted acts on the second result entry, which is
-    never used at LANES = 8, as for the default draw's `tail_ready_next`.
-  - Lane 7's `waiting_fill` stuck at 1 only holds the lane's clock gate
-    open. The registers that change in the extra cycles are read only under
-    valid flags that stay low there, and are written again when those rise.
-  - Lane 6 without the 32-symbol request limit makes three more feed reads
-    near the end of each burst, whose symbols no result or replica uses and
-    the next sweep_start clears.
-  - The duplicate test without the active slot would differ only for a list
-    naming the running window. That list is late whenever the next window
-    is known, and after `smp_rst_n` the running window's slot is freed
-    within about 36 cycles of the fall, before the earliest grid restart
-    that the sender may send (24 `smp_clk` cycles, about 45 `clk` cycles).
+  catches 24 of 30 against its 85% bar, and 16 of 20 control mutants, with
+  the bench of 24b30a4. Its `abort_config` run, added after the runs of
+  record, catches one former survivor, the capture of the configuration at
+  a window start (`offer_config` in `list_manager.sv`). For the other ten,
+  an argument from the RTL and the specification, not a proof, finds no
+  allowed input that changes a word at the ports, and sign-off's proof did
+  not set them aside. `runs/route_base_l8_mends.rst` section 4 gives each.
 - No directed test starts a window in the cycle in which the `clk` domain
   first sees a grid restart (finding M2); both outcomes are allowed by the
   specification (6.2).
