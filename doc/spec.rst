@@ -1240,16 +1240,19 @@ The reference model computes the final revision when it is given
 unchanged. The folders ``final_workload``, ``final_estimates``,
 ``final_resets``, ``final_blend`` and ``final_writeback_resets`` of
 ``tests/cases`` hold the final revision's vectors, with the revision in word
-10 of ``meta.hex``. They cover full capacity with a weight, the weights 0,
-128 and 255, saturated measured estimates, a burst whose descriptor
-estimates are off in phase from its channel, an empty window, S = 0, and the
-weight across each reset alone and both together. Three more folders check
-the measured estimate. In ``final_amplitude`` a lone burst with exact
+10 of ``meta.hex``. They cover full capacity with a weight, the weights 0, 128
+and 255, saturated measured estimates, a burst whose descriptor estimates are
+off in phase from its channel, an empty window, S = 0, and the weight across
+each reset alone and both together. In a one-stage window of ``final_blend``,
+a lone burst whose estimates are 32 to 37 degrees off its channel blends
+differences g - e of 6 and -7 in both components at w = 255, so the last stage
+derotates with estimates written from wide differences. Three more folders
+check the measured estimate. In ``final_amplitude`` a lone burst with exact
 estimates of 8j and data of +-3 +-3j runs at the weights 0, 64, 128 and 255,
 and the testbench fails any symbol that differs from the data sent. In
 ``final_company`` 16 bursts with exact estimates run at the same weights, and
 the testbench reports the last stage's sign errors against the data sent for
 each weight. ``final_divider`` reaches the rounding and saturation edges of u
-and g and a slot with R = 0. The model's self-test holds a case for every
-rule of this section, and for each a wrong variant of the model that the
-case must reject.
+and g and a slot with R = 0. The model's self-test holds a case for every rule
+of this section, and for each a wrong variant of the model that the case must
+reject.

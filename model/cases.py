@@ -879,9 +879,20 @@ def case_final_resets(lanes):
     return b.build()
 
 
+# Channel and estimate of each slot of a lone burst of data +-1 +-j. Each
+# estimate is 32 to 37 degrees off its channel, so stage 0 measures g - e
+# of 6 or -7 in each component, in all four pairs.
+WIDE_TURNS = (
+    ((-3, 7), (-13, 9)),
+    ((-3, -7), (-13, -9)),
+    ((-7, -3), (-9, -13)),
+    ((-8, 2), (-9, 11)),
+)
+
+
 def case_final_blend(lanes):
-    """Weights 0, 1, 255 and between, a moving estimate, last stages and empty windows."""
-    b = Builder("final_blend", lanes, 434, noise=lambda half: 0 if half in (1, 2) else 3,
+    """Weights 0, 1, 255 and between, a moving estimate, last stages, empty windows and wide turns."""
+    b = Builder("final_blend", lanes, 434, noise=lambda half: 0 if half in (1, 2, 13, 14) else 3,
                 revision="final")
 
     # window 0 lies in half 0 alone, so the lone burst of window 1 meets no
@@ -939,9 +950,18 @@ def case_final_blend(lanes):
     b.send_list(11, junk=b.junk())
     b.drive_to(12, 554)
     b.stimulus.rate(1)
+
+    # window 13 runs one stage, so the estimates that it blends from
+    # WIDE_TURNS derotate its symbols
+    channels, estimates = zip(*WIDE_TURNS)
+    pattern = [(1, -1), (-1, -1), (1, 1), (-1, 1)] * 8
+    b.air(13, [AirBurst(300, b.rng.randrange(2048), channels, pattern, estimates=estimates)])
     b.drive_to(13, 0)
     b.stimulus.rate(4)
     b.drive_to(14, 100)
+    b.config(Config(1, (128, 128, 0, 0), 13, weight=255), b.junk())
+    b.send_list(13, junk=b.junk())
+    b.drive_to(15, 100)
     return b.build()
 
 

@@ -21,6 +21,7 @@ from alytus_model import (
     symbol_words, Simulation, Timeline, WindowStats, ABORT_TOLERANCE, CLK_PERIOD_NS, RESET_BOTH,
     RESET_CLK, RESET_SMP, TIMING_NOMINAL, WINDOW_NO_SWEEP)
 from cases import (AMPLITUDE_CONFIG, AMPLITUDE_WEIGHTS, CASES, COMPANY_DRAWS, DIVIDER_WINDOWS, FINAL_CASES,
+                   WIDE_TURNS,
                    AirBurst, Builder,
                    amplitude_burst, amplitude_config, burst_signal, company_bursts, misjudged_bursts,
                    power_up, random_bursts, stress_bursts)
@@ -1660,6 +1661,24 @@ class FinalAmplitude(unittest.TestCase):
 # Final revision: blending
 # ============================================================================
 
+def wide_differences_missed():
+    """Signs of a difference g - e of 6 to 9 in magnitude, blended at a weight
+    of 128 or more, that final_blend does not reach in each component."""
+    real = model.blend_estimate
+    seen = set()
+
+    def probe(old, measured, weight):
+        if weight >= 128:
+            for part, o, g in zip("IQ", old, measured):
+                if 6 <= abs(g - o) <= 9:
+                    seen.add("%s %s" % (part, "positive" if g > o else "negative"))
+        return real(old, measured, weight)
+    with mock.patch.object(model, "blend_estimate", probe):
+        expected_output(FINAL_CASES["final_blend"](LANES))
+    wanted = ["I positive", "I negative", "Q positive", "Q negative"]
+    return [sign for sign in wanted if sign not in seen]
+
+
 class FinalBlend(unittest.TestCase):
 
     def test_rule_over_every_estimate(self):
@@ -1719,6 +1738,16 @@ class FinalBlend(unittest.TestCase):
         failures = self.blend_check(128, wrong)
         print("\n  blend without rounding at 128: %s" % failures[0])
         self.assertTrue(failures)
+
+    def test_blend_case_reaches_wide_differences(self):
+        self.assertEqual(wide_differences_missed(), [])
+
+    def test_check_rejects_a_blend_case_without_wide_turns(self):
+        exact = tuple((channel, channel) for channel, _ in WIDE_TURNS)
+        with mock.patch.object(cases, "WIDE_TURNS", exact):
+            missed = wide_differences_missed()
+        print("\n  blend case with exact estimates misses: %s" % ", ".join(missed))
+        self.assertTrue(missed)
 
     def test_configuration_field(self):
         config = Config(2, (1, 2, 254, 255), 31, weight=0xA5)
