@@ -200,6 +200,47 @@ and 98.2% of branches, DRC and LVS clean. The pictures of the layout, its
 congestion and its clock tree, and the worst paths of this run, are in
 ``runs/route_final_l8_mends/``.
 
+The mutant draw, repeated alone at 2 threads (``signoff run
+signoff/alytus_pic_final.toml -D variant=final --only mutants -j 2``, 15
+minutes), gives the same counts. Besides the base's two survivors, the
+synchronizer's first stage and ``tail_ready_next`` (README), three mutants
+survive. None of them changes what the specification fixes at the ports
+under an allowed input, for the reasons in the table below, and none fails
+the eight ``final-bench`` runs outside the sign-off set either.
+
+.. table:: Survivors of the final revision's draw
+
+   ======  ==============================================================
+   Number  Reason no allowed input shows it at the ports
+   ======  ==============================================================
+   9       only the low 9 bits of minus twice the weight reach the Q sum
+           at the top Booth digit, and their bit 8 is set only for
+           weights from 1 to 128, so the fault acts only where g - e
+           lies from -31 to -25 in Q. Each decision lies within 45
+           degrees of its z, so ``|u|`` is at most 68 and ``|g - e|``
+           at most 17
+   30      lane 4 also starts respread products in despread sweeps. They
+           change only the respread registers, whose valid flags the next
+           sweep start clears and whose values the first products of a
+           respread sweep replace before a replica sample reads them, and
+           they hold the lane's clock gate open
+   92      the last stage writes its estimates into word
+           {(S + 1) mod 2, l, entry}, which no later sweep of the window
+           reads, and the slot is still freed after the last write-back.
+           Its despread sweeps end up to 6 cycles later, which only the
+           timing word shows, within its bounds
+   ======  ==============================================================
+
+Survivor 9 showed that no sign-off run blended a difference g - e larger
+than 5 in magnitude at a weight of 128 or more. A fault in the middle Booth
+digit of the blend product therefore passed the twelve sign-off runs, and
+``final_divider`` caught it only in Q. Window 13 of ``final_blend``
+(specification 12.13) blends differences of 6 and -7 in both components at
+weight 255. A copy of the RTL with bit 8 of the doubled weight cleared in
+that digit fails it with 6 wrong words. The draw repeated with this window
+(18 minutes) again catches 26 of 30 and 19 of 20 control mutants, with the
+same five survivors.
+
 5 Not run
 =========
 
