@@ -231,6 +231,10 @@ the eight ``final-bench`` runs outside the sign-off set either.
            timing word shows, within its bounds
    ======  ==============================================================
 
+With survivor 92 the longest full window of ``workload`` reads 29,692
+cycles against 29,675, and that of ``final_estimates`` 29,640 against
+29,634. Its sweeps and windows stay within 1,088 and 30,666 cycles.
+
 Survivor 9 showed that no sign-off run blended a difference g - e larger
 than 5 in magnitude at a weight of 128 or more. A fault in the middle Booth
 digit of the blend product therefore passed the twelve sign-off runs, and
