@@ -158,11 +158,17 @@ small products and a divider (specification 12.3, 12.12).
   follows `slot` one cycle late under the `start` mutant, but `slot` never
   changes during a load.
 - Surviving mutants of the final revision (26 of 30, 19 of 20, in its
-  sign-off run), besides the base's synchronizer and `tail_ready_next`: bit 8 of the
-  blend's doubled weight stuck at 0, `prepare_start` without
-  `~despread & active`, and the write-back's `enable` stuck at 1, which
-  makes the last stage write estimates that no stage reads. They were not
-  yet probed at the ports.
+  sign-off run and again with window 13 of `final_blend`, added after the
+  run of record), besides the base's synchronizer and `tail_ready_next`:
+  bit 8 of the blend's doubled weight stuck at 0, `prepare_start` without
+  `~despread & active`, and the write-back's `enable` stuck at 1. None fails
+  any of the twenty `final-bench` runs, and an argument from the RTL and
+  the specification, not a proof, finds no allowed input that shows the
+  first two at the ports (`runs/route_final_l8_mends.rst` section 4). The
+  third makes the last stage write estimates that no stage reads and ends
+  its despread sweeps up to 6 cycles later (29,692 against 29,675 cycles on
+  the longest window of `workload`), which the timing words show but the
+  bench, which holds them to bounds, does not judge.
 - In the final revision, one branch net of the accumulation network's gated
   clock tree (`net40845`) runs about 1.3 mm from a long-wire buffer of the
   tree builder to five leaf buffers and to the leaf buffer that the repair
