@@ -50,6 +50,8 @@ reached. A dash means the figure does not exist at that stage.
    route_final_l8_recovery  sign-off    +0.462       0.00       +0.041      0           0        1,688,600
    route_base_l8_mends      sign-off    +0.747       0.00       +0.069      0           0        1,574,300
    route_final_l8_mends     sign-off    +0.128       0.00       +0.035      0           0        1,733,100
+   make_signoff_1_2 base    sign-off    +0.747       0.00       +0.069      0           0        1,574,300
+   make_signoff_1_2 final   sign-off    +0.128       0.00       +0.035      0           0        1,733,100
    =======================  ==========  ===========  =========  ==========  ==========  =======  ==============
 
 The records are:
@@ -152,3 +154,7 @@ The records are:
   their own leaf buffer (commit ``476019c``), and the run of record of
   release 1.2 (``route_final_l8_mends``) was signed off with ``--record``:
   ``SIGNOFF PASS``.
+- ``runs/make_signoff_1_2.rst``: ``make signoff`` from a clean checkout of
+  ``4a88a00`` with an empty build folder rebuilt both revisions, repair
+  stage included, and gave ``SIGNOFF PASS`` on both with every own check
+  passing, at the figures of both runs of record.

@@ -147,8 +147,10 @@ and the loader's ``start`` condition (README, known weaknesses).
 4 Not run
 =========
 
-The flow ran once, at 7 threads. It was not rebuilt from a clean checkout,
-so the databases are not shown to rebuild byte for byte.
+The flow ran once, at 7 threads. ``make signoff`` later rebuilt it from a
+clean checkout of ``4a88a00`` at every figure of this run
+(``runs/make_signoff_1_2.rst``); its databases were not compared with this
+run's byte for byte.
 
 The second mutant draw (``signoff run signoff/alytus_pic.toml --only
 mutants --seed 2``, RTL of ``84f3eff``, 4 threads, 13 minutes) fails its

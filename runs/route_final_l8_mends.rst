@@ -252,6 +252,8 @@ The flow ran once to the routed and filled database, at 7 threads. Its
 repair stage was first run in the form of ``ae502da`` and then, from the
 same routed and filled database, in the form of ``476019c``, by ``make
 VARIANT=final FLOW_CORES=7 final`` in the build folder of the run. The
-whole flow was not rebuilt from a clean checkout, so the databases are not
-shown to rebuild byte for byte. The base's routed database was not routed
+whole flow, with the repair stage run once, was later rebuilt by ``make
+signoff`` from a clean checkout of ``4a88a00`` at every figure of this run
+(``runs/make_signoff_1_2.rst``); its databases were not compared with this
+run's byte for byte. The base's routed database was not routed
 again; the changed repair stage was run on it only as a check.

@@ -28,7 +28,10 @@ of 62474e4, flow of ae502da to the routed database and the repair stage of
 476019c after it, 7 threads), and its full sign-off run with `--record`
 ended in `SIGNOFF PASS` with 30 checks passed, the frozen outline, pins and
 pin order included (`runs/route_final_l8_mends.rst`). Every own check
-passes on both. Release 1.1 (commit 227f75e, runs `route_base_l8_recheck`
+passes on both. `make signoff` from a clean checkout of 4a88a00, with an
+empty build folder, rebuilt both revisions and gave `SIGNOFF PASS` on both,
+every own check passing, at the figures of both runs of record
+(`runs/make_signoff_1_2.rst`). Release 1.1 (commit 227f75e, runs `route_base_l8_recheck`
 and `route_final_l8_recovery`) was signed off on both revisions and holds
 the defects above.
 
@@ -108,7 +111,11 @@ Open:
 - No directed test aborts a sweep while its start loads run (finding G1),
   and the load timeline at LANES = 16 (spec 12.7) rests on argument, since
   the vectors and the build are at LANES = 8.
-- No clean-checkout `make signoff` was run on this release.
+- The bench runs added after the runs of record (`abort_config`, window 13
+  of `final_blend`) were run by `signoff run --only` (bench, coverage and
+  mutants) and by `make final-bench`, not in a full sign-off run.
+- `make release` (`signoff run --release` on both revisions) was not run on
+  release 1.2.
 
 ## Size
 
