@@ -720,8 +720,10 @@ def window_cycles(timing, groups, stages, count, revision="base"):
 
 
 def far_list(window, first):
-    """A closed list two or more windows past the first half-window after a reset."""
-    return 2 <= (window - first) & MASK16 < 0x8000
+    """A closed list for a window other than the first half-window f after a
+    reset or f + 1. Lists below f can never start, since half-window f - 1
+    is never whole at that flag."""
+    return (window - first) & MASK16 >= 2
 
 
 class ListSlot:
@@ -801,6 +803,7 @@ class Simulation:
         self.config = Config()
         self.counts = [0, 0, 0]
         self.latest_half = None
+        self.first_flag = False
         self.discard = True
         self.previous = None
         self.waiting = None
@@ -816,6 +819,8 @@ class Simulation:
             return self.waiting[1]
         if self.latest_half is None:
             return None
+        if self.first_flag:
+            return self.latest_half
         return (self.latest_half - 1) & MASK16
 
     def window_samples(self, epoch, number):
@@ -1101,6 +1106,7 @@ class Simulation:
         self.open_slot = None
         self.discard = True
         self.latest_half = None
+        self.first_flag = False
         self.previous = None
         self.previous_carry = None
         self.log(now, "smp_rst_n seen, packets discarded")
@@ -1112,7 +1118,8 @@ class Simulation:
             raise ModelError("half-window %d begins while window %d waits" % (half, self.waiting[1]))
         if half >= 2:
             self.flag_times.append(now)
-        if self.latest_half is None:
+        self.first_flag = self.latest_half is None
+        if self.first_flag:
             self.judge_lists(now, half & MASK16)
         self.latest_half = half & MASK16
         number = (half - 2) & MASK16

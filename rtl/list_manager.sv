@@ -227,10 +227,10 @@ module list_manager
   // ==========================================================================
 
   // Every end-of-list is accepted until the first flag after a reset gives
-  // the window numbers. The first window that can then become due is the
-  // flag's own half-window f, so at that flag a closed list more than one
-  // past f is freed at once and never holds its slot until the grid
-  // reaches it.
+  // the window numbers. Half-window f - 1 is never whole at that flag, so
+  // the first window that can become due is the flag's own f, and every
+  // closed list but those for f and f + 1 is freed at once. A list below f
+  // would otherwise hold its slot until window f starts.
   assign flag_window = window_ready ? half_number - 16'd2 : half_number - 16'd1;
   assign judging     = half_start & ~next_known & ~grid_restart;
 
@@ -238,7 +238,7 @@ module list_manager
     for (int i = 0; i < 2; i++) begin
       judge_distance[i] = slot_window[i] - half_number;
       judge_reject[i]   = judging & (slot_state[i] == SLOT_CLOSED)
-                        & (judge_distance[i] > 16'd1) & ~judge_distance[i][15];
+                        & (judge_distance[i] > 16'd1);
     end
   end
 
@@ -309,7 +309,9 @@ module list_manager
   // Next window to start
   // ==========================================================================
 
-  // the due window while it waits for its list, the one after it once started
+  // The due window while it waits for its list, the one after it once
+  // started. At the first flag after a reset it is f itself, so a list for
+  // f - 1 closed after that flag is late.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       next_known  <= 1'b0;
@@ -318,7 +320,7 @@ module list_manager
       next_known <= 1'b0;
     end else if (half_start) begin
       next_known  <= 1'b1;
-      next_window <= flag_window;
+      next_window <= next_known ? flag_window : half_number;
     end else if (starting) begin
       next_window <= offer_window + 16'd1;
     end
