@@ -316,8 +316,8 @@ test that fails on the RTL of release 1.1. The table lists them.
          ahead before the first                        half-window flag after a reset, and
          half-window flag after a reset                those more than one past its
          held both slots, and every window             half-window are freed and counted as
-         started without its list for                  rejected (spec 5.1)
-         16,384 windows
+         started without its list for                  rejected (spec 5.1); lists below it
+         16,384 windows                                too since D4
    D3    Final revision: the measured        serious   The measured estimate is the          bench runs
          estimate was the channel times                estimate in use turned by the         ``final_amplitude``,
          the data amplitude, so exact                  measured phase error T/R, so it       ``final_company``,
@@ -374,3 +374,26 @@ final revision therefore corrects phase errors below 45 degrees and keeps
 every estimate's magnitude. The slot sum is scaled to 8 bits and the
 estimate is turned by T/R in steps of 1/64 (spec 12.3), and an exact
 estimate still gives a turn below half a unit, so it stays exact.
+
+10 Defects of release 1.2
+=========================
+
+Release 1.2 was simulated at its ports against the specification and the
+interface, on both revisions, and one defect of the same cause as D2 was
+found. The table lists it with its fix and its test, which fails on the RTL
+of release 1.2 in both revisions.
+
+.. table:: Defects of release 1.2
+
+   ====  ==================================  ========  ====================================  ==========================
+   Id    Failing case                        Severity  Fix                                   Covered by
+   ====  ==================================  ========  ====================================  ==========================
+   D4    ``rst_n`` alone 900 samples before  serious   At the first flag f after a reset     bench run ``far_lists``
+         half-window k, then end-of-lists              every closed list but those for f     (second and third resets;
+         for k - 2 and k - 1 before its                and f + 1 is freed and counted as     release 1.2 fails at
+         flag: both lists were kept and                rejected, and the next window to      windows 11 and 16, the
+         held both slots with no window                start is f until the next flag, so    first rule alone at 16);
+         active, window k started without              an end-of-list for f - 1 after it is  model self-tests
+         its list about 61,600 cycles                  late (spec 5.1)
+         later and lost its bursts
+   ====  ==================================  ========  ====================================  ==========================

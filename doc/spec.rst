@@ -312,7 +312,11 @@ where k is the number of the latest half-window whose first sample was
 taken, or the due window while it waits for its list. Before the first such
 sample after a reset every window number is accepted. That sample's
 half-window f names the first window that can become due after the reset,
-and the lists closed before it are judged when it is taken (far list below).
+because half-window f - 1 began before it and is never whole. The next
+window to start is therefore f until the next half-window begins, and the
+lists closed before that sample are judged when it is taken (far list
+below). An end-of-list thus has the same outcome whether it is taken before
+or after that sample.
 
 The outcome of each irregular case is fixed, and the checks apply in the
 order of the table:
@@ -337,10 +341,9 @@ order of the table:
    stale list              a closed list whose window number is below the
                            window now starting is freed without a count
    far list                when the first sample of half-window f is taken
-                           after a reset, a closed list for window n, where
-                           ``(n - f) mod 2^16`` is 2 to 2^15 - 1, is freed and
-                           counted as rejected. Closed lists for f and f + 1
-                           are kept
+                           after a reset, every closed list for a window
+                           other than f and f + 1 is freed and counted as
+                           rejected. Closed lists for f and f + 1 are kept
    both slots busy         a packet that needs a free slot waits at the head
                            of the skid buffer, and ``desc_ready`` is low once
                            the buffer is full

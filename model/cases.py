@@ -464,8 +464,8 @@ def case_reset_clk(lanes):
             b.config(Config(phase % 4, (128, 100 + 20 * phase, 128, 200), 13), b.junk(),
                      during=True)
 
-        # not late before the first half-window after the reset, so it stays
-        # until the next window start frees it without a count
+        # accepted before the first half-window after the reset, then freed
+        # and counted as rejected when that half-window begins
         b.packet(end_of_list_word(0xFFFE), during=True)
         b.send_list(half + 1, during=True)
 
@@ -620,17 +620,35 @@ def case_reset_edge(lanes):
 
 
 def case_far_lists(lanes):
-    """Lists closed for far windows after rst_n, freed and rejected when the
-    first half-window after it begins.
+    """Lists closed after rst_n for windows other than the first half-window
+    after it and the next, freed and rejected when that half-window begins.
 
-    The lists name windows 0x4000 and 0x4001 past half-window 2, the first
-    that begins after the reset, and fill both list slots. The flag of
-    half-window 2 frees them, so window 2 takes its own list and its status
-    word counts 2 rejected lists, and every later window takes its list."""
+    After the first reset the lists name windows 0x4000 and 0x4001 past
+    half-window 2, the first that begins after it, and fill both list slots.
+    The flag of half-window 2 frees them, so window 2 takes its own list and
+    its status word counts 2 rejected lists.
+
+    The second reset falls 900 samples before half-window 11, after window 8
+    has ended. The sender closes the two lists it cut, for windows 9 and 10, again
+    as empty lists before half-window 11 begins. Neither window can start, so
+    the flag of half-window 11 frees both, and window 11 takes its list and
+    counts 2 rejected lists.
+
+    The third reset falls 900 samples before half-window 16. The list of
+    window 17 is closed before that half-window begins, and an end-of-list
+    for window 15 after it. Window 15 can never start, so that end-of-list
+    is late and rejected, and window 16 takes its list from the other slot
+    and counts 1 rejected list. Every other window takes its list."""
     b = Builder("far_lists", lanes, 1111)
     first = 2
     windows = 6
     for w in range(first, first + windows):
+        b.air(w, random_bursts(b.rng, 1, magnitude=(5.0, 8.0)))
+    cut = 11
+    for w in range(cut - 3, cut + 3):
+        b.air(w, random_bursts(b.rng, 1, magnitude=(5.0, 8.0)))
+    late = 16
+    for w in range(late, late + 3):
         b.air(w, random_bursts(b.rng, 1, magnitude=(5.0, 8.0)))
     power_up(b)
 
@@ -647,7 +665,33 @@ def case_far_lists(lanes):
     for w in range(first, first + windows):
         b.drive_to(w + 1, 100)
         b.send_list(w, junk=b.junk())
-    b.drive_to(first + windows + 1, 100)
+    b.drive_to(cut - 2, 100)
+    b.send_list(cut - 3, junk=b.junk())
+
+    # rst_n alone after window 8, then the lists of windows 9 and 10
+    # closed again as soon as desc_ready rises
+    b.drive_to(cut - 1, HALF - 900)
+    b.reset(RESET_CLK, 3, 8, 1300)
+    b.marker(b.junk(), during=True)
+    b.packet(end_of_list_word(cut - 2, b.junk()), during=True)
+    b.packet(end_of_list_word(cut - 1, b.junk()), during=True)
+    for w in range(cut, cut + 3):
+        b.drive_to(w + 1, 100)
+        b.send_list(w, junk=b.junk())
+
+    # rst_n alone, the list of window 17 before half-window 16 begins and a
+    # late end-of-list for window 15 after it
+    b.drive_to(late - 1, HALF - 900)
+    b.reset(RESET_CLK, 3, 8, 1300)
+    b.marker(b.junk(), during=True)
+    b.send_list(late + 1, junk=b.junk(), during=True)
+    b.drive_to(late, 300)
+    b.end_of_list(late - 1, b.junk())
+    b.drive_to(late + 1, 100)
+    b.send_list(late, junk=b.junk())
+    b.drive_to(late + 3, 100)
+    b.send_list(late + 2, junk=b.junk())
+    b.drive_to(late + 4, 100)
     return b.build()
 
 
@@ -985,8 +1029,8 @@ def case_final_writeback_resets(lanes):
     b.config(Config(3, (128, 170, 150, 130), 13, weight=255), b.junk(), during=True)
     b.send_list(3, during=True)
 
-    # half 3 is cut by the reset, so list 3 waits as a stale list until
-    # window 4 starts
+    # half 3 is cut by the reset, so list 3 is freed and counted as
+    # rejected when half 4 begins
     b.drive_to(4, 100)
     b.send_list(4)
 

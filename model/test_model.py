@@ -326,8 +326,9 @@ class Schedule(unittest.TestCase):
         self.assertEqual(numbers[5:], [12, 15, 18, 21, 24, 27, 30, 33])
         first = records[1]
         self.assertEqual((first.config.stages, first.carry_used), (1, False))
+        # the list for window 1 closed after the reset lies below half-window 4
         status = self.status("reset_clk", 4)
-        self.assertEqual((status["rejected"], status["dropped"], status["bursts"]), (0, 0, 4))
+        self.assertEqual((status["rejected"], status["dropped"], status["bursts"]), (1, 0, 4))
         dropped = records[5]
         self.assertEqual((dropped.config.stages, dropped.config.factors, dropped.config.shift),
                          (3, (128, 128, 128, 128), 13))
@@ -431,6 +432,9 @@ class Schedule(unittest.TestCase):
 
 FAR_FIRST = 2
 FAR_WINDOWS = 6
+FAR_CUT = 11
+FAR_CUT_WINDOWS = 3
+FAR_LATE = 16
 
 
 class WindowStartFarLists(Simulation):
@@ -450,10 +454,26 @@ class WindowStartFarLists(Simulation):
 
 
 class UnjudgedFarLists(Simulation):
-    """The release behaviour, which never judges lists closed before the first flag."""
+    """The behaviour of release 1.1, which never judges lists closed before the first flag."""
 
     def judge_lists(self, now, first):
         pass
+
+
+class BelowFirstKept(Simulation):
+    """The behaviour of release 1.2, which keeps closed lists below the
+    first flag's half-window f until window f starts, and takes f - 1 for
+    the next window to start after that flag."""
+
+    def judge_lists(self, now, first):
+        with mock.patch.object(model, "far_list",
+                               lambda window, flag: 2 <= (window - flag) & 0xFFFF < 0x8000):
+            super().judge_lists(now, first)
+
+    def next_window(self):
+        if self.waiting is None and self.latest_half is not None:
+            return (self.latest_half - 1) & 0xFFFF
+        return super().next_window()
 
 
 def far_outcomes(stimulus, simulation_class):
@@ -475,12 +495,19 @@ def far_outcomes(stimulus, simulation_class):
 
 def far_list_failures(simulation_class=Simulation):
     """Lists for windows 0x4000 and 0x4001 past half-window 2, the first
-    after rst_n, must be freed when it begins, so window 2 takes its own
-    list and counts 2 rejected lists, and every later window takes its list."""
+    after the first rst_n, and lists for windows 9 and 10 below half-window
+    11, the first after the second, must be freed when those half-windows
+    begin, and an end-of-list for window 15 after half-window 16, the first
+    after the third, is late. Windows 2 and 11 then take their own lists and
+    count 2 rejected lists, window 16 counts 1, and every window takes its
+    list."""
     outcomes, stopped = far_outcomes(CASES["far_lists"](LANES), simulation_class)
     failures = []
-    for number in range(FAR_FIRST, FAR_FIRST + FAR_WINDOWS):
-        want = (0, 1, 2 if number == FAR_FIRST else 0)
+    numbers = list(range(FAR_FIRST, FAR_FIRST + FAR_WINDOWS + 1)) + \
+        list(range(FAR_CUT, FAR_CUT + FAR_CUT_WINDOWS)) + list(range(FAR_LATE, FAR_LATE + 3))
+    rejected = {FAR_FIRST: 2, FAR_CUT: 2, FAR_LATE: 1}
+    for number in numbers:
+        want = (0, 1, rejected.get(number, 0))
         got = outcomes.get(number)
         if got != want:
             failures.append("window %d has (no list, bursts, rejected) %s, expected %s"
@@ -488,10 +515,11 @@ def far_list_failures(simulation_class=Simulation):
     return failures + stopped
 
 
-def far_stimulus(name, ahead, later, early=0):
+def far_stimulus(name, ahead, later, early=0, late=0):
     """rst_n alone in half-window 1, end-of-lists for the windows ahead of
-    half-window 2 before it begins, early end-of-lists after it, and the
-    lists of the windows in later, each in the half-window before it is due."""
+    half-window 2 before it begins, early and late end-of-lists after it,
+    and the lists of the windows in later, each in the half-window before it
+    is due."""
     b = Builder(name, LANES, 1313)
     for w in range(FAR_FIRST, FAR_FIRST + 3):
         b.air(w, random_bursts(b.rng, 1, magnitude=(5.0, 8.0)))
@@ -504,6 +532,8 @@ def far_stimulus(name, ahead, later, early=0):
     b.drive_to(FAR_FIRST, 300)
     for _ in range(early):
         b.end_of_list(FAR_FIRST + 0x100, b.junk())
+    for _ in range(late):
+        b.end_of_list(FAR_FIRST - 1, b.junk())
     for w in range(FAR_FIRST, FAR_FIRST + 3):
         b.drive_to(w + 1, 100)
         if w in later:
@@ -512,23 +542,25 @@ def far_stimulus(name, ahead, later, early=0):
     return b.build()
 
 
-# Lists closed before half-window 2 begins, lists sent after it, early
-# end-of-lists after it, and (no list, bursts, rejected) of windows 2 to 4.
-# A list 2^15 ahead lies below half-window 2, so it is kept and freed as
-# stale without a count when window 2 starts, and window 2 finds no list
-# because that list held its slot.
+# Lists closed before half-window 2 begins, lists sent after it, early and
+# late end-of-lists after it, and (no list, bursts, rejected) of windows 2
+# to 4. Lists 2^15 ahead and 1 or 2 below lie below half-window 2 and are
+# freed and counted like far lists. A late end-of-list for window 1 after
+# the flag is rejected, so window 2 finds a free slot beside list 3.
 FAR_BOUNDARIES = {
-    "far_edges":   ((2, 0x7FFF),      (2, 3, 4), 0, {2: (0, 1, 2), 3: (0, 1, 0), 4: (0, 1, 0)}),
-    "near_lists":  ((0, 1),           (4,),      0, {2: (0, 1, 0), 3: (0, 1, 0), 4: (0, 1, 0)}),
-    "below_first": ((0x8000, 1),      (4,),      0, {2: (1, 0, 0), 3: (0, 1, 0), 4: (0, 1, 0)}),
-    "saturated":   ((0x4000, 0x4001), (2, 3, 4), 6, {2: (0, 1, 7), 3: (0, 1, 0), 4: (0, 1, 0)}),
+    "far_edges":   ((2, 0x7FFF),        (2, 3, 4), 0, 0, {2: (0, 1, 2), 3: (0, 1, 0), 4: (0, 1, 0)}),
+    "near_lists":  ((0, 1),             (4,),      0, 0, {2: (0, 1, 0), 3: (0, 1, 0), 4: (0, 1, 0)}),
+    "below_first": ((0x8000, 1),        (4,),      0, 0, {2: (1, 0, 1), 3: (0, 1, 0), 4: (0, 1, 0)}),
+    "below_flag":  ((0xFFFE, 0xFFFF),   (2, 3, 4), 0, 0, {2: (0, 1, 2), 3: (0, 1, 0), 4: (0, 1, 0)}),
+    "late_after":  ((1,),               (2, 4),    0, 1, {2: (0, 1, 1), 3: (0, 1, 0), 4: (0, 1, 0)}),
+    "saturated":   ((0x4000, 0x4001),   (2, 3, 4), 6, 0, {2: (0, 1, 7), 3: (0, 1, 0), 4: (0, 1, 0)}),
 }
 
 
 def far_boundary_failures(simulation_class=Simulation):
     failures = []
-    for name, (ahead, later, early, want) in sorted(FAR_BOUNDARIES.items()):
-        outcomes, stopped = far_outcomes(far_stimulus(name, ahead, later, early), simulation_class)
+    for name, (ahead, later, early, late, want) in sorted(FAR_BOUNDARIES.items()):
+        outcomes, stopped = far_outcomes(far_stimulus(name, ahead, later, early, late), simulation_class)
         for number, expected in sorted(want.items()):
             if outcomes.get(number) != expected:
                 failures.append("%s: window %d has (no list, bursts, rejected) %s, expected %s"
@@ -543,20 +575,22 @@ class FarLists(unittest.TestCase):
         self.assertEqual(far_list_failures(), [])
         self.assertTrue(model.far_list(4, 2))
         self.assertTrue(model.far_list(0x8001, 2))
+        self.assertTrue(model.far_list(0x8002, 2))
+        self.assertTrue(model.far_list(0, 2))
+        self.assertTrue(model.far_list(1, 2))
         self.assertFalse(model.far_list(2, 2))
         self.assertFalse(model.far_list(3, 2))
-        self.assertFalse(model.far_list(0x8002, 2))
 
     def test_boundaries_and_saturation(self):
         self.assertEqual(far_boundary_failures(), [])
 
     def test_boundary_cases_meet_the_margins(self):
-        for name, (ahead, later, early, _) in sorted(FAR_BOUNDARIES.items()):
-            expected_output(far_stimulus(name, ahead, later, early))
+        for name, (ahead, later, early, late, _) in sorted(FAR_BOUNDARIES.items()):
+            expected_output(far_stimulus(name, ahead, later, early, late))
 
     def test_saturated_count_is_eight(self):
-        ahead, later, early, _ = FAR_BOUNDARIES["saturated"]
-        stimulus = far_stimulus("saturated", ahead, later, early)
+        ahead, later, early, late, _ = FAR_BOUNDARIES["saturated"]
+        stimulus = far_stimulus("saturated", ahead, later, early, late)
         simulation = Simulation(stimulus, Timeline(stimulus), TIMING_NOMINAL)
         simulation.run()
         record = [r for r in simulation.records if r.number == FAR_FIRST][0]
@@ -574,10 +608,18 @@ class FarLists(unittest.TestCase):
         self.assertTrue(failures)
         self.assertTrue(far_boundary_failures(UnjudgedFarLists))
 
+    def test_check_rejects_lists_below_first_kept(self):
+        failures = far_list_failures(BelowFirstKept)
+        print("\n  lists below the first flag kept: %s" % failures[0])
+        self.assertTrue(failures)
+        failures = far_boundary_failures(BelowFirstKept)
+        self.assertTrue([text for text in failures if text.startswith("late_after")])
+
     def test_check_rejects_wrong_boundaries(self):
         wrong = {
-            "one ahead": lambda window, first: 1 <= (window - first) & 0xFFFF < 0x8000,
-            "2^15 ahead": lambda window, first: 2 <= (window - first) & 0xFFFF <= 0x8000,
+            "one ahead": lambda window, first: (window - first) & 0xFFFF >= 1,
+            "below kept": lambda window, first: 2 <= (window - first) & 0xFFFF < 0x8000,
+            "2^16 - 1 kept": lambda window, first: 2 <= (window - first) & 0xFFFF < 0xFFFF,
             "2^15 - 1 kept": lambda window, first: 2 <= (window - first) & 0xFFFF < 0x7FFF,
         }
         for label, rule in sorted(wrong.items()):
