@@ -397,3 +397,27 @@ of release 1.2 in both revisions.
          its list about 61,600 cycles                  late (spec 5.1)
          later and lost its bursts
    ====  ==================================  ========  ====================================  ==========================
+
+The mend was reviewed before its layout was accepted, against the
+requirements, the specification and the rule alone. The review worked
+resets of each domain, end-of-lists before, in and after the first flag,
+window numbers at the 2^16 wrap and the rejected count's saturation, and
+ran the far-list boundary stimuli of the model's self-test on the RTL bench
+(all pass). The table lists the faults shown.
+
+.. table:: Review findings of the mend
+
+   ====  ==================================  ========  ====================================  ==========================
+   Id    Failing case                        Severity  Fix                                   Covered by
+   ====  ==================================  ========  ====================================  ==========================
+   N1    Two end-of-lists for window 0x102   minor     Stated: the list is lost either way,  model self-test (both
+         after ``rst_n`` with f = 2: before            and only the count differs (spec      sides of the flag)
+         the flag they count 1 rejected and            5.1)
+         1 duplicate, after it 2 rejected,
+         against the claim of one outcome
+   N2    Lists for 0x102 and 2 closed        minor     Stated: until the first flag every    bench run ``far_lists``
+         before the first flag hold both               closed list holds its slot, far       (first reset: lists for
+         slots with no window active, and a            lists included, and a packet can      0x4002 and 0x4003)
+         descriptor of list 3 waits about              wait until that flag (spec 5.1)
+         15,700 cycles for the flag
+   ====  ==================================  ========  ====================================  ==========================

@@ -315,8 +315,10 @@ half-window f names the first window that can become due after the reset,
 because half-window f - 1 began before it and is never whole. The next
 window to start is therefore f until the next half-window begins, and the
 lists closed before that sample are judged when it is taken (far list
-below). An end-of-list thus has the same outcome whether it is taken before
-or after that sample.
+below). An end-of-list thus keeps or loses its list alike whether it is
+taken before or after that sample. Only the count can differ: a second list
+for a window that already has a closed list is a duplicate before that
+sample, and a late or early list after it.
 
 The outcome of each irregular case is fixed, and the checks apply in the
 order of the table:
@@ -353,7 +355,9 @@ While at most one closed list waits for its window to start, both slots are
 busy only while a window is active and the next window's list is closed, so a
 waiting packet waits at most until the active window ends (30,666 cycles).
 Far lists can only be closed before the first sample that starts a
-half-window after a reset, and they are freed when it is taken. The
+half-window after a reset. Until that sample every closed list holds its
+slot, far lists included, so a packet can wait until it is taken, and the
+far lists are freed then. The
 sequencer's lane loads also hold descriptor writes for up to ``LANES``
 cycles a sweep (12.7 gives the final revision's waits).
 

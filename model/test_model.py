@@ -608,6 +608,18 @@ class FarLists(unittest.TestCase):
         self.assertTrue(failures)
         self.assertTrue(far_boundary_failures(UnjudgedFarLists))
 
+    def test_second_far_list_counts_by_side_of_the_flag(self):
+        # before the flag the second list is a duplicate, after it early
+        counts = {}
+        for name, ahead, early in (("twice_before", (0x100, 0x100), 0), ("twice_after", (), 2)):
+            stimulus = far_stimulus(name, ahead, (2, 3, 4), early)
+            simulation = Simulation(stimulus, Timeline(stimulus), TIMING_NOMINAL)
+            simulation.run()
+            record = [r for r in simulation.records if r.number == FAR_FIRST][0]
+            status = status_fields(record.words[-2])
+            counts[name] = (status["no_list"], status["rejected"], status["duplicate"])
+        self.assertEqual(counts, {"twice_before": (0, 1, 1), "twice_after": (0, 2, 0)})
+
     def test_check_rejects_lists_below_first_kept(self):
         failures = far_list_failures(BelowFirstKept)
         print("\n  lists below the first flag kept: %s" % failures[0])
