@@ -84,6 +84,9 @@ proc far_clock_sinks {max_distance_um} {
     foreach load [clock_loads $net] {
       set master [[$load getInst] getMaster]
       if {[$master isBlock] || [string match "sg13g2_buf_*" [$master getName]] || [string match "*lgcp*" [$master getName]]} continue
+
+      # A diode protects the wire it sits on, so it stays on the branch net
+      if {[string match "sg13g2_antenna*" [$master getName]]} continue
       lassign [inst_centre [$load getInst]] sx sy
       if {abs($sx - $dx) + abs($sy - $dy) > $max_distance} { lappend far $load }
     }
