@@ -67,12 +67,20 @@ set fanout [sta::max_fanout_violation_count]
 # Registers kept at 200 to 290 um read 53 to 75 ps. Each such register gets
 # a leaf buffer of its own beside it, on the net that it leaves, so no
 # driver gains a load.
+#
+# A register on a branch net, one that also feeds buffers or clock gates,
+# sees the slew of the whole branch, so it is held to a shorter distance.
+# The final revision's pipe_word[0][5] hung 510 um from its driver on such a
+# net, which also ran 500 um on to four leaf buffers, and read 385 ps at the
+# typical corner. The base's registers on branch nets lie within 375 um and
+# meet the limit.
 source [file join [file dirname [info script]] cts_balance.tcl]
 set far_clock_distance $::env(CTS_BUF_DISTANCE)
+set branch_sink_distance 400
 
-proc far_clock_sinks {max_distance_um} {
+proc far_clock_sinks {max_distance_um branch_distance_um} {
   set block [ord::get_db_block]
-  set max_distance [expr {round($max_distance_um * [$block getDbUnitsPerMicron])}]
+  set dbu [$block getDbUnitsPerMicron]
   set far {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -81,20 +89,32 @@ proc far_clock_sinks {max_distance_um} {
     set driver_inst [$driver getInst]
     if {![string match "sg13g2_buf_*" [[$driver_inst getMaster] getName]]} continue
     lassign [inst_centre $driver_inst] dx dy
+
+    set sinks {}
+    set branch 0
     foreach load [clock_loads $net] {
       set master [[$load getInst] getMaster]
-      if {[$master isBlock] || [string match "sg13g2_buf_*" [$master getName]] || [string match "*lgcp*" [$master getName]]} continue
+      if {[$master isBlock]} continue
+      if {[string match "sg13g2_buf_*" [$master getName]] || [string match "*lgcp*" [$master getName]]} {
+        set branch 1
+        continue
+      }
 
       # A diode protects the wire it sits on, so it stays on the branch net
       if {[string match "sg13g2_antenna*" [$master getName]]} continue
+      lappend sinks $load
+    }
+
+    set limit [expr {round(($branch ? $branch_distance_um : $max_distance_um) * $dbu)}]
+    foreach load $sinks {
       lassign [inst_centre [$load getInst]] sx sy
-      if {abs($sx - $dx) + abs($sy - $dy) > $max_distance} { lappend far $load }
+      if {abs($sx - $dx) + abs($sy - $dy) > $limit} { lappend far $load }
     }
   }
   return $far
 }
 
-set far_sinks [far_clock_sinks $far_clock_distance]
+set far_sinks [far_clock_sinks $far_clock_distance $branch_sink_distance]
 lappend misses {far clock} [llength $far_sinks]
 utl::info FLW 502 "violations on the extracted routed database: $misses; fanout over the limit, diodes counted, $fanout"
 set total 0
