@@ -182,60 +182,63 @@ sample channel at 62.4%, so the final revision needs its placement and
 global route to show that these regions route, or area returned elsewhere.
 
 The final revision's patch adds 10.3% of synthesized area (specification
-section 12.12) and places at 48.8%. The table gives the measured densities
+section 12.12) and places at 48.9%. The table gives the measured densities
 at placement of both revisions in their runs of record
-(``route_base_l8_mends`` and ``route_final_l8_mends``).
+(``route_base_l8_lists`` and ``route_final_l8_lists``).
 
 .. table:: Region densities of both revisions, measured
 
    ====================  ==============  ==============
    Region                Base            Final
    ====================  ==============  ==============
-   utilization           44.3%           48.8%
-   channel rs4/rs0       48.5%           55.5%
-   strip rs4/rs0         56.8%           58.6%
-   channel rs5/rs1       49.5%           56.0%
-   strip rs5/rs1         56.2%           60.6%
-   channel rs6/rs2       49.3%           56.8%
-   strip rs6/rs2         55.0%           57.6%
-   channel rs7/rs3       49.9%           59.2%
-   strip rs7/rs3         55.3%           64.1%
-   channel smp1/smp0     58.8%           61.3%
-   channel sym1/sym0     56.0%           58.0%
-   top strip west        61.3%           66.3%
-   top strip east        60.9%           67.3%
-   field                 59.3%           66.1%
+   utilization           44.3%           48.9%
+   channel rs4/rs0       46.6%           56.2%
+   strip rs4/rs0         54.7%           55.7%
+   channel rs5/rs1       46.5%           55.4%
+   strip rs5/rs1         54.4%           63.7%
+   channel rs6/rs2       46.8%           55.8%
+   strip rs6/rs2         50.2%           55.4%
+   channel rs7/rs3       46.0%           59.1%
+   strip rs7/rs3         55.7%           64.5%
+   channel smp1/smp0     57.1%           60.6%
+   channel sym1/sym0     53.6%           66.2%
+   top strip west        60.6%           65.1%
+   top strip east        61.6%           66.9%
+   field                 60.6%           66.5%
    ====================  ==============  ==============
 
 The placer is not fenced and fills the free rows to a nearly uniform density,
-so the regions of the final revision follow its total area, and four stand
+so the regions of the final revision follow its total area, and six stand
 above 62.5%, as the estimate of the region budget above foresaw for the top
-strips and the field. Their routability is shown by the final revision's run
-of record, and the bounds below hold the final revision in ``make
-VARIANT=final check-floorplan`` (``REGION_LIMITS`` in ``flow/flow.mk``).
-Every other region keeps the bound of 62.5%.
+strips and the field. ``make VARIANT=final check-floorplan`` holds four
+regions of the final revision to the bounds in the table below
+(``REGION_LIMITS`` in ``flow/flow.mk``) and every other region to 62.5%.
 
 .. table:: Region bounds of the final revision
 
    ====================  ========  ========
    Region                Measured  Bound
    ====================  ========  ========
-   strip rs7/rs3         64.1%     64.5%
-   top strip west        66.3%     67.0%
-   top strip east        67.3%     67.5%
-   field                 66.1%     66.5%
+   strip rs7/rs3         64.5%     64.5%
+   top strip west        65.1%     67.0%
+   top strip east        66.9%     67.5%
+   field                 66.5%     66.5%
    ====================  ========  ========
 
-In ``route_final_l8_mends`` the global route had no overflow on any layer
-(Metal2 at 50.2%, Metal3 at 57.0% and Metal5 at 19.2% of their resources,
-with 0.03 of Metal5 reserved in place of the base's 0.10), and the detailed
-route and the repair stage on the routed database ended with no violation,
-and sign-off's DRC of the GDS is clean, so each of these regions routes at
-its bound. Metal5 is the layer that
-crosses the symbol channel between sym1 and sym0 (section 5), where the
-final revision's first global routes left one gcell over capacity with the
-base's reserve. A change that raises one of these densities must show its
-routability again before its bound is raised.
+Three regions of ``route_final_l8_lists`` are over their bounds, and
+``make VARIANT=final check-floorplan`` fails on this run. The strip rs5/rs1
+is at 63.7%, 1.2 points over 62.5%, and the channel sym1/sym0 at 66.2%, 3.7
+points over 62.5%. The strip rs7/rs3 holds 32,039 um2 of cells in 49,638 um2
+of rows, or 64.55%, which is just over its bound of 64.5%. The field,
+at 66.49%, is within its bound. The global route had no overflow on any
+layer (Metal2 at 50.5%, Metal3 at 57.4% and Metal5 at 19.6% of their
+resources, with 0.03 of Metal5 reserved in place of the base's 0.10). The
+detailed route and the repair stage on the routed database ended with no
+violation, and sign-off's DRC of the GDS is clean. The bounds are not
+changed. Metal5 is the layer that crosses the symbol channel between sym1
+and sym0 (section 5), where the final revision's first global routes left
+one gcell over capacity with the base's reserve. A change that raises one of
+these densities must show its routability again before its bound is raised.
 
 5 Macro placement
 =================

@@ -15,8 +15,13 @@ places four copies, one for each 5 MHz return-link carrier. Both revisions
 power grid, and the chip floorplan does not change between them.
 
 Measured figures are given for each revision from its run of record,
-``route_base_l8_mends`` for the base and ``route_final_l8_mends`` for the
-final revision, both signed off with ``SIGNOFF PASS``.
+``route_base_l8_lists`` for the base and ``route_final_l8_lists`` for the
+final revision. The base is signed off with ``SIGNOFF PASS``. The final
+revision is not signed off. Its sign-off ends in ``SIGNOFF FAIL`` on the
+clock slew at the typical corner, where the clock pin of
+``u_datapath/u_accumulation_network/pipe_word[0][5]`` reads 384.9 ps against
+a limit of 150 ps, and its floorplan check fails on three region densities
+(``doc/floorplan.rst`` section 4).
 
 2 Ports and budgets
 ===================
@@ -84,7 +89,7 @@ and uncertainties, which both revisions share.
    ===============================  ==================  ==================
 
 The next table gives the clock latencies inside the block, from
-``route_base_l8_mends`` for the base and ``route_final_l8_mends`` for the
+``route_base_l8_lists`` for the base and ``route_final_l8_lists`` for the
 final revision. They are measured at the slow corner (1.08 V, 125 C)
 with 5% OCV and extracted parasitics unless a corner is named.
 
@@ -93,15 +98,15 @@ with 5% OCV and extracted parasitics unless a corner is named.
    ==============================================  =======  ==========  ==========
    Item                                            Limit    Base        Final
    ==============================================  =======  ==========  ==========
-   clk, largest insertion delay                    3.0 ns   2.580 ns    2.938 ns
-   clk, mean register arrival, slow corner                  2.239 ns    2.455 ns
-   clk, mean register arrival, typical corner               1.442 ns    1.577 ns
-   clk, mean register arrival, fast corner                  0.993 ns    1.086 ns
-   smp_clk, largest insertion delay                3.0 ns   0.651 ns    0.672 ns
-   smp_clk, mean register arrival, slow corner              0.612 ns    0.594 ns
-   smp_clk, mean register arrival, typical corner           0.390 ns    0.384 ns
-   smp_clk, mean register arrival, fast corner              0.261 ns    0.263 ns
-   port register skew to the mean, largest         0.5 ns   0.136 ns    0.176 ns
+   clk, largest insertion delay                    3.0 ns   2.646 ns    2.605 ns
+   clk, mean register arrival, slow corner                  2.260 ns    2.298 ns
+   clk, mean register arrival, typical corner               1.452 ns    1.477 ns
+   clk, mean register arrival, fast corner                  0.999 ns    1.016 ns
+   smp_clk, largest insertion delay                3.0 ns   0.681 ns    0.682 ns
+   smp_clk, mean register arrival, slow corner              0.615 ns    0.617 ns
+   smp_clk, mean register arrival, typical corner           0.394 ns    0.400 ns
+   smp_clk, mean register arrival, fast corner              0.266 ns    0.274 ns
+   port register skew to the mean, largest         0.5 ns   0.188 ns    0.104 ns
    ==============================================  =======  ==========  ==========
 
 The largest insertion delays are those of ``scripts/clock_insertion.tcl``
@@ -170,7 +175,7 @@ The block has full scan in eight chains, with clock gates opened by
 registers of ``clk`` and chain 7 those of ``smp_clk``. The table gives each
 chain of both revisions, with its flops as the floorplan check counts them
 from ``scan_in`` to ``scan_out`` in the placed database of
-``route_base_l8_mends`` for the base and of ``route_final_l8_mends`` for the
+``route_base_l8_lists`` for the base and of ``route_final_l8_lists`` for the
 final revision. Routing does not change the chains. Both revisions use the
 same pins.
 
@@ -235,20 +240,20 @@ into ``signoff/alytus_pic.sources.toml``.
 
 Sign-off analyses the static drop with ideal supplies at these points, at
 the workload's power. The table gives the results of
-``route_base_l8_mends`` for the base and of ``route_final_l8_mends`` for the
+``route_base_l8_lists`` for the base and of ``route_final_l8_lists`` for the
 final revision. Power is counted without glitches.
 
 .. table:: Static IR drop and power
 
-   ==============================  =======  ==========  ==========
-   Item                            Limit    Base        Final
-   ==============================  =======  ==========  ==========
-   VDD drop                        3%       0.173%      0.104%
-   VSS drop                        3%       0.123%      0.104%
-   VDD worst point (x, y um)                847, 1,406  918, 1,088
-   VSS worst point (x, y um)                1,949, 700  1,949, 511
-   power, workload, typical                 110.3 mW    113.6 mW
-   ==============================  =======  ==========  ==========
+   ==============================  =======  ============  ============
+   Item                            Limit    Base          Final
+   ==============================  =======  ============  ============
+   VDD drop                        3%       0.118%        0.120%
+   VSS drop                        3%       0.118%        0.111%
+   VDD worst point (x, y um)                2,164, 1,307  857, 1,135
+   VSS worst point (x, y um)                2,639, 1,735  1,952, 525
+   power, workload, typical                 109.9 mW      114.0 mW
+   ==============================  =======  ============  ============
 
 The 3% per rail is the block's share of the supply budget, counted from the
 feed points. In a hierarchy the IR-drop limit is shared out between the
@@ -261,8 +266,8 @@ points must therefore fit in what its budget leaves beside the block's 3%.
 The block keeps its signals on Metal1 to Metal5 and its grid on Metal1,
 Metal5 and TopMetal1. TopMetal2 belongs to the chip, and the block has no
 shape on it. The table gives what the block uses on each layer, with the
-routed signal wire of ``route_base_l8_mends`` for the base and of
-``route_final_l8_mends`` for the final revision.
+routed signal wire of ``route_base_l8_lists`` for the base and of
+``route_final_l8_lists`` for the final revision.
 
 .. table:: Layer use
 
@@ -270,15 +275,15 @@ routed signal wire of ``route_base_l8_mends`` for the base and of
    Layer       Block use                                    Wire, base     Wire, final
    ==========  ===========================================  =============  =============
    Metal1      cell rails, SRAM interiors                   0 um           0 um
-   Metal2      signals, north and south pins, SRAM          1,518,331 um   1,556,439 um
+   Metal2      signals, north and south pins, SRAM          1,490,784 um   1,565,185 um
                interiors
-   Metal3      signals, west and east pins, SRAM interiors  2,225,699 um   2,376,403 um
-   Metal4      signals, clock wires, SRAM interiors and     810,902 um     919,217 um
+   Metal3      signals, west and east pins, SRAM interiors  2,230,829 um   2,403,506 um
+   Metal4      signals, clock wires, SRAM interiors and     812,192 um     925,649 um
                supply pins
-   Metal5      signals, supply straps over the SRAMs        863,530 um     1,048,709 um
+   Metal5      signals, supply straps over the SRAMs        891,281 um     1,065,099 um
    TopMetal1   70 supply straps (section 6)                 0 um           0 um
    TopMetal2   none                                         0 um           0 um
-   all                                                      5,418,462 um   5,900,768 um
+   all                                                      5,425,085 um   5,959,440 um
    ==========  ===========================================  =============  =============
 
 Over the block the chip may use TopMetal2 only, with vias to TopMetal1 at
@@ -377,18 +382,18 @@ the outline, pins and pin order frozen to the base, and
 ``scripts/compare_floorplans.tcl`` compares the macro placement and grid.
 
 The table gives the sign-off figures that the sections above do not give,
-from ``route_base_l8_mends`` for the base (``runs/route_base_l8_mends.rst``)
-and ``route_final_l8_mends`` for the final revision
-(``runs/route_final_l8_mends.rst``).
+from ``route_base_l8_lists`` for the base (``runs/route_base_l8_lists.rst``)
+and ``route_final_l8_lists`` for the final revision
+(``runs/route_final_l8_lists.rst``).
 
 .. table:: Sign-off by revision
 
    ===========================================  ==========================  ==========================
    Item                                         Base                        Final
    ===========================================  ==========================  ==========================
-   verdict                                      SIGNOFF PASS, 29 passed     SIGNOFF PASS, 30 passed
-   setup slack, slow corner                     +0.747 ns                   +0.128 ns
-   hold slack, slow, typical and fast corners   +0.094, +0.088, +0.069 ns   +0.136, +0.135, +0.035 ns
+   verdict                                      SIGNOFF PASS, 29 passed     SIGNOFF FAIL, 29 passed
+   setup slack, slow corner                     +0.381 ns                   +0.334 ns
+   hold slack, slow, typical and fast corners   +0.002, +0.071, +0.057 ns   +0.118, +0.118, +0.050 ns
    DRC, LVS and antennas                        clean                       clean
-   cell area                                    1,574,300 um2               1,733,100 um2
+   cell area                                    1,575,600 um2               1,733,900 um2
    ===========================================  ==========================  ==========================

@@ -52,6 +52,8 @@ reached. A dash means the figure does not exist at that stage.
    route_final_l8_mends     sign-off    +0.128       0.00       +0.035      0           0        1,733,100
    make_signoff_1_2 base    sign-off    +0.747       0.00       +0.069      0           0        1,574,300
    make_signoff_1_2 final   sign-off    +0.128       0.00       +0.035      0           0        1,733,100
+   route_base_l8_lists      sign-off    +0.381       0.00       +0.057      0           0        1,575,600
+   route_final_l8_lists     sign-off    +0.334       0.00       +0.050      0           0        1,733,900
    =======================  ==========  ===========  =========  ==========  ==========  =======  ==============
 
 The records are:
@@ -158,3 +160,13 @@ The records are:
   ``4a88a00`` with an empty build folder rebuilt both revisions, repair
   stage included, and gave ``SIGNOFF PASS`` on both with every own check
   passing, at the figures of both runs of record.
+- ``runs/route_base_l8_lists.rst``: the mend of the list slots at the first
+  half-window flag after a reset (defect D4), its test in ``far_lists`` on
+  three RTLs, and the base's run of record of release 1.3
+  (``route_base_l8_lists``, RTL and flow of ``9086fb5``), signed off with
+  ``--record``: ``SIGNOFF PASS``, 29 passed. Its hold is at the fast
+  corner; the slow corner's is +0.002 ns.
+- ``runs/route_final_l8_lists.rst``: the final revision's run of record of
+  release 1.3 (``route_final_l8_lists``), whose placement is over three
+  region bounds, the repair stage's change for antenna diodes on a clock
+  net (``2ff251b``), and its full sign-off run with ``--record``.

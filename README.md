@@ -11,111 +11,128 @@ specification is `doc/spec.rst`, the ports and packets `doc/interface.rst`,
 the floorplan `doc/floorplan.rst`, the notes for chip integration
 `doc/integration.rst`.
 
-![Routed base revision](runs/route_base_l8_mends/layout.png)
+![Routed base revision](runs/route_base_l8_lists/layout.png)
 
-**Release 1.2: both revisions are signed off.** Release 1.2 mends three
-defects of release 1.1 (`doc/design_review.rst` section 8): `smp_rst_n`
-reached `clk` registers asynchronously, lists closed for far windows before
-the first half-window flag after a reset could stop the descriptor port for
-16,384 windows, and the final revision's re-estimation measured the channel
-times the data amplitude. The mends were reviewed before their RTL was
-accepted (section 9). The base's run of record is `route_base_l8_mends`
-(`build/flow/base`, RTL and flow of 77f7ae4, 7 threads from an empty
-folder), and its full sign-off run with `--record` ended in `SIGNOFF PASS`
-with 29 checks passed (`runs/route_base_l8_mends.rst`). The final
-revision's run of record is `route_final_l8_mends` (`build/flow/final`, RTL
-of 62474e4, flow of ae502da to the routed database and the repair stage of
-476019c after it, 7 threads), and its full sign-off run with `--record`
-ended in `SIGNOFF PASS` with 30 checks passed, the frozen outline, pins and
-pin order included (`runs/route_final_l8_mends.rst`). Every own check
-passes on both. `make signoff` from a clean checkout of 4a88a00, with an
-empty build folder, rebuilt both revisions and gave `SIGNOFF PASS` on both,
-every own check passing, at the figures of both runs of record
-(`runs/make_signoff_1_2.rst`). Release 1.1 (commit 227f75e, runs `route_base_l8_recheck`
-and `route_final_l8_recovery`) was signed off on both revisions and holds
-the defects above.
+**Release 1.3: the base is signed off; the final revision is not.** Release 1.3 mends one defect of release 1.2
+(`doc/design_review.rst` section 10, D4): lists closed for windows below the
+first half-window flag after a reset held both list slots, so the next
+window could start without its list. The mend was reviewed before its
+layout was accepted (findings N1 and N2). Both revisions were laid out
+again from empty folders. The base's run of record is `route_base_l8_lists`
+(`build/flow/base`, RTL and flow of 9086fb5, 7 threads), and its full
+sign-off run with `--record` ended in `SIGNOFF PASS` with 29 checks passed
+and every own check passing (`runs/route_base_l8_lists.rst`). The final
+revision's run of record is `route_final_l8_lists` (`build/flow/final`, RTL
+of 9086fb5 and the repair stage of 2ff251b, 7 threads), and its full
+sign-off run with `--record` ended in `SIGNOFF FAIL` with 29 checks passed
+and one failed, the clock slew of 384.9 ps at the clock pin of
+`pipe_word[0][5]` in the accumulation network, a register on a long branch
+net of its clock tree (`runs/route_final_l8_lists.rst`). The repair stage of
+9519f9e gives that register a leaf buffer of its own, and has not yet been
+run to a sign-off of the final revision. Its placement puts three regions over
+the bounds that `make VARIANT=final check-floorplan` holds it to (strip
+rs5/rs1 63.7%, strip rs7/rs3 64.5% and channel sym1/sym0 66.2%, against
+62.5%, 64.5% and 62.5%), so that own check fails and `make signoff` would
+end "final FAIL" (`signoff/pending`). It routes with no overflow and no
+violation. Release 1.2 (commit 60957a3, runs `route_base_l8_mends` and
+`route_final_l8_mends`) was signed off on both revisions and holds the
+defect above.
 
 ## Targets and results
 
 The table gives each target of the specification against the measured
 figure of each revision. Base figures are from the full sign-off run with
-`--record` of `route_base_l8_mends` unless a run is named in the cell, and
+`--record` of `route_base_l8_lists` unless a run is named in the cell, and
 sign-off figures are at the slow corner with 5% OCV unless a corner is
 named. Final figures are from the full sign-off run with `--record` of
-`route_final_l8_mends` in the same way.
+`route_final_l8_lists` in the same way.
 
-| Target | Limit | Base, `route_base_l8_mends` | Final, `route_final_l8_mends` |
+| Target | Limit | Base, `route_base_l8_lists` | Final, `route_final_l8_lists` |
 |---|---|---|---|
-| sign-off verdict (`signoff run`, `--record`) | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed |
-| clk 115 MHz setup, slow corner, 5% OCV | WNS >= 0 | +0.747 ns | +0.128 ns |
-| hold, slow, typical and fast corners | >= 0 | +0.094, +0.088, +0.069 ns | +0.136, +0.135, +0.035 ns |
-| slew and load | Liberty limits | met (worst slew 0.408 ns at an SRAM pin, limit 0.595) | met (worst slew 0.427 ns at an SRAM clock pin, limit 0.595) |
+| sign-off verdict (`signoff run`, `--record`) | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF FAIL, 29 passed (clocks failed) |
+| clk 115 MHz setup, slow corner, 5% OCV | WNS >= 0 | +0.381 ns | +0.334 ns |
+| hold, slow, typical and fast corners | >= 0 | +0.002, +0.071, +0.057 ns | +0.118, +0.118, +0.050 ns |
+| slew and load | Liberty limits | met (worst slew 0.382 ns at an SRAM pin, limit 0.595) | met (worst slew 0.372 ns at an SRAM pin, limit 0.595) |
 | fanout, port buffers | 8, buffered | met | met |
-| clock slew, typical corner | <= 150 ps | 110.8 ps | 102.5 ps |
-| port skew, slow corner | <= 0.5 ns | 0.136 ns | 0.176 ns |
-| clock insertion delay (own check) | <= 3.0 ns | 2.580 ns | 2.938 ns |
-| static IR drop | <= 3% per rail | 0.173% VDD, 0.123% VSS | 0.104% VDD, 0.104% VSS |
+| clock slew, typical corner | <= 150 ps | 139.7 ps | **384.9 ps** (over, at `pipe_word[0][5]`) |
+| port skew, slow corner | <= 0.5 ns | 0.188 ns | 0.104 ns |
+| clock insertion delay (own check) | <= 3.0 ns | 2.646 ns | 2.605 ns |
+| static IR drop | <= 3% per rail | 0.118% VDD, 0.118% VSS | 0.120% VDD, 0.111% VSS |
 | DRC | clean | clean | clean |
 | LVS, antennas, routing | clean | clean | clean |
-| power, workload, typical corner | reported | 110.3 mW | 113.6 mW |
+| power, workload, typical corner | reported | 109.9 mW | 114.0 mW |
 | equivalence, crossings, gate-level bench | pass | pass | pass |
 | global-route overflow, detailed-route violations | 0 | 0, 0 | 0, 0 |
 | longest sweep (`bench_sweep_cycles`) | <= 1,088 cycles | 1,078 | 1,078 |
 | longest window (`bench_window_cycles`) | <= 30,666 cycles | 29,624 | 29,675 |
 | die area | 4,650,000 to 4,670,000 um2 | 4,667,217 um2 | 4,667,217 um2 (frozen to the base) |
-| cells (sign-off `size`) | the specification's size section | 83,835 synthesized | 93,295 synthesized |
-| starting utilization (own check) | 44% base, about 48% final | 44.3% | 48.8% (1,260,765 um2) |
+| cells (sign-off `size`) | the specification's size section | 83,795 synthesized | 93,517 synthesized |
+| starting utilization (own check) | 44% base, about 48% final | 44.3% | 48.9% (1,262,225 um2) |
 | aspect ratio | about 1.5:1 | 1.505:1 (core 2,640.00 x 1,753.92 um) | same outline |
-| region density at placement (own check) | <= 62.5%, or the final revision's stated bounds | 61.3% (top strip west) | within its stated bounds: field 66.1% (66.5%), top strip east 67.3% (67.5%), top strip west 66.3% (67.0%), strip rs7/rs3 64.1% (64.5%) |
+| region density at placement (own check) | <= 62.5%, or the final revision's stated bounds | 61.6% (top strip east) | **over in three regions**: strip rs5/rs1 63.7% (62.5%), strip rs7/rs3 64.5% (64.5%), channel sym1/sym0 66.2% (62.5%); the field 66.5% (66.5%), top strips 65.1% and 66.9% (67.0%, 67.5%) within |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 26 of 30, 19 of 20 |
-| coverage (lines, branches) | 90%, 90% | 99.4%, 98.6% | 99.0%, 98.2% |
+| coverage (lines, branches) | 90%, 90% | 99.3%, 98.4% | 99.0%, 98.2% |
 | scan shift, four-state (own checks) | pass | pass | pass |
-| reset paths between the domains (own check) | none | none (575 bits on release 1.1) | none |
+| reset paths between the domains (own check) | none | none | none |
 
 The runs are described in `runs/README.rst`, each with a record in `runs/`.
 `runs/signoff.csv` holds the figures of both runs of record,
-`route_base_l8_mends` and `route_final_l8_mends`.
+`route_base_l8_lists` and `route_final_l8_lists`.
 
 ## Signed off and open
 
 Signed off by `signoff` (SIGNOFF PASS on its run of record, every own check
-passing): the base and the final revision, in one outline and pin set (the
-final revision's `frozen` check and `make compare-floorplans`: 14 SRAMs and
-the supply grid equal). Closed with them: the specification with its review
-tables (`doc/design_review.rst`), the reference model and its vectors, the
-RTL at LANES = 8 and the final revision's patch, the testbench (twelve base
-runs, among them `far_lists`, `reset_smp_phases` and `abort_config`, the
-last added after the runs of record, and twenty runs of `make final-bench`,
-among them `final_amplitude`, `final_company` and `final_divider`), mutants and coverage, constraints for both modes,
-floorplan, scan, clock tree, repair at global route and on the routed
-database, routing, fill and GDS, hand-off views of both revisions (`make
-handoff`), and the project's own checks, each seen to fail on a bad input.
-Both layouts come from the flow with its repair stage on the routed
-database; no separate ECO script or metal patch is used or kept.
+passing): the base. The final revision's run of record fails sign-off's
+clock slew at one register clock pin, in the base's outline and pin set (its `frozen` check and `make
+compare-floorplans`: 14 SRAMs and the supply grid equal), and its own
+`check-floorplan` fails on three region densities at placement, so the
+final revision is not signed off. Closed with them: the specification with
+its review tables (`doc/design_review.rst`), the reference model and its
+vectors, the RTL at LANES = 8 and the final revision's patch, the testbench
+(twelve base runs, among them `far_lists`, `reset_smp_phases` and
+`abort_config`, and twenty runs of `make final-bench`, among them
+`final_amplitude`, `final_company` and `final_divider`), mutants and
+coverage, constraints for both modes, floorplan, scan, clock tree, repair
+at global route and on the routed database, routing, fill and GDS, and the
+project's own checks, each seen to fail on a bad input. `make handoff`
+was rebuilt from both new runs of record (13 views each, the two LEF
+abstracts identical byte for byte). Both layouts come
+from the flow with its repair stage on the routed database; no separate ECO
+script or metal patch is used or kept.
 
 Open:
+- The final revision's clock slew at the typical corner: 384.9 ps against
+  150 ps at the clock pin of `u_datapath/u_accumulation_network/pipe_word[0][5]`
+  (`signoff/pending`). The register hangs 510 um from its driver on a branch
+  net that runs on to four leaf buffers. The repair stage of 9519f9e holds
+  such registers to 400 um and gives them a leaf buffer of their own; it
+  has not yet been run to a sign-off.
+- The final revision's placement in `route_final_l8_lists` is over its
+  region bounds in strip rs5/rs1 (63.7% against 62.5%), strip rs7/rs3
+  (64.5% against 64.5%, over before rounding) and channel sym1/sym0 (66.2%
+  against 62.5%), where release 1.2's placement met every bound
+  (`signoff/pending`, `doc/floorplan.rst` section 4). The bounds are not
+  changed. A placement that holds them needs a new run of the final
+  revision, which was not made.
 - In company, re-estimation of exact estimates can make a few more decisions
   wrong than weight 0 (Known weaknesses). The model's self-test asserts the
   bound and is kept as a listed expected failure.
-- The base's second mutant draw (`signoff run --only mutants --seed 2`)
-  catches 24 of 30 against its 85% bar, and 16 of 20 control mutants, with
-  the bench of 24b30a4. Its `abort_config` run, added after the runs of
-  record, catches one former survivor, the capture of the configuration at
-  a window start (`offer_config` in `list_manager.sv`). For the other ten,
-  an argument from the RTL and the specification, not a proof, finds no
-  allowed input that changes a word at the ports, and sign-off's proof did
-  not set them aside. `runs/route_base_l8_mends.rst` section 4 gives each.
+- The base's second mutant draw (`signoff run --only mutants --seed 2`,
+  rerun on the RTL of release 1.3, 3 threads) catches 24 of 30 against its
+  85% bar, and 16 of 20 control mutants, with the survivors of release 1.2.
+  For those ten, an argument from the RTL and the specification, not a
+  proof, finds no allowed input that changes a word at the ports, and
+  sign-off's proof did not set them aside. `runs/route_base_l8_mends.rst`
+  section 4 gives each.
 - No directed test starts a window in the cycle in which the `clk` domain
   first sees a grid restart (finding M2); both outcomes are allowed by the
   specification (6.2).
 - No directed test aborts a sweep while its start loads run (finding G1),
   and the load timeline at LANES = 16 (spec 12.7) rests on argument, since
   the vectors and the build are at LANES = 8.
-- The bench runs added after the runs of record (`abort_config`, window 13
-  of `final_blend`) were run by `signoff run --only` (bench, coverage and
-  mutants) and by `make final-bench`, not in a full sign-off run.
-- `make release` (`signoff run --release` on both revisions) was not run on
-  release 1.2.
+- `make release` (`signoff run --release`) was not run on release 1.3, and
+  it cannot pass while `signoff/pending` holds a row.
+- No `make signoff` from a clean checkout was run on release 1.3.
 
 ## Size
 
@@ -150,10 +167,17 @@ small products and a divider (specification 12.3, 12.12).
   within 45 degrees of its z (|u| at most 68), and a slot with R <= 0 has
   symbols of 0 whatever its estimate, so neither is visible at the ports;
   both were checked only at unit level on the RTL.
-- An end-of-list for window f + 1 taken in the cycles around the first
-  half-window flag after a reset is kept when taken before the flag and
-  rejected as early when taken after it; the sender's margin rule does not
-  cover those cycles.
+- A second end-of-list for a window that already has a closed list is
+  counted as a duplicate before the first half-window flag after a reset
+  and as late or early after it (finding N1); the list is lost either way.
+- After a half-window that is not whole without a reset (a sample overrun),
+  a closed list for the window it cuts is freed only as stale when the next
+  window starts, so a list sent one window early can wait up to a
+  half-window with no window active. This rests on argument from the RTL,
+  and no bench run sends a list early after an overrun.
+- Hold at the slow corner is +2 ps in the base, on the write data of replica
+  bank rs5, since the repair stage on the routed database acts only below
+  zero (`runs/route_base_l8_lists.rst` section 3).
 - The sample FIFO's entries take no reset, so that an entry is never cleared
   while the `clk` side reads it; the reset-path check carries a written
   waiver for them (`Makefile`, `RESET_PATHS_WAIVERS`).
@@ -176,13 +200,9 @@ small products and a divider (specification 12.3, 12.12).
   its despread sweeps up to 6 cycles later (29,692 against 29,675 cycles on
   the longest window of `workload`), which the timing words show but the
   bench, which holds them to bounds, does not judge.
-- In the final revision, one branch net of the accumulation network's gated
-  clock tree (`net40845`) runs about 1.3 mm from a long-wire buffer of the
-  tree builder to five leaf buffers and to the leaf buffer that the repair
-  stage gave `pipe_word[0][1]`. Before that buffer the six inputs read 213 to
-  328 ps of slew at the typical corner (`runs/route_final_l8_mends.rst`).
-  The limit of 150 ps holds at every register clock pin, and the leaf
-  buffers restore the edge, but their inputs are not held to it.
+- Sign-off holds register and SRAM clock pins to the clock-slew limit, not
+  the inputs of clock buffers. On the accumulation network's long branch
+  nets in the final revision, leaf-buffer inputs are not held to 150 ps.
 - Fanout: `scan_mode_buffered` drives 10 logic loads against Liberty's
   fanout of 8. The net is a constant in both modes (case analysis on
   `scan_mode`), so neither the flow's timer nor sign-off's `electrical`
