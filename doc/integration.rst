@@ -17,11 +17,9 @@ power grid, and the chip floorplan does not change between them.
 Measured figures are given for each revision from its run of record,
 ``route_base_l8_lists`` for the base and ``route_final_l8_lists`` for the
 final revision. The base is signed off with ``SIGNOFF PASS``. The final
-revision is not signed off. Its sign-off ends in ``SIGNOFF FAIL`` on the
-clock slew at the typical corner, where the clock pin of
-``u_datapath/u_accumulation_network/pipe_word[0][5]`` reads 384.9 ps against
-a limit of 150 ps, and its floorplan check fails on three region densities
-(``doc/floorplan.rst`` section 4).
+revision's sign-off also ends in ``SIGNOFF PASS``, but its floorplan check
+fails on three region densities at placement (``doc/floorplan.rst``
+section 4), so the final revision is not signed off.
 
 2 Ports and budgets
 ===================
@@ -98,7 +96,7 @@ with 5% OCV and extracted parasitics unless a corner is named.
    ==============================================  =======  ==========  ==========
    Item                                            Limit    Base        Final
    ==============================================  =======  ==========  ==========
-   clk, largest insertion delay                    3.0 ns   2.646 ns    2.605 ns
+   clk, largest insertion delay                    3.0 ns   2.646 ns    2.651 ns
    clk, mean register arrival, slow corner                  2.260 ns    2.298 ns
    clk, mean register arrival, typical corner               1.452 ns    1.477 ns
    clk, mean register arrival, fast corner                  0.999 ns    1.016 ns
@@ -275,15 +273,15 @@ routed signal wire of ``route_base_l8_lists`` for the base and of
    Layer       Block use                                    Wire, base     Wire, final
    ==========  ===========================================  =============  =============
    Metal1      cell rails, SRAM interiors                   0 um           0 um
-   Metal2      signals, north and south pins, SRAM          1,490,784 um   1,565,185 um
+   Metal2      signals, north and south pins, SRAM          1,490,784 um   1,564,514 um
                interiors
-   Metal3      signals, west and east pins, SRAM interiors  2,230,829 um   2,403,506 um
-   Metal4      signals, clock wires, SRAM interiors and     812,192 um     925,649 um
+   Metal3      signals, west and east pins, SRAM interiors  2,230,829 um   2,402,884 um
+   Metal4      signals, clock wires, SRAM interiors and     812,192 um     926,296 um
                supply pins
-   Metal5      signals, supply straps over the SRAMs        891,281 um     1,065,099 um
+   Metal5      signals, supply straps over the SRAMs        891,281 um     1,065,815 um
    TopMetal1   70 supply straps (section 6)                 0 um           0 um
    TopMetal2   none                                         0 um           0 um
-   all                                                      5,425,085 um   5,959,440 um
+   all                                                      5,425,085 um   5,959,510 um
    ==========  ===========================================  =============  =============
 
 Over the block the chip may use TopMetal2 only, with vias to TopMetal1 at
@@ -391,9 +389,9 @@ and ``route_final_l8_lists`` for the final revision
    ===========================================  ==========================  ==========================
    Item                                         Base                        Final
    ===========================================  ==========================  ==========================
-   verdict                                      SIGNOFF PASS, 29 passed     SIGNOFF FAIL, 29 passed
-   setup slack, slow corner                     +0.381 ns                   +0.334 ns
-   hold slack, slow, typical and fast corners   +0.002, +0.071, +0.057 ns   +0.118, +0.118, +0.050 ns
+   verdict                                      SIGNOFF PASS, 29 passed     SIGNOFF PASS, 30 passed
+   setup slack, slow corner                     +0.381 ns                   +0.314 ns
+   hold slack, slow, typical and fast corners   +0.002, +0.071, +0.057 ns   +0.118, +0.118, +0.011 ns
    DRC, LVS and antennas                        clean                       clean
-   cell area                                    1,575,600 um2               1,733,900 um2
+   cell area                                    1,575,600 um2               1,734,000 um2
    ===========================================  ==========================  ==========================

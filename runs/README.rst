@@ -53,7 +53,7 @@ reached. A dash means the figure does not exist at that stage.
    make_signoff_1_2 base    sign-off    +0.747       0.00       +0.069      0           0        1,574,300
    make_signoff_1_2 final   sign-off    +0.128       0.00       +0.035      0           0        1,733,100
    route_base_l8_lists      sign-off    +0.381       0.00       +0.057      0           0        1,575,600
-   route_final_l8_lists     sign-off    +0.334       0.00       +0.050      0           0        1,733,900
+   route_final_l8_lists     sign-off    +0.314       0.00       +0.011      0           0        1,734,000
    =======================  ==========  ===========  =========  ==========  ==========  =======  ==============
 
 The records are:
@@ -168,5 +168,8 @@ The records are:
   corner; the slow corner's is +0.002 ns.
 - ``runs/route_final_l8_lists.rst``: the final revision's run of record of
   release 1.3 (``route_final_l8_lists``), whose placement is over three
-  region bounds, the repair stage's change for antenna diodes on a clock
-  net (``2ff251b``), and its full sign-off run with ``--record``.
+  region bounds, the repair stage's changes for antenna diodes on a clock
+  net (``2ff251b``) and for registers on long branch nets (``9519f9e``),
+  a first sign-off that failed on the clock slew at one register, and the
+  full sign-off run with ``--record`` after the second change:
+  ``SIGNOFF PASS``, 30 passed.

@@ -69,10 +69,11 @@ findings N1 and N2, both stated in specification 5.1).
 
 ``route_base_l8_lists`` is ``make VARIANT=base FLOW_CORES=7 final`` from an
 empty folder (``build/flow/base``) on the RTL and flow of commit
-``9086fb5``. Later commits change no flow input of the base: the repair
-stage's change of ``2ff251b`` skips antenna diodes, and the base's routed
-database has no far register, so the stage copies its input unchanged
-either way. The run took 2 h 25 min beside the final revision's flow.
+``9086fb5``. The repair stage changed twice after it: ``2ff251b`` skips
+antenna diodes, and ``9519f9e`` holds registers on branch nets of the clock
+tree to 400 um from their driver. The base's routed database has no far
+register under either rule (its registers on branch nets lie within 375
+um), so the stage copies its input unchanged, as in this run. The run took 2 h 25 min beside the final revision's flow.
 
 .. table:: Stages against the previous run of record (a dash: not recorded)
 

@@ -23,13 +23,10 @@ again from empty folders. The base's run of record is `route_base_l8_lists`
 sign-off run with `--record` ended in `SIGNOFF PASS` with 29 checks passed
 and every own check passing (`runs/route_base_l8_lists.rst`). The final
 revision's run of record is `route_final_l8_lists` (`build/flow/final`, RTL
-of 9086fb5 and the repair stage of 2ff251b, 7 threads), and its full
-sign-off run with `--record` ended in `SIGNOFF FAIL` with 29 checks passed
-and one failed, the clock slew of 384.9 ps at the clock pin of
-`pipe_word[0][5]` in the accumulation network, a register on a long branch
-net of its clock tree (`runs/route_final_l8_lists.rst`). The repair stage of
-9519f9e gives that register a leaf buffer of its own, and has not yet been
-run to a sign-off of the final revision. Its placement puts three regions over
+of 9086fb5 and the repair stage of 9519f9e, 7 threads), and its full
+sign-off run with `--record` ended in `SIGNOFF PASS` with 30 checks passed,
+the frozen outline, pins and pin order included
+(`runs/route_final_l8_lists.rst`). Its placement puts three regions over
 the bounds that `make VARIANT=final check-floorplan` holds it to (strip
 rs5/rs1 63.7%, strip rs7/rs3 64.5% and channel sym1/sym0 66.2%, against
 62.5%, 64.5% and 62.5%), so that own check fails and `make signoff` would
@@ -49,14 +46,14 @@ named. Final figures are from the full sign-off run with `--record` of
 
 | Target | Limit | Base, `route_base_l8_lists` | Final, `route_final_l8_lists` |
 |---|---|---|---|
-| sign-off verdict (`signoff run`, `--record`) | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF FAIL, 29 passed (clocks failed) |
-| clk 115 MHz setup, slow corner, 5% OCV | WNS >= 0 | +0.381 ns | +0.334 ns |
-| hold, slow, typical and fast corners | >= 0 | +0.002, +0.071, +0.057 ns | +0.118, +0.118, +0.050 ns |
+| sign-off verdict (`signoff run`, `--record`) | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed |
+| clk 115 MHz setup, slow corner, 5% OCV | WNS >= 0 | +0.381 ns | +0.314 ns |
+| hold, slow, typical and fast corners | >= 0 | +0.002, +0.071, +0.057 ns | +0.118, +0.118, +0.011 ns |
 | slew and load | Liberty limits | met (worst slew 0.382 ns at an SRAM pin, limit 0.595) | met (worst slew 0.372 ns at an SRAM pin, limit 0.595) |
 | fanout, port buffers | 8, buffered | met | met |
-| clock slew, typical corner | <= 150 ps | 139.7 ps | **384.9 ps** (over, at `pipe_word[0][5]`) |
+| clock slew, typical corner | <= 150 ps | 139.7 ps | 71.8 ps |
 | port skew, slow corner | <= 0.5 ns | 0.188 ns | 0.104 ns |
-| clock insertion delay (own check) | <= 3.0 ns | 2.646 ns | 2.605 ns |
+| clock insertion delay (own check) | <= 3.0 ns | 2.646 ns | 2.651 ns |
 | static IR drop | <= 3% per rail | 0.118% VDD, 0.118% VSS | 0.120% VDD, 0.111% VSS |
 | DRC | clean | clean | clean |
 | LVS, antennas, routing | clean | clean | clean |
@@ -82,8 +79,8 @@ The runs are described in `runs/README.rst`, each with a record in `runs/`.
 ## Signed off and open
 
 Signed off by `signoff` (SIGNOFF PASS on its run of record, every own check
-passing): the base. The final revision's run of record fails sign-off's
-clock slew at one register clock pin, in the base's outline and pin set (its `frozen` check and `make
+passing): the base. The final revision's run of record passes `signoff`
+(SIGNOFF PASS) in the base's outline and pin set (its `frozen` check and `make
 compare-floorplans`: 14 SRAMs and the supply grid equal), and its own
 `check-floorplan` fails on three region densities at placement, so the
 final revision is not signed off. Closed with them: the specification with
@@ -101,12 +98,6 @@ from the flow with its repair stage on the routed database; no separate ECO
 script or metal patch is used or kept.
 
 Open:
-- The final revision's clock slew at the typical corner: 384.9 ps against
-  150 ps at the clock pin of `u_datapath/u_accumulation_network/pipe_word[0][5]`
-  (`signoff/pending`). The register hangs 510 um from its driver on a branch
-  net that runs on to four leaf buffers. The repair stage of 9519f9e holds
-  such registers to 400 um and gives them a leaf buffer of their own; it
-  has not yet been run to a sign-off.
 - The final revision's placement in `route_final_l8_lists` is over its
   region bounds in strip rs5/rs1 (63.7% against 62.5%), strip rs7/rs3
   (64.5% against 64.5%, over before rounding) and channel sym1/sym0 (66.2%
@@ -175,9 +166,11 @@ small products and a divider (specification 12.3, 12.12).
   window starts, so a list sent one window early can wait up to a
   half-window with no window active. This rests on argument from the RTL,
   and no bench run sends a list early after an overrun.
-- Hold at the slow corner is +2 ps in the base, on the write data of replica
-  bank rs5, since the repair stage on the routed database acts only below
-  zero (`runs/route_base_l8_lists.rst` section 3).
+- Hold is +2 ps at the slow corner in the base, on the write data of
+  replica bank rs5, and +11 ps at the fast corner in the final revision, in
+  the accumulation network, since the repair stage on the routed database
+  acts only below zero (`runs/route_base_l8_lists.rst` section 3,
+  `runs/route_final_l8_lists.rst` section 5).
 - The sample FIFO's entries take no reset, so that an entry is never cleared
   while the `clk` side reads it; the reset-path check carries a written
   waiver for them (`Makefile`, `RESET_PATHS_WAIVERS`).
