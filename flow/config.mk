@@ -95,6 +95,7 @@ export PDN_TCL             = $(FLOW_DIR)/scripts/pdn.tcl
 # ============================================================================
 
 export PLACE_DENSITY         = 0.60
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/place_density.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/after_global_place.tcl
 export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/scripts/place_wells.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/supply_connect.tcl

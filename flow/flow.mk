@@ -14,8 +14,16 @@ PIN_ORDER_FILE ?= $(CURDIR)/flow/pin_order.txt
 # with the base's configuration and scripts unchanged.
 FLOW_SOURCES = $(if $(filter final,$(VARIANT)),VERILOG_FILES="$(abspath $(FINAL_FILES))")
 
+# The final revision's placement caps the density of the regions that its
+# free placement filled beyond their bounds (flow/scripts/place_density.tcl,
+# doc/floorplan.rst section 4). The base's placement has no caps.
+PLACE_DENSITY_CAPS = $(if $(filter final,$(VARIANT)),{channel sym1/sym0} 90 {strip rs5/rs1} 92 {strip rs7/rs3} 92 \
+                       field 97 {top strip east} 97 {top strip west} 97 {channel smp1/smp0} 96 \
+                       {strip rs4/rs0} 97 {strip rs6/rs2} 97)
+PLACE_SETTINGS     = $(if $(PLACE_DENSITY_CAPS),PLACE_DENSITY_CAPS='$(PLACE_DENSITY_CAPS)')
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-         DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) $(FLOW_SOURCES)
+         DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) $(FLOW_SOURCES) $(PLACE_SETTINGS)
 
 OPENROAD = openroad -no_init -exit
 
