@@ -184,7 +184,7 @@ global route to show that these regions route, or area returned elsewhere.
 The final revision's patch adds 10.3% of synthesized area (specification
 section 12.12) and places at 48.9%. The table gives the measured densities
 at placement of both revisions in their runs of record
-(``route_base_l8_lists`` and ``route_final_l8_lists``).
+(``route_base_l8_lists`` and ``route_final_l8_caps``).
 
 .. table:: Region densities of both revisions, measured
 
@@ -192,53 +192,60 @@ at placement of both revisions in their runs of record
    Region                Base            Final
    ====================  ==============  ==============
    utilization           44.3%           48.9%
-   channel rs4/rs0       46.6%           56.2%
-   strip rs4/rs0         54.7%           55.7%
-   channel rs5/rs1       46.5%           55.4%
-   strip rs5/rs1         54.4%           63.7%
-   channel rs6/rs2       46.8%           55.8%
-   strip rs6/rs2         50.2%           55.4%
-   channel rs7/rs3       46.0%           59.1%
-   strip rs7/rs3         55.7%           64.5%
-   channel smp1/smp0     57.1%           60.6%
-   channel sym1/sym0     53.6%           66.2%
-   top strip west        60.6%           65.1%
-   top strip east        61.6%           66.9%
-   field                 60.6%           66.5%
+   channel rs4/rs0       46.6%           57.1%
+   strip rs4/rs0         54.7%           61.7%
+   channel rs5/rs1       46.5%           57.9%
+   strip rs5/rs1         54.4%           61.4%
+   channel rs6/rs2       46.8%           56.7%
+   strip rs6/rs2         50.2%           60.6%
+   channel rs7/rs3       46.0%           60.4%
+   strip rs7/rs3         55.7%           59.4%
+   channel smp1/smp0     57.1%           62.1%
+   channel sym1/sym0     53.6%           60.4%
+   top strip west        60.6%           66.8%
+   top strip east        61.6%           66.4%
+   field                 60.6%           65.6%
    ====================  ==============  ==============
 
-The placer is not fenced and fills the free rows to a nearly uniform density,
-so the regions of the final revision follow its total area, and six stand
-above 62.5%, as the estimate of the region budget above foresaw for the top
-strips and the field. ``make VARIANT=final check-floorplan`` holds four
-regions of the final revision to the bounds in the table below
-(``REGION_LIMITS`` in ``flow/flow.mk``) and every other region to 62.5%.
+The base's placer is not fenced and fills the free rows to a nearly
+uniform density. The final revision's cells fill the regions to 64.5% on
+average, and the region bounds together allow 65.8%, so a free placement
+leaves some regions over their bounds, as ``route_final_l8_lists`` did in
+three. Its
+global placement therefore runs under partial placement blockages, one over
+each of nine regions, each with a maximum density in percent
+(``PLACE_DENSITY_CAPS`` in ``flow/flow.mk``, laid by
+``flow/scripts/place_density.tcl`` and removed after global placement). The
+caps are 90% in channel sym1/sym0, 92% in the strips rs5/rs1 and rs7/rs3,
+96% in channel smp1/smp0 and 97% in the field, both top strips and the
+strips rs4/rs0 and rs6/rs2. They come from placement trials of the final
+netlist (``runs/route_final_l8_caps.rst`` section 1), in which a change of
+one cap by a point moved other regions by up to two points, so a change of
+the netlist needs the caps set again. The global placer runs at three
+threads, since its result depends on the thread count.
+
+``make VARIANT=final check-floorplan`` holds four regions of the final
+revision to the bounds in the table below (``REGION_LIMITS`` in
+``flow/flow.mk``) and every other region to 62.5%.
 
 .. table:: Region bounds of the final revision
 
    ====================  ========  ========
    Region                Measured  Bound
    ====================  ========  ========
-   strip rs7/rs3         64.5%     64.5%
-   top strip west        65.1%     67.0%
-   top strip east        66.9%     67.5%
-   field                 66.5%     66.5%
+   strip rs7/rs3         59.4%     64.5%
+   top strip west        66.8%     67.0%
+   top strip east        66.4%     67.5%
+   field                 65.6%     66.5%
    ====================  ========  ========
 
-Three regions of ``route_final_l8_lists`` are over their bounds, and
-``make VARIANT=final check-floorplan`` fails on this run. The strip rs5/rs1
-is at 63.7%, 1.2 points over 62.5%, and the channel sym1/sym0 at 66.2%, 3.7
-points over 62.5%. The strip rs7/rs3 holds 32,039 um2 of cells in 49,638 um2
-of rows, or 64.55%, which is just over its bound of 64.5%. The field,
-at 66.49%, is within its bound. The global route had no overflow on any
-layer (Metal2 at 50.5%, Metal3 at 57.4% and Metal5 at 19.6% of their
-resources, with 0.03 of Metal5 reserved in place of the base's 0.10). The
-detailed route and the repair stage on the routed database ended with no
-violation, and sign-off's DRC of the GDS is clean. The bounds are not
-changed. Metal5 is the layer that crosses the symbol channel between sym1
-and sym0 (section 5), where the final revision's first global routes left
-one gcell over capacity with the base's reserve. A change that raises one of
-these densities must show its routability again before its bound is raised.
+Three regions of the final revision stand above the floorplan's 62.5%, as
+the estimate of the region budget above foresaw for the top strips and the
+field. The four bounds are densities at which earlier placements of the
+final revision routed with no overflow (``runs/route_final_l8_recovery.rst``
+and ``runs/route_final_l8_mends.rst``), and a change that raises one of
+these densities must show its routability again before its bound is
+raised.
 
 5 Macro placement
 =================
@@ -462,7 +469,8 @@ checks the targets in the table below.
    scan                no flop without scan, eight chains from scan_in to scan_out,
                        chains 0 to 6 on clk and 7 on smp_clk, every scan flop in one
                        chain, no chain ending on a synchronizer's first stage
-   region density      at most 62.5% in every region of section 3 (about 62%, section 4)
+   region density      at most 62.5% in every region of section 3 (about 62%, section 4),
+                       or the final revision's bound of section 4 where one is stated
    ==================  =================================================================
 
 ``scripts/check_placed.tcl`` (``make check-placed``) reads the constraints

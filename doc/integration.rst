@@ -15,11 +15,9 @@ places four copies, one for each 5 MHz return-link carrier. Both revisions
 power grid, and the chip floorplan does not change between them.
 
 Measured figures are given for each revision from its run of record,
-``route_base_l8_lists`` for the base and ``route_final_l8_lists`` for the
-final revision. The base is signed off with ``SIGNOFF PASS``. The final
-revision's sign-off also ends in ``SIGNOFF PASS``, but its floorplan check
-fails on three region densities at placement (``doc/floorplan.rst``
-section 4), so the final revision is not signed off.
+``route_base_l8_lists`` for the base and ``route_final_l8_caps`` for the
+final revision. Both are signed off with ``SIGNOFF PASS`` and every own
+check passing.
 
 2 Ports and budgets
 ===================
@@ -87,7 +85,7 @@ and uncertainties, which both revisions share.
    ===============================  ==================  ==================
 
 The next table gives the clock latencies inside the block, from
-``route_base_l8_lists`` for the base and ``route_final_l8_lists`` for the
+``route_base_l8_lists`` for the base and ``route_final_l8_caps`` for the
 final revision. They are measured at the slow corner (1.08 V, 125 C)
 with 5% OCV and extracted parasitics unless a corner is named.
 
@@ -96,15 +94,15 @@ with 5% OCV and extracted parasitics unless a corner is named.
    ==============================================  =======  ==========  ==========
    Item                                            Limit    Base        Final
    ==============================================  =======  ==========  ==========
-   clk, largest insertion delay                    3.0 ns   2.646 ns    2.651 ns
-   clk, mean register arrival, slow corner                  2.260 ns    2.298 ns
-   clk, mean register arrival, typical corner               1.452 ns    1.477 ns
-   clk, mean register arrival, fast corner                  0.999 ns    1.016 ns
-   smp_clk, largest insertion delay                3.0 ns   0.681 ns    0.682 ns
-   smp_clk, mean register arrival, slow corner              0.615 ns    0.617 ns
-   smp_clk, mean register arrival, typical corner           0.394 ns    0.400 ns
-   smp_clk, mean register arrival, fast corner              0.266 ns    0.274 ns
-   port register skew to the mean, largest         0.5 ns   0.188 ns    0.104 ns
+   clk, largest insertion delay                    3.0 ns   2.646 ns    2.703 ns
+   clk, mean register arrival, slow corner                  2.260 ns    2.308 ns
+   clk, mean register arrival, typical corner               1.452 ns    1.480 ns
+   clk, mean register arrival, fast corner                  0.999 ns    1.018 ns
+   smp_clk, largest insertion delay                3.0 ns   0.681 ns    0.656 ns
+   smp_clk, mean register arrival, slow corner              0.615 ns    0.595 ns
+   smp_clk, mean register arrival, typical corner           0.394 ns    0.386 ns
+   smp_clk, mean register arrival, fast corner              0.266 ns    0.265 ns
+   port register skew to the mean, largest         0.5 ns   0.188 ns    0.284 ns
    ==============================================  =======  ==========  ==========
 
 The largest insertion delays are those of ``scripts/clock_insertion.tcl``
@@ -173,7 +171,7 @@ The block has full scan in eight chains, with clock gates opened by
 registers of ``clk`` and chain 7 those of ``smp_clk``. The table gives each
 chain of both revisions, with its flops as the floorplan check counts them
 from ``scan_in`` to ``scan_out`` in the placed database of
-``route_base_l8_lists`` for the base and of ``route_final_l8_lists`` for the
+``route_base_l8_lists`` for the base and of ``route_final_l8_caps`` for the
 final revision. Routing does not change the chains. Both revisions use the
 same pins.
 
@@ -238,7 +236,7 @@ into ``signoff/alytus_pic.sources.toml``.
 
 Sign-off analyses the static drop with ideal supplies at these points, at
 the workload's power. The table gives the results of
-``route_base_l8_lists`` for the base and of ``route_final_l8_lists`` for the
+``route_base_l8_lists`` for the base and of ``route_final_l8_caps`` for the
 final revision. Power is counted without glitches.
 
 .. table:: Static IR drop and power
@@ -246,11 +244,11 @@ final revision. Power is counted without glitches.
    ==============================  =======  ============  ============
    Item                            Limit    Base          Final
    ==============================  =======  ============  ============
-   VDD drop                        3%       0.118%        0.120%
-   VSS drop                        3%       0.118%        0.111%
-   VDD worst point (x, y um)                2,164, 1,307  857, 1,135
-   VSS worst point (x, y um)                2,639, 1,735  1,952, 525
-   power, workload, typical                 109.9 mW      114.0 mW
+   VDD drop                        3%       0.118%        0.140%
+   VSS drop                        3%       0.118%        0.116%
+   VDD worst point (x, y um)                2,164, 1,307  847, 1,097
+   VSS worst point (x, y um)                2,639, 1,735  1,949, 556
+   power, workload, typical                 109.9 mW      113.8 mW
    ==============================  =======  ============  ============
 
 The 3% per rail is the block's share of the supply budget, counted from the
@@ -265,7 +263,7 @@ The block keeps its signals on Metal1 to Metal5 and its grid on Metal1,
 Metal5 and TopMetal1. TopMetal2 belongs to the chip, and the block has no
 shape on it. The table gives what the block uses on each layer, with the
 routed signal wire of ``route_base_l8_lists`` for the base and of
-``route_final_l8_lists`` for the final revision.
+``route_final_l8_caps`` for the final revision.
 
 .. table:: Layer use
 
@@ -273,15 +271,15 @@ routed signal wire of ``route_base_l8_lists`` for the base and of
    Layer       Block use                                    Wire, base     Wire, final
    ==========  ===========================================  =============  =============
    Metal1      cell rails, SRAM interiors                   0 um           0 um
-   Metal2      signals, north and south pins, SRAM          1,490,784 um   1,564,514 um
+   Metal2      signals, north and south pins, SRAM          1,490,784 um   1,573,938 um
                interiors
-   Metal3      signals, west and east pins, SRAM interiors  2,230,829 um   2,402,884 um
-   Metal4      signals, clock wires, SRAM interiors and     812,192 um     926,296 um
+   Metal3      signals, west and east pins, SRAM interiors  2,230,829 um   2,377,988 um
+   Metal4      signals, clock wires, SRAM interiors and     812,192 um     917,913 um
                supply pins
-   Metal5      signals, supply straps over the SRAMs        891,281 um     1,065,815 um
+   Metal5      signals, supply straps over the SRAMs        891,281 um     1,082,810 um
    TopMetal1   70 supply straps (section 6)                 0 um           0 um
    TopMetal2   none                                         0 um           0 um
-   all                                                      5,425,085 um   5,959,510 um
+   all                                                      5,425,085 um   5,952,649 um
    ==========  ===========================================  =============  =============
 
 Over the block the chip may use TopMetal2 only, with vias to TopMetal1 at
@@ -381,8 +379,8 @@ the outline, pins and pin order frozen to the base, and
 
 The table gives the sign-off figures that the sections above do not give,
 from ``route_base_l8_lists`` for the base (``runs/route_base_l8_lists.rst``)
-and ``route_final_l8_lists`` for the final revision
-(``runs/route_final_l8_lists.rst``).
+and ``route_final_l8_caps`` for the final revision
+(``runs/route_final_l8_caps.rst``).
 
 .. table:: Sign-off by revision
 
@@ -390,8 +388,8 @@ and ``route_final_l8_lists`` for the final revision
    Item                                         Base                        Final
    ===========================================  ==========================  ==========================
    verdict                                      SIGNOFF PASS, 29 passed     SIGNOFF PASS, 30 passed
-   setup slack, slow corner                     +0.381 ns                   +0.314 ns
-   hold slack, slow, typical and fast corners   +0.002, +0.071, +0.057 ns   +0.118, +0.118, +0.011 ns
+   setup slack, slow corner                     +0.381 ns                   +0.207 ns
+   hold slack, slow, typical and fast corners   +0.002, +0.071, +0.057 ns   +0.145, +0.093, +0.049 ns
    DRC, LVS and antennas                        clean                       clean
-   cell area                                    1,575,600 um2               1,734,000 um2
+   cell area                                    1,575,600 um2               1,731,600 um2
    ===========================================  ==========================  ==========================

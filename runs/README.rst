@@ -54,6 +54,8 @@ reached. A dash means the figure does not exist at that stage.
    make_signoff_1_2 final   sign-off    +0.128       0.00       +0.035      0           0        1,733,100
    route_base_l8_lists      sign-off    +0.381       0.00       +0.057      0           0        1,575,600
    route_final_l8_lists     sign-off    +0.314       0.00       +0.011      0           0        1,734,000
+   place_final_caps         placement   +0.47        0.00       -           -           -        not recorded
+   route_final_l8_caps      sign-off    +0.207       0.00       +0.049      0           0        1,731,600
    =======================  ==========  ===========  =========  ==========  ==========  =======  ==============
 
 The records are:
@@ -173,3 +175,10 @@ The records are:
   a first sign-off that failed on the clock slew at one register, and the
   full sign-off run with ``--record`` after the second change:
   ``SIGNOFF PASS``, 30 passed.
+- ``runs/route_final_l8_caps.rst``: partial placement blockages that cap
+  the density of nine regions during the final revision's global placement
+  (``flow/scripts/place_density.tcl``), set from twenty placement trials
+  (``place_final_caps``, trial z1 kept), and the final revision's run of
+  record of release 1.3 (``route_final_l8_caps``), whose placement holds
+  every region bound, signed off with ``--record``: ``SIGNOFF PASS``, 30
+  passed, with all nine own checks passing.
