@@ -175,6 +175,17 @@ the worst hold path at the fast corner from the accumulation network's
 (``runs/route_final_l8_caps/hold_func_fast.txt``). The mutants' survivors
 are those of release 1.2 (9, 23, 30, 31 and control 92).
 
+With ``signoff/pending`` empty, the release bars ran on both runs of
+record, with the command lines of ``make release`` but by hand, the base's
+at 3 threads beside this flow's route and the final revision's at 10
+threads after its sign-off::
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS alytus_pic-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS alytus_pic-final: 31 passed; not applicable: rebuilt, levels, faults
+
 5 Not run
 =========
 

@@ -13,7 +13,9 @@ the floorplan `doc/floorplan.rst`, the notes for chip integration
 
 ![Routed base revision](runs/route_base_l8_lists/layout.png)
 
-**Release 1.3: the base is signed off; the final revision is not.** Release 1.3 mends one defect of release 1.2
+**Release 1.3: both revisions give SIGNOFF PASS on their runs of record,
+with every own check passing.** `make signoff` from a clean checkout was
+not run on this release. Release 1.3 mends one defect of release 1.2
 (`doc/design_review.rst` section 10, D4): lists closed for windows below the
 first half-window flag after a reset held both list slots, so the next
 window could start without its list. The mend was reviewed before its
@@ -22,16 +24,16 @@ again from empty folders. The base's run of record is `route_base_l8_lists`
 (`build/flow/base`, RTL and flow of 9086fb5, 7 threads), and its full
 sign-off run with `--record` ended in `SIGNOFF PASS` with 29 checks passed
 and every own check passing (`runs/route_base_l8_lists.rst`). The final
-revision's run of record is `route_final_l8_lists` (`build/flow/final`, RTL
-of 9086fb5 and the repair stage of 9519f9e, 7 threads), and its full
-sign-off run with `--record` ended in `SIGNOFF PASS` with 30 checks passed,
-the frozen outline, pins and pin order included
-(`runs/route_final_l8_lists.rst`). Its placement puts three regions over
-the bounds that `make VARIANT=final check-floorplan` holds it to (strip
-rs5/rs1 63.7%, strip rs7/rs3 64.5% and channel sym1/sym0 66.2%, against
-62.5%, 64.5% and 62.5%), so that own check fails and `make signoff` would
-end "final FAIL" (`signoff/pending`). It routes with no overflow and no
-violation. Release 1.2 (commit 60957a3, runs `route_base_l8_mends` and
+revision's run of record is `route_final_l8_caps` (`build/flow/final`, RTL
+of 9086fb5 and flow of a1c2775, 12 threads), whose global placement runs
+under density caps over nine regions, and its full sign-off run with
+`--record` ended in `SIGNOFF PASS` with 30 checks passed, the frozen
+outline, pins and pin order included, and all nine own checks passing
+(`runs/route_final_l8_caps.rst`). The release bars (`signoff run
+--release`, the command lines of `make release` with their own thread
+counts, run by hand) passed on both: base `SIGNOFF PASS`, 30 passed, and
+final `SIGNOFF PASS`, 31 passed, with its record of 17 figures equal.
+Release 1.2 (commit 60957a3, runs `route_base_l8_mends` and
 `route_final_l8_mends`) was signed off on both revisions and holds the
 defect above.
 
@@ -42,22 +44,22 @@ figure of each revision. Base figures are from the full sign-off run with
 `--record` of `route_base_l8_lists` unless a run is named in the cell, and
 sign-off figures are at the slow corner with 5% OCV unless a corner is
 named. Final figures are from the full sign-off run with `--record` of
-`route_final_l8_lists` in the same way.
+`route_final_l8_caps` in the same way.
 
-| Target | Limit | Base, `route_base_l8_lists` | Final, `route_final_l8_lists` |
+| Target | Limit | Base, `route_base_l8_lists` | Final, `route_final_l8_caps` |
 |---|---|---|---|
 | sign-off verdict (`signoff run`, `--record`) | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed |
-| clk 115 MHz setup, slow corner, 5% OCV | WNS >= 0 | +0.381 ns | +0.314 ns |
-| hold, slow, typical and fast corners | >= 0 | +0.002, +0.071, +0.057 ns | +0.118, +0.118, +0.011 ns |
-| slew and load | Liberty limits | met (worst slew 0.382 ns at an SRAM pin, limit 0.595) | met (worst slew 0.372 ns at an SRAM pin, limit 0.595) |
+| clk 115 MHz setup, slow corner, 5% OCV | WNS >= 0 | +0.381 ns | +0.207 ns |
+| hold, slow, typical and fast corners | >= 0 | +0.002, +0.071, +0.057 ns | +0.145, +0.093, +0.049 ns |
+| slew and load | Liberty limits | met (worst slew 0.382 ns at an SRAM pin, limit 0.595) | met (worst slew 0.397 ns at an SRAM pin, limit 0.595) |
 | fanout, port buffers | 8, buffered | met | met |
-| clock slew, typical corner | <= 150 ps | 139.7 ps | 71.8 ps |
-| port skew, slow corner | <= 0.5 ns | 0.188 ns | 0.104 ns |
-| clock insertion delay (own check) | <= 3.0 ns | 2.646 ns | 2.651 ns |
-| static IR drop | <= 3% per rail | 0.118% VDD, 0.118% VSS | 0.120% VDD, 0.111% VSS |
+| clock slew, typical corner | <= 150 ps | 139.7 ps | 97.0 ps |
+| port skew, slow corner | <= 0.5 ns | 0.188 ns | 0.284 ns |
+| clock insertion delay (own check) | <= 3.0 ns | 2.646 ns | 2.703 ns |
+| static IR drop | <= 3% per rail | 0.118% VDD, 0.118% VSS | 0.140% VDD, 0.116% VSS |
 | DRC | clean | clean | clean |
 | LVS, antennas, routing | clean | clean | clean |
-| power, workload, typical corner | reported | 109.9 mW | 114.0 mW |
+| power, workload, typical corner | reported | 109.9 mW | 113.8 mW |
 | equivalence, crossings, gate-level bench | pass | pass | pass |
 | global-route overflow, detailed-route violations | 0 | 0, 0 | 0, 0 |
 | longest sweep (`bench_sweep_cycles`) | <= 1,088 cycles | 1,078 | 1,078 |
@@ -66,7 +68,7 @@ named. Final figures are from the full sign-off run with `--record` of
 | cells (sign-off `size`) | the specification's size section | 83,795 synthesized | 93,517 synthesized |
 | starting utilization (own check) | 44% base, about 48% final | 44.3% | 48.9% (1,262,225 um2) |
 | aspect ratio | about 1.5:1 | 1.505:1 (core 2,640.00 x 1,753.92 um) | same outline |
-| region density at placement (own check) | <= 62.5%, or the final revision's stated bounds | 61.6% (top strip east) | **over in three regions**: strip rs5/rs1 63.7% (62.5%), strip rs7/rs3 64.5% (64.5%), channel sym1/sym0 66.2% (62.5%); the field 66.5% (66.5%), top strips 65.1% and 66.9% (67.0%, 67.5%) within |
+| region density at placement (own check) | <= 62.5%, or the final revision's stated bounds | 61.6% (top strip east) | within every bound: top strips 66.8% and 66.4% (67.0%, 67.5%), field 65.6% (66.5%), strip rs7/rs3 59.4% (64.5%), every other region at most 62.1% (62.5%) |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 26 of 30, 19 of 20 |
 | coverage (lines, branches) | 90%, 90% | 99.3%, 98.4% | 99.0%, 98.2% |
 | scan shift, four-state (own checks) | pass | pass | pass |
@@ -74,16 +76,14 @@ named. Final figures are from the full sign-off run with `--record` of
 
 The runs are described in `runs/README.rst`, each with a record in `runs/`.
 `runs/signoff.csv` holds the figures of both runs of record,
-`route_base_l8_lists` and `route_final_l8_lists`.
+`route_base_l8_lists` and `route_final_l8_caps`.
 
 ## Signed off and open
 
-Signed off by `signoff` (SIGNOFF PASS on its run of record, every own check
-passing): the base. The final revision's run of record passes `signoff`
-(SIGNOFF PASS) in the base's outline and pin set (its `frozen` check and `make
-compare-floorplans`: 14 SRAMs and the supply grid equal), and its own
-`check-floorplan` fails on three region densities at placement, so the
-final revision is not signed off. Closed with them: the specification with
+SIGNOFF PASS on its run of record, with every own check passing: the base
+and the final revision, the final revision in the base's
+outline and pin set (its `frozen` check and `make compare-floorplans`: 14
+SRAMs and the supply grid equal). Closed with them: the specification with
 its review tables (`doc/design_review.rst`), the reference model and its
 vectors, the RTL at LANES = 8 and the final revision's patch, the testbench
 (twelve base runs, among them `far_lists`, `reset_smp_phases` and
@@ -92,19 +92,12 @@ vectors, the RTL at LANES = 8 and the final revision's patch, the testbench
 coverage, constraints for both modes, floorplan, scan, clock tree, repair
 at global route and on the routed database, routing, fill and GDS, and the
 project's own checks, each seen to fail on a bad input. `make handoff`
-was rebuilt from both new runs of record (13 views each, the two LEF
-abstracts identical byte for byte). Both layouts come
-from the flow with its repair stage on the routed database; no separate ECO
-script or metal patch is used or kept.
+was rebuilt from both runs of record (13 views each, the two LEF abstracts
+identical byte for byte). Both layouts come from the flow with its repair
+stage on the routed database; no separate ECO script or metal patch is
+used or kept. `signoff/pending` is empty.
 
 Open:
-- The final revision's placement in `route_final_l8_lists` is over its
-  region bounds in strip rs5/rs1 (63.7% against 62.5%), strip rs7/rs3
-  (64.5% against 64.5%, over before rounding) and channel sym1/sym0 (66.2%
-  against 62.5%), where release 1.2's placement met every bound
-  (`signoff/pending`, `doc/floorplan.rst` section 4). The bounds are not
-  changed. A placement that holds them needs a new run of the final
-  revision, which was not made.
 - In company, re-estimation of exact estimates can make a few more decisions
   wrong than weight 0 (Known weaknesses). The model's self-test asserts the
   bound and is kept as a listed expected failure.
@@ -121,9 +114,8 @@ Open:
 - No directed test aborts a sweep while its start loads run (finding G1),
   and the load timeline at LANES = 16 (spec 12.7) rests on argument, since
   the vectors and the build are at LANES = 8.
-- `make release` (`signoff run --release`) was not run on release 1.3, and
-  it cannot pass while `signoff/pending` holds a row.
-- No `make signoff` from a clean checkout was run on release 1.3.
+- No `make signoff` from a clean checkout was run on release 1.3. Both
+  runs of record were made from empty folders of the working tree.
 
 ## Size
 
@@ -167,10 +159,15 @@ small products and a divider (specification 12.3, 12.12).
   half-window with no window active. This rests on argument from the RTL,
   and no bench run sends a list early after an overrun.
 - Hold is +2 ps at the slow corner in the base, on the write data of
-  replica bank rs5, and +11 ps at the fast corner in the final revision, in
+  replica bank rs5, and +49 ps at the fast corner in the final revision, in
   the accumulation network, since the repair stage on the routed database
   acts only below zero (`runs/route_base_l8_lists.rst` section 3,
-  `runs/route_final_l8_lists.rst` section 5).
+  `runs/route_final_l8_caps.rst` section 4).
+- The final revision's density caps were set from placement trials of its
+  present netlist, in which a change of one cap by a point moved other
+  regions by up to two points, and its regions are filled to within about
+  1% of the sum of their bounds. A change of the netlist is likely to need
+  the caps set again (`doc/floorplan.rst` section 4).
 - The sample FIFO's entries take no reset, so that an entry is never cleared
   while the `clk` side reads it; the reset-path check carries a written
   waiver for them (`Makefile`, `RESET_PATHS_WAIVERS`).
